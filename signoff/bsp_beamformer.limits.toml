@@ -1,0 +1,34 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 34000                      # twice the partition estimate
+
+[limits]
+ir_drop_pct = 0.5                  # partition share of the 1.6% drop allowed at workload power
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.22]
+
+[[timing.clock]]
+name = "*"
+modes = ["func", "capture"]
+period_ns = 7.407
+uncertainty_ns = [0.05, 0.22]

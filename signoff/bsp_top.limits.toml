@@ -1,0 +1,70 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 30000                      # twice the top's own estimate
+
+[limits]
+ir_drop_pct = 1.1                  # top share of the 1.6% drop allowed at workload power
+
+[routing]
+top_layer = "TopMetal1"
+top_supply_layer = "TopMetal2"
+
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.22]
+
+[[timing.clock]]
+name = "*"
+modes = ["func", "acq_off", "capture"]
+period_ns = 7.407
+uncertainty_ns = [0.05, 0.22]
+
+[[timing.port]]
+name = "smp_*"
+modes = ["func", "acq_off", "capture"]
+input_ns = [0.0, 3.3]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "trk_*"
+modes = ["func", "acq_off", "capture"]
+output_ns = [0.0, 3.7]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "rpt_*"
+modes = ["func", "acq_off", "capture"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[goal]]
+figure = "vector_cycles_times_units"
+value = "bench_vector_cycles * bench_mac_units"
+max = 512
+
+[[goal]]
+figure = "track_latency_over_slots"
+value = "bench_track_latency_cycles - 16 / bench_mac_units"
+max = 11
+
+[[goal]]
+figure = "bench_weight_update_vectors"
+max = 6
