@@ -1,0 +1,475 @@
+Markdalen-BSP specification
+===========================
+
+Markdalen-BSP is the beam-space acquisition and tracking processor of the
+flat-panel satcom terminal ASIC. It receives 32 subarray channels of 8-bit
+complex samples from the channelizer, forms a grid of 8 x 8 beams,
+integrates beam powers while the grid is stepped through an acquisition
+scan, reports the strongest beams, and then tracks the target with a
+monopulse loop that steers the grid. It is built in IHP SG13G2 at
+135 MHz in two levels: the partition ``bsp_beamformer``, hardened once and
+placed four times, and the top ``bsp_top``, which holds the partitions,
+its own logic on VDD and the acquisition region on the switched supply
+VDD_ACQ. The ports, registers and messages are given in the interface
+manual (Markdalen-BSP interface).
+
+
+Data flow
+---------
+
+A vector is the 32 channel samples of one snapshot. Samples arrive
+channel-serial on the west edge, at most one every ``SL = 16/U`` cycles,
+where ``U`` is ``MAC_UNITS`` in the package ``bsp_pkg``. Configuration
+words share the port. A vector takes ``32 * SL = 512/U`` cycles at full
+rate, 128 as built.
+
+The top registers each word at its west pins, checks the vector's
+framing, takes configuration words into its register file, and sends
+sample words to the four partitions through one distribution register for
+each partition row. Partition ``p`` forms the 16 beams of quadrant ``p``
+of the grid (0 north-west, 1 north-east, 2 south-west, 3 south-east). In
+a partition each sample is held for ``SL`` cycles. In slot ``s`` of that
+time MAC unit ``u`` multiplies it by the weight of beam ``u * SL + s`` and
+accumulates. After channel 31 the partition sends ``U`` beams per cycle,
+one slot per cycle, and copies them into a holding register, from which
+the detector squares one beam every ``32/U`` cycles, so that the 16
+powers leave evenly spread over the next vector.
+
+Beams travel east along the strips to the tracking unit, which captures
+the four beams of the 2 x 2 cluster at ``ORIGIN`` and forms the sum and
+the two differences. They leave on the east edge as the tracked stream.
+Powers go to the acquisition region, which integrates them per scan
+step in one of two ping-pong banks and searches each finished frame for
+the four strongest beams.
+
+Steering
+~~~~~~~~
+
+Each partition holds its weights in two pages, one active and one
+shadow, split over two two-port memories. A steering update makes the
+weight generator rebuild the shadow page from the grid's centre slopes,
+the spacing between beams, the partition's quadrant and the channel
+taper. The top swaps the new page in with the first word of a vector, in
+all four partitions at once, so that every vector is formed with exactly
+one page and the top knows which.
+
+In scan, the steering control issues the steps of a frame, one page per
+step, and tags each page with its step. In track, the loop filter
+advances once on the first vector formed with each new track page and
+issues the next steering. The region's search hands the cluster origin
+and the steering of the strongest beam over to track when its power
+exceeds the threshold.
+
+
+Pipeline and latency
+--------------------
+
+Every partition port is registered on both sides, so that each level
+closes timing alone. Edges are counted from ``t0``, the edge at which the
+top's input register captures a vector's last channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Level
+   * - 0
+     - Sample input register at the west pins
+     - top
+   * - 1
+     - Row distribution register
+     - top
+   * - 2
+     - Partition input register, and the weight address of slot 0
+     - partition
+   * - 3
+     - Port B of the weight memories clocked with the slot 0 address
+     - partition
+   * - 4 + s
+     - Weight capture of slot ``s``; at ``s = 0`` the sample enters the MAC operand register
+     - partition
+   * - 5 + s
+     - Product of slot ``s`` (``s`` = 0 to ``SL - 1``)
+     - partition
+   * - 6 + s
+     - Accumulator of slot ``s``
+     - partition
+   * - 7 + s
+     - Beam output register of slot ``s``
+     - partition
+   * - 8 + s
+     - Beam repeater register of slot ``s``
+     - top
+   * - 9 + s
+     - Cluster capture of a beam in slot ``s``
+     - top
+   * - 9 + SL
+     - Tracked-sample output register at the east pins
+     - top
+
+The last beam output register is loaded at ``6 + SL`` and the tracked
+sample leaves at ``9 + SL``: 13 cycles at U = 4 against the 15 allowed
+(``11 + 16/U``), and 17 against 19 at U = 2. The sum and differences are
+formed between the last cluster capture and the output register. The two
+spare cycles are kept for a second multiplier stage or a further
+repeater, should placement need one, and the testbench measures the
+latency of every vector.
+
+The weight read starts from the registered sample word, because
+configuration words make the arrival of the next sample unpredictable,
+so no fixed-cadence prefetch would be correct. The MAC operand register
+holds a sample for its ``SL`` slots while the next one already waits in
+the input register.
+
+Weight read margin
+~~~~~~~~~~~~~~~~~~
+
+The read data of port B is captured in a register at the memory's pins
+with no logic before it. At the slow corner the memory's clock-to-output
+is 5.25 to 5.55 ns by its Liberty view. Of the 7.407 ns period,
+0.22 ns of uncertainty, a 5% derate on the read (0.28 ns) and a setup of
+about 0.1 ns leave about 1.2 ns for the capture register's clock skew
+and the wire. The memories' clock pins must therefore not arrive later
+than the capture registers' clock.
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Level
+     - Size (um)
+     - Use
+   * - 2 per partition, 8 in all
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - partition
+     - 702.83 x 136.97
+     - Weight pages
+   * - 2
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - top, VDD_ACQ
+     - 784.48 x 118.78
+     - Integration banks
+
+A page holds 16 beams x 32 channels = 512 weights of 16 bits. The active
+and shadow pages together fill both weight memories (2 x 256 words of 32
+bits). The address bit 7 is the page. Port B reads the active page, one
+word per cycle at U = 4 (one every two cycles at U = 2), and port A
+writes the shadow page, two words per cycle across the two memories, so
+that a rebuild writes 512 weights in 128 cycles. The two ports always
+differ in the page bit and never meet on one address. ``A_DLY`` and
+``B_DLY`` are tied to 1 and the BIST inputs are tied inactive. The memory
+maps are given in the interface manual, section Weights.
+
+A bank of the acquisition region holds 8 steps x 2 partition pairs x 16
+beams = 256 words of two 32-bit sums. Four powers arrive together every
+``32/U`` cycles and cost two read-modify-writes, so the single port is
+busy at most half the time. The peak search reads ``32 * S`` words in
+``32 * S`` cycles, well inside the frame's ``128 * S * D`` cycles.
+
+Every memory, clock gate and synchronizer sits behind a wrapper module.
+
+
+Page protocol and the weight-update bound
+-----------------------------------------
+
+The page protocol has three rules. A rebuild writes only the shadow page,
+and ``wgt_ready`` stays high from the rebuild's end until its swap takes
+effect. A steering update that arrives during a rebuild, or while a
+finished page waits for its swap, is held, and only the newest held
+update starts, at the edge at which the swap takes effect. The swap
+travels with ``smp_first`` of the vector that is to use the new page, so
+the top and all four partitions switch on the same word.
+
+The steering events are timed as follows (top edges).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Edge
+   * - Loop filter update of vector ``n`` leaves the distribution register
+     - ``t0(n) + 64``
+   * - Partition input register captures it
+     - ``+ 1``
+   * - Rebuild starts
+     - ``+ 2``
+   * - ``wgt_ready`` rises at the partition
+     - ``+ 132``
+   * - The top sees ``wgt_ready``
+     - ``+ 133``
+   * - Swap with the next forwarded ``smp_first``
+     - first vector whose channel 0 leaves the distribution register after that
+   * - A scan step's successor is issued
+     - one edge after its swap leaves the distribution register
+   * - A command written to ``CTRL`` is issued
+     - one edge after the data word leaves the distribution register
+   * - A handover's track page is issued
+     - ``t0 + 152 + 32 * S`` of the frame's last vector
+
+At U = 4 and full rate, vector ``n + 1`` starts at ``t0 + 4`` and each
+further vector 128 cycles later. In steady tracking the update of vector
+``n`` is ready at ``t0 + 197`` and is swapped in with vector ``n + 3``.
+The worst case finds a rebuild that started at ``t0 + 4``. It ends at
+``t0 + 134`` and is swapped in with vector ``n + 3`` (channel 0 at
+``t0 + 260``). The held update then starts at ``t0 + 263``, is seen ready
+at ``t0 + 394`` and is swapped in with vector ``n + 5`` (channel 0 at
+``t0 + 516``). New weights are therefore in use by the sixth vector after
+the one that produced the error, as required, with one vector to spare.
+
+Loop filter gains
+~~~~~~~~~~~~~~~~~
+
+The filter advances once per applied page, so the loop sees one update
+of delay whatever the number of vectors between pages. Near lock the
+azimuth error of the discriminator is ``e = g * x``, where ``x`` is the
+azimuth offset of the target from the cluster's centre in slope units and
+``g`` is the discriminator slope. With ``a = KP * g / 2**15`` and
+``b = KI * g / 2**15`` the loop is
+
+.. code-block:: text
+
+   x(m+1) = x(m) - a * x(m) - i(m+1),   i(m+1) = i(m) + b * x(m)
+
+whose characteristic polynomial ``z**2 - (2 - a - b) * z + (1 - a)`` has
+both roots inside the unit circle when ``0 < b``, ``0 < a < 2`` and
+``2a + b < 4``. The slope ``g`` and the recommended gains are given in
+the section Loop gains below.
+
+
+Clocking
+--------
+
+There is one clock, ``clk``, at 7.407 ns (135 MHz) in every functional
+mode and 40 ns (25 MHz) in scan shift. The acquisition region's clock is
+``clk`` through an always-on clock gate (``sg13g2_slgcp_1``) placed at
+the region's boundary, whose enable comes from the power controller and
+whose test enable is ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - VDD_ACQ
+     - Period
+   * - func
+     - 0
+     - 0
+     - on
+     - 7.407 ns
+   * - acq_off
+     - 0
+     - 0
+     - off, outputs clamped
+     - 7.407 ns
+   * - shift
+     - 1
+     - 1
+     - on
+     - 40 ns
+   * - capture
+     - 0
+     - 1
+     - on
+     - 7.407 ns
+
+The partition has the modes func, shift and capture. Setup uncertainty is
+0.22 ns and hold uncertainty 50 ps in every mode. Setup is signed off at
+slow_1p08V_125C, hold at slow_1p08V_125C and fast_1p32V_m40C, all with a
+5% derate on cells and nets. Port budgets count from the mean clock
+arrival at the registers. Each top port is driven by ``sg13g2_buf_2`` and
+loaded with 20 fF, which is the integration assumption.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+   * - ``smp_*``
+     - input delay 3.3 ns
+   * - ``trk_*``
+     - output delay 3.7 ns
+   * - ``rpt_*``
+     - input and output delay 3.0 ns
+
+``acq_pwr_on`` and ``rst_n`` are asynchronous and reach only their
+synchronizers. ``part_id`` is tied at the top and is static.
+
+
+Resets
+------
+
+``rst_n`` alone
+~~~~~~~~~~~~~~~
+
+``rst_n`` is asserted asynchronously and released through a two-stage
+reset synchronizer at the top. It resets every register on VDD: the
+receiver, the register file (to the values in the interface manual), the
+steering control (state idle, no page valid), the tracking unit and loop
+filter, the report FIFO and its sources, and the power controller, which
+enters its off state with the region's clock stopped and the clamps
+engaged. The partitions receive the synchronized reset through one
+register and take it through their input register as a synchronous
+reset, so each partition leaves reset two edges after the top. A
+partition in reset keeps page 0 active, holds no update and drives no
+valid output. The memories keep their contents, and no page is valid
+until the first swap after a steering update.
+
+``rst_n`` does not reset the region directly. The controller comes out of
+reset in its off state, and if ``acq_pwr_on`` is then high it runs the
+power-up sequence, which gives the region its own reset before the
+clamps release. A global reset therefore always resets the region when
+its supply is on.
+
+The acquisition region's reset alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The region has one synchronous reset, from the power controller, held
+for 16 region clock edges at each power-up. It clears the integration
+state, both banks' step masks, the search and the region's counters.
+Nothing on VDD is reset by it: the steering control keeps scanning, the
+FIFO keeps its committed messages and the tracked stream runs on. After
+the region's reset, integration starts at the next frame start.
+
+No port takes a transfer while the logic behind it is in reset: the
+sample port ignores words, ``rpt_valid`` is low, and the region takes no
+power while its reset is held or its clamps are engaged.
+
+
+Power domains
+-------------
+
+The integrator, the peak search and their two memories form the region
+``u_acq`` on VDD_ACQ, which the board turns off after lock. Everything
+else is on VDD. Both supplies are 1.2 V, so no level shifters are needed.
+Every output of ``u_acq`` passes through an AND clamp (``sg13g2_and2_1``)
+on the always-on side, placed outside the region at its boundary and
+driven by the power controller. A clamped output is 0. Inputs of the
+region need no isolation.
+
+Power-down: the board lowers ``acq_pwr_on``. After the synchronizer the
+controller stops the region's clock and engages the clamps at one edge,
+so that no output that was frozen by the stopped clock can be taken twice,
+and raises ``acq_clamp`` at the next edge. The board may then remove
+VDD_ACQ. Power-up: after VDD_ACQ is back the board raises ``acq_pwr_on``.
+The controller runs the region's clock with the region's reset held for
+16 edges, releases the clamps, and lowers ``acq_clamp``. Nothing is
+retained. Tracking runs on VDD throughout. The power intent of both
+levels is written in UPF for hand-off: the two domains, the switched
+supply and the clamp strategy.
+
+When the clamps engage while the peak report holds the report FIFO, the
+FIFO discards the message's uncommitted words and releases the grant, so
+that a power-off neither blocks the port nor leaves a truncated message.
+A status or read response being written at that edge is unaffected.
+
+In shift and capture with VDD_ACQ on, the clamps follow ``acq_pwr_on``
+directly, so that chains 6 and 7 are seen at the pins.
+
+
+Scan
+----
+
+The design is full scan, with ``sg13g2_sdfrbp`` flip-flops substituted by
+the flow. Each partition has four chains (``scan_in[3:0]``,
+``scan_out[3:0]``). At the top, chain ``i`` (0 to 3) runs through the four
+chains of partition ``i`` and then through top flops on VDD, chains 4 and
+5 run through top flops on VDD only, and chains 6 and 7 lie wholly inside
+the region. No chain leaves its supply domain or ends on a synchronizer's
+first stage. The clock gates take ``scan_en`` on their test enable. In
+test mode the reset synchronizer is bypassed, so that ``rst_n`` controls
+the resets directly.
+
+
+Floorplan
+---------
+
+Utilization is the area of standard cells and macros over the core area,
+measured on the netlist placed at the floorplan, after scan flops are
+substituted and before any buffering. At the top a partition counts at
+its outline. The outline follows from the first synthesis; the figures
+below are the plan's estimate of 17 um2 per cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Content
+     - Utilization
+     - Core (W x H)
+   * - partition
+     - 17,000 cells (0.289 mm2) + 2 macros (0.193 mm2)
+     - 52%
+     - about 1361 x 680 um
+   * - top
+     - 4 partitions (3.70 mm2) + 15,000 cells (0.255 mm2) + 2 macros (0.186 mm2)
+     - 53%
+     - about 3950 x 1975 um
+
+Both outlines are 2:1 with the long side east-west.
+
+Partition
+~~~~~~~~~
+
+Memory 0 sits at the north edge and memory 1 at the south edge, both at
+the west end, with their pin edges facing the core. MAC units 0 and 1 lie
+below memory 0 and units 2 and 3 above memory 1, with the weight
+generator between them. The detector, holding register and output
+registers lie east of the MAC units. Every signal pin is on the north
+edge, east of memory 0, in the order samples, configuration and
+steering, beams, powers, test. Signals route on Metal1 to Metal5. The grid
+is Metal1 rails, Metal5 straps, which also cross the memories' Metal4
+supply pins, and TopMetal1 straps, which are the partition's supply pins.
+
+Top
+~~~
+
+The four partitions form a 2 x 2 array with plain channels of at most
+30 um. The north row is placed R0 and the south row MX, so that every
+partition's pins face a strip of top logic: a north strip above the
+array and a south strip below it. The west edge carries the sample,
+clock, control and test pins at mid-height, and the input register sits
+in a narrow west column beside the array, from which the sample bus
+reaches the row distribution registers at the west ends of the strips.
+The beam and power buses run east along the strips into an east strip,
+where the tracking unit sits at mid-height next to the east pins, the
+acquisition region in the north-east corner under its four VDD_ACQ taps,
+and the report arbiter between them. The tracking path does not cross
+the region. Signals route up to TopMetal1, and TopMetal2 carries power
+only.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The north and south edges carry six taps each of VDD and VSS (three on
+each edge) and four of VDD_ACQ over the region. TopMetal2 is horizontal in
+the technology LEF, and the partitions own TopMetal1 over their area, so
+the top's grid is a set of north-south TopMetal2 straps drawn by script
+over the partitions' TopMetal1 straps, joined to them by TopVia2 along
+their overlap, and fed from east-west TopMetal1 buses in the strips. The
+region has its own VDD_ACQ rails and straps, and its VSS is joined to the
+main VSS grid in metal.
+
+The requirement is a static drop within 2% at 1.25 times the heaviest
+workload, an acquisition scan with weight regeneration. The drop is
+linear in current, so at the workload's own power the limit is
+2% / 1.25 = 1.6%. Because the drops of the two levels add, it is shared
+as 0.5% inside a partition and 1.1% at the top. VDD_ACQ lies wholly at
+the top and is held to the top's 1.1%.
+
+
+Sizes
+-----
+
+The statement of work estimates 17,000 cells per partition, 15,000 of
+the top's own (4,500 of them switched) and about 83,000 placed cells in
+all. The locked limits plan twice each level's own estimate. The cell
+counts of the first synthesis, and the choice of ``MAC_UNITS`` that
+follows from them, are recorded in the section Measured sizes.
