@@ -230,7 +230,7 @@ to south. For each of the I and Q parts:
    daz = ((b00 + b10) - (b01 + b11) + 2) >>> 2
    del = ((b00 + b01) - (b10 + b11) + 2) >>> 2
 
-Beam values never exceed 32256 in magnitude (see the partition's beam
+Beam values never exceed 32512 in magnitude (see the partition's beam
 arithmetic), so the three results always fit 16 bits.
 
 The cluster origin used by a vector is the value of ``ORIGIN`` at edge
@@ -383,7 +383,8 @@ and counted in its source's drop counter.
    * - Clamps engage while status or read response holds the grant
      - The message is written and committed as usual.
 
-The drop counters saturate at 255.
+``RPT_DROPS`` saturates at 255. The region's peak report drops in
+``ACQ_STATUS`` count modulo 256.
 
 
 Acquisition power
@@ -422,8 +423,12 @@ Configuration registers
 
 Registers ``0x00`` to ``0x21`` are written to all four partitions and
 mirrored in the top, which answers their reads. The others are the top's.
-Values are unsigned unless said otherwise. Phase slopes are in units of
-``2**-16`` of a full turn per element.
+Values are unsigned unless said otherwise. Phase slopes and spacings are
+signed, in units of ``2**-16`` of a full turn per element. A register
+write takes effect at the edge at which its data word enters the
+distribution register, and a read takes the register's value at the edge
+at which its header enters it. A partition stores a write two edges after
+the top, at the edge after its input register captures it.
 
 .. list-table::
    :header-rows: 1
@@ -627,7 +632,7 @@ Commands
      - State track. ``TRACK_AZ`` and ``TRACK_EL`` are issued at once as a
        track page, and the loop filter's integrators are cleared.
    * - ``CTRL`` written with 3
-     - Ignored.
+     - Ignored, and requests no status message.
    * - Handover in state scan
      - State track. ``ORIGIN`` takes the handover origin, the loop
        filter's integrators are cleared, and the steering of the peak's step
@@ -635,8 +640,11 @@ Commands
    * - Handover in another state
      - Ignored.
 
-Every change of state, and every write of ``CTRL``, requests a status
-message.
+Every change of state, and every write of ``CTRL`` with 0, 1 or 2,
+requests a status message. At most one steering update is issued per
+edge. Where several fall on one edge, the first of a ``CTRL`` command, a
+handover, a scan step and a loop filter update is issued and the others
+are not.
 
 Scan steps
 ~~~~~~~~~~
@@ -689,7 +697,7 @@ and ``del`` of that vector's tracked sample, for each axis
    steer = (steer - delta) mod 2**16
 
 The new steering is issued as a track page at edge ``t0 + 64`` of that
-vector. ``ERR_AZ`` and ``ERR_EL`` take ``e``. A positive azimuth error
+vector, where the steering control's state must still be track. ``ERR_AZ`` and ``ERR_EL`` take ``e``. A positive azimuth error
 means the target lies west of the cluster's centre, and a positive
 elevation error north of it, so both reduce the slope. The stable range
 of the gains is given in the specification.
@@ -701,8 +709,10 @@ After each frame's search the region reports the four strongest beams.
 If the strongest power is greater than ``THRESH_HI:THRESH_LO``, the
 region hands over its step ``k`` and global beam ``(gx, gy)``. The new
 origin is ``(min(gx, 6), min(gy, 6))`` and the steering is that of step
-``k``. The handover's track page is issued at edge ``t0 + 152 + 32 * S``
-of the frame's last vector. A scan page that is being built or waits for
+``k``, with the scan registers as they are at the handover. The
+handover's track page is issued at edge
+``t0 + 32 + 15 * 32/U + 32 * S`` of the frame's last vector
+(``t0 + 152 + 32 * S`` as built). A scan page that is being built or waits for
 its swap at the handover is swapped in at the first vector after it is
 ready, and the handover page follows. The filter does not advance on
 the scan page.
@@ -725,7 +735,11 @@ For a power ``p`` of an integrated vector:
    later vectors:             bin = min(bin + (p >> PWR_SHIFT), 2**32 - 1)
 
 After the region's reset, integration starts at the first vector of step
-0 of a frame. When the last power of the ``D``-th vector of step ``S - 1``
+0 of a frame whose beam 0 powers enter the region after its clamps are
+released. Scan pages are integrated in every steering state, so a frame
+that completes after a handover is still searched and reported. The
+powers of beam ``k`` of a vector enter the region at edge
+``t0 + 14 + k * 32/U``. When the last power of the ``D``-th vector of step ``S - 1``
 has been integrated, the banks swap, and the search reads the ``32 * S``
 words of the finished frame. A power from partition ``p`` and beam ``k``
 belongs to the global beam ``gx = 4 * (p mod 2) + (k mod 4)``,
@@ -853,7 +867,7 @@ register captures the last channel (``a = t0 + 2``):
    * - ``beam_valid`` with slot ``s``
      - ``a + 5 + s``
    * - ``pwr_valid`` with beam ``k``
-     - ``a + 10 + 8k``
+     - ``a + 10 + k * 32/U`` (``a + 10 + 8k`` as built)
    * - ``wgt_ready`` rising
      - ``g + 130``, where ``g`` is the edge at which a rebuild starts
 
@@ -874,8 +888,8 @@ and ``x`` the sample of channel ``c``:
    beam = (acc + 16) >>> 5                     (16 bits, I and Q alike)
    pwr  = beam_i**2 + beam_q**2                (32 bits, unsigned)
 
-Weights are at most 126 in magnitude, so each beam part stays within
-32256 in magnitude and its power below ``2**31``.
+Weight parts are at most 127 in magnitude, so each beam part stays within
+32512 in magnitude and its power below ``2**31``.
 
 Weights
 ~~~~~~~

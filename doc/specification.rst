@@ -211,6 +211,8 @@ The steering events are timed as follows (top edges).
      - one edge after the data word leaves the distribution register
    * - A handover's track page is issued
      - ``t0 + 152 + 32 * S`` of the frame's last vector
+   * - The region receives the powers of beam ``k``
+     - ``t0 + 14 + 8k``
 
 At U = 4 and full rate, vector ``n + 1`` starts at ``t0 + 4`` and each
 further vector 128 cycles later. In steady tracking the update of vector
@@ -238,8 +240,35 @@ azimuth offset of the target from the cluster's centre in slope units and
 
 whose characteristic polynomial ``z**2 - (2 - a - b) * z + (1 - a)`` has
 both roots inside the unit circle when ``0 < b``, ``0 < a < 2`` and
-``2a + b < 4``. The slope ``g`` and the recommended gains are given in
-the section Loop gains below.
+``2a + b < 4``.
+
+The slope ``g`` was measured with the reference model's own arithmetic,
+for a plane-wave target near the cluster centre, the reset spacings
+(0x2000 and 0x4000), a uniform taper and ``ORIGIN`` (3, 3), by a straight
+line fitted over offsets of +/-1024 slope units. It agrees with the
+unquantized array response within 0.5%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Axis
+     - ``g`` (Q15 error per slope unit)
+   * - Azimuth
+     - 7.9
+   * - Elevation
+     - 3.8
+
+Both axes share ``KP`` and ``KI``, so the azimuth slope bounds the gains:
+the loop is stable for ``0 < KP < 8270`` and ``0 < KI < 16540 - 2 * KP``.
+The recommended gains are ``KP = 4096`` and ``KI = 1024``. In azimuth
+(``a = 0.99``, ``b = 0.25``) the roots are 0.75 and 0.02, with no
+overshoot. In elevation (``a = 0.48``, ``b = 0.12``) they are a complex
+pair of magnitude 0.73 with a damping ratio of about 0.8. The loop stays
+stable until the slope grows to about 1.8 times its measured value, which
+leaves room for a tapered array or a wider beam spacing, both of which
+steepen the discriminator. At lock the sum's magnitude is about 0.42 of a
+single beam at its own direction, since each beam is half a spacing off
+the target, and the four beams add in phase.
 
 
 Clocking
