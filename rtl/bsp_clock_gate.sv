@@ -1,0 +1,15 @@
+module bsp_clock_gate import bsp_pkg::*; (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gclk
+);
+
+  sg13g2_slgcp_1 u_cell (
+    .GATE(enable),
+    .SCE(test_enable),
+    .CLK(clk),
+    .GCLK(gclk)
+  );
+
+endmodule

@@ -1,0 +1,21 @@
+module bsp_reset_sync import bsp_pkg::*; (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  output logic rst_sync_n
+);
+
+  logic [1:0] stage;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage <= 2'b00;
+    end else begin
+      stage <= {stage[0], 1'b1};
+    end
+  end
+
+  // test mode hands rst_n straight to the resets
+  assign rst_sync_n = test_mode ? rst_n : stage[1];
+
+endmodule
