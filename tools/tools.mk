@@ -1,0 +1,25 @@
+# synthesis: gatesyn, router: laypnr, simulator: poppy, equivalence: eqcheck
+SYNTH   ?= gatesyn
+PNR     ?= laypnr
+SIM     ?= poppy
+EQUIV   ?= eqcheck
+THREADS ?= 4
+
+# synthesis, by script; the script takes its inputs from SYNTH_* in the environment
+SYNTH_RUN = $(SYNTH) tools/synth.tcl
+
+# equivalence reference from the RTL; $(1) top, $(2) output, $(3) removed ports, $(4) libraries, $(5) sources
+EQUIV_REF = $(SYNTH) ref --top $(1) --threads $(THREADS) \
+	$(foreach lib,$(4),--lib $(lib)) \
+	$(foreach port,$(3),--remove-port $(port)) \
+	--findings $(2).findings -o $(2) $(5)
+
+# equivalence check by job file, which holds the budget and the thread count
+EQUIV_JOB = python3 tools/eqcheck_job.py
+EQUIV_RUN = $(EQUIV) --config
+
+# the router: one stage script a call, the design and settings in the environment
+PNR_RUN = $(PNR) -threads $(THREADS) -no_splash -exit
+
+# simulation of a file list
+SIM_RUN = $(SIM) sim
