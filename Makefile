@@ -1,0 +1,108 @@
+include tools/tools.mk
+include flow/bsp_beamformer.mk
+
+# the build folder may be a link into a cache that is not there yet
+$(shell test -L build && mkdir -p "$$(readlink build)")
+
+PDK_ROOT  ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+export THREADS
+
+SRAM_DIR      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_2P       := RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAM_1P       := RM_IHPSG13_1P_256x64_c2_bm_bist
+STD_SLOW_LIB  := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export SC_LEF   := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+
+# the stdcell Liberty first, since it sets the units, and the memory's last
+BF_SLOW_LIBS  := $(STD_SLOW_LIB) $(SRAM_DIR)/lib/$(SRAM_2P)_slow_1p08V_125C.lib
+TOP_SLOW_LIBS := $(STD_SLOW_LIB) $(SRAM_DIR)/lib/$(SRAM_1P)_slow_1p08V_125C.lib
+BF_LEFS       := $(TECH_LEF) $(SC_LEF) $(SRAM_DIR)/lef/$(SRAM_2P).lef
+
+# scan flops are left to the layout flow, which swaps every flop for its scan twin
+SYNTH_DONT_USE := sg13g2_sdf* sg13g2_sighold sg13g2_dfrbp_2
+SYNTH_USE      := sg13g2_slgcp_1
+
+# RTL file lists; the package first
+BF_RTL ?= rtl/bsp_pkg.sv rtl/bsp_sram_2p_256x32.sv $(sort $(wildcard rtl/bf_*.sv)) rtl/bsp_beamformer.sv
+TOP_RTL ?= $(BF_RTL) rtl/bsp_sram_1p_256x64.sv rtl/bsp_clamp.sv rtl/bsp_clock_gate.sv \
+	rtl/bsp_sync.sv rtl/bsp_reset_sync.sv $(sort $(wildcard rtl/top_*.sv rtl/acq_*.sv)) rtl/bsp_top.sv
+
+BF_DIR  := build/bsp_beamformer
+TOP_DIR := build/bsp_top
+BF_SDC  := constraints/bsp_beamformer.sdc
+TOP_SDC := constraints/bsp_top.sdc
+
+# router environment
+export SDC_FILE    = $(BF_SDC)
+export LIB_FILES   = $(BF_SLOW_LIBS)
+export LEF_FILES   = $(BF_LEFS)
+export RESULTS_DIR = $(BF_DIR)
+export REPORTS_DIR = $(BF_DIR)/reports
+
+.PHONY: all ci-flow eqcheck bf-synth bf-floorplan bf-pdn bf-place bf-check top-synth clean-bf
+
+all: ci-flow
+
+ci-flow: bf-check eqcheck
+
+# synthesis
+bf-synth: $(BF_DIR)/synth/bsp_beamformer.v
+
+$(BF_DIR)/synth/bsp_beamformer.v: $(BF_RTL) $(BF_SDC) tools/synth.tcl
+	@mkdir -p $(@D) $(BF_DIR)/logs
+	SYNTH_TOP=bsp_beamformer SYNTH_OUT=$@ SYNTH_STAGES=$(@D)/stages SYNTH_SDC=$(BF_SDC) \
+	SYNTH_LIBS="$(BF_SLOW_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_USE="$(SYNTH_USE)" SYNTH_RTL="$(BF_RTL)" \
+	$(SYNTH_RUN) > $(BF_DIR)/logs/1_synth.log 2>&1 || (tail -20 $(BF_DIR)/logs/1_synth.log; exit 1)
+	@tail -5 $(BF_DIR)/logs/1_synth.log
+
+top-synth: $(TOP_DIR)/synth/bsp_top.v
+
+$(TOP_DIR)/synth/bsp_top.v: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl
+	@mkdir -p $(@D) $(TOP_DIR)/logs
+	SYNTH_TOP=bsp_top SYNTH_OUT=$@ SYNTH_STAGES=$(@D)/stages SYNTH_SDC=$(TOP_SDC) \
+	SYNTH_LIBS="$(TOP_SLOW_LIBS) $(SRAM_DIR)/lib/$(SRAM_2P)_slow_1p08V_125C.lib" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_USE="$(SYNTH_USE)" SYNTH_RTL="$(TOP_RTL)" SYNTH_BLACKBOXES=bsp_beamformer \
+	$(SYNTH_RUN) > $(TOP_DIR)/logs/1_synth.log 2>&1 || (tail -20 $(TOP_DIR)/logs/1_synth.log; exit 1)
+
+# layout stages of the partition, each from the database of the one before
+bf-floorplan: $(BF_DIR)/2_floorplan.odb
+bf-pdn: $(BF_DIR)/3_pdn.odb
+bf-place: $(BF_DIR)/4_place.odb
+
+FLOW_COMMON := flow/bsp_beamformer.mk flow/load.tcl $(BF_SDC)
+
+$(BF_DIR)/2_floorplan.odb: $(BF_DIR)/synth/bsp_beamformer.v flow/floorplan.tcl flow/scan.tcl flow/make_tracks.tcl $(FLOW_COMMON)
+	@mkdir -p $(REPORTS_DIR) $(BF_DIR)/logs
+	NETLIST=$< $(PNR_RUN) -log $(BF_DIR)/logs/2_floorplan.log flow/floorplan.tcl > /dev/null
+
+$(BF_DIR)/3_pdn.odb: $(BF_DIR)/2_floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
+	$(PNR_RUN) -log $(BF_DIR)/logs/3_pdn.log flow/pdn.tcl > /dev/null
+
+$(BF_DIR)/4_place.odb: $(BF_DIR)/3_pdn.odb flow/place.tcl flow/scan.tcl $(FLOW_COMMON)
+	$(PNR_RUN) -log $(BF_DIR)/logs/4_place.log flow/place.tcl > /dev/null
+	@grep -A3 'worst setup' $(BF_DIR)/logs/4_place.log || true
+
+# floorplan and scan checks on the placed DEF
+bf-check: $(BF_DIR)/4_place.odb scripts/check_floorplan.py
+	python3 scripts/check_floorplan.py --def $(BF_DIR)/placed.def --settings flow/bsp_beamformer.mk \
+	    --lef $(SRAM_DIR)/lef/$(SRAM_2P).lef --lef $(SC_LEF)
+
+# equivalence of the placed, scan-stitched netlist with the RTL
+# The checker refuses paths through links, so it works in the real build folder.
+EQ_DIR = $(realpath $(BF_DIR))/equivalence
+
+eqcheck: $(BF_DIR)/4_place.odb
+	test -d "$(realpath $(BF_DIR))"
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	$(call EQUIV_REF,bsp_beamformer,$(EQ_DIR)/in/ref.v,scan_out,$(BF_SLOW_LIBS),$(BF_RTL)) \
+	    > $(BF_DIR)/logs/5_equivalence_ref.log 2>&1 || (tail -20 $(BF_DIR)/logs/5_equivalence_ref.log; exit 1)
+	cp -r $(BF_DIR)/synth/stages $(EQ_DIR)/in/st
+	$(EQUIV_JOB) --netlist $(BF_DIR)/4_place.v --out $(EQ_DIR) --top bsp_beamformer \
+	    --remove-port scan_out --constant scan_en=0 --clock clk --libs "$(BF_SLOW_LIBS)" --threads $(THREADS)
+	cd $(EQ_DIR) && $(EQUIV_RUN) job.yaml > log.txt 2>&1; status=$$?; tail -5 log.txt; exit $$status
+
+clean-bf:
+	rm -rf $(BF_DIR)/synth $(BF_DIR)/*.odb $(BF_DIR)/*.def $(BF_DIR)/*.v $(BF_DIR)/reports $(BF_DIR)/logs $(BF_DIR)/equivalence

@@ -1,0 +1,10 @@
+set sdc_period 7.407
+
+# mission mode with VDD_ACQ removed: scan shift and test mode are held off
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# The clamps stay engaged while the region is off, so its outputs are held at 0. Each clamp is an
+# sg13g2_and2_1 with the controller's enable on pin B.
+set clamps [get_cells -hierarchical -filter "ref_name == sg13g2_and2_1" *clamp*]
+set_case_analysis 0 [get_pins -of_objects $clamps -filter "lib_pin_name == B"]

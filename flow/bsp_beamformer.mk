@@ -1,0 +1,28 @@
+export DESIGN_NAME = bsp_beamformer
+export PLATFORM    = ihp-sg13g2
+
+# floorplan
+export CORE_UTILIZATION  = 52
+export CORE_ASPECT_RATIO = 0.5
+export CORE_MARGIN_X     = 15.36
+export CORE_MARGIN_Y     = 7.56
+export MACRO_PLACE_HALO  = 20 20
+export MIN_ROUTING_LAYER = Metal1
+export MAX_ROUTING_LAYER = Metal5
+export IO_PLACER_V       = Metal2
+export MAKE_TRACKS       = flow/make_tracks.tcl
+
+# north pins from west to east, by group
+export NORTH_PIN_GROUPS = samples:clk,rst_n,smp_*,wgt_swap configuration:part_id*,cfg_*,steer_*,wgt_ready beams:beam_* powers:pwr_* test:scan_en,test_mode,scan_in*,scan_out*
+
+# power grid
+export PDN_TCL = flow/pdn.tcl
+
+# scan
+export SCAN_CHAINS = 4
+
+# global placement
+export PLACE_DENSITY            = 0.60
+# Timing-driven placement is on: with the scan swap and stitch in odb it runs clean on this kit.
+export GPL_TIMING_DRIVEN        = 1
+export GPL_ROUTABILITY_DRIVEN   = 1

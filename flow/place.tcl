@@ -1,0 +1,44 @@
+source flow/load.tcl
+source flow/scan.tcl
+load_stage 3_pdn
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+proc place_globally {args} {
+    set options [list -density $::env(PLACE_DENSITY) -pad_left 0 -pad_right 0]
+    if {$::env(GPL_ROUTABILITY_DRIVEN)} {
+        lappend options -routability_driven
+    }
+    global_placement {*}$options {*}$args
+}
+
+# first placement, then chains by location
+place_globally
+stitch_scan_chains $::env(SCAN_CHAINS)
+save_stage 4_1_scan
+
+# placement with the chains
+if {$::env(GPL_TIMING_DRIVEN)} {
+    place_globally -incremental -timing_driven
+} else {
+    place_globally -incremental
+}
+
+# buffer trees for scan_en and the other wide nets, then legal places
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+# timing at the slow corner
+estimate_parasitics -placement
+puts "place: worst setup slack [format %.3f [sta::worst_slack -max]] ns"
+report_tns
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
+    > $::env(REPORTS_DIR)/4_place_setup.rpt
+report_checks -path_delay min -group_path_count 5 > $::env(REPORTS_DIR)/4_place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/4_place_electrical.rpt
+report_design_area
+
+save_stage 4_place
+write_def $::env(RESULTS_DIR)/placed.def
+write_verilog $::env(RESULTS_DIR)/4_place.v

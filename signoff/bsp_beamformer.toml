@@ -1,0 +1,28 @@
+include = "signoff/bsp_beamformer.limits.toml"
+design = "designs/bsp_beamformer.json"
+
+[files]
+synth = "build/bsp_beamformer/synth/bsp_beamformer.v"
+def = "build/bsp_beamformer/final/bsp_beamformer.def"
+gds = "build/bsp_beamformer/final/bsp_beamformer.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bsp_beamformer_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bsp_beamformer_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/bsp_beamformer_capture.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are substituted after the floorplan and stitched by location after global placement"
