@@ -23,3 +23,9 @@ PNR_RUN = $(PNR) -threads $(THREADS) -no_splash -exit
 
 # simulation of a file list
 SIM_RUN = $(SIM) sim
+
+# every tool of the flow must be on the path
+tools-present:
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
