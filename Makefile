@@ -106,3 +106,27 @@ eqcheck: $(BF_DIR)/4_place.odb
 
 clean-bf:
 	rm -rf $(BF_DIR)/synth $(BF_DIR)/*.odb $(BF_DIR)/*.def $(BF_DIR)/*.v $(BF_DIR)/reports $(BF_DIR)/logs $(BF_DIR)/equivalence
+
+# layout stages after placement, and the top
+include flow/bsp_beamformer_back.mk
+include flow/bsp_top.mk
+
+# continuous integration: function, the partition through placement, and early sign-off of both levels
+SIGNOFF ?= signoff
+CI_CHECKS ?= lock,design,bench
+
+.PHONY: ci model-check function early-bf early-top
+
+ci: model-check function ci-flow early-bf early-top
+
+model-check:
+	python3 model/test_model.py
+
+function:
+	$(SIGNOFF) run signoff/bsp_top.toml --only $(CI_CHECKS)
+
+early-bf: $(BF_DIR)/4_place.odb
+	$(SIGNOFF) run signoff/bsp_beamformer.toml --early $(BF_DIR)/placed.def
+
+early-top: $(TOP_DIR)/synth/bsp_top.v
+	$(SIGNOFF) run signoff/bsp_top.toml --early $(TOP_DIR)/synth/bsp_top.v

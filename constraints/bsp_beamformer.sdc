@@ -19,7 +19,7 @@ set_max_fanout 8 [current_design]
 
 # port environment
 set data_inputs [all_inputs -no_clocks]
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X $data_inputs
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # port budgets

@@ -11,18 +11,26 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/bsp_beamformer_func.sdc"]
+sdc = ["constraints/bsp_beamformer_func.sdc", "constraints/bsp_beamformer.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/bsp_beamformer_shift.sdc"]
+sdc = ["constraints/bsp_beamformer_shift.sdc", "constraints/bsp_beamformer.sdc"]
 
 [[mode]]
 name = "capture"
-sdc = ["constraints/bsp_beamformer_capture.sdc"]
+sdc = ["constraints/bsp_beamformer_capture.sdc", "constraints/bsp_beamformer.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are substituted after the floorplan and stitched by location after global placement"
+
+# Every partition port is registered on both sides, so each side keeps half of the period.
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "sg13g2_buf_2"
+load_ff = 20

@@ -21,19 +21,19 @@ lib = { slow = "build/bsp_beamformer/views/bsp_beamformer_slow.lib", typical = "
 
 [[mode]]
 name = "func"
-sdc = ["constraints/bsp_top_func.sdc"]
+sdc = ["constraints/bsp_top_func.sdc", "constraints/bsp_top.sdc"]
 
 [[mode]]
 name = "acq_off"
-sdc = ["constraints/bsp_top_acq_off.sdc"]
+sdc = ["constraints/bsp_top_acq_off.sdc", "constraints/bsp_top.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/bsp_top_shift.sdc"]
+sdc = ["constraints/bsp_top_shift.sdc", "constraints/bsp_top.sdc"]
 
 [[mode]]
 name = "capture"
-sdc = ["constraints/bsp_top_capture.sdc"]
+sdc = ["constraints/bsp_top_capture.sdc", "constraints/bsp_top.sdc"]
 
 [[crossing]]
 scheme = "reset"
@@ -51,3 +51,64 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are substituted after the floorplan and the top's own flops are stitched by location after global placement"
+
+# Ports that the locked limits leave out. Test and power-control pins take the sample port's budgets; in
+# scan shift the functional ports keep their functional budgets against the 40 ns period.
+[[timing.port]]
+name = "smp_*"
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "trk_*"
+modes = ["shift"]
+output_ns = [0.0, 3.7]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "rpt_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.7]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "test_mode"
+input_ns = [0.0, 3.3]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "acq_clamp"
+output_ns = [0.0, 3.7]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# Asynchronous inputs: their bound is a set_max_delay to the synchronizer, and the input delay is 0.
+[[timing.port]]
+name = "acq_pwr_on"
+input_ns = [0.0, 0.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "clk"
+driver = "sg13g2_buf_2"
+load_ff = 20
