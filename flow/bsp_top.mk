@@ -1,0 +1,82 @@
+# partition views, from the partition's view target; a stand-in folder can be given on the command line
+TOP_PARTITION_VIEWS ?= $(BF_DIR)/views
+
+TOP_LEFS := $(TECH_LEF) $(SC_LEF) $(SRAM_DIR)/lef/$(SRAM_1P).lef $(TOP_PARTITION_VIEWS)/bsp_beamformer.lef
+TOP_LIBS := $(TOP_SLOW_LIBS) $(TOP_PARTITION_VIEWS)/bsp_beamformer_slow.lib
+
+# floorplan
+TOP_CORE_UTILIZATION  = 53
+TOP_CORE_ASPECT_RATIO = 0.5
+TOP_CORE_MARGIN_X     = 30.24
+TOP_CORE_MARGIN_Y     = 30.24
+TOP_CHANNEL_X         = 24.96
+TOP_CHANNEL_Y         = 22.68
+TOP_WEST_COLUMN       = 80.64
+TOP_MACRO_HALO        = 10.08 7.56
+TOP_REGION            = u_acq
+TOP_REGION_UTILIZATION = 50
+TOP_REGION_MARGIN     = 10.08
+TOP_BOUNDARY_CELLS    = bsp_clamp bsp_clock_gate
+TOP_MIN_ROUTING_LAYER = Metal1
+TOP_MAX_ROUTING_LAYER = TopMetal1
+TOP_PIN_LAYER         = Metal3
+TOP_PIN_PITCH         = 2.52
+
+# west pins from south to north, east pins from south to north
+TOP_WEST_PINS = clk rst_n smp_valid smp_cfg smp_first smp_last smp_data* acq_pwr_on acq_clamp scan_en test_mode scan_in* scan_out*
+TOP_EAST_PINS = trk_valid trk_data* rpt_ready rpt_valid rpt_last rpt_data*
+
+# power grid
+TOP_STRAP_WIDTH    = 2.2
+TOP_BUS_WIDTH      = 10.0
+TOP_BUS_PITCH      = 60.48
+TOP_TAPS           = VDD:3 VSS:3 VDD_ACQ:4
+TOP_TAP_LENGTH     = 10.0
+TOP_VIA_PITCH      = 4.8
+
+# scan: chains 0 to 3 pass the partitions, 6 and 7 lie in the region
+TOP_SCAN_CHAINS        = 8
+TOP_ALWAYS_ON_CHAINS   = 0 1 2 3 4 5
+TOP_REGION_CHAINS      = 6 7
+TOP_SYNCHRONIZERS      = bsp_sync:meta:q bsp_reset_sync:stage[0]:stage[1]
+
+# global placement
+TOP_PLACE_DENSITY          = 0.62
+TOP_GPL_TIMING_DRIVEN      = 1
+TOP_GPL_ROUTABILITY_DRIVEN = 1
+
+TOP_SETTINGS := $(filter-out TOP_PARTITION_VIEWS TOP_DIR TOP_SDC TOP_RTL TOP_SLOW_LIBS TOP_LEFS TOP_LIBS,$(filter TOP_%,$(.VARIABLES)))
+TOP_ENV = DESIGN_NAME=bsp_top RESULTS_DIR=$(TOP_DIR) REPORTS_DIR=$(TOP_DIR)/reports SDC_FILE=$(TOP_SDC) \
+	LIB_FILES="$(TOP_LIBS)" LEF_FILES="$(TOP_LEFS)" MAKE_TRACKS=flow/make_tracks.tcl \
+	$(foreach setting,$(sort $(TOP_SETTINGS)),$(setting)="$($(setting))")
+
+TOP_FLOW_COMMON := flow/bsp_top.mk flow/load.tcl flow/scan.tcl flow/top_scan.tcl $(TOP_SDC)
+
+.PHONY: top-floorplan top-pdn top-place top-check clean-top
+
+top-floorplan: $(TOP_DIR)/2_floorplan.odb
+top-pdn: $(TOP_DIR)/3_pdn.odb
+top-place: $(TOP_DIR)/4_place.odb
+
+$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/synth/bsp_top.v $(TOP_PARTITION_VIEWS)/bsp_beamformer.lef $(TOP_PARTITION_VIEWS)/bsp_beamformer_slow.lib \
+		flow/top_floorplan.tcl flow/make_tracks.tcl $(TOP_FLOW_COMMON)
+	@mkdir -p $(TOP_DIR)/reports $(TOP_DIR)/logs
+	$(TOP_ENV) NETLIST=$< $(PNR_RUN) -log $(TOP_DIR)/logs/2_floorplan.log flow/top_floorplan.tcl > /dev/null
+	@grep '^floorplan:' $(TOP_DIR)/logs/2_floorplan.log
+
+$(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/2_floorplan.odb flow/top_pdn.tcl $(TOP_FLOW_COMMON)
+	$(TOP_ENV) $(PNR_RUN) -log $(TOP_DIR)/logs/3_pdn.log flow/top_pdn.tcl > /dev/null
+	@grep '^pdn:' $(TOP_DIR)/logs/3_pdn.log
+
+$(TOP_DIR)/4_place.odb: $(TOP_DIR)/3_pdn.odb flow/top_place.tcl $(TOP_FLOW_COMMON)
+	$(TOP_ENV) $(PNR_RUN) -log $(TOP_DIR)/logs/4_place.log flow/top_place.tcl > /dev/null
+	@grep -E '^(scan|place):' $(TOP_DIR)/logs/4_place.log
+
+# floorplan, grid and scan checks on the placed DEF
+top-check: $(TOP_DIR)/4_place.odb scripts/check_top_floorplan.py
+	python3 scripts/check_top_floorplan.py --def $(TOP_DIR)/placed.def --settings flow/bsp_top.mk \
+	    --lef $(SRAM_DIR)/lef/$(SRAM_1P).lef --lef $(SC_LEF) --lef $(TOP_PARTITION_VIEWS)/bsp_beamformer.lef \
+	    --rtl rtl/bsp_top.sv
+
+clean-top:
+	rm -rf $(TOP_DIR)/*.odb $(TOP_DIR)/*.def $(TOP_DIR)/*.v $(TOP_DIR)/reports $(TOP_DIR)/logs/[2-9]_*

@@ -1,0 +1,314 @@
+source flow/load.tcl
+source flow/scan.tcl
+source flow/top_scan.tcl
+load_stage 2_floorplan
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set region_name $::env(TOP_REGION)
+set region [$block findRegion $region_name]
+set region_box [lindex [$region getBoundaries] 0]
+
+# supplies: the region's rules first, so that its cells and memories take VDD_ACQ
+add_global_connection -net VDD_ACQ -region $region_name -pin_pattern {^VDD$} -power
+add_global_connection -net VDD_ACQ -region $region_name -pin_pattern {^VDD!$}
+add_global_connection -net VDD_ACQ -region $region_name -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+set_voltage_domain -region $region_name -power VDD_ACQ -ground VSS
+
+# top logic: Metal1 rails, Metal4 and Metal5 straps; the partitions and the region cut them
+set bus_pitch $::env(TOP_BUS_PITCH)
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer Metal4 -width 1.84 -pitch 60.48 -offset 15.12
+add_pdn_stripe -grid core -layer Metal5 -width $::env(TOP_STRAP_WIDTH) -pitch $bus_pitch -offset [expr {$bus_pitch / 4}]
+add_pdn_connect -grid core -layers {Metal1 Metal4}
+add_pdn_connect -grid core -layers {Metal4 Metal5}
+
+# region: own rails and TopMetal1 straps on VDD_ACQ and VSS
+define_pdn_grid -name region -voltage_domains $region_name
+add_pdn_stripe -grid region -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid region -layer TopMetal1 -width $::env(TOP_STRAP_WIDTH) -pitch 75.6 -offset 13.6
+add_pdn_connect -grid region -layers {Metal1 TopMetal1}
+
+pdngen
+
+# shapes of a supply net on one layer, as {x1 y1 x2 y2} in dbu
+proc supply_shapes {net_name layer_name} {
+    set shapes {}
+    foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq $layer_name} {
+                lappend shapes [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+            }
+        }
+    }
+    return $shapes
+}
+
+proc draw {net_name layer_name box} {
+    set net [[ord::get_db_block] findNet $net_name]
+    set swire [odb::dbSWire_create $net ROUTED]
+    odb::dbSBox_create $swire [[ord::get_db_tech] findLayer $layer_name] {*}$box STRIPE
+}
+
+# single vias at the via pitch along the overlap of two boxes
+proc stitch {net_name via_name a b} {
+    set x1 [expr {max([lindex $a 0], [lindex $b 0])}]
+    set y1 [expr {max([lindex $a 1], [lindex $b 1])}]
+    set x2 [expr {min([lindex $a 2], [lindex $b 2])}]
+    set y2 [expr {min([lindex $a 3], [lindex $b 3])}]
+    if {$x2 <= $x1 || $y2 <= $y1} {
+        return 0
+    }
+    set via [[ord::get_db_tech] findVia $via_name]
+    set swire [odb::dbSWire_create [[ord::get_db_block] findNet $net_name] ROUTED]
+    set pitch [dbu $::env(TOP_VIA_PITCH)]
+    set edge [dbu 1.0]
+    set count 0
+    if {$x2 - $x1 >= $y2 - $y1} {
+        set y [expr {($y1 + $y2) / 2 / 5 * 5}]
+        for {set x [expr {$x1 + $edge}]} {$x <= $x2 - $edge} {incr x $pitch} {
+            odb::dbSBox_create $swire $via [expr {$x / 5 * 5}] $y STRIPE
+            incr count
+        }
+    } else {
+        set x [expr {($x1 + $x2) / 2 / 5 * 5}]
+        for {set y [expr {$y1 + $edge}]} {$y <= $y2 - $edge} {incr y $pitch} {
+            odb::dbSBox_create $swire $via $x [expr {$y / 5 * 5}] STRIPE
+            incr count
+        }
+    }
+    return $count
+}
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set partitions [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+    [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "bsp_beamformer" ? $inst : [continue]}}]]
+set array_y1 [tcl::mathfunc::min {*}[lmap inst $partitions {[$inst getBBox] yMin}]]
+set array_y2 [tcl::mathfunc::max {*}[lmap inst $partitions {[$inst getBBox] yMax}]]
+set clearance [dbu 10.0]
+
+# east-west TopMetal1 buses over the Metal5 straps of the strips, short of the region
+set bus_half [expr {[dbu $::env(TOP_BUS_WIDTH)] / 2}]
+set buses {}
+foreach net {VDD VSS} {
+    foreach shape [supply_shapes $net Metal5] {
+        lassign $shape x1 y1 x2 y2
+        set y [expr {($y1 + $y2) / 2}]
+        set south [expr {$y + $bus_half + $clearance < $array_y1}]
+        set north [expr {$y - $bus_half - $clearance > $array_y2}]
+        if {!$south && !$north} {
+            continue
+        }
+        if {$y + $bus_half + $clearance > [$region_box yMin]} {
+            set x2 [expr {min($x2, [$region_box xMin] - $clearance)}]
+        }
+        if {$x2 - $x1 < [dbu 100]} {
+            continue
+        }
+        set bus [list $x1 [expr {$y - $bus_half}] $x2 [expr {$y + $bus_half}]]
+        draw $net TopMetal1 $bus
+        stitch $net TopVia1EWNS [list $x1 $y1 $x2 $y2] $bus
+        lappend buses [list $net $bus]
+    }
+}
+
+# north-south TopMetal2 straps over the partitions' TopMetal1 straps, die edge to die edge, joined to
+# the straps along their overlap and to the buses where they cross
+proc pin_shapes {inst mterm_name layer_name} {
+    set transform [$inst getTransform]
+    set shapes {}
+    foreach mpin [[[$inst getMaster] findMTerm $mterm_name] getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[[$box getTechLayer] getName] eq $layer_name} {
+                set rect [$box getBox]
+                $transform apply $rect
+                lappend shapes [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+            }
+        }
+    }
+    return $shapes
+}
+
+set half_strap [expr {[dbu $::env(TOP_STRAP_WIDTH)] / 2}]
+set straps [dict create VDD {} VSS {}]
+set partition_vias 0
+set bus_vias 0
+foreach net {VDD VSS} {
+    set columns [dict create]
+    foreach inst $partitions {
+        foreach shape [pin_shapes $inst $net TopMetal1] {
+            dict lappend columns [expr {([lindex $shape 0] + [lindex $shape 2]) / 2}] $shape
+        }
+    }
+    foreach x [lsort -integer [dict keys $columns]] {
+        set strap [list [expr {$x - $half_strap}] [$die yMin] [expr {$x + $half_strap}] [$die yMax]]
+        draw $net TopMetal2 $strap
+        foreach shape [dict get $columns $x] {
+            incr partition_vias [stitch $net TopVia2EWNS $shape $strap]
+        }
+        foreach entry $buses {
+            lassign $entry bus_net bus
+            if {$bus_net eq $net} {
+                incr bus_vias [stitch $net TopVia2EWNS $bus $strap]
+            }
+        }
+        dict lappend straps $net $strap
+    }
+}
+puts "pdn: [llength $buses] TopMetal1 buses, [llength [dict get $straps VDD]] VDD and\
+    [llength [dict get $straps VSS]] VSS TopMetal2 straps, $partition_vias vias onto the partitions, $bus_vias onto the buses"
+
+# pdngen stops the region's TopMetal1 straps at the banks, so they are drawn again over the whole region
+set region_shapes {}
+foreach net {VDD_ACQ VSS} {
+    foreach shape [supply_shapes $net TopMetal1] {
+        lassign $shape x1 y1 x2 y2
+        if {$x1 >= [$region_box xMin] && $x2 <= [$region_box xMax] && $y1 >= [$region_box yMin]} {
+            dict set region_shapes $net $x1 [list $x1 [$region_box yMin] $x2 [$region_box yMax]]
+        }
+    }
+}
+dict for {net columns} $region_shapes {
+    dict for {x strap} $columns {
+        draw $net TopMetal1 $strap
+    }
+}
+
+# region's memories: Metal5 straps across their upright Metal4 supply pins, joined to the region's
+# TopMetal1 straps. pdngen builds no macro grid inside the region's domain, so they are drawn here.
+set bank_vias 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_256x64_c2_bm_bist"} {
+        continue
+    }
+    set pins [dict create VDD_ACQ {} VSS {}]
+    foreach {mterm net} {VDD! VDD_ACQ VDDARRAY! VDD_ACQ VSS! VSS} {
+        dict lappend pins $net {*}[pin_shapes $inst $mterm Metal4]
+    }
+    set box [$inst getBBox]
+    set index 0
+    for {set y [expr {[$box yMin] + [dbu 10.08]}]} {$y < [$box yMax] - [dbu 2]} {incr y [dbu 10.08]} {
+        set net [lindex {VDD_ACQ VSS} [expr {$index % 2}]]
+        set strap [list [$box xMin] [expr {$y - $half_strap}] [$box xMax] [expr {$y + $half_strap}]]
+        draw $net Metal5 $strap
+        foreach shape [dict get $pins $net] {
+            incr bank_vias [stitch $net Via4_XX $shape $strap]
+        }
+        foreach shape [supply_shapes $net TopMetal1] {
+            incr bank_vias [stitch $net TopVia1EWNS $shape $strap]
+        }
+        incr index
+    }
+}
+puts "pdn: $bank_vias vias join the banks' supply pins to the region's straps"
+
+# VDD_ACQ straps from the north edge over the region's own TopMetal1 straps
+lassign [split [lsearch -inline $::env(TOP_TAPS) VDD_ACQ:*] :] -> acq_taps
+set region_straps [lsort -integer -index 0 [supply_shapes VDD_ACQ TopMetal1]]
+if {[llength $region_straps] < $acq_taps} {
+    error "pdn: [llength $region_straps] VDD_ACQ straps in the region for $acq_taps taps"
+}
+set acq_straps {}
+for {set tap 0} {$tap < $acq_taps} {incr tap} {
+    set shape [lindex $region_straps [expr {int(($tap + 0.5) * [llength $region_straps] / $acq_taps)}]]
+    set x [expr {([lindex $shape 0] + [lindex $shape 2]) / 2}]
+    set strap [list [expr {$x - $half_strap}] [lindex $shape 1] [expr {$x + $half_strap}] [$die yMax]]
+    draw VDD_ACQ TopMetal2 $strap
+    stitch VDD_ACQ TopVia2EWNS $shape $strap
+    lappend acq_straps $strap
+}
+
+# The region's VSS rails stop short of the core's, so each region row gets a Metal1 bridge west to the
+# nearest core VSS rail end.
+set bridges 0
+set core_rails [supply_shapes VSS Metal1]
+foreach rail [supply_shapes VSS Metal1] {
+    lassign $rail x1 y1 x2 y2
+    if {$x1 < [$region_box xMin] || $y1 < [$region_box yMin] || $y2 > [$region_box yMax]} {
+        continue
+    }
+    set reach {}
+    foreach other $core_rails {
+        if {[lindex $other 1] == $y1 && [lindex $other 3] == $y2 && [lindex $other 2] <= $x1} {
+            lappend reach [lindex $other 2]
+        }
+    }
+    if {[llength $reach] && [tcl::mathfunc::max {*}$reach] < $x1} {
+        draw VSS Metal1 [list [expr {[tcl::mathfunc::max {*}$reach] - [dbu 1]}] $y1 [expr {$x1 + [dbu 1]}] $y2]
+        incr bridges
+    }
+}
+puts "pdn: $bridges Metal1 bridges join the region's VSS rails to the core's"
+
+# taps: pins on TopMetal2 at the north and south die edges
+proc add_tap {net_name strap edge} {
+    set block [ord::get_db_block]
+    set net [$block findNet $net_name]
+    set bterm [$block findBTerm $net_name]
+    if {$bterm eq "NULL"} {
+        set bterm [odb::dbBTerm_create $net $net_name]
+        $bterm setSigType [$net getSigType]
+        $bterm setIoType INOUT
+        $bterm setSpecial
+    }
+    set die [$block getDieArea]
+    set length [dbu $::env(TOP_TAP_LENGTH)]
+    lassign $strap x1 - x2 -
+    if {$edge eq "north"} {
+        set box [list $x1 [expr {[$die yMax] - $length}] $x2 [$die yMax]]
+    } else {
+        set box [list $x1 [$die yMin] $x2 [expr {[$die yMin] + $length}]]
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer TopMetal2] {*}$box
+    $bpin setPlacementStatus FIRM
+    puts [format "pdn: tap %s on the %s edge at x = %.2f um" $net_name $edge [microns [expr {($x1 + $x2) / 2}]]]
+}
+
+foreach net {VDD VSS} {
+    lassign [split [lsearch -inline $::env(TOP_TAPS) $net:*] :] -> taps
+    set candidates [dict get $straps $net]
+    for {set tap 0} {$tap < $taps} {incr tap} {
+        set strap [lindex $candidates [expr {int(($tap + 0.5) * [llength $candidates] / $taps)}]]
+        add_tap $net $strap north
+        add_tap $net $strap south
+    }
+}
+foreach strap $acq_straps {
+    add_tap VDD_ACQ $strap north
+}
+
+# every cell of the region on VDD_ACQ, every other on VDD
+set counts [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "POWER"} {
+            continue
+        }
+        set net [$iterm getNet]
+        set net_name [expr {$net eq "NULL" ? "none" : [$net getName]}]
+        set domain [expr {[in_region $inst] ? "region" : "top"}]
+        dict incr counts "$domain $net_name"
+    }
+}
+dict for {key count} $counts {
+    puts "pdn: $count supply pins of $key cells on [lindex $key 1]"
+}
+if {[dict exists $counts "region VDD"] || [dict exists $counts "top VDD_ACQ"] || [dict exists $counts "region none"] \
+        || [dict exists $counts "top none"]} {
+    error "pdn: supply pins on the wrong net or on none"
+}
+
+foreach net {VDD VSS VDD_ACQ} {
+    check_power_grid -net $net
+}
+
+save_stage 3_pdn
