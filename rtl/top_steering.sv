@@ -56,6 +56,7 @@ module top_steering import bsp_pkg::*; (
 
   typedef struct packed {
     logic [1:0] kind;
+    logic [3:0] issue;
     logic [2:0] step;
     logic [2:0] steps_m1;
     logic [7:0] dwell;
@@ -87,6 +88,8 @@ module top_steering import bsp_pkg::*; (
   logic        step_issue;
   page_tag_t   issue_tag;
   logic        first_use;
+  logic [3:0]  issue_count;
+  logic [3:0]  last_scan_issue;
 
   // wgt_ready of every partition, one register each
   always_ff @(posedge clk or negedge rst_n) begin
@@ -111,7 +114,9 @@ module top_steering import bsp_pkg::*; (
 
   // steering sources, commands first
   assign ho_take = ho_seen & (state == SCAN) & ~ctrl_write;
-  assign step_take = swap_sent & (active.kind == SCAN) & (state == SCAN) & ~ctrl_write & ~ho_take;
+  // only the page of the last issued step advances the scan, so a restarted scan ignores older pages
+  assign step_take = swap_sent & (active.kind == SCAN) & (active.issue == last_scan_issue) & (state == SCAN)
+                   & ~ctrl_write & ~ho_take;
   assign loop_take = update_valid & (state == TRACK) & ~ctrl_write;
 
   // scan step slopes
@@ -144,6 +149,7 @@ module top_steering import bsp_pkg::*; (
     steer_az_next = scan_az_step;
     steer_el_next = scan_el_step;
     issue_tag.kind = TRACK;
+    issue_tag.issue = issue_count;
     issue_tag.step = step_index;
     issue_tag.steps_m1 = scan_steps;
     issue_tag.dwell = (dwell < DWELL_FLOOR) ? DWELL_FLOOR : dwell;
@@ -190,6 +196,8 @@ module top_steering import bsp_pkg::*; (
       steer_el <= '0;
       swap_sent <= 1'b0;
       swapped <= 1'b0;
+      issue_count <= '0;
+      last_scan_issue <= '0;
     end else begin
       state <= state_next;
       swap_sent <= wgt_swap;
@@ -197,8 +205,12 @@ module top_steering import bsp_pkg::*; (
         steer_az <= steer_az_next;
         steer_el <= steer_el_next;
       end
+      if (steer_valid) begin
+        issue_count <= issue_count + 4'd1;
+      end
       if (step_issue) begin
         scan_step <= step_index;
+        last_scan_issue <= issue_count;
       end
       if (wgt_swap) begin
         swapped <= 1'b1;
