@@ -1,0 +1,51 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. Slacks are
+at the slow corner (slow_1p08V_125C) with 5% derates and 0.22 ns setup
+uncertainty, from the flow's own timing unless the record says
+sign-off. Area is the standard-cell area reported by the router.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - :doc:`r001_partition_first_placement`
+     - bsp_beamformer
+     - a22f9d8
+     - global placement
+     - +0.556
+     - 0
+     - -0.62 (ideal clocks)
+     - not routed
+     - not routed
+     - 0.48 mm2 of cells at synthesis
+   * - :doc:`r002_mac_units`
+     - bsp_beamformer
+     - 50c106b
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - see record
+   * - :doc:`r003_top_first_placement`
+     - bsp_top
+     - 8c40038
+     - global placement
+     - -6.27
+     - -11078
+     - not judged
+     - not routed
+     - not routed
+     - 350,649 of cells with scan
