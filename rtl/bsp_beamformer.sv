@@ -160,9 +160,9 @@ module bsp_beamformer
     .read_data  (read_data[1])
   );
 
-  // port a writes the shadow page only
+  // port a writes the shadow page only; the page bit is known from the first reset on
   always_ff @(posedge clk) begin
-    if (write_en && read_en) begin
+    if (reset_n_q && write_en && read_en) begin
       assert (write_addr[7] != read_addr[7]);
     end
   end
