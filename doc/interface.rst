@@ -10,7 +10,7 @@ they are called signed, and ``>>>`` is an arithmetic shift right (floor
 division by a power of two).
 
 Names used below: ``U`` is ``MAC_UNITS`` of the package ``bsp_pkg``
-(4 as built, 2 legal), ``SL = 16/U`` is the number of slots per channel,
+(2 as built, 4 legal), ``SL = 16/U`` is the number of slots per channel,
 and ``t0`` is the rising edge of ``clk`` at which the top's input register
 captures the last channel word of a vector. Edges are counted from ``t0``.
 
@@ -132,7 +132,7 @@ Sample port
 
 A vector is 32 sample words, channel 0 marked by ``smp_first`` and
 channel 31 by ``smp_last``, with ``smp_cfg`` low. Sample words must be at
-least ``SL`` cycles apart (4 as built). Configuration words may occupy any
+least ``SL`` cycles apart (8 as built). Configuration words may occupy any
 other cycle, also between the words of a vector, and never delay a sample.
 
 A word is taken when ``smp_valid`` is high at a rising edge. The receiver
@@ -204,7 +204,7 @@ Tracked stream
 
 Every complete vector gives one tracked sample, whatever the steering
 state. ``trk_valid`` is high in the cycle that follows edge
-``t0 + 9 + SL`` (13 as built), and for that cycle only. The cluster is
+``t0 + 9 + SL`` (17 as built), and for that cycle only. The cluster is
 the 2 x 2 group of beams whose origin ``(cx, cy)`` is held in ``ORIGIN``:
 
 .. list-table::
@@ -602,7 +602,8 @@ the top, at the edge after its input register captures it.
      - 15:0
      - 0
      - Peak reports dropped (15:8) and frames searched (7:0), both modulo 256,
-       from the region; 0 while the clamps are engaged
+       from the region; 0 while the clamps are engaged. A frame counts from
+       the edge at which its report is requested.
 
 A write to ``ORIGIN`` with ``cx`` or ``cy`` of 7 stores 6. Unused bits
 read as 0. ``DMIN`` is 2 at U = 4 and 1 at U = 2.
@@ -657,7 +658,9 @@ Scan step ``k`` (0 to ``S - 1``) is steered to
    el = SCAN_EL + (k div 4) * SCAN_DEL    (modulo 2**16)
 
 Step ``k + 1`` is issued one cycle after the swap of step ``k``'s page
-leaves the distribution register, and after step ``S - 1`` the next frame
+leaves the distribution register, provided that step ``k`` is the scan
+step issued last (so that a page superseded by a new ``CTRL`` command
+never advances the scan), and after step ``S - 1`` the next frame
 starts with step 0, taking ``S`` and ``D`` anew. A step's page stays in
 use until it has formed ``D`` complete vectors and the next page is
 ready. Powers of the first ``D`` complete vectors of a step are
@@ -697,7 +700,9 @@ and ``del`` of that vector's tracked sample, for each axis
    steer = (steer - delta) mod 2**16
 
 The new steering is issued as a track page at edge ``t0 + 64`` of that
-vector, where the steering control's state must still be track. ``ERR_AZ`` and ``ERR_EL`` take ``e``. A positive azimuth error
+vector, where the steering control's state must still be track. A
+command or a handover at any edge from ``t0 + 1`` to ``t0 + 64`` cancels
+the update. ``ERR_AZ`` and ``ERR_EL`` take ``e``. A positive azimuth error
 means the target lies west of the cluster's centre, and a positive
 elevation error north of it, so both reduce the slope. The stable range
 of the gains is given in the specification.
@@ -712,7 +717,7 @@ origin is ``(min(gx, 6), min(gy, 6))`` and the steering is that of step
 ``k``, with the scan registers as they are at the handover. The
 handover's track page is issued at edge
 ``t0 + 32 + 15 * 32/U + 32 * S`` of the frame's last vector
-(``t0 + 152 + 32 * S`` as built). A scan page that is being built or waits for
+(``t0 + 272 + 32 * S`` as built). A scan page that is being built or waits for
 its swap at the handover is swapped in at the first vector after it is
 ready, and the handover page follows. The filter does not advance on
 the scan page.
@@ -867,7 +872,7 @@ register captures the last channel (``a = t0 + 2``):
    * - ``beam_valid`` with slot ``s``
      - ``a + 5 + s``
    * - ``pwr_valid`` with beam ``k``
-     - ``a + 10 + k * 32/U`` (``a + 10 + 8k`` as built)
+     - ``a + 10 + k * 32/U`` (``a + 10 + 16k`` as built)
    * - ``wgt_ready`` rising
      - ``g + 130``, where ``g`` is the edge at which a rebuild starts
 

@@ -21,7 +21,7 @@ A vector is the 32 channel samples of one snapshot. Samples arrive
 channel-serial on the west edge, at most one every ``SL = 16/U`` cycles,
 where ``U`` is ``MAC_UNITS`` in the package ``bsp_pkg``. Configuration
 words share the port. A vector takes ``32 * SL = 512/U`` cycles at full
-rate, 128 as built.
+rate, 256 as built.
 
 The top registers each word at its west pins, checks the vector's
 framing, takes configuration words into its register file, and sends
@@ -109,8 +109,8 @@ top's input register captures a vector's last channel.
      - top
 
 The last beam output register is loaded at ``6 + SL`` and the tracked
-sample leaves at ``9 + SL``: 13 cycles at U = 4 against the 15 allowed
-(``11 + 16/U``), and 17 against 19 at U = 2. The sum and differences are
+sample leaves at ``9 + SL``: 17 cycles at U = 2 against the 19 allowed
+(``11 + 16/U``), and 13 against 15 at U = 4. The sum and differences are
 formed between the last cluster capture and the output register. The two
 spare cycles are kept for a second multiplier stage or a further
 repeater, should placement need one, and the testbench measures the
@@ -159,7 +159,7 @@ Memories
 A page holds 16 beams x 32 channels = 512 weights of 16 bits. The active
 and shadow pages together fill both weight memories (2 x 256 words of 32
 bits). The address bit 7 is the page. Port B reads the active page, one
-word per cycle at U = 4 (one every two cycles at U = 2), and port A
+word every two cycles at U = 2 (one per cycle at U = 4), and port A
 writes the shadow page, two words per cycle across the two memories, so
 that a rebuild writes 512 weights in 128 cycles. The two ports always
 differ in the page bit and never meet on one address. ``A_DLY`` and
@@ -210,19 +210,30 @@ The steering events are timed as follows (top edges).
    * - A command written to ``CTRL`` is issued
      - one edge after the data word leaves the distribution register
    * - A handover's track page is issued
-     - ``t0 + 152 + 32 * S`` of the frame's last vector
+     - ``t0 + 32 + 15 * 32/U + 32 * S`` of the frame's last vector
+       (``t0 + 272 + 32 * S`` as built)
    * - The region receives the powers of beam ``k``
-     - ``t0 + 14 + 8k``
+     - ``t0 + 14 + k * 32/U`` (``t0 + 14 + 16k`` as built)
 
-At U = 4 and full rate, vector ``n + 1`` starts at ``t0 + 4`` and each
-further vector 128 cycles later. In steady tracking the update of vector
-``n`` is ready at ``t0 + 197`` and is swapped in with vector ``n + 3``.
-The worst case finds a rebuild that started at ``t0 + 4``. It ends at
-``t0 + 134`` and is swapped in with vector ``n + 3`` (channel 0 at
-``t0 + 260``). The held update then starts at ``t0 + 263``, is seen ready
-at ``t0 + 394`` and is swapped in with vector ``n + 5`` (channel 0 at
-``t0 + 516``). New weights are therefore in use by the sixth vector after
-the one that produced the error, as required, with one vector to spare.
+A command or handover at any edge from ``t0 + 1`` to ``t0 + 64`` cancels
+the loop filter update of that vector, and a scan step advances the scan
+only if it is the step issued last.
+
+At U = 2 and full rate, vector ``n + 1`` starts at ``t0 + 8`` and each
+further vector 256 cycles later. In steady tracking the update of vector
+``n`` is seen ready at ``t0 + 197`` and is swapped in with vector
+``n + 2``, whose channel 0 leaves the distribution register at
+``t0 + 265``. The worst case finds a rebuild that started at ``t0 + 4``.
+It ends at ``t0 + 134`` and is swapped in with vector ``n + 2``. The held
+update then starts at ``t0 + 267``, is seen ready at ``t0 + 398`` and is
+swapped in with vector ``n + 3`` (channel 0 at ``t0 + 521``).
+
+At U = 4 vectors are 128 cycles apart. Steady tracking swaps the update
+in with vector ``n + 3``, and the worst case, with the held update
+starting at ``t0 + 263`` and seen ready at ``t0 + 394``, with vector
+``n + 5`` (channel 0 at ``t0 + 516``). New weights are therefore in use
+by the sixth vector after the one that produced the error at either U,
+as required.
 
 Loop filter gains
 ~~~~~~~~~~~~~~~~~
@@ -499,6 +510,42 @@ Sizes
 
 The statement of work estimates 17,000 cells per partition, 15,000 of
 the top's own (4,500 of them switched) and about 83,000 placed cells in
-all. The locked limits plan twice each level's own estimate. The cell
-counts of the first synthesis, and the choice of ``MAC_UNITS`` that
-follows from them, are recorded in the section Measured sizes.
+all. The locked limits plan twice each level's own estimate.
+
+Measured sizes
+~~~~~~~~~~~~~~
+
+The first synthesis of each level with the slow Liberty and the
+technology LEF gave the counts below (partition at both legal values of
+``MAC_UNITS``; the top's own logic with the partitions as black boxes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - U = 4
+     - U = 2
+   * - partition
+     - 17,000
+     - 19,622
+     - 16,763
+   * - top, own logic
+     - 15,000
+     - 18,826
+     - about 18,800
+   * - all placed cells
+     - 83,000
+     - about 97,300
+     - about 85,900
+
+``MAC_UNITS`` is set to 2, which comes nearest the estimates: the
+partition is within 1.4% of its estimate and the whole design 3% over.
+Throughput and latency then stand at their accepted limits for U = 2: a
+vector every 256 cycles, one sample every 8 cycles, and the tracked
+sample 17 cycles after the last channel against the 19 allowed. The top's
+own logic is 25% over its estimate, of which the acquisition region is
+4,507 cells against 4,500 and the always-on part about 14,300 against
+10,500, mostly in the tracking unit, the report FIFO and the loop filter.
+The planned size of the top's own logic is therefore corrected to 19,000
+cells, still well under the 30,000 of the locked limit.

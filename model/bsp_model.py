@@ -435,10 +435,12 @@ class BspModel:
       at that edge are lost.
     - The scan successor is issued only for the swap of the scan page last
       issued, so a superseded step never advances the sequencer.
+    - A command or a handover at edge t0 + 1 or later cancels the loop
+      filter update of that vector.
     - The handover steering is computed from the SCAN_* registers at the
       handover edge, and THRESH_* are read at that edge.
-    - Powers enter the region at t0 + 14 + 8k for U = 4 and U = 2 alike, as
-      the partition's pwr_valid timing in the interface manual gives.
+    - Powers of beam k enter the region at t0 + 14 + k * 32/U, and the
+      handover is issued at t0 + 32 + 15 * 32/U + 32 * S.
     - A frame starts at the first complete vector of a step 0 page whose
       beam 0 power enters while the clamps are released. Scan pages are
       integrated in every steering state, so a frame that completes after a
@@ -461,6 +463,7 @@ class BspModel:
             raise ValueError("MAC_UNITS must be 2 or 4")
         self.mac_units = mac_units
         self.slots = 16 // mac_units
+        self.power_spacing = 32 // mac_units
         self.dwell_min = 2 if mac_units == 4 else 1
         self.cycle = 0
         self.weight_cache = {}
@@ -537,6 +540,7 @@ class BspModel:
         self.frame_dwell = self.dwell_min
         self.awaited_issue = None
         self.handover_request = None
+        self.last_restart = -1
 
         # tracking output
         self.trk_valid = 0
@@ -808,7 +812,7 @@ class BspModel:
             return
         if tag.kind == "scan":
             for beam in range(BEAMS):
-                self.events[t0 + 14 + 8 * beam].append(("power", (vector, beam)))
+                self.events[t0 + 14 + self.power_spacing * beam].append(("power", (vector, beam)))
         if tag.kind == "track" and vector.index == 1:
             self.events[t0 + 64].append(("filter", vector))
 
@@ -891,7 +895,7 @@ class BspModel:
             self.frame_bins[key] = integrate(self.frame_bins.get(key, 0), power, shift, first)
         if beam == BEAMS - 1 and tag.step == tag.steps - 1 and vector.index == tag.dwell:
             self.frame_open = False
-            when = vector.t0 + 152 + 32 * tag.steps
+            when = vector.t0 + 32 + 15 * self.power_spacing + 32 * tag.steps
             self.events[when].append(("search", (self.region_epoch, dict(self.frame_bins), tag.steps)))
 
     def _search_done(self, bins, steps):
@@ -950,6 +954,7 @@ class BspModel:
         update = next((vector for kind, vector in events if kind == "filter"), None)
 
         if command is not None:
+            self.last_restart = cycle
             self.waiting[STATUS] = True
             self._set_state(command)
             if command == SCAN:
@@ -958,6 +963,7 @@ class BspModel:
                 self.integ_az = self.integ_el = 0
                 self._issue_track(cycle, regs[ADDR_TRACK_AZ], regs[ADDR_TRACK_EL])
         elif handover is not None and self.state == SCAN:
+            self.last_restart = cycle
             step, gbeam = handover
             cx, cy = handover_origin(gbeam)
             self.regs[ADDR_ORIGIN] = (cy << 4) | cx
@@ -971,7 +977,7 @@ class BspModel:
                 self._issue_scan_step(cycle, successor.step + 1)
             else:
                 self._issue_scan_step(cycle, 0)
-        elif update is not None and self.state == TRACK:
+        elif update is not None and self.state == TRACK and self.last_restart <= update.t0:
             self.err_az, self.err_el = errors(update.fields)
             kp, ki = regs[ADDR_KP], regs[ADDR_KI]
             self.integ_az, _, az = loop_filter_step(self.err_az, self.integ_az, self.steer_az, kp, ki)

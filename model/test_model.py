@@ -222,7 +222,11 @@ def test_worst_case_page_protocol():
     n = model.filter_updates[1].vector
     t0 = ends[n]
     check("steady tracking swaps with n + 3", figures(model)["weight_update_vectors"] == 3)
-    for offset, expected_vectors in ((-2, 5), (-3, 4), (1, 5)):
+    # a command that reaches the distribution register after t0 cancels the update
+    bench, ends = tracking_bench(t0 + 1)
+    model = bench.run_to(ends[-1] + 80)
+    check("command after t0 cancels the update", all(u.vector != n for u in model.filter_updates))
+    for offset, expected_vectors in ((-2, 5), (-3, 4)):
         bench, ends = tracking_bench(t0 + offset)
         model = bench.run_to(ends[-1] + 80)
         update = next(u for u in model.filter_updates if u.vector == n)

@@ -1,7 +1,7 @@
 package bsp_pkg;
 
-  // mac units per partition, 4 as built (2 is also legal)
-  localparam int MAC_UNITS = 4;
+  // mac units per partition: 2 as built, 4 also legal
+  localparam int MAC_UNITS = 2;
   localparam int SLOTS = 16 / MAC_UNITS;
   localparam int SLOT_BITS = $clog2(SLOTS);
   localparam int BEAM_BITS = 32 * MAC_UNITS;
