@@ -64,7 +64,8 @@
       "+test=malformed",
       "+test=swap_offsets",
       "+test=scan_edges",
-      "+test=scan_restart"
+      "+test=scan_restart",
+      "+test=handover_waiting"
     ],
     "instance": "dut.u_beamformer_0"
   },

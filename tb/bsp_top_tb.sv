@@ -376,7 +376,7 @@ module bsp_top_tb;
       end
     end
     if (msg_length != 0) fail("report message left incomplete");
-    if (test == "workload" && handovers == 0) fail("no handover to track");
+    if ((test == "workload" || test == "handover_waiting") && handovers == 0) fail("no handover to track");
     if (test == "workload") print_figures();
     if (test == "track_step" || test == "track_rate") check_convergence();
     if (test == "backpressure") check_drops();

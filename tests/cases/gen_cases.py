@@ -950,6 +950,47 @@ def run_acq_power():
     return run
 
 
+def run_handover_waiting(threshold=None):
+    """Handover while the next frame's step 1 page is ready but not yet due (eight steps, dwell 16)."""
+    rng = np.random.default_rng(12)
+    run = Run("handover_waiting")
+    kp, ki = recommended_gains()
+    target_az, target_el = workload_target()
+
+    if threshold is None:
+        trial = run_handover_waiting(threshold=0xFFFFFFFF)
+        strongest = max(words[2] for words in trial.peak_reports())
+        threshold = strongest // 2
+
+    run.start()
+    run.idle(24)
+    configure_scan(run, steps=8, dwell=16, threshold=threshold)
+    run.write(KP, kp)
+    run.write(KI, ki)
+    run.write(CTRL, 1)
+    run.flush()
+
+    vectors = 8 * 16 + 16 if threshold != 0xFFFFFFFF else 8 * 16 + 4
+    for _ in range(vectors):
+        run.vector(plane_wave(target_az, target_el, 60, 2.0, rng))
+    if threshold == 0xFFFFFFFF:
+        return run
+
+    model = run.model
+    if 2 not in run.status_states():
+        raise SystemExit("handover_waiting: the model made no handover")
+    handover = next(update for update in model.steering if update.tag.kind == "track")
+    waiting = [swap for swap in model.swaps if swap.cycle > handover.cycle and swap.tag.kind == "scan"]
+    if not waiting:
+        raise SystemExit("handover_waiting: no scan page was waiting at the handover")
+    first_filter = model.filter_updates[0]
+    page_of = {vector.number: vector.tag for vector in model.vectors}
+    if page_of[first_filter.vector].issue != handover.tag.issue:
+        raise SystemExit("handover_waiting: the filter did not start from the handover page")
+    run.finish()
+    return run
+
+
 RUNS = {
     "workload": run_workload,
     "track_step": run_track_step,
@@ -962,6 +1003,7 @@ RUNS = {
     "swap_offsets": run_swap_offsets,
     "scan_edges": run_scan_edges,
     "scan_restart": run_scan_restart,
+    "handover_waiting": run_handover_waiting,
 }
 
 
