@@ -29,3 +29,9 @@ tools-present:
 	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do \
 	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
+
+
+# netlist checks (flow/checks.mk)
+
+# gate-level simulation with the kit's cell models and no timing; the root module follows, then a file list and plusargs
+SIM_NETLIST = $(SIM) sim -nospecify --threads $(THREADS) --build-threads $(THREADS) --top
