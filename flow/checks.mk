@@ -1,0 +1,76 @@
+# project checks beside sign-off, on the final netlists of both levels
+CHECKS_DIR := build/checks
+
+# the top's final netlist once it is routed, its placed one until then
+TOP_CHECK_NETLIST ?= $(firstword $(wildcard $(TOP_DIR)/final/bsp_top.v) $(TOP_DIR)/4_place.v)
+TOP_CHECK_DEF     ?= $(firstword $(wildcard $(TOP_DIR)/final/bsp_top.def) $(TOP_DIR)/4_place.def)
+BF_CHECK_NETLIST  ?= $(BF_DIR)/final/bsp_beamformer.v
+
+CHECK_ENV = SIM_NETLIST="$(SIM_NETLIST)" PDK_ROOT=$(PDK_ROOT)
+
+.PHONY: checks scan-shift-bf scan-shift-top xcheck-bf xcheck-top power-off-sim flat-timing level-figures
+
+checks: scan-shift-bf scan-shift-top xcheck-bf xcheck-top power-off-sim flat-timing level-figures
+
+# scan shift through every chain
+scan-shift-bf:
+	$(CHECK_ENV) python3 scripts/scan_shift.py --level bf --netlist $(BF_CHECK_NETLIST) --work $(CHECKS_DIR)/scan_bf
+
+scan-shift-top:
+	$(CHECK_ENV) python3 scripts/scan_shift.py --level top --netlist $(TOP_CHECK_NETLIST) \
+	    --partition $(BF_CHECK_NETLIST) --work $(CHECKS_DIR)/scan_top
+
+# reset from an unknown start
+xcheck-bf:
+	$(CHECK_ENV) python3 scripts/xcheck.py --level bf --netlist $(BF_CHECK_NETLIST) --work $(CHECKS_DIR)/xcheck_bf
+
+xcheck-top:
+	$(CHECK_ENV) python3 scripts/xcheck.py --level top --netlist $(TOP_CHECK_NETLIST) \
+	    --partition $(BF_CHECK_NETLIST) --work $(CHECKS_DIR)/xcheck_top
+
+# the acquisition region powered off and on under traffic
+power-off-sim:
+	$(CHECK_ENV) python3 scripts/power_off.py --netlist $(TOP_CHECK_NETLIST) --def $(TOP_CHECK_DEF) \
+	    --partition $(BF_CHECK_NETLIST) --work $(CHECKS_DIR)/power_off
+
+# flat timing of the top with the partitions' netlists, each corner and mode in a session of its own
+FLAT_DIR       := $(CHECKS_DIR)/flat
+FLAT_SLOW_LIBS := $(STD_SLOW_LIB) $(SRAM_DIR)/lib/$(SRAM_1P)_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM_2P)_slow_1p08V_125C.lib
+FLAT_FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM_1P)_fast_1p32V_m55C.lib \
+	$(SRAM_DIR)/lib/$(SRAM_2P)_fast_1p32V_m55C.lib
+FLAT_PARTITION_SPEF ?= $(BF_DIR)/views/bsp_beamformer.spef
+
+# the top's extraction once it is routed, a placement estimate until then, with the top's clock ideal
+TOP_CHECK_SPEF  ?= $(firstword $(wildcard $(TOP_DIR)/final/bsp_top.spef) $(FLAT_DIR)/bsp_top_placement.spef)
+FLAT_TOP_CLOCK  ?= $(if $(findstring /final/,$(TOP_CHECK_NETLIST)),propagated,ideal)
+
+FLAT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLAT_TOP_NETLIST=$(TOP_CHECK_NETLIST) FLAT_PARTITION_NETLIST=$(BF_CHECK_NETLIST) \
+	FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF) FLAT_TOP_SPEF=$(TOP_CHECK_SPEF) FLAT_TOP_CLOCK=$(FLAT_TOP_CLOCK)
+
+$(FLAT_DIR)/bsp_top_placement.spef: $(TOP_CHECK_DEF) flow/flat_timing.tcl
+	@mkdir -p $(@D)
+	$(FLAT_ENV) FLAT_STEP=parasitics FLAT_LEFS="$(TOP_LEFS)" FLAT_LIBS="$(TOP_LIBS)" FLAT_TOP_DEF=$(TOP_CHECK_DEF) \
+	    $(PNR_RUN) -log $(FLAT_DIR)/parasitics.log flow/flat_timing.tcl > /dev/null
+
+flat-timing: $(TOP_CHECK_SPEF)
+	@status=0; for corner in slow fast; do \
+	    if [ $$corner = slow ]; then libs="$(FLAT_SLOW_LIBS)"; else libs="$(FLAT_FAST_LIBS)"; fi; \
+	    for mode in $(TOP_MODES); do \
+	        log=$(FLAT_DIR)/$${corner}_$$mode.log; \
+	        $(FLAT_ENV) FLAT_STEP=timing FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_LIBS="$$libs" \
+	            $(PNR_RUN) -log $$log flow/flat_timing.tcl > /dev/null || status=1; \
+	        grep -q "^flat: $$corner $$mode \(pass\|FAIL\)" $$log || { echo "flat: $$corner $$mode did not finish, see $$log"; status=1; }; \
+	        grep '^flat: ' $$log | grep -v ' partitions '; \
+	    done; \
+	done; exit $$status
+
+# starting utilization of both levels, and clock arrival across the levels from flat timing
+FIGURES_DIR := $(CHECKS_DIR)/figures
+
+level-figures: $(TOP_CHECK_SPEF)
+	@mkdir -p $(FIGURES_DIR)
+	$(FLAT_ENV) FLAT_STEP=timing FLAT_CORNER=slow FLAT_MODE=func FLAT_LIBS="$(FLAT_SLOW_LIBS)" FLAT_CLOCK_ARRIVALS=1 \
+	    $(PNR_RUN) -log $(FIGURES_DIR)/clock.log flow/flat_timing.tcl > /dev/null || \
+	    grep -q '^flat: slow func FAIL' $(FIGURES_DIR)/clock.log
+	python3 scripts/level_figures.py --level bsp_beamformer $(BF_DIR)/4_1_scan.def --level bsp_top $(TOP_DIR)/4_1_scan.def \
+	    $(foreach lef,$(TOP_LEFS) $(SRAM_DIR)/lef/$(SRAM_2P).lef,--lef $(lef)) --clock-log $(FIGURES_DIR)/clock.log
