@@ -773,7 +773,7 @@ def reports_of(run, steps, since=0):
 
 
 def scan_until(run, rng, target, steps, count, since=0, samples=None):
-    for _ in range(200):
+    for _ in range(400):
         if len(reports_of(run, steps, since)) >= count:
             return
         if samples is None:
@@ -855,6 +855,55 @@ def run_scan_edges():
     run.vector(full_scale, hold=8)
     since = len(run.peak_reports())
     scan_until(run, rng, None, 1, 2, since, samples=full_scale)
+
+    # strongest beams in the north-west partition, so that its powers reach the report
+    north_west = (-5 * SPACING_AZ_RESET // 2 & 0xFFFF, -3 * SPACING_EL_RESET // 2 & 0xFFFF)
+    stop_scan(run, rng, north_west)
+    run.write(SPACING_AZ, SPACING_AZ_RESET)
+    run.write(SPACING_EL, SPACING_EL_RESET)
+    run.write(DWELL, DMIN)
+    run.write(PWR_SHIFT, 2)
+    run.write(CTRL, 1)
+    run.vector(plane_wave(north_west[0], north_west[1], 80, 2.0, rng), hold=8)
+    since = len(run.peak_reports())
+    scan_until(run, rng, north_west, 1, 2, since)
+    if not any((word & 0x3F) in (1, 2, 9, 10, 17, 18) for word in run.peak_reports()[-1][1:9:2]):
+        raise SystemExit("scan_edges: no north-west beam among the peaks")
+
+    # the region leaves its reset during step 1, so that frame is not reported
+    stop_scan(run, rng, target)
+    run.write(SCAN_STEPS, 3)
+    run.write(DWELL, 2)
+    run.write(PWR_SHIFT, 0)
+    run.write(CTRL, 1)
+    run.flush()
+    run.set(acq_pwr_on=0)
+    traffic(run, rng, 2, target)
+    mark = run.now
+    for _ in range(40):
+        swaps = [swap for swap in run.model.swaps if swap.cycle > mark and swap.tag.kind == "scan"]
+        if swaps and swaps[-1].tag.step == 1:
+            break
+        run.vector(plane_wave(target[0], target[1], 50, 2.0, rng))
+    else:
+        raise SystemExit("scan_edges: step 1 never came")
+    run.set(acq_pwr_on=1)
+    since = len(run.peak_reports())
+    traffic(run, rng, 7, target)
+    if len(run.peak_reports()) != since:
+        raise SystemExit("scan_edges: the model reported a partial frame")
+    scan_until(run, rng, target, 4, 1, since)
+
+    # the frame counter past 128: one step at the smallest dwell
+    stop_scan(run, rng, target)
+    run.write(SCAN_STEPS, 0)
+    run.write(DWELL, DMIN)
+    run.write(CTRL, 1)
+    run.flush()
+    since = len(run.peak_reports())
+    scan_until(run, rng, target, 1, 130, since)
+    if run.peak_reports()[-1][0] & 0xFFFF < 128:
+        raise SystemExit("scan_edges: the frame counter stayed below 128")
     run.write(CTRL, 0)
     run.finish()
     return run
