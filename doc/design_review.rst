@@ -7,8 +7,9 @@ limits, errors and mode changes; and the budgets. A second review of the
 plan added the cases R1 to R4. Each row gives the failing case, its
 severity, the fix now in the specification, and the testbench run
 (``+test=NAME``) or flow run that covers it. Times are clock edges at
-U = 4 counted from the edge that captures the last channel of vector
-``n``.
+U = 4, the plan's value, counted from the edge that captures the last
+channel of vector ``n``; the design is built at U = 2, where the same
+rules hold with their own margins.
 
 .. list-table::
    :header-rows: 1
@@ -118,7 +119,8 @@ U = 4 counted from the edge that captures the last channel of vector
      - serious
      - In track a ready page is swapped in at the first vector, pages are
        tagged by origin, and the filter advances only on track pages.
-     - ``workload`` (handover during a scan).
+     - ``handover_waiting`` (eight steps at dwell 16, handover while the
+       next step's page waits).
    * - R2
      - With the phase ramp counted from channel 0, the four beams of a
        cluster cancel at lock (22 dB loss of the sum).
