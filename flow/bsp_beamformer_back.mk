@@ -2,9 +2,55 @@ BF_TYP_LIBS  := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)
 BF_FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM_2P)_fast_1p32V_m55C.lib
 BF_FINAL     := $(BF_DIR)/final
 
-.PHONY: bf-cts bf-route bf-finish bf-gds bf-views bf-back
+export FAST_LIB_FILES = $(BF_FAST_LIBS)
+
+# clock tree
+export CTS_CLUSTER_SIZE   = 8
+export CTS_MAX_SKEW       = 0.15
+export CTS_DELAY_BUFFER   = sg13g2_buf_2
+export SETUP_SLACK_MARGIN = 0.1
+export HOLD_SLACK_MARGIN  = 0.1
+
+# routing
+export GRT_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export DIODE_CELL            = sg13g2_antennanp
+export ANTENNA_RATIO_MARGIN  = 10
+
+# finish
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+GDS_LIBS          := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(SRAM_2P).gds
+# the memory's library holds empty cells of its bit kit
+GDS_ALLOW_EMPTY   := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+PYTHON_EXE        ?= python3
+
+.PHONY: bf-cts bf-route bf-finish bf-views bf-back
 
 bf-back: bf-finish bf-views
+
+bf-cts: $(BF_DIR)/5_cts.odb
+
+$(BF_DIR)/5_cts.odb: $(BF_DIR)/4_place.odb flow/cts.tcl flow/bsp_beamformer_back.mk $(FLOW_COMMON)
+	$(PNR_RUN) -log $(BF_DIR)/logs/5_cts.log flow/cts.tcl > /dev/null
+	@grep '^cts: ' $(BF_DIR)/logs/5_cts.log
+
+bf-route: $(BF_DIR)/6_route.odb
+
+$(BF_DIR)/6_route.odb: $(BF_DIR)/5_cts.odb flow/route.tcl flow/bsp_beamformer_back.mk $(FLOW_COMMON)
+	$(PNR_RUN) -log $(BF_DIR)/logs/6_route.log flow/route.tcl > /dev/null
+	@grep '^\(grt\|grt_repaired\|route\): ' $(BF_DIR)/logs/6_route.log
+
+bf-finish: $(BF_FINAL)/bsp_beamformer.gds
+
+$(BF_FINAL)/bsp_beamformer.odb: $(BF_DIR)/6_route.odb flow/finish.tcl flow/bsp_beamformer_back.mk $(FLOW_COMMON)
+	$(PNR_RUN) -log $(BF_DIR)/logs/7_finish.log flow/finish.tcl > /dev/null
+	@grep '^finish: ' $(BF_DIR)/logs/7_finish.log
+	@if test -s $(BF_DIR)/reports/7_finish_drc.rpt; then echo "router violations in $(BF_DIR)/reports/7_finish_drc.rpt"; rm -f $@; exit 1; fi
+
+# the finish stage writes the DEF and netlist beside the database
+$(BF_FINAL)/bsp_beamformer.gds: $(BF_FINAL)/bsp_beamformer.odb scripts/stream_gds.py $(GDS_LIBS)
+	$(PYTHON_EXE) scripts/stream_gds.py --def $(BF_FINAL)/bsp_beamformer.def --lyt $(PLATFORM_DIR)/sg13g2.lyt \
+	    $(foreach lef,$(BF_LEFS),--lef $(lef)) $(foreach gds,$(GDS_LIBS),--gds $(gds)) \
+	    --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@
 
 # hand-off views, from placement until the layout is finished
 BF_VIEW_SOURCE ?= $(BF_FINAL)/bsp_beamformer.odb
