@@ -130,3 +130,4 @@ early-bf: $(BF_DIR)/4_place.odb
 
 early-top: $(TOP_DIR)/synth/bsp_top.v
 	$(SIGNOFF) run signoff/bsp_top.toml --early $(TOP_DIR)/synth/bsp_top.v
+include flow/checks.mk
