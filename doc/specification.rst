@@ -131,7 +131,8 @@ is 5.25 to 5.55 ns by its Liberty view. Of the 7.407 ns period,
 0.22 ns of uncertainty, a 5% derate on the read (0.28 ns) and a setup of
 about 0.1 ns leave about 1.2 ns for the capture register's clock skew
 and the wire. The memories' clock pins must therefore not arrive later
-than the capture registers' clock.
+than the capture registers' clock at the slow corner, where the read's
+setup is signed off.
 
 
 Memories

@@ -53,7 +53,9 @@ proc report_memory_clocks {} {
             foreach port {A_CLK B_CLK} {
                 set late_memory [lindex [clock_arrival [get_pins $name/$port] $corner] 1]
                 set lead [expr {$early_capture - $late_memory}]
-                set worst [expr {min($worst, $lead)}]
+                if {$corner eq "slow"} {
+                    set worst [expr {min($worst, $lead)}]
+                }
                 puts [format "cts: %s/%s at %s arrives %.3f ns late, read data registers %.3f ns early at the earliest, lead %.3f ns" \
                     $name $port $corner $late_memory $early_capture $lead]
             }
@@ -64,8 +66,9 @@ proc report_memory_clocks {} {
 
 set lead [report_memory_clocks]
 
-# A memory clock that arrives after its read data registers eats into the read's margin. The registers'
-# clock pins on each leaf net are then moved behind one buffer, which clocks them that much later.
+# A memory clock that arrives after its read data registers eats into the read's setup margin, which is
+# signed off at the slow corner; the fast corner, with ample setup, is only reported. The registers' clock
+# pins on each leaf net are then moved behind one buffer, which clocks them that much later.
 if {$lead < 0} {
     set leaves [dict create]
     foreach macro [macro_insts] {

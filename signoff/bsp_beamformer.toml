@@ -9,6 +9,15 @@ gds = "build/bsp_beamformer/final/bsp_beamformer.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# the bench runs the whole top, whose acquisition banks use this memory
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's resets are synchronous and it has no clock gate, so test mode changes nothing inside it; the port stays for the top's scan interface"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/bsp_beamformer_func.sdc", "constraints/bsp_beamformer.sdc"]
