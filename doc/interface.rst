@@ -732,7 +732,8 @@ A bank word holds the sums of one beam of a pair of partitions, for one
 step: the address is ``{step[2:0], pair, beam[3:0]}``, bits 31:0 belong to
 partition ``2 * pair`` and bits 63:32 to partition ``2 * pair + 1``.
 
-For a power ``p`` of an integrated vector:
+For a power ``p`` of an integrated vector, with the ``PWR_SHIFT`` in
+force when the power enters the region:
 
 .. code-block:: text
 
