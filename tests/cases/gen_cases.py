@@ -856,19 +856,24 @@ def run_scan_edges():
     since = len(run.peak_reports())
     scan_until(run, rng, None, 1, 2, since, samples=full_scale)
 
-    # strongest beams in the north-west partition, so that its powers reach the report
-    north_west = (-5 * SPACING_AZ_RESET // 2 & 0xFFFF, -3 * SPACING_EL_RESET // 2 & 0xFFFF)
-    stop_scan(run, rng, north_west)
+    # the target swept over every beam of the grid, so that each beam's power reaches a report
+    stop_scan(run, rng, target)
     run.write(SPACING_AZ, SPACING_AZ_RESET)
     run.write(SPACING_EL, SPACING_EL_RESET)
     run.write(DWELL, DMIN)
     run.write(PWR_SHIFT, 2)
     run.write(CTRL, 1)
-    run.vector(plane_wave(north_west[0], north_west[1], 80, 2.0, rng), hold=8)
-    since = len(run.peak_reports())
-    scan_until(run, rng, north_west, 1, 2, since)
-    if not any((word & 0x3F) in (1, 2, 9, 10, 17, 18) for word in run.peak_reports()[-1][1:9:2]):
-        raise SystemExit("scan_edges: no north-west beam among the peaks")
+    run.flush()
+    reported = set()
+    for gbeam in range(64):
+        gx, gy = gbeam % 8, gbeam // 8
+        beam_target = ((2 * gx - 7) * SPACING_AZ_RESET // 2 & 0xFFFF, (2 * gy - 7) * SPACING_EL_RESET // 2 & 0xFFFF)
+        for _ in range(3):
+            run.vector(plane_wave(beam_target[0], beam_target[1], 80, 2.0, rng))
+        for words in run.peak_reports()[-2:]:
+            reported.update(word & 0x3F for word in words[1:9:2])
+    if len(reported) != 64:
+        raise SystemExit(f"scan_edges: {64 - len(reported)} beams never reached a report")
 
     # the region leaves its reset during step 1, so that frame is not reported
     stop_scan(run, rng, target)
