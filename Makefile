@@ -113,7 +113,7 @@ include flow/bsp_top.mk
 
 # continuous integration: function, the partition through placement, and early sign-off of both levels
 SIGNOFF ?= signoff
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci model-check function early-bf early-top
 
