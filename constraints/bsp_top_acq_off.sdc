@@ -8,3 +8,10 @@ set_case_analysis 0 [get_ports test_mode]
 # sg13g2_and2_1 with the controller's enable on pin B.
 set clamps [get_cells -hierarchical -filter "ref_name == sg13g2_and2_1" *clamp*]
 set_case_analysis 0 [get_pins -of_objects $clamps -filter "lib_pin_name == B"]
+
+# Scan data moves only in shift, but the cells' setup checks on SCD do not depend on SCE, and the chains'
+# ends are stitched by location far from their pins. Setup from scan_in and to scan_out is therefore
+# left to the shift mode. Hold stays checked. With scan_en held at 0 no scan_in reaches a register's next
+# state, which the sign-off equivalence and rtl checks prove on the netlist under that same constant.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]

@@ -3,3 +3,17 @@ set sdc_period 7.407
 # capture at speed: the functional paths under test mode
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
+
+# Test mode hands rst_n straight to every reset, and the tester never pulses it during capture, so it is
+# held inactive here. Shift and the functional modes keep it free.
+set_case_analysis 1 [get_ports rst_n]
+
+# Scan runs with VDD_ACQ on, so the request that releases the clamps in test mode is held high.
+set_case_analysis 1 [get_ports acq_pwr_on]
+
+# Scan data moves only in shift, but the cells' setup checks on SCD do not depend on SCE, and the chains'
+# ends are stitched by location far from their pins. Setup from scan_in and to scan_out is therefore
+# left to the shift mode. Hold stays checked. With scan_en held at 0 no scan_in reaches a register's next
+# state, which the sign-off equivalence and rtl checks prove on the netlist under that same constant.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]

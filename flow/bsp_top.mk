@@ -40,7 +40,9 @@ TOP_ALWAYS_ON_CHAINS   = 0 1 2 3 4 5
 TOP_REGION_CHAINS      = 6 7
 TOP_SYNCHRONIZERS      = bsp_sync:meta:q bsp_reset_sync:stage[0]:stage[1]
 
-# global placement
+# global placement, timed in one mode; guides are filled to this share
+TOP_PLACE_MODE             = func
+TOP_GUIDE_UTILIZATION      = 40
 TOP_PLACE_DENSITY          = 0.62
 TOP_GPL_TIMING_DRIVEN      = 1
 TOP_GPL_ROUTABILITY_DRIVEN = 1
@@ -52,7 +54,7 @@ TOP_ENV = DESIGN_NAME=bsp_top RESULTS_DIR=$(TOP_DIR) REPORTS_DIR=$(TOP_DIR)/repo
 
 TOP_FLOW_COMMON := flow/bsp_top.mk flow/load.tcl flow/scan.tcl flow/top_scan.tcl $(TOP_SDC)
 
-.PHONY: top-floorplan top-pdn top-place top-check clean-top
+.PHONY: top-floorplan top-pdn top-place top-check top-timing clean-top
 
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
 top-pdn: $(TOP_DIR)/3_pdn.odb
@@ -68,9 +70,20 @@ $(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/2_floorplan.odb flow/top_pdn.tcl $(TOP_FLOW_COM
 	$(TOP_ENV) $(PNR_RUN) -log $(TOP_DIR)/logs/3_pdn.log flow/top_pdn.tcl > /dev/null
 	@grep '^pdn:' $(TOP_DIR)/logs/3_pdn.log
 
-$(TOP_DIR)/4_place.odb: $(TOP_DIR)/3_pdn.odb flow/top_place.tcl $(TOP_FLOW_COMMON)
+$(TOP_DIR)/4_place.odb: $(TOP_DIR)/3_pdn.odb flow/top_place.tcl constraints/bsp_top_$(TOP_PLACE_MODE).sdc $(TOP_FLOW_COMMON)
 	$(TOP_ENV) $(PNR_RUN) -log $(TOP_DIR)/logs/4_place.log flow/top_place.tcl > /dev/null
 	@grep -E '^(scan|place):' $(TOP_DIR)/logs/4_place.log
+
+# setup at placement in each sign-off mode; the flow itself reads the common file alone, with scan_en free
+TOP_MODES := func acq_off capture shift
+
+top-timing: $(foreach mode,$(TOP_MODES),$(TOP_DIR)/logs/4_place_$(mode).log)
+	@grep -h 'worst setup' $^
+
+# one thread a mode, so that make -j4 runs all four on four threads
+$(TOP_DIR)/logs/4_place_%.log: private THREADS = 1
+$(TOP_DIR)/logs/4_place_%.log: $(TOP_DIR)/4_place.odb flow/top_timing.tcl constraints/bsp_top_%.sdc $(TOP_SDC)
+	$(TOP_ENV) TOP_MODE=$* TOP_TIMING_STAGE=4_place $(PNR_RUN) -log $@ flow/top_timing.tcl > /dev/null
 
 # floorplan, grid and scan checks on the placed DEF
 top-check: $(TOP_DIR)/4_place.odb scripts/check_top_floorplan.py

@@ -163,17 +163,18 @@ foreach bank $banks {
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 
 # The grid gives a whole row the region's supply, so rows are split at the region's west edge, with a
-# gap of two sites between the top's rails and the region's.
+# gap of two sites between the top's rails and the region's. A row that the banks' halos end within the
+# gap is shortened to it as well.
 set gap [expr {2 * $site_width}]
 foreach site_row [$block getRows] {
     set box [$site_row getBBox]
-    if {[$box yMin] < [dbu $region_y1] || [$box xMin] >= [dbu $region_x1] || [$box xMax] <= [dbu $region_x1]} {
+    if {[$box yMin] < [dbu $region_y1] || [$box xMin] >= [dbu $region_x1] || [$box xMax] <= [dbu [expr {$region_x1 - $gap}]]} {
         continue
     }
     set name [$site_row getName]
     set site [$site_row getSite]
     set orient [$site_row getOrient]
-    set west_sites [expr {int(($region_x1 - $gap - [microns [$box xMin]]) / $site_width)}]
+    set west_sites [expr {int(($region_x1 - $gap - [microns [$box xMin]]) / $site_width + 1e-6)}]
     set east_sites [expr {int(round(([microns [$box xMax]] - $region_x1) / $site_width))}]
     set x [$box xMin]
     set y [$box yMin]
@@ -181,7 +182,9 @@ foreach site_row [$block getRows] {
     if {$west_sites > 0} {
         odb::dbRow_create $block ${name}_top $site $x $y $orient HORIZONTAL $west_sites [dbu $site_width]
     }
-    odb::dbRow_create $block ${name}_region $site [dbu $region_x1] $y $orient HORIZONTAL $east_sites [dbu $site_width]
+    if {$east_sites > 0} {
+        odb::dbRow_create $block ${name}_region $site [dbu $region_x1] $y $orient HORIZONTAL $east_sites [dbu $site_width]
+    }
 }
 
 # always-on cells at the region's boundary: clamps and clock gate in columns just west of it, beside the

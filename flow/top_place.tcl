@@ -1,9 +1,165 @@
 source flow/load.tcl
 source flow/scan.tcl
 source flow/top_scan.tcl
-load_stage 3_pdn
+
+# Placement and its repair are timed in one sign-off mode, whose file goes ahead of the common one.
+# The later stages read the common file alone, with scan_en free for hold repair.
+read_libraries
+read_db $::env(RESULTS_DIR)/3_pdn.odb
+source constraints/bsp_top_$::env(TOP_PLACE_MODE).sdc
+source $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(TOP_MIN_ROUTING_LAYER)-$::env(TOP_MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
+
+# placement guides
+# A guide is a region that holds its members and lets other cells in. Sizes follow the members' area.
+proc guide {name insts x1 y1 x2 y2} {
+    set region [odb::dbRegion_create [ord::get_db_block] $name]
+    odb::dbBox_create $region [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
+    $region setRegionType INCLUSIVE
+    foreach inst $insts {
+        $region addInst $inst
+    }
+    puts [format "place: guide %s holds %d cells in %.2f %.2f to %.2f %.2f um" $name [llength $insts] $x1 $y1 $x2 $y2]
+}
+
+proc cell_area {insts} {
+    set area 0.0
+    foreach inst $insts {
+        set master [$inst getMaster]
+        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    return $area
+}
+
+# instance names without the escapes that the database keeps before brackets
+proc plain_name {inst} {
+    string map {\\ ""} [$inst getName]
+}
+
+# register bits of a packed array, split in equal parts by the index of their first dimension
+proc parts_of {insts pattern parts} {
+    set last 0
+    foreach inst $insts {
+        regexp $pattern [plain_name $inst] -> index
+        set last [expr {max($last, $index)}]
+    }
+    set width [expr {($last + 1) / $parts}]
+    set split [lrepeat $parts {}]
+    foreach inst $insts {
+        regexp $pattern [plain_name $inst] -> index
+        lset split [expr {$index / $width}] [concat [lindex $split [expr {$index / $width}]] [list $inst]]
+    }
+    return $split
+}
+
+proc insts_named {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp $pattern [plain_name $inst]]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+proc pin_box {inst patterns} {
+    set x1 1e9
+    set y1 1e9
+    set x2 -1e9
+    set y2 -1e9
+    foreach iterm [$inst getITerms] {
+        set name [[$iterm getMTerm] getName]
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                set box [$iterm getBBox]
+                set x1 [expr {min($x1, [microns [$box xMin]])}]
+                set y1 [expr {min($y1, [microns [$box yMin]])}]
+                set x2 [expr {max($x2, [microns [$box xMax]])}]
+                set y2 [expr {max($y2, [microns [$box yMax]])}]
+            }
+        }
+    }
+    return [list $x1 $y1 $x2 $y2]
+}
+
+# height of the middle of a group of ports
+proc ports_y {pattern} {
+    set heights {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[string match $pattern [$bterm getName]]} {
+            lappend heights [microns [[$bterm getBBox] yCenter]]
+        }
+    }
+    expr {([tcl::mathfunc::min {*}$heights] + [tcl::mathfunc::max {*}$heights]) / 2}
+}
+
+# a band of the strip that a partition's pins face, from x1 to x2, deep enough for the members
+proc strip_guide {name insts partition x1 x2} {
+    set box [$partition getBBox]
+    lassign [pin_box $partition {smp_data*}] - pin_y1
+    set depth [expr {max(10.0, [cell_area $insts] / $::env(TOP_GUIDE_UTILIZATION) * 100.0 / ($x2 - $x1))}]
+    if {$pin_y1 > [microns [$box yCenter]]} {
+        guide $name $insts $x1 [microns [$box yMax]] $x2 [expr {[microns [$box yMax]] + $depth}]
+    } else {
+        guide $name $insts $x1 [expr {[microns [$box yMin]] - $depth}] $x2 [microns [$box yMin]]
+    }
+}
+
+set core_x1 [microns [[$block getCoreArea] xMin]]
+set array_x1 1e9
+set array_x2 0.0
+foreach partition [insts_named {^u_beamformer_\d+$}] {
+    set array_x1 [expr {min($array_x1, [microns [[$partition getBBox] xMin]])}]
+    set array_x2 [expr {max($array_x2, [microns [[$partition getBBox] xMax]])}]
+}
+set west_y [ports_y smp_*]
+set east_y [ports_y trk_*]
+set fill [expr {$::env(TOP_GUIDE_UTILIZATION) / 100.0}]
+
+# receiver and input register in the west column, beside the sample pins
+set receiver [insts_named {^u_receiver\.(?!row_)}]
+set height [expr {[cell_area $receiver] / $fill / ($array_x1 - $core_x1)}]
+guide receiver $receiver $core_x1 [expr {$west_y - $height / 2}] $array_x1 [expr {$west_y + $height / 2}]
+
+# row distribution registers at the west end of their strips, over the west partition's input pins
+set row_fields [dict create]
+foreach inst [insts_named {^u_receiver\.row_}] {
+    regexp {^u_receiver\.row_(\w+)\[} [plain_name $inst] -> field
+    dict lappend row_fields $field $inst
+}
+set row_members [list {} {}]
+dict for {field insts} $row_fields {
+    foreach row {0 1} part [parts_of $insts {\[(\d+)\]} 2] {
+        lset row_members $row [concat [lindex $row_members $row] $part]
+    }
+}
+foreach row {0 1} partition [list [$block findInst u_beamformer_0] [$block findInst u_beamformer_2]] {
+    lassign [pin_box $partition {smp_* cfg_* steer_* wgt_swap rst_n}] x1 - x2 -
+    strip_guide row_$row [lindex $row_members $row] $partition $x1 $x2
+}
+
+# tracking unit in the east strip at mid-height, next to the east pins
+set tracking [insts_named {^u_tracking\.(?!rep_rows\[|part_unit\[)}]
+set side [expr {sqrt([cell_area $tracking] / $fill)}]
+set tracking_x1 [expr {$array_x2 + 10.0}]
+set tracking_x2 [expr {$tracking_x1 + $side}]
+guide tracking $tracking $tracking_x1 [expr {$east_y - $side / 2}] $tracking_x2 [expr {$east_y + $side / 2}]
+
+# Each partition's beam repeaters stand in its strip where they split the way from its beam pins to
+# the tracking unit evenly, but not east of the array.
+set repeaters [parts_of [insts_named {^u_tracking\.rep_rows\[}] {\[(\d+)\]} 4]
+set selects [parts_of [insts_named {^u_tracking\.part_unit\[}] {\[(\d+)\]} 4]
+foreach index {0 1 2 3} {
+    set partition [$block findInst u_beamformer_$index]
+    set members [concat [lindex $repeaters $index] [lindex $selects $index]]
+    lassign [pin_box $partition {beam_*}] x1 y1 x2 y2
+    set width [expr {$x2 - $x1}]
+    set x [expr {(($x1 + $x2) / 2 + ($tracking_x1 + $tracking_x2) / 2 + abs($y1 - $east_y)) / 2}]
+    set x [expr {min($x, $array_x2 - $width / 2)}]
+    strip_guide repeaters_$index $members $partition [expr {$x - $width / 2}] [expr {$x + $width / 2}]
+}
 
 proc place_globally {args} {
     set options [list -density $::env(TOP_PLACE_DENSITY) -pad_left 0 -pad_right 0]
@@ -25,25 +181,59 @@ if {$::env(TOP_GPL_TIMING_DRIVEN)} {
     place_globally -incremental
 }
 
+# A buffer inside the fence that serves only the region joins it and takes VDD_ACQ. One outside the
+# fence stays on VDD, since the region's inputs need no isolation, so that no wire runs unbuffered from
+# the top's side to a buffer that the fence pulled in.
+proc join_region {} {
+    set block [ord::get_db_block]
+    set region [$block findRegion $::env(TOP_REGION)]
+    set fence [lindex [$region getBoundaries] 0]
+    set acq_supply [$block findNet VDD_ACQ]
+    set joined 0
+    foreach inst [region_instances] {
+        set box [$inst getBBox]
+        set x [$box xCenter]
+        set y [$box yCenter]
+        if {![in_region $inst] && $x > [$fence xMin] && $x < [$fence xMax] && $y > [$fence yMin] && $y < [$fence yMax]} {
+            set guide [$inst getRegion]
+            if {$guide ne "NULL"} {
+                $guide removeInst $inst
+            }
+            $region addInst $inst
+            set supply [$inst findITerm VDD]
+            $supply disconnect
+            $supply connect $acq_supply
+            incr joined
+        }
+    }
+    global_connect
+    return $joined
+}
+
+# The clamps and the clock gate keep their cells and places at the region's boundary while the
+# repairs run. The mark is taken off again after them, so that later stages see the cells as before.
+set boundary_cells [lmap inst [$block getInsts] {expr {[boundary_cell $inst] ? $inst : [continue]}}]
+foreach inst $boundary_cells {
+    $inst setDoNotTouch 1
+}
+
 # buffer trees for scan_en and the other wide nets, then legal places
-# A buffer that serves only the region joins it, so that it takes VDD_ACQ and stays inside the fence.
-set before [lmap inst [$block getInsts] {$inst getName}]
+set before [llength [$block getInsts]]
 estimate_parasitics -placement
 repair_design
-set region [$block findRegion $::env(TOP_REGION)]
-set joined 0
-set acq_supply [$block findNet VDD_ACQ]
-foreach inst [region_instances] {
-    if {![in_region $inst]} {
-        $region addInst $inst
-        set supply [$inst findITerm VDD]
-        $supply disconnect
-        $supply connect $acq_supply
-        incr joined
-    }
+set joined [join_region]
+puts "place: [expr {[llength [$block getInsts]] - $before}] cells from repair, $joined of them join the region"
+detailed_placement
+
+# setup repair on legal places, then legal places again
+estimate_parasitics -placement
+set before [llength [$block getInsts]]
+repair_timing -setup -skip_pin_swap -copy_registers off
+set joined [join_region]
+puts "place: [expr {[llength [$block getInsts]] - $before}] cells from timing repair, $joined of them join the region"
+foreach inst $boundary_cells {
+    $inst setDoNotTouch 0
 }
-global_connect
-puts "place: [expr {[llength [$block getInsts]] - [llength $before]}] cells from repair, $joined of them join the region"
 detailed_placement
 check_placement -verbose
 

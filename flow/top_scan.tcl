@@ -6,8 +6,10 @@ proc module_instances {module} {
     return [lmap {match name} [regexp -all -inline -line "^\\s*$module\\M.*\\s(\\w+)\\s*\\($" $text] {set name}]
 }
 
+# placement guides are regions too, so membership is judged by the region's name
 proc in_region {inst} {
-    expr {[$inst getRegion] ne "NULL"}
+    set region [$inst getRegion]
+    expr {$region ne "NULL" && [$region getName] eq $::env(TOP_REGION)}
 }
 
 proc plain_logic {inst} {

@@ -18,6 +18,7 @@ LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMet
 PARTITION = "bsp_beamformer"
 ORIENTS = {"u_beamformer_0": "N", "u_beamformer_1": "N", "u_beamformer_2": "FS", "u_beamformer_3": "FS"}
 PASS_THROUGH = {"A": "X"}
+EPSILON = 1e-6
 
 
 def module_instances(rtl, module):
@@ -64,7 +65,8 @@ def outline(sizes, component):
 
 
 def overlaps(a, b):
-    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+    # boxes that only touch do not overlap, whatever the rounding of their sums
+    return a[0] < b[2] - EPSILON and b[0] < a[2] - EPSILON and a[1] < b[3] - EPSILON and b[1] < a[3] - EPSILON
 
 
 def check(args):
