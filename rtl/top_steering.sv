@@ -88,6 +88,8 @@ module top_steering import bsp_pkg::*; (
   logic        step_issue;
   page_tag_t   issue_tag;
   logic        first_use;
+  logic [15:0] loop_az;
+  logic [15:0] loop_el;
   logic [3:0]  issue_count;
   logic [3:0]  last_scan_issue;
 
@@ -141,6 +143,20 @@ module top_steering import bsp_pkg::*; (
     scan_el_step = step_index[2] ? scan_el + scan_del : scan_el;
   end
 
+  // Loop updates are subtracted one edge ahead, so that only a register and the issue select lie on the
+  // way to the distribution registers. While the loop runs the state stays track and only a command,
+  // which restarts the loop, issues steering, and the deltas are written at least four edges before the
+  // update, so neither the slopes nor the deltas change at the edge before it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loop_az <= '0;
+      loop_el <= '0;
+    end else begin
+      loop_az <= steer_az - delta_az;
+      loop_el <= steer_el - delta_el;
+    end
+  end
+
   // issue selection
   always_comb begin
     state_next = state;
@@ -177,8 +193,8 @@ module top_steering import bsp_pkg::*; (
       end
     end else if (loop_take) begin
       steer_valid = 1'b1;
-      steer_az_next = steer_az - delta_az;
-      steer_el_next = steer_el - delta_el;
+      steer_az_next = loop_az;
+      steer_el_next = loop_el;
     end
   end
 

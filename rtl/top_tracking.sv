@@ -15,6 +15,12 @@ module top_tracking import bsp_pkg::*; (
 );
 
   localparam logic [SLOT_BITS-1:0] LAST_SLOT = SLOT_BITS'(SLOTS - 1);
+  localparam int UNIT_BITS = $clog2(MAC_UNITS);
+
+  // the unit of a beam depends on its row only
+  function automatic logic [UNIT_BITS-1:0] unit_of(input logic [2:0] y);
+    return UNIT_BITS'({y[1:0], 2'b00} >> SLOT_BITS);
+  endfunction
 
   logic                      rep_valid;
   logic [SLOT_BITS-1:0]      rep_slot;
@@ -22,7 +28,7 @@ module top_tracking import bsp_pkg::*; (
   logic [2:0]                vector_x;
   logic [2:0]                vector_y;
   logic [1:0][2:0]           row_y;
-  logic [1:0][3:0]           row_unit;
+  logic [3:0][1:0][UNIT_BITS-1:0] part_unit;
   logic [3:0][31:0]          cluster;
   logic                      cluster_done;
 
@@ -52,11 +58,24 @@ module top_tracking import bsp_pkg::*; (
     end
   end
 
-  // the unit of a beam depends on its row only
   assign row_y[0] = vector_y;
   assign row_y[1] = vector_y + 3'd1;
-  assign row_unit[0] = {row_y[0][1:0], 2'b00} >> SLOT_BITS;
-  assign row_unit[1] = {row_y[1][1:0], 2'b00} >> SLOT_BITS;
+
+  // Each partition's repeaters take their row select from a copy of their own, loaded at the same edge
+  // as vector_y, so that no single register drives selects in both strips.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int p = 0; p < 4; p++) begin
+        part_unit[p][0] <= unit_of(3'd3);
+        part_unit[p][1] <= unit_of(3'd4);
+      end
+    end else if (vector_end) begin
+      for (int p = 0; p < 4; p++) begin
+        part_unit[p][0] <= unit_of(origin_y);
+        part_unit[p][1] <= unit_of(origin_y + 3'd1);
+      end
+    end
+  end
 
   // beam repeaters keep the two cluster rows of each partition
   always_ff @(posedge clk or negedge rst_n) begin
@@ -69,7 +88,7 @@ module top_tracking import bsp_pkg::*; (
       rep_slot <= beam_slot;
       for (int p = 0; p < 4; p++) begin
         for (int r = 0; r < 2; r++) begin
-          rep_rows[p][r] <= beam_data[p][row_unit[r]*32 +: 32];
+          rep_rows[p][r] <= beam_data[p][part_unit[p][r]*32 +: 32];
         end
       end
     end
