@@ -49,3 +49,13 @@ sign-off. Area is the standard-cell area reported by the router.
      - not routed
      - not routed
      - 350,649 of cells with scan
+   * - :doc:`r004_partition_signoff`
+     - bsp_beamformer
+     - c3aa750
+     - sign-off (26 checks passed)
+     - +0.800
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 313,340 (cells), core 925,890
