@@ -37,3 +37,33 @@ proc macro_insts {} {
     }
     return $sorted
 }
+
+# gates for the flow's results: constraints that match nothing, unconstrained endpoints, open supplies
+proc check_constraints {sdc} {
+    with_output_to_variable text {read_sdc $sdc}
+    if {[regexp {not found|does nothing} $text]} {
+        error "constraints: $sdc names objects that are not in the design:\n$text"
+    }
+    with_output_to_variable text {check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks}
+    if {[string trim $text] ne ""} {
+        error "constraints: check_setup is not clean:\n$text"
+    }
+}
+
+proc check_supplies {nets} {
+    foreach net $nets {
+        check_power_grid -net $net
+    }
+    set open 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+                incr open
+            }
+        }
+    }
+    if {$open} {
+        error "supplies: $open supply pins of instances are on no net"
+    }
+}

@@ -39,6 +39,11 @@ report_checks -path_delay min -group_path_count 5 > $::env(REPORTS_DIR)/4_place_
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/4_place_electrical.rpt
 report_design_area
 
+# gates: every constraint matches, every endpoint is timed, the macros are legal, every supply is whole
+check_constraints $::env(SDC_FILE)
+check_placement
+check_supplies {VDD VSS}
+
 save_stage 4_place
 write_def $::env(RESULTS_DIR)/placed.def
 write_verilog $::env(RESULTS_DIR)/4_place.v
