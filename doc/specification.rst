@@ -456,6 +456,39 @@ below are the plan's estimate of 17 um2 per cell.
 
 Both outlines are 2:1 with the long side east-west.
 
+Frozen outline
+~~~~~~~~~~~~~~
+
+The outline is frozen with the RTL, derived by the floorplan scripts
+from the frozen synthesis at ``MAC_UNITS = 2``. Each core is the area of
+standard cells (with scan flops) and macros over the target utilization,
+made 2:1 and rounded to whole rows (3.78 um) and sites (0.48 um); the die
+adds a margin of 15.36 x 7.56 um at the partition and 30.24 um at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells and macros (um2)
+     - Core (um)
+     - Die (um)
+     - Utilization
+   * - partition
+     - 290,992 + 192,533
+     - 1360.80 x 680.40
+     - 1391.52 x 695.52
+     - 52.22%
+   * - top
+     - 351,217 + 186,361 + 4 x 967,830
+     - 4082.40 x 2041.20
+     - 4142.88 x 2101.68
+     - 52.91%
+
+At the top the four partitions form an array of 2808.00 x 1413.72 um with
+channels of 24.96 um east-west and 22.68 um north-south. The west column
+is 80.64 um wide, the east strip 1193.76 um, the north strip 317.52 um and
+the south strip 309.96 um.
+
 Partition
 ~~~~~~~~~
 
@@ -466,8 +499,10 @@ generator between them. The detector, holding register and output
 registers lie east of the MAC units. Every signal pin is on the north
 edge, east of memory 0, in the order samples, configuration and
 steering, beams, powers, test. Signals route on Metal1 to Metal5. The grid
-is Metal1 rails, Metal5 straps, which also cross the memories' Metal4
-supply pins, and TopMetal1 straps, which are the partition's supply pins.
+is Metal1 rails joined to TopMetal1 straps, which are the partition's
+supply pins, and Metal5 straps over the memories, which cross their
+Metal4 supply pins. Metal5 runs in the same direction as Metal1, so it
+would add no crossing over the logic.
 
 Top
 ~~~
