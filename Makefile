@@ -131,3 +131,18 @@ early-bf: $(BF_DIR)/4_place.odb
 early-top: $(TOP_DIR)/synth/bsp_top.v
 	$(SIGNOFF) run signoff/bsp_top.toml --early $(TOP_DIR)/synth/bsp_top.v
 include flow/checks.mk
+
+# hand-off views of both levels
+HANDOFF := build/handoff
+
+.PHONY: handoff signoff
+
+handoff: bf-back top-back
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/bsp_beamformer $(HANDOFF)/bsp_top
+	cp $(BF_DIR)/final/bsp_beamformer.gds $(BF_DIR)/views/* upf/bsp_beamformer.upf $(HANDOFF)/bsp_beamformer/
+	cp $(TOP_DIR)/final/bsp_top.gds $(TOP_DIR)/views/* upf/bsp_top.upf $(HANDOFF)/bsp_top/
+	ls -l $(HANDOFF)/*
+
+# every level to GDS, the sign-off command at each level, then the project's own checks
+signoff:
+	sh scripts/signoff_all.sh
