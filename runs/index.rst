@@ -59,3 +59,13 @@ sign-off. Area is the standard-cell area reported by the router.
      - 0
      - 0
      - 313,340 (cells), core 925,890
+   * - :doc:`r004_partition_signoff` (second run)
+     - bsp_beamformer
+     - 1999cdb
+     - SIGNOFF PASS
+     - +0.800
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 313,343 (cells), core 925,888

@@ -67,3 +67,30 @@ in the acquisition region (commit 1999cdb fixes it): the run had built
 its bench before the fix landed, and the extended scan edge run showed the
 fault. The record check failed because ``runs/signoff.csv`` had no row yet.
 DRC did not check density. The memories are black boxes to DRC and LVS.
+
+Second whole run
+----------------
+
+After the integrator fix the whole run was repeated with ``--record``
+(commit 1999cdb and later, same layout). It passed every check:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 1436 s
+   PASS  mutants      2 of 2 items passed, 1555 s
+   PASS  drc          3 of 3 items passed, 1605 s
+   SIGNOFF PASS bsp_beamformer: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Static drop, VDD and VSS
+     - 0.072% and 0.075% (limit 0.5%), ideal supplies at the 18 TopMetal1 pin shapes
+   * - Power at the workload
+     - 29.8 mW (clock 5.1 mW, leakage 0.004 mW)
+   * - Clock arrival at the registers, func
+     - 0.823 ns slow, 0.536 ns typical, 0.374 ns fast
+
+The excerpt of every check is in ``signoff_bsp_beamformer.txt``.
