@@ -12,6 +12,8 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="LEF files for a DEF, technology first")
     parser.add_argument("--width", type=int, default=1200)
     parser.add_argument("--height", type=int, default=600)
+    parser.add_argument("--hide", action="append", default=[],
+                        help="a GDS layer to leave out, as LAYER/DATATYPE (the upper supply layers hide the rest)")
     args = parser.parse_args()
 
     options = pya.LoadLayoutOptions()
@@ -33,6 +35,13 @@ def main():
     view.show_layout(layout, False)
     view.max_hier()
     view.add_missing_layers()
+    hidden = {tuple(int(number) for number in text.split("/")) for text in args.hide}
+    layer = view.begin_layers()
+    while not layer.at_end():
+        node = layer.current()
+        if (node.source_layer, node.source_datatype) in hidden:
+            node.visible = False
+        layer.next()
     view.zoom_fit()
     view.save_image(args.png, args.width, args.height)
 
