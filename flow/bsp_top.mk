@@ -92,4 +92,7 @@ top-check: $(TOP_DIR)/4_place.odb scripts/check_top_floorplan.py
 	    --rtl rtl/bsp_top.sv
 
 clean-top:
-	rm -rf $(TOP_DIR)/*.odb $(TOP_DIR)/*.def $(TOP_DIR)/*.v $(TOP_DIR)/reports $(TOP_DIR)/logs/[2-9]_*
+	rm -rf $(TOP_DIR)/*.odb $(TOP_DIR)/*.def $(TOP_DIR)/*.v $(TOP_DIR)/reports $(TOP_DIR)/logs/[2-9]_* $(TOP_DIR)/final $(TOP_DIR)/views
+
+# clock tree, routing, finish and hand-off views
+include flow/bsp_top_back.mk

@@ -56,7 +56,54 @@ proc draw {net_name layer_name box} {
     odb::dbSBox_create $swire [[ord::get_db_tech] findLayer $layer_name] {*}$box STRIPE
 }
 
-# single vias at the via pitch along the overlap of two boxes
+# A via onto a wire of 1.4 um or wider needs two cuts on Metal1 to Metal5, so every stitch onto Metal5
+# is a pair of the technology's via cut, side by side along the overlap at the layer's cut spacing, with
+# the via's own enclosures. The pair is made once for each via and direction as a via of the block.
+proc via_pair {via_name along} {
+    set block [ord::get_db_block]
+    set name ${via_name}_pair_$along
+    set pair [$block findVia $name]
+    if {$pair ne "NULL"} {
+        return $pair
+    }
+    set tech [ord::get_db_tech]
+    set via [$tech findVia $via_name]
+    set params [odb::dbViaParams]
+    foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {[$layer getType] eq "CUT"} {
+            set cut $box
+            $params setCutLayer $layer
+        }
+    }
+    foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        set x [expr {([$box dx] - [$cut dx]) / 2}]
+        set y [expr {([$box dy] - [$cut dy]) / 2}]
+        if {$layer eq [$via getBottomLayer]} {
+            $params setBottomLayer $layer
+            $params setXBottomEnclosure $x
+            $params setYBottomEnclosure $y
+        } elseif {$layer eq [$via getTopLayer]} {
+            $params setTopLayer $layer
+            $params setXTopEnclosure $x
+            $params setYTopEnclosure $y
+        }
+    }
+    set spacing [[$params getCutLayer] getSpacing]
+    $params setXCutSize [$cut dx]
+    $params setYCutSize [$cut dy]
+    $params setXCutSpacing $spacing
+    $params setYCutSpacing $spacing
+    $params setNumCutRows [expr {$along eq "y" ? 2 : 1}]
+    $params setNumCutCols [expr {$along eq "x" ? 2 : 1}]
+    set pair [odb::dbVia_create $block $name]
+    $pair setViaGenerateRule [$tech findViaGenerateRule [dict get {TopVia1EWNS viagen56 Via4_XX via4Array} $via_name]]
+    $pair setViaParams $params
+    return $pair
+}
+
+# vias at the via pitch along the overlap of two boxes, or one at its middle where it is short
 proc stitch {net_name via_name a b} {
     set x1 [expr {max([lindex $a 0], [lindex $b 0])}]
     set y1 [expr {max([lindex $a 1], [lindex $b 1])}]
@@ -65,25 +112,37 @@ proc stitch {net_name via_name a b} {
     if {$x2 <= $x1 || $y2 <= $y1} {
         return 0
     }
-    set via [[ord::get_db_tech] findVia $via_name]
-    set swire [odb::dbSWire_create [[ord::get_db_block] findNet $net_name] ROUTED]
-    set pitch [dbu $::env(TOP_VIA_PITCH)]
-    set edge [dbu 1.0]
-    set count 0
-    if {$x2 - $x1 >= $y2 - $y1} {
-        set y [expr {($y1 + $y2) / 2 / 5 * 5}]
-        for {set x [expr {$x1 + $edge}]} {$x <= $x2 - $edge} {incr x $pitch} {
-            odb::dbSBox_create $swire $via [expr {$x / 5 * 5}] $y STRIPE
-            incr count
+    set along [expr {$x2 - $x1 >= $y2 - $y1 ? "x" : "y"}]
+    set length [expr {$along eq "x" ? $x2 - $x1 : $y2 - $y1}]
+    if {$via_name in {TopVia1EWNS Via4_XX}} {
+        # A pair that does not fit the overlap's length is turned across it.
+        set via [via_pair $via_name $along]
+        if {2 * [[$via getBBox] [expr {$along eq "x" ? "xMax" : "yMax"}]] > $length} {
+            set via [via_pair $via_name [expr {$along eq "x" ? "y" : "x"}]]
         }
     } else {
-        set x [expr {($x1 + $x2) / 2 / 5 * 5}]
-        for {set y [expr {$y1 + $edge}]} {$y <= $y2 - $edge} {incr y $pitch} {
-            odb::dbSBox_create $swire $via $x [expr {$y / 5 * 5}] STRIPE
-            incr count
+        set via [[ord::get_db_tech] findVia $via_name]
+    }
+    set reach [[$via getBBox] [expr {$along eq "x" ? "xMax" : "yMax"}]]
+    set edge [expr {max([dbu 1.0], $reach)}]
+    set start [expr {$along eq "x" ? $x1 : $y1}]
+    if {$length >= 2 * $edge} {
+        set places {}
+        for {set at [expr {$start + $edge}]} {$at <= $start + $length - $edge} {incr at [dbu $::env(TOP_VIA_PITCH)]} {
+            lappend places $at
+        }
+    } else {
+        set places [list [expr {$start + $length / 2}]]
+    }
+    set swire [odb::dbSWire_create [[ord::get_db_block] findNet $net_name] ROUTED]
+    foreach at $places {
+        if {$along eq "x"} {
+            odb::dbSBox_create $swire $via [expr {$at / 5 * 5}] [expr {($y1 + $y2) / 2 / 5 * 5}] STRIPE
+        } else {
+            odb::dbSBox_create $swire $via [expr {($x1 + $x2) / 2 / 5 * 5}] [expr {$at / 5 * 5}] STRIPE
         }
     }
-    return $count
+    return [llength $places]
 }
 
 set die [$block getDieArea]

@@ -112,3 +112,13 @@ load_ff = 20
 name = "clk"
 driver = "sg13g2_buf_2"
 load_ff = 20
+
+# The supplies are fed at the taps on the TopMetal2 straps at the north and south die edges, and VDD_ACQ
+# at the four taps on the north edge over the region.
+[power]
+sources.VDD = [["TopMetal2", 631.24, 2096.68], ["TopMetal2", 1594.12, 2096.68], ["TopMetal2", 2501.32, 2096.68],
+               ["TopMetal2", 631.24, 5.0], ["TopMetal2", 1594.12, 5.0], ["TopMetal2", 2501.32, 5.0]]
+sources.VSS = [["TopMetal2", 593.44, 2096.68], ["TopMetal2", 1556.32, 2096.68], ["TopMetal2", 2463.52, 2096.68],
+               ["TopMetal2", 593.44, 5.0], ["TopMetal2", 1556.32, 5.0], ["TopMetal2", 2463.52, 5.0]]
+sources.VDD_ACQ = [["TopMetal2", 3434.68, 2096.68], ["TopMetal2", 3585.88, 2096.68], ["TopMetal2", 3812.68, 2096.68],
+                   ["TopMetal2", 3963.88, 2096.68]]

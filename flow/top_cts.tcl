@@ -1,0 +1,129 @@
+source flow/load.tcl
+source flow/scan.tcl
+source flow/top_scan.tcl
+source flow/top_back.tcl
+
+load_top 4_place
+set_routing_layers -signal $::env(TOP_MIN_ROUTING_LAYER)-$::env(TOP_MAX_ROUTING_LAYER)
+set block [ord::get_db_block]
+
+# The clamps and the clock gate keep their cells and places at the region's boundary.
+set boundary_cells [lmap inst [$block getInsts] {expr {[boundary_cell $inst] ? $inst : [continue]}}]
+foreach inst $boundary_cells {
+    $inst setDoNotTouch 1
+}
+
+# synchronizers beside their pins
+# rst_n and acq_pwr_on are bounded to half a period from the pin, but their input delay counts from the
+# mean clock arrival, which a tree across this die puts at about 2 ns at the slow corner. Each
+# synchronizer that such a pin feeds is moved next to it in the west column, and the buffers that
+# placement strung along the old way are taken out first.
+proc buffer_cell {inst} {
+    string match sg13g2_buf_* [[$inst getMaster] getName]
+}
+
+proc port_behind {net} {
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} {
+            return [lindex [$net getBTerms] 0]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![buffer_cell [$driver getInst]]} {
+            return ""
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return ""
+}
+
+set moves {}
+foreach pair [synchronizer_pairs] {
+    foreach iterm [[lindex $pair 0] getITerms] {
+        if {[$iterm isInputSignal] && ![$iterm isClocked] && [$iterm getNet] ne "NULL"} {
+            set port [port_behind [$iterm getNet]]
+            if {$port ne ""} {
+                lappend moves $pair $port
+                break
+            }
+        }
+    }
+}
+set strung {}
+foreach {pair port} $moves {
+    set pending [list [$port getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [buffer_cell $inst] && [$inst getName] ni $strung} {
+                lappend strung [$inst getName]
+                lappend pending [[$inst findITerm X] getNet]
+            }
+        }
+    }
+}
+if {[llength $strung]} {
+    remove_buffers {*}$strung
+}
+set core_x1 [[$block getCoreArea] xMin]
+foreach {pair port} $moves {
+    set y [[$port getBBox] yCenter]
+    foreach flop $pair offset {0 1} {
+        $flop setLocation [expr {$core_x1 + [dbu 5.0]}] [expr {$y + $offset * [dbu 3.78]}]
+    }
+    puts "cts: [join [lmap flop $pair {$flop getName}] " and "] moved beside [$port getName]"
+}
+puts "cts: [llength $strung] buffers taken off the synchronizers' inputs"
+
+# port buffers
+buffer_ports -inputs -outputs
+keep_region cts
+detailed_placement
+estimate_parasitics -placement
+
+# clock tree
+# The tree takes each partition's clock pin early by the insertion delay of its Liberty view, and
+# balances the gated branch of the region against the rest. The gate itself is never copied.
+clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW) \
+    -apply_ndr none -no_gate_clones
+set_propagated_clock [all_clocks]
+keep_region cts
+detailed_placement
+estimate_parasitics -placement
+
+# port budgets from the tree's mean arrival
+set ::clock_tree_built 1
+read_top_constraints
+estimate_parasitics -placement
+report_partition_clocks cts
+
+# timing repair
+# Repair goes on past the ends that checked_slack leaves out, to close every other one.
+set_opt_config -close_reachable 1
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap -copy_registers off
+# IHP's memory inputs need hold margin beyond the cells' own.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+foreach inst $boundary_cells {
+    $inst setDoNotTouch 0
+}
+keep_region cts
+detailed_placement
+check_placement -verbose
+count_supplies cts
+
+# reports
+estimate_parasitics -placement
+report_partition_clocks cts
+report_clock_skew
+report_clock_skew -include_internal_latency
+report_clock_latency
+report_slack cts
+report_tns
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
+    > $::env(REPORTS_DIR)/5_cts_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $::env(REPORTS_DIR)/5_cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/5_cts_electrical.rpt
+report_design_area
+
+save_stage 5_cts
