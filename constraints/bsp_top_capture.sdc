@@ -8,9 +8,6 @@ set_case_analysis 1 [get_ports test_mode]
 # held inactive here. Shift and the functional modes keep it free.
 set_case_analysis 1 [get_ports rst_n]
 
-# Scan runs with VDD_ACQ on, so the request that releases the clamps in test mode is held high.
-set_case_analysis 1 [get_ports acq_pwr_on]
-
 # Scan data moves only in shift, but the cells' setup checks on SCD do not depend on SCE, and the chains'
 # ends are stitched by location far from their pins. Setup from scan_in and to scan_out is therefore
 # left to the shift mode. Hold stays checked. With scan_en held at 0 no scan_in reaches a register's next

@@ -4,12 +4,6 @@ set sdc_period 7.407
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
-# With test_mode low the clamps' enable is the controller's acq_on alone. Synthesis folds the test-mode
-# select into a consensus term with acq_pwr_on that case analysis cannot resolve, so the pin's paths
-# through the enable are cut. Its bound to the synchronizer stays.
-set clamps [get_cells -hierarchical -filter "ref_name == sg13g2_and2_1" *clamp*]
-set_false_path -from [get_ports acq_pwr_on] -through [get_pins -of_objects $clamps -filter "lib_pin_name == B"]
-
 # Scan data moves only in shift, but the cells' setup checks on SCD do not depend on SCE, and the chains'
 # ends are stitched by location far from their pins. Setup from scan_in and to scan_out is therefore
 # left to the shift mode. Hold stays checked. With scan_en held at 0 no scan_in reaches a register's next

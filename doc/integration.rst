@@ -113,7 +113,7 @@ The top has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``,
 shifted at 25 MHz with ``scan_en`` and ``test_mode`` high. Chains 0 to 3
 each run through one partition's four chains and then through top
 registers on VDD, chains 4 and 5 through top registers on VDD, and chains
-6 and 7 lie inside the acquisition region, so they are usable only while
-VDD_ACQ is on and ``acq_pwr_on`` is high. ``make scan-shift-top`` shifts a
+6 and 7 lie inside the acquisition region. Scan test must run with
+VDD_ACQ on, because test mode releases the clamps. ``make scan-shift-top`` shifts a
 pattern through every chain of the final netlist and gives each chain's
 length. In test mode ``rst_n`` drives the resets directly.

@@ -411,8 +411,9 @@ FIFO discards the message's uncommitted words and releases the grant, so
 that a power-off neither blocks the port nor leaves a truncated message.
 A status or read response being written at that edge is unaffected.
 
-In shift and capture with VDD_ACQ on, the clamps follow ``acq_pwr_on``
-directly, so that chains 6 and 7 are seen at the pins.
+Scan test runs with VDD_ACQ on. In shift and capture the clamps are
+released, so that chains 6 and 7 are seen at the pins, and
+``acq_pwr_on`` reaches nothing but its synchronizer in any mode.
 
 
 Scan

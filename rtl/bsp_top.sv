@@ -466,7 +466,6 @@ module bsp_top import bsp_pkg::*; (
     .clk(clk),
     .rst_n(rst_sync_n),
     .pwr_on(pwr_on_sync),
-    .pwr_on_pin(acq_pwr_on),
     .test_mode(test_mode),
     .clock_enable(acq_clock_enable),
     .region_rst_n(acq_rst_n),

@@ -2,7 +2,6 @@ module top_acq_power import bsp_pkg::*; (
   input  logic clk,
   input  logic rst_n,
   input  logic pwr_on,
-  input  logic pwr_on_pin,
   input  logic test_mode,
 
   output logic clock_enable,
@@ -43,7 +42,8 @@ module top_acq_power import bsp_pkg::*; (
     end
   end
 
-  // scan sees the region's chains whenever its supply is on
-  assign clamp_release = test_mode ? pwr_on_pin : acq_on;
+  // Scan test runs with VDD_ACQ on, so test mode releases the clamps and chains 6 and 7 reach their pins.
+  // The asynchronous request then reaches nothing but its synchronizer.
+  assign clamp_release = test_mode | acq_on;
 
 endmodule
