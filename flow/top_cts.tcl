@@ -77,7 +77,12 @@ foreach {pair port} $moves {
 puts "cts: [llength $strung] buffers taken off the synchronizers' inputs"
 
 # port buffers
+# test_mode is held by case analysis, so buffer_ports leaves it alone, yet its net crosses the die to the
+# four partitions: it gets a port buffer, and repair splits the long wire after it.
 buffer_ports -inputs -outputs
+insert_buffer -net test_mode -buffer_cell sg13g2_buf_4 -buffer_name test_mode_port -net_name test_mode_buffered
+estimate_parasitics -placement
+repair_design -case_ports -max_wire_length 800
 keep_region cts
 detailed_placement
 estimate_parasitics -placement

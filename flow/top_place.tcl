@@ -218,9 +218,11 @@ foreach inst $boundary_cells {
 }
 
 # buffer trees for scan_en and the other wide nets, then legal places
+# test_mode is held at 0 by the func case analysis, and repair would leave the net of such a port, which
+# crosses the die to the partitions, unbuffered.
 set before [llength [$block getInsts]]
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 set joined [join_region]
 puts "place: [expr {[llength [$block getInsts]] - $before}] cells from repair, $joined of them join the region"
 detailed_placement
