@@ -42,12 +42,16 @@ read_verilog [need_file [need FLAT_PARTITION_NETLIST]]
 read_verilog [need_file [need FLAT_TOP_NETLIST]]
 link_design bsp_top
 
+# Before the top's clock tree is built its clock net has no buffers, so only the partitions' trees are
+# propagated, from their clock pins, and the top's registers are clocked ideally. Once the tree is built
+# the port budgets count from the mean clock arrival, as at sign-off.
+set top_clock [need FLAT_TOP_CLOCK]
+if {$top_clock eq "propagated"} {
+    set ::clock_tree_built 1
+}
 source constraints/bsp_top_$mode.sdc
 source constraints/bsp_top.sdc
 
-# Before the top's clock tree is built its clock net has no buffers, so only the partitions' trees are
-# propagated, from their clock pins, and the top's registers are clocked ideally.
-set top_clock [need FLAT_TOP_CLOCK]
 if {$top_clock eq "propagated"} {
     set_propagated_clock [all_clocks]
 } elseif {$top_clock eq "ideal"} {
