@@ -69,3 +69,13 @@ sign-off. Area is the standard-cell area reported by the router.
      - 0
      - 0
      - 313,343 (cells), core 925,888
+   * - :doc:`r005_top_back_end`
+     - bsp_top
+     - a83405c
+     - routed, quick sign-off
+     - +0.450
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 410,320 (cells), core 8,301,916
