@@ -160,9 +160,10 @@ module bsp_beamformer
     .read_data  (read_data[1])
   );
 
-  // port a writes the shadow page only; the page bit is known from the first reset on
+  // port a writes the shadow page only; the page bit is known once the registered reset has been low,
+  // so the check waits for the reset pin as well, which is low from the start of any reset
   always_ff @(posedge clk) begin
-    if (reset_n_q && write_en && read_en) begin
+    if (rst_n && reset_n_q && write_en && read_en) begin
       assert (write_addr[7] != read_addr[7]);
     end
   end
