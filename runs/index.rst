@@ -79,3 +79,13 @@ sign-off. Area is the standard-cell area reported by the router.
      - 0
      - 0
      - 410,320 (cells), core 8,301,916
+   * - :doc:`r006_top_signoff` (first and second runs)
+     - bsp_top
+     - a83405c
+     - whole sign-off, stopped at lvs and gatesim
+     - +0.450
+     - 0
+     - +0.072
+     - 0
+     - not reached
+     - 410,320 (cells), core 8,301,916
