@@ -61,3 +61,41 @@ The next runs hold the test-only paths by case analysis in the test modes,
 fix the receiver and distribution registers to the west column by
 placement regions, and add repeater registers on the two long always-on
 paths without moving any edge that the interface manual defines.
+
+Fixes and the run after them
+----------------------------
+
+At MAC_UNITS = 2, with the routed partition's views, the same flow first
+placed at -6.940 ns in func mode. The fixes above (commits 396af0a and
+4282ee3) took it to +0.188 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fix
+     - Worst path before (ns)
+     - Worst path after (ns)
+   * - capture holds rst_n at 1 and acq_pwr_on at 1; shift holds acq_pwr_on at 1
+     - acq_pwr_on to scan_out[6] -7.087 (capture)
+     - no path from either pin in capture
+   * - scan port setup judged in shift only
+     - scan_in[7] to a bank read register's SCD -2.164 (func)
+     - +31.973 in shift
+   * - placement guides for the receiver, rows, tracking unit and repeaters
+     - smp_data[13] to in_data[13] -1.310; row_cfg_addr[13] to u_beamformer_2 -1.658
+     - smp_valid to in_valid +3.475; row_wgt_swap[0] to u_beamformer_1 +4.051
+   * - buffer tree from repair, no RTL change
+     - u_reset_sync.stage[1] to a reset pin +1.084
+     - +2.050
+   * - loop update formed one edge before its issue
+     - delta_az[1] to row_steer_az[30] -0.455
+     - +0.324
+   * - one row-select copy per partition
+     - vector_y[1] to rep_rows[175] +0.824
+     - part_unit[4] to rep_rows[149] +3.305
+
+The worst paths left were inside the always-on logic (the loop filter's
+multiplier, the threshold to the region's handover, the region's search,
+the cluster to trk_data), all at +0.19 to +0.20 ns with ideal clocks. The
+acq_pwr_on holds in the test modes were later replaced by an RTL change
+(r005), after which they matched nothing and were removed.
