@@ -89,3 +89,13 @@ sign-off. Area is the standard-cell area reported by the router.
      - 0
      - not reached
      - 410,320 (cells), core 8,301,916
+   * - :doc:`r006_top_signoff` (third run)
+     - bsp_top
+     - see git log
+     - SIGNOFF FAIL on ir and drc, 28 checks passed
+     - +0.450
+     - 0
+     - +0.072
+     - 0
+     - 60 (NW.b)
+     - 418,410 (cells), core 8,301,916

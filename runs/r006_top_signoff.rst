@@ -45,3 +45,38 @@ start at 1, and the page assertion fired at the first edge, before any
 reset had acted. The assertion now also waits for the partition's reset
 pin (commit after a83405c, logic unchanged), the partition was signed off
 once more on that RTL, and the top was run a third time.
+
+Third whole run
+---------------
+
+With the partition signed off on its final RTL and GDS, the third run
+passed 28 checks, among them levels, goals, lvs, slack (+0.450 ns setup,
++0.072 ns hold), gatesim, mutants and the bench, and failed two:
+
+.. code-block:: text
+
+   FAIL  ir           0 of 3 items passed, 633 s
+           fail drop/VDD: 3.3558 % (at most 1.1), 40.3 mV at clkbuf_leaf_283_clk (3260.14, 1251.67)
+           error drop/VDD_ACQ: power.sources: ['TopMetal2', 3434.68, 2096.68] lies on no wire of VDD_ACQ
+           fail drop/VSS: 3.2505 % (at most 1.1), 39 mV at u_report.word[0]$_DFFE_PP0P_ (3358.02, 1322.7)
+   FAIL  drc          3 of 4 items passed, 1018 s
+           fail rule/NW.b: 60 markers at x = 3299.52 um, y = 1847.8 um and up
+   SIGNOFF FAIL bsp_top (not signed off): 28 passed; failed: ir, drc
+   figures: synth_cells=18585 power_mw=145.47 setup_slack_ns=0.44992 hold_slack_ns=0.07201
+            vector_cycles_times_units=512 track_latency_over_slots=9
+
+Diagnosis. The worst VDD and VSS drops lie in the east strip, where the
+tracking unit and the report arbiter sit. The first grid draws its
+north-south TopMetal2 straps only over the partitions, and all three VDD
+and VSS taps on each edge lie over the array, so the east strip is fed
+sideways through the Metal4 and Metal5 mesh. The VDD_ACQ feed points in
+the configuration were taken from the first floorplan and no longer lie
+on the region's taps, which moved when the partitions shrank. The NWell
+markers lie on the region's west edge, where the rows are split at the
+fence and the wells of the cells on either side come closer than 0.62 um.
+
+The fix that follows from it: TopMetal2 straps over the east strip joined
+to its TopMetal1 buses, one VDD and one VSS tap on each edge moved over
+the east strip, feed points taken from the taps as drawn, and a gap of at
+least one well spacing between the region's rows and the rows outside
+it. The items stand in ``signoff/pending`` until a run passes them.
