@@ -163,9 +163,10 @@ foreach bank $banks {
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 
 # The grid gives a whole row the region's supply, so rows are split at the region's west edge, with a
-# gap of two sites between the top's rails and the region's. A row that the banks' halos end within the
-# gap is shortened to it as well.
-set gap [expr {2 * $site_width}]
+# gap of six sites between the top's rails and the region's: the cells' wells reach past their outlines,
+# and two sites left the wells of the two supplies closer than the kit's 0.62 um. A row that the banks'
+# halos end within the gap is shortened to it as well.
+set gap [expr {6 * $site_width}]
 foreach site_row [$block getRows] {
     set box [$site_row getBBox]
     if {[$box yMin] < [dbu $region_y1] || [$box xMin] >= [dbu $region_x1] || [$box xMax] <= [dbu [expr {$region_x1 - $gap}]]} {

@@ -178,6 +178,31 @@ foreach net {VDD VSS} {
     }
 }
 
+# east-west TopMetal1 buses in the east strip beside the array, where the tracking unit and the report
+# arbiter sit, short of the region
+set array_x2 [tcl::mathfunc::max {*}[lmap inst $partitions {[$inst getBBox] xMax}]]
+set east_x1 [expr {$array_x2 + $clearance}]
+foreach net {VDD VSS} {
+    foreach shape [supply_shapes $net Metal5] {
+        lassign $shape x1 y1 x2 y2
+        set y [expr {($y1 + $y2) / 2}]
+        if {$y - $bus_half - $clearance <= $array_y1 || $y + $bus_half + $clearance >= $array_y2 || $x2 <= $east_x1} {
+            continue
+        }
+        if {$y + $bus_half + $clearance > [$region_box yMin]} {
+            set x2 [expr {min($x2, [$region_box xMin] - $clearance)}]
+        }
+        set x1 [expr {max($x1, $east_x1)}]
+        if {$x2 - $x1 < [dbu 100]} {
+            continue
+        }
+        set bus [list $x1 [expr {$y - $bus_half}] $x2 [expr {$y + $bus_half}]]
+        draw $net TopMetal1 $bus
+        stitch $net TopVia1EWNS [list $x1 $y1 $x2 $y2] $bus
+        lappend buses [list $net $bus]
+    }
+}
+
 # north-south TopMetal2 straps over the partitions' TopMetal1 straps, die edge to die edge, joined to
 # the straps along their overlap and to the buses where they cross
 proc pin_shapes {inst mterm_name layer_name} {
@@ -221,6 +246,41 @@ foreach net {VDD VSS} {
         dict lappend straps $net $strap
     }
 }
+# north-south TopMetal2 straps over the east strip at the partitions' pitch, joined to its buses; those
+# under the region stop short of it
+set pitch [expr {[dbu 75.6] / 2}]
+set east_straps 0
+set net_index 0
+for {set x [expr {$east_x1 + $pitch / 2}]} {$x + $half_strap < [$die xMax] - $clearance} {incr x $pitch} {
+    set net [lindex {VDD VSS} [expr {$net_index % 2}]]
+    incr net_index
+    set y2 [$die yMax]
+    if {$x + $half_strap + $clearance > [$region_box xMin]} {
+        set y2 [expr {[$region_box yMin] - $clearance}]
+    }
+    set strap [list [expr {$x - $half_strap}] [$die yMin] [expr {$x + $half_strap}] $y2]
+    set crossed 0
+    foreach entry $buses {
+        lassign $entry bus_net bus
+        if {$bus_net eq $net && [lindex $bus 0] < [lindex $strap 2] && [lindex $bus 2] > [lindex $strap 0]
+            && [lindex $bus 1] < [lindex $strap 3]} {
+            incr crossed
+        }
+    }
+    if {!$crossed} {
+        continue
+    }
+    draw $net TopMetal2 $strap
+    foreach entry $buses {
+        lassign $entry bus_net bus
+        if {$bus_net eq $net} {
+            incr bus_vias [stitch $net TopVia2EWNS $bus $strap]
+        }
+    }
+    dict lappend straps $net $strap
+    incr east_straps
+}
+puts "pdn: $east_straps TopMetal2 straps over the east strip"
 puts "pdn: [llength $buses] TopMetal1 buses, [llength [dict get $straps VDD]] VDD and\
     [llength [dict get $straps VSS]] VSS TopMetal2 straps, $partition_vias vias onto the partitions, $bus_vias onto the buses"
 
@@ -331,13 +391,20 @@ proc add_tap {net_name strap edge} {
     puts [format "pdn: tap %s on the %s edge at x = %.2f um" $net_name $edge [microns [expr {($x1 + $x2) / 2}]]]
 }
 
+# Each edge takes its taps from the straps that reach it, spread evenly, so the south edge also feeds the
+# straps under the region.
 foreach net {VDD VSS} {
     lassign [split [lsearch -inline $::env(TOP_TAPS) $net:*] :] -> taps
-    set candidates [dict get $straps $net]
-    for {set tap 0} {$tap < $taps} {incr tap} {
-        set strap [lindex $candidates [expr {int(($tap + 0.5) * [llength $candidates] / $taps)}]]
-        add_tap $net $strap north
-        add_tap $net $strap south
+    foreach edge {north south} {
+        set candidates {}
+        foreach strap [dict get $straps $net] {
+            if {$edge eq "south" || [lindex $strap 3] == [$die yMax]} {
+                lappend candidates $strap
+            }
+        }
+        for {set tap 0} {$tap < $taps} {incr tap} {
+            add_tap $net [lindex $candidates [expr {int(($tap + 0.5) * [llength $candidates] / $taps)}]] $edge
+        }
     }
 }
 foreach strap $acq_straps {

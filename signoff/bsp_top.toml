@@ -127,9 +127,9 @@ load_ff = 20
 # The supplies are fed at the taps on the TopMetal2 straps at the north and south die edges, and VDD_ACQ
 # at the four taps on the north edge over the region.
 [power]
-sources.VDD = [["TopMetal2", 631.24, 2096.68], ["TopMetal2", 1594.12, 2096.68], ["TopMetal2", 2501.32, 2096.68],
-               ["TopMetal2", 631.24, 5.0], ["TopMetal2", 1594.12, 5.0], ["TopMetal2", 2501.32, 5.0]]
-sources.VSS = [["TopMetal2", 593.44, 2096.68], ["TopMetal2", 1556.32, 2096.68], ["TopMetal2", 2463.52, 2096.68],
-               ["TopMetal2", 593.44, 5.0], ["TopMetal2", 1556.32, 5.0], ["TopMetal2", 2463.52, 5.0]]
-sources.VDD_ACQ = [["TopMetal2", 3434.68, 2096.68], ["TopMetal2", 3585.88, 2096.68], ["TopMetal2", 3812.68, 2096.68],
-                   ["TopMetal2", 3963.88, 2096.68]]
+sources.VDD = [["TopMetal2", 631.24, 2096.68], ["TopMetal2", 1745.32, 2096.68], ["TopMetal2", 2803.72, 2096.68],
+               ["TopMetal2", 782.44, 5.0], ["TopMetal2", 2123.32, 5.0], ["TopMetal2", 3401.38, 5.0]]
+sources.VSS = [["TopMetal2", 593.44, 2096.68], ["TopMetal2", 1707.52, 2096.68], ["TopMetal2", 2765.92, 2096.68],
+               ["TopMetal2", 744.64, 5.0], ["TopMetal2", 2085.52, 5.0], ["TopMetal2", 3439.18, 5.0]]
+sources.VDD_ACQ = [["TopMetal2", 3427.00, 2096.68], ["TopMetal2", 3578.20, 2096.68], ["TopMetal2", 3805.00, 2096.68],
+                   ["TopMetal2", 3956.20, 2096.68]]
