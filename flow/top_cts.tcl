@@ -73,6 +73,16 @@ foreach {pair port} $moves {
         $flop setLocation [expr {$core_x1 + [dbu 5.0]}] [expr {$y + $offset * [dbu 3.78]}]
     }
     puts "cts: [join [lmap flop $pair {$flop getName}] " and "] moved beside [$port getName]"
+
+    # The pin's bound also ends at the other cells it feeds, such as the reset bypass of test mode, which
+    # follow the flops.
+    foreach iterm [[$port getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {$inst ni $pair && ![[$inst getMaster] isBlock]} {
+            $inst setLocation [expr {$core_x1 + [dbu 10.0]}] [expr {$y + [dbu 7.56]}]
+            puts "cts: [$inst getName] moved beside [$port getName]"
+        }
+    }
 }
 puts "cts: [llength $strung] buffers taken off the synchronizers' inputs"
 
