@@ -99,3 +99,13 @@ sign-off. Area is the standard-cell area reported by the router.
      - 0
      - 60 (NW.b)
      - 418,410 (cells), core 8,301,916
+   * - :doc:`r006_top_signoff` (fifth run)
+     - bsp_top
+     - see git log
+     - SIGNOFF not reached: ir 1.21% and 1.18%, lvs error, drc unfinished
+     - +0.410 (flow)
+     - 0
+     - +0.112 (flow, fast)
+     - 0
+     - not finished
+     - core 8,301,916

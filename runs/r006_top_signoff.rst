@@ -80,3 +80,40 @@ to its TopMetal1 buses, one VDD and one VSS tap on each edge moved over
 the east strip, feed points taken from the taps as drawn, and a gap of at
 least one well spacing between the region's rows and the rows outside
 it. The items stand in ``signoff/pending`` until a run passes them.
+
+Fourth and fifth whole runs
+---------------------------
+
+The east strip got TopMetal1 buses and TopMetal2 straps, the taps were
+spread over the straps that reach each edge, the region's rows were
+parted by six sites, and the feed points were taken from the taps as
+drawn. The fourth run then failed setup on one path, rst_n to the reset
+bypass multiplexer (-0.164 ns), which had stayed where placement put it;
+the cells that rst_n feeds now follow its synchronizer to the west column.
+
+The fifth run passed slack (87 items), electrical, clocks, gatesim,
+mutants, rtl and the rest it reached, and left these open:
+
+.. code-block:: text
+
+   FAIL  ir           1 of 4 items passed, 644 s
+           fail drop/VDD: 1.2121 % (at most 1.1), 14.5 mV at clkbuf_leaf_346_clk (40.391, 971.182)
+           fail drop/VSS: 1.1823 % (at most 1.1), 14.2 mV at u_acq.u_report.held_power[70] (4096.26, 1784.46)
+   ERROR lvs          11 of 12 items passed, 1015 s
+           error inside/bsp_beamformer: nothing shows that this macro is clean
+
+The VDD_ACQ drop now passes. The east strip's drop fell from 3.36% to
+below the limit, and the worst VDD drop moved to the west column, which
+no TopMetal2 strap reaches; the worst VSS drop lies at the region's east
+edge, whose VSS joins the main grid only along its west side. The next
+grid adds TopMetal2 straps over the west column and joins the region's
+VSS on its east side as well.
+
+The LVS error has the same cause as in the first run, from a different
+trigger: the partition's one-line assertion change made its stages older
+than their RTL by date, and ``make top-back`` rebuilt the partition's
+layout, unchanged, into a new GDS file that no passing run names. The
+partition's stages must follow content rather than dates, and the
+partition must then be signed off once more on its GDS. DRC on this layout
+had not finished when the session ended, so whether the row split cleared
+the 60 NW.b markers is not known.
