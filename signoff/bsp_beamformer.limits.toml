@@ -32,3 +32,9 @@ name = "*"
 modes = ["func", "capture"]
 period_ns = 7.407
 uncertainty_ns = [0.05, 0.22]
+
+# frozen outline: 1391.52 x 695.52 um die (1360.80 x 680.40 um core, 2:1 at 52%)
+[[goal]]
+figure = "die_area_um2"
+min = 958000
+max = 968000

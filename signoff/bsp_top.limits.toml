@@ -68,3 +68,9 @@ max = 11
 [[goal]]
 figure = "bench_weight_update_vectors"
 max = 6
+
+# frozen outline: 4142.88 x 2101.68 um die (4082.40 x 2041.20 um core, 2:1 at 53%)
+[[goal]]
+figure = "die_area_um2"
+min = 8620000
+max = 8708000
