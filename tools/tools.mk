@@ -3,7 +3,7 @@ SYNTH   ?= gatesyn
 PNR     ?= laypnr
 SIM     ?= poppy
 EQUIV   ?= eqcheck
-THREADS ?= 4
+THREADS ?= 8
 
 # synthesis, by script; the script takes its inputs from SYNTH_* in the environment
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
