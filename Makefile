@@ -1,4 +1,5 @@
 include tools/tools.mk
+include flow/stamps.mk
 include flow/bsp_beamformer.mk
 
 # the build folder may be a link into a cache that is not there yet
@@ -42,16 +43,19 @@ export LEF_FILES   = $(BF_LEFS)
 export RESULTS_DIR = $(BF_DIR)
 export REPORTS_DIR = $(BF_DIR)/reports
 
-.PHONY: all ci-flow eqcheck bf-synth bf-floorplan bf-pdn bf-place bf-check top-synth clean-bf
+.PHONY: all ci-flow equivalence bf-synth bf-floorplan bf-pdn bf-place bf-check top-synth clean-bf
 
 all: ci-flow
 
-ci-flow: bf-check eqcheck
+ci-flow: bf-check equivalence
 
 # synthesis
 bf-synth: $(BF_DIR)/synth/bsp_beamformer.v
 
-$(BF_DIR)/synth/bsp_beamformer.v: $(BF_RTL) $(BF_SDC) tools/synth.tcl
+SYNTH_SETTINGS = SYNTH_DONT_USE=$(SYNTH_DONT_USE) SYNTH_USE=$(SYNTH_USE) RTL=$(BF_RTL)
+
+$(eval $(call stage,$(BF_DIR)/synth/bsp_beamformer.v,$(BF_RTL) $(BF_SDC) $(BF_SLOW_LIBS) tools/synth.tcl,$(SYNTH_SETTINGS)))
+$(BF_DIR)/synth/bsp_beamformer.v:
 	@mkdir -p $(@D) $(BF_DIR)/logs
 	SYNTH_TOP=bsp_beamformer SYNTH_OUT=$@ SYNTH_STAGES=$(@D)/stages SYNTH_SDC=$(BF_SDC) \
 	SYNTH_LIBS="$(BF_SLOW_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_USE="$(SYNTH_USE)" SYNTH_RTL="$(BF_RTL)" \
@@ -60,7 +64,8 @@ $(BF_DIR)/synth/bsp_beamformer.v: $(BF_RTL) $(BF_SDC) tools/synth.tcl
 
 top-synth: $(TOP_DIR)/synth/bsp_top.v
 
-$(TOP_DIR)/synth/bsp_top.v: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl
+$(eval $(call stage,$(TOP_DIR)/synth/bsp_top.v,$(TOP_RTL) $(TOP_SDC) $(TOP_SLOW_LIBS) $(SRAM_DIR)/lib/$(SRAM_2P)_slow_1p08V_125C.lib tools/synth.tcl,$(SYNTH_SETTINGS) TOP_RTL=$(TOP_RTL)))
+$(TOP_DIR)/synth/bsp_top.v:
 	@mkdir -p $(@D) $(TOP_DIR)/logs
 	SYNTH_TOP=bsp_top SYNTH_OUT=$@ SYNTH_STAGES=$(@D)/stages SYNTH_SDC=$(TOP_SDC) \
 	SYNTH_LIBS="$(TOP_SLOW_LIBS) $(SRAM_DIR)/lib/$(SRAM_2P)_slow_1p08V_125C.lib" \
@@ -72,16 +77,19 @@ bf-floorplan: $(BF_DIR)/2_floorplan.odb
 bf-pdn: $(BF_DIR)/3_pdn.odb
 bf-place: $(BF_DIR)/4_place.odb
 
-FLOW_COMMON := flow/bsp_beamformer.mk flow/load.tcl $(BF_SDC)
+FLOW_COMMON := flow/bsp_beamformer.mk flow/load.tcl $(BF_SDC) $(BF_SLOW_LIBS) $(BF_LEFS)
 
-$(BF_DIR)/2_floorplan.odb: $(BF_DIR)/synth/bsp_beamformer.v flow/floorplan.tcl flow/scan.tcl flow/make_tracks.tcl $(FLOW_COMMON)
+$(eval $(call stage,$(BF_DIR)/2_floorplan.odb,$(BF_DIR)/synth/bsp_beamformer.v flow/floorplan.tcl flow/scan.tcl flow/make_tracks.tcl $(FLOW_COMMON)))
+$(BF_DIR)/2_floorplan.odb:
 	@mkdir -p $(REPORTS_DIR) $(BF_DIR)/logs
-	NETLIST=$< $(PNR_RUN) -log $(BF_DIR)/logs/2_floorplan.log flow/floorplan.tcl > /dev/null
+	NETLIST=$(BF_DIR)/synth/bsp_beamformer.v $(PNR_RUN) -log $(BF_DIR)/logs/2_floorplan.log flow/floorplan.tcl > /dev/null
 
-$(BF_DIR)/3_pdn.odb: $(BF_DIR)/2_floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
+$(eval $(call stage,$(BF_DIR)/3_pdn.odb,$(BF_DIR)/2_floorplan.odb flow/pdn.tcl $(FLOW_COMMON)))
+$(BF_DIR)/3_pdn.odb:
 	$(PNR_RUN) -log $(BF_DIR)/logs/3_pdn.log flow/pdn.tcl > /dev/null
 
-$(BF_DIR)/4_place.odb: $(BF_DIR)/3_pdn.odb flow/place.tcl flow/scan.tcl $(FLOW_COMMON)
+$(eval $(call stage,$(BF_DIR)/4_place.odb,$(BF_DIR)/3_pdn.odb flow/place.tcl flow/scan.tcl $(FLOW_COMMON)))
+$(BF_DIR)/4_place.odb:
 	$(PNR_RUN) -log $(BF_DIR)/logs/4_place.log flow/place.tcl > /dev/null
 	@grep -A3 'worst setup' $(BF_DIR)/logs/4_place.log || true
 
@@ -94,7 +102,7 @@ bf-check: $(BF_DIR)/4_place.odb scripts/check_floorplan.py
 # The checker refuses paths through links, so it works in the real build folder.
 EQ_DIR = $(realpath $(BF_DIR))/equivalence
 
-eqcheck: $(BF_DIR)/4_place.odb
+equivalence: $(BF_DIR)/4_place.odb
 	test -d "$(realpath $(BF_DIR))"
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(call EQUIV_REF,bsp_beamformer,$(EQ_DIR)/in/ref.v,scan_out,$(BF_SLOW_LIBS),$(BF_RTL)) \
@@ -122,14 +130,17 @@ ci: model-check function ci-flow early-bf early-top
 model-check:
 	python3 model/test_model.py
 
+# each in a folder of its own, since a run empties its folder and the whole runs use build/signoff
+CI_OUT := build/ci
+
 function:
-	$(SIGNOFF) run signoff/bsp_top.toml --only $(CI_CHECKS)
+	$(SIGNOFF) run signoff/bsp_top.toml --only $(CI_CHECKS) --out $(CI_OUT)/function
 
 early-bf: $(BF_DIR)/4_place.odb
-	$(SIGNOFF) run signoff/bsp_beamformer.toml --early $(BF_DIR)/placed.def
+	$(SIGNOFF) run signoff/bsp_beamformer.toml --early $(BF_DIR)/placed.def --out $(CI_OUT)/early_bsp_beamformer
 
 early-top: $(TOP_DIR)/synth/bsp_top.v
-	$(SIGNOFF) run signoff/bsp_top.toml --early $(TOP_DIR)/synth/bsp_top.v
+	$(SIGNOFF) run signoff/bsp_top.toml --early $(TOP_DIR)/synth/bsp_top.v --out $(CI_OUT)/early_bsp_top
 include flow/checks.mk
 
 # hand-off views of both levels

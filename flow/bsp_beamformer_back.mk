@@ -29,25 +29,29 @@ bf-back: bf-finish bf-views
 
 bf-cts: $(BF_DIR)/5_cts.odb
 
-$(BF_DIR)/5_cts.odb: $(BF_DIR)/4_place.odb flow/cts.tcl flow/bsp_beamformer_back.mk $(FLOW_COMMON)
+$(eval $(call stage,$(BF_DIR)/5_cts.odb,$(BF_DIR)/4_place.odb flow/cts.tcl flow/bsp_beamformer_back.mk $(FLOW_COMMON) $(BF_FAST_LIBS)))
+$(BF_DIR)/5_cts.odb:
 	$(PNR_RUN) -log $(BF_DIR)/logs/5_cts.log flow/cts.tcl > /dev/null
 	@grep '^cts: ' $(BF_DIR)/logs/5_cts.log
 
 bf-route: $(BF_DIR)/6_route.odb
 
-$(BF_DIR)/6_route.odb: $(BF_DIR)/5_cts.odb flow/route.tcl flow/bsp_beamformer_back.mk $(FLOW_COMMON)
+$(eval $(call stage,$(BF_DIR)/6_route.odb,$(BF_DIR)/5_cts.odb flow/route.tcl flow/bsp_beamformer_back.mk $(FLOW_COMMON) $(BF_FAST_LIBS)))
+$(BF_DIR)/6_route.odb:
 	$(PNR_RUN) -log $(BF_DIR)/logs/6_route.log flow/route.tcl > /dev/null
 	@grep '^\(grt\|grt_repaired\|route\): ' $(BF_DIR)/logs/6_route.log
 
 bf-finish: $(BF_FINAL)/bsp_beamformer.gds
 
-$(BF_FINAL)/bsp_beamformer.odb: $(BF_DIR)/6_route.odb flow/finish.tcl flow/bsp_beamformer_back.mk $(FLOW_COMMON)
+$(eval $(call stage,$(BF_FINAL)/bsp_beamformer.odb,$(BF_DIR)/6_route.odb flow/finish.tcl flow/bsp_beamformer_back.mk $(FLOW_COMMON) $(BF_FAST_LIBS)))
+$(BF_FINAL)/bsp_beamformer.odb:
 	$(PNR_RUN) -log $(BF_DIR)/logs/7_finish.log flow/finish.tcl > /dev/null
 	@grep '^finish: ' $(BF_DIR)/logs/7_finish.log
 	@if test -s $(BF_DIR)/reports/7_finish_drc.rpt; then echo "router violations in $(BF_DIR)/reports/7_finish_drc.rpt"; rm -f $@; exit 1; fi
 
 # the finish stage writes the DEF and netlist beside the database
-$(BF_FINAL)/bsp_beamformer.gds: $(BF_FINAL)/bsp_beamformer.odb scripts/stream_gds.py $(GDS_LIBS)
+$(eval $(call stage,$(BF_FINAL)/bsp_beamformer.gds,$(BF_FINAL)/bsp_beamformer.odb scripts/stream_gds.py $(GDS_LIBS) $(BF_LEFS),GDS_ALLOW_EMPTY=$(GDS_ALLOW_EMPTY)))
+$(BF_FINAL)/bsp_beamformer.gds:
 	$(PYTHON_EXE) scripts/stream_gds.py --def $(BF_FINAL)/bsp_beamformer.def --lyt $(PLATFORM_DIR)/sg13g2.lyt \
 	    $(foreach lef,$(BF_LEFS),--lef $(lef)) $(foreach gds,$(GDS_LIBS),--gds $(gds)) \
 	    --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@
@@ -59,7 +63,8 @@ VIEW_COMMON    := $(BF_VIEW_SOURCE) flow/views.tcl flow/load.tcl flow/bsp_beamfo
 
 bf-views: $(BF_VIEWS)/bsp_beamformer.lef $(foreach corner,slow typ fast,$(BF_VIEWS)/bsp_beamformer_$(corner).lib)
 
-$(BF_VIEWS)/bsp_beamformer.lef: $(VIEW_COMMON)
+$(eval $(call stage,$(BF_VIEWS)/bsp_beamformer.lef,$(VIEW_COMMON)))
+$(BF_VIEWS)/bsp_beamformer.lef:
 	@mkdir -p $(@D) $(BF_DIR)/logs
 	VIEW=abstract VIEW_SOURCE=$(BF_VIEW_SOURCE) VIEWS_DIR=$(@D) \
 	$(PNR_RUN) -log $(BF_DIR)/logs/8_views_abstract.log flow/views.tcl > /dev/null
@@ -67,8 +72,11 @@ $(BF_VIEWS)/bsp_beamformer.lef: $(VIEW_COMMON)
 $(BF_VIEWS)/bsp_beamformer_slow.lib: VIEW_LIBS = $(BF_SLOW_LIBS)
 $(BF_VIEWS)/bsp_beamformer_typ.lib: VIEW_LIBS = $(BF_TYP_LIBS)
 $(BF_VIEWS)/bsp_beamformer_fast.lib: VIEW_LIBS = $(BF_FAST_LIBS)
+$(eval $(call stage,$(BF_VIEWS)/bsp_beamformer_slow.lib,$(VIEW_COMMON) $(BF_SLOW_LIBS)))
+$(eval $(call stage,$(BF_VIEWS)/bsp_beamformer_typ.lib,$(VIEW_COMMON) $(BF_TYP_LIBS)))
+$(eval $(call stage,$(BF_VIEWS)/bsp_beamformer_fast.lib,$(VIEW_COMMON) $(BF_FAST_LIBS)))
 
-$(BF_VIEWS)/bsp_beamformer_%.lib: $(VIEW_COMMON)
+$(BF_VIEWS)/bsp_beamformer_%.lib:
 	@mkdir -p $(@D) $(BF_DIR)/logs
 	VIEW=$* VIEW_LIBS="$(VIEW_LIBS)" VIEW_SOURCE=$(BF_VIEW_SOURCE) VIEWS_DIR=$(@D) \
 	$(PNR_RUN) -log $(BF_DIR)/logs/8_views_$*.log flow/views.tcl > /dev/null

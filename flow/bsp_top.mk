@@ -28,6 +28,7 @@ TOP_EAST_PINS = trk_valid trk_data* rpt_ready rpt_valid rpt_last rpt_data*
 
 # power grid
 TOP_STRAP_WIDTH    = 2.2
+TOP_WEST_STRAPS    = VDD VSS
 TOP_BUS_WIDTH      = 10.0
 TOP_BUS_PITCH      = 60.48
 TOP_TAPS           = VDD:3 VSS:3 VDD_ACQ:4
@@ -52,7 +53,7 @@ TOP_ENV = DESIGN_NAME=bsp_top RESULTS_DIR=$(TOP_DIR) REPORTS_DIR=$(TOP_DIR)/repo
 	LIB_FILES="$(TOP_LIBS)" LEF_FILES="$(TOP_LEFS)" MAKE_TRACKS=flow/make_tracks.tcl \
 	$(foreach setting,$(sort $(TOP_SETTINGS)),$(setting)="$($(setting))")
 
-TOP_FLOW_COMMON := flow/bsp_top.mk flow/load.tcl flow/scan.tcl flow/top_scan.tcl $(TOP_SDC)
+TOP_FLOW_COMMON := flow/bsp_top.mk flow/load.tcl flow/scan.tcl flow/top_scan.tcl $(TOP_SDC) $(TOP_LEFS) $(TOP_LIBS)
 
 .PHONY: top-floorplan top-pdn top-place top-check top-timing clean-top
 
@@ -60,17 +61,19 @@ top-floorplan: $(TOP_DIR)/2_floorplan.odb
 top-pdn: $(TOP_DIR)/3_pdn.odb
 top-place: $(TOP_DIR)/4_place.odb
 
-$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/synth/bsp_top.v $(TOP_PARTITION_VIEWS)/bsp_beamformer.lef $(TOP_PARTITION_VIEWS)/bsp_beamformer_slow.lib \
-		flow/top_floorplan.tcl flow/make_tracks.tcl $(TOP_FLOW_COMMON)
+$(eval $(call stage,$(TOP_DIR)/2_floorplan.odb,$(TOP_DIR)/synth/bsp_top.v flow/top_floorplan.tcl flow/make_tracks.tcl $(TOP_FLOW_COMMON),$(TOP_ENV)))
+$(TOP_DIR)/2_floorplan.odb:
 	@mkdir -p $(TOP_DIR)/reports $(TOP_DIR)/logs
-	$(TOP_ENV) NETLIST=$< $(PNR_RUN) -log $(TOP_DIR)/logs/2_floorplan.log flow/top_floorplan.tcl > /dev/null
+	$(TOP_ENV) NETLIST=$(TOP_DIR)/synth/bsp_top.v $(PNR_RUN) -log $(TOP_DIR)/logs/2_floorplan.log flow/top_floorplan.tcl > /dev/null
 	@grep '^floorplan:' $(TOP_DIR)/logs/2_floorplan.log
 
-$(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/2_floorplan.odb flow/top_pdn.tcl $(TOP_FLOW_COMMON)
+$(eval $(call stage,$(TOP_DIR)/3_pdn.odb,$(TOP_DIR)/2_floorplan.odb flow/top_pdn.tcl $(TOP_FLOW_COMMON),$(TOP_ENV)))
+$(TOP_DIR)/3_pdn.odb:
 	$(TOP_ENV) $(PNR_RUN) -log $(TOP_DIR)/logs/3_pdn.log flow/top_pdn.tcl > /dev/null
 	@grep '^pdn:' $(TOP_DIR)/logs/3_pdn.log
 
-$(TOP_DIR)/4_place.odb: $(TOP_DIR)/3_pdn.odb flow/top_place.tcl constraints/bsp_top_$(TOP_PLACE_MODE).sdc $(TOP_FLOW_COMMON)
+$(eval $(call stage,$(TOP_DIR)/4_place.odb,$(TOP_DIR)/3_pdn.odb flow/top_place.tcl constraints/bsp_top_$(TOP_PLACE_MODE).sdc $(TOP_FLOW_COMMON),$(TOP_ENV)))
+$(TOP_DIR)/4_place.odb:
 	$(TOP_ENV) $(PNR_RUN) -log $(TOP_DIR)/logs/4_place.log flow/top_place.tcl > /dev/null
 	@grep -E '^(scan|place):' $(TOP_DIR)/logs/4_place.log
 

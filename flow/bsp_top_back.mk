@@ -8,7 +8,7 @@ TOP_FINAL     := $(TOP_DIR)/final
 # environment carries. Only the libraries differ.
 TOP_BACK_ENV = $(TOP_ENV) FAST_LIB_FILES="$(TOP_FAST_LIBS)"
 TOP_BACK_COMMON := flow/bsp_top.mk flow/bsp_top_back.mk flow/bsp_beamformer_back.mk flow/load.tcl flow/scan.tcl \
-	flow/top_scan.tcl flow/top_back.tcl $(TOP_SDC) constraints/bsp_top_$(TOP_PLACE_MODE).sdc
+	flow/top_scan.tcl flow/top_back.tcl $(TOP_SDC) constraints/bsp_top_$(TOP_PLACE_MODE).sdc $(TOP_LEFS) $(TOP_LIBS) $(TOP_FAST_LIBS)
 
 .PHONY: top-cts top-route top-finish top-views top-back
 
@@ -16,19 +16,22 @@ top-back: top-finish top-views
 
 top-cts: $(TOP_DIR)/5_cts.odb
 
-$(TOP_DIR)/5_cts.odb: $(TOP_DIR)/4_place.odb $(TOP_PARTITION_VIEWS)/bsp_beamformer_fast.lib flow/top_cts.tcl $(TOP_BACK_COMMON)
+$(eval $(call stage,$(TOP_DIR)/5_cts.odb,$(TOP_DIR)/4_place.odb flow/top_cts.tcl $(TOP_BACK_COMMON),$(TOP_BACK_ENV)))
+$(TOP_DIR)/5_cts.odb:
 	$(TOP_BACK_ENV) $(PNR_RUN) -log $(TOP_DIR)/logs/5_cts.log flow/top_cts.tcl > /dev/null
 	@grep '^cts: ' $(TOP_DIR)/logs/5_cts.log
 
 top-route: $(TOP_DIR)/6_route.odb
 
-$(TOP_DIR)/6_route.odb: $(TOP_DIR)/5_cts.odb flow/top_route.tcl $(TOP_BACK_COMMON)
+$(eval $(call stage,$(TOP_DIR)/6_route.odb,$(TOP_DIR)/5_cts.odb flow/top_route.tcl $(TOP_BACK_COMMON),$(TOP_BACK_ENV)))
+$(TOP_DIR)/6_route.odb:
 	$(TOP_BACK_ENV) $(PNR_RUN) -log $(TOP_DIR)/logs/6_route.log flow/top_route.tcl > /dev/null
 	@grep '^\(grt\|grt_repaired\|route\): ' $(TOP_DIR)/logs/6_route.log
 
 top-finish: $(TOP_FINAL)/bsp_top.gds
 
-$(TOP_FINAL)/bsp_top.odb: $(TOP_DIR)/6_route.odb flow/top_finish.tcl $(TOP_BACK_COMMON)
+$(eval $(call stage,$(TOP_FINAL)/bsp_top.odb,$(TOP_DIR)/6_route.odb flow/top_finish.tcl $(TOP_BACK_COMMON),$(TOP_BACK_ENV)))
+$(TOP_FINAL)/bsp_top.odb:
 	$(TOP_BACK_ENV) $(PNR_RUN) -log $(TOP_DIR)/logs/7_finish.log flow/top_finish.tcl > /dev/null
 	@grep '^finish: ' $(TOP_DIR)/logs/7_finish.log
 	@if test -s $(TOP_DIR)/reports/7_finish_drc.rpt; then echo "router violations in $(TOP_DIR)/reports/7_finish_drc.rpt"; rm -f $@; exit 1; fi
@@ -63,11 +66,13 @@ layout.write(target)
 endef
 export TOP_SHELL_SCRIPT
 
-$(TOP_PARTITION_GDS): $(BF_FINAL)/bsp_beamformer.gds $(TOP_GDS_LIBS)
+$(eval $(call stage,$(TOP_PARTITION_GDS),$(BF_FINAL)/bsp_beamformer.gds $(TOP_GDS_LIBS) flow/bsp_top_back.mk))
+$(TOP_PARTITION_GDS):
 	@mkdir -p $(@D)
-	$(PYTHON_EXE) -c "$$TOP_SHELL_SCRIPT" $< $@ $(TOP_GDS_LIBS)
+	$(PYTHON_EXE) -c "$$TOP_SHELL_SCRIPT" $(BF_FINAL)/bsp_beamformer.gds $@ $(TOP_GDS_LIBS)
 
-$(TOP_FINAL)/bsp_top.gds: $(TOP_FINAL)/bsp_top.odb $(TOP_PARTITION_GDS) scripts/stream_gds.py $(TOP_GDS_LIBS)
+$(eval $(call stage,$(TOP_FINAL)/bsp_top.gds,$(TOP_FINAL)/bsp_top.odb $(TOP_PARTITION_GDS) scripts/stream_gds.py $(TOP_GDS_LIBS) $(TOP_LEFS),GDS_ALLOW_EMPTY=$(GDS_ALLOW_EMPTY)))
+$(TOP_FINAL)/bsp_top.gds:
 	$(PYTHON_EXE) scripts/stream_gds.py --def $(TOP_FINAL)/bsp_top.def --lyt $(PLATFORM_DIR)/sg13g2.lyt \
 	    $(foreach lef,$(TOP_LEFS) $(SRAM_DIR)/lef/$(SRAM_2P).lef,--lef $(lef)) \
 	    $(foreach gds,$(TOP_GDS_LIBS) $(TOP_PARTITION_GDS),--gds $(gds)) \
@@ -80,7 +85,8 @@ TOP_VIEW_COMMON := $(TOP_FINAL)/bsp_top.odb flow/top_views.tcl flow/load.tcl flo
 
 top-views: $(TOP_VIEWS)/bsp_top.lef $(foreach corner,slow typ fast,$(TOP_VIEWS)/bsp_top_$(corner).lib)
 
-$(TOP_VIEWS)/bsp_top.lef: $(TOP_VIEW_COMMON)
+$(eval $(call stage,$(TOP_VIEWS)/bsp_top.lef,$(TOP_VIEW_COMMON),$(TOP_BACK_ENV)))
+$(TOP_VIEWS)/bsp_top.lef:
 	@mkdir -p $(@D)
 	$(TOP_BACK_ENV) VIEW=abstract VIEWS_DIR=$(@D) $(PNR_RUN) -log $(TOP_DIR)/logs/8_views_abstract.log flow/top_views.tcl > /dev/null
 
@@ -88,7 +94,11 @@ $(TOP_VIEWS)/bsp_top_slow.lib: TOP_VIEW_LIBS = $(TOP_LIBS)
 $(TOP_VIEWS)/bsp_top_typ.lib: TOP_VIEW_LIBS = $(TOP_TYP_LIBS)
 $(TOP_VIEWS)/bsp_top_fast.lib: TOP_VIEW_LIBS = $(TOP_FAST_LIBS)
 
-$(TOP_VIEWS)/bsp_top_%.lib: $(TOP_VIEW_COMMON)
+$(eval $(call stage,$(TOP_VIEWS)/bsp_top_slow.lib,$(TOP_VIEW_COMMON) $(TOP_LIBS),$(TOP_BACK_ENV)))
+$(eval $(call stage,$(TOP_VIEWS)/bsp_top_typ.lib,$(TOP_VIEW_COMMON) $(TOP_TYP_LIBS),$(TOP_BACK_ENV)))
+$(eval $(call stage,$(TOP_VIEWS)/bsp_top_fast.lib,$(TOP_VIEW_COMMON) $(TOP_FAST_LIBS),$(TOP_BACK_ENV)))
+
+$(TOP_VIEWS)/bsp_top_%.lib:
 	@mkdir -p $(@D)
 	$(TOP_BACK_ENV) VIEW=$* VIEW_LIBS="$(TOP_VIEW_LIBS)" VIEWS_DIR=$(@D) \
 	$(PNR_RUN) -log $(TOP_DIR)/logs/8_views_$*.log flow/top_views.tcl > /dev/null

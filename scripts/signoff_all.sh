@@ -1,10 +1,22 @@
 #!/bin/sh
-# every level from its RTL to GDS, the sign-off command at each level, then the project's own checks;
-# every step runs, and the status is that of the worst
-make bf-back top-back || exit 1
+# Every level from its RTL to GDS, the sign-off command at each level, then the project's own checks.
+# Every step runs and the status is that of the worst. SIGNOFF_ARGS passes --record or --release to both
+# runs. The partition's GDS and views must stay the files that its run judged, so their digests are taken
+# before the top is built and compared after it.
+cores=${SIGNOFF_CORES:-8}
+partition="build/bsp_beamformer/final/bsp_beamformer.gds build/bsp_beamformer/views/*"
 
+make bf-back || exit 1
 status=0
-signoff run signoff/bsp_beamformer.toml || status=1
-signoff run signoff/bsp_top.toml || status=1
+signoff run signoff/bsp_beamformer.toml -j "$cores" ${SIGNOFF_ARGS:-} || status=1
+
+judged=$(sha256sum $partition)
+make top-back || exit 1
+if [ "$(sha256sum $partition)" != "$judged" ]; then
+    echo "the top's build replaced the partition's GDS or views after the partition's run"
+    exit 1
+fi
+signoff run signoff/bsp_top.toml -j "$cores" ${SIGNOFF_ARGS:-} || status=1
+
 make -k checks || status=1
 exit $status
