@@ -1,9 +1,10 @@
 export DESIGN_NAME = bsp_beamformer
 export PLATFORM    = ihp-sg13g2
 
-# floorplan
+# floorplan: the frozen outline, and the utilization that the netlist must come within a point of
+export CORE_WIDTH        = 1360.80
+export CORE_HEIGHT       = 680.40
 export CORE_UTILIZATION  = 52
-export CORE_ASPECT_RATIO = 0.5
 export CORE_MARGIN_X     = 15.36
 export CORE_MARGIN_Y     = 7.56
 export MACRO_PLACE_HALO  = 20 20

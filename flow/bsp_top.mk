@@ -4,9 +4,10 @@ TOP_PARTITION_VIEWS ?= $(BF_DIR)/views
 TOP_LEFS := $(TECH_LEF) $(SC_LEF) $(SRAM_DIR)/lef/$(SRAM_1P).lef $(TOP_PARTITION_VIEWS)/bsp_beamformer.lef
 TOP_LIBS := $(TOP_SLOW_LIBS) $(TOP_PARTITION_VIEWS)/bsp_beamformer_slow.lib
 
-# floorplan
+# floorplan: the frozen outline, and the utilization that the netlist must come within a point of
+TOP_CORE_WIDTH        = 4082.40
+TOP_CORE_HEIGHT       = 2041.20
 TOP_CORE_UTILIZATION  = 53
-TOP_CORE_ASPECT_RATIO = 0.5
 TOP_CORE_MARGIN_X     = 30.24
 TOP_CORE_MARGIN_Y     = 30.24
 TOP_CHANNEL_X         = 24.96
@@ -28,7 +29,6 @@ TOP_EAST_PINS = trk_valid trk_data* rpt_ready rpt_valid rpt_last rpt_data*
 
 # power grid
 TOP_STRAP_WIDTH    = 2.2
-TOP_WEST_STRAPS    = VDD VSS
 TOP_BUS_WIDTH      = 10.0
 TOP_BUS_PITCH      = 60.48
 TOP_TAPS           = VDD:3 VSS:3 VDD_ACQ:4

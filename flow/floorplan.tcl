@@ -28,13 +28,12 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
-# core of 2:1 at the target utilization, in whole rows and sites
+# frozen outline, which the netlist must fill to within a point of the target utilization
 set site_master [$db findMaster sg13g2_inv_1]
 set site_width [microns [[$site_master getSite] getWidth]]
 set row_height [microns [[$site_master getSite] getHeight]]
-set core_area [expr {($std_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
-set core_height [expr {$row_height * round(sqrt($core_area * $::env(CORE_ASPECT_RATIO)) / $row_height)}]
-set core_width [expr {$site_width * round($core_height / $::env(CORE_ASPECT_RATIO) / $site_width)}]
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
 set margin_x $::env(CORE_MARGIN_X)
 set margin_y $::env(CORE_MARGIN_Y)
 set die_width [expr {$core_width + 2 * $margin_x}]
@@ -53,6 +52,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set utilization [expr {100.0 * ($std_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.2f%%" \
     $std_area $macro_area $core_width $core_height $die_width $die_height $utilization]
+if {abs($utilization - $::env(CORE_UTILIZATION)) > 1.0} {
+    error [format "floorplan: utilization %.2f%% at the frozen outline, more than a point from %s%%" $utilization $::env(CORE_UTILIZATION)]
+}
 
 # memories at the west end, pins facing the core
 # The macros' pins lie on their south edge, so memory 0 keeps R0 at the north edge and memory 1 is

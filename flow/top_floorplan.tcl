@@ -48,14 +48,13 @@ if {[llength $partitions] != 4 || [llength $banks] != 2} {
     error "floorplan: [llength $partitions] partitions and [llength $banks] memories, not 4 and 2"
 }
 
-# core of 2:1 at the target utilization, in whole rows and sites
+# frozen outline, which the netlist must fill to within a point of the target utilization
 set site_master [$db findMaster sg13g2_inv_1]
 set site_width [microns [[$site_master getSite] getWidth]]
 set row_height [microns [[$site_master getSite] getHeight]]
 set total_area [expr {$std_area + $macro_area + $partition_area}]
-set core_area [expr {$total_area / ($::env(TOP_CORE_UTILIZATION) / 100.0)}]
-set core_height [expr {$row_height * round(sqrt($core_area * $::env(TOP_CORE_ASPECT_RATIO)) / $row_height)}]
-set core_width [expr {$site_width * round($core_height / $::env(TOP_CORE_ASPECT_RATIO) / $site_width)}]
+set core_width $::env(TOP_CORE_WIDTH)
+set core_height $::env(TOP_CORE_HEIGHT)
 set margin_x $::env(TOP_CORE_MARGIN_X)
 set margin_y $::env(TOP_CORE_MARGIN_Y)
 set die_width [expr {$core_width + 2 * $margin_x}]
@@ -78,6 +77,9 @@ set_routing_layers -signal $::env(TOP_MIN_ROUTING_LAYER)-$::env(TOP_MAX_ROUTING_
 set utilization [expr {100.0 * $total_area / ($core_width * $core_height)}]
 puts [format "floorplan: cells %.0f um2, memories %.0f um2, partitions %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.2f%%" \
     $std_area $macro_area $partition_area $core_width $core_height $die_width $die_height $utilization]
+if {abs($utilization - $::env(TOP_CORE_UTILIZATION)) > 1.0} {
+    error [format "floorplan: utilization %.2f%% at the frozen outline, more than a point from %s%%" $utilization $::env(TOP_CORE_UTILIZATION)]
+}
 
 # 2 x 2 array: strips take what the array leaves of the core's height, the east strip what it leaves of the width
 set partition_master [[lindex $partitions 0] getMaster]

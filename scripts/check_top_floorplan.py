@@ -94,6 +94,13 @@ def check(args):
             failures.append(f"{name} is {x2 - x1:.2f} x {y2 - y1:.2f} um, {ratio:.3f}:1, not 2:1 east-west")
     core_area = (core[2] - core[0]) * (core[3] - core[1])
 
+    # frozen outline
+    frozen_core = (float(settings["TOP_CORE_WIDTH"]), float(settings["TOP_CORE_HEIGHT"]))
+    frozen_die = (frozen_core[0] + 2 * margin_x, frozen_core[1] + 2 * margin_y)
+    for name, (x1, y1, x2, y2), (width, height) in (("die", placed.die, frozen_die), ("core", core, frozen_core)):
+        if abs(x2 - x1 - width) > 0.005 or abs(y2 - y1 - height) > 0.005:
+            failures.append(f"{name} is {x2 - x1:.2f} x {y2 - y1:.2f} um, not the frozen {width:.2f} x {height:.2f} um")
+
     # utilization at the floorplan, a partition at its outline
     target = float(settings["TOP_CORE_UTILIZATION"])
     cell_area = sum(sizes[c[0]][0] * sizes[c[0]][1] for c in floorplan.components.values())
