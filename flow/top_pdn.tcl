@@ -155,6 +155,7 @@ set clearance [dbu 10.0]
 
 # east-west TopMetal1 buses over the Metal5 straps of the strips, short of the region
 set bus_half [expr {[dbu $::env(TOP_BUS_WIDTH)] / 2}]
+set half_strap [expr {[dbu $::env(TOP_STRAP_WIDTH)] / 2}]
 set buses {}
 foreach net {VDD VSS} {
     foreach shape [supply_shapes $net Metal5] {
@@ -203,6 +204,65 @@ foreach net {VDD VSS} {
     }
 }
 
+# west column beside the array: a TopMetal1 pad over each Metal5 strap, so that the column's TopMetal2
+# straps reach its Metal5 straps without the long run down Metal4 to the strips
+set array_x1 [tcl::mathfunc::min {*}[lmap inst $partitions {[$inst getBBox] xMin}]]
+
+# The column holds one VDD Metal4 strap, and pdngen trims a Metal5 strap that crosses only one strap of
+# its net down to nothing. So VDD Metal5 straps are drawn across the column at the grid's pitch, in line
+# with the VDD strap in the channel between the partitions, and joined to that Metal4 strap.
+set column_m4 {}
+foreach net {VDD VSS} {
+    foreach shape [supply_shapes $net Metal4] {
+        if {[lindex $shape 2] < $array_x1} {
+            lappend column_m4 [list $net $shape]
+        }
+    }
+}
+set m4_x1 [tcl::mathfunc::min {*}[lmap entry $column_m4 {lindex $entry 1 0}]]
+set m4_x2 [tcl::mathfunc::max {*}[lmap entry $column_m4 {lindex $entry 1 2}]]
+set vdd_y {}
+foreach shape [supply_shapes VDD Metal5] {
+    if {[lindex $shape 0] < $array_x1} {
+        lappend vdd_y [expr {([lindex $shape 1] + [lindex $shape 3]) / 2}]
+    }
+}
+set bus_pitch_dbu [dbu $::env(TOP_BUS_PITCH)]
+set first_y [expr {[lindex [lsort -integer $vdd_y] 0] % $bus_pitch_dbu}]
+set column_vdd 0
+for {set y $first_y} {$y < [$die yMax]} {incr y $bus_pitch_dbu} {
+    if {$y - $bus_half - $clearance <= $array_y1 || $y + $bus_half + $clearance >= $array_y2 || $y in $vdd_y} {
+        continue
+    }
+    set strap [list $m4_x1 [expr {$y - $half_strap}] $m4_x2 [expr {$y + $half_strap}]]
+    draw VDD Metal5 $strap
+    foreach entry $column_m4 {
+        lassign $entry net shape
+        if {$net eq "VDD"} {
+            stitch VDD Via4_XX $shape $strap
+        }
+    }
+    incr column_vdd
+}
+puts "pdn: $column_vdd VDD Metal5 straps across the west column"
+
+set west_pads 0
+foreach net {VDD VSS} {
+    foreach shape [supply_shapes $net Metal5] {
+        lassign $shape x1 y1 x2 y2
+        set y [expr {($y1 + $y2) / 2}]
+        if {$x2 > $array_x1 || $y - $bus_half - $clearance <= $array_y1 || $y + $bus_half + $clearance >= $array_y2} {
+            continue
+        }
+        set pad [list $x1 [expr {$y - $bus_half}] $x2 [expr {$y + $bus_half}]]
+        draw $net TopMetal1 $pad
+        stitch $net TopVia1EWNS [list $x1 $y1 $x2 $y2] $pad
+        lappend buses [list $net $pad]
+        incr west_pads
+    }
+}
+puts "pdn: $west_pads TopMetal1 pads over the west column's Metal5 straps"
+
 # north-south TopMetal2 straps over the partitions' TopMetal1 straps, die edge to die edge, joined to
 # the straps along their overlap and to the buses where they cross
 proc pin_shapes {inst mterm_name layer_name} {
@@ -220,7 +280,6 @@ proc pin_shapes {inst mterm_name layer_name} {
     return $shapes
 }
 
-set half_strap [expr {[dbu $::env(TOP_STRAP_WIDTH)] / 2}]
 set straps [dict create VDD {} VSS {}]
 set partition_vias 0
 set bus_vias 0
@@ -246,18 +305,52 @@ foreach net {VDD VSS} {
         dict lappend straps $net $strap
     }
 }
-# north-south TopMetal2 straps over the east strip at the partitions' pitch, joined to its buses; those
-# under the region stop short of it
+# north-south TopMetal2 straps over the west column, die edge to die edge, joined to its pads and to the
+# strips' buses
+set column_x1 [$core xMin]
+set column_straps [split $::env(TOP_WEST_STRAPS)]
+set column_pitch [expr {($array_x1 - $column_x1) / [llength $column_straps]}]
+set index 0
+foreach net $column_straps {
+    set x [expr {($column_x1 + int(($index + 0.5) * $column_pitch)) / 10 * 10}]
+    set strap [list [expr {$x - $half_strap}] [$die yMin] [expr {$x + $half_strap}] [$die yMax]]
+    draw $net TopMetal2 $strap
+    foreach entry $buses {
+        lassign $entry bus_net bus
+        if {$bus_net eq $net} {
+            incr bus_vias [stitch $net TopVia2EWNS $bus $strap]
+        }
+    }
+    dict lappend straps $net $strap
+    incr index
+}
+puts "pdn: [llength $column_straps] TopMetal2 straps over the west column ($column_straps)"
+
+# north-south TopMetal2 straps over the east strip at the partitions' pitch, joined to its buses. Under
+# the region they stand over the region's own TopMetal1 straps instead: VSS ones run through the region
+# to the north edge and join its VSS straps, so that the region's ground is fed from its east side too,
+# and VDD ones stop short of it.
 set pitch [expr {[dbu 75.6] / 2}]
 set east_straps 0
 set net_index 0
-for {set x [expr {$east_x1 + $pitch / 2}]} {$x + $half_strap < [$die xMax] - $clearance} {incr x $pitch} {
-    set net [lindex {VDD VSS} [expr {$net_index % 2}]]
+set places {}
+for {set x [expr {$east_x1 + $pitch / 2}]} {$x + $half_strap + $clearance <= [$region_box xMin]} {incr x $pitch} {
+    lappend places [list [lindex {VDD VSS} [expr {$net_index % 2}]] $x [$die yMax]]
     incr net_index
-    set y2 [$die yMax]
-    if {$x + $half_strap + $clearance > [$region_box xMin]} {
-        set y2 [expr {[$region_box yMin] - $clearance}]
+}
+foreach {net region_net} {VSS VSS VDD VDD_ACQ} {
+    foreach shape [supply_shapes $region_net TopMetal1] {
+        lassign $shape x1 y1 x2 y2
+        if {$x1 < [$region_box xMin] || $x2 > [$region_box xMax] || $y1 < [$region_box yMin]} {
+            continue
+        }
+        set y2 [expr {$net eq "VSS" ? [$die yMax] : [$region_box yMin] - $clearance}]
+        lappend places [list $net [expr {($x1 + $x2) / 2}] $y2]
     }
+}
+set region_ground_vias 0
+foreach place [lsort -integer -index 1 -unique $places] {
+    lassign $place net x y2
     set strap [list [expr {$x - $half_strap}] [$die yMin] [expr {$x + $half_strap}] $y2]
     set crossed 0
     foreach entry $buses {
@@ -277,10 +370,17 @@ for {set x [expr {$east_x1 + $pitch / 2}]} {$x + $half_strap < [$die xMax] - $cl
             incr bus_vias [stitch $net TopVia2EWNS $bus $strap]
         }
     }
+    if {$y2 == [$die yMax]} {
+        foreach shape [supply_shapes VSS TopMetal1] {
+            if {[lindex $shape 0] >= [$region_box xMin] && [lindex $shape 1] >= [$region_box yMin]} {
+                incr region_ground_vias [stitch VSS TopVia2EWNS $shape $strap]
+            }
+        }
+    }
     dict lappend straps $net $strap
     incr east_straps
 }
-puts "pdn: $east_straps TopMetal2 straps over the east strip"
+puts "pdn: $east_straps TopMetal2 straps over the east strip, $region_ground_vias vias onto the region's VSS straps"
 puts "pdn: [llength $buses] TopMetal1 buses, [llength [dict get $straps VDD]] VDD and\
     [llength [dict get $straps VSS]] VSS TopMetal2 straps, $partition_vias vias onto the partitions, $bus_vias onto the buses"
 
@@ -397,7 +497,7 @@ foreach net {VDD VSS} {
     lassign [split [lsearch -inline $::env(TOP_TAPS) $net:*] :] -> taps
     foreach edge {north south} {
         set candidates {}
-        foreach strap [dict get $straps $net] {
+        foreach strap [lsort -integer -index 0 [dict get $straps $net]] {
             if {$edge eq "south" || [lindex $strap 3] == [$die yMax]} {
                 lappend candidates $strap
             }

@@ -128,8 +128,8 @@ load_ff = 20
 # at the four taps on the north edge over the region.
 [power]
 sources.VDD = [["TopMetal2", 631.24, 2096.68], ["TopMetal2", 1745.32, 2096.68], ["TopMetal2", 2803.72, 2096.68],
-               ["TopMetal2", 782.44, 5.0], ["TopMetal2", 2123.32, 5.0], ["TopMetal2", 3401.38, 5.0]]
-sources.VSS = [["TopMetal2", 593.44, 2096.68], ["TopMetal2", 1707.52, 2096.68], ["TopMetal2", 2765.92, 2096.68],
-               ["TopMetal2", 744.64, 5.0], ["TopMetal2", 2085.52, 5.0], ["TopMetal2", 3439.18, 5.0]]
-sources.VDD_ACQ = [["TopMetal2", 3427.00, 2096.68], ["TopMetal2", 3578.20, 2096.68], ["TopMetal2", 3805.00, 2096.68],
-                   ["TopMetal2", 3956.20, 2096.68]]
+               ["TopMetal2", 706.84, 5.0], ["TopMetal2", 2123.32, 5.0], ["TopMetal2", 3434.68, 5.0]]
+sources.VSS = [["TopMetal2", 669.04, 2096.68], ["TopMetal2", 2085.52, 2096.68], ["TopMetal2", 3472.48, 2096.68],
+               ["TopMetal2", 669.04, 5.0], ["TopMetal2", 2085.52, 5.0], ["TopMetal2", 3472.48, 5.0]]
+sources.VDD_ACQ = [["TopMetal2", 3434.68, 2096.68], ["TopMetal2", 3585.88, 2096.68], ["TopMetal2", 3812.68, 2096.68],
+                   ["TopMetal2", 3963.88, 2096.68]]
