@@ -460,11 +460,16 @@ Both outlines are 2:1 with the long side east-west.
 Frozen outline
 ~~~~~~~~~~~~~~
 
-The outline is frozen with the RTL, derived by the floorplan scripts
-from the frozen synthesis at ``MAC_UNITS = 2``. Each core is the area of
-standard cells (with scan flops) and macros over the target utilization,
-made 2:1 and rounded to whole rows (3.78 um) and sites (0.48 um); the die
-adds a margin of 15.36 x 7.56 um at the partition and 30.24 um at the top.
+The outline was derived once, at RTL freeze, from the frozen synthesis at
+``MAC_UNITS = 2``. Each core is the area of standard cells (with scan
+flops) and macros over the target utilization, made 2:1 and rounded to
+whole rows (3.78 um) and sites (0.48 um). The die adds a margin of
+15.36 x 7.56 um at the partition and 30.24 um at the top. Since then the
+core's width and height are fixed settings of each floorplan, and the
+floorplan stops if the netlist fills that core to more than one point
+away from the target utilization (52% at the partition, 53% at the top).
+The floorplan checks hold each placed die and core to the dimensions
+below.
 
 .. list-table::
    :header-rows: 1
@@ -489,6 +494,13 @@ At the top the four partitions form an array of 2808.00 x 1413.72 um with
 channels of 24.96 um east-west and 22.68 um north-south. The west column
 is 80.64 um wide, the east strip 1193.76 um, the north strip 317.52 um and
 the south strip 309.96 um.
+
+The areas in the table are those of the synthesis at freeze. A later top
+netlist (350,546 um2 of cells, after the reset bypass was moved beside
+its synchronizer) gave a core of 4074.72 x 2037.42 um while the outline
+was still derived from the netlist, and so a die of 4135.20 x 2097.90 um
+(8.675 mm2). The fixed settings restore the frozen 4142.88 x 2101.68 um
+(8.707 mm2) at 52.90% utilization.
 
 Partition
 ~~~~~~~~~
@@ -540,6 +552,91 @@ linear in current, so at the workload's own power the limit is
 2% / 1.25 = 1.6%. Because the drops of the two levels add, it is shared
 as 0.5% inside a partition and 1.1% at the top. VDD_ACQ lies wholly at
 the top and is held to the top's 1.1%.
+
+Strap pitch
+~~~~~~~~~~~
+
+The pitch of the TopMetal2 straps in each strip follows from the strip's
+current and the layer's sheet resistance. A strap of width ``w`` and
+length ``L``, fed at both ends and loaded evenly, drops ``I R / 8`` at its
+middle, with ``R = rho L / w``. In a strip ``W`` wide that draws ``I_s``,
+a strap of each net at pitch ``p`` carries ``I_s p / W``, so a drop of at
+most ``dV`` in the straps needs
+
+.. code-block:: text
+
+   p <= 8 dV w W / (rho L I_s)
+
+With TopMetal2 at 0.0145 ohm per square, ``w`` = 2.2 um, ``L`` = 2101.68 um
+(die edge to die edge) and 0.3% of 1.2 V (3.6 mV) given to the straps, the
+rest of the 1.1% being left to the buses, the Metal4 and Metal5 straps and
+the rails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strip
+     - Width (um)
+     - Current (mA)
+     - Largest pitch (um)
+     - Pitch used (um)
+     - Drop in the straps (mV)
+   * - east strip
+     - 1193.76
+     - 13.2
+     - 188
+     - 75.6
+     - 1.4
+   * - region (VSS)
+     - 804.96
+     - 4.7
+     - 358
+     - 75.6
+     - 0.8
+   * - west column
+     - 80.64
+     - 0.6
+     - 292
+     - one strap each
+     - 0.9
+
+The currents are those of the workload in run r007. The east strip and
+the region use the partitions' pitch of 75.6 um for each net, well inside
+the bound, so that every strap of the top lines up with the array's. The
+north and south strips need no straps of their own: their TopMetal1 buses
+(10 um, 0.021 ohm per square) reach a partition's strap every 75.6 um.
+
+Two paths that the bound does not cover set the earlier drops. The west
+column had one VDD Metal4 strap and no Metal5 strap of VDD, since pdngen
+removes a Metal5 strap that crosses only one strap of its net, so the
+column drew its current along up to 700 um of Metal4 (0.056 ohm per um).
+The script draws VDD Metal5 straps across the column at the grid's pitch,
+a TopMetal1 pad over every Metal5 strap there, and one TopMetal2 strap of
+each net over the column. The region's VSS reached the main grid only by
+Metal1 bridges on its west side. Its VSS TopMetal2 straps now stand over
+the region's own VSS straps, from the north edge to the south edge, join
+them along their length and join the east strip's buses below. One of
+the three VSS taps on each edge falls on them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Supply
+     - Before (run r007, first grid)
+     - After (run r007, present grid)
+     - Limit
+   * - VDD
+     - 1.21% at 40, 971 um (west column)
+     - 0.61% at 3316, 1312 um (east strip)
+     - 1.1%
+   * - VSS
+     - 1.18% at 4096, 1784 um (region, east edge)
+     - 0.67% at 4033, 1853 um (region)
+     - 1.1%
+   * - VDD_ACQ
+     - 0.20%
+     - 0.19%
+     - 1.1%
 
 
 Sizes
