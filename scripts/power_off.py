@@ -6,14 +6,20 @@ import sys
 import time
 from pathlib import Path
 
-from scan_shift import (KIT_FILES, ROOT, Fail, bench_result, count_chains, fail, is_scan_flop, level_netlists,
-                        run_sim)
+from scan_shift import (KIT_FILES, ROOT, Fail, bench_result, count_chains, fail, level_netlists, run_sim)
 
 REGION = "u_acq"
+SUPPLY = "VDD_ACQ"
+ALWAYS_ON_SUPPLY = "VDD"
+STEPS = 2
 VECTORS_BEFORE = 8
 VECTORS_OFF = 8
-VECTORS_AFTER = 24
+SCAN_VECTORS = 12
+HANDOVER_VECTORS = 16
 SEED = 12
+POINTS = {"integration": "integrating", "search": "searching", "report": "reporting"}
+REPORT_WORDS_BEFORE = 4
+OUTPUT_BITS = 140
 
 
 # stimulus from the reference model
@@ -30,55 +36,164 @@ def build_stimulus(work, units):
     cases.SL = 16 // units
     cases.DMIN = 2 if units == 4 else 1
     cases.LATENCY = 9 + cases.SL
+    peak = cases.bsp_model.PEAK
+    power_spacing = 32 // units
+    bins = STEPS * cases.bsp_model.PARTITIONS * cases.bsp_model.BEAMS
 
     rng = np.random.default_rng(SEED)
     target = cases.workload_target()
 
-    def vectors(run, count):
-        for _ in range(count):
-            run.vector(cases.plane_wave(target[0], target[1], 60, 2.0, rng), spacing=cases.SL)
+    def vector(run, gap=0):
+        run.vector(cases.plane_wave(target[0], target[1], 60, 2.0, rng), spacing=cases.SL, gap=gap)
+
+    def region_work(run, engage):
+        """What the region is doing just before the edge at which its clamps engage."""
+        model = run.probe(engage - run.now).model
+        doing = {}
+        if model.frame_open:
+            doing["integrating"] = f"integrating, {len(model.frame_bins)} of {bins} bins of the frame"
+        searches = [cycle for cycle, events in model.events.items()
+                    for kind, payload in events if kind == "search" and payload[0] == model.region_epoch]
+        if searches:
+            doing["searching"] = f"searching, {min(searches) - engage} edges before the search ends"
+        if model.writer is not None and model.writer[0] == peak:
+            doing["reporting"] = f"reporting, {model.writer[2]} of 9 peak report words written"
+        elif model.waiting[peak] is not None:
+            doing["reporting"] = "reporting, the peak report waits for the FIFO"
+        return doing
+
+    def scan_to(run, middle):
+        """Vectors until the last one opens the middle step, or ends, a frame that the region integrates."""
+        for _ in range(SCAN_VECTORS):
+            vector(run)
+            last = run.model.vectors[-1]
+            tag = last.tag
+            if tag is None or tag.kind != "scan" or not run.model.frame_open:
+                continue
+            if middle and tag.step == tag.steps // 2 and last.index == 1:
+                return last
+            if not middle and tag.step == tag.steps - 1 and last.index == tag.dwell:
+                return last
+        fail(f"the model's scan reached no {'middle' if middle else 'end'} of a frame")
+
+    def restart_scan(run):
+        run.write(cases.THRESH_LO, 0xFFFF)
+        run.write(cases.THRESH_HI, 0xFFFF)
+        run.write(cases.CTRL, 1)
+        run.flush()
+
+    def power_cycle(run, engage, delay):
+        # the board sees acq_clamp high at the next edge, and VDD_ACQ is down across that edge only
+        fall = engage + 1 - delay
+        if fall < run.now:
+            fail(f"the power-off for edge {engage} would have to start at {fall}, before edge {run.now}")
+        run.idle(fall - run.now)
+        run.set(acq_pwr_on=0)
+        run.idle(delay + 2)
+        run.set(acq_pwr_on=1)
+        return fall
+
+    def until_handover(run, since):
+        for _ in range(HANDOVER_VECTORS):
+            vector(run)
+            if any(source == 2 and words[0] >> 26 & 3 == 2 for edge, _, source, words in run.messages if edge > since):
+                return
+        fail(f"the model made no handover after the power-up at edge {since}")
 
     run = cases.Run("power_off", acq_pwr_on=1)
     run.start()
     run.idle(30)
-    cases.configure_scan(run, steps=1, dwell=cases.DMIN, scan_az=0x0800, scan_el=0x2000)
+    cases.configure_scan(run, steps=STEPS, dwell=cases.DMIN, scan_az=0x0800, scan_el=0x2000)
     run.write(cases.CTRL, 1)
     run.flush()
-    vectors(run, VECTORS_BEFORE)
+    for _ in range(VECTORS_BEFORE):
+        vector(run)
     peaks = run.peak_reports()
     if not peaks:
         fail("the model reported no peak before the power-off")
-    strongest = max(words[2] for words in peaks)
+    threshold = max(words[2] for words in peaks) // 2
+
+    probe = run.probe(20, plan=lambda ahead: ahead.set(acq_pwr_on=0))
+    rises = [edge for edge, level in probe.clamp if level == 1 and edge >= run.now]
+    if not rises:
+        fail("the model's clamp did not follow the power request")
+    delay = rises[0] - run.now
+    periods = []
 
     # off as the board does it, with the handover threshold set while the region is off
+    engage = run.now + delay - 1
+    doing = region_work(run, engage)
     run.set(acq_pwr_on=0)
-    off_edge = run.now
-    threshold = strongest // 2
+    fall = run.now
     run.write(cases.THRESH_LO, threshold & 0xFFFF)
     run.write(cases.THRESH_HI, threshold >> 16)
     for index in range(VECTORS_OFF):
         if index % 2 == 0:
             run.read(cases.ACQ_STATUS)
             run.write(cases.STATUS_REQ, 0)
-        vectors(run, 1)
+        vector(run)
     run.flush()
     run.idle(40)
-
     run.set(acq_pwr_on=1)
-    on_edge = run.now
-    statuses_before = len(run.status_states())
-    vectors(run, VECTORS_AFTER)
+    periods.append(dict(point="board", fall=fall, engage=engage, on=run.now, work=doing))
+    until_handover(run, run.now)
+
+    # off at a chosen point of the region's work, back on at the first edge the sequence allows
+    for point, kind in POINTS.items():
+        restart_scan(run)
+        if point == "integration":
+            last = scan_to(run, middle=True)
+            engage = last.t0 + cases.LATENCY - 2
+        else:
+            last = scan_to(run, middle=False)
+            if point == "search":
+                start = last.t0 + 14 + 15 * power_spacing
+                end = last.t0 + 32 + 15 * power_spacing + 32 * STEPS
+                engage = (start + end) // 2
+            else:
+                ahead = run.probe(32 * STEPS + 15 * power_spacing + 80)
+                commits = [cycle for cycle, source, _ in ahead.model.commits if source == peak and cycle > last.t0]
+                if not commits:
+                    fail(f"the model wrote no peak report for the frame ending at edge {last.t0}")
+                engage = commits[0] - 8 + REPORT_WORDS_BEFORE
+
+            # a tracked sample falls on the edge at which VDD_ACQ is down
+            gap = engage - cases.LATENCY + 2 - 31 * cases.SL - run.now
+            if gap < 0:
+                fail(f"no vector can end in time for a tracked sample at edge {engage + 2}")
+            vector(run, gap)
+        doing = region_work(run, engage)
+        if kind not in doing:
+            fail(f"the region is not {kind} at edge {engage}: {'; '.join(doing.values()) or 'idle'}")
+        fall = power_cycle(run, engage, delay)
+        periods.append(dict(point=point, fall=fall, engage=engage, on=run.now, work=doing))
+        run.write(cases.THRESH_LO, threshold & 0xFFFF)
+        run.write(cases.THRESH_HI, threshold >> 16)
+        until_handover(run, run.now)
+
     run.read(cases.STATE)
     run.flush()
     run.idle(200)
-    if 2 not in run.status_states()[statuses_before:]:
-        fail("the model made no handover after the power-up")
 
-    rises = [edge for edge, level in run.clamp if level == 1 and edge >= off_edge]
-    falls = [edge for edge, level in run.clamp if level == 0 and edge >= on_edge]
-    if not rises or not falls:
-        fail("the model's clamp did not follow the power request")
-    tracked_off = len([edge for edge, _ in run.trk if rises[0] <= edge < on_edge])
+    # each power cycle from the model's clamp, with the tracked samples and the handover that followed it
+    for period in periods:
+        rise = [edge for edge, level in run.clamp if level == 1 and edge > period["fall"]]
+        release = [edge for edge, level in run.clamp if level == 0 and edge > period["on"]]
+        if not rise or not release or rise[0] != period["engage"] + 1 or rise[0] >= period["on"]:
+            fail(f"the model's clamp did not follow the power-off at edge {period['fall']}")
+        period.update(rise=rise[0], release=release[0])
+        period["tracked"] = len([edge for edge, _ in run.trk if rise[0] <= edge <= release[0]])
+        period["tracked_off"] = len([edge for edge, _ in run.trk if rise[0] < edge < period["on"]])
+        status = [(edge, words) for edge, _, source, words in run.messages
+                  if source == 2 and edge > release[0] and words[0] >> 26 & 3 == 2]
+        reports = [(edge, words) for edge, _, source, words in run.messages if source == 1 and edge > release[0]]
+        if not status or not reports or reports[0][1][0] & 0xFFFF != 1:
+            fail(f"the model shows no handover from a frame searched after the power-up at edge {period['on']}")
+    if periods[0]["tracked_off"] == 0:
+        fail("the model gave no tracked sample while the region was off")
+    bad = [(edge, edge - run.t0_of(edge)) for edge, _ in run.trk if edge - run.t0_of(edge) != cases.LATENCY]
+    if bad:
+        fail(f"the model's tracked samples are not {cases.LATENCY} edges after t0: {bad[:5]}")
 
     rows = []
     for inputs in run.edges:
@@ -88,11 +203,13 @@ def build_stimulus(work, units):
         rows.append(f"{flags:02x}{inputs['smp_data']:04x}")
     stimulus = work / "power_off.stim.hex"
     stimulus.write_text("\n".join(rows) + "\n")
-    print(f"stimulus: {run.now} edges, off at {off_edge}, on at {on_edge}, threshold {threshold:#x}, "
-          f"{tracked_off} tracked samples while clamped, {len(run.trk)} in all")
-    return {"EDGES": run.now, "TRACKED_OFF": tracked_off, "TRACKED": len(run.trk),
-            "TRACK_EDGES": [edge for edge, _ in run.trk],
-            "STIMULUS": stimulus, "THRESHOLD": threshold}
+    print(f"stimulus: {run.now} edges, {len(periods)} power cycles, threshold {threshold:#x}, "
+          f"{len(run.trk)} tracked samples, {len(run.model.transfers)} report words")
+    return {"EDGES": run.now, "TRACKED_OFF": periods[0]["tracked_off"], "TRACKED": len(run.trk),
+            "TRACK_EDGES": [edge for edge, _ in run.trk], "STIMULUS": stimulus,
+            "tracked": [(edge, run.t0_of(edge), data) for edge, data in run.trk], "latency": cases.LATENCY,
+            "transfers": [(word, last) for _, word, last in run.model.transfers], "clamp": run.clamp,
+            "periods": periods}
 
 
 # the region and the always-on registers in the netlist
@@ -104,13 +221,61 @@ def partitions_beam_bits(path):
     return int(match.group(1)) + 1
 
 
+def def_section(text, name):
+    match = re.search(rf"^{name}\b.*?^END {name}\b", text, re.S | re.M)
+    return match.group(0) if match else ""
+
+
 def region_members(def_path):
+    """Cells of the region's fence, by attribute or by placement, with their masters."""
     text = Path(def_path).read_text(errors="replace")
-    members = set()
-    for match in re.finditer(r"^\s*-\s+(\S+)\s+(\S+)\s[^;]*\+\s*REGION\s+(\S+)", text, re.M):
-        if match.group(3) == REGION:
-            members.add(match.group(1).replace("\\", ""))
-    return members
+    fence = re.search(rf"^\s*-\s+{REGION}\s+((?:\(\s*-?\d+\s+-?\d+\s*\)\s*)+)", def_section(text, "REGIONS"), re.M)
+    if not fence:
+        fail(f"{def_path}: no region {REGION}")
+    numbers = [int(value) for value in re.findall(r"-?\d+", fence.group(1))]
+    boxes = [numbers[index:index + 4] for index in range(0, len(numbers), 4)]
+
+    masters = {}
+    attributed = set()
+    placed = set()
+    for match in re.finditer(r"^\s*-\s+(\S+)\s+(\S+)([^;]*);", def_section(text, "COMPONENTS"), re.M):
+        name = match.group(1).replace("\\", "")
+        masters[name] = match.group(2)
+        region = re.search(r"\+\s*REGION\s+(\S+)", match.group(3))
+        if region and region.group(1) == REGION:
+            attributed.add(name)
+        origin = re.search(r"\+\s*(?:PLACED|FIXED)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", match.group(3))
+        if origin:
+            x, y = int(origin.group(1)), int(origin.group(2))
+            if any(left <= x < right and bottom <= y < top for left, bottom, right, top in boxes):
+                placed.add(name)
+
+    # explicit supply connections must agree with the fence
+    supplies = {}
+    for match in re.finditer(r"^\s*-\s+(\S+)((?:\s*\(\s*\S+\s+\S+\s*\))+)", def_section(text, "SPECIALNETS"), re.M):
+        pins = re.findall(r"\(\s*(\S+)\s+\S+\s*\)", match.group(2))
+        supplies[match.group(1)] = {name.replace("\\", "") for name in pins if name not in ("PIN", "*")}
+    members = attributed | placed
+    outside = supplies.get(SUPPLY, set()) - members
+    if outside:
+        fail(f"{len(outside)} cells on {SUPPLY} lie outside the region, first {sorted(outside)[:5]}")
+    crossed = supplies.get(ALWAYS_ON_SUPPLY, set()) & members
+    if crossed:
+        fail(f"{len(crossed)} cells of the region are on {ALWAYS_ON_SUPPLY}, first {sorted(crossed)[:5]}")
+    print(f"{def_path}: {len(members)} cells in the region, {len(attributed)} by attribute, "
+          f"{len(placed - attributed)} more by placement, {len(supplies.get(SUPPLY, ()))} tied to {SUPPLY} by name")
+    return {name: masters[name] for name in members}
+
+
+def stateful_cells(paths):
+    """Cell models that hold state in a timing-check notifier register."""
+    cells = set()
+    for path in paths:
+        text = Path(path).read_text(errors="replace")
+        for module in re.finditer(r"^\s*module\s+(\w+)(.*?)^\s*endmodule", text, re.S | re.M):
+            if re.search(r"^\s*reg\s+notifier\s*;", module.group(2), re.M):
+                cells.add(module.group(1))
+    return cells
 
 
 def reference(path, name):
@@ -127,29 +292,113 @@ def net_reference(netlist, net):
     return reference("dut", net)
 
 
-def write_bench_include(work, netlist, partitions, members, stimulus, region_chains):
-    missing = [name for name in members if name not in netlist.cells]
+def concatenation(name, references):
+    return [f"wire [{len(references) - 1}:0] {name} = {{", ",\n".join(f"  {ref}" for ref in reversed(references)), "};"]
+
+
+WATCH = """
+bit region_off = 1'b0;
+bit off_requested = 1'b0;
+bit state_due = 1'b0;
+logic power_seen = 1'b1;
+logic clamp_seen = 1'bz;
+int watch_edge = 0;
+int nets_unknown = 0;
+wire [OUTPUT_BITS-1:0] top_outputs = {trk_valid, trk_data, rpt_valid, rpt_last, rpt_data, acq_clamp, scan_out};
+
+function automatic int unknown_state();
+  int count = 0;
+  for (int i = 0; i < REGION_STATE; i++) count += $isunknown(region_state[i]);
+  return count;
+endfunction
+
+task automatic power_off_region();
+  int registers = 0;
+  int outputs_known = 0;
+  if (region_off) return;
+  region_off = 1'b1;
+  nets_unknown = REGION_NETS;
+  for (int i = 0; i < ALWAYS_ON; i++) registers += !$isunknown(always_on[i]);
+  for (int i = 0; i < OUTPUT_BITS; i++) outputs_known += !$isunknown(top_outputs[i]);
+  $display("SEEN off %0d %0d %0d", watch_edge, registers, outputs_known);
+  force_region();
+  scramble_region();
+endtask
+
+task automatic power_on_region();
+  if (!region_off) return;
+  region_off = 1'b0;
+  $display("SEEN on %0d %0d", watch_edge, nets_unknown);
+  release_region();
+  scramble_region();
+  state_due = 1'b1;
+endtask
+
+// 1 ps after the falling edge, so that the bench has driven the next inputs and, in the first power cycle,
+// switched the region itself
+always @(negedge clk) begin
+  #0.001;
+  if (region_off) begin
+    int count;
+    count = 0;
+    for (int i = 0; i < REGION_NETS; i++) count += $isunknown(region_nets[i]);
+    if (count < nets_unknown) nets_unknown = count;
+  end
+  if (state_due) begin
+    $display("SEEN state %0d %0d", watch_edge, unknown_state());
+    state_due = 1'b0;
+  end
+  if (acq_clamp !== clamp_seen) begin
+    $display("SEEN clamp %0d %b %0d", watch_edge, acq_clamp, unknown_state());
+    clamp_seen = acq_clamp;
+  end
+  if (trk_valid !== 1'b0) $display("SEEN trk %0d %b %h", watch_edge, trk_valid, trk_data);
+  if (rpt_valid !== 1'b0 && rpt_ready === 1'b1)
+    $display("SEEN rpt %0d %b %b %h", watch_edge, rpt_valid, rpt_last, rpt_data);
+
+  // the bench follows the first power cycle alone
+  if (acq_pwr_on === 1'b0 && power_seen === 1'b1) off_requested = 1'b1;
+  if (off_requested && acq_clamp === 1'b1) begin
+    off_requested = 1'b0;
+    power_off_region();
+  end
+  if (region_off && acq_pwr_on === 1'b1) power_on_region();
+  power_seen = acq_pwr_on;
+  watch_edge++;
+end
+"""
+
+
+def write_bench_include(work, netlist, directions, partitions, members, stimulus, region_chains):
+    physical = {name for name, master in members.items()
+                if name not in netlist.cells and master in directions and "output" not in directions[master].values()}
+    missing = sorted(name for name in members if name not in netlist.cells and name not in physical)
     if missing:
-        fail(f"{len(missing)} cells of the region's DEF are not in the netlist, first {sorted(missing)[:5]}")
-    outputs = set()
-    for net, (instance, _) in netlist.drivers.items():
-        if instance in members:
-            outputs.add(net)
-    flops = sorted(name for name in members if is_scan_flop(netlist.cells[name]))
-    memories = sorted(name for name in members if netlist.cells[name].startswith("RM_IHPSG13"))
+        fail(f"{len(missing)} cells of the region's DEF are not in the netlist, first {missing[:5]}")
+    cells = {name for name in members if name in netlist.cells}
+    outputs = {net for net, (instance, _) in netlist.drivers.items() if instance in cells}
+    stateful = stateful_cells(KIT_FILES)
+    memories = sorted(name for name in cells if netlist.cells[name].startswith("RM_IHPSG13"))
+    flops = sorted(name for name in cells if netlist.cells[name] in stateful and name not in memories)
+    state_nets = sorted(net for net, (instance, _) in netlist.drivers.items() if instance in flops + memories)
 
     always_on = []
     for name, cell in sorted(netlist.cells.items()):
-        if name in members:
+        if name in cells:
             continue
-        if is_scan_flop(cell):
+        if cell in stateful and "Q" in directions[cell]:
             always_on.append((name, reference("dut", name) + ".Q"))
         elif cell in partitions:
             for flop in partitions[cell]:
                 always_on.append((f"{name}/{flop}", reference(reference("dut", name), flop) + ".Q"))
-    named = [name for name in netlist.cells if name.startswith(REGION + ".")]
-    print(f"region {REGION}: {len(members)} cells ({len(named)} named {REGION}.*), {len(outputs)} output nets, "
-          f"{len(flops)} flops, {len(memories)} memories; {len(always_on)} always-on registers")
+    kinds = {}
+    for name in cells:
+        kind = re.sub(r"_\d+$", "", netlist.cells[name].replace("sg13g2_", ""))
+        kinds[kind] = kinds.get(kind, 0) + 1
+    common = ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items(), key=lambda item: -item[1])[:6])
+    print(f"region {REGION}: {len(cells)} cells ({common}, ...), {len(physical)} without outputs; "
+          f"{len(outputs)} output nets forced, {len(flops)} registers and {len(memories)} memories scrambled; "
+          f"{len(always_on)} always-on registers")
     if not outputs or not flops or not always_on:
         fail("the region or the always-on logic is empty")
 
@@ -158,27 +407,145 @@ def write_bench_include(work, netlist, partitions, members, stimulus, region_cha
         f"localparam int TRACKED_OFF = {stimulus['TRACKED_OFF']};",
         f"localparam int TRACKED = {stimulus['TRACKED']};",
         f"localparam int ALWAYS_ON = {len(always_on)};",
+        f"localparam int REGION_NETS = {len(outputs)};",
+        f"localparam int REGION_STATE = {len(state_nets)};",
+        f"localparam int OUTPUT_BITS = {OUTPUT_BITS};",
         "localparam int TRACK_EDGES [TRACKED] = '{" + ", ".join(str(edge) for edge in stimulus["TRACK_EDGES"]) + "};",
         f"localparam string STIMULUS = \"{stimulus['STIMULUS']}\";",
         f"localparam logic [7:0] REGION_SCAN_OUT = 8'b{sum(1 << chain for chain in region_chains):08b};",
         "",
-        f"wire [ALWAYS_ON-1:0] always_on = {{",
-        ",\n".join(f"  {ref}" for _, ref in reversed(always_on)),
-        "};",
-        "",
-        "task automatic power_off_region();",
     ]
+    lines += concatenation("always_on", [ref for _, ref in always_on])
+    lines += concatenation("region_nets", [net_reference(netlist, net) for net in sorted(outputs)])
+    lines += concatenation("region_state", [net_reference(netlist, net) for net in state_nets])
+    lines += ["", "task automatic force_region();"]
     lines += [f"  force {net_reference(netlist, net)} = 1'bx;" for net in sorted(outputs)]
-    lines += [f"  {reference('dut', flop)}.notifier = ~{reference('dut', flop)}.notifier;" for flop in flops]
+    lines += ["endtask", "", "task automatic release_region();"]
+    lines += [f"  release {net_reference(netlist, net)};" for net in sorted(outputs)]
+    lines += ["endtask", ""]
+
+    # a notifier that is still unknown does not change when inverted, so it is set to a known value instead
+    lines += ["task automatic scramble_region();"]
+    for flop in flops:
+        notifier = reference("dut", flop) + ".notifier"
+        lines.append(f"  {notifier} = {notifier} !== 1'b1;")
     for memory in memories:
         core = reference("dut", memory) + ".i_SRAM_1P_behavioral_bm_bist"
-        lines += [f"  for (int address = 0; address < 256; address++) {core}.memory[address] = 'x;",
+        depth = int(re.match(r"RM_IHPSG13_\dP_(\d+)x", netlist.cells[memory]).group(1))
+        lines += [f"  for (int address = 0; address < {depth}; address++) {core}.memory[address] = 'x;",
                   f"  {core}.dr_r = 'x;"]
-    lines += ["endtask", "", "task automatic power_on_region();"]
-    lines += [f"  release {net_reference(netlist, net)};" for net in sorted(outputs)]
     lines += ["endtask"]
-    (work / "power_off.svh").write_text("\n".join(lines) + "\n")
-    return [name for name, _ in always_on]
+    (work / "power_off.svh").write_text("\n".join(lines) + WATCH)
+    return [name for name, _ in always_on], {"nets": len(outputs), "state": len(state_nets), "cells": len(cells),
+                                             "always_on": len(always_on)}
+
+
+# the simulation's record against the model
+
+def compare(text, stimulus, sizes):
+    seen = {}
+    for kind, values in re.findall(r"^SEEN (\w+) (.*)$", text, re.M):
+        seen.setdefault(kind, []).append(values.split())
+    misses = []
+
+    clamp = [(int(edge), level) for edge, level, _ in seen.get("clamp", [])]
+    expected = [(edge, str(level)) for edge, level in stimulus["clamp"]]
+    if clamp != expected:
+        first = next((index for index, pair in enumerate(zip(clamp, expected)) if pair[0] != pair[1]),
+                     min(len(clamp), len(expected)))
+        misses.append(f"acq_clamp changes {clamp[first:first + 3]} from change {first}, "
+                      f"the model {expected[first:first + 3]}")
+
+    offs = seen.get("off", [])
+    ons = seen.get("on", [])
+    states = seen.get("state", [])
+    periods = stimulus["periods"]
+    if not len(offs) == len(ons) == len(states) == len(periods):
+        misses.append(f"{len(offs)} power-offs, {len(ons)} power-ups and {len(states)} state counts seen, "
+                      f"{len(periods)} power cycles expected")
+    for period, off, on, state in zip(periods, offs, ons, states):
+        off = [int(value) for value in off]
+        on = [int(value) for value in on]
+        period.update(off_seen=off[0], on_seen=on[0], nets_unknown=on[1], state_unknown=int(state[1]))
+        if off[0] != period["rise"] or on[0] != period["on"] - 1:
+            misses.append(f"{period['point']}: region off at edge {off[0]} and on at {on[0]}, "
+                          f"{period['rise']} and {period['on'] - 1} expected")
+        if off[1] != sizes["always_on"] or off[2] != OUTPUT_BITS:
+            misses.append(f"{period['point']}: {off[1]} of {sizes['always_on']} always-on registers and {off[2]} of "
+                          f"{OUTPUT_BITS} output bits known at the power-off")
+        if on[1] != sizes["nets"]:
+            misses.append(f"{period['point']}: only {on[1]} of {sizes['nets']} region nets stayed unknown while off")
+        if int(state[1]) != sizes["state"]:
+            misses.append(f"{period['point']}: {state[1]} of {sizes['state']} region register and memory outputs "
+                          f"unknown at the power-up")
+    for period, change in zip(periods, [values for values in seen.get("clamp", []) if values[1] == "0"][1:]):
+        period["state_at_release"] = int(change[2])
+
+    unknown = [f"{kind} at edge {values[0]}" for kind in ("trk", "rpt") for values in seen.get(kind, [])
+               if values[1] != "1"]
+    if unknown:
+        misses.append(f"{len(unknown)} valid strobes unknown, first {unknown[:3]}")
+
+    tracked = [(int(edge), data) for edge, valid, data in seen.get("trk", [])]
+    expected = stimulus["tracked"]
+    if len(tracked) != len(expected):
+        misses.append(f"{len(tracked)} tracked samples, {len(expected)} expected")
+    latencies = set()
+    wrong = []
+    for (edge, data), (model_edge, t0, model_data) in zip(tracked, expected):
+        latencies.add(edge - t0)
+        if edge != model_edge or (model_data is not None and data != f"{model_data:024x}"):
+            wrong.append(f"edge {edge} {data}, expected edge {model_edge} {model_data and f'{model_data:024x}'}")
+    if wrong:
+        misses.append(f"{len(wrong)} tracked samples differ from the model, first {wrong[:3]}")
+    if latencies != {stimulus["latency"]}:
+        misses.append(f"tracked latencies {sorted(latencies)}, {stimulus['latency']} expected")
+    for period in periods:
+        edges = [edge for edge, _ in tracked]
+        period["tracked_seen"] = len([edge for edge in edges if period["rise"] <= edge <= period["release"]])
+        if period["tracked_seen"] != period["tracked"] or period["tracked"] == 0:
+            misses.append(f"{period['point']}: {period['tracked_seen']} tracked samples while clamped, "
+                          f"{period['tracked']} expected")
+
+    # the order between sources is free, so each source's messages are compared on their own
+    sources = {}
+    arrivals = []
+    for side, words in (("seen", [(int(edge), data, last == "1") for edge, _, last, data in seen.get("rpt", [])]),
+                        ("model", [(None, f"{word:08x}", last) for word, last in stimulus["transfers"]])):
+        message = []
+        for edge, data, last in words:
+            message.append(data)
+            if len(message) == 1 and side == "seen":
+                arrivals.append((edge, data))
+            if last:
+                sources.setdefault(message[0][0], {"seen": [], "model": []})[side].append(message)
+                message = []
+        if message:
+            misses.append(f"{side}: the report port ends inside a message of {len(message)} words {message[:3]}")
+    for source, messages in sorted(sources.items()):
+        if messages["seen"] != messages["model"]:
+            first = next((index for index, pair in enumerate(zip(messages["seen"], messages["model"]))
+                          if pair[0] != pair[1]), min(len(messages["seen"]), len(messages["model"])))
+            misses.append(f"messages of type {source}: {len(messages['seen'])} seen, {len(messages['model'])} "
+                          f"expected, first difference at {first}: {messages['seen'][first:first + 1]}, "
+                          f"expected {messages['model'][first:first + 1]}")
+
+    # a handover from a frame that the region searched after its reset
+    for period in periods:
+        after = [(edge, int(word, 16)) for edge, word in arrivals
+                 if edge > period["release"] and not re.search(r"[^0-9a-f]", word)]
+        handovers = [edge for edge, word in after if word >> 28 == 2 and word >> 26 & 3 == 2]
+        reports = [(edge, word & 0xFFFF) for edge, word in after if word >> 28 == 1]
+        period["handover_seen"] = handovers[0] if handovers else None
+        period["frames_seen"] = reports[0][1] if reports else None
+        if not handovers or not reports or reports[0][1] != 1 or reports[0][0] > handovers[0]:
+            misses.append(f"{period['point']}: no handover from the first frame after the power-up at edge "
+                          f"{period['on']} (status {handovers[:1]}, peak report {reports[:1]})")
+
+    checked = sum(1 for _, _, data in stimulus["tracked"] if data is not None)
+    counts = {source: len(messages["model"]) for source, messages in sorted(sources.items())}
+    return misses, {"tracked": len(tracked), "values": checked, "messages": counts, "latencies": sorted(latencies),
+                    "words": sum(len(message) for messages in sources.values() for message in messages["seen"])}
 
 
 def main():
@@ -198,7 +565,7 @@ def main():
         if not Path(path).is_file():
             fail(f"missing input {path}")
 
-    netlist, partitions, _ = level_netlists("top", args.netlist, args.partition)
+    netlist, partitions, directions = level_netlists("top", args.netlist, args.partition)
     members = region_members(args.def_file)
     if not members:
         fail(f"{args.def_file} places no cell in the region {REGION}")
@@ -207,15 +574,39 @@ def main():
     beam_bits = partitions_beam_bits(args.partition)
     stimulus = build_stimulus(work, beam_bits // 32)
     chains = count_chains(netlist, partitions)[0]
-    region_chains = [index for index, (flops, _) in enumerate(chains) if flops and set(flops) <= members]
+    region_chains = [index for index, (flops, _) in enumerate(chains) if flops and set(flops) <= set(members)]
     print(f"chains wholly in the region: {region_chains}")
-    names = write_bench_include(work, netlist, partition_flops, members, stimulus, region_chains)
+    names, sizes = write_bench_include(work, netlist, directions, partition_flops, members, stimulus, region_chains)
 
     files = KIT_FILES + [Path(args.partition), Path(args.netlist), Path(args.bench)]
     text, status = run_sim(files, "power_off_tb", work, timeout=args.timeout)
     for index in re.findall(r"^POWER register (\d+) ", text, re.M)[:20]:
         print(f"  always-on register {index}: {names[int(index)]}")
-    bench_result(text, status, "POWER")
+    misses, figures = compare(text, stimulus, sizes)
+    try:
+        bench_result(text, status, "POWER")
+    except Fail as error:
+        misses.append(str(error))
+
+    print(f"{'cycle':<12} {'off':>6} {'engage':>6} {'on':>6} {'release':>7} {'down':>4} {'clamped':>7} "
+          f"{'tracked':>7} {'handover':>8}  region at the engage edge")
+    for period in stimulus["periods"]:
+        print(f"{period['point']:<12} {period['fall']:>6} {period['engage']:>6} {period['on']:>6} "
+              f"{period['release']:>7} {period['on'] - period['rise'] - 1:>4} {period['release'] - period['rise']:>7} "
+              f"{period.get('tracked_seen', '-'):>7} {period.get('handover_seen') or '-':>8}  "
+              f"{'; '.join(period['work'].values()) or 'idle'}")
+    print(f"{'cycle':<12} {'nets unknown while off':>22} {'state unknown at power-up':>25} {'at release':>10}")
+    for period in stimulus["periods"]:
+        print(f"{period['point']:<12} {period.get('nets_unknown', '-'):>22} {period.get('state_unknown', '-'):>25} "
+              f"{period.get('state_at_release', '-'):>10}")
+    first_off = stimulus["periods"][0]["rise"]
+    print(f"{sizes['nets']} region nets, {sizes['state']} region register and memory outputs; "
+          f"{sizes['always_on']} always-on registers and {OUTPUT_BITS} output bits checked at each of "
+          f"{stimulus['EDGES'] - first_off} edges from edge {first_off}")
+    print(f"{figures['tracked']} tracked samples ({figures['values']} values compared), latency "
+          f"{figures['latencies']}; {figures['words']} report words compared, messages by type {figures['messages']}")
+    if misses:
+        fail("\n".join(misses))
     print(f"power-off simulation: pass in {time.time() - start:.0f} s")
 
 
