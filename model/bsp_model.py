@@ -422,14 +422,17 @@ class BspModel:
     - Edge t0 is the edge at which the input register captures channel 31.
       The receiver judges a word at the edge after its capture, where a
       register write takes effect and a read takes its value. A CTRL command
-      is issued one edge later, and a STATUS_REQ write requests at once.
+      is issued one edge later, and a STATUS_REQ write requests one edge
+      later too, so that its message can be granted from the second edge.
     - A steering update is issued at the edge at which it is loaded into the
       distribution register. Swaps are recorded at the edge at which wgt_swap
       is loaded into the distribution register with channel 0.
     - A rebuild latches TAPER and the spacings as stored in the partition
       before its start edge. A configuration word captured by the top at
       edge E is stored in the partition at E + 3.
-    - ORIGIN of a vector is the register value before edge t0.
+    - ORIGIN of a vector is the register value after edge t0, and
+      PWR_SHIFT of a power the value after the edge at which it enters the
+      region. A handover at t0 wins over a write of ORIGIN at t0.
     - At most one steering update is issued per edge. In order of priority:
       CTRL command, handover, scan successor, loop filter update. The others
       at that edge are lost.
@@ -641,7 +644,7 @@ class BspModel:
             self.input_register = dict(
                 cycle=cycle, cfg=values["smp_cfg"], first=values["smp_first"],
                 last=values["smp_last"], data=values["smp_data"] & 0xFFFF,
-                origin=self.regs_before[ADDR_ORIGIN])
+                origin=self.regs[ADDR_ORIGIN])
 
     # receiver and register file
 
@@ -741,7 +744,7 @@ class BspModel:
 
     def _write_register(self, cycle, address, data):
         if address == ADDR_STATUS_REQ:
-            self.waiting[STATUS] = True
+            self.events[cycle + 1].append(("status", None))
             return
         if address not in REGISTERS:
             return
@@ -887,7 +890,7 @@ class BspModel:
             self.frame_bins = {}
         if not self.frame_open or vector.index > tag.dwell:
             return
-        shift = self.regs_before[ADDR_PWR_SHIFT]
+        shift = self.regs[ADDR_PWR_SHIFT]
         first = vector.index == 1
         for part in range(PARTITIONS):
             key = (tag.step, part, beam)
@@ -952,6 +955,9 @@ class BspModel:
         handover, self.handover_request = self.handover_request, None
         successor = next((tag for kind, tag in events if kind == "successor"), None)
         update = next((vector for kind, vector in events if kind == "filter"), None)
+
+        if any(kind == "status" for kind, _ in events):
+            self.waiting[STATUS] = True
 
         if command is not None:
             self.last_restart = cycle

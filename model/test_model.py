@@ -6,8 +6,9 @@ import traceback
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from bsp_model import (  # noqa: E402
-    ADDR_CTRL, ADDR_DWELL, ADDR_KI, ADDR_KP, ADDR_ORIGIN, ADDR_RPT_DROPS, ADDR_RX_ERRORS,
-    ADDR_SCAN_AZ, ADDR_SCAN_STEPS, ADDR_STATUS_REQ, ADDR_THRESH_HI, ADDR_TRACK_AZ, ADDR_TRACK_EL,
+    ADDR_CTRL, ADDR_DWELL, ADDR_KI, ADDR_KP, ADDR_ORIGIN, ADDR_PWR_SHIFT, ADDR_RPT_DROPS,
+    ADDR_RX_ERRORS, ADDR_SCAN_AZ, ADDR_SCAN_STEPS, ADDR_STATUS_REQ, ADDR_THRESH_HI, ADDR_TRACK_AZ,
+    ADDR_TRACK_EL,
     COS, SIN, PEAK, READ, STATUS, BspModel, beam_position, beam_power, discriminator,
     discriminator_slope, errors, figures, form_beam, form_beams, loop_filter_step, loop_roots,
     loop_stable, page_image, page_weights, peak_report_words, peak_search, plane_wave, port_idle,
@@ -315,6 +316,53 @@ def test_report_fifo_back_pressure():
     words = [word for _, word, _ in model.transfers]
     expected = model.messages[STATUS][0] + model.messages[READ][0]
     check("messages leave whole", words == expected, f"{words}")
+
+
+def test_status_request_latency():
+    bench = Bench()
+    first = bench.reset()
+    bench.write(first, ADDR_STATUS_REQ, 0)
+    bench.read(first + 2, ADDR_CTRL)
+    bench.read(first + 5, ADDR_CTRL)
+    bench.read(first + 7, ADDR_CTRL)
+    model = bench.run_to(first + 40)
+    # the data word enters the distribution register at first + 2 and word 0 is written at first + 4
+    status = next(cycle for cycle, source, _ in model.commits if source == STATUS)
+    check("status granted at the second edge", status == first + 4 + 2, f"committed at {status}")
+    # the first read waits behind the status message until its grant at first + 7
+    check("read behind the status message", model.drops_read == 1 and len(model.messages[READ]) == 2,
+          f"{model.drops_read} {len(model.messages[READ])}")
+
+
+def test_origin_write_at_t0():
+    bench = Bench()
+    first = bench.reset()
+    start = first + 8
+    ends = [bench.vector(start + 128 * n, plane_wave(0, 0, 80)) for n in range(3)]
+    bench.write(ends[0] - 2, ADDR_ORIGIN, 0x22)
+    bench.write(ends[1] + 1, ADDR_ORIGIN, 0x44)
+    model = bench.run_to(ends[-1] + 40)
+    origins = [vector.origin for vector in model.vectors]
+    check("origin written at t0 is used", origins == [0x22, 0x22, 0x44], str([hex(o) for o in origins]))
+
+
+def test_shift_write_at_power_entry():
+    bench, ends = scan_bench(steps=1, dwell=2)
+    model = bench.run_to(ends[-1] + 400)
+    vector = next(v for v in model.vectors if v.tag is not None and v.tag.kind == "scan"
+                  and v.tag.step == 0 and v.index == 1)
+    beam = 2
+    entry = vector.t0 + 14 + model.power_spacing * beam
+
+    # header placed early to stay clear of the sample words
+    bench, ends = scan_bench(steps=1, dwell=2)
+    bench.place(entry - 3, smp_cfg=1, smp_data=ADDR_PWR_SHIFT)
+    bench.place(entry - 1, smp_cfg=1, smp_data=3)
+    model = bench.run_to(entry + 9)
+    for k, shift in ((beam - 1, 0), (beam, 3), (beam + 1, 3)):
+        expected = [beam_power(vector.beams[part][k]) >> shift for part in range(4)]
+        found = [model.frame_bins.get((0, part, k)) for part in range(4)]
+        check("shift written at the power's entry", found == expected, f"beam {k}: {found} {expected}")
 
 
 def scan_bench(pwr_on=None, threshold=0xFFFF, steps=2, dwell=2, frames=2):

@@ -1045,6 +1045,290 @@ def run_handover_waiting(threshold=None):
     return run
 
 
+def run_reset_midtraffic():
+    rng = np.random.default_rng(13)
+    run = Run("reset_midtraffic")
+    target = (0x0000, 0x1000)
+    run.start()
+    run.idle(30)
+
+    def scan_setup():
+        configure_scan(run, steps=2, dwell=DMIN)
+        run.write(CTRL, 1)
+        run.flush()
+
+    # a write header taken in mid-vector, with responses held in the FIFO, and its data cut off by
+    # the reset; the word at the third edge must be a header again
+    scan_setup()
+    traffic(run, rng, 4, target)
+    run.set(rpt_ready=0)
+    run.read(STATE)
+    run.write(STATUS_REQ, 0)
+    samples = plane_wave(target[0], target[1], 50, 2.0, rng)
+    for channel in range(10):
+        run.edge(1, 0, int(channel == 0), 0, samples[channel])
+        run.idle(SL - 1)
+    if run.pending or run.model.committed == 0:
+        raise SystemExit("reset_midtraffic: no response held in the FIFO at the reset")
+    run.edge(1, 1, 0, 0, DWELL)
+    run.reset(3)
+    run.set(rpt_ready=1)
+    run.idle(2)
+    run.edge(1, 1, 0, 0, SCAN_STEPS)
+    run.edge(1, 1, 0, 0, 0x0003)
+    run.read(DWELL)
+    run.read(SCAN_STEPS)
+    run.flush()
+    run.idle(20)
+
+    # a status request and a read in flight at the reset, a sample word in the last ignored cycle
+    # and a vector from the first cycle on, which must not count as early
+    scan_setup()
+    traffic(run, rng, 3, target)
+    samples = plane_wave(target[0], target[1], 50, 2.0, rng)
+    for channel in range(20):
+        run.edge(1, 0, int(channel == 0), 0, samples[channel])
+        run.idle(SL - 1)
+    run.edge(1, 1, 0, 0, 0x8000 | SCAN_AZ)
+    run.edge(1, 1, 0, 0, STATUS_REQ)
+    run.edge(1, 1, 0, 0, 0x0000)
+    run.reset(2)
+    run.idle(1)
+    run.edge(1, 0, 1, 0, samples[0])
+    run.vector(samples)
+    run.read(RX_ERRORS)
+    run.flush()
+    run.idle(20)
+
+    # a status request in the first cycle, then a one-edge reset while the region's reset runs
+    scan_setup()
+    traffic(run, rng, 2, target)
+    run.reset(2)
+    run.idle(2)
+    run.edge(1, 1, 0, 0, STATUS_REQ)
+    run.edge(1, 1, 0, 0, 0x0000)
+    probe = run.probe(60)
+    release = [edge for edge, level in probe.clamp if level == 0 and edge > run.now][0] - 1
+    run.idle(release - 8 - run.now)
+    if run.model.power_state != "reset":
+        raise SystemExit("reset_midtraffic: the reset missed the region's reset sequence")
+    run.reset(1)
+    run.idle(2)
+    run.read(STATE)
+    run.read(ACQ_STATUS)
+    run.flush()
+    run.idle(40)
+    run.read(STATE)
+    run.flush()
+    run.idle(10)
+
+    # a partition register written in the first cycle, with the region left off
+    run.reset(2, acq_pwr_on=0)
+    run.idle(2)
+    run.edge(1, 1, 0, 0, TAPER + 9)
+    run.edge(1, 1, 0, 0, 0x0040)
+    run.write(TAPER + 10, 0)
+    run.write(TRACK_AZ, target[0])
+    run.write(TRACK_EL, target[1])
+    run.write(CTRL, 2)
+    run.flush()
+    run.idle(200)
+    traffic(run, rng, 3, target)
+    run.read(TAPER + 9)
+    run.read(STATE)
+    run.set(acq_pwr_on=1)
+    traffic(run, rng, 1, target)
+    run.read(STATE)
+
+    scan_setup()
+    traffic(run, rng, 4, target)
+    run.read(ACQ_STATUS)
+    run.finish()
+    return run
+
+
+def region_release(run):
+    """Edge at which the clamps release when acq_pwr_on rises at the next edge."""
+    probe = run.probe(60, plan=lambda ahead: ahead.set(acq_pwr_on=1))
+    falls = [edge for edge, level in probe.clamp if level == 0 and edge > run.now]
+    return falls[0] - 1
+
+
+def power_up_in_vector(run, samples, offset):
+    """Raises acq_pwr_on in mid-vector so that beam 0 of the vector enters the region `offset`
+    edges after the clamps release; returns the release edge."""
+    delay = region_release(run) - run.now
+    release = run.now + 31 * SL + 14 - offset
+    rise = release - delay
+    for channel, word in enumerate(samples):
+        for slot in range(SL if channel < 31 else 1):
+            if run.now == rise:
+                run.set(acq_pwr_on=1)
+            if slot == 0:
+                run.edge(1, 0, int(channel == 0), int(channel == 31), word)
+            else:
+                run.idle(1, hold=True)
+    return release
+
+
+def run_acq_reset_first_access():
+    rng = np.random.default_rng(14)
+    run = Run("acq_reset_first_access")
+    target = (0x0000, 0x1000)
+    run.start()
+    run.idle(30)
+    configure_scan(run, steps=1, dwell=DMIN)
+    run.write(CTRL, 1)
+    run.flush()
+    traffic(run, rng, 4, target)
+
+    def power_down():
+        run.set(acq_pwr_on=0)
+        traffic(run, rng, 1, target)
+        run.idle(SL)
+
+    def first_access(release):
+        # reads whose headers enter the distribution register at the release edge and after it,
+        # then a status request
+        run.idle(release - 1 - run.now)
+        run.edge(1, 1, 0, 0, 0x8000 | STATE)
+        run.edge(1, 1, 0, 0, 0x8000 | STATE)
+        run.edge(1, 1, 0, 0, STATUS_REQ)
+        run.edge(1, 1, 0, 0, 0x0000)
+
+    def check_release(release, integrated):
+        if [edge for edge, level in run.clamp if level == 0][-1] != release + 1:
+            raise SystemExit(f"{run.name}: the clamps did not release at edge {release}")
+        run.idle(release + 2 - run.now)
+        if run.model.frame_open != integrated:
+            raise SystemExit(f"{run.name}: beam 0 at release + {int(integrated)} taken {run.model.frame_open}")
+
+    # region reset in mid-traffic: words, a slow report and a PWR_SHIFT write during its 16 edges
+    power_down()
+    run.read(ACQ_STATUS)
+    run.flush()
+    release = region_release(run)
+    run.set(acq_pwr_on=1, rpt_ready=0)
+    accesses = [[STATUS_REQ, 0], [0x8000 | STATE], [PWR_SHIFT, 1], [0x8000 | ACQ_STATUS]]
+    samples = plane_wave(target[0], target[1], 50, 2.0, rng)
+    for channel in range(8):
+        run.edge(1, 0, int(channel == 0), 0, samples[channel])
+        if channel < len(accesses):
+            run.pending += accesses[channel]
+        if channel % 2:
+            run.set(rpt_ready=1)
+        run.idle(SL - 1)
+        run.set(rpt_ready=0)
+    if not (run.now > release and run.model.power_state == "on"):
+        raise SystemExit(f"{run.name}: the region's reset did not end inside the vector")
+    run.set(rpt_ready=1)
+    for channel in range(8, 32):
+        run.edge(1, 0, 0, int(channel == 31), samples[channel])
+        run.idle(SL - 1)
+    traffic(run, rng, 3, target)
+
+    # beam 0 of a frame's first vector at the release edge: not taken, the frame starts later
+    power_down()
+    release = power_up_in_vector(run, plane_wave(target[0], target[1], 50, 2.0, rng), 0)
+    first_access(release)
+    check_release(release, False)
+    traffic(run, rng, 4, target)
+
+    # beam 0 one edge after the release: the first power the region takes
+    power_down()
+    release = power_up_in_vector(run, plane_wave(target[0], target[1], 50, 2.0, rng), 1)
+    first_access(release)
+    check_release(release, True)
+    traffic(run, rng, 4, target)
+
+    # acq_pwr_on falls during the region's reset: the clamps release for one edge only
+    power_down()
+    release = region_release(run)
+    run.set(acq_pwr_on=1)
+    run.idle(release - 12 - run.now)
+    run.set(acq_pwr_on=0)
+    run.idle(release - run.now)
+    run.edge(1, 1, 0, 0, 0x8000 | STATE)
+    run.edge(1, 1, 0, 0, 0x8000 | STATE)
+    run.idle(1)
+    if run.clamp[-2:] != [(release + 1, 0), (release + 2, 1)]:
+        raise SystemExit(f"{run.name}: no single-edge release")
+    traffic(run, rng, 2, target)
+    run.set(acq_pwr_on=1)
+    traffic(run, rng, 4, target)
+    run.read(ACQ_STATUS)
+    run.finish()
+    return run
+
+
+def run_status_request_read():
+    run = Run("status_request_read")
+    run.start()
+    run.idle(24)
+
+    # a STATUS_REQ write, a read right behind it and a second read `gap` cycles later; the second
+    # read is dropped while the first still waits behind the status message, and taken from the
+    # first read's grant on
+    for gap in range(5):
+        run.edge(1, 1, 0, 0, STATUS_REQ)
+        run.edge(1, 1, 0, 0, 0x0000)
+        run.edge(1, 1, 0, 0, 0x8000 | SCAN_DAZ)
+        run.idle(gap)
+        run.edge(1, 1, 0, 0, 0x8000 | SCAN_DEL)
+        run.idle(20)
+    run.read(RPT_DROPS)
+    run.finish()
+    return run
+
+
+def run_origin_write_t0():
+    run = Run("origin_write_t0")
+    run.start()
+    run.idle(8)
+    run.write(TRACK_AZ, 0x0000)
+    run.write(CTRL, 2)
+    run.flush()
+    run.idle(200)
+    samples = plane_wave(0x0200, 0x0100, 40)
+
+    # ORIGIN written with its data word in the cycle before channel 31, so that the write takes
+    # effect at t0 itself and the vector uses the new origin
+    for origin in (0x22, 0x44, 0x11, 0x33):
+        for channel in range(31):
+            run.edge(1, 0, int(channel == 0), 0, samples[channel])
+            run.idle(SL - 1 - 2 * (channel == 30))
+        run.edge(1, 1, 0, 0, ORIGIN)
+        run.edge(1, 1, 0, 0, origin)
+        run.edge(1, 0, 0, 1, samples[31])
+        run.idle(SL + 20)
+    run.finish()
+    return run
+
+
+def run_shift_write_entry():
+    rng = np.random.default_rng(15)
+    run = Run("shift_write_entry")
+    target = (0x0000, 0x1000)
+    run.start()
+    run.idle(24)
+    configure_scan(run, steps=1, dwell=DMIN)
+    run.write(CTRL, 1)
+    run.flush()
+    traffic(run, rng, 3, target)
+
+    # PWR_SHIFT takes effect at the edge at which the powers of beam k enter the region, and those
+    # powers are shifted by the new value
+    for beam, shift in enumerate((3, 0, 5, 1)):
+        run.vector(plane_wave(target[0], target[1], 50, 2.0, rng))
+        t0 = run.last_words[-1]
+        run.idle(t0 + 14 + beam * 32 // U - 2 - run.now)
+        run.edge(1, 1, 0, 0, PWR_SHIFT)
+        run.edge(1, 1, 0, 0, shift)
+    traffic(run, rng, 3, target)
+    run.finish()
+    return run
+
+
 RUNS = {
     "workload": run_workload,
     "track_step": run_track_step,
@@ -1058,6 +1342,11 @@ RUNS = {
     "scan_edges": run_scan_edges,
     "scan_restart": run_scan_restart,
     "handover_waiting": run_handover_waiting,
+    "reset_midtraffic": run_reset_midtraffic,
+    "acq_reset_first_access": run_acq_reset_first_access,
+    "status_request_read": run_status_request_read,
+    "origin_write_t0": run_origin_write_t0,
+    "shift_write_entry": run_shift_write_entry,
 }
 
 
