@@ -195,8 +195,30 @@ Reset
 While the internal reset is asserted every word is ignored. The internal
 reset is released at the second rising edge of ``clk`` after ``rst_n``
 rises, and the first word that can be taken is the one present at the
-third rising edge. The receiver starts with no vector in progress, and
-a sample word at that edge is never early.
+third rising edge. The partitions leave reset two edges after the top,
+before a word taken at that edge reaches them, so the word is handled as
+at any other time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Outcome
+   * - ``rst_n`` falls during a vector
+     - The vector is abandoned and produces no beams, powers or tracked
+       sample.
+   * - ``rst_n`` falls after a write header and before its data word
+     - The write is lost. The first configuration word taken after the
+       reset is a header.
+   * - Word at the first or second edge after ``rst_n`` rises
+     - Ignored. A sample word there does not count as the last accepted
+       sample word.
+   * - Sample word at the third edge
+     - Taken with no vector in progress, and never early.
+   * - Configuration word at the third edge
+     - Taken as a header. The write, read or status request it starts is
+       handled as at any other time, and the registers hold their reset
+       values until it takes effect.
 
 
 Tracked stream
@@ -233,8 +255,9 @@ to south. For each of the I and Q parts:
 Beam values never exceed 32512 in magnitude (see the partition's beam
 arithmetic), so the three results always fit 16 bits.
 
-The cluster origin used by a vector is the value of ``ORIGIN`` at edge
-``t0``.
+The cluster origin used by a vector is the value of ``ORIGIN`` in force
+at edge ``t0``. A write or a handover that takes effect at ``t0`` is
+therefore used by that vector.
 
 
 Report port
@@ -244,9 +267,9 @@ The report port carries messages of one or more 32-bit words. The last
 word of a message has ``rpt_last`` high. A word is transferred at a rising
 edge at which both ``rpt_valid`` and ``rpt_ready`` are high. Once
 ``rpt_valid`` is high it stays high, with ``rpt_data`` and ``rpt_last``
-unchanged, until the word is transferred. While the internal reset is
-asserted ``rpt_valid`` is low. Messages never interleave, and only whole
-messages are offered.
+unchanged, until the word is transferred or ``rst_n`` is asserted. While
+the internal reset is asserted ``rpt_valid`` is low. Messages never
+interleave, and only whole messages are offered.
 
 Bits 31:28 of the first word give the message type.
 
@@ -358,9 +381,17 @@ when its last word is written, and only committed words are offered. Each
 source holds at most one message waiting for the FIFO. When the FIFO is
 free of a writer, it grants the waiting source of highest priority:
 status, then read response, then peak report. A source that is granted
-writes its whole message in consecutive cycles. If the FIFO has fewer free
-words than the message needs at the grant, the message is dropped instead
-and counted in its source's drop counter.
+writes its whole message in consecutive cycles, word 0 at the grant. If
+the FIFO has fewer free words than the message needs at the grant, the
+message is dropped instead and counted in its source's drop counter.
+
+A read requests its response at the edge at which its header enters the
+distribution register, and the response can be granted from the next edge
+on. A write to ``STATUS_REQ`` requests a status message one edge after its
+data word enters the distribution register, so the message can be granted
+from the second edge after that entry. An assertion of ``rst_n``
+discards every word in the FIFO, committed or not, and every waiting
+request.
 
 .. list-table::
    :header-rows: 1
@@ -371,6 +402,10 @@ and counted in its source's drop counter.
      - Merged into the waiting message, which takes its values when written
    * - Read while a read response waits
      - The new read is dropped and counted in ``RPT_DROPS.read``
+   * - Read at the edge at which the waiting read response is granted
+     - Taken. It waits in place of the granted one.
+   * - Status request while a status message is being written
+     - Another status message follows, with the values of its own word 0
    * - Status, read and peak report waiting together
      - Written in priority order; the order between sources is otherwise free
    * - ``rpt_ready`` held low
@@ -382,6 +417,8 @@ and counted in its source's drop counter.
        of the message is offered.
    * - Clamps engage while status or read response holds the grant
      - The message is written and committed as usual.
+   * - Clamps engage while a peak report waits for its grant
+     - The report is discarded and never offered.
 
 ``RPT_DROPS`` saturates at 255. The region's peak report drops in
 ``ACQ_STATUS`` count modulo 256.
@@ -410,12 +447,44 @@ while the region's outputs are clamped.
        so that the region receives no edge after its outputs are clamped.
        ``acq_clamp`` rises one edge later, at most three edges after the
        synchronizer's output falls.
+   * - ``acq_pwr_on`` found low during the reset sequence
+     - The sequence runs to its end and the clamps release. At the next
+       edge the low request is found in the on state, so ``acq_clamp`` is
+       low for one cycle.
+   * - ``rst_n`` during the reset sequence
+     - The sequence is abandoned for the off state, and starts again from
+       its first edge after the reset if ``acq_pwr_on`` is high.
 
 The board removes VDD_ACQ only while ``acq_clamp`` is high and raises
-``acq_pwr_on`` only after VDD_ACQ is back. A change of ``acq_pwr_on``
-during the reset sequence takes effect when the sequence ends. Nothing in
-the region is retained. After its reset the region integrates from the
-next frame start.
+``acq_pwr_on`` only after VDD_ACQ is back. Nothing in the region is
+retained. After its reset the region integrates from the next frame start.
+
+The region takes no transfer while its reset is held or its clamps are
+engaged. Register writes, reads and status requests are served on VDD
+and are handled as usual throughout. With ``R`` the edge at which the
+clamps release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Outcome
+   * - Power entering the region at ``R`` or earlier
+     - Not taken. A vector whose beam 0 powers enter by ``R`` starts no
+       frame, and its later powers are not integrated.
+   * - Power entering the region at ``R + 1``
+     - Taken. It is the first power that can start a frame.
+   * - Read of ``STATE`` or ``ACQ_STATUS`` whose header enters the
+       distribution register at ``R`` or earlier
+     - The region reads as off, and ``ACQ_STATUS`` as 0.
+   * - The same read at ``R + 1``
+     - The region reads as on, and ``ACQ_STATUS`` counts from 0.
+   * - Status message whose word 0 is written at ``R`` or earlier
+     - Bit 25 of word 0 is 0.
+   * - Status message whose word 0 is written at ``R + 1`` or later
+     - Bit 25 of word 0 is 1.
+   * - Write of ``PWR_SHIFT`` or ``THRESH_*`` during the region's reset
+     - Stored as usual, and in force for the region's first frame.
 
 
 Configuration registers
@@ -426,9 +495,16 @@ mirrored in the top, which answers their reads. The others are the top's.
 Values are unsigned unless said otherwise. Phase slopes and spacings are
 signed, in units of ``2**-16`` of a full turn per element. A register
 write takes effect at the edge at which its data word enters the
-distribution register, and a read takes the register's value at the edge
+distribution register, and the written value is in force from that edge
+on. A read takes the value that the register holds just before the edge
 at which its header enters it. A partition stores a write two edges after
 the top, at the edge after its input register captures it.
+
+The port carries one word per cycle, so a write and a read never meet at
+one edge. A read that meets a change made by the logic at its edge (a
+state change, a counter, the handover's ``ORIGIN``) returns the value
+before the change. A handover and a write of ``ORIGIN`` that take effect
+at one edge leave the handover's origin.
 
 .. list-table::
    :header-rows: 1
@@ -608,6 +684,39 @@ the top, at the edge after its input register captures it.
 A write to ``ORIGIN`` with ``cx`` or ``cy`` of 7 stores 6. Unused bits
 read as 0. ``DMIN`` is 2 at U = 4 and 1 at U = 2.
 
+A write can take effect at the very edge at which the logic uses the
+register. The value that this one use takes is given below, where
+"either" means that it can be the value before or the value after the
+write. Every later use takes the new value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Use
+     - Value taken at the edge of the write
+   * - ``ORIGIN``
+     - Edge ``t0`` of a vector
+     - New
+   * - ``PWR_SHIFT``
+     - Edge at which a power enters the region
+     - New
+   * - ``SCAN_STEPS``, ``DWELL``
+     - Step 0 of a frame is issued
+     - Either
+   * - ``THRESH_LO``, ``THRESH_HI``
+     - A handover is decided
+     - Either
+   * - Scan and track slopes
+     - A page is issued
+     - Either
+   * - ``KP``, ``KI``
+     - A loop filter update
+     - Either
+   * - ``TAPER``, spacings
+     - A rebuild starts
+     - Either
+
 
 Steering, scan and tracking
 ---------------------------
@@ -733,7 +842,7 @@ step: the address is ``{step[2:0], pair, beam[3:0]}``, bits 31:0 belong to
 partition ``2 * pair`` and bits 63:32 to partition ``2 * pair + 1``.
 
 For a power ``p`` of an integrated vector, with the ``PWR_SHIFT`` in
-force when the power enters the region:
+force at the edge at which the power enters the region:
 
 .. code-block:: text
 
@@ -950,6 +1059,8 @@ Weight generator and page protocol
        held update).
    * - Register write during a rebuild
      - Stored, and used from the next rebuild on.
+   * - Register write at the edge of a swap
+     - The page swapped in keeps the values it was built with.
 
 Port A of a memory only writes the shadow page and port B only reads the
 active page, so the two never meet on one address.
