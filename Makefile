@@ -143,17 +143,13 @@ early-top: $(TOP_DIR)/synth/bsp_top.v
 	$(SIGNOFF) run signoff/bsp_top.toml --early $(TOP_DIR)/synth/bsp_top.v --out $(CI_OUT)/early_bsp_top
 include flow/checks.mk
 
-# hand-off views of both levels
-HANDOFF := build/handoff
+include flow/handoff.mk
 
-.PHONY: handoff signoff
+.PHONY: signoff
 
-handoff: bf-back top-back
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/bsp_beamformer $(HANDOFF)/bsp_top
-	cp $(BF_DIR)/final/bsp_beamformer.gds $(BF_DIR)/views/* upf/bsp_beamformer.upf $(HANDOFF)/bsp_beamformer/
-	cp $(TOP_DIR)/final/bsp_top.gds $(TOP_DIR)/views/* upf/bsp_top.upf $(HANDOFF)/bsp_top/
-	ls -l $(HANDOFF)/*
+# every level to GDS, the sign-off command at each level, then the project's own checks; SIGNOFF_ARGS
+# can give --record or --release to both sign-off runs
+SIGNOFF_ARGS ?=
 
-# every level to GDS, the sign-off command at each level, then the project's own checks
 signoff:
-	sh scripts/signoff_all.sh
+	SIGNOFF_ARGS="$(SIGNOFF_ARGS)" SIGNOFF_CORES=$(THREADS) sh scripts/signoff_all.sh
