@@ -73,4 +73,5 @@ level-figures: $(TOP_CHECK_SPEF)
 	    $(PNR_RUN) -log $(FIGURES_DIR)/clock.log flow/flat_timing.tcl > /dev/null || \
 	    grep -q '^flat: slow func FAIL' $(FIGURES_DIR)/clock.log
 	python3 scripts/level_figures.py --level bsp_beamformer $(BF_DIR)/4_1_scan.def --level bsp_top $(TOP_DIR)/4_1_scan.def \
-	    $(foreach lef,$(TOP_LEFS) $(SRAM_DIR)/lef/$(SRAM_2P).lef,--lef $(lef)) --clock-log $(FIGURES_DIR)/clock.log
+	    $(foreach lef,$(TOP_LEFS) $(SRAM_DIR)/lef/$(SRAM_2P).lef,--lef $(lef)) --clock-log $(FIGURES_DIR)/clock.log \
+	    --final bsp_beamformer $(BF_DIR)/final/bsp_beamformer.def --final bsp_top $(TOP_CHECK_DEF)

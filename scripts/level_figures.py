@@ -79,6 +79,44 @@ def utilization(def_path, macros):
             "utilization": 100.0 * (cells + blocks) / core}
 
 
+def placed_cells(def_path, macros):
+    """Placed cells of a final layout by kind, and those in a fence."""
+    if not Path(def_path).is_file():
+        raise Fail(f"missing DEF {def_path}")
+    text = Path(def_path).read_text(errors="replace")
+    components = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END COMPONENTS", text, re.S | re.M)
+    if not components:
+        raise Fail(f"{def_path}: no components")
+    counts = {"logic": 0, "buffers": 0, "clock": 0, "diodes": 0, "fillers": 0, "switched": 0}
+    blocks = {}
+    entries = re.findall(r"^\s*-\s+(\S+)\s+(\S+)([^;]*);", components.group(1), re.M)
+    if len(entries) != int(re.search(r"^COMPONENTS\s+(\d+)", text, re.M).group(1)):
+        raise Fail(f"{def_path}: unparsed components")
+    for name, master, rest in entries:
+        if master not in macros:
+            raise Fail(f"{def_path}: no LEF for {master} of {name}")
+        kind, subclass = macros[master][1:]
+        if kind == "BLOCK":
+            blocks[master] = blocks.get(master, 0) + 1
+            continue
+        if subclass == "ANTENNACELL" or "antenna" in master:
+            counts["diodes"] += 1
+            continue
+        if subclass in PHYSICAL_CLASSES or "_fill_" in master or "_decap_" in master:
+            counts["fillers"] += 1
+            continue
+        if name.startswith(("clkbuf_", "clkload")) or "gcp" in master:
+            counts["clock"] += 1
+        elif re.match(r"sg13g2_(buf|dlygate)", master):
+            counts["buffers"] += 1
+        else:
+            counts["logic"] += 1
+        if "+ REGION" in rest:
+            counts["switched"] += 1
+    counts["placed"] = counts["logic"] + counts["buffers"] + counts["clock"]
+    return counts, blocks
+
+
 def clock_arrivals(log_path):
     if not Path(log_path).is_file():
         raise Fail(f"missing timing log {log_path}")
@@ -107,6 +145,8 @@ def main():
     parser.add_argument("--level", nargs=2, action="append", metavar=("NAME", "DEF"), required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--clock-log", required=True)
+    parser.add_argument("--final", nargs=2, action="append", metavar=("NAME", "DEF"), default=[],
+                        help="a final layout; the first is the partition, the last the top")
     args = parser.parse_args()
 
     LEF_FILES.extend(args.lef)
@@ -118,6 +158,23 @@ def main():
         figures = utilization(def_path, macros)
         print(f"{name:<16}{figures['counts']['cells']:>8}{figures['cells']:>12.0f}{figures['counts']['blocks']:>8}"
               f"{figures['blocks']:>14.0f}{figures['core']:>14.0f}{figures['utilization']:>9.1f}")
+
+    if args.final:
+        print()
+        print("Placed cells of the final layouts: logic, buffers and clock cells; diodes and fillers left out")
+        print(f"{'level':<16}{'copies':>7}{'logic':>8}{'buffers':>9}{'clock':>7}{'placed':>8}{'switched':>10}"
+              f"{'diodes':>8}{'fillers':>9}")
+        figures = [(name, *placed_cells(def_path, macros)) for name, def_path in args.final]
+        top_blocks = figures[-1][2]
+        total = switched = 0
+        for name, counts, _ in figures:
+            copies = top_blocks.get(name, 1)
+            total += copies * counts["placed"]
+            switched += copies * counts["switched"]
+            print(f"{name:<16}{copies:>7}{counts['logic']:>8}{counts['buffers']:>9}{counts['clock']:>7}"
+                  f"{counts['placed']:>8}{counts['switched']:>10}{counts['diodes']:>8}{counts['fillers']:>9}")
+        print(f"{'all levels':<16}{'':>7}{'':>8}{'':>9}{'':>7}{total:>8}{switched:>10}"
+              f"   (estimates: about 83,000 placed, 4,500 switched)")
 
     arrivals, clock, parasitics = clock_arrivals(args.clock_log)
     print()
