@@ -65,12 +65,7 @@
       "+test=swap_offsets",
       "+test=scan_edges",
       "+test=scan_restart",
-      "+test=handover_waiting",
-      "+test=reset_midtraffic",
-      "+test=acq_reset_first_access",
-      "+test=status_request_read",
-      "+test=origin_write_t0",
-      "+test=shift_write_entry"
+      "+test=handover_waiting"
     ]
   },
   "spec": "doc/specification.rst",

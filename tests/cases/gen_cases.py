@@ -512,6 +512,10 @@ def run_config():
     run.read(THRESH_HI)
     run.vector(target)
     run.vector(target)
+    run.write(CTRL, 0)
+    run.flush()
+    run.idle(24)
+    status_request_reads(run)
     run.finish()
     return run
 
@@ -626,6 +630,9 @@ def run_reset():
     scan_setup()
     traffic(run, rng, 10)
     run.read(ACQ_STATUS)
+    run.flush()
+    run.idle(30)
+    resets_in_traffic(run)
     run.finish()
     return run
 
@@ -732,6 +739,7 @@ def run_malformed():
     errors()
     run.vector(good)
     errors()
+    origin_writes_at_t0(run, good)
     run.finish()
     return run
 
@@ -909,6 +917,7 @@ def run_scan_edges():
     scan_until(run, rng, target, 1, 130, since)
     if run.peak_reports()[-1][0] & 0xFFFF < 128:
         raise SystemExit("scan_edges: the frame counter stayed below 128")
+    shift_writes_at_entry(run)
     run.write(CTRL, 0)
     run.finish()
     return run
@@ -1000,6 +1009,7 @@ def run_acq_power():
     if 2 not in run.status_states():
         raise SystemExit("acq_power: no handover after power-up")
     run.read(ACQ_STATUS)
+    region_reset_accesses(run)
     run.finish()
     return run
 
@@ -1045,12 +1055,9 @@ def run_handover_waiting(threshold=None):
     return run
 
 
-def run_reset_midtraffic():
+def resets_in_traffic(run):
     rng = np.random.default_rng(13)
-    run = Run("reset_midtraffic")
     target = (0x0000, 0x1000)
-    run.start()
-    run.idle(30)
 
     def scan_setup():
         configure_scan(run, steps=2, dwell=DMIN)
@@ -1069,7 +1076,7 @@ def run_reset_midtraffic():
         run.edge(1, 0, int(channel == 0), 0, samples[channel])
         run.idle(SL - 1)
     if run.pending or run.model.committed == 0:
-        raise SystemExit("reset_midtraffic: no response held in the FIFO at the reset")
+        raise SystemExit(f"{run.name}: no response held in the FIFO at the reset")
     run.edge(1, 1, 0, 0, DWELL)
     run.reset(3)
     run.set(rpt_ready=1)
@@ -1111,7 +1118,7 @@ def run_reset_midtraffic():
     release = [edge for edge, level in probe.clamp if level == 0 and edge > run.now][0] - 1
     run.idle(release - 8 - run.now)
     if run.model.power_state != "reset":
-        raise SystemExit("reset_midtraffic: the reset missed the region's reset sequence")
+        raise SystemExit(f"{run.name}: the reset missed the region's reset sequence")
     run.reset(1)
     run.idle(2)
     run.read(STATE)
@@ -1143,8 +1150,6 @@ def run_reset_midtraffic():
     scan_setup()
     traffic(run, rng, 4, target)
     run.read(ACQ_STATUS)
-    run.finish()
-    return run
 
 
 def region_release(run):
@@ -1171,12 +1176,10 @@ def power_up_in_vector(run, samples, offset):
     return release
 
 
-def run_acq_reset_first_access():
+def region_reset_accesses(run):
     rng = np.random.default_rng(14)
-    run = Run("acq_reset_first_access")
     target = (0x0000, 0x1000)
-    run.start()
-    run.idle(30)
+    run.write(SPACING_EL, SPACING_EL_RESET)
     configure_scan(run, steps=1, dwell=DMIN)
     run.write(CTRL, 1)
     run.flush()
@@ -1257,40 +1260,43 @@ def run_acq_reset_first_access():
     run.set(acq_pwr_on=1)
     traffic(run, rng, 4, target)
     run.read(ACQ_STATUS)
-    run.finish()
-    return run
 
 
-def run_status_request_read():
-    run = Run("status_request_read")
-    run.start()
-    run.idle(24)
-
+def status_request_reads(run):
     # a STATUS_REQ write, a read right behind it and a second read `gap` cycles later; the second
     # read is dropped while the first still waits behind the status message, and taken from the
     # first read's grant on
+    model = run.model
+    outcomes = []
     for gap in range(5):
+        if model.committed or model.writer is not None or any(model.waiting.values()):
+            raise SystemExit(f"{run.name}: report path busy before the status request")
+        messages = len(model.commits)
+        drops = model.drops_read
         run.edge(1, 1, 0, 0, STATUS_REQ)
         run.edge(1, 1, 0, 0, 0x0000)
         run.edge(1, 1, 0, 0, 0x8000 | SCAN_DAZ)
         run.idle(gap)
+        second = run.now + 1
         run.edge(1, 1, 0, 0, 0x8000 | SCAN_DEL)
         run.idle(20)
+
+        # grant of the first read from its commit, two words on
+        sources = [source for _, source, _ in model.commits[messages:]]
+        if sources[:2] != ["status", "read"]:
+            raise SystemExit(f"{run.name}: messages {sources} after the status request at gap {gap}")
+        grant = model.commits[messages + 1][0] - 1
+        dropped = model.drops_read - drops == 1
+        if dropped != (second < grant) or len(sources) != 3 - dropped:
+            raise SystemExit(f"{run.name}: second read at {second}, first read granted at {grant}, "
+                             f"dropped {dropped}")
+        outcomes.append(second - grant)
+    if not {-1, 0} <= set(outcomes):
+        raise SystemExit(f"{run.name}: second reads at {outcomes} from the first read's grant")
     run.read(RPT_DROPS)
-    run.finish()
-    return run
 
 
-def run_origin_write_t0():
-    run = Run("origin_write_t0")
-    run.start()
-    run.idle(8)
-    run.write(TRACK_AZ, 0x0000)
-    run.write(CTRL, 2)
-    run.flush()
-    run.idle(200)
-    samples = plane_wave(0x0200, 0x0100, 40)
-
+def origin_writes_at_t0(run, samples):
     # ORIGIN written with its data word in the cycle before channel 31, so that the write takes
     # effect at t0 itself and the vector uses the new origin
     for origin in (0x22, 0x44, 0x11, 0x33):
@@ -1298,35 +1304,36 @@ def run_origin_write_t0():
             run.edge(1, 0, int(channel == 0), 0, samples[channel])
             run.idle(SL - 1 - 2 * (channel == 30))
         run.edge(1, 1, 0, 0, ORIGIN)
+        taken = run.now + 1
         run.edge(1, 1, 0, 0, origin)
         run.edge(1, 0, 0, 1, samples[31])
+        vector = run.model.vectors[-1]
         run.idle(SL + 20)
-    run.finish()
-    return run
+        if vector.t0 != taken or vector.abandoned:
+            raise SystemExit(f"{run.name}: ORIGIN write taken at {taken}, vector t0 {vector.t0}")
 
 
-def run_shift_write_entry():
-    rng = np.random.default_rng(15)
-    run = Run("shift_write_entry")
-    target = (0x0000, 0x1000)
-    run.start()
-    run.idle(24)
-    configure_scan(run, steps=1, dwell=DMIN)
-    run.write(CTRL, 1)
-    run.flush()
-    traffic(run, rng, 3, target)
-
+def shift_writes_at_entry(run):
     # PWR_SHIFT takes effect at the edge at which the powers of beam k enter the region, and those
-    # powers are shifted by the new value
+    # powers are shifted by the new value; a one-step scan at the smallest dwell must be running
+    rng = np.random.default_rng(15)
+    target = (0x0000, 0x1000)
+    traffic(run, rng, 3, target)
     for beam, shift in enumerate((3, 0, 5, 1)):
         run.vector(plane_wave(target[0], target[1], 50, 2.0, rng))
-        t0 = run.last_words[-1]
-        run.idle(t0 + 14 + beam * 32 // U - 2 - run.now)
+        vector = run.model.vectors[-1]
+        entry = [edge for edge, events in run.model.events.items() for kind, payload in events
+                 if kind == "power" and payload == (vector, beam)]
+        if not entry or vector.index > vector.tag.dwell:
+            raise SystemExit(f"{run.name}: powers of vector {vector.number} not integrated")
+        run.idle(entry[0] - 2 - run.now)
         run.edge(1, 1, 0, 0, PWR_SHIFT)
+        taken = run.now + 1
         run.edge(1, 1, 0, 0, shift)
+        ahead = run.probe(1)
+        if taken != entry[0] or not ahead.model.frame_open or ahead.model.clamp_enable:
+            raise SystemExit(f"{run.name}: PWR_SHIFT taken at {taken}, beam {beam} entered at {entry[0]}")
     traffic(run, rng, 3, target)
-    run.finish()
-    return run
 
 
 RUNS = {
@@ -1342,11 +1349,6 @@ RUNS = {
     "scan_edges": run_scan_edges,
     "scan_restart": run_scan_restart,
     "handover_waiting": run_handover_waiting,
-    "reset_midtraffic": run_reset_midtraffic,
-    "acq_reset_first_access": run_acq_reset_first_access,
-    "status_request_read": run_status_request_read,
-    "origin_write_t0": run_origin_write_t0,
-    "shift_write_entry": run_shift_write_entry,
 }
 
 
