@@ -91,7 +91,7 @@ sign-off. Area is the standard-cell area reported by the router.
      - 410,320 (cells), core 8,301,916
    * - :doc:`r006_top_signoff` (third run)
      - bsp_top
-     - see git log
+     - 1cae5dc
      - SIGNOFF FAIL on ir and drc, 28 checks passed
      - +0.450
      - 0
@@ -101,7 +101,7 @@ sign-off. Area is the standard-cell area reported by the router.
      - 418,410 (cells), core 8,301,916
    * - :doc:`r006_top_signoff` (fifth run)
      - bsp_top
-     - see git log
+     - 1cae5dc
      - SIGNOFF not reached: ir 1.21% and 1.18%, lvs error, drc unfinished
      - +0.410 (flow)
      - 0
@@ -109,3 +109,23 @@ sign-off. Area is the standard-cell area reported by the router.
      - 0
      - not finished
      - core 8,301,916
+   * - :doc:`r007_top_grid` (before)
+     - bsp_top
+     - 493e05e
+     - rebuilt on a new machine; ir check alone: VDD 1.21%, VSS 1.18%
+     - +0.410 (flow)
+     - 0
+     - +0.112 (flow, fast)
+     - 0
+     - not run
+     - core 8,301,916
+   * - :doc:`r007_top_grid` (after)
+     - bsp_top
+     - 2642616
+     - frozen outline, new grid; ir check alone: VDD 0.61%, VSS 0.67%
+     - +0.745 (flow)
+     - 0
+     - +0.123 (flow, fast)
+     - 0
+     - not run
+     - core 8,332,945
