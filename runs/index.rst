@@ -128,4 +128,4 @@ sign-off. Area is the standard-cell area reported by the router.
      - +0.123 (flow, fast)
      - 0
      - not run
-     - core 8,332,945
+     - core 8,332,995
