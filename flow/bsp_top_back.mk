@@ -44,7 +44,7 @@ TOP_GDS_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcel
 	$(SRAM_DIR)/gds/$(SRAM_1P).gds $(SRAM_DIR)/gds/$(SRAM_2P).gds
 TOP_PARTITION_GDS := $(TOP_FINAL)/bsp_beamformer_shell.gds
 
-define TOP_SHELL_SCRIPT
+define PARTITION_SHELL_SCRIPT
 import sys
 import klayout.db as db
 
@@ -64,12 +64,12 @@ for index in layout.cell("bsp_beamformer").called_cells():
         layout.rename_cell(index, "bsp_beamformer_" + cell.name)
 layout.write(target)
 endef
-export TOP_SHELL_SCRIPT
+export PARTITION_SHELL_SCRIPT
 
 $(eval $(call stage,$(TOP_PARTITION_GDS),$(BF_FINAL)/bsp_beamformer.gds $(TOP_GDS_LIBS) flow/bsp_top_back.mk))
 $(TOP_PARTITION_GDS):
 	@mkdir -p $(@D)
-	$(PYTHON_EXE) -c "$$TOP_SHELL_SCRIPT" $(BF_FINAL)/bsp_beamformer.gds $@ $(TOP_GDS_LIBS)
+	$(PYTHON_EXE) -c "$$PARTITION_SHELL_SCRIPT" $(BF_FINAL)/bsp_beamformer.gds $@ $(TOP_GDS_LIBS)
 
 $(eval $(call stage,$(TOP_FINAL)/bsp_top.gds,$(TOP_FINAL)/bsp_top.odb $(TOP_PARTITION_GDS) scripts/stream_gds.py $(TOP_GDS_LIBS) $(TOP_LEFS),GDS_ALLOW_EMPTY=$(GDS_ALLOW_EMPTY)))
 $(TOP_FINAL)/bsp_top.gds:
