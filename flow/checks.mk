@@ -53,6 +53,7 @@ $(FLAT_DIR)/bsp_top_placement.spef: $(TOP_CHECK_DEF) flow/flat_timing.tcl
 	    $(PNR_RUN) -log $(FLAT_DIR)/parasitics.log flow/flat_timing.tcl > /dev/null
 
 flat-timing: $(TOP_CHECK_SPEF)
+	@mkdir -p $(FLAT_DIR)
 	@status=0; for corner in slow fast; do \
 	    if [ $$corner = slow ]; then libs="$(FLAT_SLOW_LIBS)"; else libs="$(FLAT_FAST_LIBS)"; fi; \
 	    for mode in $(TOP_MODES); do \
