@@ -30,6 +30,9 @@ TOP_EAST_PINS = trk_valid trk_data* rpt_ready rpt_valid rpt_last rpt_data*
 # power grid
 TOP_STRAP_WIDTH    = 2.2
 TOP_WEST_STRAPS    = VDD VSS
+TOP_TM2_WIDTH      = 6.0
+TOP_FEEDER_WIDTH   = 30.0
+TOP_FEEDER_DEPTH   = 300.0
 TOP_BUS_WIDTH      = 10.0
 TOP_BUS_PITCH      = 60.48
 TOP_TAPS           = VDD:3 VSS:3 VDD_ACQ:4

@@ -103,6 +103,71 @@ proc via_pair {via_name along} {
     return $pair
 }
 
+# TopVia2 cuts carry 2.2 ohm each, so a short overlap between TopMetal1 and TopMetal2 gets an array that
+# fills it at the cut layer's pitch, made once for each size as a via of the block
+proc via_array {via_name columns rows} {
+    set block [ord::get_db_block]
+    set name ${via_name}_${columns}x${rows}
+    set array [$block findVia $name]
+    if {$array ne "NULL"} {
+        return $array
+    }
+    set tech [ord::get_db_tech]
+    set via [$tech findVia $via_name]
+    set params [odb::dbViaParams]
+    foreach box [$via getBoxes] {
+        if {[[$box getTechLayer] getType] eq "CUT"} {
+            set cut $box
+            $params setCutLayer [$box getTechLayer]
+        }
+    }
+    foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        set x [expr {([$box dx] - [$cut dx]) / 2}]
+        set y [expr {([$box dy] - [$cut dy]) / 2}]
+        if {$layer eq [$via getBottomLayer]} {
+            $params setBottomLayer $layer
+            $params setXBottomEnclosure $x
+            $params setYBottomEnclosure $y
+        } elseif {$layer eq [$via getTopLayer]} {
+            $params setTopLayer $layer
+            $params setXTopEnclosure $x
+            $params setYTopEnclosure $y
+        }
+    }
+    set spacing [[$params getCutLayer] getSpacing]
+    $params setXCutSize [$cut dx]
+    $params setYCutSize [$cut dy]
+    $params setXCutSpacing $spacing
+    $params setYCutSpacing $spacing
+    $params setNumCutRows $rows
+    $params setNumCutCols $columns
+    set array [odb::dbVia_create $block $name]
+    $array setViaGenerateRule [$tech findViaGenerateRule viagen67]
+    $array setViaParams $params
+    return $array
+}
+
+proc array_stitch {net_name a b} {
+    set x1 [expr {max([lindex $a 0], [lindex $b 0])}]
+    set y1 [expr {max([lindex $a 1], [lindex $b 1])}]
+    set x2 [expr {min([lindex $a 2], [lindex $b 2])}]
+    set y2 [expr {min([lindex $a 3], [lindex $b 3])}]
+    set via [[ord::get_db_tech] findVia TopVia2EWNS]
+    foreach box [$via getBoxes] {
+        if {[[$box getTechLayer] getType] eq "CUT"} {
+            set pitch [expr {[$box dx] + [[$box getTechLayer] getSpacing]}]
+        }
+    }
+    set size [$via getBBox]
+    set columns [expr {max(1, ($x2 - $x1 - [$size dx]) / $pitch + 1)}]
+    set rows [expr {max(1, ($y2 - $y1 - [$size dy]) / $pitch + 1)}]
+    set swire [odb::dbSWire_create [[ord::get_db_block] findNet $net_name] ROUTED]
+    odb::dbSBox_create $swire [via_array TopVia2EWNS $columns $rows] \
+        [expr {($x1 + $x2) / 2 / 5 * 5}] [expr {($y1 + $y2) / 2 / 5 * 5}] STRIPE
+    return [expr {$columns * $rows}]
+}
+
 # vias at the via pitch along the overlap of two boxes, or one at its middle where it is short
 proc stitch {net_name via_name a b} {
     set x1 [expr {max([lindex $a 0], [lindex $b 0])}]
@@ -111,6 +176,10 @@ proc stitch {net_name via_name a b} {
     set y2 [expr {min([lindex $a 3], [lindex $b 3])}]
     if {$x2 <= $x1 || $y2 <= $y1} {
         return 0
+    }
+    if {$via_name eq "TopVia2EWNS" && $x2 - $x1 <= [dbu 40] && $y2 - $y1 <= [dbu 40]
+            && $x2 - $x1 >= [dbu 2] && $y2 - $y1 >= [dbu 2]} {
+        return [array_stitch $net_name $a $b]
     }
     set along [expr {$x2 - $x1 >= $y2 - $y1 ? "x" : "y"}]
     set length [expr {$along eq "x" ? $x2 - $x1 : $y2 - $y1}]
@@ -156,6 +225,7 @@ set clearance [dbu 10.0]
 # east-west TopMetal1 buses over the Metal5 straps of the strips, short of the region
 set bus_half [expr {[dbu $::env(TOP_BUS_WIDTH)] / 2}]
 set half_strap [expr {[dbu $::env(TOP_STRAP_WIDTH)] / 2}]
+set half_top [expr {[dbu $::env(TOP_TM2_WIDTH)] / 2}]
 set buses {}
 foreach net {VDD VSS} {
     foreach shape [supply_shapes $net Metal5] {
@@ -291,7 +361,7 @@ foreach net {VDD VSS} {
         }
     }
     foreach x [lsort -integer [dict keys $columns]] {
-        set strap [list [expr {$x - $half_strap}] [$die yMin] [expr {$x + $half_strap}] [$die yMax]]
+        set strap [list [expr {$x - $half_top}] [$die yMin] [expr {$x + $half_top}] [$die yMax]]
         draw $net TopMetal2 $strap
         foreach shape [dict get $columns $x] {
             incr partition_vias [stitch $net TopVia2EWNS $shape $strap]
@@ -313,7 +383,7 @@ set column_pitch [expr {($array_x1 - $column_x1) / [llength $column_straps]}]
 set index 0
 foreach net $column_straps {
     set x [expr {($column_x1 + int(($index + 0.5) * $column_pitch)) / 10 * 10}]
-    set strap [list [expr {$x - $half_strap}] [$die yMin] [expr {$x + $half_strap}] [$die yMax]]
+    set strap [list [expr {$x - $half_top}] [$die yMin] [expr {$x + $half_top}] [$die yMax]]
     draw $net TopMetal2 $strap
     foreach entry $buses {
         lassign $entry bus_net bus
@@ -334,7 +404,7 @@ set pitch [expr {[dbu 75.6] / 2}]
 set east_straps 0
 set net_index 0
 set places {}
-for {set x [expr {$east_x1 + $pitch / 2}]} {$x + $half_strap + $clearance <= [$region_box xMin]} {incr x $pitch} {
+for {set x [expr {$east_x1 + $pitch / 2}]} {$x + $half_top + $clearance <= [$region_box xMin]} {incr x $pitch} {
     lappend places [list [lindex {VDD VSS} [expr {$net_index % 2}]] $x [$die yMax]]
     incr net_index
 }
@@ -351,7 +421,7 @@ foreach {net region_net} {VSS VSS VDD VDD_ACQ} {
 set region_ground_vias 0
 foreach place [lsort -integer -index 1 -unique $places] {
     lassign $place net x y2
-    set strap [list [expr {$x - $half_strap}] [$die yMin] [expr {$x + $half_strap}] $y2]
+    set strap [list [expr {$x - $half_top}] [$die yMin] [expr {$x + $half_top}] $y2]
     set crossed 0
     foreach entry $buses {
         lassign $entry bus_net bus
@@ -438,7 +508,7 @@ set acq_straps {}
 for {set tap 0} {$tap < $acq_taps} {incr tap} {
     set shape [lindex $region_straps [expr {int(($tap + 0.5) * [llength $region_straps] / $acq_taps)}]]
     set x [expr {([lindex $shape 0] + [lindex $shape 2]) / 2}]
-    set strap [list [expr {$x - $half_strap}] [lindex $shape 1] [expr {$x + $half_strap}] [$die yMax]]
+    set strap [list [expr {$x - $half_top}] [lindex $shape 1] [expr {$x + $half_top}] [$die yMax]]
     draw VDD_ACQ TopMetal2 $strap
     stitch VDD_ACQ TopVia2EWNS $shape $strap
     lappend acq_straps $strap
@@ -491,8 +561,61 @@ proc add_tap {net_name strap edge} {
     puts [format "pdn: tap %s on the %s edge at x = %.2f um" $net_name $edge [microns [expr {($x1 + $x2) / 2}]]]
 }
 
+# A tap's whole current enters through its own strap, so each tap gets a wide TopMetal2 feeder from the
+# die edge into the strip, narrowed where a strap of another net comes near, and joined by TopVia2 arrays
+# to every TopMetal1 shape of its net beneath it on both sides of the strap, whose own crossings already
+# have their cuts.
+proc add_feeder {net_name strap edge} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    lassign $strap strap_x1 - strap_x2 -
+    set x [expr {($strap_x1 + $strap_x2) / 2}]
+    set half [expr {[dbu $::env(TOP_FEEDER_WIDTH)] / 2}]
+    set depth [dbu $::env(TOP_FEEDER_DEPTH)]
+    if {$edge eq "north"} {
+        set y1 [expr {[$die yMax] - $depth}]
+        set y2 [$die yMax]
+    } else {
+        set y1 [$die yMin]
+        set y2 [expr {[$die yMin] + $depth}]
+    }
+    set gap [dbu 6]
+    foreach other {VDD VSS VDD_ACQ} {
+        if {$other eq $net_name} {
+            continue
+        }
+        foreach shape [supply_shapes $other TopMetal2] {
+            lassign $shape other_x1 other_y1 other_x2 other_y2
+            if {$other_y2 <= $y1 || $other_y1 >= $y2} {
+                continue
+            }
+            if {$other_x2 <= $x} {
+                set half [expr {min($half, $x - $other_x2 - $gap)}]
+            } elseif {$other_x1 >= $x} {
+                set half [expr {min($half, $other_x1 - $x - $gap)}]
+            }
+        }
+    }
+    set feeder [list [expr {$x - $half}] $y1 [expr {$x + $half}] $y2]
+    draw $net_name TopMetal2 $feeder
+    set margin [dbu 1.5]
+    set cuts 0
+    foreach side [list [list [expr {$x - $half}] $y1 [expr {$strap_x1 - $margin}] $y2] \
+            [list [expr {$strap_x2 + $margin}] $y1 [expr {$x + $half}] $y2]] {
+        if {[lindex $side 2] - [lindex $side 0] < [dbu 2]} {
+            continue
+        }
+        foreach shape [supply_shapes $net_name TopMetal1] {
+            incr cuts [stitch $net_name TopVia2EWNS $shape $side]
+        }
+    }
+    puts [format "pdn: feeder %s on the %s edge at x = %.2f um, %.2f um wide, %d TopVia2 cuts" \
+        $net_name $edge [microns $x] [microns [expr {2 * $half}]] $cuts]
+}
+
 # Each edge takes its taps from the straps that reach it, spread evenly, so the south edge also feeds the
 # straps under the region.
+set feeders {}
 foreach net {VDD VSS} {
     lassign [split [lsearch -inline $::env(TOP_TAPS) $net:*] :] -> taps
     foreach edge {north south} {
@@ -503,12 +626,18 @@ foreach net {VDD VSS} {
             }
         }
         for {set tap 0} {$tap < $taps} {incr tap} {
-            add_tap $net [lindex $candidates [expr {int(($tap + 0.5) * [llength $candidates] / $taps)}]] $edge
+            set strap [lindex $candidates [expr {int(($tap + 0.5) * [llength $candidates] / $taps)}]]
+            add_tap $net $strap $edge
+            lappend feeders [list $net $strap $edge]
         }
     }
 }
 foreach strap $acq_straps {
     add_tap VDD_ACQ $strap north
+    lappend feeders [list VDD_ACQ $strap north]
+}
+foreach entry $feeders {
+    add_feeder {*}$entry
 }
 
 # every cell of the region on VDD_ACQ, every other on VDD
