@@ -567,10 +567,10 @@ most ``dV`` in the straps needs
 
    p <= 8 dV w W / (rho L I_s)
 
-With TopMetal2 at 0.0145 ohm per square, ``w`` = 2.2 um, ``L`` = 2101.68 um
+With TopMetal2 at 0.0145 ohm per square, ``w`` = 6 um, ``L`` = 2101.68 um
 (die edge to die edge) and 0.3% of 1.2 V (3.6 mV) given to the straps, the
-rest of the 1.1% being left to the buses, the Metal4 and Metal5 straps and
-the rails:
+rest of the 1.1% being left to the buses, the vias, the Metal4 and Metal5
+straps and the rails:
 
 .. list-table::
    :header-rows: 1
@@ -581,62 +581,94 @@ the rails:
      - Largest pitch (um)
      - Pitch used (um)
      - Drop in the straps (mV)
+   * - partition array
+     - 2808.00
+     - 99.3
+     - 160
+     - 75.6
+     - 1.7
    * - east strip
      - 1193.76
      - 13.2
-     - 188
+     - 513
      - 75.6
-     - 1.4
+     - 0.5
    * - region (VSS)
      - 804.96
      - 4.7
-     - 358
+     - 976
      - 75.6
-     - 0.8
+     - 0.3
    * - west column
      - 80.64
      - 0.6
-     - 292
+     - 796
      - one strap each
-     - 0.9
+     - 0.3
 
-The currents are those of the workload in run r007. The east strip and
-the region use the partitions' pitch of 75.6 um for each net, well inside
-the bound, so that every strap of the top lines up with the array's. The
-north and south strips need no straps of their own: their TopMetal1 buses
-(10 um, 0.021 ohm per square) reach a partition's strap every 75.6 um.
+The currents are those of the workload in runs r004 (the partitions,
+29.8 mW each) and r007 (the top's own logic). Over the array the straps
+lie on the partitions' own TopMetal1 straps at their pitch of 75.6 um for
+each net, which the bound allows with room to spare. The east strip and
+the region use the same pitch, so that every strap of the top lines up
+with the array's. The north and south strips need no straps of their
+own: their TopMetal1 buses (10 um, 0.021 ohm per square) reach a strap
+of their net every 75.6 um.
 
-Two paths that the bound does not cover set the earlier drops. The west
-column had one VDD Metal4 strap and no Metal5 strap of VDD, since pdngen
-removes a Metal5 strap that crosses only one strap of its net, so the
-column drew its current along up to 700 um of Metal4 (0.056 ohm per um).
-The script draws VDD Metal5 straps across the column at the grid's pitch,
-a TopMetal1 pad over every Metal5 strap there, and one TopMetal2 strap of
-each net over the column. The region's VSS reached the main grid only by
-Metal1 bridges on its west side. Its VSS TopMetal2 straps now stand over
-the region's own VSS straps, from the north edge to the south edge, join
-them along their length and join the east strip's buses below. One of
-the three VSS taps on each edge falls on them.
+Three paths that the bound does not cover set the earlier drops. The
+west column had one VDD Metal4 strap and no Metal5 strap of VDD, since
+pdngen removes a Metal5 strap that crosses only one strap of its net, so
+the column drew its current along up to 700 um of Metal4 (0.056 ohm per
+um). The script draws VDD Metal5 straps across the column at the grid's
+pitch, a TopMetal1 pad over every Metal5 strap there, and one TopMetal2
+strap of each net over the column. The region's VSS reached the main
+grid only by Metal1 bridges on its west side. Its VSS TopMetal2 straps
+now stand over the region's own VSS straps, from the north edge to the
+south edge, join them along their length and join the east strip's
+buses below. One of the three VSS taps on each edge falls on them.
+
+The third path is the taps themselves. The top's grid also carries the
+partitions' current, 4 x 29.8 mW, from their TopMetal1 pins to the taps,
+so each of the six taps of a net takes about 20 mA (146 mW at 1.2 V over
+six). A tap on a single strap took that current through the strap and
+through one or two TopVia2 cuts (2.2 ohm each) at each bus that the strap
+crosses, and the whole grid stood 14 mV below the taps. Keeping the cuts'
+share under 0.5 mV needs at least 20 mA x 2.2 ohm / 0.5 mV = 88 cuts
+between a tap and the buses. Each tap therefore has a TopMetal2 feeder,
+30 um wide and 300 um deep from the die edge, joined to the buses beneath
+it by TopVia2 arrays (200 to 250 cuts beside the strap's own crossings),
+every short crossing of a TopMetal1 shape and a TopMetal2 strap is filled
+with a TopVia2 array at the cut pitch of 1.96 um, and the top's TopMetal2
+straps are 6 um wide.
 
 .. list-table::
    :header-rows: 1
 
-   * - Supply
-     - Before (run r007, first grid)
-     - After (run r007, present grid)
-     - Limit
-   * - VDD
-     - 1.21% at 40, 971 um (west column)
-     - 0.61% at 3316, 1312 um (east strip)
-     - 1.1%
-   * - VSS
-     - 1.18% at 4096, 1784 um (region, east edge)
-     - 0.67% at 4033, 1853 um (region)
-     - 1.1%
-   * - VDD_ACQ
+   * - Grid
+     - VDD
+     - VSS
+     - VDD_ACQ
+   * - first grid (r007), top's own current
+     - 1.21% at 40, 971 um
+     - 1.18% at 4096, 1784 um
      - 0.20%
+   * - west column and region joined (r007), top's own current
+     - 0.61% at 3316, 1312 um
+     - 0.67% at 4033, 1853 um
      - 0.19%
-     - 1.1%
+   * - the same grid with the partitions' current (r009)
+     - 1.92% at 38, 1085 um
+     - 1.96% at 782, 1410 um
+     - within the limit
+   * - tap feeders and via arrays (r009), with the partitions' current
+     - 0.80% at 44, 1085 um
+     - 0.62% at 86, 1088 um
+     - 0.13%
+
+The limit is 1.1% for each supply. The sign-off command counts a
+partition's current only once the partition has a passing run of its own
+on the same GDS, so the first two rows, run before that, hold the top's
+own 27 mW alone.
 
 
 Sizes

@@ -92,3 +92,13 @@ the worst VSS point in the region's logic band. Timing after routing
 moved from +0.410 to +0.745 ns setup (slow) and from +0.112 to +0.123 ns
 hold (fast), from the flow's own timing, with the larger outline and a
 new placement.
+
+What these figures leave out
+----------------------------
+
+Both ir runs were made before the partition had a passing run on this
+machine, and the sign-off command counts a partition's current at the
+top only once the partition has passed on the same GDS. They therefore
+hold the top's own 27 mW alone. The first whole run with the partition
+signed off (r009) found 1.92% on VDD and 1.96% on VSS with the
+partitions' 119 mW added, and r009 records the change that answered it.
