@@ -19,18 +19,18 @@ bsp_top,bench_mac_units,2
 bsp_top,bench_track_latency_cycles,17
 bsp_top,bench_vector_cycles,256
 bsp_top,bench_weight_update_vectors,2
-bsp_top,cell_area_um2,418406
-bsp_top,core_area_um2,8.30192e+06
-bsp_top,die_area_um2,8.67524e+06
+bsp_top,cell_area_um2,409878
+bsp_top,core_area_um2,8.33299e+06
+bsp_top,die_area_um2,8.70701e+06
 bsp_top,excepted_endpoints,5298
 bsp_top,exceptions,18
-bsp_top,hold_slack_ns,0.07201
+bsp_top,hold_slack_ns,0.058035
 bsp_top,max_delays_ns,23.7035
 bsp_top,period_ns,7.407
-bsp_top,power_mw,145.469
-bsp_top,setup_slack_ns,0.449921
+bsp_top,power_mw,146.123
+bsp_top,setup_slack_ns,0.427052
 bsp_top,synth_cells,18585
 bsp_top,timed_endpoints,37178
 bsp_top,track_latency_over_slots,9
 bsp_top,vector_cycles_times_units,512
-bsp_top,wire_length_um,2.8964e+06
+bsp_top,wire_length_um,2.91141e+06
