@@ -129,3 +129,43 @@ sign-off. Area is the standard-cell area reported by the router.
      - 0
      - not run
      - core 8,332,995
+   * - :doc:`r008_stages_follow_content`
+     - both
+     - f7c407c
+     - rebuild from a fresh checkout: no stage redone
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`r009_whole_runs` (partition)
+     - bsp_beamformer
+     - e06dedc
+     - SIGNOFF PASS, 29 checks
+     - +0.800
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 313,343 (cells), core 925,888
+   * - :doc:`r009_whole_runs` (top, first)
+     - bsp_top
+     - 168c59c
+     - SIGNOFF FAIL on ir alone: VDD 1.92%, VSS 1.96%
+     - +0.604
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 412,424 (cells), core 8,332,995
+   * - :doc:`r009_whole_runs` (top, recorded)
+     - bsp_top
+     - 5a21758
+     - SIGNOFF PASS, 30 checks
+     - +0.427
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 409,878 (cells), core 8,332,995
