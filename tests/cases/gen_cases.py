@@ -516,6 +516,7 @@ def run_config():
     run.flush()
     run.idle(24)
     status_request_reads(run)
+    rebuild_low_bits(run)
     run.finish()
     return run
 
@@ -633,6 +634,7 @@ def run_reset():
     run.flush()
     run.idle(30)
     resets_in_traffic(run)
+    reset_with_stale_page(run)
     run.finish()
     return run
 
@@ -1334,6 +1336,81 @@ def shift_writes_at_entry(run):
         if taken != entry[0] or not ahead.model.frame_open or ahead.model.clamp_enable:
             raise SystemExit(f"{run.name}: PWR_SHIFT taken at {taken}, beam {beam} entered at {entry[0]}")
     traffic(run, rng, 3, target)
+
+
+def rebuild_low_bits(run):
+    # bit 4 of the row base (-7 * SPACING_EL) is set by 0x4010, and the elevation was chosen so that
+    # the 16 it adds moves table indices of the beams at ORIGIN (1, 1), all in partition 0
+    spacing_el, steer_el = 0x4010, 0x0120
+    target = plane_wave(-2 * SPACING_AZ_RESET & 0xFFFF, steer_el - 2 * spacing_el, 100)
+    run.write(KP, 0)
+    run.write(KI, 0)
+    for channel in range(32):
+        run.write(TAPER + channel, 255)
+    run.write(SPACING_AZ, SPACING_AZ_RESET)
+    run.write(SPACING_EL, spacing_el)
+    run.write(ORIGIN, 0x11)
+    run.write(TRACK_AZ, 0x0000)
+    run.write(TRACK_EL, steer_el)
+    run.write(CTRL, 2)
+    run.flush()
+    run.idle(150)
+    for _ in range(3):
+        run.vector(target)
+
+    # tapers with every bit low on half of the channels, held for many cycles before the rebuild
+    for channel in range(32):
+        run.write(TAPER + channel, 0x0F if channel % 2 == 0 else 0xF0)
+    run.flush()
+    run.idle(40)
+    run.write(CTRL, 2)
+    run.flush()
+    run.idle(150)
+    for _ in range(3):
+        run.vector(target)
+    run.write(CTRL, 0)
+    run.read(TAPER + 2)
+    run.flush()
+    run.idle(20)
+
+
+def reset_with_stale_page(run):
+    # page 1 active with a different page left in page 0, then a reset: vectors after it are formed
+    # from what page 0 still holds, which only a rebuild may have written
+    rng = np.random.default_rng(16)
+    old, new = (0x0000, 0x0000), (0x3000, 0x2000)
+    target = (-2 * SPACING_AZ_RESET, -2 * SPACING_EL_RESET)
+    run.write(CTRL, 0)
+    run.flush()
+    traffic(run, rng, 3, target)
+
+    def apply(steering):
+        run.write(TRACK_AZ, steering[0])
+        run.write(TRACK_EL, steering[1])
+        run.write(CTRL, 2)
+        run.write(CTRL, 0)
+        run.flush()
+        run.idle(150)
+        swaps = len(run.model.swaps)
+        traffic(run, rng, 1, target)
+        if len(run.model.swaps) != swaps + 1:
+            raise SystemExit(f"{run.name}: steering {steering} was not swapped in")
+
+    if run.model.active_page == 0:
+        apply(new)
+    apply(old)
+    apply(new)
+    model = run.model
+    if model.active_page != 1 or model.rebuild is not None or model.page_content[0].az != old[0]:
+        raise SystemExit(f"{run.name}: page 1 is not active over the old page")
+    run.idle(300)
+    run.reset(3)
+    run.idle(2)
+    run.write(ORIGIN, 0x11)
+    run.flush()
+    traffic(run, rng, 3, target)
+    if run.trk[-1][1] is None:
+        raise SystemExit(f"{run.name}: no known tracked sample from page 0 after the reset")
 
 
 RUNS = {
