@@ -4,116 +4,278 @@ Integration notes
 Markdalen-BSP is delivered as the hardened top ``bsp_top``, which
 contains four placed copies of the hardened partition ``bsp_beamformer``.
 The chip integrates ``bsp_top`` as a macro on two supplies, VDD and
-VDD_ACQ, with a common VSS. This page gives what the chip needs to place,
-power, time and test it. Ports, registers and messages are in the
-interface manual.
+VDD_ACQ, with a common VSS. Ports, registers and messages are in the
+interface manual. Figures below name the run that gave them: r009, the
+recorded sign-off runs of both levels, and r010, the release run of
+version 1.0 (commit 32483af), both recorded in ``runs/``.
 
 Hand-off views
 --------------
 
-``make handoff`` collects the views of both levels into
-``build/handoff/bsp_top/`` and ``build/handoff/bsp_beamformer/``. The
-partition's views are needed only to look inside the top, because the
-top's GDS contains the partitions.
+``make handoff`` collects the views of both levels under
+``build/handoff/``, from the databases that the last sign-off run of
+each level judged. It stops if the GDS or DEF of a level differs from
+the file that its run judged (``scripts/handoff_check.py``), so the views
+always belong to a signed layout. The partition's views are needed only to
+look inside the top, because the top's GDS contains the partitions.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File
-     - Notes
+     - Path under ``build/handoff/NAME/``
+     - Written by
+     - Checked against
    * - Layout
      - ``NAME.gds``
-     - merged with the standard cells' and the memories' GDS
+     - finish stage, merged with the cells' and memories' GDS by
+       ``scripts/stream_gds.py``
+     - sign-off drc and lvs of its level; the partition's also by the
+       top's lvs and levels checks
    * - Abstract
      - ``NAME.lef``
-     - outline, signal pins, supply pins, obstructions
+     - views stage (``flow/views.tcl``, ``flow/top_views.tcl``)
+     - the partition's by the top's macros check against its GDS; the
+       top's by nothing above it
    * - Timing
      - ``NAME_slow.lib``, ``NAME_typ.lib``, ``NAME_fast.lib``
-     - each corner written in a session of its own, from an SDC without
+     - views stage, one corner a session, from an SDC without
        ``set_driving_cell``
+     - the partition's by the top's corners check and by flat timing
+       (``make flat-timing``); the top's by nothing above it
    * - Netlist
      - ``NAME.v``
-     - final, without filler cells
+     - finish stage, without fill cells
+     - sign-off equiv (against the RTL), gatesim and lvs
    * - Parasitics
-     - ``NAME.spef``
-     - extracted from the final layout
+     - ``spef/CORNER.spef``
+     - the sign-off run's own extraction, one file a corner
+     - the sign-off timing that used them
    * - Constraints
-     - ``NAME.sdc``
-     - the functional mode; the other modes are in ``constraints/``
+     - ``sdc/NAME_MODE.sdc``
+     - the mode's file followed by the level's common file from
+       ``constraints/``
+     - sign-off sdc, constrained and exceptions checks in that mode
    * - Power intent
-     - ``upf/NAME.upf``
-     - UPF 2.1
+     - ``NAME.upf``
+     - ``upf/``, written by hand
+     - not judged by sign-off; the power-off simulation checks the
+       behaviour it describes
+   * - Static drop
+     - ``ir/NAME_ir.txt``, ``ir/NAME_drop.png``
+     - ``scripts/drop_map.py`` from the sign-off run's voltage files
+     - the sign-off ir check, whose limits the report repeats
 
-The timing views hold the clock-to-output of each output and the setup
-and hold of each input at the port, with the level's own clock tree
-included. Flat timing of the top with the partitions' netlists and
-parasitics is run by ``make flat-timing``.
+The drop report gives, for each supply, the workload's power on that
+supply, the worst static drop in percent and in millivolts, its place and
+instance, and the limit, headed by the sign-off run and the digests of the
+files that it judged. The map stacks one panel per supply (VDD, VSS,
+then VDD_ACQ at the top), 10 um a pixel, coloured from dark blue at no
+drop to red at the limit and white above it.
 
-Clock and reset
----------------
+Clocking
+--------
 
-``clk`` enters on the west edge and is the only clock. The top balances
-its own tree against the partitions' internal insertion delay, so a
-chip-level tree sees one sink at the ``clk`` pin. ``rst_n`` and
-``acq_pwr_on`` are asynchronous and need no timing at the chip level
-beyond the glitch-free behaviour of their sources. The chip must hold
-``scan_en`` and ``test_mode`` low in operation.
+``clk`` enters on the west edge and is the only clock: 7.407 ns in every
+functional mode and 40 ns in scan shift. The top's tree drives the
+partitions' ``clk`` pins and the top's own registers, and is balanced so
+that the partitions' internal registers and the top's registers see one
+arrival. The partition's clock pin has its internal insertion delay in
+its Liberty as ``min_clock_tree_path`` and ``max_clock_tree_path``
+(r010, at the smallest input slew):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion inside the partition (ns)
+   * - slow (1.08 V, 125 C)
+     - 0.430 to 0.646
+   * - typical (1.20 V, 25 C)
+     - 0.279 to 0.417
+   * - fast (1.32 V, -40 C)
+     - 0.195 to 0.287
+
+Flat timing of the whole hierarchy (``make level-figures``, slow corner,
+functional mode, r010) puts the clock at the top's 3,365 registers 1.819
+to 2.301 ns after the ``clk`` pin, and at the partitions' 4 x 2,481
+registers 1.855 to 2.438 ns, a spread of 0.619 ns over all 13,289. The
+sign-off run of the top gives 2.21 ns of insertion delay and 0.28 ns of
+skew over the top's own registers (r010). A chip-level tree sees one sink
+at the ``clk`` pin, whose arrival shifts every port budget below by the
+same amount.
+
+``rst_n`` and ``acq_pwr_on`` are asynchronous and pass two-stage
+synchronizers; they need no timing at the chip level beyond a clean,
+glitch-free source. The chip must hold ``scan_en`` and ``test_mode`` low
+in operation.
 
 Port timing
 -----------
 
-The port budgets assume a driver of ``sg13g2_buf_2`` strength and a load
-of 20 fF at each port, with delays counted from the mean clock arrival at
-the top's port registers.
+The budgets are counted from the mean clock arrival at the top's port
+registers, with a driver of ``sg13g2_buf_2`` strength and a load of
+20 fF at each port.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Edge
-     - Budget outside the block
+     - func, acq_off, capture (7.407 ns)
+     - shift (40 ns)
    * - ``smp_*``
      - west
-     - input arrives at most 3.3 ns after the clock
+     - input at most 3.3 ns after the clock
+     - the same
    * - ``trk_*``
      - east
-     - output is sampled at most 3.7 ns before the next clock
+     - output sampled at most 3.7 ns before the next clock
+     - the same
    * - ``rpt_*``
      - east
      - 3.0 ns each way
-   * - ``scan_*``, ``test_mode``, ``acq_clamp``
+     - the same
+   * - ``scan_*``, ``test_mode``
      - west
      - as the sample port (3.3 ns in, 3.7 ns out)
+     - the same
+   * - ``acq_clamp``
+     - west
+     - output, 3.7 ns
+     - the same
+   * - ``rst_n``, ``acq_pwr_on``
+     - west
+     - asynchronous, bound by a maximum delay to the synchronizer
+     - the same
 
-Supplies and power-off
+Sign-off holds every port register within 2% of the period, or 300 ps,
+of the mean arrival (r010: port skew 0.105 ns at the top).
+
+Supplies and taps
+-----------------
+
+VDD and VDD_ACQ are both 1.2 V. The taps are TopMetal2 pins 10 um long
+at the die edge (x is the strap's centre line, y the die edge; the die is
+4142.88 x 2101.68 um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Supply
+     - North edge (y = 2101.68 um)
+     - South edge (y = 0)
+   * - VDD
+     - x = 631.24, 1745.32, 2803.72 um
+     - x = 706.84, 2123.32, 3434.68 um
+   * - VSS
+     - x = 669.04, 2085.52, 3472.48 um
+     - x = 669.04, 2085.52, 3472.48 um
+   * - VDD_ACQ
+     - x = 3434.68, 3585.88, 3812.68, 3963.88 um
+     - none
+
+The requirement is a static drop within 2% at 1.25 times the workload's
+power, that is 1.6% at the workload's own power, shared as 0.5% inside
+each partition and 1.1% in the top. The sign-off runs take the taps as
+ideal sources, so any drop in the chip's grid ahead of the taps adds to
+these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and supply
+     - Power (mW)
+     - Worst drop
+     - Limit
+     - Run
+   * - partition, VDD and VSS
+     - 29.8
+     - 0.075%
+     - 0.5%
+     - r010
+   * - top, VDD
+     - 141 (with the partitions)
+     - 0.80%
+     - 1.1%
+     - r010
+   * - top, VSS
+     - 146 (with the partitions)
+     - 0.62%
+     - 1.1%
+     - r010
+   * - top, VDD_ACQ
+     - 5.6
+     - 0.13%
+     - 1.1%
+     - r010
+
+The top's figures count the partitions' current, which enters the top's
+grid at their TopMetal1 pins, so a partition's worst point and the top's
+worst point add to at most 0.075% + 0.80% = 0.88% against 1.6%. Each tap
+takes about 20 mA of its net; the chip's connection to a tap must carry
+that current with its own drop inside the chip's budget.
+
+Power-off and power-up
 ----------------------
 
-VDD and VDD_ACQ are both 1.2 V. Six VDD and six VSS taps lie on the
-north and south edges (three of each on each edge), and four VDD_ACQ taps
-on the north edge over the acquisition region in the north-east corner,
-all on TopMetal2. The static drop is held to 1.1% inside the top and
-0.5% inside each partition at the workload's own power, which together
-give the required 2% at 1.25 times that power. Both figures take the taps
-as ideal sources, so any drop in the chip's grid ahead of the taps adds
-to them.
+The acquisition region in the north-east corner is the only switched
+domain. Its outputs pass AND clamps (``bsp_clamp``, on VDD at the
+region's west boundary), which hold every region output at 0 while
+engaged. Scan test must run with VDD_ACQ on, because test mode releases
+the clamps.
 
-The board may remove VDD_ACQ only while ``acq_clamp`` is high. It lowers
-``acq_pwr_on`` to request power-off, waits for ``acq_clamp`` to rise
-(at most five clock cycles), removes VDD_ACQ, and later restores VDD_ACQ
-before it raises ``acq_pwr_on``. ``acq_clamp`` falls when the region has
-been reset and its outputs are released. The UPF describes the two
-domains, the externally switched VDD_ACQ, and the isolation strategy,
-whose cells are the AND clamps placed at the region's west boundary.
+1. The board lowers ``acq_pwr_on``.
+2. At one edge the region's clock stops and the clamps engage together.
+   ``acq_clamp`` rises at the next edge, at most three edges after the
+   synchronizer's output falls (five cycles after ``acq_pwr_on`` falls).
+3. The board may remove VDD_ACQ only while ``acq_clamp`` is high.
+4. To power up, the board restores VDD_ACQ and then raises
+   ``acq_pwr_on``.
+5. The region's clock runs with its synchronous reset held for 16 edges,
+   the clamps release, and ``acq_clamp`` falls. Nothing in the region is
+   retained; it integrates from the next frame start.
+
+Tracking runs on VDD throughout. The power-off simulation
+(``make power-off-sim``) runs the final top netlist with every output of
+the region's cells unknown while VDD_ACQ is off, at four points of the
+region's work (mid-integration, mid-search and mid-report, each with the
+earliest power-up, after one long board-style cycle), and finds all
+12,524 always-on registers and 140 output bits known at every edge, all
+46 tracked samples at 17 cycles of latency and equal to the model's, and
+a handover after each power-up (r010). It forces 6,885 output nets of the
+region's cells to unknown while the supply is off.
 
 Test
 ----
 
-The top has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``,
-shifted at 25 MHz with ``scan_en`` and ``test_mode`` high. Chains 0 to 3
-each run through one partition's four chains and then through top
-registers on VDD, chains 4 and 5 through top registers on VDD, and chains
-6 and 7 lie inside the acquisition region. Scan test must run with
-VDD_ACQ on, because test mode releases the clamps. ``make scan-shift-top`` shifts a
-pattern through every chain of the final netlist and gives each chain's
-length. In test mode ``rst_n`` drives the resets directly.
+The design is full scan. Eight chains run from ``scan_in[7:0]`` to
+``scan_out[7:0]``, shifted at 25 MHz with ``scan_en`` and ``test_mode``
+high; capture runs with ``scan_en`` low and ``test_mode`` high at the
+functional period. In test mode ``rst_n`` drives the resets directly.
+Chain lengths from ``make scan-shift-top`` on the final netlist (r010):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Contents
+     - Flops
+   * - 0 to 3
+     - the four chains of partition ``i`` (619, 619, 619 and 620 flops), then
+       top registers on VDD
+     - 2913, 2914, 2913, 2913
+   * - 4, 5
+     - top registers on VDD
+     - 435, 436
+   * - 6, 7
+     - registers of the acquisition region
+     - 373, 374
+
+A full load takes 2914 shift cycles, 116.6 us at 25 MHz.
+
+What is open
+------------
+
+Nothing is open in the sign-off of either level (r010). The checks that
+sign-off does not make, and that were not run, are listed in the README.

@@ -169,3 +169,23 @@ sign-off. Area is the standard-cell area reported by the router.
      - 0
      - 0
      - 409,878 (cells), core 8,332,995
+   * - :doc:`r010_release` (first)
+     - both
+     - b672b44
+     - release bars, clean build: SIGNOFF PASS at both levels, checks pass
+     - +0.800 / +0.427
+     - 0
+     - +0.068 / +0.058
+     - 0
+     - 0
+     - as r009
+   * - :doc:`r010_release` (release 1.0)
+     - both
+     - 32483af
+     - release bars, clean build: SIGNOFF PASS at both levels, checks pass
+     - +0.800 / +0.427
+     - 0
+     - +0.068 / +0.058
+     - 0
+     - 0
+     - as r009
