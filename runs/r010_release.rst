@@ -136,3 +136,42 @@ Flat timing across the hierarchy passed in every mode at both corners
 clock reaches all 13,289 registers of both levels within 0.619 ns (1.819
 to 2.438 ns, slow, functional mode). ``make handoff`` wrote every view of
 both levels, each level's GDS and DEF being the files that its run judged.
+
+Power-off simulation
+--------------------
+
+``make power-off-sim`` in the release run simulated the final top
+netlist with the partitions' final netlists, four-state, for 12,213
+edges. While VDD_ACQ is off every output net of a cell in the region
+(6,885 nets of 6,759 cells, by the layout's fence and region attribute)
+is held unknown, and the region's 747 registers and two memories are
+scrambled at power-off and again at power-up. The script fails if any
+of the 12,524 always-on registers or 140 output bits is unknown at any
+edge from the first power-off on, if a tracked sample or report message
+differs from the model's, or if no handover follows a power-up.
+
+.. code-block:: text
+
+   cycle           off engage     on release down clamped tracked handover  region at the engage edge
+   board          2102   2104   4190    4210 2084    2105       9     5305  searching, 70 edges before the search ends
+   integration    6249   6251   6254    6274    1      22       1     7113  integrating, 68 of 128 bins of the frame
+   search         8337   8339   8342    8362    1      22       1     9457  searching, 41 edges before the search ends
+   report        10727  10729  10732   10752    1      22       1    11847  reporting, 4 of 9 peak report words written
+   46 tracked samples (45 values compared), latency [17]; 127 report words compared
+   power-off simulation: pass in 60 s
+
+After the first, board-style cycle, each power-off powers up again at
+the first edge that the sequence allows (the board sees ``acq_clamp``
+high at the next edge, and VDD_ACQ is down across that one edge). The
+check was seen to fail on bad inputs: a force list built from the
+region's instance names alone left 1,513 nets known while off, and a
+flipped bit in one expected tracked sample was reported at its edge.
+
+Not covered: ``acq_pwr_on`` rising one edge earlier (in a simulation
+without delays that leaves no time with the supply off), a power-off
+requested during the region's reset sequence or ``rst_n`` during it
+(both are bench runs on RTL and on the netlist through gatesim, without
+the region forced unknown), supply ramps and timing (the simulation
+runs without delays), the order of report messages across sources (the
+interface leaves it free), and ``scan_out[7:6]`` after the first
+power-up.
