@@ -125,7 +125,9 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci model-check function early-bf early-top
 
-ci: model-check function ci-flow early-bf early-top
+# the top's floorplan check needs the partition's views, so CI builds the partition to GDS and the top
+# through placement
+ci: model-check function ci-flow top-check early-bf early-top
 
 model-check:
 	python3 model/test_model.py
