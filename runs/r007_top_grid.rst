@@ -25,6 +25,15 @@ From commit caa1b04 both floorplans take the frozen core as fixed
 settings and stop if the utilization there is more than a point from
 the target. The top now has the frozen die at 52.90%.
 
+The floorplan checks, which CI runs at both levels, hold the placed die
+and core to the frozen dimensions. Given settings with the core one site
+wider or narrower, each check failed on the placed layout:
+
+.. code-block:: text
+
+   FAIL: die is 1391.52 x 695.52 um, not the frozen 1392.00 x 695.52 um
+   FAIL: core is 4082.40 x 2041.20 um, not the frozen 4074.72 x 2041.20 um
+
 Where the drop built up
 -----------------------
 
