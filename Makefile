@@ -125,9 +125,9 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci model-check function early-bf early-top
 
-# the top's floorplan check needs the partition's views, so CI builds the partition to GDS and the top
-# through placement
-ci: model-check function ci-flow top-check early-bf early-top
+# the top's floorplan check needs the partition's views, so CI builds the partition to GDS and views
+# (every corner, which the top's early run reads) and the top through placement
+ci: model-check function ci-flow bf-back top-check early-bf early-top
 
 model-check:
 	python3 model/test_model.py
