@@ -33,8 +33,17 @@ modes = ["func", "capture"]
 period_ns = 7.407
 uncertainty_ns = [0.05, 0.22]
 
-# frozen outline: 1391.52 x 695.52 um die (1360.80 x 680.40 um core, 2:1 at 52%)
+# outline: the recovered netlist at 52% starting utilization, below release 1.0's 1391.52 x 695.52 um die
+# (967,830 um2); the frozen outline's bounds are set once the recovered netlist is frozen
 [[goal]]
 figure = "die_area_um2"
-min = 958000
-max = 968000
+max = 955000
+
+# power and area recovery: release 1.0 drew 29.82 mW on the workload and placed 313,343 um2 of cells
+[[goal]]
+figure = "power_mw"
+max = 25.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 300000

@@ -69,8 +69,18 @@ max = 11
 figure = "bench_weight_update_vectors"
 max = 6
 
-# frozen outline: 4142.88 x 2101.68 um die (4082.40 x 2041.20 um core, 2:1 at 53%)
+# outline: the recovered netlist at 53% starting utilization, below release 1.0's 4142.88 x 2101.68 um die
+# (8.707e6 um2); the frozen outline's bounds are set once the recovered netlist is frozen
 [[goal]]
 figure = "die_area_um2"
-min = 8620000
-max = 8708000
+max = 8600000
+
+# power and area recovery: release 1.0 drew 146.12 mW on the workload, partitions included, and placed
+# 409,878 um2 of the top's own cells
+[[goal]]
+figure = "power_mw"
+max = 124.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 390000
