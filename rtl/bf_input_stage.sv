@@ -39,6 +39,7 @@ module bf_input_stage
   output logic [SLOT_BITS-1:0] weight_slot,
   output logic                 mac_valid,
   output logic                 mac_first,
+  output logic [SLOT_BITS-1:0] mac_slot,
   output logic                 beam_load,
   output logic [SLOT_BITS-1:0] beam_load_slot
 );
@@ -57,7 +58,6 @@ module bf_input_stage
   logic                 weight_valid;
   logic                 operand_first;
   logic                 operand_last;
-  logic [SLOT_BITS-1:0] mac_slot;
   logic                 mac_last;
 
   // input register

@@ -1,12 +1,14 @@
 module bf_mac_unit
   import bsp_pkg::*;
 (
-  input  logic        clk,
-  input  logic [15:0] operand,
-  input  logic [15:0] weight,
-  input  logic        accumulate,
-  input  logic        clear,
-  output logic [31:0] beam
+  input  logic                 clk,
+  input  logic [15:0]          operand,
+  input  logic [15:0]          weight,
+  input  logic                 accumulate,
+  input  logic                 clear,
+  input  logic [SLOT_BITS-1:0] slot,
+  input  logic [SLOT_BITS-1:0] beam_slot,
+  output logic [31:0]          beam
 );
 
   localparam int ACC_BITS = 22;
@@ -19,6 +21,8 @@ module bf_mac_unit
   logic signed [15:0] product_q;
   logic signed [ACC_BITS-1:0] acc_i [SLOTS];
   logic signed [ACC_BITS-1:0] acc_q [SLOTS];
+  logic signed [ACC_BITS-1:0] sum_i;
+  logic signed [ACC_BITS-1:0] sum_q;
   logic signed [ACC_BITS-1:0] rounded_i;
   logic signed [ACC_BITS-1:0] rounded_q;
 
@@ -33,22 +37,22 @@ module bf_mac_unit
     product_q <= weight_i * sample_q + weight_q * sample_i;
   end
 
-  // one accumulator per slot; the ring turns once per slot, so the slot
-  // in hand is always at the end of the ring
+  // one accumulator per slot, written only in its own slot
+  assign sum_i = (clear ? '0 : acc_i[slot]) + ACC_BITS'(product_i);
+  assign sum_q = (clear ? '0 : acc_q[slot]) + ACC_BITS'(product_q);
+
   always_ff @(posedge clk) begin
-    if (accumulate) begin
-      acc_i[0] <= (clear ? '0 : acc_i[SLOTS-1]) + ACC_BITS'(product_i);
-      acc_q[0] <= (clear ? '0 : acc_q[SLOTS-1]) + ACC_BITS'(product_q);
-      for (int s = 1; s < SLOTS; s++) begin
-        acc_i[s] <= acc_i[s-1];
-        acc_q[s] <= acc_q[s-1];
+    for (int s = 0; s < SLOTS; s++) begin
+      if (accumulate && slot == SLOT_BITS'(s)) begin
+        acc_i[s] <= sum_i;
+        acc_q[s] <= sum_q;
       end
     end
   end
 
-  // beam of the slot just accumulated
-  assign rounded_i = acc_i[0] + ACC_BITS'(16);
-  assign rounded_q = acc_q[0] + ACC_BITS'(16);
+  // beam of the slot that the output register loads
+  assign rounded_i = acc_i[beam_slot] + ACC_BITS'(16);
+  assign rounded_q = acc_q[beam_slot] + ACC_BITS'(16);
   assign beam = {rounded_i[20:5], rounded_q[20:5]};
 
 endmodule

@@ -60,6 +60,7 @@ module bsp_beamformer
   logic [SLOT_BITS-1:0] weight_slot;
   logic                 mac_valid;
   logic                 mac_first;
+  logic [SLOT_BITS-1:0] mac_slot;
   logic                 beam_load;
   logic [SLOT_BITS-1:0] beam_load_slot;
   logic [BEAM_BITS-1:0] beam_next;
@@ -100,6 +101,7 @@ module bsp_beamformer
     .weight_slot    (weight_slot),
     .mac_valid      (mac_valid),
     .mac_first      (mac_first),
+    .mac_slot       (mac_slot),
     .beam_load      (beam_load),
     .beam_load_slot (beam_load_slot)
   );
@@ -183,6 +185,8 @@ module bsp_beamformer
       .weight     (weight),
       .accumulate (mac_valid),
       .clear      (mac_first),
+      .slot       (mac_slot),
+      .beam_slot  (beam_load_slot),
       .beam       (beam_next[32 * unit +: 32])
     );
   end
