@@ -33,6 +33,11 @@ link_design $top
 
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
+# clock gates on registers that hold on a shared enable; the layout ties each gate's test pin to scan_en
+if {[info exists env(SYNTH_CLOCK_GATE)] && $env(SYNTH_CLOCK_GATE) ne ""} {
+    set_clock_gating -cells $env(SYNTH_CLOCK_GATE) -min_bits $env(SYNTH_CLOCK_GATE_MIN_BITS)
+}
+
 synthesize -stages $env(SYNTH_STAGES)
 
 report_results > $report.results.rpt
