@@ -26,6 +26,11 @@ BF_LEFS       := $(TECH_LEF) $(SC_LEF) $(SRAM_DIR)/lef/$(SRAM_2P).lef
 SYNTH_DONT_USE := sg13g2_sdf* sg13g2_sighold sg13g2_dfrbp_2
 SYNTH_USE      := sg13g2_slgcp_1
 
+# clock gating: the least group that a gate pays for, derived in the specification's Clock gating section
+CLOCK_GATE_CELL     := sg13g2_slgcp_1
+CLOCK_GATE_MIN_BITS := 8
+export CLOCK_GATE_CELL
+
 # RTL file lists; the package first
 BF_RTL ?= rtl/bsp_pkg.sv rtl/bsp_sram_2p_256x32.sv $(sort $(wildcard rtl/bf_*.sv)) rtl/bsp_beamformer.sv
 TOP_RTL ?= $(BF_RTL) rtl/bsp_sram_1p_256x64.sv rtl/bsp_clamp.sv rtl/bsp_clock_gate.sv \
@@ -52,13 +57,15 @@ ci-flow: bf-check equivalence
 # synthesis
 bf-synth: $(BF_DIR)/synth/bsp_beamformer.v
 
-SYNTH_SETTINGS = SYNTH_DONT_USE=$(SYNTH_DONT_USE) SYNTH_USE=$(SYNTH_USE) RTL=$(BF_RTL)
+SYNTH_SETTINGS = SYNTH_DONT_USE=$(SYNTH_DONT_USE) SYNTH_USE=$(SYNTH_USE) RTL=$(BF_RTL) \
+	CLOCK_GATE_CELL=$(CLOCK_GATE_CELL) CLOCK_GATE_MIN_BITS=$(CLOCK_GATE_MIN_BITS)
 
 $(eval $(call stage,$(BF_DIR)/synth/bsp_beamformer.v,$(BF_RTL) $(BF_SDC) $(BF_SLOW_LIBS) tools/synth.tcl,$(SYNTH_SETTINGS)))
 $(BF_DIR)/synth/bsp_beamformer.v:
 	@mkdir -p $(@D) $(BF_DIR)/logs
 	SYNTH_TOP=bsp_beamformer SYNTH_OUT=$@ SYNTH_STAGES=$(@D)/stages SYNTH_SDC=$(BF_SDC) \
 	SYNTH_LIBS="$(BF_SLOW_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_USE="$(SYNTH_USE)" SYNTH_RTL="$(BF_RTL)" \
+	SYNTH_CLOCK_GATE=$(CLOCK_GATE_CELL) SYNTH_CLOCK_GATE_MIN_BITS=$(CLOCK_GATE_MIN_BITS) \
 	$(SYNTH_RUN) > $(BF_DIR)/logs/1_synth.log 2>&1 || (tail -20 $(BF_DIR)/logs/1_synth.log; exit 1)
 	@tail -5 $(BF_DIR)/logs/1_synth.log
 
@@ -67,9 +74,10 @@ top-synth: $(TOP_DIR)/synth/bsp_top.v
 $(eval $(call stage,$(TOP_DIR)/synth/bsp_top.v,$(TOP_RTL) $(TOP_SDC) $(TOP_SLOW_LIBS) $(SRAM_DIR)/lib/$(SRAM_2P)_slow_1p08V_125C.lib tools/synth.tcl,$(SYNTH_SETTINGS) TOP_RTL=$(TOP_RTL)))
 $(TOP_DIR)/synth/bsp_top.v:
 	@mkdir -p $(@D) $(TOP_DIR)/logs
-	SYNTH_TOP=bsp_top SYNTH_OUT=$@ SYNTH_STAGES=$(@D)/stages SYNTH_SDC=$(TOP_SDC) \
+	SDC_SYNTHESIS=1 SYNTH_TOP=bsp_top SYNTH_OUT=$@ SYNTH_STAGES=$(@D)/stages SYNTH_SDC=$(TOP_SDC) \
 	SYNTH_LIBS="$(TOP_SLOW_LIBS) $(SRAM_DIR)/lib/$(SRAM_2P)_slow_1p08V_125C.lib" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_USE="$(SYNTH_USE)" SYNTH_RTL="$(TOP_RTL)" SYNTH_BLACKBOXES=bsp_beamformer \
+	SYNTH_CLOCK_GATE=$(CLOCK_GATE_CELL) SYNTH_CLOCK_GATE_MIN_BITS=$(CLOCK_GATE_MIN_BITS) \
 	$(SYNTH_RUN) > $(TOP_DIR)/logs/1_synth.log 2>&1 || (tail -20 $(TOP_DIR)/logs/1_synth.log; exit 1)
 
 # layout stages of the partition, each from the database of the one before

@@ -45,6 +45,12 @@ set_output_delay {*}$outside -min 0 [get_ports {rpt_valid rpt_last rpt_data*}]
 # wires are bounded to half a period from the pin and carry no hold check. The zero input delay only
 # anchors them to the clock for check_setup.
 set async_inputs [get_ports {rst_n acq_pwr_on}]
-set_input_delay {*}$outside 0 $async_inputs
-set_max_delay -ignore_clock_latency -from $async_inputs [expr {0.5 * $sdc_period}]
-set_false_path -hold -from $async_inputs
+if {[info exists ::env(SDC_SYNTHESIS)]} {
+    # Synthesis gives no clock gate to a register whose clear lies under an exception, so there the
+    # same half period is an input delay.
+    set_input_delay {*}$outside [expr {0.5 * $sdc_period}] $async_inputs
+} else {
+    set_input_delay {*}$outside 0 $async_inputs
+    set_max_delay -ignore_clock_latency -from $async_inputs [expr {0.5 * $sdc_period}]
+    set_false_path -hold -from $async_inputs
+}

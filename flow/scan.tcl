@@ -58,11 +58,28 @@ proc swap_scan_flops {} {
     }
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {![$master isBlock] && [$master isSequential] && [$inst findITerm SCD] eq "NULL"} {
+        if {![$master isBlock] && [$master isSequential] && [$inst findITerm SCD] eq "NULL"
+                && [$master getName] ne $::env(CLOCK_GATE_CELL)} {
             puts "scan: [$inst getName] ([$master getName]) has no scan twin and stays out of the chains"
         }
     }
     puts "scan: $swapped flops swapped for scan flops"
+
+    # Synthesis ties the test pin of its clock gates low. Shift must clock every register, so each
+    # gate's test pin joins scan_en, and capture keeps the functional enables.
+    set gates 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $::env(CLOCK_GATE_CELL)} {
+            continue
+        }
+        set test_pin [$inst findITerm SCE]
+        if {[$test_pin getNet] ne $scan_en} {
+            $test_pin disconnect
+            $test_pin connect $scan_en
+            incr gates
+        }
+    }
+    puts "scan: $gates clock gates opened by scan_en"
     return $swapped
 }
 

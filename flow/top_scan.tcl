@@ -29,6 +29,28 @@ proc region_instances {} {
             lappend pending $inst
         }
     }
+
+    # synthesis names its clock gates apart from their registers, so a gate that clocks nothing but the
+    # region's registers joins the region
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $::env(CLOCK_GATE_CELL) || [boundary_cell $inst]} {
+            continue
+        }
+        set loads 0
+        set outside 0
+        foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {[$load isInputSignal]} {
+                incr loads
+                if {![dict exists $members [[$load getInst] getName]]} {
+                    incr outside
+                }
+            }
+        }
+        if {$loads && !$outside} {
+            dict set members [$inst getName] $inst
+        }
+    }
+
     while {[llength $pending]} {
         set inst [lindex $pending end]
         set pending [lrange $pending 0 end-1]
