@@ -343,6 +343,34 @@ loaded with 20 fF, which is the integration assumption.
 ``acq_pwr_on`` and ``rst_n`` are asynchronous and reach only their
 synchronizers. ``part_id`` is tied at the top and is static.
 
+Clock gating
+~~~~~~~~~~~~
+
+Registers that hold their value on a shared enable are clocked through an
+integrated clock gate (``sg13g2_slgcp_1``) in place of a hold multiplexer.
+Synthesis inserts the gates, one for each group of at least
+``CLOCK_GATE_MIN_BITS`` registers that share an enable, at most eight
+registers behind a gate (the kit's fanout limit). The layout ties every
+gate's test enable to ``scan_en``, so that shift clocks every register
+and capture uses the functional enables. A gate is placed with its
+registers, and the clock tree is built through the gates. A gate whose
+registers all lie in the acquisition region is a cell of the region, on
+VDD_ACQ, behind the region's own always-on gate.
+
+Each MAC unit writes the accumulator of slot ``s`` only in slot ``s``,
+behind a gate of its own, so that one slot's 44 registers are clocked in
+each cycle of a vector in place of the whole ring. The beam output
+register reads the accumulator of the slot that it loads.
+
+The top's registers are reset asynchronously from the synchronized
+reset. Synthesis gives no gate to a register whose clear is under a
+timing exception, so the constraints give synthesis the asynchronous
+inputs' half-period bound as an input delay in place of the exception.
+A gated register with an asynchronous reset is cleared whether its clock
+runs or not.
+
+The least group that a gate pays for follows from the typical Liberty.
+
 
 Resets
 ------
