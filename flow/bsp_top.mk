@@ -5,8 +5,8 @@ TOP_LEFS := $(TECH_LEF) $(SC_LEF) $(SRAM_DIR)/lef/$(SRAM_1P).lef $(TOP_PARTITION
 TOP_LIBS := $(TOP_SLOW_LIBS) $(TOP_PARTITION_VIEWS)/bsp_beamformer_slow.lib
 
 # floorplan: the frozen outline, and the utilization that the netlist must come within a point of
-TOP_CORE_WIDTH        = 4082.40
-TOP_CORE_HEIGHT       = 2041.20
+TOP_CORE_WIDTH        = 4007.04
+TOP_CORE_HEIGHT       = 2003.40
 TOP_CORE_UTILIZATION  = 53
 TOP_CORE_MARGIN_X     = 30.24
 TOP_CORE_MARGIN_Y     = 30.24
