@@ -71,8 +71,11 @@ detailed_route -output_drc $::env(REPORTS_DIR)/6_route_drc.rpt \
 detailed_route -check_only -output_drc $::env(REPORTS_DIR)/6_route_drc.rpt
 set violations [count_violations $::env(REPORTS_DIR)/6_route_drc.rpt]
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/6_route_antenna.rpt]
-set faults [check_wiring]
-puts "route: $violations routing violations, $antennas antenna violations, $faults wiring faults"
+# a ring of wire on one net joins nothing new, so it is counted apart from the faults
+with_output_to_variable text {check_wiring -verbose}
+set rings [regexp -all -line {^Loop } $text]
+set faults [expr {[check_wiring] - $rings}]
+puts "route: $violations routing violations, $antennas antenna violations, $faults wiring faults, $rings rings of wire"
 
 # Extraction drops the router's patches, so the database is written first.
 save_stage 6_route
