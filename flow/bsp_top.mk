@@ -61,7 +61,7 @@ TOP_ENV = DESIGN_NAME=bsp_top RESULTS_DIR=$(TOP_DIR) REPORTS_DIR=$(TOP_DIR)/repo
 
 TOP_FLOW_COMMON := flow/bsp_top.mk flow/load.tcl flow/scan.tcl flow/top_scan.tcl $(TOP_SDC) $(TOP_LEFS) $(TOP_LIBS)
 
-.PHONY: top-floorplan top-pdn top-place top-check top-timing clean-top
+.PHONY: top-floorplan top-pdn top-place top-check top-sources top-timing clean-top
 
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
 top-pdn: $(TOP_DIR)/3_pdn.odb
@@ -95,10 +95,15 @@ $(TOP_DIR)/logs/4_place_%.log: $(TOP_DIR)/4_place.odb flow/top_timing.tcl constr
 	$(TOP_ENV) TOP_MODE=$* TOP_TIMING_STAGE=4_place $(PNR_RUN) -log $@ flow/top_timing.tcl > /dev/null
 
 # floorplan, grid and scan checks on the placed DEF
-top-check: $(TOP_DIR)/4_place.odb scripts/check_top_floorplan.py
+top-check: $(TOP_DIR)/4_place.odb scripts/check_top_floorplan.py top-sources
 	python3 scripts/check_top_floorplan.py --def $(TOP_DIR)/placed.def --settings flow/bsp_top.mk \
 	    --lef $(SRAM_DIR)/lef/$(SRAM_1P).lef --lef $(SC_LEF) --lef $(TOP_PARTITION_VIEWS)/bsp_beamformer.lef \
 	    --rtl rtl/bsp_top.sv
+
+# sign-off's power sources must be the taps that the grid drew
+top-sources: $(TOP_DIR)/3_pdn.odb scripts/power_sources.py
+	python3 scripts/power_sources.py --check --pdn-log $(TOP_DIR)/logs/3_pdn.log \
+	    --floorplan-log $(TOP_DIR)/logs/2_floorplan.log --tap-length $(TOP_TAP_LENGTH)
 
 clean-top:
 	rm -rf $(TOP_DIR)/*.odb $(TOP_DIR)/*.def $(TOP_DIR)/*.v $(TOP_DIR)/reports $(TOP_DIR)/logs/[2-9]_* $(TOP_DIR)/final $(TOP_DIR)/views

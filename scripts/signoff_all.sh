@@ -16,6 +16,7 @@ if [ "$(sha256sum $partition)" != "$judged" ]; then
     echo "the top's build replaced the partition's GDS or views after the partition's run"
     exit 1
 fi
+make top-sources || exit 1
 signoff run signoff/bsp_top.toml -j "$cores" ${SIGNOFF_ARGS:-} || status=1
 
 make -k checks || status=1
