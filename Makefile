@@ -155,7 +155,7 @@ include flow/checks.mk
 
 include flow/handoff.mk
 
-.PHONY: signoff
+.PHONY: signoff drc-extra
 
 # every level to GDS, the sign-off command at each level, then the project's own checks; SIGNOFF_ARGS
 # can give --record or --release to both sign-off runs
@@ -163,3 +163,13 @@ SIGNOFF_ARGS ?=
 
 signoff:
 	SIGNOFF_ARGS="$(SIGNOFF_ARGS)" SIGNOFF_CORES=$(THREADS) sh scripts/signoff_all.sh
+
+# the kit's extra design rules on both released levels, each in a folder of its own; the partition's whole
+# runs hold them already, and a release run leaves them out at both levels
+DRC_EXTRA_OUT := build/drc_extra
+
+drc-extra:
+	status=0; \
+	$(SIGNOFF) run signoff/bsp_beamformer.toml --only drc -j $(THREADS) --out $(DRC_EXTRA_OUT)/bsp_beamformer || status=1; \
+	$(SIGNOFF) run signoff/bsp_top.toml --only drc -D decks=extra -j $(THREADS) --out $(DRC_EXTRA_OUT)/bsp_top || status=1; \
+	exit $$status

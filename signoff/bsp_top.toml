@@ -1,10 +1,10 @@
-include = "signoff/bsp_top.limits.toml"
+include = ["signoff/bsp_top.limits.toml", "signoff/bsp_top_decks_$decks.toml"]
 design = "designs/bsp_top.json"
 patience = 3
 
-# The kit's extra rules take over an hour on a die of this size; a release run leaves them out as well.
-[decks]
-extra_rules = false
+# decks = "extra" runs the kit's extra rules, once a release (make drc-extra)
+[vars]
+decks = "main"
 
 [files]
 synth = "build/bsp_top/synth/bsp_top.v"
@@ -127,9 +127,7 @@ load_ff = 20
 # The supplies are fed at the taps on the TopMetal2 straps at the north and south die edges, and VDD_ACQ
 # at the four taps on the north edge over the region.
 [power]
-sources.VDD = [["TopMetal2", 631.24, 2096.68], ["TopMetal2", 1745.32, 2096.68], ["TopMetal2", 2803.72, 2096.68],
-               ["TopMetal2", 706.84, 5.0], ["TopMetal2", 2123.32, 5.0], ["TopMetal2", 3434.68, 5.0]]
-sources.VSS = [["TopMetal2", 669.04, 2096.68], ["TopMetal2", 2085.52, 2096.68], ["TopMetal2", 3472.48, 2096.68],
-               ["TopMetal2", 669.04, 5.0], ["TopMetal2", 2085.52, 5.0], ["TopMetal2", 3472.48, 5.0]]
-sources.VDD_ACQ = [["TopMetal2", 3434.68, 2096.68], ["TopMetal2", 3585.88, 2096.68], ["TopMetal2", 3812.68, 2096.68],
-                   ["TopMetal2", 3963.88, 2096.68]]
+# the taps that the grid draws, as scripts/power_sources.py prints them from its log
+sources.VDD = [["TopMetal2", 631.24, 2058.88], ["TopMetal2", 1722.76, 2058.88], ["TopMetal2", 2781.16, 2058.88], ["TopMetal2", 706.84, 5.00], ["TopMetal2", 2100.76, 5.00], ["TopMetal2", 3359.32, 5.00]]
+sources.VSS = [["TopMetal2", 669.04, 2058.88], ["TopMetal2", 2062.96, 2058.88], ["TopMetal2", 3397.12, 2058.88], ["TopMetal2", 669.04, 5.00], ["TopMetal2", 2062.96, 5.00], ["TopMetal2", 3397.12, 5.00]]
+sources.VDD_ACQ = [["TopMetal2", 3359.32, 2058.88], ["TopMetal2", 3510.52, 2058.88], ["TopMetal2", 3737.32, 2058.88], ["TopMetal2", 3888.52, 2058.88]]
