@@ -488,47 +488,64 @@ Both outlines are 2:1 with the long side east-west.
 Frozen outline
 ~~~~~~~~~~~~~~
 
-The outline was derived once, at RTL freeze, from the frozen synthesis at
-``MAC_UNITS = 2``. Each core is the area of standard cells (with scan
-flops) and macros over the target utilization, made 2:1 and rounded to
-whole rows (3.78 um) and sites (0.48 um). The die adds a margin of
-15.36 x 7.56 um at the partition and 30.24 um at the top. Since then the
-core's width and height are fixed settings of each floorplan, and the
-floorplan stops if the netlist fills that core to more than one point
-away from the target utilization (52% at the partition, 53% at the top).
-The floorplan checks hold each placed die and core to the dimensions
-below.
+The outline is derived from the frozen synthesis at ``MAC_UNITS = 2``
+by ``scripts/derive_outline.py``. Each core is the area of standard cells
+(with scan flops) and macros over the target utilization, made 2:1 and
+rounded to whole rows (3.78 um) and sites (0.48 um). At the top a
+partition counts at its die. The die adds a margin of 15.36 x 7.56 um at
+the partition and 30.24 um at the top. The core's width and height are
+fixed settings of each floorplan, and the floorplan stops if the netlist
+fills that core to more than one point away from the target utilization
+(52% at the partition, 53% at the top). The floorplan checks hold each
+placed die and core to the dimensions below.
+
+The outline was derived again when clock gating and the slot-written
+accumulator were frozen. The first freeze is kept in the table for
+reference. The script gives it again from that netlist.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
+     - Freeze
      - Cells and macros (um2)
      - Core (um)
      - Die (um)
      - Utilization
    * - partition
+     - clock gating
+     - 272,924 + 192,533
+     - 1338.24 x 669.06
+     - 1368.96 x 684.18 (936,615 um2)
+     - 51.99%
+   * - top
+     - clock gating
+     - 323,299 + 186,361 + 4 x 936,615
+     - 4007.04 x 2003.40
+     - 4067.52 x 2063.88 (8.395 mm2)
+     - 53.02%
+   * - partition
+     - first
      - 290,992 + 192,533
      - 1360.80 x 680.40
-     - 1391.52 x 695.52
+     - 1391.52 x 695.52 (967,830 um2)
      - 52.22%
    * - top
+     - first
      - 351,217 + 186,361 + 4 x 967,830
      - 4082.40 x 2041.20
-     - 4142.88 x 2101.68
+     - 4142.88 x 2101.68 (8.707 mm2)
      - 52.91%
 
-At the top the four partitions form an array of 2808.00 x 1413.72 um with
-channels of 24.96 um east-west and 22.68 um north-south. The west column
-is 80.64 um wide, the east strip 1193.76 um, the north strip 317.52 um and
-the south strip 309.96 um.
-
-The areas in the table are those of the synthesis at freeze. A later top
-netlist (350,546 um2 of cells, after the reset bypass was moved beside
-its synchronizer) gave a core of 4074.72 x 2037.42 um while the outline
-was still derived from the netlist, and so a die of 4135.20 x 2097.90 um
-(8.675 mm2). The fixed settings restore the frozen 4142.88 x 2101.68 um
-(8.707 mm2) at 52.90% utilization.
+The floorplan scripts place the macros, the pins, the array and the
+region's fence from these settings. At the top the four partitions form
+an array of 2762.88 x 1391.04 um with channels of 24.96 um east-west and
+22.68 um north-south. The west column is 80.64 um wide, the east strip
+1163.52 um, and the north and south strips 306.18 um each. The region's
+fence is 804.96 x 453.60 um in the north-east corner of the core, from
+(3232.32, 1580.04) to (4037.28, 2033.64) um, sized for its 80,323 um2 of
+logic at 50% between its two banks. The partition's 198 pins stand on its
+north edge at a pitch of 2.88 um from x = 738.19 um.
 
 Partition
 ~~~~~~~~~
