@@ -26,4 +26,7 @@ export SCAN_CHAINS = 4
 export PLACE_DENSITY            = 0.60
 # Timing-driven placement is on: with the scan swap and stitch in odb it runs clean on this kit.
 export GPL_TIMING_DRIVEN        = 1
+# Timing-driven placement weights nets but keeps none of its own buffers: with clock gating they were
+# 1,771 cells (12,937 um2) on a partition that met setup by 0.5 ns, and the tree stage repairs what it needs.
+export GPL_KEEP_RESIZE          = 0
 export GPL_ROUTABILITY_DRIVEN   = 1

@@ -18,7 +18,7 @@ save_stage 4_1_scan
 
 # placement with the chains
 if {$::env(GPL_TIMING_DRIVEN)} {
-    place_globally -incremental -timing_driven
+    place_globally -incremental -timing_driven -keep_resize_below_overflow $::env(GPL_KEEP_RESIZE)
 } else {
     place_globally -incremental
 }

@@ -16,7 +16,7 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[allow]]
 what = "unread_input"
 names = ["test_mode"]
-reason = "the partition's resets are synchronous and it has no clock gate, so test mode changes nothing inside it; the port stays for the top's scan interface"
+reason = "the partition's resets are synchronous and its clock gates open on scan_en, so test mode changes nothing inside it; the port stays for the top's scan interface"
 
 [[mode]]
 name = "func"
