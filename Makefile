@@ -31,6 +31,9 @@ CLOCK_GATE_CELL     := sg13g2_slgcp_1
 CLOCK_GATE_MIN_BITS := 8
 export CLOCK_GATE_CELL
 
+# the widest span of registers behind one gate at placement, half perimeter in um
+export CLOCK_GATE_SPAN = 400
+
 # RTL file lists; the package first
 BF_RTL ?= rtl/bsp_pkg.sv rtl/bsp_sram_2p_256x32.sv $(sort $(wildcard rtl/bf_*.sv)) rtl/bsp_beamformer.sv
 TOP_RTL ?= $(BF_RTL) rtl/bsp_sram_1p_256x64.sv rtl/bsp_clamp.sv rtl/bsp_clock_gate.sv \
@@ -96,7 +99,7 @@ $(eval $(call stage,$(BF_DIR)/3_pdn.odb,$(BF_DIR)/2_floorplan.odb flow/pdn.tcl $
 $(BF_DIR)/3_pdn.odb:
 	$(PNR_RUN) -log $(BF_DIR)/logs/3_pdn.log flow/pdn.tcl > /dev/null
 
-$(eval $(call stage,$(BF_DIR)/4_place.odb,$(BF_DIR)/3_pdn.odb flow/place.tcl flow/scan.tcl $(FLOW_COMMON)))
+$(eval $(call stage,$(BF_DIR)/4_place.odb,$(BF_DIR)/3_pdn.odb flow/place.tcl flow/scan.tcl flow/clock_gates.tcl $(FLOW_COMMON),CLOCK_GATE_SPAN=$(CLOCK_GATE_SPAN)))
 $(BF_DIR)/4_place.odb:
 	$(PNR_RUN) -log $(BF_DIR)/logs/4_place.log flow/place.tcl > /dev/null
 	@grep -A3 'worst setup' $(BF_DIR)/logs/4_place.log || true

@@ -78,7 +78,7 @@ $(TOP_DIR)/3_pdn.odb:
 	$(TOP_ENV) $(PNR_RUN) -log $(TOP_DIR)/logs/3_pdn.log flow/top_pdn.tcl > /dev/null
 	@grep '^pdn:' $(TOP_DIR)/logs/3_pdn.log
 
-$(eval $(call stage,$(TOP_DIR)/4_place.odb,$(TOP_DIR)/3_pdn.odb flow/top_place.tcl constraints/bsp_top_$(TOP_PLACE_MODE).sdc $(TOP_FLOW_COMMON),$(TOP_ENV)))
+$(eval $(call stage,$(TOP_DIR)/4_place.odb,$(TOP_DIR)/3_pdn.odb flow/top_place.tcl flow/clock_gates.tcl constraints/bsp_top_$(TOP_PLACE_MODE).sdc $(TOP_FLOW_COMMON),$(TOP_ENV) CLOCK_GATE_SPAN=$(CLOCK_GATE_SPAN)))
 $(TOP_DIR)/4_place.odb:
 	$(TOP_ENV) $(PNR_RUN) -log $(TOP_DIR)/logs/4_place.log flow/top_place.tcl > /dev/null
 	@grep -E '^(scan|place):' $(TOP_DIR)/logs/4_place.log

@@ -1,5 +1,6 @@
 source flow/load.tcl
 source flow/scan.tcl
+source flow/clock_gates.tcl
 load_stage 3_pdn
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
@@ -14,6 +15,7 @@ proc place_globally {args} {
 # first placement, then chains by location
 place_globally
 stitch_scan_chains $::env(SCAN_CHAINS)
+regroup_clock_gates
 save_stage 4_1_scan
 
 # placement with the chains

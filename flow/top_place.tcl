@@ -1,6 +1,7 @@
 source flow/load.tcl
 source flow/scan.tcl
 source flow/top_scan.tcl
+source flow/clock_gates.tcl
 
 # Placement and its repair are timed in one sign-off mode, whose file goes ahead of the common one.
 # The later stages read the common file alone, with scan_en free for hold repair.
@@ -172,6 +173,7 @@ proc place_globally {args} {
 # first placement, then chains by location
 place_globally
 stitch_top_chains
+regroup_clock_gates
 save_stage 4_1_scan
 
 # placement with the chains
