@@ -29,4 +29,8 @@ export GPL_TIMING_DRIVEN        = 1
 # Timing-driven placement weights nets but keeps none of its own buffers: with clock gating they were
 # 1,771 cells (12,937 um2) on a partition that met setup by 0.5 ns, and the tree stage repairs what it needs.
 export GPL_KEEP_RESIZE          = 0
+
+# tied pins within this many um share a tie cell, up to the fanout limit
+export TIE_SHARE_RADIUS         = 100
+export TIE_SHARE_LOADS          = 8
 export GPL_ROUTABILITY_DRIVEN   = 1

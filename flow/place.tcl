@@ -1,6 +1,7 @@
 source flow/load.tcl
 source flow/scan.tcl
 source flow/clock_gates.tcl
+source flow/ties.tcl
 load_stage 3_pdn
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
@@ -28,6 +29,7 @@ if {$::env(GPL_TIMING_DRIVEN)} {
 # buffer trees for scan_en and the other wide nets, then legal places
 estimate_parasitics -placement
 repair_design
+share_tie_cells $::env(TIE_SHARE_RADIUS) $::env(TIE_SHARE_LOADS)
 detailed_placement
 check_placement -verbose
 
