@@ -1,0 +1,46 @@
+# run from the project's root as make -f flow/review.mk
+include Makefile
+.DEFAULT_GOAL := review
+
+REVIEW_DIR := build/review
+
+# the partition's netlists and the top's final layout, where the flow leaves them
+REVIEW_BF_SYNTH ?= $(BF_DIR)/synth/bsp_beamformer.v
+REVIEW_BF_FINAL ?= $(BF_DIR)/final/bsp_beamformer.v
+REVIEW_TOP_FINAL ?= $(TOP_DIR)/final/bsp_top.v
+REVIEW_TOP_DEF ?= $(TOP_DIR)/final/bsp_top.def
+
+REVIEW_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
+REVIEW_ENV = SIM_NETLIST="$(SIM_NETLIST)" PDK_ROOT=$(PDK_ROOT) PYTHONPATH=scripts
+SLOTS = $(REVIEW_ENV) python3 tests/review/run_slots.py --package $(firstword $(BF_RTL))
+WRONG_RTL := beam_from_written_slot beam_slot_early no_first_clear every_slot_written
+
+.PHONY: review review-slots review-slots-netlist review-gates
+
+review: review-slots review-slots-netlist review-gates
+
+# RTL at both legal MAC_UNITS, and every altered copy caught
+review-slots:
+	rm -rf $(REVIEW_DIR)/copies
+	$(REVIEW_ENV) python3 tests/review/copies.py --out $(REVIEW_DIR)/copies
+	$(SLOTS) --work $(REVIEW_DIR)/slots_rtl --design $(wordlist 2,100,$(BF_RTL))
+	$(SLOTS) --work $(REVIEW_DIR)/slots_four_units --design $(wordlist 2,100,$(BF_RTL)) --copy $(REVIEW_DIR)/copies/four_units
+	@for copy in $(WRONG_RTL); do \
+	    $(SLOTS) --work $(REVIEW_DIR)/slots_$$copy --design $(wordlist 2,100,$(BF_RTL)) \
+	        --copy $(REVIEW_DIR)/copies/$$copy --must-fail || exit 1; \
+	done
+
+# both netlists from an unknown start, with the clock gates in place, and a netlist with two slots' enables swapped
+review-slots-netlist:
+	$(SLOTS) --work $(REVIEW_DIR)/slots_synth --design $(REVIEW_BF_SYNTH) --models $(REVIEW_MODELS)
+	$(SLOTS) --work $(REVIEW_DIR)/slots_final --design $(REVIEW_BF_FINAL) --models $(REVIEW_MODELS)
+	rm -rf $(REVIEW_DIR)/netlist_copies
+	$(REVIEW_ENV) python3 tests/review/copies.py --out $(REVIEW_DIR)/netlist_copies --netlist $(REVIEW_BF_FINAL)
+	$(SLOTS) --work $(REVIEW_DIR)/slots_swapped_enables --design $(REVIEW_BF_FINAL) --models $(REVIEW_MODELS) \
+	    --copy $(REVIEW_DIR)/netlist_copies/swapped_enables --must-fail
+
+# test pins, registers and supply of every clock gate, and nothing on VDD reading the region but its clamps
+review-gates:
+	$(REVIEW_ENV) python3 tests/review/gate_domains.py --module bsp_beamformer --netlist $(REVIEW_BF_FINAL) --wrong
+	$(REVIEW_ENV) python3 tests/review/gate_domains.py --module bsp_top --netlist $(REVIEW_TOP_FINAL) \
+	    --partition $(REVIEW_BF_FINAL) --def $(REVIEW_TOP_DEF) --wrong
