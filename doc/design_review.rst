@@ -152,3 +152,186 @@ fits, pin counts against the partition and top edges, the weight read
 slack of about 1.2 ns, the cross-die register hops, the port budgets, the
 IR split, the bank's port occupancy, the page and bank sizes, and the
 cell-count sums.
+
+Clock gating and the slot-written accumulator
+---------------------------------------------
+
+The change that clocks registers through gates inserted by synthesis and
+writes each slot's accumulator only in its own slot was reviewed against
+the specification in the same way, on the synthesized netlists of both
+levels and on the final layouts built from them. Edges are counted at
+U = 2 as built. Setup slack is taken at the slow corner and hold slack at
+the fast corner, from the layouts' own parasitics. Each proposed text is
+for the section named in its row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CG1
+     - Every beam was compared at its edge (``7 + s``) with sums formed
+       from fixed weights: vectors at one sample every 8 edges back to
+       back, with gaps, with full-scale samples, left without their last
+       channel and followed by a channel 0, and with 78 resets of one to
+       three edges at offsets from the first word to past the last beam
+       load. The RTL at U = 2 and U = 4, release 1.0's ring at both, and
+       the synthesized and final partition netlists from an unknown start
+       all give the expected 881 beam loads at U = 2.
+     - none found
+     - None.
+     - ``review-slots`` and ``review-slots-netlist``, which catch the
+       beam read from the slot being written, ``beam_load_slot`` one slot
+       early, no clear on channel 0, every slot written, and a netlist with
+       two slots' gate enables swapped; every bench run; ``gatesim`` at
+       both levels.
+   * - CG2
+     - One enable net serves slot ``s`` in both MAC units, and synthesis
+       splits that slot's 88 accumulator registers over eleven gates of at
+       most eight, some holding I and Q bits together (88 of the
+       partition's 230 gates). Clock gating says that each MAC unit's slot
+       has a gate of its own.
+     - minor
+     - Proposed text (Clock gating): "The enable of slot ``s`` is shared
+       by the MAC units, and the slot's registers, 44 in each unit, are
+       split over gates of at most eight."
+     - The synthesized netlist. No check depends on the grouping.
+   * - CG3
+     - Shift through a gate whose test pin is not ``scan_en``. Every
+       gate's test pin reaches ``scan_en`` through buffers alone (230 in
+       the partition, 297 at the top), and shift returns every chain at
+       both levels. A final partition netlist with one gate's test pin
+       tied low returns 716 unknown bits on chain 0.
+     - none found
+     - None.
+     - ``scan-shift-bf``, ``scan-shift-top``, ``review-gates``.
+   * - CG4
+     - In capture ``scan_en`` is low, so each gate follows its functional
+       enable and the gated registers take the functional next state of
+       the state shifted in. ``test_mode`` reaches no gate. The partition's
+       sign-off configuration still explains its unread ``test_mode`` by
+       the partition having no clock gate.
+     - minor
+     - None in the specification. The reason in the partition's sign-off
+       configuration is to say that its clock gates take ``scan_en``, so
+       that test mode changes nothing inside it (a flow change).
+     - ``equiv`` with ``scan_en`` held at 0; ``slack`` in the capture
+       mode, gating items included.
+   * - CG5
+     - A gate is clocked ahead of its registers by the tree behind it
+       (about 0.3 ns in the partition), and its enable is launched at
+       the registers' arrival. Synthesis groups registers by enable alone:
+       ``clockgate$_74`` clocks the partition-unit registers of three
+       repeaters in the north and south strips and two steering tags,
+       placed up to 1,928 um (Manhattan) from the gate. After clock-tree
+       synthesis it was 0.85 ns ahead of them, and its enable, from the
+       receiver in the west column, had 1.44 ns of setup slack (2.19 ns
+       when routed). An enable that
+       enters the partition by a port (``smp_valid``, ``steer_valid``)
+       loses the same 0.3 ns from the port's budget, which counts to the
+       registers' mean arrival. The worst gating slack of the final
+       layouts is 2.535 ns setup and 0.191 ns hold in the partition, and
+       1.815 ns and 0.241 ns at the top. Clock gating says that a gate is
+       placed with its registers.
+     - minor
+     - Proposed text (Clock gating): "Synthesis groups registers by their
+       enable alone, so a gate's registers can lie apart. The tree behind
+       a gate clocks it ahead of its registers by that tree's delay, and
+       the enable must reach the gate before the gate's own edge, which
+       the gating check at the gate covers. An enable that comes by a
+       partition port has that much less than the port's budget."
+     - ``slack`` (gating items in every mode at both corners),
+       ``flat-timing``.
+   * - CG6
+     - Reset from an unknown start, with gated registers on the
+       partition's synchronous reset and on the top's asynchronous clear:
+       every control output is known after reset at both levels, with
+       ``acq_pwr_on`` high and low. At the top ``rst_n`` reaches the 2,616
+       clear pins through the test-mode multiplexer alone, as in release
+       1.0's netlist, and no gate's enable reads ``rst_n``, the
+       synchronized reset or ``test_mode``, so a gated register is cleared
+       without its clock. The half-period input delay that synthesis alone
+       reads changed nothing on the reset path.
+     - none found
+     - None.
+     - ``xcheck-bf``, ``xcheck-top``; ``gatesim`` from three random
+       starts and from all ones at both levels; ``crossings``.
+   * - CG7
+     - ``power-off-sim`` fails on the gated top at all four power cycles:
+       875 of 930 region register and memory outputs are unknown at
+       power-up. The region's 55 clock gates are counted as registers, and
+       each gate's output is the stopped region clock ANDed with its
+       scrambled latch, so it is low. Counted apart and still scrambled,
+       they let the check pass: 875 of 875 outputs unknown, every
+       always-on register and output bit known while the region is off,
+       46 tracked samples and 127 report words as the model gives them,
+       and a handover after every power-up. Until then ``make checks``,
+       and with it ``make signoff``, fails.
+     - serious
+     - The power-off simulation is to count the region's clock gates
+       apart from its registers (a flow change). Proposed text (Clock
+       gating): "A clock gate of the region keeps nothing. While VDD_ACQ
+       is off and until the region's clock starts, the gate's clock input
+       is low, so its latch follows its enable and its output stays low.
+       The region's reset opens the gates of every register that it
+       resets."
+     - ``power-off-sim`` once the gates are counted apart;
+       ``review-gates``.
+   * - CG8
+     - Supply of each gate and of its enable logic. Each of the 55 gates
+       on the region's clock lies in the region's fence on VDD_ACQ and
+       clocks region registers alone, and the other 241 gates clock none.
+       80 always-on gates take region outputs, all through clamps. The
+       region's gates take their enables from always-on registers (the
+       power words, the report port's grant and drop, the region's reset),
+       which as inputs of the region need no isolation. In the final top no cell on VDD but a
+       clamp reads a net of the region.
+     - none found
+     - None.
+     - ``review-gates``, which reports a gate taken out of the region and
+       an enable taken from inside it; ``power-off-sim``.
+   * - CG9
+     - Memories says that every clock gate sits behind a wrapper module,
+       but the 526 gates that synthesis inserts are plain cells. Only the
+       region's gate has its wrapper, and the top's layout scripts find the
+       boundary gate by it.
+     - minor
+     - Proposed text (Memories): "Every memory and synchronizer, and the
+       region's clock gate, sits behind a wrapper module. The clock gates
+       that synthesis inserts are plain cells."
+     - ``review-gates`` (the region's gate is told by its wrapper).
+   * - CG10
+     - The settings name Clock gating for the derivation of
+       ``CLOCK_GATE_MIN_BITS``, and Clock gating only says that it follows
+       from the typical Liberty. By that Liberty an idle scan flop's clock
+       pin takes about 0.025 pJ a cycle (0.021 pJ inside, 2.9 fF) and a
+       closed gate 0.022 pJ (0.015 pJ inside, 5.0 fF). A gate pays for its
+       power from two registers while it opens at most one cycle in eight,
+       and from three at one in two, and for its area (30.8 um2 against
+       18.1 um2 for a multiplexer a bit) from two. Eight does not follow,
+       and the layout puts a clock buffer behind every gate in any case.
+       Enables of fewer than eight bits kept their multiplexers (9 bits in
+       the partition, 73 at the top).
+     - minor
+     - The derivation is to be written in Clock gating, with the value that
+       it gives or the reason for eight. A changed value is a flow change.
+     - The synthesis report of gates and ungated bits.
+   * - CG11
+     - The floorplans now hold the cores to 1338.24 x 669.06 um
+       (partition) and 4007.04 x 2003.40 um (top), derived again from the
+       netlists with gates, while Frozen outline still gives 1360.80 x
+       680.40 um and 4082.40 x 2041.20 um and says that the floorplan
+       checks hold the placed dies to them.
+     - minor
+     - Frozen outline is to give the new cores and dies (1368.96 x
+       684.18 um, 936,615 um2, and 4067.52 x 2063.88 um, 8,394,873 um2)
+       and the netlists that they follow.
+     - ``bf-check`` and ``top-check``, against the floorplan settings.
+
+Not examined: a launch on the last shift edge, for which ``scan_en`` would
+have to reach the gates' test pins at speed (the capture mode holds it at
+0), and the gates' latches under supply ramps.
