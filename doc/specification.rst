@@ -173,7 +173,8 @@ beams = 256 words of two 32-bit sums. Four powers arrive together every
 busy at most half the time. The peak search reads ``32 * S`` words in
 ``32 * S`` cycles, well inside the frame's ``128 * S * D`` cycles.
 
-Every memory, clock gate and synchronizer sits behind a wrapper module.
+Every memory and synchronizer, and the region's clock gate, sits behind a
+wrapper module. The clock gates that synthesis inserts are plain cells.
 
 
 Page protocol and the weight-update bound
@@ -352,15 +353,26 @@ Synthesis inserts the gates, one for each group of at least
 ``CLOCK_GATE_MIN_BITS`` registers that share an enable, at most eight
 registers behind a gate (the kit's fanout limit). The layout ties every
 gate's test enable to ``scan_en``, so that shift clocks every register
-and capture uses the functional enables. A gate is placed with its
-registers, and the clock tree is built through the gates. A gate whose
+and capture uses the functional enables. Synthesis groups registers by
+their enable alone, so after the first placement the layout deals an
+enable's registers out again by place wherever one of its gates would
+clock registers more than 400 um apart (``CLOCK_GATE_SPAN``, half
+perimeter), and adds a gate where a part still spans more. Each gate then
+starts at the middle of its registers, and the clock tree is built
+through the gates. The tree behind a gate clocks the gate ahead of its
+registers by that tree's delay, so the gate's enable must arrive before
+the gate's own edge, which the gating check at the gate covers. An
+enable that comes by a partition port has that much less than the port's
+budget. A gate whose
 registers all lie in the acquisition region is a cell of the region, on
 VDD_ACQ, behind the region's own always-on gate.
 
-Each MAC unit writes the accumulator of slot ``s`` only in slot ``s``,
-behind a gate of its own, so that one slot's 44 registers are clocked in
-each cycle of a vector in place of the whole ring. The beam output
-register reads the accumulator of the slot that it loads.
+Each MAC unit writes the accumulator of slot ``s`` only in slot ``s``, so
+that one slot's 44 registers a unit are clocked in each cycle of a vector
+in place of the whole ring. The enable of slot ``s`` is shared by the MAC
+units, and the slot's registers are split over gates of at most eight.
+The beam output register reads the accumulator of the slot that it
+loads.
 
 The top's registers are reset asynchronously from the synchronized
 reset. Synthesis gives no gate to a register whose clear is under a
