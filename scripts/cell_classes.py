@@ -146,6 +146,8 @@ def report(args):
 
     top_blocks = levels[-1][3]
     print("Placed cells of the final layouts by class (fill, tap, antenna and decap cells left out)")
+    print("repair: buffers and inverters that the layout added outside the clock tree; "
+          "clock: buffers, inverters and gates on clock nets")
     print(f"{'level':<16}{'copies':>7}{'registers':>10}{'logic':>8}{'repair':>8}{'clock':>7}{'placed':>8}"
           f"{'switched':>10}{'macros':>8}{'left out':>10}")
     total = {name: 0 for name in CLASSES + ("placed",)}

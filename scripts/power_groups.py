@@ -219,6 +219,11 @@ def selftest(folder):
         del data["figures"]["clock_power_mw"]
         (copy / "report.json").write_text(json.dumps(data))
 
+    def drop_check(copy):
+        data = json.loads((copy / "report.json").read_text())
+        del data["checks"]["power"]
+        (copy / "report.json").write_text(json.dumps(data))
+
     def bad_line(copy):
         with open(copy / "power" / "instances.tsv", "a") as table:
             table.write("u_stray\tsg13g2_inv_1\t1e-6\t0.0\n")
@@ -234,7 +239,8 @@ def selftest(folder):
     def no_table(copy):
         (copy / "power" / "instances.tsv").unlink()
 
-    cases = {"report.json without clock_power_mw": drop_figure, "a short line in instances.tsv": bad_line,
+    cases = {"report.json without clock_power_mw": drop_figure, "report.json without its power check": drop_check,
+             "a short line in instances.tsv": bad_line,
              "a clock cell moved to the registers": regroup, "an error line in clocks.log": unknown_line,
              "instances.tsv removed": no_table}
     failed = 0
