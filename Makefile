@@ -26,7 +26,7 @@ BF_LEFS       := $(TECH_LEF) $(SC_LEF) $(SRAM_DIR)/lef/$(SRAM_2P).lef
 SYNTH_DONT_USE := sg13g2_sdf* sg13g2_sighold sg13g2_dfrbp_2
 SYNTH_USE      := sg13g2_slgcp_1
 
-# clock gating: the least group that a gate pays for, derived in the specification's Clock gating section
+# clock gating: groups of 6 to 8 registers, above the least group that pays (specification, Least gated group)
 CLOCK_GATE_CELL     := sg13g2_slgcp_1
 CLOCK_GATE_MIN_BITS := 8
 export CLOCK_GATE_CELL

@@ -381,7 +381,75 @@ inputs' half-period bound as an input delay in place of the exception.
 A gated register with an asynchronous reset is cleared whether its clock
 runs or not.
 
-The least group that a gate pays for follows from the typical Liberty.
+Least gated group
+^^^^^^^^^^^^^^^^^
+
+The least group that a gate pays for follows from the typical Liberty
+(``scripts/gate_breakeven.py``). In every clock the gate costs the
+internal energy of its clock pin, the
+charge of that pin and its wire, and its leakage, and in every clock that
+it passes it adds the internal energy of its output. In every clock in
+which the group is held, each register saves the internal energy of its
+clock pin and the charge of its pin and wire, and in every clock it saves
+the leakage of the hold multiplexer that the gate removes. With ``h`` the
+share of clocks in which the group is held and ``T`` the period, a group
+of ``N`` registers saves power when
+
+.. code-block:: text
+
+   N (h E_reg + P_hold T) > E_gate + (1 - h) E_out + P_gate T
+
+The figures are those of the typical Liberty (1.2 V, 25 C) at 135 MHz,
+with a clock slew of 0.08 ns at every clock pin and 12 um of clock wire
+per sink (1.74 fF at the platform's clock wire capacitance), as in the
+leaf nets of the released partition. Every register is a scan flop
+(``sg13g2_sdfrbp_1``), held with ``D`` equal to ``Q`` and ``SCE`` low.
+The result is given for a group held half of the time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Per clock
+   * - Gate clock pin, internal energy (``E_gate``)
+     - 14.67 fJ
+   * - Gate clock pin and wire, 4.98 + 1.74 fF at 1.2 V (``E_gate``)
+     - 9.67 fJ
+   * - Gate leakage, 415.6 pW (``P_gate T``)
+     - 3.08 fJ
+   * - Gate output, internal energy at 3 to 32 sinks (``E_out``)
+     - 14.6 fJ
+   * - Register clock pin, internal energy while held (``E_reg``)
+     - 21.15 fJ
+   * - Register clock pin and wire, 2.94 + 1.74 fF at 1.2 V (``E_reg``)
+     - 6.73 fJ
+   * - Hold cell leakage, ``sg13g2_a22oi_1`` or ``sg13g2_mux2_1`` (``P_hold T``)
+     - 1.03 or 1.83 fJ
+   * - Break-even at ``h`` = 0.5
+     - 2.32 or 2.20 registers
+   * - Least group at ``h`` = 0.5
+     - 3 registers
+
+The least group grows as the held share falls: 2 registers at ``h``
+from 0.6 to 0.9, 3 at 0.4 and 0.5, 5 (4 with ``sg13g2_mux2_1``) at
+0.3, 6 at 0.2 and 11 (9) at 0.1. The gate's 30.8 um2 equals the
+``sg13g2_a22oi_1`` hold cells of 3 registers or the ``sg13g2_mux2_1``
+cells of 2, so a group of 3 also takes no more area. One gate drives at
+most 300 fF, which is 64 registers at 4.68 fF each. The layout maps
+most registers to ``sg13g2_sdfrbpq_1``, whose clock pin has the same
+capacitance and 0.5% more internal energy, and the result is the same.
+The estimate leaves out the enable net, which drives one gate pin in
+place of ``N`` select pins, and the smaller clock tree above the gate.
+Both favour the gate, so 3 registers is an upper bound of the least
+group at ``h`` = 0.5.
+
+Every group in the netlists holds 6 to 8 registers, above the least
+group at any held share from 0.2 up. ``CLOCK_GATE_MIN_BITS`` is 8 and
+not 3 because synthesis also splits an enable's set into groups of at
+least that size: at 3 the partition's 1,787 gated registers came on 378
+gates, at 8 on 230, for 5,600 um2 less area and 148 fewer gate clock
+pins, with the same 9 registers in sets of one or two bits left with
+their multiplexers (73 at the top).
 
 
 Resets
