@@ -45,6 +45,10 @@ TOP_ALWAYS_ON_CHAINS   = 0 1 2 3 4 5
 TOP_REGION_CHAINS      = 6 7
 TOP_SYNCHRONIZERS      = bsp_sync:meta:q bsp_reset_sync:stage[0]:stage[1]
 
+# tied pins within this many um share a tie cell, up to the fanout limit
+TOP_TIE_SHARE_RADIUS       = 100
+TOP_TIE_SHARE_LOADS        = 8
+
 # global placement, timed in one mode; guides are filled to this share
 TOP_PLACE_MODE             = func
 TOP_GUIDE_UTILIZATION      = 40
@@ -78,7 +82,7 @@ $(TOP_DIR)/3_pdn.odb:
 	$(TOP_ENV) $(PNR_RUN) -log $(TOP_DIR)/logs/3_pdn.log flow/top_pdn.tcl > /dev/null
 	@grep '^pdn:' $(TOP_DIR)/logs/3_pdn.log
 
-$(eval $(call stage,$(TOP_DIR)/4_place.odb,$(TOP_DIR)/3_pdn.odb flow/top_place.tcl flow/clock_gates.tcl constraints/bsp_top_$(TOP_PLACE_MODE).sdc $(TOP_FLOW_COMMON),$(TOP_ENV) CLOCK_GATE_SPAN=$(CLOCK_GATE_SPAN)))
+$(eval $(call stage,$(TOP_DIR)/4_place.odb,$(TOP_DIR)/3_pdn.odb flow/top_place.tcl flow/clock_gates.tcl flow/ties.tcl constraints/bsp_top_$(TOP_PLACE_MODE).sdc $(TOP_FLOW_COMMON),$(TOP_ENV) CLOCK_GATE_SPAN=$(CLOCK_GATE_SPAN)))
 $(TOP_DIR)/4_place.odb:
 	$(TOP_ENV) $(PNR_RUN) -log $(TOP_DIR)/logs/4_place.log flow/top_place.tcl > /dev/null
 	@grep -E '^(scan|place):' $(TOP_DIR)/logs/4_place.log

@@ -1,6 +1,6 @@
 # Repair gives every tied pin a tie cell of its own. A register without a reset ties its reset pin high,
 # so some 800 tie cells stood in a partition. Loads close together share one tie cell again, up to the
-# kit's fanout limit.
+# kit's fanout limit, and only between tie cells of one region, so that no supply feeds another's loads.
 proc tie_output {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -8,6 +8,11 @@ proc tie_output {inst} {
         }
     }
     error "ties: [$inst getName] has no output"
+}
+
+proc region_name {inst} {
+    set region [$inst getRegion]
+    expr {$region eq "NULL" ? "" : [$region getName]}
 }
 
 proc share_tie_cells {radius most} {
@@ -19,13 +24,13 @@ proc share_tie_cells {radius most} {
         foreach inst [$block getInsts] {
             if {[[$inst getMaster] getName] eq $master_name} {
                 set box [$inst getBBox]
-                lappend ties [list $inst [$inst getName] [$box xCenter] [$box yCenter]]
+                lappend ties [list $inst [$inst getName] [$box xCenter] [$box yCenter] [region_name $inst]]
             }
         }
         set ties [lsort -integer -index 2 $ties]
         set taken [dict create]
         foreach keeper $ties {
-            lassign $keeper inst name x y
+            lassign $keeper inst name x y region
             if {[dict exists $taken $name]} {
                 continue
             }
@@ -35,11 +40,11 @@ proc share_tie_cells {radius most} {
             }
             set loads [expr {[llength [$net getITerms]] - 1}]
             foreach other $ties {
-                lassign $other candidate other_name other_x other_y
+                lassign $other candidate other_name other_x other_y other_region
                 if {$other_x - $x > $reach} {
                     break
                 }
-                if {$other_name eq $name || [dict exists $taken $other_name]
+                if {$other_name eq $name || [dict exists $taken $other_name] || $other_region ne $region
                         || abs($other_x - $x) + abs($other_y - $y) > $reach} {
                     continue
                 }

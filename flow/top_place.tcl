@@ -2,6 +2,7 @@ source flow/load.tcl
 source flow/scan.tcl
 source flow/top_scan.tcl
 source flow/clock_gates.tcl
+source flow/ties.tcl
 
 # Placement and its repair are timed in one sign-off mode, whose file goes ahead of the common one.
 # The later stages read the common file alone, with scan_en free for hold repair.
@@ -227,6 +228,7 @@ estimate_parasitics -placement
 repair_design -case_ports
 set joined [join_region]
 puts "place: [expr {[llength [$block getInsts]] - $before}] cells from repair, $joined of them join the region"
+share_tie_cells $::env(TOP_TIE_SHARE_RADIUS) $::env(TOP_TIE_SHARE_LOADS)
 detailed_placement
 
 # setup repair on legal places, then legal places again
