@@ -29,14 +29,14 @@ bf-back: bf-finish bf-views
 
 bf-cts: $(BF_DIR)/5_cts.odb
 
-$(eval $(call stage,$(BF_DIR)/5_cts.odb,$(BF_DIR)/4_place.odb flow/cts.tcl flow/bsp_beamformer_back.mk $(FLOW_COMMON) $(BF_FAST_LIBS)))
+$(eval $(call stage,$(BF_DIR)/5_cts.odb,$(BF_DIR)/4_place.odb flow/cts.tcl flow/ties.tcl flow/bsp_beamformer_back.mk $(FLOW_COMMON) $(BF_FAST_LIBS)))
 $(BF_DIR)/5_cts.odb:
 	$(PNR_RUN) -log $(BF_DIR)/logs/5_cts.log flow/cts.tcl > /dev/null
 	@grep '^cts: ' $(BF_DIR)/logs/5_cts.log
 
 bf-route: $(BF_DIR)/6_route.odb
 
-$(eval $(call stage,$(BF_DIR)/6_route.odb,$(BF_DIR)/5_cts.odb flow/route.tcl flow/bsp_beamformer_back.mk $(FLOW_COMMON) $(BF_FAST_LIBS)))
+$(eval $(call stage,$(BF_DIR)/6_route.odb,$(BF_DIR)/5_cts.odb flow/route.tcl flow/ties.tcl flow/bsp_beamformer_back.mk $(FLOW_COMMON) $(BF_FAST_LIBS)))
 $(BF_DIR)/6_route.odb:
 	$(PNR_RUN) -log $(BF_DIR)/logs/6_route.log flow/route.tcl > /dev/null
 	@grep '^\(grt\|grt_repaired\|route\): ' $(BF_DIR)/logs/6_route.log

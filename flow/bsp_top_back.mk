@@ -16,14 +16,14 @@ top-back: top-finish top-views
 
 top-cts: $(TOP_DIR)/5_cts.odb
 
-$(eval $(call stage,$(TOP_DIR)/5_cts.odb,$(TOP_DIR)/4_place.odb flow/top_cts.tcl $(TOP_BACK_COMMON),$(TOP_BACK_ENV)))
+$(eval $(call stage,$(TOP_DIR)/5_cts.odb,$(TOP_DIR)/4_place.odb flow/top_cts.tcl flow/ties.tcl $(TOP_BACK_COMMON),$(TOP_BACK_ENV)))
 $(TOP_DIR)/5_cts.odb:
 	$(TOP_BACK_ENV) $(PNR_RUN) -log $(TOP_DIR)/logs/5_cts.log flow/top_cts.tcl > /dev/null
 	@grep '^cts: ' $(TOP_DIR)/logs/5_cts.log
 
 top-route: $(TOP_DIR)/6_route.odb
 
-$(eval $(call stage,$(TOP_DIR)/6_route.odb,$(TOP_DIR)/5_cts.odb flow/top_route.tcl $(TOP_BACK_COMMON),$(TOP_BACK_ENV)))
+$(eval $(call stage,$(TOP_DIR)/6_route.odb,$(TOP_DIR)/5_cts.odb flow/top_route.tcl flow/ties.tcl $(TOP_BACK_COMMON),$(TOP_BACK_ENV)))
 $(TOP_DIR)/6_route.odb:
 	$(TOP_BACK_ENV) $(PNR_RUN) -log $(TOP_DIR)/logs/6_route.log flow/top_route.tcl > /dev/null
 	@grep '^\(grt\|grt_repaired\|route\): ' $(TOP_DIR)/logs/6_route.log

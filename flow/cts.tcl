@@ -1,4 +1,5 @@
 source flow/load.tcl
+source flow/ties.tcl
 
 # slow for setup, fast for hold
 define_corners slow fast
@@ -25,6 +26,10 @@ estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW) \
     -apply_ndr none
 set_propagated_clock [all_clocks]
+
+# the tree builder gives each tied pin its own tie cell again
+share_tie_cells $::env(TIE_SHARE_RADIUS) $::env(TIE_SHARE_LOADS)
+detailed_placement
 estimate_parasitics -placement
 
 # memory clock pins against their read data registers
@@ -99,6 +104,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 # IHP's memory inputs need hold margin beyond the cells' own.
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+share_tie_cells $::env(TIE_SHARE_RADIUS) $::env(TIE_SHARE_LOADS)
 detailed_placement
 check_placement -verbose
 

@@ -1,4 +1,5 @@
 source flow/load.tcl
+source flow/ties.tcl
 
 define_corners slow fast
 foreach lib $::env(LIB_FILES) {
@@ -48,6 +49,7 @@ report_slack grt
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+share_tie_cells $::env(TIE_SHARE_RADIUS) $::env(TIE_SHARE_LOADS)
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_1_congestion_repaired.rpt

@@ -2,6 +2,7 @@ source flow/load.tcl
 source flow/scan.tcl
 source flow/top_scan.tcl
 source flow/top_back.tcl
+source flow/ties.tcl
 
 load_top 4_place
 set_routing_layers -signal $::env(TOP_MIN_ROUTING_LAYER)-$::env(TOP_MAX_ROUTING_LAYER)
@@ -104,6 +105,9 @@ clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $:
     -apply_ndr none -no_gate_clones
 set_propagated_clock [all_clocks]
 keep_region cts
+
+# the tree builder gives each tied pin its own tie cell again
+share_tie_cells $::env(TOP_TIE_SHARE_RADIUS) $::env(TOP_TIE_SHARE_LOADS)
 detailed_placement
 estimate_parasitics -placement
 
@@ -123,6 +127,7 @@ foreach inst $boundary_cells {
     $inst setDoNotTouch 0
 }
 keep_region cts
+share_tie_cells $::env(TOP_TIE_SHARE_RADIUS) $::env(TOP_TIE_SHARE_LOADS)
 detailed_placement
 check_placement -verbose
 count_supplies cts

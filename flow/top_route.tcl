@@ -2,6 +2,7 @@ source flow/load.tcl
 source flow/scan.tcl
 source flow/top_scan.tcl
 source flow/top_back.tcl
+source flow/ties.tcl
 
 set ::clock_tree_built 1
 load_top 5_cts
@@ -97,6 +98,7 @@ foreach inst $boundary_cells {
     $inst setDoNotTouch 0
 }
 keep_region grt
+share_tie_cells $::env(TOP_TIE_SHARE_RADIUS) $::env(TOP_TIE_SHARE_LOADS)
 detailed_placement
 region_supplies
 check_placement
