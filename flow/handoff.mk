@@ -10,6 +10,10 @@ TOP_IR    := --nets VDD VSS VDD_ACQ --limit 1.1
 
 handoff: handoff-bsp_beamformer handoff-bsp_top
 	@find $(HANDOFF) -type f | sort
+	@status=0; \
+	$(call handoff_sdc,bsp_beamformer) || status=1; \
+	$(call handoff_sdc,bsp_top,$(TOP_MACRO_VIEWS)) || status=1; \
+	exit $$status
 
 # $(1) level, $(2) its build folder, $(3) drop map settings; the SDC's modes and corners are those that
 # the level's sign-off run timed
@@ -28,3 +32,37 @@ endef
 
 $(eval $(call handoff_level,bsp_beamformer,$(BF_DIR),$(BF_IR)))
 $(eval $(call handoff_level,bsp_top,$(TOP_DIR),$(TOP_IR)))
+
+# checks of the hand-off folder, which read it as an integrator's tools would
+HANDOFF_CHECKS := $(CHECKS_DIR)/handoff
+HANDOFF_JOBS   ?= 4
+
+# each sign-off corner with the suffix of the views' Liberty there and the kit's Liberty, the cells' first
+HANDOFF_CORNERS := slow_1p08V_125C:slow typ_1p20V_25C:typ fast_1p32V_m40C:fast
+KIT_LIBS.slow_1p08V_125C := $(STD_SLOW_LIB) $(SRAM_DIR)/lib/$(SRAM_1P)_slow_1p08V_125C.lib \
+	$(SRAM_DIR)/lib/$(SRAM_2P)_slow_1p08V_125C.lib
+KIT_LIBS.typ_1p20V_25C := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM_1P)_typ_1p20V_25C.lib \
+	$(SRAM_DIR)/lib/$(SRAM_2P)_typ_1p20V_25C.lib
+KIT_LIBS.fast_1p32V_m40C := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(SRAM_DIR)/lib/$(SRAM_1P)_fast_1p32V_m55C.lib $(SRAM_DIR)/lib/$(SRAM_2P)_fast_1p32V_m55C.lib
+HANDOFF_CORNER_ARGS = $(foreach pair,$(HANDOFF_CORNERS),--corner $(subst :, ,$(pair)) \
+	"$(KIT_LIBS.$(firstword $(subst :, ,$(pair))))")
+
+# the top reads the partition's hand-off Liberty
+TOP_MACRO_VIEWS := --macro-view $(HANDOFF)/bsp_beamformer/bsp_beamformer
+
+# $(1) level, $(2) further options
+handoff_sdc = python3 scripts/check_handoff_sdc.py --level $(1) --handoff $(HANDOFF)/$(1) --signoff $(SIGNOFF_DIR)/$(1) \
+	--config signoff/$(1).toml $(HANDOFF_CORNER_ARGS) $(2) --work $(HANDOFF_CHECKS)/$(1)/sdc --jobs $(HANDOFF_JOBS)
+
+.PHONY: handoff-sdc handoff-sdc-selftest
+
+handoff-sdc:
+	@status=0; \
+	$(call handoff_sdc,bsp_beamformer) || status=1; \
+	$(call handoff_sdc,bsp_top,$(TOP_MACRO_VIEWS)) || status=1; \
+	exit $$status
+
+# the SDC with its reference pin dropped and with an output budget raised, which the check must fail
+handoff-sdc-selftest:
+	@$(call handoff_sdc,bsp_top,$(TOP_MACRO_VIEWS) --selftest)
