@@ -13,6 +13,8 @@ handoff: handoff-bsp_beamformer handoff-bsp_top
 	@status=0; \
 	$(call handoff_sdc,bsp_beamformer) || status=1; \
 	$(call handoff_sdc,bsp_top,$(TOP_MACRO_VIEWS)) || status=1; \
+	$(call handoff_lef,bsp_beamformer,$(BF_DIR)) || status=1; \
+	$(call handoff_lef,bsp_top,$(TOP_DIR)) || status=1; \
 	exit $$status
 
 # $(1) level, $(2) its build folder, $(3) drop map settings; the SDC's modes and corners are those that
@@ -55,7 +57,11 @@ TOP_MACRO_VIEWS := --macro-view $(HANDOFF)/bsp_beamformer/bsp_beamformer
 handoff_sdc = python3 scripts/check_handoff_sdc.py --level $(1) --handoff $(HANDOFF)/$(1) --signoff $(SIGNOFF_DIR)/$(1) \
 	--config signoff/$(1).toml $(HANDOFF_CORNER_ARGS) $(2) --work $(HANDOFF_CHECKS)/$(1)/sdc --jobs $(HANDOFF_JOBS)
 
-.PHONY: handoff-sdc handoff-sdc-selftest
+# $(1) level, $(2) its build folder, $(3) further options
+handoff_lef = python3 scripts/check_handoff_lef.py --macro $(1) --lef $(HANDOFF)/$(1)/$(1).lef \
+	--def $(2)/final/$(1).def --gds $(2)/final/$(1).gds --map $(PLATFORM_DIR)/sg13g2.map --tech-lef $(TECH_LEF) $(3)
+
+.PHONY: handoff-sdc handoff-lef handoff-sdc-selftest handoff-views-selftest
 
 handoff-sdc:
 	@status=0; \
@@ -63,6 +69,18 @@ handoff-sdc:
 	$(call handoff_sdc,bsp_top,$(TOP_MACRO_VIEWS)) || status=1; \
 	exit $$status
 
-# the SDC with its reference pin dropped and with an output budget raised, which the check must fail
+handoff-lef:
+	@status=0; \
+	$(call handoff_lef,bsp_beamformer,$(BF_DIR)) || status=1; \
+	$(call handoff_lef,bsp_top,$(TOP_DIR)) || status=1; \
+	exit $$status
+
+# each check on one wrong input, which it must fail: the SDC with its reference pin dropped and with an
+# output budget raised, the top's LEF with a pin moved
 handoff-sdc-selftest:
 	@$(call handoff_sdc,bsp_top,$(TOP_MACRO_VIEWS) --selftest)
+
+handoff-views-selftest:
+	@status=0; \
+	$(call handoff_lef,bsp_top,$(TOP_DIR),--selftest) || status=1; \
+	exit $$status
