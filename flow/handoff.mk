@@ -15,6 +15,7 @@ handoff: handoff-bsp_beamformer handoff-bsp_top
 	$(call handoff_sdc,bsp_top,$(TOP_MACRO_VIEWS)) || status=1; \
 	$(call handoff_lef,bsp_beamformer,$(BF_DIR)) || status=1; \
 	$(call handoff_lef,bsp_top,$(TOP_DIR)) || status=1; \
+	$(call handoff_lib,bsp_top,$(TOP_FUNCTIONAL_MODES),$(TOP_MACRO_VIEWS)) || status=1; \
 	exit $$status
 
 # $(1) level, $(2) its build folder, $(3) drop map settings; the SDC's modes and corners are those that
@@ -50,8 +51,10 @@ KIT_LIBS.fast_1p32V_m40C := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.l
 HANDOFF_CORNER_ARGS = $(foreach pair,$(HANDOFF_CORNERS),--corner $(subst :, ,$(pair)) \
 	"$(KIT_LIBS.$(firstword $(subst :, ,$(pair))))")
 
-# the top reads the partition's hand-off Liberty
-TOP_MACRO_VIEWS := --macro-view $(HANDOFF)/bsp_beamformer/bsp_beamformer
+# the top reads the partition's hand-off Liberty, and only its functional modes hold its Liberty views
+TOP_MACRO_VIEWS      := --macro-view $(HANDOFF)/bsp_beamformer/bsp_beamformer
+TOP_FUNCTIONAL_MODES := func acq_off
+BF_FUNCTIONAL_MODES  := func
 
 # $(1) level, $(2) further options
 handoff_sdc = python3 scripts/check_handoff_sdc.py --level $(1) --handoff $(HANDOFF)/$(1) --signoff $(SIGNOFF_DIR)/$(1) \
@@ -61,7 +64,12 @@ handoff_sdc = python3 scripts/check_handoff_sdc.py --level $(1) --handoff $(HAND
 handoff_lef = python3 scripts/check_handoff_lef.py --macro $(1) --lef $(HANDOFF)/$(1)/$(1).lef \
 	--def $(2)/final/$(1).def --gds $(2)/final/$(1).gds --map $(PLATFORM_DIR)/sg13g2.map --tech-lef $(TECH_LEF) $(3)
 
-.PHONY: handoff-sdc handoff-lef handoff-sdc-selftest handoff-views-selftest
+# $(1) level, $(2) functional modes, $(3) further options
+handoff_lib = python3 scripts/check_handoff_lib.py --level $(1) --view $(HANDOFF)/$(1)/$(1) --netlist $(HANDOFF)/$(1)/$(1).v \
+	--sdc-dir $(HANDOFF)/$(1)/sdc --spef-dir $(SIGNOFF_DIR)/$(1)/parasitics --modes $(2) $(HANDOFF_CORNER_ARGS) $(3) \
+	--work $(HANDOFF_CHECKS)/$(1)/lib --jobs $(HANDOFF_JOBS)
+
+.PHONY: handoff-sdc handoff-lef handoff-lib handoff-lib-partition handoff-sdc-selftest handoff-views-selftest
 
 handoff-sdc:
 	@status=0; \
@@ -75,12 +83,21 @@ handoff-lef:
 	$(call handoff_lef,bsp_top,$(TOP_DIR)) || status=1; \
 	exit $$status
 
+handoff-lib:
+	@$(call handoff_lib,bsp_top,$(TOP_FUNCTIONAL_MODES),$(TOP_MACRO_VIEWS))
+
+# The partition's views are timed with its common constraints alone, without a mode's case analysis, so
+# their arcs of the scan ports have no path in func. Such arcs are passed here.
+handoff-lib-partition:
+	@$(call handoff_lib,bsp_beamformer,$(BF_FUNCTIONAL_MODES),--allow-untimed)
+
 # each check on one wrong input, which it must fail: the SDC with its reference pin dropped and with an
-# output budget raised, the top's LEF with a pin moved
+# output budget raised, the top's LEF with a pin moved, the top's Liberty with a clock-to-output arc lengthened
 handoff-sdc-selftest:
 	@$(call handoff_sdc,bsp_top,$(TOP_MACRO_VIEWS) --selftest)
 
 handoff-views-selftest:
 	@status=0; \
 	$(call handoff_lef,bsp_top,$(TOP_DIR),--selftest) || status=1; \
+	$(call handoff_lib,bsp_top,$(TOP_FUNCTIONAL_MODES),$(TOP_MACRO_VIEWS) --selftest) || status=1; \
 	exit $$status
