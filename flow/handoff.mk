@@ -12,10 +12,10 @@ handoff: handoff-bsp_beamformer handoff-bsp_top
 	@find $(HANDOFF) -type f | sort
 	@status=0; \
 	$(call handoff_sdc,bsp_beamformer) || status=1; \
-	$(call handoff_sdc,bsp_top,$(TOP_MACRO_VIEWS)) || status=1; \
+	$(call handoff_sdc,bsp_top,$(HANDOFF_PARTITION_VIEW)) || status=1; \
 	$(call handoff_lef,bsp_beamformer,$(BF_DIR)) || status=1; \
 	$(call handoff_lef,bsp_top,$(TOP_DIR)) || status=1; \
-	$(call handoff_lib,bsp_top,$(TOP_FUNCTIONAL_MODES),$(TOP_MACRO_VIEWS)) || status=1; \
+	$(call handoff_lib,bsp_top,$(HANDOFF_TOP_MODES),$(HANDOFF_PARTITION_VIEW)) || status=1; \
 	exit $$status
 
 # $(1) level, $(2) its build folder, $(3) drop map settings; the SDC's modes and corners are those that
@@ -52,9 +52,9 @@ HANDOFF_CORNER_ARGS = $(foreach pair,$(HANDOFF_CORNERS),--corner $(subst :, ,$(p
 	"$(KIT_LIBS.$(firstword $(subst :, ,$(pair))))")
 
 # the top reads the partition's hand-off Liberty, and only its functional modes hold its Liberty views
-TOP_MACRO_VIEWS      := --macro-view $(HANDOFF)/bsp_beamformer/bsp_beamformer
-TOP_FUNCTIONAL_MODES := func acq_off
-BF_FUNCTIONAL_MODES  := func
+HANDOFF_PARTITION_VIEW := --macro-view $(HANDOFF)/bsp_beamformer/bsp_beamformer
+HANDOFF_TOP_MODES      := func acq_off
+HANDOFF_BF_MODES       := func
 
 # $(1) level, $(2) further options
 handoff_sdc = python3 scripts/check_handoff_sdc.py --level $(1) --handoff $(HANDOFF)/$(1) --signoff $(SIGNOFF_DIR)/$(1) \
@@ -74,7 +74,7 @@ handoff_lib = python3 scripts/check_handoff_lib.py --level $(1) --view $(HANDOFF
 handoff-sdc:
 	@status=0; \
 	$(call handoff_sdc,bsp_beamformer) || status=1; \
-	$(call handoff_sdc,bsp_top,$(TOP_MACRO_VIEWS)) || status=1; \
+	$(call handoff_sdc,bsp_top,$(HANDOFF_PARTITION_VIEW)) || status=1; \
 	exit $$status
 
 handoff-lef:
@@ -84,20 +84,20 @@ handoff-lef:
 	exit $$status
 
 handoff-lib:
-	@$(call handoff_lib,bsp_top,$(TOP_FUNCTIONAL_MODES),$(TOP_MACRO_VIEWS))
+	@$(call handoff_lib,bsp_top,$(HANDOFF_TOP_MODES),$(HANDOFF_PARTITION_VIEW))
 
 # The partition's views are timed with its common constraints alone, without a mode's case analysis, so
 # their arcs of the scan ports have no path in func. Such arcs are passed here.
 handoff-lib-partition:
-	@$(call handoff_lib,bsp_beamformer,$(BF_FUNCTIONAL_MODES),--allow-untimed)
+	@$(call handoff_lib,bsp_beamformer,$(HANDOFF_BF_MODES),--allow-untimed)
 
 # each check on one wrong input, which it must fail: the SDC with its reference pin dropped and with an
 # output budget raised, the top's LEF with a pin moved, the top's Liberty with a clock-to-output arc lengthened
 handoff-sdc-selftest:
-	@$(call handoff_sdc,bsp_top,$(TOP_MACRO_VIEWS) --selftest)
+	@$(call handoff_sdc,bsp_top,$(HANDOFF_PARTITION_VIEW) --selftest)
 
 handoff-views-selftest:
 	@status=0; \
 	$(call handoff_lef,bsp_top,$(TOP_DIR),--selftest) || status=1; \
-	$(call handoff_lib,bsp_top,$(TOP_FUNCTIONAL_MODES),$(TOP_MACRO_VIEWS) --selftest) || status=1; \
+	$(call handoff_lib,bsp_top,$(HANDOFF_TOP_MODES),$(HANDOFF_PARTITION_VIEW) --selftest) || status=1; \
 	exit $$status
