@@ -106,7 +106,7 @@ def compare(args, job, measured, report):
         elif items[role] is None:
             failures.append(f"cannot read sign-off's {role}/{mode}/{corner} item")
         elif abs(measured["roles"][role] - items[role][0]) > TOLERANCE + items[role][1]:
-            failures.append(f"worst {role} slack {measured['roles'][role]:.6f} ns, sign-off {items[role][0]} ns")
+            failures.append(f"{role} checks: worst slack {measured['roles'][role]:.6f} ns, sign-off's item {items[role][0]} ns")
 
     effective = Path(args.signoff) / "timing" / mode / corner / "effective.sdc"
     if not effective.exists():
