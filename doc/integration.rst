@@ -35,14 +35,16 @@ look inside the top, because the top's GDS contains the partitions.
    * - Abstract
      - ``NAME.lef``
      - views stage (``flow/views.tcl``, ``flow/top_views.tcl``)
-     - the partition's by the top's macros check against its GDS; the
-       top's by nothing above it
+     - the final DEF and GDS of its level (``make handoff``); the
+       partition's also by the top's macros check against its GDS
    * - Timing
      - ``NAME_slow.lib``, ``NAME_typ.lib``, ``NAME_fast.lib``
      - views stage, one corner a session, from an SDC without
        ``set_driving_cell``
-     - the partition's by the top's corners check and by flat timing
-       (``make flat-timing``); the top's by nothing above it
+     - the netlist timed with the sign-off run's SPEF in every functional
+       mode (the top's by ``make handoff``, the partition's by ``make
+       handoff-lib-partition``); the partition's also by the top's corners
+       check and by flat timing (``make flat-timing``)
    * - Netlist
      - ``NAME.v``
      - finish stage, without fill cells
@@ -52,10 +54,13 @@ look inside the top, because the top's GDS contains the partitions.
      - the sign-off run's own extraction, one file a corner
      - the sign-off timing that used them
    * - Constraints
-     - ``sdc/NAME_MODE.sdc``
-     - the mode's file followed by the level's common file from
-       ``constraints/``
-     - sign-off sdc, constrained and exceptions checks in that mode
+     - ``sdc/NAME_MODE_CORNER.sdc``
+     - ``scripts/handoff_sdc.py``: the mode's file and the level's common
+       file from ``constraints/``, with the budgets' reference register
+       of the sign-off run written in
+     - sign-off sdc, constrained and exceptions checks in that mode; the
+       sign-off run's slacks and constraints, timed again from the hand-off
+       folder (``make handoff``)
    * - Power intent
      - ``NAME.upf``
      - ``upf/``, written by hand
@@ -66,12 +71,121 @@ look inside the top, because the top's GDS contains the partitions.
      - ``scripts/drop_map.py`` from the sign-off run's voltage files
      - the sign-off ir check, whose limits the report repeats
 
+The port budgets count from the mean clock arrival at the registers,
+which the common constraint file asks of the sign-off command's helper
+while it is read. Instead, the hand-off SDC names the register that the
+helper chose in the sign-off run, the one whose clock arrives nearest the
+mean, as the ``-reference_pin`` of every port delay. That register differs
+by corner, so each mode has one file a corner, named after the sign-off
+corner of its SPEF. The file ends with ``set_propagated_clock
+[all_clocks]``, since the trees are built, and reads no other file and no
+variable of the environment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - SDC, SPEF
+     - Liberty views
+     - Kit Liberty (cells, memories)
+   * - slow, 1.08 V, 125 C
+     - ``sdc/NAME_MODE_slow_1p08V_125C.sdc``, ``spef/slow_1p08V_125C.spef``
+     - ``NAME_slow.lib``
+     - ``*_slow_1p08V_125C.lib``
+   * - typical, 1.20 V, 25 C
+     - ``sdc/NAME_MODE_typ_1p20V_25C.sdc``, ``spef/typ_1p20V_25C.spef``
+     - ``NAME_typ.lib``
+     - ``*_typ_1p20V_25C.lib``
+   * - fast, 1.32 V, -40 C
+     - ``sdc/NAME_MODE_fast_1p32V_m40C.sdc``, ``spef/fast_1p32V_m40C.spef``
+     - ``NAME_fast.lib``
+     - cells ``*_fast_1p32V_m40C.lib``, memories ``*_fast_1p32V_m55C.lib``
+
+A session that times a level alone reads the corner's kit Liberty (and,
+for the top, the partition's views at that corner), the netlist, the SDC
+and then the SPEF, and times with on-chip variation and with recovery and
+removal checks on, as sign-off does.
+
 The drop report gives, for each supply, the workload's power on that
 supply, the worst static drop in percent and in millivolts, its place and
 instance, and the limit, headed by the sign-off run and the digests of the
 files that it judged. The map stacks one panel per supply (VDD, VSS,
 then VDD_ACQ at the top), 10 um a pixel, coloured from dark blue at no
 drop to red at the limit and white above it.
+
+Checked views
+-------------
+
+After it writes the folder, ``make handoff`` reads it back as the
+chip's tools would, and fails if any of these checks fails. Each check
+has a self-test that feeds it a wrong input, which it must fail (``make
+handoff-sdc-selftest``, ``make handoff-views-selftest``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Compares
+     - Tolerance
+   * - Constraints, both levels (``make handoff-sdc``)
+     - Each mode and corner in a plain OpenSTA session with the hand-off
+       netlist, Liberty and SPEF: worst setup and hold slack against the
+       sign-off report's ``setup_slack_MODE_CORNER_ns`` and
+       ``hold_slack_MODE_CORNER_ns``, the worst slack of each kind of check
+       against the report's slack items, and the constraints as the timer
+       holds them (``write_sdc``) against those of sign-off's timer
+       (``timing/MODE/CORNER/effective.sdc``)
+     - 1 ps, plus half the last printed digit of an item; numbers in the
+       constraints to a millionth
+   * - Abstract, both levels (``make handoff-lef``)
+     - The die against the DEF's die area and the GDS's boundary; every
+       pin's name, direction, use, layer and shapes against the DEF's pins
+       and the pin shapes and labels at the GDS's top; every shape of the
+       GDS on each routing layer under that layer's obstructions or pins,
+       and on each cut layer under both metals that it joins; no
+       obstruction on a layer that the GDS leaves empty, none missing on a
+       layer that the DEF routes
+     - exact, to the database unit
+   * - Liberty views, the top (``make handoff-lib``)
+     - Input setup and hold, clock to output and the clock pin's
+       ``min_clock_tree_path`` and ``max_clock_tree_path`` against the
+       netlist timed with the sign-off run's SPEF, at every corner in
+       func and acq_off
+     - 1% or 5 ps, whichever is larger
+
+The constraint check uses the timer, netlist, Liberty, SPEF and
+constraints that sign-off used, so its figures can differ only by their
+printing. The worst difference seen is 0.001 ps, and 1 ps is 0.014% of
+the functional period. A wrong reference pin or budget need not move a worst
+path, and shows in the comparison of the constraints.
+
+The Liberty check compares each arc at two points of its table: the
+least clock slew, data slew and load, and the values nearest 0.1 ns and
+20 fF. The netlist is timed at the same slews and loads, with the mode's
+SDC less its port delays, drivers and loads, and with every input
+delayed 0 from the clock's edge at its port. A setup arc must hold the
+data's arrival less the capturing clock's latency plus the register's
+setup time, worst over the paths from the port, and a hold arc the
+reverse, both with the SDC's derates, because a timer does not derate
+check arcs. Clock-to-output arcs and the clock tree paths must hold the
+arrival at the output and the clock's latency at the registers (with the
+partitions' internal latency) without the derates, because a chip's timer
+applies its own to delay arcs. Of an output's arcs the least is taken as
+early and the greatest as late. An arc whose port case analysis holds in
+one functional mode must be timed in another. Pulse width, minimum period
+and pin capacitance are not compared.
+
+Release 1.0's Liberty views fail this check at every corner (r011). The
+views stage extracts the wires but does not pass them to timing, so the
+views hold the gates alone: at the slow corner the top's registers see
+the clock up to 1.05 ns later than ``max_clock_tree_path`` says, the
+functional outputs switch up to 2.27 ns later than their arcs (``trk_data``)
+and ``scan_out`` up to 6.67 ns later, and the sample inputs need up to
+1.10 ns more hold. Timed without wires, the netlist gives the views' arcs
+within 4 ps, and views written from the sign-off run's SPEF of each
+corner pass the check within 12.7 ps. The partition's views share the
+cause. Until the views are rebuilt, the top must be timed in the chip from
+its netlist and SPEF with the hand-off SDC.
 
 Clocking
 --------
