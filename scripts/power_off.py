@@ -6,7 +6,8 @@ import sys
 import time
 from pathlib import Path
 
-from scan_shift import (KIT_FILES, ROOT, Fail, bench_result, count_chains, fail, level_netlists, run_sim)
+from scan_shift import (KIT_FILES, ROOT, THROUGH, Fail, bench_result, count_chains, fail, from_chain, level_netlists,
+                        run_sim)
 
 REGION = "u_acq"
 SUPPLY = "VDD_ACQ"
@@ -296,6 +297,35 @@ def concatenation(name, references):
     return [f"wire [{len(references) - 1}:0] {name} = {{", ",\n".join(f"  {ref}" for ref in reversed(references)), "};"]
 
 
+def region_scan_outputs(netlist, chains, region_chains):
+    """Each region chain's way out: its last register's output net and the clamp that it passes."""
+    outputs = []
+    for chain in region_chains:
+        flops, invert = chains[chain]
+        port = f"scan_out[{chain}]"
+        clamped = 0
+        net, source = netlist.driver(port)
+        while source and not netlist.cells[source[0]].startswith("sg13g2_and2"):
+            cell = netlist.cells[source[0]]
+            through = next((value for key, value in THROUGH.items() if cell.startswith(f"sg13g2_{key}")), None)
+            if not through:
+                fail(f"{port} meets {cell} {source[0]} before a clamp")
+            clamped ^= through[1]
+            net, source = netlist.driver(netlist.net_of(source[0], through[0]))
+        if not source:
+            fail(f"{port} leaves the region through no clamp")
+        clamp = source[0]
+        data = [netlist.net_of(clamp, pin) for pin in ("A", "B")]
+        if len([net for net in data if net and from_chain(netlist, net, None)]) != 1:
+            fail(f"the clamp {clamp} on {port} has no single scan input")
+        last = netlist.net_of(flops[-1], "Q")
+        if last is None:
+            fail(f"{flops[-1]}, the last register of chain {chain}, drives no net")
+        outputs.append({"chain": chain, "last": last, "register": flops[-1], "invert": invert, "clamp": clamp,
+                        "clamped": clamped})
+    return outputs
+
+
 WATCH = """
 bit region_off = 1'b0;
 bit off_requested = 1'b0;
@@ -304,6 +334,13 @@ logic power_seen = 1'b1;
 logic clamp_seen = 1'bz;
 int watch_edge = 0;
 int nets_unknown = 0;
+int scan_clamped = 0;
+int scan_released = 0;
+int scan_wrong = 0;
+logic [REGION_SCANS-1:0] scan_unknown = '0;
+logic [REGION_SCANS-1:0] scan_before = 'x;
+bit [REGION_SCANS-1:0] scan_failing = '0;
+logic [REGION_SCANS-1:0] last_before = 'x;
 wire [OUTPUT_BITS-1:0] top_outputs = {trk_valid, trk_data, rpt_valid, rpt_last, rpt_data, acq_clamp, scan_out};
 
 function automatic int unknown_state();
@@ -352,6 +389,32 @@ always @(negedge clk) begin
     $display("SEEN clamp %0d %b %0d", watch_edge, acq_clamp, unknown_state());
     clamp_seen = acq_clamp;
   end
+  // The region's chains leave it through clamps, so each scan output is at its clamped level while the clamps are
+  // engaged, and follows the chain's last register, which nothing retains over a power-off, once they release.
+  // acq_clamp is registered from the clamps' enable, so at each edge it tells whether they were engaged at the
+  // edge before, and the outputs of that edge are checked against it rather than against the clamp's own pin.
+  for (int i = 0; i < REGION_SCANS; i++) begin
+    logic wanted;
+    wanted = acq_clamp === 1'b1 ? REGION_SCAN_CLAMPED[i] : last_before[i] ^ REGION_SCAN_INVERT[i];
+    if (watch_edge > 0) begin
+      if (acq_clamp === 1'b1) scan_clamped++;
+      else scan_released++;
+      if ($isunknown(acq_clamp) || scan_before[i] !== wanted) begin
+        scan_wrong++;
+        if (!scan_failing[i])
+          $display("SEEN scanwrong %0d %0d %b %b %b", watch_edge - 1, i, acq_clamp, scan_before[i], wanted);
+        scan_failing[i] = 1'b1;
+      end else begin
+        scan_failing[i] = 1'b0;
+      end
+    end
+    if ($isunknown(region_scan_out[i]) !== scan_unknown[i]) begin
+      scan_unknown[i] = $isunknown(region_scan_out[i]);
+      $display("SEEN scanx %0d %0d %b", watch_edge, i, scan_unknown[i]);
+    end
+  end
+  scan_before = region_scan_out;
+  last_before = region_scan_last;
   if (trk_valid !== 1'b0) $display("SEEN trk %0d %b %h", watch_edge, trk_valid, trk_data);
   if (rpt_valid !== 1'b0 && rpt_ready === 1'b1)
     $display("SEEN rpt %0d %b %b %h", watch_edge, rpt_valid, rpt_last, rpt_data);
@@ -366,10 +429,12 @@ always @(negedge clk) begin
   power_seen = acq_pwr_on;
   watch_edge++;
 end
+
+final $display("SEEN scanedges %0d %0d %0d %0d", watch_edge, scan_clamped, scan_released, scan_wrong);
 """
 
 
-def write_bench_include(work, netlist, directions, partitions, members, stimulus, region_chains):
+def write_bench_include(work, netlist, directions, partitions, members, stimulus, region_chains, scan_outputs):
     physical = {name for name, master in members.items()
                 if name not in netlist.cells and master in directions and "output" not in directions[master].values()}
     missing = sorted(name for name in members if name not in netlist.cells and name not in physical)
@@ -415,6 +480,13 @@ def write_bench_include(work, netlist, directions, partitions, members, stimulus
         f"localparam logic [7:0] REGION_SCAN_OUT = 8'b{sum(1 << chain for chain in region_chains):08b};",
         "",
     ]
+    lines += [f"localparam int REGION_SCANS = {len(scan_outputs)};",
+              "localparam bit [REGION_SCANS-1:0] REGION_SCAN_INVERT = "
+              f"{len(scan_outputs)}'b{''.join(str(int(out['invert'])) for out in reversed(scan_outputs))};",
+              "localparam bit [REGION_SCANS-1:0] REGION_SCAN_CLAMPED = "
+              f"{len(scan_outputs)}'b{''.join(str(out['clamped']) for out in reversed(scan_outputs))};"]
+    lines += concatenation("region_scan_out", [f"scan_out[{out['chain']}]" for out in scan_outputs])
+    lines += concatenation("region_scan_last", [net_reference(netlist, out["last"]) for out in scan_outputs])
     lines += concatenation("always_on", [ref for _, ref in always_on])
     lines += concatenation("region_nets", [net_reference(netlist, net) for net in sorted(outputs)])
     lines += concatenation("region_state", [net_reference(netlist, net) for net in state_nets])
@@ -442,7 +514,8 @@ def write_bench_include(work, netlist, directions, partitions, members, stimulus
 
 # the simulation's record against the model
 
-def compare(text, stimulus, sizes):
+def compare(text, stimulus, sizes, scan_outputs):
+    figures = {}
     seen = {}
     for kind, values in re.findall(r"^SEEN (\w+) (.*)$", text, re.M):
         seen.setdefault(kind, []).append(values.split())
@@ -542,10 +615,40 @@ def compare(text, stimulus, sizes):
             misses.append(f"{period['point']}: no handover from the first frame after the power-up at edge "
                           f"{period['on']} (status {handovers[:1]}, peak report {reports[:1]})")
 
+    # the region's scan outputs: clamped, then their chains' last registers, and known again before the next
+    # power-off and at the end
+    edges = seen.get("scanedges", [])
+    if len(edges) != 1:
+        misses.append("the simulation gave no count of the region's scan outputs")
+        edges = [["0", "0", "0", "0"]]
+    scan = dict(zip(("edges", "clamped", "released", "wrong"), (int(value) for value in edges[0])))
+    if scan["wrong"]:
+        wrong = [f"scan_out[{scan_outputs[int(index)]['chain']}] {out} at edge {edge} with acq_clamp {clamp} "
+                 f"at the next, {wanted} expected" for edge, index, clamp, out, wanted in seen.get("scanwrong", [])]
+        misses.append(f"the region's scan outputs differ from their clamps at {scan['wrong']} edges, in "
+                      f"{len(wrong)} runs of edges, which start with {wrong[:6]}")
+    if not scan["clamped"] or not scan["released"]:
+        misses.append(f"the region's scan outputs were seen {scan['clamped']} times clamped and "
+                      f"{scan['released']} times released")
+    changes = [(int(edge), int(index), value == "1") for edge, index, value in seen.get("scanx", [])]
+    ends = [period["rise"] for period in periods[1:]] + [scan["edges"]]
+    for period, end in zip(periods, ends):
+        period["scan_known"] = []
+        for index, out in enumerate(scan_outputs):
+            states = [(edge, unknown) for edge, bit, unknown in changes if bit == index and edge < end]
+            after = [edge for edge, unknown in states if edge >= period["release"] and not unknown]
+            unknown = bool(states) and states[-1][1]
+            period["scan_known"].append(None if unknown else after[0] if after else period["release"])
+            if unknown:
+                misses.append(f"{period['point']}: scan_out[{out['chain']}] still unknown at edge {end}, "
+                              f"{end - period['release']} edges after the clamps released")
+    figures["scan"] = scan
+
     checked = sum(1 for _, _, data in stimulus["tracked"] if data is not None)
     counts = {source: len(messages["model"]) for source, messages in sorted(sources.items())}
-    return misses, {"tracked": len(tracked), "values": checked, "messages": counts, "latencies": sorted(latencies),
-                    "words": sum(len(message) for messages in sources.values() for message in messages["seen"])}
+    figures.update(tracked=len(tracked), values=checked, messages=counts, latencies=sorted(latencies),
+                   words=sum(len(message) for messages in sources.values() for message in messages["seen"]))
+    return misses, figures
 
 
 def main():
@@ -575,14 +678,20 @@ def main():
     stimulus = build_stimulus(work, beam_bits // 32)
     chains = count_chains(netlist, partitions)[0]
     region_chains = [index for index, (flops, _) in enumerate(chains) if flops and set(flops) <= set(members)]
-    print(f"chains wholly in the region: {region_chains}")
-    names, sizes = write_bench_include(work, netlist, directions, partition_flops, members, stimulus, region_chains)
+    if not region_chains:
+        fail("no scan chain lies wholly in the region, so its scan outputs cannot be followed")
+    scan_outputs = region_scan_outputs(netlist, chains, region_chains)
+    for out in scan_outputs:
+        print(f"chain {out['chain']} wholly in the region: scan_out[{out['chain']}] from {out['register']} "
+              f"through the clamp {out['clamp']}")
+    names, sizes = write_bench_include(work, netlist, directions, partition_flops, members, stimulus, region_chains,
+                                       scan_outputs)
 
     files = KIT_FILES + [Path(args.partition), Path(args.netlist), Path(args.bench)]
     text, status = run_sim(files, "power_off_tb", work, timeout=args.timeout)
     for index in re.findall(r"^POWER register (\d+) ", text, re.M)[:20]:
         print(f"  always-on register {index}: {names[int(index)]}")
-    misses, figures = compare(text, stimulus, sizes)
+    misses, figures = compare(text, stimulus, sizes, scan_outputs)
     try:
         bench_result(text, status, "POWER")
     except Fail as error:
@@ -599,6 +708,15 @@ def main():
     for period in stimulus["periods"]:
         print(f"{period['point']:<12} {period.get('nets_unknown', '-'):>22} {period.get('state_unknown', '-'):>25} "
               f"{period.get('state_at_release', '-'):>10}")
+    ports = [f"scan_out[{out['chain']}]" for out in scan_outputs]
+    print(f"{'cycle':<12} {'release':>7}  " + "  ".join(f"{port + ' known':>19}" for port in ports))
+    for period in stimulus["periods"]:
+        known = [edge - period["release"] if edge is not None else None for edge in period.get("scan_known", [])]
+        print(f"{period['point']:<12} {period['release']:>7}  " + "  ".join(
+            f"{'never' if after is None else f'{after} edges after':>19}" for after in known))
+    scan = figures["scan"]
+    print(f"{' and '.join(ports)} at each of {scan['edges']} edges, counted by output: {scan['clamped']} clamped, "
+          f"{scan['released']} released and equal to the chain's last register, {scan['wrong']} differing")
     first_off = stimulus["periods"][0]["rise"]
     print(f"{sizes['nets']} region nets, {sizes['state']} region register and memory outputs; "
           f"{sizes['always_on']} always-on registers and {OUTPUT_BITS} output bits checked at each of "
