@@ -108,6 +108,21 @@ proc level_of {name} {
 # setup is signed off at the slow corner alone, hold at both
 set signed [expr {$corner eq "slow" ? {setup hold} : {hold}}]
 set failed {}
+
+# A register without a clock drops out of every path search, so it would pass unseen; it fails the run instead.
+set registers [all_registers -clock_pins]
+set clockless {}
+foreach pin $registers {
+    if {[get_property $pin clocks] eq ""} {
+        lappend clockless [get_full_name $pin]
+    }
+}
+set clocked [expr {[llength $registers] - [llength $clockless]}]
+puts "flat: $corner $mode clocked registers $clocked of [llength $registers]"
+if {[llength $clockless] > 0} {
+    puts "flat: $corner $mode registers without a clock [llength $clockless], first [lindex $clockless 0]"
+    lappend failed clocks
+}
 set boundary [get_pins -of_objects [get_cells $partitions]]
 foreach kind {max min} {
     set check [expr {$kind eq "max" ? "setup" : "hold"}]
@@ -155,11 +170,11 @@ foreach kind {max min} {
 # Pin arrivals are propagated even where the clock is ideal, so with the top's clock ideal a partition's
 # registers are measured from its clock pin and the top's registers are listed without figures.
 if {[info exists ::env(FLAT_CLOCK_ARRIVALS)] && $::env(FLAT_CLOCK_ARRIVALS) eq "1"} {
-    foreach pin [all_registers -clock_pins] {
+    foreach pin $registers {
         set level [level_of [get_full_name $pin]]
         set late [get_property $pin arrival_max_rise]
         set early [get_property $pin arrival_min_rise]
-        if {$late eq "" || $early eq ""} {
+        if {$late eq "" || $early eq "" || [get_property $pin clocks] eq ""} {
             incr unclocked($level)
             continue
         }
