@@ -43,3 +43,23 @@ input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 driver = "sg13g2_buf_2"
 load_ff = 20
+
+[[fault]]
+name = "scan_stitch_cut"
+build = "python3 tests/faults/break_stitch.py build/bsp_beamformer/final/bsp_beamformer.v"
+command = "make scan-shift-bf"
+says = "ends at net 1'b0"
+
+[[fault]]
+name = "wgt_ready_reset_cut"
+build = "python3 tests/faults/cut_reset.py build/bsp_beamformer/final/bsp_beamformer.v u_page_ctrl.wgt_ready rst_n"
+command = "make xcheck-bf"
+says = "wgt_ready unknown"
+
+[[fault]]
+name = "memory_turned"
+build = "python3 tests/faults/turn_memory.py build/bsp_beamformer/placed.def u_weight_mem_1.u_sram"
+command = "make bf-check"
+says = "not facing the core"
+needs = ["build/bsp_beamformer/2_floorplan.odb", "build/bsp_beamformer/3_pdn.odb", "build/bsp_beamformer/4_place.odb",
+         "build/bsp_beamformer/2_floorplan.def", "build/bsp_beamformer/placed.def"]

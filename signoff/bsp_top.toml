@@ -133,3 +133,31 @@ sources.VSS = [["TopMetal2", 669.04, 2096.68], ["TopMetal2", 2085.52, 2096.68], 
                ["TopMetal2", 669.04, 5.0], ["TopMetal2", 2085.52, 5.0], ["TopMetal2", 3472.48, 5.0]]
 sources.VDD_ACQ = [["TopMetal2", 3434.68, 2096.68], ["TopMetal2", 3585.88, 2096.68], ["TopMetal2", 3812.68, 2096.68],
                    ["TopMetal2", 3963.88, 2096.68]]
+
+[[fault]]
+name = "frame_clamp_cut"
+build = "python3 tests/faults/cut_clamp.py build/bsp_top/final/bsp_top.v u_clamp_frames 0"
+command = "make power-off-sim"
+says = "while the clamps are engaged"
+
+[[fault]]
+name = "partition_spef_unit"
+build = "python3 tests/faults/spef_unit.py build/bsp_beamformer/views/bsp_beamformer.spef"
+command = "make flat-timing"
+says = "FAIL on setup"
+
+[[fault]]
+name = "partition_clock_cut"
+build = "python3 tests/faults/cut_partition_clock.py build/bsp_top/final/bsp_top.v u_beamformer_1"
+command = "make level-figures"
+says = "registers without a clock arrival"
+
+[[fault]]
+name = "clamp_in_region"
+build = "python3 tests/faults/clamp_into_region.py build/bsp_top/placed.def 'u_clamp_frames.g_bit[0].u_and' u_acq"
+command = "make top-check"
+says = "always-on cell u_clamp_frames.g_bit[0].u_and lies in the region"
+needs = ["build/bsp_beamformer/2_floorplan.odb", "build/bsp_beamformer/3_pdn.odb", "build/bsp_beamformer/4_place.odb",
+         "build/bsp_beamformer/5_cts.odb", "build/bsp_beamformer/6_route.odb", "build/bsp_beamformer/final/bsp_beamformer.odb",
+         "build/bsp_top/2_floorplan.odb", "build/bsp_top/3_pdn.odb", "build/bsp_top/4_place.odb",
+         "build/bsp_top/2_floorplan.def", "build/bsp_top/placed.def"]

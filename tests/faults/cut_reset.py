@@ -1,0 +1,49 @@
+#!/usr/bin/env python3
+"""Deliberate test bug: the synchronous reset term is cut from the gate in front of one register, which then keeps
+the unknown value that it starts with until its other terms load it."""
+import re
+import sys
+from pathlib import Path
+
+from damage import read, stop, tie
+
+OUTPUTS = {"X", "Y", "Q", "L_HI", "L_LO"}
+
+netlist, register, port = sys.argv[1:4]
+text = read(netlist)
+cells, drivers = {}, {}
+for cell, name, body in re.findall(r"^\s*(sg13g2_\w+)\s+\\?(\S+)\s+\((.*?)\);", text, re.S | re.M):
+    pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body)}
+    cells[name] = (cell, pins)
+    for pin, net in pins.items():
+        if pin in OUTPUTS:
+            drivers[net] = name
+
+names = [name for name in cells if name.startswith(register + "$")]
+if len(names) != 1:
+    stop(f"{len(names)} registers named {register}")
+gate = drivers.get(cells[names[0]][1]["D"])
+if gate is None:
+    stop(f"nothing drives the D pin of {names[0]}")
+
+
+def from_port(net):
+    """Whether the net is the port through buffers and inverters, and whether it is inverted."""
+    inverted = False
+    while net in drivers:
+        cell, pins = cells[drivers[net]]
+        if not re.match(r"sg13g2_(buf|inv)_", cell):
+            return None
+        inverted ^= cell.startswith("sg13g2_inv")
+        net = pins["A"]
+    return inverted if net == port else None
+
+
+terms = [(pin, from_port(net)) for pin, net in cells[gate][1].items() if pin not in OUTPUTS]
+terms = [(pin, inverted) for pin, inverted in terms if inverted is not None]
+if len(terms) != 1:
+    stop(f"{gate} in front of {names[0]} has {len(terms)} inputs from {port}")
+pin, inverted = terms[0]
+print(f"{names[0]}: the reset term enters {cells[gate][0]} {gate} at {pin}")
+text, _ = tie(text, gate, pin, "1'b0" if inverted else "1'b1")
+Path(netlist).write_text(text)
