@@ -131,3 +131,31 @@ load_ff = 20
 sources.VDD = [["TopMetal2", 631.24, 2058.88], ["TopMetal2", 1722.76, 2058.88], ["TopMetal2", 2781.16, 2058.88], ["TopMetal2", 706.84, 5.00], ["TopMetal2", 2100.76, 5.00], ["TopMetal2", 3359.32, 5.00]]
 sources.VSS = [["TopMetal2", 669.04, 2058.88], ["TopMetal2", 2062.96, 2058.88], ["TopMetal2", 3397.12, 2058.88], ["TopMetal2", 669.04, 5.00], ["TopMetal2", 2062.96, 5.00], ["TopMetal2", 3397.12, 5.00]]
 sources.VDD_ACQ = [["TopMetal2", 3359.32, 2058.88], ["TopMetal2", 3510.52, 2058.88], ["TopMetal2", 3737.32, 2058.88], ["TopMetal2", 3888.52, 2058.88]]
+
+[[fault]]
+name = "frame_clamp_cut"
+build = "python3 tests/faults/cut_clamp.py build/bsp_top/final/bsp_top.v u_clamp_frames 0"
+command = "make power-off-sim"
+says = "while the clamps are engaged"
+
+[[fault]]
+name = "partition_spef_unit"
+build = "python3 tests/faults/spef_unit.py build/bsp_beamformer/views/bsp_beamformer.spef"
+command = "make flat-timing"
+says = "FAIL on setup"
+
+[[fault]]
+name = "partition_clock_cut"
+build = "python3 tests/faults/cut_partition_clock.py build/bsp_top/final/bsp_top.v u_beamformer_1"
+command = "make level-figures"
+says = "registers without a clock arrival"
+
+[[fault]]
+name = "clamp_in_region"
+build = "python3 tests/faults/clamp_into_region.py build/bsp_top/placed.def 'u_clamp_frames.g_bit[0].u_and' u_acq"
+command = "make top-check"
+says = "always-on cell u_clamp_frames.g_bit[0].u_and lies in the region"
+needs = ["build/bsp_beamformer/2_floorplan.odb", "build/bsp_beamformer/3_pdn.odb", "build/bsp_beamformer/4_place.odb",
+         "build/bsp_beamformer/5_cts.odb", "build/bsp_beamformer/6_route.odb", "build/bsp_beamformer/final/bsp_beamformer.odb",
+         "build/bsp_top/2_floorplan.odb", "build/bsp_top/3_pdn.odb", "build/bsp_top/4_place.odb",
+         "build/bsp_top/2_floorplan.def", "build/bsp_top/placed.def"]
