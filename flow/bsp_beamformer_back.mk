@@ -57,6 +57,15 @@ $(BF_FINAL)/bsp_beamformer.gds:
 	    --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@
 
 # hand-off views, from placement until the layout is finished
+# A corner's view takes the sign-off run's parasitics of that corner once that run has judged the final
+# layout, and the flow's own extraction before it. $(1) level, $(2) corner, $(3) the level's final folder
+VIEW_RUNS        := build/signoff
+VIEW_CORNER_slow := slow_1p08V_125C
+VIEW_CORNER_typ  := typ_1p20V_25C
+VIEW_CORNER_fast := fast_1p32V_m40C
+view_run = $(wildcard $(VIEW_RUNS)/$(1)/report.json $(VIEW_RUNS)/$(1)/parasitics/$(VIEW_CORNER_$(2)).spef)
+view_spef = python3 scripts/view_parasitics.py --run $(VIEW_RUNS)/$(1)/report.json \
+	--spef $(VIEW_RUNS)/$(1)/parasitics/$(VIEW_CORNER_$(2)).spef $(3)/$(1).gds $(3)/$(1).def
 BF_VIEW_SOURCE ?= $(BF_FINAL)/bsp_beamformer.odb
 BF_VIEWS       := $(BF_DIR)/views
 VIEW_COMMON    := $(BF_VIEW_SOURCE) flow/views.tcl flow/load.tcl flow/bsp_beamformer.mk $(BF_SDC)
@@ -72,11 +81,13 @@ $(BF_VIEWS)/bsp_beamformer.lef:
 $(BF_VIEWS)/bsp_beamformer_slow.lib: VIEW_LIBS = $(BF_SLOW_LIBS)
 $(BF_VIEWS)/bsp_beamformer_typ.lib: VIEW_LIBS = $(BF_TYP_LIBS)
 $(BF_VIEWS)/bsp_beamformer_fast.lib: VIEW_LIBS = $(BF_FAST_LIBS)
-$(eval $(call stage,$(BF_VIEWS)/bsp_beamformer_slow.lib,$(VIEW_COMMON) $(BF_SLOW_LIBS)))
-$(eval $(call stage,$(BF_VIEWS)/bsp_beamformer_typ.lib,$(VIEW_COMMON) $(BF_TYP_LIBS)))
-$(eval $(call stage,$(BF_VIEWS)/bsp_beamformer_fast.lib,$(VIEW_COMMON) $(BF_FAST_LIBS)))
+$(eval $(call stage,$(BF_VIEWS)/bsp_beamformer_slow.lib,$(VIEW_COMMON) $(BF_SLOW_LIBS) $(call view_run,bsp_beamformer,slow)))
+$(eval $(call stage,$(BF_VIEWS)/bsp_beamformer_typ.lib,$(VIEW_COMMON) $(BF_TYP_LIBS) $(call view_run,bsp_beamformer,typ)))
+$(eval $(call stage,$(BF_VIEWS)/bsp_beamformer_fast.lib,$(VIEW_COMMON) $(BF_FAST_LIBS) $(call view_run,bsp_beamformer,fast)))
 
 $(BF_VIEWS)/bsp_beamformer_%.lib:
 	@mkdir -p $(@D) $(BF_DIR)/logs
-	VIEW=$* VIEW_LIBS="$(VIEW_LIBS)" VIEW_SOURCE=$(BF_VIEW_SOURCE) VIEWS_DIR=$(@D) \
+	VIEW_SPEF=$$($(call view_spef,bsp_beamformer,$*,$(BF_FINAL))) VIEW=$* VIEW_LIBS="$(VIEW_LIBS)" \
+	VIEW_SOURCE=$(BF_VIEW_SOURCE) VIEWS_DIR=$(@D) \
 	$(PNR_RUN) -log $(BF_DIR)/logs/8_views_$*.log flow/views.tcl > /dev/null
+	@grep '^views:' $(BF_DIR)/logs/8_views_$*.log

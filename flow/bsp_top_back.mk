@@ -94,11 +94,12 @@ $(TOP_VIEWS)/bsp_top_slow.lib: TOP_VIEW_LIBS = $(TOP_LIBS)
 $(TOP_VIEWS)/bsp_top_typ.lib: TOP_VIEW_LIBS = $(TOP_TYP_LIBS)
 $(TOP_VIEWS)/bsp_top_fast.lib: TOP_VIEW_LIBS = $(TOP_FAST_LIBS)
 
-$(eval $(call stage,$(TOP_VIEWS)/bsp_top_slow.lib,$(TOP_VIEW_COMMON) $(TOP_LIBS),$(TOP_BACK_ENV)))
-$(eval $(call stage,$(TOP_VIEWS)/bsp_top_typ.lib,$(TOP_VIEW_COMMON) $(TOP_TYP_LIBS),$(TOP_BACK_ENV)))
-$(eval $(call stage,$(TOP_VIEWS)/bsp_top_fast.lib,$(TOP_VIEW_COMMON) $(TOP_FAST_LIBS),$(TOP_BACK_ENV)))
+$(eval $(call stage,$(TOP_VIEWS)/bsp_top_slow.lib,$(TOP_VIEW_COMMON) $(TOP_LIBS) $(call view_run,bsp_top,slow),$(TOP_BACK_ENV)))
+$(eval $(call stage,$(TOP_VIEWS)/bsp_top_typ.lib,$(TOP_VIEW_COMMON) $(TOP_TYP_LIBS) $(call view_run,bsp_top,typ),$(TOP_BACK_ENV)))
+$(eval $(call stage,$(TOP_VIEWS)/bsp_top_fast.lib,$(TOP_VIEW_COMMON) $(TOP_FAST_LIBS) $(call view_run,bsp_top,fast),$(TOP_BACK_ENV)))
 
 $(TOP_VIEWS)/bsp_top_%.lib:
 	@mkdir -p $(@D)
-	$(TOP_BACK_ENV) VIEW=$* VIEW_LIBS="$(TOP_VIEW_LIBS)" VIEWS_DIR=$(@D) \
+	$(TOP_BACK_ENV) VIEW_SPEF=$$($(call view_spef,bsp_top,$*,$(TOP_FINAL))) VIEW=$* VIEW_LIBS="$(TOP_VIEW_LIBS)" VIEWS_DIR=$(@D) \
 	$(PNR_RUN) -log $(TOP_DIR)/logs/8_views_$*.log flow/top_views.tcl > /dev/null
+	@grep '^views:' $(TOP_DIR)/logs/8_views_$*.log

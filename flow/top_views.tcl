@@ -15,7 +15,15 @@ foreach lib $libs {
 }
 read_db $::env(RESULTS_DIR)/final/$design.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# a corner's view takes the sign-off run's parasitics of that corner once the run has judged this layout
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+    read_spef $::env(VIEW_SPEF)
+    puts "views: $view wires from $::env(VIEW_SPEF)"
+} else {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+    puts "views: $view wires from the flow's extraction"
+}
 
 # The views are timed in the placement's mode. Its file and the common one are joined in a copy without
 # set_driving_cell, which the timing model would otherwise count into every arc of the ports.

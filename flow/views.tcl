@@ -33,8 +33,16 @@ foreach net [$block getNets] {
 }
 
 # parasitics ahead of the constraints, which measure the tree
-if {$routed} {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# A corner's view takes the sign-off run's parasitics of that corner once the run has judged this layout,
+# since sign-off extracts with the kit's rules and scales them by corner. Until then the flow's own
+# extraction stands in.
+set wires estimated
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+    read_spef $::env(VIEW_SPEF)
+    set wires "from $::env(VIEW_SPEF)"
+} elseif {$routed} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+    set wires extracted
 } else {
     estimate_parasitics -placement
 }
@@ -67,7 +75,7 @@ read_sdc $sdc
 if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
-puts "views: source $::env(VIEW_SOURCE), tree [expr {$::clock_tree_built ? "built" : "ideal"}], wires [expr {$routed ? "extracted" : "estimated"}]"
+puts "views: source $::env(VIEW_SOURCE), tree [expr {$::clock_tree_built ? "built" : "ideal"}], wires $wires"
 
 if {$view eq "abstract"} {
     write_abstract_lef -bloat_occupied_layers $views/$design.lef
