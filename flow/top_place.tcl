@@ -237,6 +237,7 @@ set before [llength [$block getInsts]]
 repair_timing -setup -skip_pin_swap -copy_registers off
 set joined [join_region]
 puts "place: [expr {[llength [$block getInsts]] - $before}] cells from timing repair, $joined of them join the region"
+share_tie_cells $::env(TOP_TIE_SHARE_RADIUS) $::env(TOP_TIE_SHARE_LOADS)
 foreach inst $boundary_cells {
     $inst setDoNotTouch 0
 }
