@@ -445,7 +445,11 @@ def write_bench_include(work, netlist, directions, partitions, members, stimulus
     stateful = stateful_cells(KIT_FILES)
     memories = sorted(name for name in cells if netlist.cells[name].startswith("RM_IHPSG13"))
     flops = sorted(name for name in cells if netlist.cells[name] in stateful and name not in memories)
-    state_nets = sorted(net for net, (instance, _) in netlist.drivers.items() if instance in flops + memories)
+    # A clock gate's latch is scrambled too, but its output is the stopped region clock through the latch,
+    # which stays low at the power-up, so gates are not counted among the outputs that must be unknown.
+    gates = {name for name in flops if "GCLK" in directions.get(netlist.cells[name], {})}
+    state_nets = sorted(net for net, (instance, _) in netlist.drivers.items()
+                        if instance in memories or (instance in flops and instance not in gates))
 
     always_on = []
     for name, cell in sorted(netlist.cells.items()):
@@ -462,7 +466,8 @@ def write_bench_include(work, netlist, directions, partitions, members, stimulus
         kinds[kind] = kinds.get(kind, 0) + 1
     common = ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items(), key=lambda item: -item[1])[:6])
     print(f"region {REGION}: {len(cells)} cells ({common}, ...), {len(physical)} without outputs; "
-          f"{len(outputs)} output nets forced, {len(flops)} registers and {len(memories)} memories scrambled; "
+          f"{len(outputs)} output nets forced, {len(flops) - len(gates)} registers, {len(gates)} clock gates and "
+          f"{len(memories)} memories scrambled; "
           f"{len(always_on)} always-on registers")
     if not outputs or not flops or not always_on:
         fail("the region or the always-on logic is empty")
