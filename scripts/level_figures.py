@@ -79,6 +79,9 @@ def utilization(def_path, macros):
             "utilization": 100.0 * (cells + blocks) / core}
 
 
+SWITCHED_REGION = "u_acq"
+
+
 def placed_cells(def_path, macros):
     """Placed cells of a final layout by kind, and those in a fence."""
     if not Path(def_path).is_file():
@@ -111,7 +114,9 @@ def placed_cells(def_path, macros):
             counts["buffers"] += 1
         else:
             counts["logic"] += 1
-        if "+ REGION" in rest:
+        # placement guides are regions too, so only the switched region's fence counts
+        region = re.search(r"\+\s*REGION\s+(\S+)", rest)
+        if region and region.group(1) == SWITCHED_REGION:
             counts["switched"] += 1
     counts["placed"] = counts["logic"] + counts["buffers"] + counts["clock"]
     return counts, blocks
