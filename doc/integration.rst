@@ -388,6 +388,17 @@ Chain lengths from ``make scan-shift-top`` on the final netlist (r010):
 
 A full load takes 2914 shift cycles, 116.6 us at 25 MHz.
 
+Fill and density
+----------------
+
+Neither level carries metal or Activ fill, and the GDS holds no fill
+shapes. Metal and Activ density are met by the chip's fill, which the
+chip team runs over the whole die with the kit's fill script, after the
+block is placed; the block reserves no fill keep-out. The block's own
+sign-off runs the kit's main design rules at every run and its extra
+rules once a release (``make drc-extra``), both without the density
+rules, which only mean something after fill.
+
 What is open
 ------------
 
