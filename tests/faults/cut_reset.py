@@ -19,7 +19,8 @@ for cell, name, body in re.findall(r"^\s*(sg13g2_\w+)\s+\\?(\S+)\s+\((.*?)\);", 
         if pin in OUTPUTS:
             drivers[net] = name
 
-names = [name for name in cells if name.startswith(register + "$")]
+# repair names tie cells after the register that they serve, so only a cell with a data pin counts
+names = [name for name in cells if name.startswith(register + "$") and "D" in cells[name][1]]
 if len(names) != 1:
     stop(f"{len(names)} registers named {register}")
 gate = drivers.get(cells[names[0]][1]["D"])
