@@ -65,7 +65,7 @@ TOP_ENV = DESIGN_NAME=bsp_top RESULTS_DIR=$(TOP_DIR) REPORTS_DIR=$(TOP_DIR)/repo
 
 TOP_FLOW_COMMON := flow/bsp_top.mk flow/load.tcl flow/scan.tcl flow/top_scan.tcl $(TOP_SDC) $(TOP_LEFS) $(TOP_LIBS)
 
-.PHONY: top-floorplan top-pdn top-place top-check top-sources top-timing clean-top
+.PHONY: top-floorplan top-pdn top-place top-check top-floorplan-check top-sources top-timing clean-top
 
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
 top-pdn: $(TOP_DIR)/3_pdn.odb
@@ -99,7 +99,11 @@ $(TOP_DIR)/logs/4_place_%.log: $(TOP_DIR)/4_place.odb flow/top_timing.tcl constr
 	$(TOP_ENV) TOP_MODE=$* TOP_TIMING_STAGE=4_place $(PNR_RUN) -log $@ flow/top_timing.tcl > /dev/null
 
 # floorplan, grid and scan checks on the placed DEF
-top-check: $(TOP_DIR)/4_place.odb scripts/check_top_floorplan.py top-sources
+top-check: $(TOP_DIR)/4_place.odb top-sources
+	$(MAKE) --no-print-directory top-floorplan-check
+
+# the check alone, on the placed DEF as it stands
+top-floorplan-check:
 	python3 scripts/check_top_floorplan.py --def $(TOP_DIR)/placed.def --settings flow/bsp_top.mk \
 	    --lef $(SRAM_DIR)/lef/$(SRAM_1P).lef --lef $(SC_LEF) --lef $(TOP_PARTITION_VIEWS)/bsp_beamformer.lef \
 	    --rtl rtl/bsp_top.sv

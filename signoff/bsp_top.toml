@@ -153,9 +153,6 @@ says = "registers without a clock arrival"
 [[fault]]
 name = "clamp_in_region"
 build = "python3 tests/faults/clamp_into_region.py build/bsp_top/placed.def 'u_clamp_frames.g_bit[0].u_and' u_acq"
-command = "make top-check"
+command = "make top-floorplan-check"
 says = "always-on cell u_clamp_frames.g_bit[0].u_and lies in the region"
-needs = ["build/bsp_beamformer/2_floorplan.odb", "build/bsp_beamformer/3_pdn.odb", "build/bsp_beamformer/4_place.odb",
-         "build/bsp_beamformer/5_cts.odb", "build/bsp_beamformer/6_route.odb", "build/bsp_beamformer/final/bsp_beamformer.odb",
-         "build/bsp_top/2_floorplan.odb", "build/bsp_top/3_pdn.odb", "build/bsp_top/4_place.odb",
-         "build/bsp_top/2_floorplan.def", "build/bsp_top/placed.def"]
+needs = ["build/bsp_top/placed.def"]
