@@ -135,11 +135,11 @@ def report(args):
     for name, def_path in args.final:
         counts, switched, blocks, regions = classify(def_path, macros, kinds, args.region)
 
-        # the totals must be those of the level figures, which count a cell in any region as switched
+        # the totals must be those of the level figures, which count the switched region's fence alone
         theirs, _ = level_figures.placed_cells(def_path, macros)
-        if (theirs["placed"], theirs["switched"]) != (counts["placed"], switched["placed"] + counts["guided"]):
-            raise Fail(f"{name}: {counts['placed']} placed and {switched['placed']} + {counts['guided']} in regions "
-                       f"here, {theirs['placed']} and {theirs['switched']} by the level figures")
+        if (theirs["placed"], theirs["switched"]) != (counts["placed"], switched["placed"]):
+            raise Fail(f"{name}: {counts['placed']} placed and {switched['placed']} switched here, "
+                       f"{theirs['placed']} and {theirs['switched']} by the level figures")
         levels.append((name, counts, switched, blocks, theirs, regions))
     if not any(args.region in level[5] for level in levels):
         raise Fail(f"no layout defines the region {args.region}")
@@ -168,11 +168,10 @@ def report(args):
     for name, counts, switched, _, theirs, regions in levels:
         print(f"{name}: logic holds {counts['ties']} tie cells; the level figures count "
               f"{theirs['logic']} logic, {theirs['buffers']} buffers and {theirs['clock']} clock cells, "
-              f"{theirs['placed']} placed, {theirs['switched']} in regions")
+              f"{theirs['placed']} placed, {theirs['switched']} switched")
         if counts["guided"]:
             guides = ", ".join(name for name in regions if name != args.region)
-            print(f"  of those in regions, {switched['placed']} lie in the fence {args.region} and "
-                  f"{counts['guided']} in the placement guides on VDD ({guides})")
+            print(f"  {counts['guided']} more cells lie in the placement guides on VDD ({guides})")
 
     print()
     before = total["registers"] + total["logic"]
