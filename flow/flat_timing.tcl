@@ -166,6 +166,27 @@ foreach kind {max min} {
     puts "flat: $corner $mode $check crossing paths $listed"
 }
 
+# enables at the clock gates, which sit ahead of their registers in the tree
+set gate_enables {}
+foreach pin [get_pins -hierarchical */GATE] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq $::env(CLOCK_GATE_CELL)} {
+        lappend gate_enables $pin
+    }
+}
+foreach kind {max min} {
+    set check [expr {$kind eq "max" ? "setup" : "hold"}]
+    set paths [sta::find_timing_paths -path_delay $kind -to $gate_enables -group_path_count [llength $gate_enables] \
+        -endpoint_path_count 1 -sort_by_slack]
+    if {[llength $paths]} {
+        set path [lindex $paths 0]
+        puts [format "flat: %s %s gate enables %s worst %.3f ns over %d gates, %s -> %s" $corner $mode $check \
+            [expr {[$path slack] * 1e9}] [llength $gate_enables] [get_full_name [$path startpoint]] [get_full_name [$path pin]]]
+        if {[$path slack] < 0 && $check in $signed} {
+            lappend failed "gate_$check"
+        }
+    }
+}
+
 # clock arrival at every register, by level
 # Pin arrivals are propagated even where the clock is ideal, so with the top's clock ideal a partition's
 # registers are measured from its clock pin and the top's registers are listed without figures.
