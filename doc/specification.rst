@@ -692,10 +692,13 @@ most ``dV`` in the straps needs
 
    p <= 8 dV w W / (rho L I_s)
 
-With TopMetal2 at 0.0145 ohm per square, ``w`` = 6 um, ``L`` = 2101.68 um
+With TopMetal2 at 0.0145 ohm per square, ``w`` = 6 um, ``L`` = 2063.88 um
 (die edge to die edge) and 0.3% of 1.2 V (3.6 mV) given to the straps, the
 rest of the 1.1% being left to the buses, the vias, the Metal4 and Metal5
-straps and the rails:
+straps and the rails, ``scripts/strap_pitch.py`` gives the table below from
+the recorded run of the gated design (r015). A partition draws the power
+of its own run (19.9 mW), and the top's cells load the strip in which
+they are placed, or the region's fence.
 
 .. list-table::
    :header-rows: 1
@@ -707,38 +710,38 @@ straps and the rails:
      - Pitch used (um)
      - Drop in the straps (mV)
    * - partition array
-     - 2808.00
-     - 99.3
-     - 160
+     - 2762.88
+     - 66.3
+     - 241
      - 75.6
-     - 1.7
+     - 1.1
    * - east strip
-     - 1193.76
-     - 13.2
-     - 513
+     - 1163.52
+     - 4.1
+     - 1630
      - 75.6
-     - 0.5
+     - 0.2
    * - region (VSS)
      - 804.96
-     - 4.7
-     - 976
+     - 2.3
+     - 2062
      - 75.6
-     - 0.3
+     - 0.1
    * - west column
      - 80.64
-     - 0.6
-     - 796
+     - 0.5
+     - 993
      - one strap each
      - 0.3
 
-The currents are those of the workload in runs r004 (the partitions,
-29.8 mW each) and r007 (the top's own logic). Over the array the straps
-lie on the partitions' own TopMetal1 straps at their pitch of 75.6 um for
-each net, which the bound allows with room to spare. The east strip and
-the region use the same pitch, so that every strap of the top lines up
-with the array's. The north and south strips need no straps of their
-own: their TopMetal1 buses (10 um, 0.021 ohm per square) reach a strap
-of their net every 75.6 um.
+The first outline's figures (release 1.0, 29.8 mW a partition) gave a
+largest pitch of 160 um over the array, which the script gives again from
+that run. Over the array the straps lie on the partitions' own TopMetal1
+straps at their pitch of 75.6 um for each net, which the bound allows with
+room to spare. The east strip and the region use the same pitch, so that
+every strap of the top lines up with the array's. The north and south
+strips need no straps of their own: their TopMetal1 buses (10 um, 0.021
+ohm per square) reach a strap of their net every 75.6 um.
 
 Three paths that the bound does not cover set the earlier drops. The
 west column had one VDD Metal4 strap and no Metal5 strap of VDD, since
