@@ -843,3 +843,38 @@ own logic is 25% over its estimate, of which the acquisition region is
 10,500, mostly in the tracking unit, the report FIFO and the loop filter.
 The planned size of the top's own logic is therefore corrected to 19,000
 cells, still well under the 30,000 of the locked limit.
+
+With clock gating and the slot-written accumulator, one synthesis of the
+gated partition at each value of ``MAC_UNITS`` (not laid out at U = 4)
+gave the counts below, and the gated layouts of r015 placed the cells
+that follow them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - U = 4, synthesis
+     - U = 2, synthesis
+     - U = 2, placed (r015)
+   * - partition
+     - 17,000
+     - 16,806
+     - 13,972
+     - 16,346
+   * - top, own logic
+     - 15,000
+     - 
+     - 14,434
+     - 21,119
+   * - all placed cells
+     - 83,000
+     - 
+     - 
+     - 86,503
+
+At U = 4 the gated partition is 20% larger than at U = 2 (2,598 against
+2,477 registers, 234 against 230 gates), so U = 2 stays the value nearest
+the estimates. The acquisition region places 5,878 cells against 4,500,
+of which 4,221 are registers and logic and the rest repair buffers and
+clock cells.
