@@ -189,3 +189,63 @@ sign-off. Area is the standard-cell area reported by the router.
      - 0
      - 0
      - as r009
+   * - :doc:`r011_handoff_checks`
+     - both
+     - 4a328f8
+     - hand-off of release 1.0 rebuilt and checked: SDC and LEF pass, Liberty views fail
+     - as r010
+     - 0
+     - as r010
+     - 0
+     - 0
+     - as r010
+   * - :doc:`r012_faults`
+     - both
+     - afe033b
+     - faults of the project's checks on release 1.0's build: 3 of 3 and 4 of 4 caught
+     - as r010
+     - 0
+     - as r010
+     - 0
+     - 0
+     - as r010
+   * - :doc:`r013_recovery` (partition)
+     - bsp_beamformer
+     - 97559a1
+     - sign-off: goals fail on cell area alone
+     - +0.508
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 300,990 (cells)
+   * - :doc:`r013_recovery` (top)
+     - bsp_top
+     - 7b24d7e
+     - sign-off: every goal met
+     - +0.396
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - 389,570 (cells)
+   * - :doc:`r014_review`
+     - both
+     - ccffc2b
+     - design review of the gated design: power-off simulation fails on the gates
+     - as r013
+     - 0
+     - as r013
+     - 0
+     - 0
+     - as r013
+   * - :doc:`r015_record`
+     - both
+     - 21ffc38
+     - whole run, recorded: every check but two faults passes
+     - +0.731 / +0.327
+     - 0
+     - +0.080 / +0.068
+     - 0
+     - 0
+     - 297,050 / 387,670 (cells)
