@@ -5,9 +5,9 @@ Markdalen-BSP is delivered as the hardened top ``bsp_top``, which
 contains four placed copies of the hardened partition ``bsp_beamformer``.
 The chip integrates ``bsp_top`` as a macro on two supplies, VDD and
 VDD_ACQ, with a common VSS. Ports, registers and messages are in the
-interface manual. Figures below name the run that gave them: r009, the
-recorded sign-off runs of both levels, and r010, the release run of
-version 1.0 (commit 32483af), both recorded in ``runs/``.
+interface manual. Figures below name the run that gave them: r015, the
+recorded whole run of both levels, and r016, the release run of version
+1.1 (commit 6a09ff4), both recorded in ``runs/``; r010 is release 1.0's.
 
 Hand-off views
 --------------
@@ -175,17 +175,15 @@ early and the greatest as late. An arc whose port case analysis holds in
 one functional mode must be timed in another. Pulse width, minimum period
 and pin capacitance are not compared.
 
-Release 1.0's Liberty views fail this check at every corner (r011). The
-views stage extracts the wires but does not pass them to timing, so the
-views hold the gates alone: at the slow corner the top's registers see
-the clock up to 1.05 ns later than ``max_clock_tree_path`` says, the
-functional outputs switch up to 2.27 ns later than their arcs (``trk_data``)
-and ``scan_out`` up to 6.67 ns later, and the sample inputs need up to
-1.10 ns more hold. Timed without wires, the netlist gives the views' arcs
-within 4 ps, and views written from the sign-off run's SPEF of each
-corner pass the check within 12.7 ps. The partition's views share the
-cause. Until the views are rebuilt, the top must be timed in the chip from
-its netlist and SPEF with the hand-off SDC.
+Release 1.0's Liberty views failed this check at every corner (r011):
+the views stage extracted the wires but did not pass them to timing, so
+the views held the gates alone, up to 1.05 ns early on the clock and up
+to 6.67 ns early on ``scan_out``. From release 1.1 each corner's view is
+timed with the sign-off run's parasitics of that corner, once that run
+has judged the final layout (``scripts/view_parasitics.py``), and the
+flow's own extraction stands in only before it, as in CI. ``make
+signoff`` makes each level's views again after its run, so the top's
+sign-off and layout read partition views with their wires.
 
 Clocking
 --------
@@ -196,7 +194,7 @@ partitions' ``clk`` pins and the top's own registers, and is balanced so
 that the partitions' internal registers and the top's registers see one
 arrival. The partition's clock pin has its internal insertion delay in
 its Liberty as ``min_clock_tree_path`` and ``max_clock_tree_path``
-(r010, at the smallest input slew):
+(r016, at the smallest input slew, with the wires):
 
 .. list-table::
    :header-rows: 1
@@ -204,18 +202,22 @@ its Liberty as ``min_clock_tree_path`` and ``max_clock_tree_path``
    * - Corner
      - Insertion inside the partition (ns)
    * - slow (1.08 V, 125 C)
-     - 0.430 to 0.646
+     - 0.733 to 0.941
    * - typical (1.20 V, 25 C)
-     - 0.279 to 0.417
+     - 0.471 to 0.599
    * - fast (1.32 V, -40 C)
-     - 0.195 to 0.287
+     - 0.327 to 0.409
 
 Flat timing of the whole hierarchy (``make level-figures``, slow corner,
-functional mode, r010) puts the clock at the top's 3,365 registers 1.819
-to 2.301 ns after the ``clk`` pin, and at the partitions' 4 x 2,481
-registers 1.855 to 2.438 ns, a spread of 0.619 ns over all 13,289. The
-sign-off run of the top gives 2.21 ns of insertion delay and 0.28 ns of
-skew over the top's own registers (r010). A chip-level tree sees one sink
+functional mode, r015) puts the clock at the top's 3,365 registers 1.956
+to 2.632 ns after the ``clk`` pin, and at the partitions' 4 x 2,481
+registers 1.857 to 2.504 ns, a spread of 0.775 ns over all 13,289. The
+top's registers include 1,226 clock gates' registers, which the tree
+reaches through the gates. The sign-off run of the top gives 2.40 ns of
+insertion delay and 0.48 ns of skew over the top's own registers (r015).
+The clock gates' enables have +1.050 ns of setup at the slow corner and
++0.233 ns of hold at the fast corner in the functional modes (``make
+flat-timing``, r015's layouts). A chip-level tree sees one sink
 at the ``clk`` pin, whose arrival shifts every port budget below by the
 same amount.
 
@@ -264,29 +266,30 @@ registers, with a driver of ``sg13g2_buf_2`` strength and a load of
      - the same
 
 Sign-off holds every port register within 2% of the period, or 300 ps,
-of the mean arrival (r010: port skew 0.105 ns at the top).
+of the mean arrival (r015: port skew 0.290 ns at the top, against 0.5 ns
+with macros).
 
 Supplies and taps
 -----------------
 
 VDD and VDD_ACQ are both 1.2 V. The taps are TopMetal2 pins 10 um long
 at the die edge (x is the strap's centre line, y the die edge; the die is
-4142.88 x 2101.68 um):
+4067.52 x 2063.88 um):
 
 .. list-table::
    :header-rows: 1
 
    * - Supply
-     - North edge (y = 2101.68 um)
+     - North edge (y = 2063.88 um)
      - South edge (y = 0)
    * - VDD
-     - x = 631.24, 1745.32, 2803.72 um
-     - x = 706.84, 2123.32, 3434.68 um
+     - x = 631.24, 1722.76, 2781.16 um
+     - x = 706.84, 2100.76, 3359.32 um
    * - VSS
-     - x = 669.04, 2085.52, 3472.48 um
-     - x = 669.04, 2085.52, 3472.48 um
+     - x = 669.04, 2062.96, 3397.12 um
+     - x = 669.04, 2062.96, 3397.12 um
    * - VDD_ACQ
-     - x = 3434.68, 3585.88, 3812.68, 3963.88 um
+     - x = 3359.32, 3510.52, 3737.32, 3888.52 um
      - none
 
 The requirement is a static drop within 2% at 1.25 times the workload's
@@ -304,30 +307,30 @@ these figures.
      - Limit
      - Run
    * - partition, VDD and VSS
-     - 29.8
-     - 0.075%
+     - 19.9
+     - 0.064%, 0.069%
      - 0.5%
-     - r010
+     - r015
    * - top, VDD
-     - 141 (with the partitions)
-     - 0.80%
+     - 92.5 with the partitions, less the region
+     - 0.60%
      - 1.1%
-     - r010
+     - r015
    * - top, VSS
-     - 146 (with the partitions)
-     - 0.62%
+     - 92.5 (with the partitions)
+     - 0.45%
      - 1.1%
-     - r010
+     - r015
    * - top, VDD_ACQ
-     - 5.6
-     - 0.13%
+     - the region's share
+     - 0.074%
      - 1.1%
-     - r010
+     - r015
 
 The top's figures count the partitions' current, which enters the top's
 grid at their TopMetal1 pins, so a partition's worst point and the top's
-worst point add to at most 0.075% + 0.80% = 0.88% against 1.6%. Each tap
-takes about 20 mA of its net; the chip's connection to a tap must carry
+worst point add to at most 0.069% + 0.60% = 0.67% against 1.6%. Each tap
+takes about 13 mA of its net; the chip's connection to a tap must carry
 that current with its own drop inside the chip's budget.
 
 Power-off and power-up
@@ -357,8 +360,11 @@ region's work (mid-integration, mid-search and mid-report, each with the
 earliest power-up, after one long board-style cycle), and finds all
 12,524 always-on registers and 140 output bits known at every edge, all
 46 tracked samples at 17 cycles of latency and equal to the model's, and
-a handover after each power-up (r010). It forces 6,885 output nets of the
-region's cells to unknown while the supply is off.
+a handover after each power-up (r015). It forces 6,260 output nets of the
+region's cells to unknown while the supply is off, scrambles its
+registers, memories and 55 clock gates, and follows the region's scan
+outputs at every edge: at 0 while the clamps are engaged, and equal to
+their chains' last registers once released.
 
 Test
 ----
@@ -367,7 +373,7 @@ The design is full scan. Eight chains run from ``scan_in[7:0]`` to
 ``scan_out[7:0]``, shifted at 25 MHz with ``scan_en`` and ``test_mode``
 high; capture runs with ``scan_en`` low and ``test_mode`` high at the
 functional period. In test mode ``rst_n`` drives the resets directly.
-Chain lengths from ``make scan-shift-top`` on the final netlist (r010):
+Chain lengths from ``make scan-shift-top`` on the final netlist (r015):
 
 .. list-table::
    :header-rows: 1
