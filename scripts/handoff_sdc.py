@@ -21,8 +21,12 @@ def modes(config):
     """{mode: [sdc files]} from the sign-off configuration and the file that it includes."""
     settings = tomllib.loads(Path(config).read_text())
     entries = list(settings.get("mode", []))
-    if "include" in settings:
-        entries += tomllib.loads(Path(settings["include"]).read_text()).get("mode", [])
+    included = settings.get("include", [])
+    values = settings.get("vars", {})
+    for name in [included] if isinstance(included, str) else included:
+        for key, value in values.items():
+            name = name.replace(f"${key}", value)
+        entries += tomllib.loads(Path(name).read_text()).get("mode", [])
     found = {entry["name"]: entry["sdc"] for entry in entries}
     if not found:
         raise ValueError(f"{config} names no [[mode]]")
@@ -45,7 +49,43 @@ def outside(text):
     return sorted({match.group(0).strip(" \t\n[;{") for match in OUTSIDE.finditer(code)})
 
 
+SYNTHESIS_BRANCH = re.compile(r"^([ \t]*)if \{\[info exists ::env\(SDC_SYNTHESIS\)\]\} \{\n", re.M)
+
+
+def closing_brace(text, start):
+    """Index of the brace that closes the one opened just before start."""
+    depth = 1
+    for index in range(start, len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return index
+    raise ValueError("unbalanced braces in the constraints")
+
+
+def without_synthesis(text):
+    """The constraints as sign-off reads them: a branch that only synthesis takes is replaced by its else."""
+    while True:
+        match = SYNTHESIS_BRANCH.search(text)
+        if not match:
+            return text
+        end = closing_brace(text, match.end())
+        rest = re.match(r"\} else \{\n", text[end:])
+        if not rest:
+            raise ValueError("a synthesis branch of the constraints has no else")
+        body_start = end + rest.end()
+        body_end = closing_brace(text, body_start)
+        indent = match.group(1) + "    "
+        body = "".join(line[len(indent):] if line.startswith(indent) else line
+                       for line in text[body_start:body_end].splitlines(keepends=True))
+        after = text.index("\n", body_end) + 1 if "\n" in text[body_end:] else len(text)
+        text = text[:match.start()] + body + text[after:]
+
+
 def written_out(text, corner, pins):
+    text = without_synthesis(text)
     if not HELPER_SOURCE.search(text):
         raise ValueError(f"the constraints do not source {HELPER} on a line of its own")
 
