@@ -7,7 +7,7 @@ The chip integrates ``bsp_top`` as a macro on two supplies, VDD and
 VDD_ACQ, with a common VSS. Ports, registers and messages are in the
 interface manual. Figures below name the run that gave them: r015, the
 recorded whole run of both levels, and r016, the release run of version
-1.1 (commit 6a09ff4), both recorded in ``runs/``; r010 is release 1.0's.
+1.1 (commit 2100e60), both recorded in ``runs/``; r010 is release 1.0's.
 
 Hand-off views
 --------------
@@ -312,17 +312,17 @@ these figures.
      - 0.5%
      - r015
    * - top, VDD
-     - 92.5 with the partitions, less the region
+     - with the partitions, 92.5 in all
      - 0.60%
      - 1.1%
      - r015
    * - top, VSS
-     - 92.5 (with the partitions)
+     - with the partitions, 92.5 in all
      - 0.45%
      - 1.1%
      - r015
    * - top, VDD_ACQ
-     - the region's share
+     - the region alone
      - 0.074%
      - 1.1%
      - r015
@@ -408,5 +408,5 @@ rules, which only mean something after fill.
 What is open
 ------------
 
-Nothing is open in the sign-off of either level (r010). The checks that
+Nothing is open in the sign-off of either level (r016). The checks that
 sign-off does not make, and that were not run, are listed in the README.
