@@ -310,22 +310,22 @@ these figures.
      - 19.9
      - 0.064%, 0.069%
      - 0.5%
-     - r015
+     - r016
    * - top, VDD
-     - with the partitions, 92.5 in all
+     - 89.8 (with the partitions)
      - 0.60%
      - 1.1%
-     - r015
+     - r016
    * - top, VSS
-     - with the partitions, 92.5 in all
+     - 92.5 (with the partitions)
      - 0.45%
      - 1.1%
-     - r015
+     - r016
    * - top, VDD_ACQ
-     - the region alone
+     - 2.7
      - 0.074%
      - 1.1%
-     - r015
+     - r016
 
 The top's figures count the partitions' current, which enters the top's
 grid at their TopMetal1 pins, so a partition's worst point and the top's
