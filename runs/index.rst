@@ -249,3 +249,23 @@ sign-off. Area is the standard-cell area reported by the router.
      - 0
      - 0
      - 297,050 / 387,670 (cells)
+   * - :doc:`r016_release` (first)
+     - both
+     - 6a09ff4
+     - release bars, clean build: SIGNOFF PASS at both levels, checks pass; hand-off stopped in its SDC writer
+     - +0.731 / +0.327
+     - 0
+     - +0.080 / +0.068
+     - 0
+     - 0
+     - 297,050 / 387,670 (cells)
+   * - :doc:`r016_release` (release 1.1)
+     - both
+     - 2100e60
+     - release bars, clean build: SIGNOFF PASS at both levels, checks and hand-off checks pass
+     - +0.731 / +0.327
+     - 0
+     - +0.080 / +0.068
+     - 0
+     - 0
+     - 297,050 / 387,670 (cells)
