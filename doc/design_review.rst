@@ -196,9 +196,9 @@ for the section named in its row.
        partition's 230 gates). Clock gating says that each MAC unit's slot
        has a gate of its own.
      - minor
-     - Proposed text (Clock gating): "The enable of slot ``s`` is shared
-       by the MAC units, and the slot's registers, 44 in each unit, are
-       split over gates of at most eight."
+     - Clock gating now says that the enable of slot ``s`` is shared by
+       the MAC units and its registers are split over gates of at most
+       eight.
      - The synthesized netlist. No check depends on the grouping.
    * - CG3
      - Shift through a gate whose test pin is not ``scan_en``. Every
@@ -216,9 +216,9 @@ for the section named in its row.
        sign-off configuration still explains its unread ``test_mode`` by
        the partition having no clock gate.
      - minor
-     - None in the specification. The reason in the partition's sign-off
-       configuration is to say that its clock gates take ``scan_en``, so
-       that test mode changes nothing inside it (a flow change).
+     - None in the specification. The partition's sign-off configuration
+       now says that its clock gates open on ``scan_en``, so that test mode
+       changes nothing inside it.
      - ``equiv`` with ``scan_en`` held at 0; ``slack`` in the capture
        mode, gating items included.
    * - CG5
@@ -238,14 +238,14 @@ for the section named in its row.
        1.815 ns and 0.241 ns at the top. Clock gating says that a gate is
        placed with its registers.
      - minor
-     - Proposed text (Clock gating): "Synthesis groups registers by their
-       enable alone, so a gate's registers can lie apart. The tree behind
-       a gate clocks it ahead of its registers by that tree's delay, and
-       the enable must reach the gate before the gate's own edge, which
-       the gating check at the gate covers. An enable that comes by a
-       partition port has that much less than the port's budget."
-     - ``slack`` (gating items in every mode at both corners),
-       ``flat-timing``.
+     - The layout deals an enable's registers out again by place where a
+       gate would clock registers more than 400 um apart, and adds a gate
+       where a part stays wider (``flow/clock_gates.tcl``; 9 gates added
+       at the top, every synthesized gate within 320 um of its registers,
+       r013). Clock gating says so, with the enable's earlier deadline
+       and the port budget's share.
+     - ``slack`` in every mode at both corners; ``flat-timing`` holds
+       every gate's enable (+1.050 ns setup, +0.233 ns hold, r016).
    * - CG6
      - Reset from an unknown start, with gated registers on the
        partition's synchronous reset and on the top's asynchronous clear:
@@ -272,15 +272,10 @@ for the section named in its row.
        and a handover after every power-up. Until then ``make checks``,
        and with it ``make signoff``, fails.
      - serious
-     - The power-off simulation is to count the region's clock gates
-       apart from its registers (a flow change). Proposed text (Clock
-       gating): "A clock gate of the region keeps nothing. While VDD_ACQ
-       is off and until the region's clock starts, the gate's clock input
-       is low, so its latch follows its enable and its output stays low.
-       The region's reset opens the gates of every register that it
-       resets."
-     - ``power-off-sim`` once the gates are counted apart;
-       ``review-gates``.
+     - The power-off simulation scrambles the region's clock gates but no
+       longer counts them among the outputs that must be unknown, and
+       Clock gating describes a region gate's power-up.
+     - ``power-off-sim`` (pass, r015 and r016); ``review-gates``.
    * - CG8
      - Supply of each gate and of its enable logic. Each of the 55 gates
        on the region's clock lies in the region's fence on VDD_ACQ and
@@ -300,7 +295,7 @@ for the section named in its row.
        region's gate has its wrapper, and the top's layout scripts find the
        boundary gate by it.
      - minor
-     - Proposed text (Memories): "Every memory and synchronizer, and the
+     - Memories now says it: "Every memory and synchronizer, and the
        region's clock gate, sits behind a wrapper module. The clock gates
        that synthesis inserts are plain cells."
      - ``review-gates`` (the region's gate is told by its wrapper).
@@ -317,8 +312,10 @@ for the section named in its row.
        Enables of fewer than eight bits kept their multiplexers (9 bits in
        the partition, 73 at the top).
      - minor
-     - The derivation is to be written in Clock gating, with the value that
-       it gives or the reason for eight. A changed value is a flow change.
+     - Least gated group now derives 3 registers at a held share of one
+       half from the typical Liberty (``scripts/gate_breakeven.py``) and
+       gives the reason for eight: at 3 synthesis spreads the same gated
+       registers over 378 gates in place of 230.
      - The synthesis report of gates and ungated bits.
    * - CG11
      - The floorplans now hold the cores to 1338.24 x 669.06 um
@@ -327,9 +324,9 @@ for the section named in its row.
        680.40 um and 4082.40 x 2041.20 um and says that the floorplan
        checks hold the placed dies to them.
      - minor
-     - Frozen outline is to give the new cores and dies (1368.96 x
-       684.18 um, 936,615 um2, and 4067.52 x 2063.88 um, 8,394,873 um2)
-       and the netlists that they follow.
+     - Frozen outline now gives the new cores and dies (1368.96 x
+       684.18 um, 936,615 um2, and 4067.52 x 2063.88 um, 8,394,873 um2),
+       the netlists that they follow and the script that derives them.
      - ``bf-check`` and ``top-check``, against the floorplan settings.
 
 Not examined: a launch on the last shift edge, for which ``scan_en`` would

@@ -365,7 +365,11 @@ the gate's own edge, which the gating check at the gate covers. An
 enable that comes by a partition port has that much less than the port's
 budget. A gate whose
 registers all lie in the acquisition region is a cell of the region, on
-VDD_ACQ, behind the region's own always-on gate.
+VDD_ACQ, behind the region's own always-on gate. Such a gate keeps
+nothing: while VDD_ACQ is off and until the region's clock starts, its
+clock input is low, so its latch follows its enable and its output stays
+low, and the region's reset opens the gates of every register that it
+resets.
 
 Each MAC unit writes the accumulator of slot ``s`` only in slot ``s``, so
 that one slot's 44 registers a unit are clocked in each cycle of a vector
