@@ -80,7 +80,27 @@ The drop map of the top (VDD 0.60%, VSS 0.45%, VDD_ACQ 0.074% against
 1.1%) has its worst points at the west column's clock root, as in release
 1.0.
 
-DRC-EXTRA
+The kit's extra rules
+---------------------
+
+``make drc-extra`` then ran the kit's design rules with its extra rules
+on the release build, each level in a run of its own with the release
+bars off (the partition's plain run holds the extra rules; the top's
+takes ``-D decks=extra``):
+
+.. code-block:: text
+
+   bsp_beamformer: PASS  drc  3 of 3 items passed, 789 s
+   bsp_top:        PASS  drc  3 of 3 items passed, 5319 s
+
+No marker was found at either level, so nothing needed mending. The top's
+run judges the partitions as black boxes by the partition's release run,
+and the partition's own extra-rules run covers their inside. The density
+rules were not run, since the block carries no fill (integration notes,
+Fill and density). An earlier run of the top's extra rules on the
+recorded layout of r015, whose geometry the release repeats, also found
+no marker (5,474 s on four threads). The whole release run, ``make
+signoff``, ``make handoff`` and ``make drc-extra``, took 134 min.
 
 Release 1.0 stays buildable
 ---------------------------
