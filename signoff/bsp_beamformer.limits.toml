@@ -33,17 +33,19 @@ modes = ["func", "capture"]
 period_ns = 7.407
 uncertainty_ns = [0.05, 0.22]
 
-# outline: the recovered netlist at 52% starting utilization, below release 1.0's 1391.52 x 695.52 um die
-# (967,830 um2); the frozen outline's bounds are set once the recovered netlist is frozen
+# outline: frozen at release 1.1, the recovered netlist at 52% starting utilization; die 1368.96 x 684.18 um
+# (936,615 um2), frozen for chip integration
 [[goal]]
 figure = "die_area_um2"
-max = 955000
+min = 936000
+max = 937300
 
-# power and area recovery: release 1.0 drew 29.82 mW on the workload and placed 313,343 um2 of cells
+# power on the workload: release 1.0 drew 29.82 mW, release 1.1 19.90 mW
 [[goal]]
 figure = "power_mw"
 max = 25.0
 
+# cell area: release 1.1 placed 297,050 um2; spare cells for metal-only changes add at most 2%
 [[goal]]
 figure = "cell_area_um2"
-max = 300000
+max = 303000

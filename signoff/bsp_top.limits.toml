@@ -69,18 +69,20 @@ max = 11
 figure = "bench_weight_update_vectors"
 max = 6
 
-# outline: the recovered netlist at 53% starting utilization, below release 1.0's 4142.88 x 2101.68 um die
-# (8.707e6 um2); the frozen outline's bounds are set once the recovered netlist is frozen
+# outline: frozen at release 1.1, the recovered netlist at 53% starting utilization; die 4067.52 x 2063.88 um
+# (8,394,873 um2), frozen for chip integration
 [[goal]]
 figure = "die_area_um2"
-max = 8600000
+min = 8390000
+max = 8400000
 
-# power and area recovery: release 1.0 drew 146.12 mW on the workload, partitions included, and placed
-# 409,878 um2 of the top's own cells
+# power on the workload, partitions included: release 1.0 drew 146.12 mW, release 1.1 92.53 mW
 [[goal]]
 figure = "power_mw"
 max = 124.0
 
+# cell area of the top's own cells: release 1.1 placed 387,670 um2; spare cells for metal-only changes add at
+# most 2%
 [[goal]]
 figure = "cell_area_um2"
-max = 390000
+max = 395500
