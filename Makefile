@@ -99,7 +99,7 @@ $(eval $(call stage,$(BF_DIR)/3_pdn.odb,$(BF_DIR)/2_floorplan.odb flow/pdn.tcl $
 $(BF_DIR)/3_pdn.odb:
 	$(PNR_RUN) -log $(BF_DIR)/logs/3_pdn.log flow/pdn.tcl > /dev/null
 
-$(eval $(call stage,$(BF_DIR)/4_place.odb,$(BF_DIR)/3_pdn.odb flow/place.tcl flow/scan.tcl flow/clock_gates.tcl flow/ties.tcl $(FLOW_COMMON),CLOCK_GATE_SPAN=$(CLOCK_GATE_SPAN)))
+$(eval $(call stage,$(BF_DIR)/4_place.odb,$(BF_DIR)/3_pdn.odb flow/place.tcl flow/scan.tcl flow/clock_gates.tcl flow/ties.tcl flow/spares.tcl $(FLOW_COMMON),CLOCK_GATE_SPAN=$(CLOCK_GATE_SPAN)))
 $(BF_DIR)/4_place.odb:
 	$(PNR_RUN) -log $(BF_DIR)/logs/4_place.log flow/place.tcl > /dev/null
 	@grep -A3 'worst setup' $(BF_DIR)/logs/4_place.log || true

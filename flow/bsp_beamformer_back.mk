@@ -11,6 +11,10 @@ export CTS_DELAY_BUFFER   = sg13g2_buf_2
 export SETUP_SLACK_MARGIN = 0.1
 export HOLD_SLACK_MARGIN  = 0.1
 
+# timing ECO after routing: repair only below these margins
+export ECO_SETUP_MARGIN = 0.05
+export ECO_HOLD_MARGIN  = 0.03
+
 # routing
 export GRT_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 export DIODE_CELL            = sg13g2_antennanp
@@ -23,7 +27,7 @@ GDS_LIBS          := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_s
 GDS_ALLOW_EMPTY   := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 PYTHON_EXE        ?= python3
 
-.PHONY: bf-cts bf-route bf-finish bf-views bf-back
+.PHONY: bf-cts bf-route bf-eco bf-finish bf-views bf-back
 
 bf-back: bf-finish bf-views
 
@@ -41,9 +45,17 @@ $(BF_DIR)/6_route.odb:
 	$(PNR_RUN) -log $(BF_DIR)/logs/6_route.log flow/route.tcl > /dev/null
 	@grep '^\(grt\|grt_repaired\|route\): ' $(BF_DIR)/logs/6_route.log
 
+# timing ECO on the routed database
+bf-eco: $(BF_DIR)/6_eco.odb
+
+$(eval $(call stage,$(BF_DIR)/6_eco.odb,$(BF_DIR)/6_route.odb flow/timing_eco.tcl flow/eco.tcl flow/bsp_beamformer_back.mk $(FLOW_COMMON) $(BF_FAST_LIBS)))
+$(BF_DIR)/6_eco.odb:
+	$(PNR_RUN) -log $(BF_DIR)/logs/6_eco.log flow/timing_eco.tcl > /dev/null
+	@grep '^eco' $(BF_DIR)/logs/6_eco.log
+
 bf-finish: $(BF_FINAL)/bsp_beamformer.gds
 
-$(eval $(call stage,$(BF_FINAL)/bsp_beamformer.odb,$(BF_DIR)/6_route.odb flow/finish.tcl flow/bsp_beamformer_back.mk $(FLOW_COMMON) $(BF_FAST_LIBS)))
+$(eval $(call stage,$(BF_FINAL)/bsp_beamformer.odb,$(BF_DIR)/6_eco.odb flow/finish.tcl flow/bsp_beamformer_back.mk $(FLOW_COMMON) $(BF_FAST_LIBS)))
 $(BF_FINAL)/bsp_beamformer.odb:
 	$(PNR_RUN) -log $(BF_DIR)/logs/7_finish.log flow/finish.tcl > /dev/null
 	@grep '^finish: ' $(BF_DIR)/logs/7_finish.log

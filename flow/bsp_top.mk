@@ -49,6 +49,17 @@ TOP_SYNCHRONIZERS      = bsp_sync:meta:q bsp_reset_sync:stage[0]:stage[1]
 TOP_TIE_SHARE_RADIUS       = 100
 TOP_TIE_SHARE_LOADS        = 8
 
+# spare cells (specification, Spare cells): basic gates within the reach of every logic cell in x and in y,
+# the rest of the set within the wide reach, on each side of the region's fence
+TOP_SPARE_REACH             = 150
+TOP_SPARE_REGION_REACH      = 100
+TOP_SPARE_CELLS             = sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nand3_1
+TOP_SPARE_WIDE_REACH        = 600
+TOP_SPARE_REGION_WIDE_REACH = 200
+TOP_SPARE_WIDE_CELLS        = sg13g2_inv_1 sg13g2_nand4_1 sg13g2_and2_1 sg13g2_or2_1 sg13g2_xor2_1 sg13g2_mux2_1 \
+	sg13g2_buf_4 sg13g2_sdfrbpq_1 sg13g2_slgcp_1
+TOP_SPARE_TIE_LOADS         = 8
+
 # global placement, timed in one mode; guides are filled to this share
 TOP_PLACE_MODE             = func
 TOP_GUIDE_UTILIZATION      = 40
@@ -82,7 +93,7 @@ $(TOP_DIR)/3_pdn.odb:
 	$(TOP_ENV) $(PNR_RUN) -log $(TOP_DIR)/logs/3_pdn.log flow/top_pdn.tcl > /dev/null
 	@grep '^pdn:' $(TOP_DIR)/logs/3_pdn.log
 
-$(eval $(call stage,$(TOP_DIR)/4_place.odb,$(TOP_DIR)/3_pdn.odb flow/top_place.tcl flow/clock_gates.tcl flow/ties.tcl constraints/bsp_top_$(TOP_PLACE_MODE).sdc $(TOP_FLOW_COMMON),$(TOP_ENV) CLOCK_GATE_SPAN=$(CLOCK_GATE_SPAN)))
+$(eval $(call stage,$(TOP_DIR)/4_place.odb,$(TOP_DIR)/3_pdn.odb flow/top_place.tcl flow/clock_gates.tcl flow/ties.tcl flow/spares.tcl constraints/bsp_top_$(TOP_PLACE_MODE).sdc $(TOP_FLOW_COMMON),$(TOP_ENV) CLOCK_GATE_SPAN=$(CLOCK_GATE_SPAN)))
 $(TOP_DIR)/4_place.odb:
 	$(TOP_ENV) $(PNR_RUN) -log $(TOP_DIR)/logs/4_place.log flow/top_place.tcl > /dev/null
 	@grep -E '^(scan|place):' $(TOP_DIR)/logs/4_place.log

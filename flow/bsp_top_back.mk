@@ -10,7 +10,7 @@ TOP_BACK_ENV = $(TOP_ENV) FAST_LIB_FILES="$(TOP_FAST_LIBS)"
 TOP_BACK_COMMON := flow/bsp_top.mk flow/bsp_top_back.mk flow/bsp_beamformer_back.mk flow/load.tcl flow/scan.tcl \
 	flow/top_scan.tcl flow/top_back.tcl $(TOP_SDC) constraints/bsp_top_$(TOP_PLACE_MODE).sdc $(TOP_LEFS) $(TOP_LIBS) $(TOP_FAST_LIBS)
 
-.PHONY: top-cts top-route top-finish top-views top-back
+.PHONY: top-cts top-route top-eco top-finish top-views top-back
 
 top-back: top-finish top-views
 
@@ -28,9 +28,17 @@ $(TOP_DIR)/6_route.odb:
 	$(TOP_BACK_ENV) $(PNR_RUN) -log $(TOP_DIR)/logs/6_route.log flow/top_route.tcl > /dev/null
 	@grep '^\(grt\|grt_repaired\|route\): ' $(TOP_DIR)/logs/6_route.log
 
+# timing ECO on the routed database
+top-eco: $(TOP_DIR)/6_eco.odb
+
+$(eval $(call stage,$(TOP_DIR)/6_eco.odb,$(TOP_DIR)/6_route.odb flow/timing_eco.tcl flow/eco.tcl $(TOP_BACK_COMMON),$(TOP_BACK_ENV)))
+$(TOP_DIR)/6_eco.odb:
+	$(TOP_BACK_ENV) $(PNR_RUN) -log $(TOP_DIR)/logs/6_eco.log flow/timing_eco.tcl > /dev/null
+	@grep '^eco' $(TOP_DIR)/logs/6_eco.log
+
 top-finish: $(TOP_FINAL)/bsp_top.gds
 
-$(eval $(call stage,$(TOP_FINAL)/bsp_top.odb,$(TOP_DIR)/6_route.odb flow/top_finish.tcl $(TOP_BACK_COMMON),$(TOP_BACK_ENV)))
+$(eval $(call stage,$(TOP_FINAL)/bsp_top.odb,$(TOP_DIR)/6_eco.odb flow/top_finish.tcl $(TOP_BACK_COMMON),$(TOP_BACK_ENV)))
 $(TOP_FINAL)/bsp_top.odb:
 	$(TOP_BACK_ENV) $(PNR_RUN) -log $(TOP_DIR)/logs/7_finish.log flow/top_finish.tcl > /dev/null
 	@grep '^finish: ' $(TOP_DIR)/logs/7_finish.log

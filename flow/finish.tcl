@@ -1,7 +1,7 @@
 source flow/load.tcl
 
 set ::clock_tree_built 1
-load_stage 6_route
+load_stage 6_eco
 set_propagated_clock [all_clocks]
 
 # fillers

@@ -38,6 +38,28 @@ proc macro_insts {} {
     return $sorted
 }
 
+# Spare flops have their clock pin tied low, so the unclocked list leaves them out, and a heading whose
+# list is then empty goes too.
+proc without_spare_clocks {text} {
+    set kept {}
+    set heading ""
+    set items {}
+    foreach line [concat [split $text "\n"] [list ""]] {
+        if {[regexp {^\s+\S} $line]} {
+            if {![regexp {unclocked register} $heading] || ![regexp {^\s+spare_\S+/CLK$} $line]} {
+                lappend items $line
+            }
+            continue
+        }
+        if {$heading ne "" && ([llength $items] || ![regexp {unclocked register} $heading])} {
+            lappend kept $heading {*}$items
+        }
+        set heading [expr {[string trim $line] eq "" ? "" : $line}]
+        set items {}
+    }
+    join $kept "\n"
+}
+
 # gates for the flow's results: constraints that match nothing, unconstrained endpoints, open supplies
 proc check_constraints {sdc} {
     with_output_to_variable text {read_sdc $sdc}
@@ -45,6 +67,7 @@ proc check_constraints {sdc} {
         error "constraints: $sdc names objects that are not in the design:\n$text"
     }
     with_output_to_variable text {check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks}
+    set text [without_spare_clocks $text]
     if {[string trim $text] ne ""} {
         error "constraints: check_setup is not clean:\n$text"
     }

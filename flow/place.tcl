@@ -2,6 +2,7 @@ source flow/load.tcl
 source flow/scan.tcl
 source flow/clock_gates.tcl
 source flow/ties.tcl
+source flow/spares.tcl
 load_stage 3_pdn
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
@@ -25,6 +26,12 @@ if {$::env(GPL_TIMING_DRIVEN)} {
 } else {
     place_globally -incremental
 }
+
+# spare cells, off the chains and out of repair's reach
+set logic [lmap inst [[ord::get_db_block] getInsts] {expr {[change_logic $inst] ? $inst : [continue]}}]
+set added [place_spare_clusters spare_g $::env(SPARE_REACH) $::env(SPARE_CELLS) $logic "" "" VDD]
+incr added [place_spare_clusters spare_q $::env(SPARE_WIDE_REACH) $::env(SPARE_WIDE_CELLS) $logic "" "" VDD]
+puts "spares: $added cells, [format %.1f [spare_area_um2]] um2"
 
 # buffer trees for scan_en and the other wide nets, then legal places
 estimate_parasitics -placement

@@ -22,7 +22,7 @@ proc share_tie_cells {radius most} {
     foreach master_name {sg13g2_tiehi sg13g2_tielo} {
         set ties {}
         foreach inst [$block getInsts] {
-            if {[[$inst getMaster] getName] eq $master_name} {
+            if {[[$inst getMaster] getName] eq $master_name && ![string match "spare_*" [$inst getName]]} {
                 set box [$inst getBBox]
                 lappend ties [list $inst [$inst getName] [$box xCenter] [$box yCenter] [region_name $inst]]
             }

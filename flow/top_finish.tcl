@@ -4,7 +4,7 @@ source flow/top_scan.tcl
 source flow/top_back.tcl
 
 set ::clock_tree_built 1
-load_top 6_route
+load_top 6_eco
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 

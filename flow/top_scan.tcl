@@ -36,9 +36,13 @@ proc region_instances {} {
         if {[[$inst getMaster] getName] ne $::env(CLOCK_GATE_CELL) || [boundary_cell $inst]} {
             continue
         }
+        set gated [[$inst findITerm GCLK] getNet]
+        if {$gated eq "NULL"} {
+            continue
+        }
         set loads 0
         set outside 0
-        foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        foreach load [$gated getITerms] {
             if {[$load isInputSignal]} {
                 incr loads
                 if {![dict exists $members [[$load getInst] getName]]} {

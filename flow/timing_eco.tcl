@@ -1,0 +1,84 @@
+source flow/load.tcl
+source flow/eco.tcl
+set top [info exists ::env(TOP_REGION)]
+if {$top} {
+    source flow/scan.tcl
+    source flow/top_scan.tcl
+    source flow/top_back.tcl
+}
+
+# the routed database at both corners
+set ::clock_tree_built 1
+if {$top} {
+    load_top 6_route
+    set min_layer $::env(TOP_MIN_ROUTING_LAYER)
+    set max_layer $::env(TOP_MAX_ROUTING_LAYER)
+} else {
+    define_corners slow fast
+    foreach lib $::env(LIB_FILES) {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::env(FAST_LIB_FILES) {
+        read_liberty -corner fast $lib
+    }
+    read_db $::env(RESULTS_DIR)/6_route.odb
+    read_sdc $::env(SDC_FILE)
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set min_layer $::env(MIN_ROUTING_LAYER)
+    set max_layer $::env(MAX_ROUTING_LAYER)
+}
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
+set block [ord::get_db_block]
+
+# timing on extracted wires
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+set slack [eco_slack eco_start]
+set setup [expr {min([lindex [dict get $slack slow] 0], [lindex [dict get $slack fast] 0])}]
+set hold [expr {min([lindex [dict get $slack slow] 1], [lindex [dict get $slack fast] 1])}]
+
+# Repair runs only where the routed slack falls short of the stage's margins, which stand below the
+# route stage's, so that a met design keeps every wire.
+if {$setup < $::env(ECO_SETUP_MARGIN) || $hold < $::env(ECO_HOLD_MARGIN)} {
+    set snapshot [placement_snapshot]
+    if {$top} {
+        set boundary_cells [lmap inst [$block getInsts] {expr {[boundary_cell $inst] ? $inst : [continue]}}]
+        foreach inst $boundary_cells {
+            $inst setDoNotTouch 1
+        }
+    }
+    global_route -start_incremental
+    if {$setup < $::env(ECO_SETUP_MARGIN)} {
+        repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
+    }
+    if {$hold < $::env(ECO_HOLD_MARGIN)} {
+        repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+    }
+    if {$top} {
+        foreach inst $boundary_cells {
+            $inst setDoNotTouch 0
+        }
+        keep_region eco
+    }
+    place_changed_cells $snapshot
+    if {$top} {
+        region_supplies
+    }
+    check_placement
+    lassign [touched_nets $snapshot] changed nets
+    set nets [concat $nets [open_nets]]
+    puts "eco: $changed cells new, resized or moved, [destroy_wires $nets] nets lose their wires"
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
+        -bottom_routing_layer $min_layer -top_routing_layer $max_layer -droute_end_iter 64 -verbose 1
+    eco_checks eco $::env(REPORTS_DIR)/6_eco
+} else {
+    puts "eco: nothing to repair"
+}
+
+# Extraction drops the router's patches, so the database is written first.
+save_stage 6_eco
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+eco_slack eco
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $::env(REPORTS_DIR)/6_eco_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $::env(REPORTS_DIR)/6_eco_hold.rpt
