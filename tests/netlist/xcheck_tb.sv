@@ -17,11 +17,20 @@ module xcheck_tb;
   wire [31:0] rpt_data;
   wire [7:0] scan_out;
 
+  // the receiver is not ready for the first half of the idle window, because a ready one would clear an
+  // unknown rpt_valid at the first edge of the reset, and rpt_valid must be low throughout the reset
+  logic rpt_ready = 1'b0;
+  initial begin
+    @(posedge rst_n);
+    repeat (IDLE_CYCLES / 2) @(negedge clk);
+    rpt_ready = 1'b1;
+  end
+
   bsp_top dut (
     .clk(clk), .rst_n(rst_n),
     .smp_valid(1'b0), .smp_cfg(1'b0), .smp_first(1'b0), .smp_last(1'b0), .smp_data(16'h0000),
     .trk_valid(trk_valid), .trk_data(trk_data),
-    .rpt_valid(rpt_valid), .rpt_last(rpt_last), .rpt_data(rpt_data), .rpt_ready(1'b1),
+    .rpt_valid(rpt_valid), .rpt_last(rpt_last), .rpt_data(rpt_data), .rpt_ready(rpt_ready),
     .acq_pwr_on(acq_pwr_on), .acq_clamp(acq_clamp),
     .scan_en(1'b0), .test_mode(1'b0), .scan_in(8'h00), .scan_out(scan_out)
   );
