@@ -402,6 +402,15 @@ def main():
           f"({own} of the level's own, {inner} in partitions), inverting {[int(i) for _, i in chains]}")
     if unchained:
         fail(f"{len(unchained)} scan flops in no chain, first {unchained[:5]}")
+
+    # a partition chain that no top chain enters shortens its top chain without breaking it
+    chained = {flop for flops, _ in chains for flop in flops}
+    skipped = [f"{instance} chain {index} ({len(flops)} flops)"
+               for instance, cell in netlist.cells.items()
+               for index, (flops, _) in (partitions or {}).get(cell, {}).items()
+               if flops and f"{instance}/{flops[0]}" not in chained]
+    if skipped:
+        fail(f"partition chains in no top chain: {', '.join(skipped)}")
     write_chains(work / "scan_chains.svh", args.level, chains)
 
     files = KIT_FILES + ([Path(args.partition)] if args.level == "top" else []) + [Path(args.netlist), Path(args.bench)]
