@@ -156,3 +156,9 @@ build = "python3 tests/faults/clamp_into_region.py build/bsp_top/placed.def 'u_c
 command = "make top-floorplan-check"
 says = "always-on cell u_clamp_frames.g_bit[0].u_and lies in the region"
 needs = ["build/bsp_top/placed.def"]
+
+[[fault]]
+name = "rpt_valid_reset_cut"
+build = "python3 tests/faults/cut_reset.py build/bsp_top/final/bsp_top.v u_report.rpt_valid"
+command = "make xcheck-top"
+says = "rpt_valid unknown"

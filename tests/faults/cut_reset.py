@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Deliberate test bug: the synchronous reset term is cut from the gate in front of one register, which then keeps
-the unknown value that it starts with until its other terms load it."""
+"""Deliberate test bug: the reset of one register is cut, so that it keeps the unknown value that it starts with
+until its other terms load it. With a reset port, the synchronous term from that port is cut from the gate in
+front of the register; without one, the register's asynchronous reset pin is tied inactive."""
 import re
 import sys
 from pathlib import Path
@@ -9,7 +10,10 @@ from damage import read, stop, tie
 
 OUTPUTS = {"X", "Y", "Q", "L_HI", "L_LO"}
 
-netlist, register, port = sys.argv[1:4]
+if len(sys.argv) not in (3, 4):
+    stop("usage: cut_reset.py NETLIST REGISTER [RESET_PORT]")
+netlist, register = sys.argv[1:3]
+port = sys.argv[3] if len(sys.argv) == 4 else None
 text = read(netlist)
 cells, drivers = {}, {}
 for cell, name, body in re.findall(r"^\s*(sg13g2_\w+)\s+\\?(\S+)\s+\((.*?)\);", text, re.S | re.M):
@@ -23,9 +27,21 @@ for cell, name, body in re.findall(r"^\s*(sg13g2_\w+)\s+\\?(\S+)\s+\((.*?)\);", 
 names = [name for name in cells if name.startswith(register + "$") and "D" in cells[name][1]]
 if len(names) != 1:
     stop(f"{len(names)} registers named {register}")
-gate = drivers.get(cells[names[0]][1]["D"])
+flop = names[0]
+
+if port is None:
+    reset = cells[flop][1].get("RESET_B")
+    source = drivers.get(reset)
+    if reset is None or reset == "1'b1" or (source and cells[source][0].startswith("sg13g2_tiehi")):
+        stop(f"{flop} has no asynchronous reset")
+    print(f"{flop}: the asynchronous reset {reset} is cut at RESET_B")
+    text, _ = tie(text, flop, "RESET_B", "1'b1")
+    Path(netlist).write_text(text)
+    sys.exit()
+
+gate = drivers.get(cells[flop][1]["D"])
 if gate is None:
-    stop(f"nothing drives the D pin of {names[0]}")
+    stop(f"nothing drives the D pin of {flop}")
 
 
 def from_port(net):
@@ -43,8 +59,8 @@ def from_port(net):
 terms = [(pin, from_port(net)) for pin, net in cells[gate][1].items() if pin not in OUTPUTS]
 terms = [(pin, inverted) for pin, inverted in terms if inverted is not None]
 if len(terms) != 1:
-    stop(f"{gate} in front of {names[0]} has {len(terms)} inputs from {port}")
+    stop(f"{gate} in front of {flop} has {len(terms)} inputs from {port}")
 pin, inverted = terms[0]
-print(f"{names[0]}: the reset term enters {cells[gate][0]} {gate} at {pin}")
+print(f"{flop}: the reset term enters {cells[gate][0]} {gate} at {pin}")
 text, _ = tie(text, gate, pin, "1'b0" if inverted else "1'b1")
 Path(netlist).write_text(text)
