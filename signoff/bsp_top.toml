@@ -162,3 +162,10 @@ name = "rpt_valid_reset_cut"
 build = "python3 tests/faults/cut_reset.py build/bsp_top/final/bsp_top.v u_report.rpt_valid"
 command = "make xcheck-top"
 says = "rpt_valid unknown"
+
+# the stitching picks a partition's exit by a fixed chain number
+[[fault]]
+name = "partition_chain_skipped"
+build = "python3 tests/faults/break_stitch.py build/bsp_top/final/bsp_top.v u_beamformer_0"
+command = "make scan-shift-top"
+says = "in no top chain: u_beamformer_0 chain 3"
