@@ -803,6 +803,100 @@ on the same GDS, so the first two rows, run before that, hold the top's
 own 27 mW alone.
 
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a change after tape-out can be
+made in the metal layers alone. A metal-only change most often adds a
+term to an enable or a select, or decodes a count. NAND, NOR and
+inverters build any function, a four-input NAND decodes half a byte in
+one cell, AND and OR save a stage, XOR compares, a multiplexer adds a
+select, and buffers of two strengths (an inverter pair and ``buf_4``)
+drive a new long wire. A scan flop adds a state bit and a clock gate
+gates a new register group. These two are needed least often and are
+the largest cells, so they stand on a coarser grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Set
+     - Cells in each cluster
+     - Reach
+     - Domain
+   * - ``spare_g``
+     - 2 ``inv_1``, ``nand2_1``, ``nand4_1``, ``nor2_1``, ``and2_1``,
+       ``or2_1``, ``xor2_1``, ``mux2_1``, ``buf_4``
+     - 100 um
+     - partition
+   * - ``spare_q``
+     - ``sdfrbpq_1``, ``slgcp_1``
+     - 200 um
+     - partition
+   * - ``spare_b``
+     - ``inv_1``, ``nand2_1``, ``nor2_1``, ``nand3_1``
+     - 150 um
+     - top, always-on
+   * - ``spare_w``
+     - ``inv_1``, ``nand4_1``, ``and2_1``, ``or2_1``, ``xor2_1``,
+       ``mux2_1``, ``buf_4``, ``sdfrbpq_1``, ``slgcp_1``
+     - 600 um
+     - top, always-on
+   * - ``spare_acq_b``
+     - as ``spare_b``, on VDD_ACQ inside the region's fence
+     - 100 um
+     - region
+   * - ``spare_acq_w``
+     - as ``spare_w``, on VDD_ACQ inside the region's fence
+     - 200 um
+     - region
+
+Each set stands on a grid of tiles over the core, or over the fence for
+the region's sets, with a pitch of at most twice the reach. Each tile
+that holds logic of the domain after global placement gets one cluster
+at its centre, so that every logic cell has a cluster of each set within
+the reach in x and in y. A tile whose centre lies on a macro, a
+partition or the fence takes the place of its logic cell nearest to the
+centre, and a logic cell that is still out of reach gets a cluster of
+its own. Logic here is every standard cell but fill, taps, ties, diodes
+and spares.
+
+The reach at the top is wider than in the partition because the top's
+own logic is thin: about 390,000 um2 of cells over 4.3 mm2 outside the
+partitions and macros, in some 150 tiles of 200 um. At 100 um the basic
+set alone would take about 5,400 um2 of the 7,830 um2 that the cell-area
+ceiling leaves, and the region, where the known changes lie, keeps the
+partition's reach.
+
+Every spare input is tied low to an ``sg13g2_tielo`` of its own
+cluster, with at most eight inputs on one tie cell (the Liberty fanout
+limit), and every output is left open, so that no spare toggles. A spare
+flop has its clock, data, scan and reset pins tied low, so that it is
+held in reset. Spare gates, their ties and the tie nets are marked
+do-not-touch, so that repair, tie sharing and the tree builder leave them
+alone. The flops are left free, since the tree builder stops on a flop
+that it may not touch, and with a tied clock they are no sink. Cells are
+named ``spare_<set>_<column>_<row>_<index>_<cell>`` and ties
+``spare_<set>_<column>_<row>_tie<k>``, so that a script finds them by
+the prefix ``spare_``.
+
+The spares stay out of the function:
+
+* The chains are stitched before the spares are added, so no spare flop
+  is on a chain, and the scan shift check, which traces the chains from
+  the ports, never meets one.
+* The sign-off command's structure check passes with no entry, since
+  the spares drive no load, and equivalence never reaches them, since
+  they are in no compared cone.
+* Each tie net holds at most eight loads, which the electrical check
+  reads against the fanout limit. The spares add leakage only to power.
+* The flow's check of unclocked registers leaves out a spare flop's
+  clock pin, and nothing else.
+* The level figures and the cell classes count spares as a class of
+  their own. Placed cells are given with and without them.
+* ``scripts/spare_check.py`` holds every spare to its tie, open outputs,
+  supply and fence, and every logic cell to the reach of each set.
+
+
 Sizes
 -----
 

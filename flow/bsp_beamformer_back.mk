@@ -33,7 +33,7 @@ bf-back: bf-finish bf-views
 
 bf-cts: $(BF_DIR)/5_cts.odb
 
-$(eval $(call stage,$(BF_DIR)/5_cts.odb,$(BF_DIR)/4_place.odb flow/cts.tcl flow/ties.tcl flow/bsp_beamformer_back.mk $(FLOW_COMMON) $(BF_FAST_LIBS)))
+$(eval $(call stage,$(BF_DIR)/5_cts.odb,$(BF_DIR)/4_place.odb flow/cts.tcl flow/ties.tcl flow/spares.tcl flow/bsp_beamformer_back.mk $(FLOW_COMMON) $(BF_FAST_LIBS)))
 $(BF_DIR)/5_cts.odb:
 	$(PNR_RUN) -log $(BF_DIR)/logs/5_cts.log flow/cts.tcl > /dev/null
 	@grep '^cts: ' $(BF_DIR)/logs/5_cts.log

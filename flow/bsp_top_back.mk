@@ -16,7 +16,7 @@ top-back: top-finish top-views
 
 top-cts: $(TOP_DIR)/5_cts.odb
 
-$(eval $(call stage,$(TOP_DIR)/5_cts.odb,$(TOP_DIR)/4_place.odb flow/top_cts.tcl flow/ties.tcl $(TOP_BACK_COMMON),$(TOP_BACK_ENV)))
+$(eval $(call stage,$(TOP_DIR)/5_cts.odb,$(TOP_DIR)/4_place.odb flow/top_cts.tcl flow/ties.tcl flow/spares.tcl $(TOP_BACK_COMMON),$(TOP_BACK_ENV)))
 $(TOP_DIR)/5_cts.odb:
 	$(TOP_BACK_ENV) $(PNR_RUN) -log $(TOP_DIR)/logs/5_cts.log flow/top_cts.tcl > /dev/null
 	@grep '^cts: ' $(TOP_DIR)/logs/5_cts.log

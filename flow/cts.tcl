@@ -1,5 +1,6 @@
 source flow/load.tcl
 source flow/ties.tcl
+source flow/spares.tcl
 
 # slow for setup, fast for hold
 define_corners slow fast
@@ -106,6 +107,14 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 share_tie_cells $::env(TIE_SHARE_RADIUS) $::env(TIE_SHARE_LOADS)
 detailed_placement
+
+# spares for logic that repair moved, then legal places around them
+set logic [lmap inst [[ord::get_db_block] getInsts] {expr {[change_logic $inst] ? $inst : [continue]}}]
+set added [top_up_spares spare_g $::env(SPARE_REACH) $::env(SPARE_CELLS) $logic "" "" VDD]
+incr added [top_up_spares spare_q $::env(SPARE_WIDE_REACH) $::env(SPARE_WIDE_CELLS) $logic "" "" VDD]
+if {$added} {
+    detailed_placement
+}
 check_placement -verbose
 
 # reports

@@ -27,16 +27,18 @@ if {$::env(GPL_TIMING_DRIVEN)} {
     place_globally -incremental
 }
 
-# spare cells, off the chains and out of repair's reach
-set logic [lmap inst [[ord::get_db_block] getInsts] {expr {[change_logic $inst] ? $inst : [continue]}}]
-set added [place_spare_clusters spare_g $::env(SPARE_REACH) $::env(SPARE_CELLS) $logic "" "" VDD]
-incr added [place_spare_clusters spare_q $::env(SPARE_WIDE_REACH) $::env(SPARE_WIDE_CELLS) $logic "" "" VDD]
-puts "spares: $added cells, [format %.1f [spare_area_um2]] um2"
-
 # buffer trees for scan_en and the other wide nets, then legal places
 estimate_parasitics -placement
 repair_design
 share_tie_cells $::env(TIE_SHARE_RADIUS) $::env(TIE_SHARE_LOADS)
+detailed_placement
+check_placement -verbose
+
+# spare cells, off the chains and out of repair's reach, then the logic around them
+set logic [lmap inst [[ord::get_db_block] getInsts] {expr {[change_logic $inst] ? $inst : [continue]}}]
+set added [place_spare_clusters spare_g $::env(SPARE_REACH) $::env(SPARE_CELLS) $logic "" "" VDD]
+incr added [place_spare_clusters spare_q $::env(SPARE_WIDE_REACH) $::env(SPARE_WIDE_CELLS) $logic "" "" VDD]
+puts "spares: $added cells, [format %.1f [spare_area_um2]] um2"
 detailed_placement
 check_placement -verbose
 

@@ -185,28 +185,6 @@ if {$::env(TOP_GPL_TIMING_DRIVEN)} {
     place_globally -incremental
 }
 
-# spare cells, off the chains and out of repair's reach; the region's take VDD_ACQ inside its fence
-set always_on {}
-set region_logic {}
-foreach inst [$block getInsts] {
-    if {[change_logic $inst]} {
-        if {[in_region $inst]} {
-            lappend region_logic $inst
-        } else {
-            lappend always_on $inst
-        }
-    }
-}
-set ::env(SPARE_TIE_LOADS) $::env(TOP_SPARE_TIE_LOADS)
-set added [place_spare_clusters spare_b $::env(TOP_SPARE_REACH) $::env(TOP_SPARE_CELLS) $always_on "" $::env(TOP_REGION) VDD]
-incr added [place_spare_clusters spare_w $::env(TOP_SPARE_WIDE_REACH) $::env(TOP_SPARE_WIDE_CELLS) $always_on "" \
-    $::env(TOP_REGION) VDD]
-incr added [place_spare_clusters spare_acq_b $::env(TOP_SPARE_REGION_REACH) $::env(TOP_SPARE_CELLS) $region_logic \
-    $::env(TOP_REGION) "" VDD_ACQ]
-incr added [place_spare_clusters spare_acq_w $::env(TOP_SPARE_REGION_WIDE_REACH) $::env(TOP_SPARE_WIDE_CELLS) \
-    $region_logic $::env(TOP_REGION) "" VDD_ACQ]
-puts "spares: $added cells, [format %.1f [spare_area_um2]] um2"
-
 # A buffer inside the fence that serves only the region joins it and takes VDD_ACQ. One outside the
 # fence stays on VDD, since the region's inputs need no isolation, so that no wire runs unbuffered from
 # the top's side to a buffer that the fence pulled in.
@@ -264,6 +242,31 @@ share_tie_cells $::env(TOP_TIE_SHARE_RADIUS) $::env(TOP_TIE_SHARE_LOADS)
 foreach inst $boundary_cells {
     $inst setDoNotTouch 0
 }
+detailed_placement
+check_placement -verbose
+
+# spare cells, off the chains and out of repair's reach, then the logic around them; the region's take
+# VDD_ACQ inside its fence
+set always_on {}
+set region_logic {}
+foreach inst [$block getInsts] {
+    if {[change_logic $inst]} {
+        if {[in_region $inst]} {
+            lappend region_logic $inst
+        } else {
+            lappend always_on $inst
+        }
+    }
+}
+set ::env(SPARE_TIE_LOADS) $::env(TOP_SPARE_TIE_LOADS)
+set added [place_spare_clusters spare_b $::env(TOP_SPARE_REACH) $::env(TOP_SPARE_CELLS) $always_on "" $::env(TOP_REGION) VDD]
+incr added [place_spare_clusters spare_w $::env(TOP_SPARE_WIDE_REACH) $::env(TOP_SPARE_WIDE_CELLS) $always_on "" \
+    $::env(TOP_REGION) VDD]
+incr added [place_spare_clusters spare_acq_b $::env(TOP_SPARE_REGION_REACH) $::env(TOP_SPARE_CELLS) $region_logic \
+    $::env(TOP_REGION) "" VDD_ACQ]
+incr added [place_spare_clusters spare_acq_w $::env(TOP_SPARE_REGION_WIDE_REACH) $::env(TOP_SPARE_WIDE_CELLS) \
+    $region_logic $::env(TOP_REGION) "" VDD_ACQ]
+puts "spares: $added cells, [format %.1f [spare_area_um2]] um2"
 detailed_placement
 check_placement -verbose
 

@@ -87,8 +87,8 @@ def classify(def_path, macros, kinds, switched_region):
     entries, clock_pins, regions = read_def(def_path)
     if switched_region in regions and regions[switched_region] != "FENCE":
         raise Fail(f"{def_path}: region {switched_region} is a {regions[switched_region]}, not a fence")
-    counts = {name: 0 for name in CLASSES + ("left out", "ties", "guided")}
-    switched = {name: 0 for name in CLASSES}
+    counts = {name: 0 for name in CLASSES + ("left out", "ties", "guided", "spares")}
+    switched = {name: 0 for name in CLASSES + ("spares",)}
     blocks = {}
     for name, master, rest in entries:
         if master not in macros:
@@ -102,6 +102,11 @@ def classify(def_path, macros, kinds, switched_region):
             continue
         if master not in kinds:
             raise Fail(f"{def_path}: no Liberty cell {master} of {name}")
+        if name.startswith("spare_"):
+            counts["spares"] += 1
+            region = re.search(r"\+ REGION (\S+)", rest)
+            switched["spares"] += bool(region and region.group(1) == switched_region)
+            continue
         cell_kind, pins = kinds[master]
         on_clock = any((name, pin) in clock_pins for pin in pins)
         if cell_kind == "gate" or (cell_kind in ("buffer", "inverter") and on_clock):
@@ -137,7 +142,8 @@ def report(args):
 
         # the totals must be those of the level figures, which count the switched region's fence alone
         theirs, _ = level_figures.placed_cells(def_path, macros)
-        if (theirs["placed"], theirs["switched"]) != (counts["placed"], switched["placed"]):
+        if (theirs["placed"], theirs["switched"], theirs["spares"], theirs["switched spares"]) != \
+                (counts["placed"], switched["placed"], counts["spares"], switched["spares"]):
             raise Fail(f"{name}: {counts['placed']} placed and {switched['placed']} switched here, "
                        f"{theirs['placed']} and {theirs['switched']} by the level figures")
         levels.append((name, counts, switched, blocks, theirs, regions))
@@ -149,21 +155,21 @@ def report(args):
     print("repair: buffers and inverters that the layout added outside the clock tree; "
           "clock: buffers, inverters and gates on clock nets")
     print(f"{'level':<16}{'copies':>7}{'registers':>10}{'logic':>8}{'repair':>8}{'clock':>7}{'placed':>8}"
-          f"{'switched':>10}{'macros':>8}{'left out':>10}")
-    total = {name: 0 for name in CLASSES + ("placed",)}
-    fenced = {name: 0 for name in CLASSES + ("placed",)}
+          f"{'switched':>10}{'spares':>8}{'macros':>8}{'left out':>10}")
+    total = {name: 0 for name in CLASSES + ("placed", "spares")}
+    fenced = {name: 0 for name in CLASSES + ("placed", "spares")}
     for name, counts, switched, blocks, _, _ in levels:
         copies = top_blocks.get(name, 1) if name != levels[-1][0] else 1
         for key in total:
             total[key] += copies * counts[key]
             fenced[key] += copies * switched[key]
         print(f"{name:<16}{copies:>7}{counts['registers']:>10}{counts['logic']:>8}{counts['repair']:>8}"
-              f"{counts['clock']:>7}{counts['placed']:>8}{switched['placed']:>10}{sum(blocks.values()):>8}"
-              f"{counts['left out']:>10}")
+              f"{counts['clock']:>7}{counts['placed']:>8}{switched['placed']:>10}{counts['spares']:>8}"
+              f"{sum(blocks.values()):>8}{counts['left out']:>10}")
     print(f"{'all levels':<16}{'':>7}{total['registers']:>10}{total['logic']:>8}{total['repair']:>8}"
-          f"{total['clock']:>7}{total['placed']:>8}{fenced['placed']:>10}")
+          f"{total['clock']:>7}{total['placed']:>8}{fenced['placed']:>10}{total['spares']:>8}")
     print(f"{'switched, ' + args.region:<16}{'':>7}{fenced['registers']:>10}{fenced['logic']:>8}{fenced['repair']:>8}"
-          f"{fenced['clock']:>7}{fenced['placed']:>8}")
+          f"{fenced['clock']:>7}{fenced['placed']:>8}{'':>10}{fenced['spares']:>8}")
     print()
     for name, counts, switched, _, theirs, regions in levels:
         print(f"{name}: logic holds {counts['ties']} tie cells; the level figures count "
@@ -179,7 +185,10 @@ def report(args):
     print(f"{'against the specification':<32}{'estimate':>10}{'placed':>9}{'over':>8}"
           f"{'registers and logic':>21}{'over':>8}")
     for label, estimate, placed, own in (("placed cells, all levels", PLACED_ESTIMATE, total["placed"], before),
+                                         ("with spares", PLACED_ESTIMATE, total["placed"] + total["spares"], before),
                                          ("switched cells, region", SWITCHED_ESTIMATE, fenced["placed"],
+                                          before_region),
+                                         ("with spares", SWITCHED_ESTIMATE, fenced["placed"] + fenced["spares"],
                                           before_region)):
         print(f"{label:<32}{estimate:>10,}{placed:>9,}{100 * (placed - estimate) / estimate:>+7.1f}%"
               f"{own:>21,}{100 * (own - estimate) / estimate:>+7.1f}%")

@@ -90,7 +90,8 @@ def placed_cells(def_path, macros):
     components = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END COMPONENTS", text, re.S | re.M)
     if not components:
         raise Fail(f"{def_path}: no components")
-    counts = {"logic": 0, "buffers": 0, "clock": 0, "diodes": 0, "fillers": 0, "switched": 0}
+    counts = {"logic": 0, "buffers": 0, "clock": 0, "diodes": 0, "fillers": 0, "switched": 0, "spares": 0,
+              "switched spares": 0}
     blocks = {}
     entries = re.findall(r"^\s*-\s+(\S+)\s+(\S+)([^;]*);", components.group(1), re.M)
     if len(entries) != int(re.search(r"^COMPONENTS\s+(\d+)", text, re.M).group(1)):
@@ -108,6 +109,11 @@ def placed_cells(def_path, macros):
         if subclass in PHYSICAL_CLASSES or "_fill_" in master or "_decap_" in master:
             counts["fillers"] += 1
             continue
+        region = re.search(r"\+\s*REGION\s+(\S+)", rest)
+        if name.startswith("spare_"):
+            counts["spares"] += 1
+            counts["switched spares"] += bool(region and region.group(1) == SWITCHED_REGION)
+            continue
         if name.startswith(("clkbuf_", "clkload")) or "gcp" in master:
             counts["clock"] += 1
         elif re.match(r"sg13g2_(buf|dlygate)", master):
@@ -115,7 +121,6 @@ def placed_cells(def_path, macros):
         else:
             counts["logic"] += 1
         # placement guides are regions too, so only the switched region's fence counts
-        region = re.search(r"\+\s*REGION\s+(\S+)", rest)
         if region and region.group(1) == SWITCHED_REGION:
             counts["switched"] += 1
     counts["placed"] = counts["logic"] + counts["buffers"] + counts["clock"]
@@ -166,20 +171,25 @@ def main():
 
     if args.final:
         print()
-        print("Placed cells of the final layouts: logic, buffers and clock cells; diodes and fillers left out")
+        print("Placed cells of the final layouts: logic, buffers and clock cells; spares apart; diodes and fillers "
+              "left out")
         print(f"{'level':<16}{'copies':>7}{'logic':>8}{'buffers':>9}{'clock':>7}{'placed':>8}{'switched':>10}"
-              f"{'diodes':>8}{'fillers':>9}")
+              f"{'spares':>8}{'switched':>10}{'diodes':>8}{'fillers':>9}")
         figures = [(name, *placed_cells(def_path, macros)) for name, def_path in args.final]
         top_blocks = figures[-1][2]
-        total = switched = 0
+        total = switched = spares = switched_spares = 0
         for name, counts, _ in figures:
             copies = top_blocks.get(name, 1)
             total += copies * counts["placed"]
             switched += copies * counts["switched"]
+            spares += copies * counts["spares"]
+            switched_spares += copies * counts["switched spares"]
             print(f"{name:<16}{copies:>7}{counts['logic']:>8}{counts['buffers']:>9}{counts['clock']:>7}"
-                  f"{counts['placed']:>8}{counts['switched']:>10}{counts['diodes']:>8}{counts['fillers']:>9}")
-        print(f"{'all levels':<16}{'':>7}{'':>8}{'':>9}{'':>7}{total:>8}{switched:>10}"
+                  f"{counts['placed']:>8}{counts['switched']:>10}{counts['spares']:>8}{counts['switched spares']:>10}"
+                  f"{counts['diodes']:>8}{counts['fillers']:>9}")
+        print(f"{'all levels':<16}{'':>7}{'':>8}{'':>9}{'':>7}{total:>8}{switched:>10}{spares:>8}{switched_spares:>10}"
               f"   (estimates: about 83,000 placed, 4,500 switched)")
+        print(f"{'with spares':<16}{'':>7}{'':>8}{'':>9}{'':>7}{total + spares:>8}{switched + switched_spares:>10}")
 
     arrivals, clock, parasitics = clock_arrivals(args.clock_log)
     print()
