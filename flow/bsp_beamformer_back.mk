@@ -33,14 +33,14 @@ bf-back: bf-finish bf-views
 
 bf-cts: $(BF_DIR)/5_cts.odb
 
-$(eval $(call stage,$(BF_DIR)/5_cts.odb,$(BF_DIR)/4_place.odb flow/cts.tcl flow/ties.tcl flow/spares.tcl flow/bsp_beamformer_back.mk $(FLOW_COMMON) $(BF_FAST_LIBS)))
+$(eval $(call layout_stage,$(BF_DIR)/5_cts.odb,$(BF_DIR)/4_place.odb flow/cts.tcl flow/ties.tcl flow/spares.tcl flow/bsp_beamformer_back.mk $(FLOW_COMMON) $(BF_FAST_LIBS)))
 $(BF_DIR)/5_cts.odb:
 	$(PNR_RUN) -log $(BF_DIR)/logs/5_cts.log flow/cts.tcl > /dev/null
 	@grep '^cts: ' $(BF_DIR)/logs/5_cts.log
 
 bf-route: $(BF_DIR)/6_route.odb
 
-$(eval $(call stage,$(BF_DIR)/6_route.odb,$(BF_DIR)/5_cts.odb flow/route.tcl flow/ties.tcl flow/bsp_beamformer_back.mk $(FLOW_COMMON) $(BF_FAST_LIBS)))
+$(eval $(call layout_stage,$(BF_DIR)/6_route.odb,$(BF_DIR)/5_cts.odb flow/route.tcl flow/ties.tcl flow/bsp_beamformer_back.mk $(FLOW_COMMON) $(BF_FAST_LIBS)))
 $(BF_DIR)/6_route.odb:
 	$(PNR_RUN) -log $(BF_DIR)/logs/6_route.log flow/route.tcl > /dev/null
 	@grep '^\(grt\|grt_repaired\|route\): ' $(BF_DIR)/logs/6_route.log
@@ -48,14 +48,14 @@ $(BF_DIR)/6_route.odb:
 # timing ECO on the routed database
 bf-eco: $(BF_DIR)/6_eco.odb
 
-$(eval $(call stage,$(BF_DIR)/6_eco.odb,$(BF_DIR)/6_route.odb flow/timing_eco.tcl flow/eco.tcl flow/bsp_beamformer_back.mk $(FLOW_COMMON) $(BF_FAST_LIBS)))
+$(eval $(call layout_stage,$(BF_DIR)/6_eco.odb,$(BF_DIR)/6_route.odb flow/timing_eco.tcl flow/eco.tcl flow/bsp_beamformer_back.mk $(FLOW_COMMON) $(BF_FAST_LIBS)))
 $(BF_DIR)/6_eco.odb:
 	$(PNR_RUN) -log $(BF_DIR)/logs/6_eco.log flow/timing_eco.tcl > /dev/null
 	@grep '^eco' $(BF_DIR)/logs/6_eco.log
 
 bf-finish: $(BF_FINAL)/bsp_beamformer.gds
 
-$(eval $(call stage,$(BF_FINAL)/bsp_beamformer.odb,$(BF_DIR)/6_eco.odb flow/finish.tcl flow/bsp_beamformer_back.mk $(FLOW_COMMON) $(BF_FAST_LIBS)))
+$(eval $(call layout_stage,$(BF_FINAL)/bsp_beamformer.odb,$(BF_DIR)/6_eco.odb flow/finish.tcl flow/bsp_beamformer_back.mk $(FLOW_COMMON) $(BF_FAST_LIBS)))
 $(BF_FINAL)/bsp_beamformer.odb:
 	$(PNR_RUN) -log $(BF_DIR)/logs/7_finish.log flow/finish.tcl > /dev/null
 	@grep '^finish: ' $(BF_DIR)/logs/7_finish.log

@@ -60,6 +60,10 @@ TOP_SPARE_WIDE_CELLS        = sg13g2_inv_1 sg13g2_nand4_1 sg13g2_and2_1 sg13g2_o
 	sg13g2_buf_4 sg13g2_sdfrbpq_1 sg13g2_slgcp_1
 TOP_SPARE_TIE_LOADS         = 8
 
+# Timing ECO after routing: the flow's extraction reads long wires lighter than the sign-off's
+# maximum-RC corner, by up to 0.3 ns on a path across the die, so the top repairs below this margin.
+TOP_ECO_SETUP_MARGIN        = 0.35
+
 # global placement, timed in one mode; guides are filled to this share
 TOP_PLACE_MODE             = func
 TOP_GUIDE_UTILIZATION      = 40
@@ -82,18 +86,18 @@ top-floorplan: $(TOP_DIR)/2_floorplan.odb
 top-pdn: $(TOP_DIR)/3_pdn.odb
 top-place: $(TOP_DIR)/4_place.odb
 
-$(eval $(call stage,$(TOP_DIR)/2_floorplan.odb,$(TOP_DIR)/synth/bsp_top.v flow/top_floorplan.tcl flow/make_tracks.tcl $(TOP_FLOW_COMMON),$(TOP_ENV)))
+$(eval $(call layout_stage,$(TOP_DIR)/2_floorplan.odb,$(TOP_DIR)/synth/bsp_top.v flow/top_floorplan.tcl flow/make_tracks.tcl $(TOP_FLOW_COMMON),$(TOP_ENV)))
 $(TOP_DIR)/2_floorplan.odb:
 	@mkdir -p $(TOP_DIR)/reports $(TOP_DIR)/logs
 	$(TOP_ENV) NETLIST=$(TOP_DIR)/synth/bsp_top.v $(PNR_RUN) -log $(TOP_DIR)/logs/2_floorplan.log flow/top_floorplan.tcl > /dev/null
 	@grep '^floorplan:' $(TOP_DIR)/logs/2_floorplan.log
 
-$(eval $(call stage,$(TOP_DIR)/3_pdn.odb,$(TOP_DIR)/2_floorplan.odb flow/top_pdn.tcl $(TOP_FLOW_COMMON),$(TOP_ENV)))
+$(eval $(call layout_stage,$(TOP_DIR)/3_pdn.odb,$(TOP_DIR)/2_floorplan.odb flow/top_pdn.tcl $(TOP_FLOW_COMMON),$(TOP_ENV)))
 $(TOP_DIR)/3_pdn.odb:
 	$(TOP_ENV) $(PNR_RUN) -log $(TOP_DIR)/logs/3_pdn.log flow/top_pdn.tcl > /dev/null
 	@grep '^pdn:' $(TOP_DIR)/logs/3_pdn.log
 
-$(eval $(call stage,$(TOP_DIR)/4_place.odb,$(TOP_DIR)/3_pdn.odb flow/top_place.tcl flow/clock_gates.tcl flow/ties.tcl flow/spares.tcl constraints/bsp_top_$(TOP_PLACE_MODE).sdc $(TOP_FLOW_COMMON),$(TOP_ENV) CLOCK_GATE_SPAN=$(CLOCK_GATE_SPAN)))
+$(eval $(call layout_stage,$(TOP_DIR)/4_place.odb,$(TOP_DIR)/3_pdn.odb flow/top_place.tcl flow/clock_gates.tcl flow/ties.tcl flow/spares.tcl constraints/bsp_top_$(TOP_PLACE_MODE).sdc $(TOP_FLOW_COMMON),$(TOP_ENV) CLOCK_GATE_SPAN=$(CLOCK_GATE_SPAN)))
 $(TOP_DIR)/4_place.odb:
 	$(TOP_ENV) $(PNR_RUN) -log $(TOP_DIR)/logs/4_place.log flow/top_place.tcl > /dev/null
 	@grep -E '^(scan|place):' $(TOP_DIR)/logs/4_place.log

@@ -16,14 +16,14 @@ top-back: top-finish top-views
 
 top-cts: $(TOP_DIR)/5_cts.odb
 
-$(eval $(call stage,$(TOP_DIR)/5_cts.odb,$(TOP_DIR)/4_place.odb flow/top_cts.tcl flow/ties.tcl flow/spares.tcl $(TOP_BACK_COMMON),$(TOP_BACK_ENV)))
+$(eval $(call layout_stage,$(TOP_DIR)/5_cts.odb,$(TOP_DIR)/4_place.odb flow/top_cts.tcl flow/ties.tcl flow/spares.tcl $(TOP_BACK_COMMON),$(TOP_BACK_ENV)))
 $(TOP_DIR)/5_cts.odb:
 	$(TOP_BACK_ENV) $(PNR_RUN) -log $(TOP_DIR)/logs/5_cts.log flow/top_cts.tcl > /dev/null
 	@grep '^cts: ' $(TOP_DIR)/logs/5_cts.log
 
 top-route: $(TOP_DIR)/6_route.odb
 
-$(eval $(call stage,$(TOP_DIR)/6_route.odb,$(TOP_DIR)/5_cts.odb flow/top_route.tcl flow/ties.tcl $(TOP_BACK_COMMON),$(TOP_BACK_ENV)))
+$(eval $(call layout_stage,$(TOP_DIR)/6_route.odb,$(TOP_DIR)/5_cts.odb flow/top_route.tcl flow/ties.tcl $(TOP_BACK_COMMON),$(TOP_BACK_ENV)))
 $(TOP_DIR)/6_route.odb:
 	$(TOP_BACK_ENV) $(PNR_RUN) -log $(TOP_DIR)/logs/6_route.log flow/top_route.tcl > /dev/null
 	@grep '^\(grt\|grt_repaired\|route\): ' $(TOP_DIR)/logs/6_route.log
@@ -31,18 +31,21 @@ $(TOP_DIR)/6_route.odb:
 # timing ECO on the routed database
 top-eco: $(TOP_DIR)/6_eco.odb
 
-$(eval $(call stage,$(TOP_DIR)/6_eco.odb,$(TOP_DIR)/6_route.odb flow/timing_eco.tcl flow/eco.tcl $(TOP_BACK_COMMON),$(TOP_BACK_ENV)))
+$(eval $(call layout_stage,$(TOP_DIR)/6_eco.odb,$(TOP_DIR)/6_route.odb flow/timing_eco.tcl flow/eco.tcl $(TOP_BACK_COMMON),$(TOP_BACK_ENV)))
 $(TOP_DIR)/6_eco.odb:
 	$(TOP_BACK_ENV) $(PNR_RUN) -log $(TOP_DIR)/logs/6_eco.log flow/timing_eco.tcl > /dev/null
 	@grep '^eco' $(TOP_DIR)/logs/6_eco.log
 
 top-finish: $(TOP_FINAL)/bsp_top.gds
 
+# a metal-only change writes the final layout from its base's instead (flow/metal_eco.mk)
+ifeq ($(LAYOUT_BASE),)
 $(eval $(call stage,$(TOP_FINAL)/bsp_top.odb,$(TOP_DIR)/6_eco.odb flow/top_finish.tcl $(TOP_BACK_COMMON),$(TOP_BACK_ENV)))
 $(TOP_FINAL)/bsp_top.odb:
 	$(TOP_BACK_ENV) $(PNR_RUN) -log $(TOP_DIR)/logs/7_finish.log flow/top_finish.tcl > /dev/null
 	@grep '^finish: ' $(TOP_DIR)/logs/7_finish.log
 	@if test -s $(TOP_DIR)/reports/7_finish_drc.rpt; then echo "router violations in $(TOP_DIR)/reports/7_finish_drc.rpt"; rm -f $@; exit 1; fi
+endif
 
 # The partition's GDS holds the cells and memories that it uses, and the merge adds a cell's shapes to
 # those that it already has. A copy of it is merged instead, in which every cell that a library also

@@ -8,9 +8,26 @@ BF_CHECK_NETLIST  ?= $(BF_DIR)/final/bsp_beamformer.v
 
 CHECK_ENV = SIM_NETLIST="$(SIM_NETLIST)" PDK_ROOT=$(PDK_ROOT)
 
-.PHONY: checks scan-shift-bf scan-shift-top xcheck-bf xcheck-top power-off-sim flat-timing level-figures
+.PHONY: checks scan-shift-bf scan-shift-top xcheck-bf xcheck-top power-off-sim flat-timing level-figures spare-check \
+	spare-check-selftest
 
-checks: scan-shift-bf scan-shift-top xcheck-bf xcheck-top power-off-sim flat-timing level-figures
+checks: scan-shift-bf scan-shift-top xcheck-bf xcheck-top power-off-sim flat-timing level-figures spare-check
+
+# spare cells of both levels: ties, open outputs, supplies, fence and reach (specification, Spare cells)
+SPARE_LEFS = $(foreach lef,$(TOP_LEFS) $(SRAM_DIR)/lef/$(SRAM_2P).lef,--lef $(lef))
+SPARE_SETS_BF = --set spare_g=$(SPARE_REACH):all --set spare_q=$(SPARE_WIDE_REACH):all
+SPARE_SETS_TOP = --region $(TOP_REGION) --set spare_b=$(TOP_SPARE_REACH):always-on \
+	--set spare_w=$(TOP_SPARE_WIDE_REACH):always-on --set spare_acq_b=$(TOP_SPARE_REGION_REACH):region \
+	--set spare_acq_w=$(TOP_SPARE_REGION_WIDE_REACH):region
+
+spare-check:
+	status=0; \
+	python3 scripts/spare_check.py --def $(BF_DIR)/final/bsp_beamformer.def $(SPARE_LEFS) $(SPARE_SETS_BF) || status=1; \
+	python3 scripts/spare_check.py --def $(TOP_CHECK_DEF) $(SPARE_LEFS) $(SPARE_SETS_TOP) || status=1; \
+	exit $$status
+
+spare-check-selftest:
+	python3 scripts/spare_check.py --selftest --def $(TOP_CHECK_DEF) $(SPARE_LEFS) $(SPARE_SETS_TOP)
 
 # scan shift through every chain
 scan-shift-bf:

@@ -12,3 +12,9 @@ $(1): $(1).inputs
 $(1).inputs: $(2) FORCE
 	@$$(STAMP_RUN) $$@ $(2) --settings 'THREADS=$$(THREADS) $(subst ',,$(3))'
 endef
+
+# A layout stage, which a metal-only change takes from its base's build instead (flow/metal_eco.mk):
+# there the output has no inputs and is copied before anything reads it.
+define layout_stage
+$(if $(LAYOUT_BASE),$(1): | $(dir $(1))base-copied,$(call stage,$(1),$(2),$(3)))
+endef

@@ -36,10 +36,11 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_
 set slack [eco_slack eco_start]
 set setup [expr {min([lindex [dict get $slack slow] 0], [lindex [dict get $slack fast] 0])}]
 set hold [expr {min([lindex [dict get $slack slow] 1], [lindex [dict get $slack fast] 1])}]
+set setup_margin [expr {$top ? $::env(TOP_ECO_SETUP_MARGIN) : $::env(ECO_SETUP_MARGIN)}]
 
 # Repair runs only where the routed slack falls short of the stage's margins, which stand below the
 # route stage's, so that a met design keeps every wire.
-if {$setup < $::env(ECO_SETUP_MARGIN) || $hold < $::env(ECO_HOLD_MARGIN)} {
+if {$setup < $setup_margin || $hold < $::env(ECO_HOLD_MARGIN)} {
     set snapshot [placement_snapshot]
     if {$top} {
         set boundary_cells [lmap inst [$block getInsts] {expr {[boundary_cell $inst] ? $inst : [continue]}}]
@@ -48,8 +49,8 @@ if {$setup < $::env(ECO_SETUP_MARGIN) || $hold < $::env(ECO_HOLD_MARGIN)} {
         }
     }
     global_route -start_incremental
-    if {$setup < $::env(ECO_SETUP_MARGIN)} {
-        repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
+    if {$setup < $setup_margin} {
+        repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
     }
     if {$hold < $::env(ECO_HOLD_MARGIN)} {
         repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
