@@ -897,6 +897,37 @@ The spares stay out of the function:
   supply and fence, and every logic cell to the reach of each set.
 
 
+Changes after routing
+---------------------
+
+The route stage ends with the routed database saved. A timing ECO
+follows as a stage of its own, with its own stamp, from that database.
+It extracts the wires, and repairs only where the worst slack falls below
+its margins (setup 0.05 ns in the partition and 0.35 ns at the top, hold
+0.03 ns at both levels). The top's setup margin is wider because the
+flow's extraction reads a long wire lighter than the sign-off's
+maximum-RC corner, by up to 0.3 ns on a path across the die. A repair
+locks every cell that it did not add or resize, so that only new and
+resized cells find legal places, removes the wires of every net whose
+pins changed or moved, and routes those nets again with the router's
+incremental passes. A met design keeps every wire.
+
+A metal-only change starts from a release's routed layouts. The base
+release is named by its commit, unpacked and built by its own flow in a
+folder of its own (``build/base``), so that it is rebuilt from committed
+files alone. The partition is then its base unchanged. Every stage of the
+top up to routing is copied from the base, and a change script applies
+the change to the base's final layout, fill included: it finds the logic
+and the nearest unused spares by query, takes the spares off their ties,
+connects them, removes the wires of the nets whose pins changed, and
+routes those nets again. No cell is added, moved or resized. Synthesis of
+the changed RTL gives the netlist that the sign-off equivalence compares
+the changed layout with. Each level's sign-off configuration then
+freezes what a metal-only change must keep: the top its ports, pins, pin
+order, outline, placement, base layers and clock tree, and the partition
+all of these with its netlist and logic.
+
+
 Sizes
 -----
 
