@@ -405,6 +405,21 @@ sign-off runs the kit's main design rules at every run and its extra
 rules once a release (``make drc-extra``), both without the density
 rules, which only mean something after fill.
 
+Spare cells and metal-only changes
+----------------------------------
+
+Both levels carry spare cells for changes after tape-out
+(specification, Spare cells). They are named ``spare_*``, so that a
+netlist or a database query finds them, and sit in clusters whose inputs
+are tied low to tie cells of their own cluster and whose outputs are
+open. The region's spares stand inside its fence on VDD_ACQ. Spare flops
+are on no scan chain and are held in reset. The chip's netlist checks
+see them as cells that drive nothing. A change uses them by the
+procedure of the specification's Changes after routing: the block is
+rebuilt from its release commit, a change script rewires spares on that
+database, and only the layers above the cells change. The hand-off views
+of a metal-only release keep the pins, outline and abstract of its base.
+
 What is open
 ------------
 
