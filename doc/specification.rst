@@ -824,13 +824,13 @@ the largest cells, so they stand on a coarser grid.
      - Reach
      - Domain
    * - ``spare_g``
-     - 2 ``inv_1``, ``nand2_1``, ``nand4_1``, ``nor2_1``, ``and2_1``,
-       ``or2_1``, ``xor2_1``, ``mux2_1``, ``buf_4``
+     - 2 ``inv_1``, ``nand2_1``, ``nand4_1``, ``nor2_1``, ``or2_1``,
+       ``xor2_1``, ``buf_4``
      - 100 um
      - partition
    * - ``spare_q``
-     - ``sdfrbpq_1``, ``slgcp_1``
-     - 200 um
+     - ``and2_1``, ``mux2_1``, ``sdfrbpq_1``, ``slgcp_1``
+     - 300 um
      - partition
    * - ``spare_b``
      - ``inv_1``, ``nand2_1``, ``nor2_1``, ``nand3_1``

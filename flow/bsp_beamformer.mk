@@ -37,9 +37,9 @@ export TIE_SHARE_LOADS          = 8
 # spare cells (specification, Spare cells): gates within the reach of every logic cell in x and in y,
 # a flop and a clock gate within twice that, and at most this many spare inputs on one tie cell
 export SPARE_REACH      = 100
-export SPARE_CELLS      = sg13g2_inv_1 sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nand4_1 sg13g2_nor2_1 sg13g2_and2_1 \
-	sg13g2_or2_1 sg13g2_xor2_1 sg13g2_mux2_1 sg13g2_buf_4
-export SPARE_WIDE_REACH = 200
-export SPARE_WIDE_CELLS = sg13g2_sdfrbpq_1 sg13g2_slgcp_1
+export SPARE_CELLS      = sg13g2_inv_1 sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nand4_1 sg13g2_nor2_1 sg13g2_or2_1 \
+	sg13g2_xor2_1 sg13g2_buf_4
+export SPARE_WIDE_REACH = 300
+export SPARE_WIDE_CELLS = sg13g2_and2_1 sg13g2_mux2_1 sg13g2_sdfrbpq_1 sg13g2_slgcp_1
 export SPARE_TIE_LOADS  = 8
 export GPL_ROUTABILITY_DRIVEN   = 1

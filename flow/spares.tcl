@@ -71,8 +71,8 @@ proc blocked {boxes x y} {
 proc spare_sites {prefix area reach members boxes} {
     set width [expr {[$area xMax] - [$area xMin]}]
     set height [expr {[$area yMax] - [$area yMin]}]
-    set columns [expr {int(ceil($width / (2.0 * [dbu [expr {$reach - 5.0}]])))}]
-    set rows [expr {int(ceil($height / (2.0 * [dbu [expr {$reach - 5.0}]])))}]
+    set columns [expr {int(ceil($width / (2.0 * [dbu [expr {$reach - 4.0}]])))}]
+    set rows [expr {int(ceil($height / (2.0 * [dbu [expr {$reach - 4.0}]])))}]
     set pitch_x [expr {double($width) / $columns}]
     set pitch_y [expr {double($height) / $rows}]
 
@@ -116,7 +116,7 @@ proc spare_sites {prefix area reach members boxes} {
 
     # A cluster moved off a blocked centre can leave cells of its tile out of reach. Each such cell gets
     # a cluster of its own at its place, which then covers its neighbours, with room for legalization.
-    set cover [dbu [expr {$reach - 5.0}]]
+    set cover [dbu [expr {$reach - 4.0}]]
     set uncovered {}
     foreach inst $members {
         set box [$inst getBBox]
@@ -304,7 +304,7 @@ proc top_up_spares {prefix reach masters members region fence supply} {
     }
     set area [spare_area $region]
     set boxes [spare_blockages $fence [dbu 5.0]]
-    set cover [dbu [expr {$reach - 5.0}]]
+    set cover [dbu [expr {$reach - 4.0}]]
     set added 0
     foreach inst $members {
         set box [$inst getBBox]

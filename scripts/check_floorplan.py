@@ -259,7 +259,9 @@ def check_chains(placed, count):
     for net, pins in placed.nets.items():
         for owner, pin in pins:
             net_of[(owner, pin)] = net
-    flops = {n for n, c in placed.components.items() if c[0].startswith("sg13g2_sdfrbp")}
+    # spare flops (specification, Spare cells) stay off the chains
+    flops = {n for n, c in placed.components.items() if c[0].startswith("sg13g2_sdfrbp") and not n.startswith("spare_")}
+    spare_flops = {n for n, c in placed.components.items() if c[0].startswith("sg13g2_sdfrbp") and n.startswith("spare_")}
     buffers = {}
     for name, component in placed.components.items():
         if re.match(r"sg13g2_buf_\d", component[0]):
@@ -281,7 +283,7 @@ def check_chains(placed, count):
                 complete = True
                 break
             following = [owner for each in reached for owner, pin in loads[each]
-                         if pin == "SCD" and owner in flops]
+                         if pin == "SCD" and owner in (flops | spare_flops)]
             if len(following) > 1:
                 failures.append(f"chain {chain} forks at net {net}")
                 break
@@ -294,8 +296,10 @@ def check_chains(placed, count):
             failures.append(f"chain {chain} from {port} does not reach scan_out[{chain}]")
         lengths.append(length)
     print(f"scan chains: {lengths} of {len(flops)} scan flops")
-    if len(seen) != len(flops):
-        failures.append(f"{len(flops) - len(seen)} scan flops are in no chain")
+    if len(seen & flops) != len(flops):
+        failures.append(f"{len(flops - seen)} scan flops are in no chain")
+    if seen & spare_flops:
+        failures.append(f"spare flops on a chain: {sorted(seen & spare_flops)[:5]}")
     if lengths and max(lengths) - min(lengths) > 1:
         failures.append(f"chains are not balanced: {lengths}")
     return failures

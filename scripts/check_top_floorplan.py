@@ -248,7 +248,9 @@ def check_chains(placed, settings, rtl, members):
         for owner, pin in pins:
             loads.setdefault(net, []).append((owner, pin))
             net_of[(owner, pin)] = net
-    flops = {n for n, c in placed.components.items() if c[0].startswith("sg13g2_sdfrbp")}
+    # spare flops (specification, Spare cells) stay off the chains
+    flops = {n for n, c in placed.components.items() if c[0].startswith("sg13g2_sdfrbp") and not n.startswith("spare_")}
+    spare_flops = {n for n, c in placed.components.items() if c[0].startswith("sg13g2_sdfrbp") and n.startswith("spare_")}
     buffers = {}
     for name, component in placed.components.items():
         if re.match(r"sg13g2_(buf|dlygate)", component[0]):
@@ -292,14 +294,14 @@ def check_chains(placed, settings, rtl, members):
                 complete = True
                 break
             following = [(owner, pin) for owner, pin in pins
-                         if (pin == "SCD" and owner in flops) or
+                         if (pin == "SCD" and owner in (flops | spare_flops)) or
                          (owner in placed.components and placed.components[owner][0] == PARTITION
                           and pin.startswith("scan_in"))]
             if len(following) != 1:
                 failures.append(f"chain {chain} has {len(following)} successors at net {net}")
                 break
             owner, pin = following[0]
-            if owner in flops:
+            if owner in (flops | spare_flops):
                 if owner in seen:
                     failures.append(f"chain {chain} meets {owner} a second time")
                     break
@@ -326,8 +328,10 @@ def check_chains(placed, settings, rtl, members):
                 failures.append(f"synchronizer stage {flop} in chain {chain} is not followed by its second stage")
         lengths.append(len(order))
     print(f"scan chains (top flops): {lengths} of {len(flops)} scan flops")
-    if len(seen) != len(flops):
-        failures.append(f"{len(flops) - len(seen)} scan flops are in no chain")
+    if len(seen & flops) != len(flops):
+        failures.append(f"{len(flops - seen)} scan flops are in no chain")
+    if seen & spare_flops:
+        failures.append(f"spare flops on a chain: {sorted(seen & spare_flops)[:5]}")
     always_on = [lengths[c] for c in range(count) if c not in region_chains]
     region = [lengths[c] for c in range(count) if c in region_chains]
     for label, group in (("always-on", always_on), ("region", region)):

@@ -310,10 +310,15 @@ def count_chains(netlist, partitions=None):
             if flop in seen:
                 fail(f"{netlist.name}: {flop} is in chains {seen[flop]} and {index}")
             seen[flop] = index
-    own = [name for name, cell in netlist.cells.items() if is_scan_flop(cell)]
+    # spare flops (specification, Spare cells) stay off the chains
+    spares = [name for name, cell in netlist.cells.items() if is_scan_flop(cell) and name.startswith("spare_")]
+    chained_spares = [name for name in spares if name in seen]
+    if chained_spares:
+        fail(f"{netlist.name}: spare flops on a chain, first {chained_spares[:5]}")
+    own = [name for name, cell in netlist.cells.items() if is_scan_flop(cell) and not name.startswith("spare_")]
     inner = sum(1 for flop in seen if "/" in flop)
     unchained = [name for name in own if name not in seen]
-    return chains, len(own), unchained, inner
+    return chains, len(own), unchained, inner, len(spares)
 
 
 def level_netlists(level, netlist_path, partition_path):
@@ -396,10 +401,11 @@ def main():
             fail(f"missing input {path}")
 
     netlist, partitions, _ = level_netlists(args.level, args.netlist, args.partition)
-    chains, own, unchained, inner = count_chains(netlist, partitions)
+    chains, own, unchained, inner, spares = count_chains(netlist, partitions)
     lengths = [len(flops) for flops, _ in chains]
     print(f"{netlist.name}: chains {lengths}, {sum(lengths)} flops chained "
-          f"({own} of the level's own, {inner} in partitions), inverting {[int(i) for _, i in chains]}")
+          f"({own} of the level's own, {inner} in partitions), inverting {[int(i) for _, i in chains]}; "
+          f"{spares} spare flops in no chain")
     if unchained:
         fail(f"{len(unchained)} scan flops in no chain, first {unchained[:5]}")
 
