@@ -23,7 +23,8 @@ SPARE_SETS_TOP = --region $(TOP_REGION) --set spare_b=$(TOP_SPARE_REACH):always-
 spare-check:
 	status=0; \
 	python3 scripts/spare_check.py --def $(BF_DIR)/final/bsp_beamformer.def $(SPARE_LEFS) $(SPARE_SETS_BF) || status=1; \
-	python3 scripts/spare_check.py --def $(TOP_CHECK_DEF) $(SPARE_LEFS) $(SPARE_SETS_TOP) || status=1; \
+	python3 scripts/spare_check.py --def $(TOP_CHECK_DEF) $(SPARE_LEFS) $(SPARE_SETS_TOP) \
+	    $(if $(LAYOUT_BASE),--used $(TOP_DIR)/reports/eco_spares_used.txt) || status=1; \
 	exit $$status
 
 spare-check-selftest:

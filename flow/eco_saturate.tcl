@@ -1,5 +1,5 @@
 # Metal-only change of release 1.2.1: the region's dropped-peak count stops at 255 (specification,
-# Saturating counters). The count's clock gate opens on the region's reset or on a dropped report;
+# The acquisition region's reset alone, and Changes after routing). The count's clock gate opens on the region's reset or on a dropped report;
 # a dropped report now opens it only while the count is below 255. Two spare gates of the region take
 # the count's top bit and the carry into it, which is the AND of the seven bits below, and replace the
 # gate's drop term:
@@ -170,6 +170,11 @@ if {$best eq ""} {
 }
 lassign $best distance nand2 nand3
 puts "eco: spares [$nand2 getName] and [$nand3 getName], [format %.1f [microns $distance]] um from [$enable_cell getName]"
+
+# the spares that the change takes, for the spare check
+set used [open $::env(REPORTS_DIR)/eco_spares_used.txt w]
+puts $used [join [list [$nand2 getName] [$nand3 getName]] "\n"]
+close $used
 
 # the edit
 set snapshot [placement_snapshot]

@@ -1,4 +1,4 @@
-# Metal-only change (specification, Metal-only changes). The base release's commit is unpacked and
+# Metal-only change (specification, Changes after routing). The base release's commit is unpacked and
 # built by its own flow in a folder of its own. The partition is its base unchanged, and the top is its
 # base with the change script applied: every layout stage before the final one is copied from the base,
 # and synthesis of the changed RTL gives the netlist that equivalence compares with.

@@ -94,8 +94,9 @@ def read_def(path):
     return {"cells": cells, "pins": pins, "supply": supply, "regions": regions}
 
 
-def check(layout, macros, sets, region):
-    """Problems found, and a table row for each set of clusters."""
+def check(layout, macros, sets, region, used=()):
+    """Problems found, and a table row for each set of clusters. Spares that a change took are held to
+    their supply and fence alone."""
     cells, pins, supply, regions = layout["cells"], layout["pins"], layout["supply"], layout["regions"]
     problems = []
     if region and region not in regions:
@@ -130,6 +131,8 @@ def check(layout, macros, sets, region):
                 problems.append(f"{name}: outside the fence of {region}")
             if not switched and (inside or (region and cell["region"] == region)):
                 problems.append(f"{name}: an always-on spare inside the fence of {region}")
+            if name in used:
+                continue
             for pin, direction in directions.items():
                 net = pins.get((name, pin))
                 if direction == "OUTPUT":
@@ -137,7 +140,7 @@ def check(layout, macros, sets, region):
                     loads = [other for other in nets.get(net, []) if other != (name, pin)]
                     if tie and not loads:
                         problems.append(f"{name}: a tie cell with no load")
-                    if tie and any(not other[0].startswith(cluster + "_") for other in loads):
+                    if tie and any(not other[0].startswith(cluster + "_") or other[0] in used for other in loads):
                         problems.append(f"{name}: ties pins of another cluster or of the logic")
                     if not tie and loads:
                         problems.append(f"{name}/{pin}: drives {len(loads)} pins")
@@ -197,7 +200,13 @@ def report(args):
     for name, cell in layout["cells"].items():
         if cell["master"] not in macros:
             raise Fail(f"no LEF for {cell['master']} of {name}")
-    problems, rows = check(layout, macros, parse_sets(args.set), args.region)
+    used = read_used(args.used)
+    for name in used:
+        if name not in layout["cells"] or not name.startswith("spare_"):
+            raise Fail(f"{name}, named as a used spare, is no spare of the layout")
+    problems, rows = check(layout, macros, parse_sets(args.set), args.region, used)
+    if used:
+        print(f"{len(used)} spares taken by a change, held to their supply and fence: {', '.join(sorted(used))}")
     print(f"Spare cells of {args.def_path}")
     print(f"{'clusters':<14}{'domain':<11}{'count':>7}{'cells':>7}{'um2':>9}{'reach um':>10}{'logic':>8}"
           f"{'farthest um':>13}")
@@ -205,6 +214,17 @@ def report(args):
         print(f"{prefix + '_*':<14}{domain:<11}{clusters:>7}{count:>7}{area:>9.1f}{reach:>10.0f}{logic:>8}{worst:>13.1f}")
     print(f"{'all':<14}{'':<11}{sum(r[2] for r in rows):>7}{sum(r[3] for r in rows):>7}{sum(r[4] for r in rows):>9.1f}")
     return problems
+
+
+def read_used(path):
+    if not path:
+        return set()
+    if not Path(path).is_file():
+        raise Fail(f"missing list of used spares {path}")
+    names = set(Path(path).read_text().split())
+    if not names:
+        raise Fail(f"{path} names no spare")
+    return names
 
 
 def parse_sets(values):
@@ -260,6 +280,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--set", action="append", required=True, help="PREFIX=REACH:DOMAIN, such as spare_g=100:all")
     parser.add_argument("--region", default="")
+    parser.add_argument("--used", help="a file naming the spares that a change took, one a line")
     parser.add_argument("--selftest", action="store_true")
     args = parser.parse_args()
     try:
