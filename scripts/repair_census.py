@@ -18,6 +18,7 @@ KINDS = {
     "input": "input port",
     "output": "output port",
     "test_mode_port": "held port",
+    "clamp_port": "clamp to port",
 }
 DESIGN_KINDS = {"max_length", "load_slew", "max_cap", "fanout"}
 PORT_KINDS = {"input", "output", "test_mode_port"}
@@ -168,6 +169,8 @@ def steps(cells, tree_stage_names=None):
         stage = "tree" if index >= tree_start else "placement"
         if kind in PORT_KINDS:
             step = "port buffering"
+        elif kind not in KINDS or kind == "clamp_port":
+            step = "by hand or unknown"
         elif kind == "hold" and stage == "tree":
             step = "hold repair"
         elif kind == "rebuffer" and stage == "placement" and not design_seen[stage]:
@@ -309,7 +312,8 @@ def census(args):
     for name, (kind, _) in cells.items():
         counts[(made[name], kind)] += 1
     stages = ["placement", "tree", "global routes"]
-    step_order = ["timing-driven global placement", "port buffering", "repair_design", "setup repair", "hold repair"]
+    step_order = ["timing-driven global placement", "by hand or unknown", "port buffering", "repair_design",
+                  "setup repair", "hold repair"]
     step_rows = sorted({made[name] for name in cells},
                        key=lambda row: (stages.index(row.split(": ")[0]), step_order.index(row.split(": ")[1])))
     columns = [KINDS.get(kind, kind) for kind in kinds]
