@@ -178,6 +178,12 @@ stitch_top_chains
 regroup_clock_gates
 save_stage 4_1_scan
 
+# Each tied pin gets a tie cell of its own before timing-driven placement, which otherwise buffers a
+# tie net of several hundred reset pins like any wide net, and close ones share a tie again.
+repair_tie_fanout sg13g2_tiehi/L_HI
+repair_tie_fanout sg13g2_tielo/L_LO
+share_tie_cells $::env(TOP_TIE_SHARE_RADIUS) $::env(TOP_TIE_SHARE_LOADS)
+
 # placement with the chains
 if {$::env(TOP_GPL_TIMING_DRIVEN)} {
     place_globally -incremental -timing_driven

@@ -134,7 +134,8 @@ proc synchronizer_pairs {} {
             foreach stage [list $first $second] {
                 set found {}
                 foreach inst [$block getInsts] {
-                    if {[string first "$name.$stage\$" [string map {\\ ""} [$inst getName]]] == 0} {
+                    if {[string first "$name.$stage\$" [string map {\\ ""} [$inst getName]]] == 0
+                            && [[$inst getMaster] isSequential]} {
                         lappend found $inst
                     }
                 }
