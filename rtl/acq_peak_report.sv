@@ -89,7 +89,7 @@ module acq_peak_report (
       end else if (pk_req && (pk_grant || pk_drop)) begin
         pk_req <= 1'b0;
       end
-      if (pk_req && pk_drop && !pk_grant) begin
+      if (pk_req && pk_drop && !pk_grant && st_peak_drops != 8'hff) begin
         st_peak_drops <= st_peak_drops + 8'd1;
       end
     end
