@@ -420,8 +420,11 @@ request.
    * - Clamps engage while a peak report waits for its grant
      - The report is discarded and never offered.
 
-``RPT_DROPS`` saturates at 255. The region's peak report drops in
-``ACQ_STATUS`` count modulo 256.
+The five error and drop counters saturate at 255 and hold there until they
+are reset. They are both fields of ``RX_ERRORS``, both fields of
+``RPT_DROPS`` and the peak reports dropped in ``ACQ_STATUS``. ``rst_n``
+clears the first four, and the region's reset clears the fifth. The frames
+searched in ``ACQ_STATUS`` count modulo 256.
 
 
 Acquisition power
@@ -677,9 +680,10 @@ at one edge leave the handover's origin.
      - R
      - 15:0
      - 0
-     - Peak reports dropped (15:8) and frames searched (7:0), both modulo 256,
-       from the region; 0 while the clamps are engaged. A frame counts from
-       the edge at which its report is requested.
+     - Peak reports dropped (15:8), saturating at 255 until the region's
+       reset, and frames searched (7:0), modulo 256, from the region; 0 while
+       the clamps are engaged. A frame counts from the edge at which its
+       report is requested.
 
 A write to ``ORIGIN`` with ``cx`` or ``cy`` of 7 stores 6. Unused bits
 read as 0. ``DMIN`` is 2 at U = 4 and 1 at U = 2.
