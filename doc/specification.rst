@@ -486,7 +486,10 @@ The acquisition region's reset alone
 
 The region has one synchronous reset, from the power controller, held
 for 16 region clock edges at each power-up. It clears the integration
-state, both banks' step masks, the search and the region's counters.
+state, both banks' step masks, the search and the region's counters. The
+count of dropped peak reports saturates at 255 and holds until this reset,
+as the receiver's error counters and the report FIFO's drop counters hold
+until ``rst_n``. The count of frames searched wraps modulo 256.
 Nothing on VDD is reset by it: the steering control keeps scanning, the
 FIFO keeps its committed messages and the tracked stream runs on. After
 the region's reset, integration starts at the next frame start.
