@@ -76,6 +76,11 @@ def package_mac_units(path="rtl/bsp_pkg.sv"):
     return int(match.group(1))
 
 
+def count_up(count):
+    """One more event on an error or drop counter, which holds at 255."""
+    return min(count + 1, 255)
+
+
 def signed(value, bits):
     value &= (1 << bits) - 1
     return value - (1 << bits) if value >> (bits - 1) else value
@@ -448,9 +453,7 @@ class BspModel:
       beam 0 power enters while the clamps are released. Scan pages are
       integrated in every steering state, so a frame that completes after a
       handover is still searched and reported.
-    - The peak report waits for the FIFO from the handover edge. Peak report
-      drops wrap modulo 256 in ACQ_STATUS, as its field says, where the read
-      and status drop counters saturate at 255.
+    - The peak report waits for the FIFO from the handover edge.
     - The FIFO grants at most one source per edge, checks room against the
       occupancy before that edge's read, and writes word 0 at the grant edge.
       A request raised at edge r can be granted from r + 1.
@@ -659,10 +662,10 @@ class BspModel:
         return self._sample_word(cycle, word)
 
     def _count_early(self):
-        self.rx_early = min(self.rx_early + 1, 255)
+        self.rx_early = count_up(self.rx_early)
 
     def _count_malformed(self):
-        self.rx_malformed = min(self.rx_malformed + 1, 255)
+        self.rx_malformed = count_up(self.rx_malformed)
 
     def _abandon(self):
         if self.rx_vector is not None:
@@ -783,12 +786,12 @@ class BspModel:
         if address == ADDR_ACQ_STATUS:
             if self.clamp_enable:
                 return 0
-            return ((self.region_peak_drops % 256) << 8) | (self.region_frames % 256)
+            return (self.region_peak_drops << 8) | (self.region_frames % 256)
         return 0
 
     def _read_register(self, address):
         if self.waiting[READ] is not None:
-            self.drops_read = min(self.drops_read + 1, 255)
+            self.drops_read = count_up(self.drops_read)
             return
         self.waiting[READ] = read_response_words(address, self.register_value(address))
 
@@ -911,7 +914,7 @@ class BspModel:
         peaks = peak_search(bins, steps)
         words = peak_report_words(steps, self.region_frames, peaks)
         if self.waiting[PEAK] is not None:
-            self.region_peak_drops += 1
+            self.region_peak_drops = count_up(self.region_peak_drops)
         else:
             self.waiting[PEAK] = words
         threshold = (self.regs_before[ADDR_THRESH_HI] << 16) | self.regs_before[ADDR_THRESH_LO]
@@ -1083,11 +1086,11 @@ class BspModel:
             return
         if FIFO_WORDS - len(self.fifo) < len(words):
             if source == STATUS:
-                self.drops_status = min(self.drops_status + 1, 255)
+                self.drops_status = count_up(self.drops_status)
             elif source == READ:
-                self.drops_read = min(self.drops_read + 1, 255)
+                self.drops_read = count_up(self.drops_read)
             else:
-                self.region_peak_drops += 1
+                self.region_peak_drops = count_up(self.region_peak_drops)
             return
         self._fifo_write(source, words, 0)
 

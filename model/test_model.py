@@ -6,9 +6,9 @@ import traceback
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from bsp_model import (  # noqa: E402
-    ADDR_CTRL, ADDR_DWELL, ADDR_KI, ADDR_KP, ADDR_ORIGIN, ADDR_PWR_SHIFT, ADDR_RPT_DROPS,
-    ADDR_RX_ERRORS, ADDR_SCAN_AZ, ADDR_SCAN_STEPS, ADDR_STATUS_REQ, ADDR_THRESH_HI, ADDR_TRACK_AZ,
-    ADDR_TRACK_EL,
+    ADDR_ACQ_STATUS, ADDR_CTRL, ADDR_DWELL, ADDR_KI, ADDR_KP, ADDR_ORIGIN, ADDR_PWR_SHIFT,
+    ADDR_RPT_DROPS, ADDR_RX_ERRORS, ADDR_SCAN_AZ, ADDR_SCAN_STEPS, ADDR_STATUS_REQ, ADDR_THRESH_HI,
+    ADDR_TRACK_AZ, ADDR_TRACK_EL,
     COS, SIN, PEAK, READ, STATUS, BspModel, beam_position, beam_power, discriminator,
     discriminator_slope, errors, figures, form_beam, form_beams, loop_filter_step, loop_roots,
     loop_stable, page_image, page_weights, peak_report_words, peak_search, plane_wave, port_idle,
@@ -417,6 +417,101 @@ def test_scan_and_handover():
     check("handover steering", (handover.az, handover.el) == scan_step_steering(1, 0x0100, 0, 0x0800, 0x2000))
     check("origin handed over", model.regs[ADDR_ORIGIN] == 0x25)
     check("state track", model.state == 2 and model.messages[STATUS][-1][0] >> 26 == (2 << 2 | 2))
+
+
+def saturated(count):
+    return min(count, 255)
+
+
+def test_receiver_counters_saturate():
+    # each round is an accepted first word, an early word and a word with no vector in progress
+    bench = Bench()
+    first = bench.reset()
+    rounds = 260
+    period = 2 * bench.slots
+    for number in range(rounds):
+        start = first + period * number
+        bench.place(start, smp_first=1, smp_data=1)
+        bench.place(start + 2, smp_data=2)
+        bench.place(start + bench.slots, smp_data=3)
+    wrong = []
+    for number in range(1, rounds + 1):
+        model = bench.run_to(first + period * number + 2)
+        value = model.register_value(ADDR_RX_ERRORS)
+        if value != (saturated(number) << 8) | saturated(number):
+            wrong.append((number, hex(value)))
+    check("receiver counters saturate at 255", not wrong, str(wrong[:4]))
+
+
+def test_report_drops_saturate():
+    # rpt_ready stays low, so the first eight read responses fill the FIFO and every later message drops
+    bench = Bench(ready=lambda cycle: 0)
+    first = bench.reset()
+    requests = 270
+    wrong = []
+    for number in range(1, requests + 1):
+        start = first + 4 * (number - 1)
+        bench.read(start, ADDR_CTRL)
+        model = bench.run_to(start + 4)
+        dropped = number - len(model.messages[READ])
+        if model.register_value(ADDR_RPT_DROPS) != saturated(dropped) << 8:
+            wrong.append((dropped, hex(model.register_value(ADDR_RPT_DROPS))))
+    check("read drops pass 256", dropped > 256, str(dropped))
+    check("read drops saturate at 255", not wrong, str(wrong[:4]))
+
+    base = first + 4 * requests
+    wrong = []
+    for number in range(1, requests + 1):
+        start = base + 6 * (number - 1)
+        bench.write(start, ADDR_STATUS_REQ, 0)
+        model = bench.run_to(start + 6)
+        dropped = number - len(model.messages[STATUS])
+        if model.register_value(ADDR_RPT_DROPS) != (255 << 8) | saturated(dropped):
+            wrong.append((dropped, hex(model.register_value(ADDR_RPT_DROPS))))
+    check("status drops pass 256", dropped > 256, str(dropped))
+    check("status drops saturate at 255", not wrong, str(wrong[:4]))
+
+
+def test_peak_drops_saturate():
+    # both region counts are preset near the top once the region is on, so that a short scan passes them
+    bench = Bench(ready=lambda cycle: 0)
+    first = bench.reset()
+    start = first + 40
+    bench.write(first, ADDR_SCAN_STEPS, 0)
+    bench.write(first + 2, ADDR_DWELL, 2)
+    bench.write(start - 6, ADDR_CTRL, 1)
+    ends = [bench.vector(start + 128 * n, plane_wave(0, 0x1000, 50)) for n in range(40)]
+    model = bench.run_to(start)
+    if not check("region on before the scan", model.region_on()):
+        return
+    model.region_peak_drops = model.region_frames = 250
+
+    # a frame's report is committed or dropped well within 20 edges of its search
+    readings = {}
+    searched = model.region_frames
+    checkpoints = []
+    for cycle in range(start, ends[-1] + 400):
+        model = bench.run_to(cycle + 1)
+        if model.region_frames != searched:
+            searched = model.region_frames
+            checkpoints.append(cycle + 20)
+        if checkpoints and checkpoints[0] == cycle:
+            checkpoints.pop(0)
+            value = model.register_value(ADDR_ACQ_STATUS)
+            idle = model.writer is None and model.waiting[PEAK] is None
+            readings[model.region_frames - len(model.messages[PEAK])] = (value >> 8, value & 0xFF,
+                                                                         model.region_frames, idle)
+
+    check("first report committed", [words[0] & 0xFFFF for words in model.messages[PEAK]] == [251],
+          str(model.messages[PEAK]))
+    check("no report discarded", not model.discarded_peaks)
+    for dropped in (254, 255, 256, 257):
+        reading = readings.get(dropped)
+        check(f"peak drops after drop {dropped}", reading is not None and reading[3]
+              and reading[0] == saturated(dropped), str(reading))
+    frames = sorted((reading[2], reading[1]) for reading in readings.values())
+    check("frames searched pass 256", frames and frames[-1][0] > 257, str(frames))
+    check("frames searched wrap modulo 256", all(field == total % 256 for total, field in frames), str(frames))
 
 
 def test_clamp_discards_peak_report():
