@@ -103,6 +103,15 @@ module bsp_top_tb;
   bit acq_status_seen = 1'b0;
   int handovers = 0;
 
+  // error and drop counts read back: early, malformed, read drops, status drops, peak drops
+  localparam int COUNTS = 5;
+  localparam string COUNT_NAME [COUNTS] = '{"RX_ERRORS early", "RX_ERRORS malformed", "RPT_DROPS read",
+                                            "RPT_DROPS status", "ACQ_STATUS peak drops"};
+  int count_last [COUNTS] = '{default: -1};
+  bit count_full [COUNTS] = '{default: 1'b0};
+  int frames_last = -1;
+  bit frames_wrapped = 1'b0;
+
   logic held_valid = 1'b0;
   logic held_last = 1'b0;
   logic [31:0] held_data = '0;
@@ -190,6 +199,28 @@ module bsp_top_tb;
     return text;
   endfunction
 
+  // a count never falls until a reset, or for the region's counts until the clamps engage
+  function automatic void check_counts(logic [7:0] address, logic [15:0] value);
+    int first = address == 8'h65 ? 0 : address == 8'h66 ? 2 : 4;
+    int fields = address == 8'h67 ? 1 : 2;
+    for (int i = 0; i < fields; i++) begin
+      int count = int'(value[15 - 8 * i -: 8]);
+      if (count < count_last[first + i])
+        fail($sformatf("%s fell from %0d to %0d with no reset", COUNT_NAME[first + i], count_last[first + i], count));
+      count_last[first + i] = count;
+      if (count == 255) count_full[first + i] = 1'b1;
+    end
+    if (address == 8'h67) begin
+      if (int'(value[7:0]) < frames_last) frames_wrapped = 1'b1;
+      frames_last = int'(value[7:0]);
+    end
+  endfunction
+
+  function automatic void forget_region_counts();
+    count_last[4] = -1;
+    frames_last = -1;
+  endfunction
+
   function automatic void finish_message();
     int source = int'(msg_words[0][31:28]);
     int start;
@@ -205,6 +236,7 @@ module bsp_top_tb;
       acq_status_word = msg_words[1];
     end
     if (source == 2 && msg_words[0][27:26] == 2'd2) handovers++;
+    if (source == 3 && msg_words[0][7:0] inside {8'h65, 8'h66, 8'h67}) check_counts(msg_words[0][7:0], msg_words[1][15:0]);
 
     forever begin
       if (rpt_queue[source].size() == 0) begin
@@ -285,6 +317,8 @@ module bsp_top_tb;
     if (was_reset === 1'b1 && rst_n === 1'b0) begin
       epoch++;
       msg_length = 0;
+      for (int i = 0; i < COUNTS; i++) count_last[i] = -1;
+      forget_region_counts();
     end
   endtask
 
@@ -380,6 +414,9 @@ module bsp_top_tb;
     if (test == "workload") print_figures();
     if (test == "track_step" || test == "track_rate") check_convergence();
     if (test == "backpressure") check_drops();
+    for (int i = 0; i < COUNTS; i++)
+      if (par[8][i] && !count_full[i]) fail($sformatf("%s never read as 255", COUNT_NAME[i]));
+    if (par[8][COUNTS] && !frames_wrapped) fail("ACQ_STATUS frames searched never seen to wrap");
     $display("%0d tracked samples, messages %0d peak %0d status %0d read, %0d lost to resets",
              trk_next, delivered[1], delivered[2], delivered[3], lost_to_reset);
   endtask
@@ -448,6 +485,7 @@ module bsp_top_tb;
             check_clamp(edge_now - 1);
             if (rst_n === 1'b0 && rpt_valid !== 1'b0) fail("rpt_valid high in reset");
           end
+          if (acq_clamp !== 1'b0) forget_region_counts();
         end
         drive(segment[23:16], segment[15:0], j == 0);
         if (edge_now >= check_from) watch_report();
