@@ -60,6 +60,10 @@ ACQ_STATUS = 0x67
 SPACING_AZ_RESET = 0x2000
 SPACING_EL_RESET = 0x4000
 
+# bits of par[8]: counts that the bench must read as 255, and the wrap of the frames searched count
+FULL_EARLY, FULL_MALFORMED, FULL_READ_DROPS, FULL_STATUS_DROPS, FULL_PEAK_DROPS, FRAMES_WRAP = (
+    1 << bit for bit in range(6))
+
 
 # model access
 
@@ -730,18 +734,45 @@ def run_malformed():
             run.idle(SL - 1)
     errors()
 
-    # fewer than SL cycles between every pair: saturate both counters
+    # fewer than SL cycles between every pair: saturate both counters, with RX_ERRORS read in the spare
+    # cycles on either side of their 253rd to 257th counts
+    def spare(read):
+        if read:
+            run.edge(1, 1, 0, 0, 0x8000 | RX_ERRORS)
+        else:
+            run.idle(1)
+
+    early, malformed = run.model.rx_early, run.model.rx_malformed
+    if max(early, malformed) > 252:
+        raise SystemExit(f"malformed: counts {early} and {malformed} before the saturating words")
     for _ in range(260):
+        near_early = 252 <= early <= 256
+        near_malformed = 252 <= malformed <= 256
         sample(0, first=1, last=0)
-        run.idle(1)
+        spare(near_early)
         sample(1, first=0, last=0)
-        run.idle(SL - 3)
+        for index in range(SL - 3):
+            spare((index == 0 and near_early) or (index == SL - 4 and near_malformed))
         sample(1, first=0, last=0)
-        run.idle(SL - 1)
+        spare(near_malformed)
+        run.idle(SL - 2)
+        early, malformed = early + 1, malformed + 1
+        if (run.model.rx_early, run.model.rx_malformed) != (min(early, 255), min(malformed, 255)):
+            raise SystemExit(f"malformed: model counts {run.model.rx_early}, {run.model.rx_malformed} "
+                             f"after {early} early and {malformed} malformed words")
     errors()
     run.vector(good)
     errors()
     origin_writes_at_t0(run, good)
+
+    # a reset clears the held counts: RX_ERRORS read in the first cycle, and again after one malformed word
+    run.idle(60)
+    run.reset(3)
+    run.idle(2)
+    run.edge(1, 1, 0, 0, 0x8000 | RX_ERRORS)
+    sample(0, first=1, last=1)
+    run.edge(1, 1, 0, 0, 0x8000 | RX_ERRORS)
+    run.par[8] = FULL_EARLY | FULL_MALFORMED
     run.finish()
     return run
 
