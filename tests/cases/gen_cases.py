@@ -561,8 +561,111 @@ def run_backpressure():
     run.idle(10)
     run.read(ACQ_STATUS)
     run.par[7] = reads
+    run.flush()
+    run.idle(40)
+    report_drops_saturate(run)
+    run.par[8] = FULL_READ_DROPS | FULL_STATUS_DROPS
     run.finish()
     return run
+
+
+def report_drops_saturate(run):
+    """Status messages and read responses dropped for want of room until both RPT_DROPS counts pass 256.
+
+    Each count from the 254th to the 257th is read just before it is made and again with the header
+    entering at the edge after the drop. A read whose header enters at the drop's own edge is left
+    out, since the model counts a status drop before that read takes its value and the design, as the
+    interface manual's read rule gives, after it. ACQ_STATUS is not read, since the bench accounts the
+    run's peak reports from the last ACQ_STATUS read.
+    """
+    model = run.model
+
+    def word(data=None, ready=0):
+        run.set(rpt_ready=ready)
+        if data is None:
+            run.edge()
+        else:
+            run.edge(1, 1, 0, 0, data)
+        run.set(rpt_ready=0)
+
+    def hold(words):
+        while len(model.fifo) < words - 1:
+            word(0x8000 | SCAN_DAZ)
+            run.idle(3)
+        while len(model.fifo) > words:
+            word(ready=int(model.committed > 0))
+        run.idle(2)
+
+    def response():
+        return run.model.messages["read"][-1]
+
+    def count(drops, events, what):
+        if drops != min(events, 255):
+            raise SystemExit(f"{run.name}: {what} drop count {drops} after {events} drops")
+
+    run.set(rpt_ready=0)
+    hold(16)
+    status, read = model.drops_status, model.drops_read
+    while status < 253:
+        word(STATUS_REQ)
+        word(0x0000)
+        run.idle(3)
+        status += 1
+        count(model.drops_status, status, "status")
+    while read < 253:
+        word(0x8000 | SCAN_DAZ)
+        run.idle(2)
+        read += 1
+        count(model.drops_read, read, "read")
+
+    # status drops: a read response and the dropped status message leave room for the second read
+    for _ in range(4):
+        hold(12)
+        word(0x8000 | RPT_DROPS)
+        run.idle(2)
+        word(STATUS_REQ)
+        word(0x0000)
+        run.idle(2)
+        before = response()
+        counts = [model.drops_status]
+        word(0x8000 | RPT_DROPS)
+        counts.append(model.drops_status)
+        run.idle(4)
+        status += 1
+        if status <= 255 and counts != [status - 1, status]:
+            raise SystemExit(f"{run.name}: status drop {status} not made at the edge before the read")
+        values = [before[1] & 0xFF, response()[1] & 0xFF]
+        if values != [min(status - 1, 255), min(status, 255)]:
+            raise SystemExit(f"{run.name}: status drop {status} read as {values}")
+
+    # read drops: two words leave from the drop edge on, so that the read taken after it has room
+    for _ in range(4):
+        hold(14)
+        word(0x8000 | RPT_DROPS)
+        run.idle(2)
+        word(0x8000 | SCAN_DAZ)
+        before = response()
+        run.idle(1)
+        counts = [model.drops_read]
+        word(0x8000 | RPT_DROPS, ready=1)
+        counts.append(model.drops_read)
+        word(ready=1)
+        run.idle(4)
+        read += 1
+        if read <= 255 and counts != [read - 1, read]:
+            raise SystemExit(f"{run.name}: read drop {read} not made at the edge before the read")
+        values = [before[1] >> 8, response()[1] >> 8]
+        if values != [min(read - 1, 255), min(read, 255)]:
+            raise SystemExit(f"{run.name}: read drop {read} read as {values}")
+
+    # the held counts, then a read in the first cycle after a reset
+    run.set(rpt_ready=1)
+    run.idle(20)
+    run.read(RPT_DROPS, now=True)
+    run.idle(60)
+    run.reset(3)
+    run.idle(2)
+    run.read(RPT_DROPS, now=True)
 
 
 def traffic(run, rng, vectors, target=(0x0000, 0x1000)):
