@@ -9,6 +9,7 @@ stimulus from what the model has done so far.
 import copy
 import os
 import sys
+from collections import deque
 
 import numpy as np
 
@@ -1054,6 +1055,8 @@ def run_scan_edges():
     if run.peak_reports()[-1][0] & 0xFFFF < 128:
         raise SystemExit("scan_edges: the frame counter stayed below 128")
     shift_writes_at_entry(run)
+    peak_drops_saturate(run)
+    run.par[8] = FULL_PEAK_DROPS | FRAMES_WRAP
     run.write(CTRL, 0)
     run.finish()
     return run
@@ -1470,6 +1473,193 @@ def shift_writes_at_entry(run):
         if taken != entry[0] or not ahead.model.frame_open or ahead.model.clamp_enable:
             raise SystemExit(f"{run.name}: PWR_SHIFT taken at {taken}, beam {beam} entered at {entry[0]}")
     traffic(run, rng, 3, target)
+
+
+class Feed:
+    """Vectors at a target, one entry an edge: a sample word, or None where the port is free.
+
+    A free edge follows each vector, which moves the edge of a frame's search off the sample words of
+    the vectors after it.
+    """
+
+    def __init__(self, rng, target):
+        self.rng = rng
+        self.target = target
+        self.slots = deque()
+        self.ready = 0
+
+    def peek(self):
+        if not self.slots:
+            samples = plane_wave(self.target[0], self.target[1], 50, 2.0, self.rng)
+            for channel, word in enumerate(samples):
+                self.slots.append((1, 0, int(channel == 0), int(channel == 31), word))
+                self.slots.extend([None] * (SL - 1))
+            self.slots.append(None)
+        return self.slots[0]
+
+    def edge(self, run, word=None, ready=None):
+        slot = self.peek()
+        self.slots.popleft()
+        if slot is not None and word is not None:
+            raise SystemExit(f"{run.name}: configuration word {word:04x} at sample edge {run.now}")
+        run.set(rpt_ready=self.ready if ready is None else ready)
+        if slot is not None:
+            run.edge(*slot)
+        elif word is not None:
+            run.edge(1, 1, 0, 0, word)
+        else:
+            run.edge()
+
+
+def report_path_quiet(model):
+    """No message waits for the FIFO or is written, and no frame's search is due within four edges."""
+    if model.writer is not None or any(model.waiting.values()):
+        return False
+    return not any(kind == "search" for cycle in range(model.cycle, model.cycle + 4)
+                   for kind, _ in model.events.get(cycle, ()))
+
+
+def feed_read(run, feed, address):
+    """A read at the next free and quiet edge; returns its response."""
+    model = run.model
+    while feed.peek() is not None or not report_path_quiet(model):
+        feed.edge(run)
+    responses = len(model.messages["read"])
+    feed.edge(run, 0x8000 | address)
+    for _ in range(6):
+        feed.edge(run)
+    if len(model.messages["read"]) != responses + 1:
+        raise SystemExit(f"{run.name}: read of {address:02x} at edge {run.now - 7} not answered")
+    return model.messages["read"][-1]
+
+
+def feed_hold(run, feed, words):
+    """Brings the FIFO to `words` or one fewer, by reads and by words let out at quiet edges."""
+    model = run.model
+    while len(model.fifo) < words - 1:
+        feed_read(run, feed, SCAN_DAZ)
+    while len(model.fifo) > words:
+        feed.edge(run, ready=int(model.committed > 0 and report_path_quiet(model)))
+
+
+def peak_drops_saturate(run):
+    """Peak reports dropped for want of room until the count in ACQ_STATUS passes 256.
+
+    A one-step scan at the smallest dwell must be running. The FIFO holds 13 or 14 words with rpt_ready
+    low, so that every report drops and a read response still fits. ACQ_STATUS is read at the frames
+    searched count's wrap, just before and at the edge of the 254th to 257th drops and after each, and
+    around the region's reset at power-up. No read header enters at a search's edge or the edge before
+    it: the documents do not give the edge at which a frame counts, and the model counts it two edges
+    later than the design.
+    """
+    rng = np.random.default_rng(17)
+    model = run.model
+    feed = Feed(rng, (0x0800, 0x2000))
+
+    # the frames in flight are reported first
+    feed.ready = 1
+    for _ in range(2 * (32 * SL + 1)):
+        feed.edge(run)
+    feed.ready = 0
+    frames, reports, drops = model.region_frames, len(model.messages["peak"]), model.region_peak_drops
+
+    def dropped():
+        return drops + model.region_frames - frames - (len(model.messages["peak"]) - reports)
+
+    def expect(response, drop_count, what):
+        if response[1] >> 8 != min(drop_count, 255) or response[1] & 0xFF != model.region_frames % 256:
+            raise SystemExit(f"{run.name}: ACQ_STATUS {response[1]:04x} {what}, {drop_count} drops")
+
+    feed_hold(run, feed, 14)
+    while True:
+        if report_path_quiet(model):
+            if model.region_peak_drops != min(dropped(), 255):
+                raise SystemExit(f"{run.name}: {model.region_peak_drops} peak drops counted, {dropped()} made")
+            if dropped() >= 253:
+                break
+        searched = model.region_frames
+        feed.edge(run)
+        if model.region_frames != searched and model.region_frames % 256 in (255, 0, 1):
+            feed_hold(run, feed, 14)
+            expect(feed_read(run, feed, ACQ_STATUS), dropped(), "at the frames searched count's wrap")
+    if model.region_frames < 256:
+        raise SystemExit(f"{run.name}: {model.region_frames} frames searched, the count did not wrap")
+
+    number = 254
+    while number <= 257:
+        feed_hold(run, feed, 14)
+        ahead = run.probe(0)
+        ahead_feed = copy.deepcopy(feed)
+        searched = ahead.model.region_frames
+        search = drop = None
+        while drop is None and ahead.now < run.now + 3 * 32 * SL:
+            waiting = ahead.model.waiting["peak"]
+            ahead_feed.edge(ahead)
+            writer = ahead.model.writer
+            if search is None and ahead.model.region_frames != searched:
+                search = ahead.now - 1
+            elif search is not None and waiting is not None and ahead.model.waiting["peak"] is None \
+                    and not (writer is not None and writer[0] == "peak"):
+                drop = ahead.now - 1
+        if drop != (search or 0) + 1:
+            raise SystemExit(f"{run.name}: peak report of the search at {search} dropped at {drop}")
+
+        # the read's header enters two edges before the search, or at the drop itself
+        at_drop = number % 2 == 0
+        header = drop - 1 if at_drop else search - 3
+        if header < run.now:
+            while run.now <= drop:
+                feed.edge(run)
+            continue
+        while run.now < header:
+            feed.edge(run)
+        feed.edge(run, 0x8000 | ACQ_STATUS)
+        while run.now <= drop + 3:
+            feed.edge(run)
+        if dropped() != number:
+            raise SystemExit(f"{run.name}: drop {number} not made at edge {drop}")
+        if model.messages["read"][-1][1] >> 8 != min(number if at_drop else number - 1, 255):
+            raise SystemExit(f"{run.name}: ACQ_STATUS {model.messages['read'][-1][1]:04x} at drop {number}")
+        feed_hold(run, feed, 14)
+        expect(feed_read(run, feed, ACQ_STATUS), number, f"after drop {number}")
+        number += 1
+
+    # drained, the held count stays, and reports leave again with frame numbers past 256
+    feed.ready = 1
+    for _ in range(3 * (32 * SL + 1)):
+        feed.edge(run)
+    expect(feed_read(run, feed, ACQ_STATUS), dropped(), "with the FIFO drained")
+    if model.messages["peak"][-1][0] & 0xFFFF < 256:
+        raise SystemExit(f"{run.name}: no report of a frame past 256 after the drops")
+
+    # the region's reset at power-up restores both counts: reads with the clamps engaged, at the
+    # release edge, at the first edge after it and after a few frames
+    run.set(acq_pwr_on=0)
+    for _ in range(2 * (32 * SL + 1)):
+        feed.edge(run)
+    if feed_read(run, feed, ACQ_STATUS)[1] != 0:
+        raise SystemExit(f"{run.name}: ACQ_STATUS not 0 with the clamps engaged")
+    while feed.slots:
+        feed.edge(run)
+    run.set(rpt_ready=1)
+    run.idle(SL)
+    release = region_release(run)
+    run.set(acq_pwr_on=1)
+    run.idle(release - 1 - run.now)
+    run.edge(1, 1, 0, 0, 0x8000 | ACQ_STATUS)
+    run.edge(1, 1, 0, 0, 0x8000 | ACQ_STATUS)
+    run.idle(SL)
+    if [response[1] for response in model.messages["read"][-2:]] != [0, 0]:
+        raise SystemExit(f"{run.name}: ACQ_STATUS not 0 around the release at {release}")
+    feed = Feed(rng, (0x0800, 0x2000))
+    feed.ready = 1
+    for _ in range(4 * (32 * SL + 1)):
+        feed.edge(run)
+    response = feed_read(run, feed, ACQ_STATUS)
+    if response[1] >> 8 != 0 or not 0 < response[1] & 0xFF < 8:
+        raise SystemExit(f"{run.name}: ACQ_STATUS {response[1]:04x} after the region's reset")
+    while feed.slots:
+        feed.edge(run)
 
 
 def rebuild_low_bits(run):
