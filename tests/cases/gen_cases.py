@@ -574,10 +574,10 @@ def report_drops_saturate(run):
     """Status messages and read responses dropped for want of room until both RPT_DROPS counts pass 256.
 
     Each count from the 254th to the 257th is read just before it is made and again with the header
-    entering at the edge after the drop. A read whose header enters at the drop's own edge is left
-    out, since the model counts a status drop before that read takes its value and the design, as the
-    interface manual's read rule gives, after it. ACQ_STATUS is not read, since the bench accounts the
-    run's peak reports from the last ACQ_STATUS read.
+    entering at the edge after the drop. No read header enters at a status drop's own edge, where the
+    model returns the count with the drop and the design, as the interface manual's read rule gives,
+    without it. ACQ_STATUS is not read, since the bench accounts the run's peak reports from the last
+    ACQ_STATUS read.
     """
     model = run.model
 
@@ -619,7 +619,7 @@ def report_drops_saturate(run):
         read += 1
         count(model.drops_read, read, "read")
 
-    # status drops: a read response and the dropped status message leave room for the second read
+    # status drops: the first read leaves 14 words, so the status message drops and the second read fits
     for _ in range(4):
         hold(12)
         word(0x8000 | RPT_DROPS)
@@ -639,7 +639,9 @@ def report_drops_saturate(run):
         if values != [min(status - 1, 255), min(status, 255)]:
             raise SystemExit(f"{run.name}: status drop {status} read as {values}")
 
-    # read drops: two words leave from the drop edge on, so that the read taken after it has room
+    # read drops: two words leave from the drop edge on, so that the read taken after it has room. The
+    # model counts a word leaving at a grant's own edge as room and the design does not, so the FIFO is
+    # full enough there for the read to drop either way.
     for _ in range(4):
         hold(14)
         word(0x8000 | RPT_DROPS)
