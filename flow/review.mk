@@ -14,10 +14,13 @@ REVIEW_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/veri
 REVIEW_ENV = SIM_NETLIST="$(SIM_NETLIST)" PDK_ROOT=$(PDK_ROOT) PYTHONPATH=scripts
 SLOTS = $(REVIEW_ENV) python3 tests/review/run_slots.py --package $(firstword $(BF_RTL))
 WRONG_RTL := beam_from_written_slot beam_slot_early no_first_clear every_slot_written
+COUNTS = $(REVIEW_ENV) python3 tests/review/count_edges.py --design $(TOP_RTL)
+WRONG_COUNTS := early_wraps malformed_wraps read_drops_wrap status_drops_wrap peak_drops_wrap frame_at_request
 
-.PHONY: review review-slots review-slots-netlist review-gates
+.PHONY: review review-slots review-slots-netlist review-gates review-counts review-eco-run review-eco \
+	review-eco-spares review-eco-frozen
 
-review: review-slots review-slots-netlist review-gates
+review: review-slots review-slots-netlist review-gates review-counts
 
 # RTL at both legal MAC_UNITS, and every altered copy caught
 review-slots:
@@ -44,3 +47,24 @@ review-gates:
 	$(REVIEW_ENV) python3 tests/review/gate_domains.py --module bsp_beamformer --netlist $(REVIEW_BF_FINAL) --wrong
 	$(REVIEW_ENV) python3 tests/review/gate_domains.py --module bsp_top --netlist $(REVIEW_TOP_FINAL) \
 	    --partition $(REVIEW_BF_FINAL) --def $(REVIEW_TOP_DEF) --wrong
+
+# the five error and drop counts and the frames searched count at and past 255, and a copy without each
+# count's guard, or with the frame counted at its report's request, caught
+review-counts:
+	rm -rf $(REVIEW_DIR)/count_copies
+	$(REVIEW_ENV) python3 tests/review/copies.py --counts --out $(REVIEW_DIR)/count_copies
+	$(COUNTS) --work $(REVIEW_DIR)/counts_rtl
+	@for copy in $(WRONG_COUNTS); do \
+	    $(COUNTS) --work $(REVIEW_DIR)/counts_$$copy --copy $(REVIEW_DIR)/count_copies/$$copy --must-fail || exit 1; \
+	done
+
+# the metal-only change script on a final layout of the top, into a scratch folder
+REVIEW_ECO_BASE ?= $(TOP_DIR)/final/bsp_top.odb
+REVIEW_ECO_DIR  ?= $(REVIEW_DIR)/eco
+REVIEW_ECO_ENV = $(TOP_BACK_ENV) RESULTS_DIR=$(REVIEW_ECO_DIR) REPORTS_DIR=$(REVIEW_ECO_DIR)/reports \
+	ECO_BASE_DB=$(REVIEW_ECO_BASE) ECO_COUNT=u_acq.u_report.st_peak_drops
+
+review-eco-run:
+	rm -rf $(REVIEW_ECO_DIR) && mkdir -p $(REVIEW_ECO_DIR)/reports
+	$(REVIEW_ECO_ENV) $(PNR_RUN) -log $(REVIEW_ECO_DIR)/eco.log flow/eco_saturate.tcl > /dev/null
+	@grep '^eco' $(REVIEW_ECO_DIR)/eco.log

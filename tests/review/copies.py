@@ -20,9 +20,19 @@ RTL_COPIES = {
                            "if (accumulate) begin"),
 }
 
+# the top's counts, each of which the count bench must catch
+COUNT_COPIES = {
+    "early_wraps": ("rtl/top_receiver.sv", "count_early && early_count != 8'hff", "count_early"),
+    "malformed_wraps": ("rtl/top_receiver.sv", "count_malformed && malformed_count != 8'hff", "count_malformed"),
+    "read_drops_wrap": ("rtl/top_report.sv", ") && read_drops != 8'hff", ")"),
+    "status_drops_wrap": ("rtl/top_report.sv", "drop_status && status_drops != 8'hff", "drop_status"),
+    "peak_drops_wrap": ("rtl/acq_peak_report.sv", " && st_peak_drops != 8'hff", ""),
+    "frame_at_request": ("rtl/acq_peak_report.sv", "assign frames_next = done ?", "assign frames_next = load ?"),
+}
 
-def rtl_copies(out):
-    for folder, (path, text, replacement) in RTL_COPIES.items():
+
+def rtl_copies(out, copies=RTL_COPIES):
+    for folder, (path, text, replacement) in copies.items():
         source = (ROOT / path).read_text()
         if source.count(text) != 1:
             fail(f"{path}: '{text}' found {source.count(text)} times, so the copy {folder} cannot be made")
@@ -57,9 +67,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", required=True)
     parser.add_argument("--netlist", help="a partition netlist, for a copy with two gates' enables swapped")
+    parser.add_argument("--counts", action="store_true", help="copies of the top's RTL for the count bench")
     args = parser.parse_args()
     out = Path(args.out)
-    if args.netlist:
+    if args.counts:
+        rtl_copies(out, COUNT_COPIES)
+    elif args.netlist:
         swapped_enables(args.netlist, out)
     else:
         rtl_copies(out)
