@@ -50,11 +50,16 @@ def clock_loads(netlist, net):
     return found
 
 
+def clock_gates(netlist):
+    """The netlist's clock gates; spare ones, tied and clocking nothing, are the spare check's."""
+    return sorted(name for name, cell in netlist.cells.items() if cell == GATE and not name.startswith("spare_"))
+
+
 def check(netlist, region=None, within=()):
     """Problems found; region is the set of the region's cells, within the instances that may cross it."""
     problems = []
     boundary = {name for name in netlist.cells if name.split(".")[0] in within}
-    gates = sorted(name for name, cell in netlist.cells.items() if cell == GATE)
+    gates = clock_gates(netlist)
     if not gates:
         problems.append("no clock gate in the netlist")
     for gate in gates:
@@ -99,21 +104,22 @@ def check(netlist, region=None, within=()):
 # deliberately wrong netlists, each of which the check must report
 
 def wrong_test_pin(netlist, region):
-    gate = sorted(name for name, cell in netlist.cells.items() if cell == GATE and name not in (region or ()))[0]
+    gate = sorted(name for name in clock_gates(netlist) if name not in (region or ()))[0]
     netlist.pins[(gate, "SCE")] = [(None, "1'b0")]
     return f"{gate}'s test pin tied low"
 
 
 def wrong_supply(netlist, region):
-    gate = sorted(name for name in region if netlist.cells.get(name) == GATE)[0]
+    gate = sorted(name for name in clock_gates(netlist) if name in region)[0]
     region.discard(gate)
     return f"{gate} taken out of the region"
 
 
 def wrong_enable(netlist, region):
-    gate = sorted(name for name, cell in netlist.cells.items() if cell == GATE and name not in region
+    gate = sorted(name for name in clock_gates(netlist) if name not in region
                   and not name.startswith("u_acq_clock_gate"))[0]
-    flop = sorted(name for name in region if netlist.cells.get(name, "").startswith("sg13g2_sdfrbp"))[0]
+    flop = sorted(name for name in region if netlist.cells.get(name, "").startswith("sg13g2_sdfrbp")
+                  and not name.startswith("spare_"))[0]
     net = netlist.net_of(flop, "Q")
     netlist.pins[(gate, "GATE")] = [(None, net)]
     netlist.loads.setdefault(net, []).append((gate, "GATE"))
@@ -144,11 +150,13 @@ def main():
     within = module_instances("bsp_clamp") + module_instances("bsp_clock_gate")
     netlist, region = load()
     problems = check(netlist, region, within)
-    gates = sum(1 for cell in netlist.cells.values() if cell == GATE)
-    inside = sum(1 for name in region or () if netlist.cells[name] == GATE)
+    gates = clock_gates(netlist)
+    spares = sum(1 for cell in netlist.cells.values() if cell == GATE) - len(gates)
+    inside = sum(1 for name in gates if name in (region or ()))
     for problem in problems[:20]:
         print(f"GATES {problem}")
-    print(f"GATES {args.module}: {gates} clock gates, {inside} of them in the region, {len(problems)} problems")
+    print(f"GATES {args.module}: {len(gates)} clock gates, {inside} of them in the region, {spares} spare gates "
+          f"left out, {len(problems)} problems")
     if problems:
         fail("clock gates")
 
