@@ -17,8 +17,8 @@ WRONG_RTL := beam_from_written_slot beam_slot_early no_first_clear every_slot_wr
 COUNTS = $(REVIEW_ENV) python3 tests/review/count_edges.py --design $(TOP_RTL)
 WRONG_COUNTS := early_wraps malformed_wraps read_drops_wrap status_drops_wrap peak_drops_wrap frame_at_request
 
-.PHONY: review review-slots review-slots-netlist review-gates review-counts review-eco-run review-eco \
-	review-eco-spares review-eco-frozen
+.PHONY: review review-slots review-slots-netlist review-gates review-counts review-eco-base review-eco-run \
+	review-eco review-eco-spares review-eco-frozen
 
 review: review-slots review-slots-netlist review-gates review-counts
 
@@ -58,13 +58,43 @@ review-counts:
 	    $(COUNTS) --work $(REVIEW_DIR)/counts_$$copy --copy $(REVIEW_DIR)/count_copies/$$copy --must-fail || exit 1; \
 	done
 
-# the metal-only change script on a final layout of the top, into a scratch folder
-REVIEW_ECO_BASE ?= $(TOP_DIR)/final/bsp_top.odb
-REVIEW_ECO_DIR  ?= $(REVIEW_DIR)/eco
+# The metal-only change of the dropped-peak count needs a base layout of the count before the change:
+# the top built again from its RTL with the count's guard taken out, which is the RTL of the release before.
+REVIEW_BASE_TOP ?= $(REVIEW_DIR)/base_top
+REVIEW_BASE_RTL := $(REVIEW_DIR)/base_rtl/acq_peak_report.sv
+
+$(REVIEW_BASE_RTL): rtl/acq_peak_report.sv tests/review/copies.py
+	rm -rf $(REVIEW_DIR)/base_copies
+	$(REVIEW_ENV) python3 tests/review/copies.py --counts --out $(REVIEW_DIR)/base_copies
+	mkdir -p $(dir $@) && cp $(REVIEW_DIR)/base_copies/peak_drops_wrap/acq_peak_report.sv $@
+
+review-eco-base: $(REVIEW_BASE_RTL)
+	$(MAKE) top-back TOP_DIR=$(REVIEW_BASE_TOP) THREADS=$(THREADS) \
+	    TOP_RTL="$(patsubst rtl/acq_peak_report.sv,$(REVIEW_BASE_RTL),$(TOP_RTL))"
+
+# the change script on the base's final layout, into a scratch folder
+REVIEW_ECO_DIR ?= $(REVIEW_DIR)/eco
 REVIEW_ECO_ENV = $(TOP_BACK_ENV) RESULTS_DIR=$(REVIEW_ECO_DIR) REPORTS_DIR=$(REVIEW_ECO_DIR)/reports \
-	ECO_BASE_DB=$(REVIEW_ECO_BASE) ECO_COUNT=u_acq.u_report.st_peak_drops
+	ECO_BASE_DB=$(REVIEW_BASE_TOP)/final/bsp_top.odb ECO_COUNT=u_acq.u_report.st_peak_drops
+ECO_COUNT_CHECK = python3 tests/review/eco_count.py --partition $(BF_DIR)/final/bsp_beamformer.v \
+	--liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
 review-eco-run:
 	rm -rf $(REVIEW_ECO_DIR) && mkdir -p $(REVIEW_ECO_DIR)/reports
 	$(REVIEW_ECO_ENV) $(PNR_RUN) -log $(REVIEW_ECO_DIR)/eco.log flow/eco_saturate.tcl > /dev/null
 	@grep '^eco' $(REVIEW_ECO_DIR)/eco.log
+
+# the changed count gate by gate, and the base's, which must not saturate; the new enable's timing
+review-eco: review-eco-run
+	$(ECO_COUNT_CHECK) --netlist $(REVIEW_ECO_DIR)/final/bsp_top.v --report $(REVIEW_ECO_DIR)/reports/eco_saturate_enable.rpt
+	$(ECO_COUNT_CHECK) --netlist $(REVIEW_BASE_TOP)/final/bsp_top.v --must-fail
+
+# the spare check on the base, then on the changed layout, whose two spares now carry logic
+review-eco-spares:
+	python3 scripts/spare_check.py --def $(REVIEW_BASE_TOP)/final/bsp_top.def $(SPARE_LEFS) $(SPARE_SETS_TOP)
+	python3 scripts/spare_check.py --def $(REVIEW_ECO_DIR)/final/bsp_top.def $(SPARE_LEFS) $(SPARE_SETS_TOP)
+
+# what the top's sign-off freezes, against the base, and a copy with one spare moved by a site
+review-eco-frozen:
+	python3 tests/review/eco_frozen.py --work $(REVIEW_ECO_DIR)/frozen --final $(REVIEW_ECO_DIR)/final/bsp_top.def \
+	    --base $(REVIEW_BASE_TOP)/final/bsp_top.def
