@@ -332,3 +332,206 @@ for the section named in its row.
 Not examined: a launch on the last shift edge, for which ``scan_en`` would
 have to reach the gates' test pins at speed (the capture mode holds it at
 0), and the gates' latches under supply ramps.
+
+Saturating counts and the metal-only change
+-------------------------------------------
+
+The change that makes the region's count of dropped peak reports saturate,
+and the metal-only change that puts it into the previous release's routed
+layout through two of the region's spare cells, were reviewed against the
+interface manual and the specification in the same way. The RTL was
+simulated with reads whose headers enter at the edges of the 254th to
+257th events of each count. The top was laid out with the RTL before the
+change (the base) and after it, and the change script was run on the
+base's final layout. Slack is from the flow's own extraction, setup at
+the slow corner and hold at the fast corner. Edges are counted at U = 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SC1
+     - Each of the five counts driven to 257 events. Every count steps by
+       one at its event, holds at 255 through the 256th and 257th, and
+       clears only at its own reset. Reads taken at the edges of the 254th
+       to 257th status, read and peak drops return the count held before
+       the edge. ``RX_ERRORS`` cannot be read at the edge of its own event,
+       since the read header and the counted word pass the one input
+       register, and reads beside the 253rd to 257th early and malformed
+       words return the counts before and after them.
+     - none found
+     - None.
+     - ``review-counts``, which catches each count's guard removed.
+   * - SC2
+     - With 14 words in the FIFO and ``rpt_ready`` low, a status request
+       drops at edge E, its 254th drop, and a read of ``RPT_DROPS`` whose
+       header enters at E is taken. The design returns ``00fd``, the count
+       before the edge, as Configuration registers gives. The reference
+       model returns ``00fe``, and at the 255th drop ``00ff`` for
+       ``00fe``. At the edge of a read response's drop the design returns
+       ``fdff`` and the model ``feff``. The backpressure case keeps every
+       read header off a drop's edge, so the testbench never checks these
+       reads.
+     - minor
+     - The model reads ``RPT_DROPS`` from the counts as they stood before
+       the edge's FIFO step, and the backpressure case reads it at the
+       edges of the 254th to 256th drops of each kind. Not made here, since
+       every case is generated from the model.
+     - ``review-counts`` lists the model's differing responses.
+   * - SC3
+     - A one-step scan at dwell 1 with 12 words in the FIFO. The design
+       ends a search at edge D, counts the frame from D, requests its
+       report there, decides the drop at D + 1 and counts it at D + 2. The
+       model counts the frame at D + 2 and decides the drop at D + 3, where
+       a waiting read response goes first. At the 254th drop, reads at
+       D + 1 and D + 2 return ``fdfe`` from the design and ``fdfd`` from
+       the model. At the 255th a read at D + 2 delays the model's drop, and
+       a read at D + 4 returns ``ffff`` against ``feff``. The scan_edges
+       case keeps reads off D + 1 and D + 2, and its generator said that
+       the documents do not give the edge at which a frame counts.
+     - minor
+     - The model files a search's result two edges earlier, at the
+       design's edge, and scan_edges reads at D + 1 and D + 2 (not made
+       here, as for SC2). The generator's comment now takes the edge from
+       ``ACQ_STATUS``.
+     - ``review-counts`` (reads at D + 1, D + 2 and D + 4 of the 254th to
+       257th drops).
+   * - SC4
+     - With 15 words in the FIFO, a waiting read response is decided at an
+       edge at which a word leaves the port. The design counts the free
+       words before the edge, drops the response and counts it in
+       ``RPT_DROPS``. The reference model counts the leaving word as room
+       and writes the response. The interface manual said only that a
+       message drops if the FIFO has fewer free words than it needs at the
+       grant, and the backpressure case was built around the difference.
+     - minor
+     - Sources, room and back-pressure now says that the free words are
+       those before the grant's edge, so a word that leaves at that edge
+       makes no room. The model's grant should count room before the word
+       leaves.
+     - ``review-counts``: at the 254th read drop the reference model
+       answers the read of ``SCAN_DAZ`` that the design drops.
+   * - SC5
+     - Reads every second edge hold the region's report back, since a read
+       response goes first, until eight edges before the next search ends
+       at D. The report is then granted and its nine words span D. The
+       design counts the new frame at D but requests its report at the
+       previous report's last word, D + 6, so a read of ``ACQ_STATUS`` at
+       D + 2 counts a frame whose report is not yet requested.
+       ``ACQ_STATUS`` said that a frame counts from the edge at which its
+       report is requested.
+     - minor
+     - ``ACQ_STATUS`` now says that a frame counts from the edge at which
+       its search ends, and that its report is requested then or at the
+       last word of a previous report still being written.
+     - ``review-counts``, which catches a copy that counts the frame at its
+       request.
+   * - SC6
+     - ``rst_n`` with messages in the FIFO and every count of the top at
+       255. A read at the first edge after ``rst_n`` rises is ignored, and
+       reads from the third edge return 0 for ``RX_ERRORS`` and
+       ``RPT_DROPS`` and 0 for ``ACQ_STATUS`` under the clamps. With the
+       region's count at 255, ``ACQ_STATUS`` reads 0 under the clamps and
+       at the release edge, and both region counts start again from 0. On
+       the layout with spares, 875 of 875 region register and memory
+       outputs are unknown at each power-up.
+     - none found
+     - None.
+     - ``review-counts``; ``power-off-sim``.
+   * - SC7
+     - Supply and fence of the spares. In both top layouts every spare is
+       on its domain's supply, the region's 21 clusters on VDD_ACQ inside
+       the fence and no always-on cluster in it, and the check's self-test
+       catches a spare on the other supply, one moved 3 mm and a region
+       spare outside the fence. The change takes only spares of the
+       region's basic set. Its nand3 reads ``pk_drop`` from VDD as an input
+       of the region, and no cell on VDD reads the region but its clamps.
+     - none found
+     - None.
+     - ``spare-check`` and ``spare-check-selftest`` on both layouts;
+       ``review-gates`` on the changed netlist.
+   * - SC8
+     - ``review-gates`` failed on every layout since the spares came in.
+       The spare clock gates, 8 in the partition and 15 at the top, have
+       their test pin tied low and clock nothing (16 and 30 problems). Its
+       copy with a gate's enable taken from inside the region took a spare
+       flop, whose output is open, and was not caught. CG3, CG8 and CG9
+       rest on this check.
+     - minor
+     - The gate review leaves spare gates to the spare check and takes no
+       spare flop for its copies.
+     - ``review-gates``: 230 gates in the partition and 303 at the top,
+       every copy caught.
+   * - SC9
+     - The change takes ``spare_acq_b_0_1_2_nand2_1`` and
+       ``spare_acq_b_0_1_4_nand3_1``. On the changed layout the spare
+       check, and with it ``make checks``, fails with seven problems: both
+       spares drive a pin and their five inputs are off their tie. Spare
+       cells still says that every spare output is open and that the check
+       holds every spare to its tie.
+     - serious
+     - The change script lists the spares that it takes in its reports,
+       the spare check takes that list and holds those spares to their
+       supply and fence alone, and Spare cells says so. Proposed, not
+       made, since the change script and the check's settings are the
+       flow's.
+     - ``review-eco-spares``: the base passes and the changed layout
+       fails, a listed miss until the fix.
+   * - SC10
+     - The change script on the base's final layout finds the count's gate
+       (``clockgate$_250``), the enable's o21ai, the drop term's nand2 and
+       the carry into the top bit, which is the AND of bits 6 to 0 in true
+       polarity, and wires the two spares in. The count's enable and next
+       state, evaluated for all 4,096 values of their 12 inputs, follow the
+       interface rule, and the base's wrap to 0 after 255. The old nand2 is
+       left with its output open. No cell is added, moved or resized.
+     - none found
+     - None.
+     - ``review-eco``.
+   * - SC11
+     - The new enable path runs from the count's registers through the
+       carry chain, the two spares and the o21ai to the gate's enable pin.
+       The spares stand 80.3 um from the o21ai with 4.8 um and 86.5 um of
+       new wire, and the carry and top-bit nets grow to 144 um and 222 um.
+       The gate is clocked 0.2 ns ahead of its registers. The enable has
+       4.39 ns of setup slack and 0.41 ns of hold slack, and the design's
+       worst slack stays at 0.405 ns setup and 0.089 ns hold, as in the
+       base.
+     - none found
+     - None.
+     - ``review-eco``.
+   * - SC12
+     - Changes after routing said that each level's sign-off configuration
+       freezes what a metal-only change must keep, but neither
+       configuration has a frozen section. The partition, which the change
+       copies from its base unchanged, cannot be frozen against it: the
+       frozen check of its nine items against the base's final DEF stops
+       with "frozen.start is the final layout itself". The top's seven
+       items against the base's final DEF pass on the changed layout, with
+       no cell added, removed, resized or moved and 8 nets routed again.
+     - minor
+     - Changes after routing now freezes the top alone and says why the
+       partition is not frozen. The top's configuration needs the frozen
+       section for a metal-only change, in a file of its own that the
+       change includes (start at the base's final DEF, the seven items).
+     - ``review-eco-frozen``, which fails a copy with one spare moved by a
+       site; the partition's error from a sign-off run of the frozen check
+       alone.
+   * - SC13
+     - The change script cites a section Saturating counters, and the make
+       file of the metal-only mode a section Metal-only changes. The
+       specification has neither.
+     - minor
+     - They should cite The acquisition region's reset alone and Changes
+       after routing.
+     - The specification's sections.
+
+The base layout is built by ``review-eco-base`` from the RTL with the
+count's guard taken out. Not examined: a gate-level simulation of the
+changed layout beyond the count's cones, equivalence of the whole changed
+netlist, and timing at the sign-off corners.

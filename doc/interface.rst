@@ -383,7 +383,9 @@ free of a writer, it grants the waiting source of highest priority:
 status, then read response, then peak report. A source that is granted
 writes its whole message in consecutive cycles, word 0 at the grant. If
 the FIFO has fewer free words than the message needs at the grant, the
-message is dropped instead and counted in its source's drop counter.
+message is dropped instead and counted in its source's drop counter. The
+free words are those before the grant's edge, so a word that leaves the
+port at that edge makes no room for it.
 
 A read requests its response at the edge at which its header enters the
 distribution register, and the response can be granted from the next edge
@@ -683,7 +685,9 @@ at one edge leave the handover's origin.
      - Peak reports dropped (15:8), saturating at 255 until the region's
        reset, and frames searched (7:0), modulo 256, from the region; 0 while
        the clamps are engaged. A frame counts from the edge at which its
-       report is requested.
+       search ends. Its report is requested at that edge, or at the last
+       word of the region's previous report if that report is still being
+       written.
 
 A write to ``ORIGIN`` with ``cx`` or ``cy`` of 7 stores 6. Unused bits
 read as 0. ``DMIN`` is 2 at U = 4 and 1 at U = 2.

@@ -925,10 +925,12 @@ and the nearest unused spares by query, takes the spares off their ties,
 connects them, removes the wires of the nets whose pins changed, and
 routes those nets again. No cell is added, moved or resized. Synthesis of
 the changed RTL gives the netlist that the sign-off equivalence compares
-the changed layout with. Each level's sign-off configuration then
-freezes what a metal-only change must keep: the top its ports, pins, pin
-order, outline, placement, base layers and clock tree, and the partition
-all of these with its netlist and logic.
+the changed layout with. The top's sign-off configuration then freezes,
+against the base's final layout, what a metal-only change must keep: its
+ports, pins, pin order, outline, placement, base layers and clock tree.
+The partition is not frozen. Its files are the base's own, and the
+sign-off command does not compare a layout with an identical copy of
+itself.
 
 
 Sizes

@@ -1551,8 +1551,8 @@ def peak_drops_saturate(run):
     low, so that every report drops and a read response still fits. ACQ_STATUS is read at the frames
     searched count's wrap, just before and at the edge of the 254th to 257th drops and after each, and
     around the region's reset at power-up. No read header enters at a search's edge or the edge before
-    it: the documents do not give the edge at which a frame counts, and the model counts it two edges
-    later than the design.
+    it, since the design counts a frame from the edge at which its search ends, as the interface manual
+    gives (ACQ_STATUS), and the model two edges later.
     """
     rng = np.random.default_rng(17)
     model = run.model
