@@ -489,7 +489,8 @@ the slow corner and hold at the fast corner. Edges are counted at U = 2.
        polarity, and wires the two spares in. The count's enable and next
        state, evaluated for all 4,096 values of their 12 inputs, follow the
        interface rule, and the base's wrap to 0 after 255. The old nand2 is
-       left with its output open. No cell is added, moved or resized.
+       left with its output open, and the cluster's tie keeps three loads
+       but loses its do-not-touch mark. No cell is added, moved or resized.
      - none found
      - None.
      - ``review-eco``.
@@ -525,11 +526,15 @@ the slow corner and hold at the fast corner. Edges are counted at U = 2.
    * - SC13
      - The change script cites a section Saturating counters, and the make
        file of the metal-only mode a section Metal-only changes. The
-       specification has neither.
+       specification has neither. The timing ECO's script says that its
+       margins stand below the route stage's, so that a met design keeps
+       every wire, but the top's setup margin of 0.35 ns stands above the
+       route stage's 0.1 ns.
      - minor
      - They should cite The acquisition region's reset alone and Changes
-       after routing.
-     - The specification's sections.
+       after routing, and the timing ECO's comment should give the top's
+       wider margin and its reason, as Changes after routing does.
+     - The specification's sections and the settings.
 
 The base layout is built by ``review-eco-base`` from the RTL with the
 count's guard taken out. Not examined: a gate-level simulation of the

@@ -1,18 +1,10 @@
 #!/usr/bin/env python3
-"""The five error and drop counts and the frames searched count of the top's RTL, at and past 255.
+"""Counts of the top's RTL at and past 255, held to the interface manual's rules from the design's own edges.
 
-The stimulus is planned on the reference model: every count is driven to 257 events, with reads whose
-headers enter the distribution register at the edges of the 254th to 257th events (beside them for
-RX_ERRORS, whose events and reads share the input register), a reset in mid-traffic with reads from the
-first edge that takes a word, and a power cycle of the region with its count at 255. The design is
-then held to the interface manual's rules from its own edges: a count steps by one at each event, holds
-at 255 and clears only at its reset; a read takes the value held just before its header's edge, and
-ACQ_STATUS reads 0 while the clamps are engaged. The model's read responses are compared with the
-design's, and any difference is listed.
+The stimulus is planned on the reference model, and the model's read responses that differ are listed.
 """
 import argparse
 import os
-import re
 import subprocess
 import sys
 from pathlib import Path

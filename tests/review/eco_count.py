@@ -1,15 +1,8 @@
 #!/usr/bin/env python3
-"""The region's dropped-peak count in a top netlist, gate by gate: its clock gate's enable and its next state.
-
-The count's eight registers are found by name, their clock gate up the clock through buffers and inverter
-pairs, and the cones of the gate's enable and of each register's data pin are followed back to registers,
-ports and ties. Every assignment of the cones' inputs is then evaluated with the cells' Liberty functions
-and held to the interface manual's rule: the count steps by one at a dropped report (pk_req and pk_drop
-without pk_grant), holds at 255, and clears at the region's reset.
-"""
+"""The region's dropped-peak count in a top netlist: its gate's enable and next state, for every value of
+their inputs, against the interface rule."""
 import argparse
 import itertools
-import os
 import re
 import sys
 from pathlib import Path

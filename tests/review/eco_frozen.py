@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""The sign-off frozen check of a changed top layout against its base, and of a copy with one cell moved.
-
-The top's sign-off configuration is copied with the changed DEF as the final layout and a [frozen]
-section that keeps what the specification (Changes after routing) names for the top. The changed layout
-must pass. A copy of it with one spare cell moved by one site must fail placement and base_layers.
-"""
+"""The top's sign-off frozen check of a changed layout against its base, and of a copy with one spare moved."""
 import argparse
 import re
 import subprocess
