@@ -368,6 +368,25 @@ the slow corner and hold at the fast corner. Edges are counted at U = 2.
      - None.
      - ``review-counts``, which catches each count's guard removed.
    * - SC2
+     - Reads every second edge hold the region's report back for two
+       frames, since a read response goes first. The next search then ends
+       while the report still waits for its grant, and the region puts the
+       new report in its place. The lost report is neither offered nor
+       counted: the frames searched count steps by two, one report is
+       delivered and ``ACQ_STATUS`` counts no drop (``010b``, where the
+       reference model gives ``020b``). The testbench's own account, frames
+       searched equal to reports delivered plus dropped, then fails, and
+       the interface manual names no such loss.
+     - serious
+     - The RTL counts a report replaced before its grant as dropped, with
+       the count's condition ``((pk_req && pk_drop && !pk_grant) || (load
+       && pk_req && !pk_drop)) && st_peak_drops != 8'hff``. The metal-only
+       change then needs that term in the gate's enable too, beyond its
+       two spares. Otherwise the interface manual says that such a report
+       is lost uncounted.
+     - ``review-counts-starved``: the proposed RTL passes and the RTL
+       fails, a listed miss until the fix.
+   * - SC3
      - With 14 words in the FIFO and ``rpt_ready`` low, a status request
        drops at edge E, its 254th drop, and a read of ``RPT_DROPS`` whose
        header enters at E is taken. The design returns ``00fd``, the count
@@ -383,7 +402,7 @@ the slow corner and hold at the fast corner. Edges are counted at U = 2.
        edges of the 254th to 256th drops of each kind. Not made here, since
        every case is generated from the model.
      - ``review-counts`` lists the model's differing responses.
-   * - SC3
+   * - SC4
      - A one-step scan at dwell 1 with 12 words in the FIFO. The design
        ends a search at edge D, counts the frame from D, requests its
        report there, decides the drop at D + 1 and counts it at D + 2. The
@@ -397,11 +416,11 @@ the slow corner and hold at the fast corner. Edges are counted at U = 2.
      - minor
      - The model files a search's result two edges earlier, at the
        design's edge, and scan_edges reads at D + 1 and D + 2 (not made
-       here, as for SC2). The generator's comment now takes the edge from
+       here, as for SC3). The generator's comment now takes the edge from
        ``ACQ_STATUS``.
      - ``review-counts`` (reads at D + 1, D + 2 and D + 4 of the 254th to
        257th drops).
-   * - SC4
+   * - SC5
      - With 15 words in the FIFO, a waiting read response is decided at an
        edge at which a word leaves the port. The design counts the free
        words before the edge, drops the response and counts it in
@@ -416,7 +435,7 @@ the slow corner and hold at the fast corner. Edges are counted at U = 2.
        leaves.
      - ``review-counts``: at the 254th read drop the reference model
        answers the read of ``SCAN_DAZ`` that the design drops.
-   * - SC5
+   * - SC6
      - Reads every second edge hold the region's report back, since a read
        response goes first, until eight edges before the next search ends
        at D. The report is then granted and its nine words span D. The
@@ -431,7 +450,7 @@ the slow corner and hold at the fast corner. Edges are counted at U = 2.
        last word of a previous report still being written.
      - ``review-counts``, which catches a copy that counts the frame at its
        request.
-   * - SC6
+   * - SC7
      - ``rst_n`` with messages in the FIFO and every count of the top at
        255. A read at the first edge after ``rst_n`` rises is ignored, and
        reads from the third edge return 0 for ``RX_ERRORS`` and
@@ -443,7 +462,7 @@ the slow corner and hold at the fast corner. Edges are counted at U = 2.
      - none found
      - None.
      - ``review-counts``; ``power-off-sim``.
-   * - SC7
+   * - SC8
      - Supply and fence of the spares. In both top layouts every spare is
        on its domain's supply, the region's 21 clusters on VDD_ACQ inside
        the fence and no always-on cluster in it, and the check's self-test
@@ -455,7 +474,7 @@ the slow corner and hold at the fast corner. Edges are counted at U = 2.
      - None.
      - ``spare-check`` and ``spare-check-selftest`` on both layouts;
        ``review-gates`` on the changed netlist.
-   * - SC8
+   * - SC9
      - ``review-gates`` failed on every layout since the spares came in.
        The spare clock gates, 8 in the partition and 15 at the top, have
        their test pin tied low and clock nothing (16 and 30 problems). Its
@@ -467,7 +486,7 @@ the slow corner and hold at the fast corner. Edges are counted at U = 2.
        spare flop for its copies.
      - ``review-gates``: 230 gates in the partition and 303 at the top,
        every copy caught.
-   * - SC9
+   * - SC10
      - The change takes ``spare_acq_b_0_1_2_nand2_1`` and
        ``spare_acq_b_0_1_4_nand3_1``. On the changed layout the spare
        check, and with it ``make checks``, fails with seven problems: both
@@ -482,7 +501,7 @@ the slow corner and hold at the fast corner. Edges are counted at U = 2.
        flow's.
      - ``review-eco-spares``: the base passes and the changed layout
        fails, a listed miss until the fix.
-   * - SC10
+   * - SC11
      - The change script on the base's final layout finds the count's gate
        (``clockgate$_250``), the enable's o21ai, the drop term's nand2 and
        the carry into the top bit, which is the AND of bits 6 to 0 in true
@@ -494,7 +513,7 @@ the slow corner and hold at the fast corner. Edges are counted at U = 2.
      - none found
      - None.
      - ``review-eco``.
-   * - SC11
+   * - SC12
      - The new enable path runs from the count's registers through the
        carry chain, the two spares and the o21ai to the gate's enable pin.
        The spares stand 80.3 um from the o21ai with 4.8 um and 86.5 um of
@@ -506,7 +525,7 @@ the slow corner and hold at the fast corner. Edges are counted at U = 2.
      - none found
      - None.
      - ``review-eco``.
-   * - SC12
+   * - SC13
      - Changes after routing said that each level's sign-off configuration
        freezes what a metal-only change must keep, but neither
        configuration has a frozen section. The partition, which the change
@@ -523,7 +542,7 @@ the slow corner and hold at the fast corner. Edges are counted at U = 2.
      - ``review-eco-frozen``, which fails a copy with one spare moved by a
        site; the partition's error from a sign-off run of the frozen check
        alone.
-   * - SC13
+   * - SC14
      - The change script cites a section Saturating counters, and the make
        file of the metal-only mode a section Metal-only changes. The
        specification has neither. The timing ECO's script says that its

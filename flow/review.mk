@@ -18,7 +18,7 @@ COUNTS = $(REVIEW_ENV) python3 tests/review/count_edges.py --design $(TOP_RTL)
 WRONG_COUNTS := early_wraps malformed_wraps read_drops_wrap status_drops_wrap peak_drops_wrap frame_at_request
 
 .PHONY: review review-slots review-slots-netlist review-gates review-counts review-eco-base review-eco-run \
-	review-eco review-eco-spares review-eco-frozen
+	review-eco review-eco-spares review-eco-frozen review-counts-starved
 
 review: review-slots review-slots-netlist review-gates review-counts
 
@@ -57,6 +57,14 @@ review-counts:
 	@for copy in $(WRONG_COUNTS); do \
 	    $(COUNTS) --work $(REVIEW_DIR)/counts_$$copy --copy $(REVIEW_DIR)/count_copies/$$copy --must-fail || exit 1; \
 	done
+
+# A search that ends while the previous report still waits for its grant: the copy that counts the
+# replaced report as dropped passes, then the RTL, which loses it uncounted, fails until it does the same.
+review-counts-starved:
+	rm -rf $(REVIEW_DIR)/count_copies
+	$(REVIEW_ENV) python3 tests/review/copies.py --counts --out $(REVIEW_DIR)/count_copies
+	$(COUNTS) --starved --work $(REVIEW_DIR)/counts_starved_counted --copy $(REVIEW_DIR)/count_copies/replaced_counted
+	$(COUNTS) --starved --work $(REVIEW_DIR)/counts_starved
 
 # The metal-only change of the dropped-peak count needs a base layout of the count before the change:
 # the top built again from its RTL with the count's guard taken out, which is the RTL of the release before.

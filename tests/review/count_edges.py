@@ -292,7 +292,33 @@ def blocked_frame(run, rng):
         feed.edge(run)
 
 
-def plan(work):
+def starved_report(run, rng):
+    """Reads every second edge for two frames, so that a search ends while the previous report still
+    waits for its grant."""
+    feed = cases.Feed(rng, (0x0800, 0x2000))
+    feed.ready = 1
+    run.set(rpt_ready=1)
+    for _ in range(32 * SL + 1):
+        feed.edge(run)
+    last = -10
+    end = run.now + 2 * (32 * SL + 1)
+    while run.now < end:
+        entry = run.now + 1
+        upcoming = feed.slots[1] if len(feed.slots) > 1 else 1
+        if feed.peek() is None and (entry - last >= 2 or upcoming is not None):
+            feed.edge(run, 0x8000 | cases.SCAN_DAZ)
+            last = entry
+        else:
+            feed.edge(run)
+    for _ in range(32 * SL):
+        feed.edge(run)
+    while feed.slots:
+        feed.edge(run)
+    run.read(cases.ACQ_STATUS, now=True)
+    run.idle(8)
+
+
+def plan(work, starved):
     rng = np.random.default_rng(23)
     run = cases.Run("count_edges")
     run.model = DesignRoom(cases.U)
@@ -302,6 +328,8 @@ def plan(work):
     rpt_drops(run)
     peak_drops(run, rng)
     blocked_frame(run, rng)
+    if starved:
+        starved_report(run, rng)
     reset_in_traffic(run)
     run.set(rpt_ready=1)
     run.idle(60)
@@ -335,7 +363,7 @@ def check(lines):
     """Problems found, the design's read responses in order, and the figures of the run."""
     held = {index: [] for index in range(6)}
     events = {index: [] for index in range(6)}
-    resets, region_resets, taken, words, clamp, requests, lasts = set(), set(), [], [], [], [], []
+    resets, region_resets, taken, words, clamp, requests, lasts, grants = set(), set(), [], [], [], [], [], []
     end = None
     for line in lines:
         kind, *fields = line.split()
@@ -355,6 +383,8 @@ def check(lines):
             requests.append(int(fields[0]))
         elif kind == "L":
             lasts.append(int(fields[0]))
+        elif kind == "G":
+            grants.append(int(fields[0]))
         elif kind == "K":
             clamp.append((int(fields[0]), fields[1] == "1"))
         elif kind == "END":
@@ -462,6 +492,21 @@ def check(lines):
             problems.append(f"ACQ_STATUS not read between the search's end at {done} and its request at {request}")
     if not blocked:
         problems.append("no search ended while a report was being written")
+    # Every search's report is granted or counted as dropped, unless the clamps engage or the region is
+    # reset while it waits.
+    happenings = sorted([(edge, 0, "grant") for edge in grants] + [(edge, 0, "drop") for edge in events[PEAK_DROPS]]
+                        + [(edge, 0, "clear") for edge in region_resets]
+                        + [(edge, 0, "clear") for edge, released in clamp if not released]
+                        + [(edge, 1, "search") for edge in events[FRAMES]])
+    waiting = None
+    for edge, _, what in happenings:
+        if what == "search":
+            if waiting is not None:
+                problems.append(f"the report of the search at edge {waiting} was neither granted nor counted as "
+                                f"dropped before the search at {edge} replaced it")
+            waiting = edge
+        else:
+            waiting = None
     figures = {COUNTS[index]: len(events[index]) for index in range(6)}
     figures["deferred requests"] = blocked
     return problems, responses, figures
@@ -495,6 +540,7 @@ def main():
     parser.add_argument("--copy", help="a folder of altered files, each in place of the source of its name")
     parser.add_argument("--must-fail", action="store_true")
     parser.add_argument("--model-agrees", action="store_true", help="a difference from the model fails too")
+    parser.add_argument("--starved", action="store_true", help="a search that ends while the previous report waits")
     args = parser.parse_args()
 
     work = Path(args.work).resolve()
@@ -510,14 +556,14 @@ def main():
         if not (ROOT / path).is_file():
             raise Fail(f"missing input {path}")
 
-    run, rows = plan(work)
+    run, rows = plan(work, args.starved)
     problems, responses, figures = check(simulate(work, rows, files))
     print("COUNTS events: " + ", ".join(f"{name} {number}" for name, number in figures.items()))
     differences = []
     for label, kind in (("model", cases.bsp_model.BspModel), ("model with the design's room rule", DesignRoom)):
         found = compare_model(run, responses, kind)
         print(f"COUNTS {len(responses)} read responses, {len(found)} differences from the {label}")
-        for line in found[:12]:
+        for line in found[:16]:
             print(f"COUNTS {label}: {line}")
         differences += found
     for line in problems[:20]:

@@ -97,10 +97,13 @@ module count_edges_tb;
     automatic int at = edge_now - 1;
     if (dut.acq_rst_n !== 1'b1) $fdisplay(log_file, "Z %0d", at);
     else begin
-      if (dut.u_acq.u_report.pk_req && dut.u_acq.u_report.pk_drop && !dut.u_acq.u_report.pk_grant)
+      // a report is lost when the FIFO drops it, or when a newer one takes its place before its grant
+      if ((dut.u_acq.u_report.pk_req && dut.u_acq.u_report.pk_drop && !dut.u_acq.u_report.pk_grant)
+          || (dut.u_acq.u_report.load && dut.u_acq.u_report.pk_req && !dut.u_acq.u_report.pk_drop))
         $fdisplay(log_file, "E %0d 4", at);
       if (dut.u_acq.u_report.done) $fdisplay(log_file, "E %0d 5", at);
       if (dut.u_acq.u_report.load) $fdisplay(log_file, "P %0d", at);
+      if (dut.u_acq.u_report.pk_req && dut.u_acq.u_report.pk_grant) $fdisplay(log_file, "G %0d", at);
       if (dut.u_acq.u_report.pk_valid && dut.u_acq.u_report.pk_last) $fdisplay(log_file, "L %0d", at);
     end
   end
