@@ -415,9 +415,10 @@ the slow corner and hold at the fast corner. Edges are counted at U = 2.
        the documents do not give the edge at which a frame counts.
      - minor
      - The model files a search's result two edges earlier, at the
-       design's edge, and scan_edges reads at D + 1 and D + 2 (not made
-       here, as for SC3). The generator's comment now takes the edge from
-       ``ACQ_STATUS``.
+       design's edge, counts a dropped report two edges after deciding the
+       drop, as the region does, and scan_edges reads at D + 1 and D + 2
+       (not made here, as for SC3). The generator's comment now takes the
+       edge from ``ACQ_STATUS``.
      - ``review-counts`` (reads at D + 1, D + 2 and D + 4 of the 254th to
        257th drops).
    * - SC5
