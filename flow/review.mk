@@ -14,10 +14,13 @@ REVIEW_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/veri
 REVIEW_ENV = SIM_NETLIST="$(SIM_NETLIST)" PDK_ROOT=$(PDK_ROOT) PYTHONPATH=scripts
 SLOTS = $(REVIEW_ENV) python3 tests/review/run_slots.py --package $(firstword $(BF_RTL))
 WRONG_RTL := beam_from_written_slot beam_slot_early no_first_clear every_slot_written
+COUNTS = $(REVIEW_ENV) python3 tests/review/count_edges.py --design $(TOP_RTL)
+WRONG_COUNTS := early_wraps malformed_wraps read_drops_wrap status_drops_wrap peak_drops_wrap frame_at_request
 
-.PHONY: review review-slots review-slots-netlist review-gates
+.PHONY: review review-slots review-slots-netlist review-gates review-counts review-eco-base review-eco-run \
+	review-eco review-eco-spares review-eco-frozen review-counts-starved
 
-review: review-slots review-slots-netlist review-gates
+review: review-slots review-slots-netlist review-gates review-counts
 
 # RTL at both legal MAC_UNITS, and every altered copy caught
 review-slots:
@@ -44,3 +47,62 @@ review-gates:
 	$(REVIEW_ENV) python3 tests/review/gate_domains.py --module bsp_beamformer --netlist $(REVIEW_BF_FINAL) --wrong
 	$(REVIEW_ENV) python3 tests/review/gate_domains.py --module bsp_top --netlist $(REVIEW_TOP_FINAL) \
 	    --partition $(REVIEW_BF_FINAL) --def $(REVIEW_TOP_DEF) --wrong
+
+# the five error and drop counts and the frames searched count at and past 255, and a copy without each
+# count's guard, or with the frame counted at its report's request, caught
+review-counts:
+	rm -rf $(REVIEW_DIR)/count_copies
+	$(REVIEW_ENV) python3 tests/review/copies.py --counts --out $(REVIEW_DIR)/count_copies
+	$(COUNTS) --work $(REVIEW_DIR)/counts_rtl
+	@for copy in $(WRONG_COUNTS); do \
+	    $(COUNTS) --work $(REVIEW_DIR)/counts_$$copy --copy $(REVIEW_DIR)/count_copies/$$copy --must-fail || exit 1; \
+	done
+
+# A search that ends while the previous report still waits for its grant: the copy that counts the
+# replaced report as dropped passes, then the RTL, which loses it uncounted, fails until it does the same.
+review-counts-starved:
+	rm -rf $(REVIEW_DIR)/count_copies
+	$(REVIEW_ENV) python3 tests/review/copies.py --counts --out $(REVIEW_DIR)/count_copies
+	$(COUNTS) --starved --work $(REVIEW_DIR)/counts_starved_counted --copy $(REVIEW_DIR)/count_copies/replaced_counted
+	$(COUNTS) --starved --work $(REVIEW_DIR)/counts_starved
+
+# The metal-only change of the dropped-peak count needs a base layout of the count before the change:
+# the top built again from its RTL with the count's guard taken out, which is the RTL of the release before.
+REVIEW_BASE_TOP ?= $(REVIEW_DIR)/base_top
+REVIEW_BASE_RTL := $(REVIEW_DIR)/base_rtl/acq_peak_report.sv
+
+$(REVIEW_BASE_RTL): rtl/acq_peak_report.sv tests/review/copies.py
+	rm -rf $(REVIEW_DIR)/base_copies
+	$(REVIEW_ENV) python3 tests/review/copies.py --counts --out $(REVIEW_DIR)/base_copies
+	mkdir -p $(dir $@) && cp $(REVIEW_DIR)/base_copies/peak_drops_wrap/acq_peak_report.sv $@
+
+review-eco-base: $(REVIEW_BASE_RTL)
+	$(MAKE) top-back TOP_DIR=$(REVIEW_BASE_TOP) THREADS=$(THREADS) \
+	    TOP_RTL="$(patsubst rtl/acq_peak_report.sv,$(REVIEW_BASE_RTL),$(TOP_RTL))"
+
+# the change script on the base's final layout, into a scratch folder
+REVIEW_ECO_DIR ?= $(REVIEW_DIR)/eco
+REVIEW_ECO_ENV = $(TOP_BACK_ENV) RESULTS_DIR=$(REVIEW_ECO_DIR) REPORTS_DIR=$(REVIEW_ECO_DIR)/reports \
+	ECO_BASE_DB=$(REVIEW_BASE_TOP)/final/bsp_top.odb ECO_COUNT=u_acq.u_report.st_peak_drops
+ECO_COUNT_CHECK = python3 tests/review/eco_count.py --partition $(BF_DIR)/final/bsp_beamformer.v \
+	--liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+review-eco-run:
+	rm -rf $(REVIEW_ECO_DIR) && mkdir -p $(REVIEW_ECO_DIR)/reports
+	$(REVIEW_ECO_ENV) $(PNR_RUN) -log $(REVIEW_ECO_DIR)/eco.log flow/eco_saturate.tcl > /dev/null
+	@grep '^eco' $(REVIEW_ECO_DIR)/eco.log
+
+# the changed count gate by gate, and the base's, which must not saturate; the new enable's timing
+review-eco: review-eco-run
+	$(ECO_COUNT_CHECK) --netlist $(REVIEW_ECO_DIR)/final/bsp_top.v --report $(REVIEW_ECO_DIR)/reports/eco_saturate_enable.rpt
+	$(ECO_COUNT_CHECK) --netlist $(REVIEW_BASE_TOP)/final/bsp_top.v --must-fail
+
+# the spare check on the base, then on the changed layout, whose two spares now carry logic
+review-eco-spares:
+	python3 scripts/spare_check.py --def $(REVIEW_BASE_TOP)/final/bsp_top.def $(SPARE_LEFS) $(SPARE_SETS_TOP)
+	python3 scripts/spare_check.py --def $(REVIEW_ECO_DIR)/final/bsp_top.def $(SPARE_LEFS) $(SPARE_SETS_TOP)
+
+# what the top's sign-off freezes, against the base, and a copy with one spare moved by a site
+review-eco-frozen:
+	python3 tests/review/eco_frozen.py --work $(REVIEW_ECO_DIR)/frozen --final $(REVIEW_ECO_DIR)/final/bsp_top.def \
+	    --base $(REVIEW_BASE_TOP)/final/bsp_top.def
