@@ -92,18 +92,24 @@ bf-place: $(BF_DIR)/4_place.odb
 FLOW_COMMON := flow/bsp_beamformer.mk flow/load.tcl $(BF_SDC) $(BF_SLOW_LIBS) $(BF_LEFS)
 
 $(eval $(call layout_stage,$(BF_DIR)/2_floorplan.odb,$(BF_DIR)/synth/bsp_beamformer.v flow/floorplan.tcl flow/scan.tcl flow/make_tracks.tcl $(FLOW_COMMON)))
+ifeq ($(LAYOUT_BASE),)
 $(BF_DIR)/2_floorplan.odb:
 	@mkdir -p $(REPORTS_DIR) $(BF_DIR)/logs
 	NETLIST=$(BF_DIR)/synth/bsp_beamformer.v $(PNR_RUN) -log $(BF_DIR)/logs/2_floorplan.log flow/floorplan.tcl > /dev/null
+endif
 
 $(eval $(call layout_stage,$(BF_DIR)/3_pdn.odb,$(BF_DIR)/2_floorplan.odb flow/pdn.tcl $(FLOW_COMMON)))
+ifeq ($(LAYOUT_BASE),)
 $(BF_DIR)/3_pdn.odb:
 	$(PNR_RUN) -log $(BF_DIR)/logs/3_pdn.log flow/pdn.tcl > /dev/null
+endif
 
 $(eval $(call layout_stage,$(BF_DIR)/4_place.odb,$(BF_DIR)/3_pdn.odb flow/place.tcl flow/scan.tcl flow/clock_gates.tcl flow/ties.tcl flow/spares.tcl $(FLOW_COMMON),CLOCK_GATE_SPAN=$(CLOCK_GATE_SPAN)))
+ifeq ($(LAYOUT_BASE),)
 $(BF_DIR)/4_place.odb:
 	$(PNR_RUN) -log $(BF_DIR)/logs/4_place.log flow/place.tcl > /dev/null
 	@grep -A3 'worst setup' $(BF_DIR)/logs/4_place.log || true
+endif
 
 # floorplan and scan checks on the placed DEF
 bf-check: $(BF_DIR)/4_place.odb scripts/check_floorplan.py

@@ -34,39 +34,49 @@ bf-back: bf-finish bf-views
 bf-cts: $(BF_DIR)/5_cts.odb
 
 $(eval $(call layout_stage,$(BF_DIR)/5_cts.odb,$(BF_DIR)/4_place.odb flow/cts.tcl flow/ties.tcl flow/spares.tcl flow/bsp_beamformer_back.mk $(FLOW_COMMON) $(BF_FAST_LIBS)))
+ifeq ($(LAYOUT_BASE),)
 $(BF_DIR)/5_cts.odb:
 	$(PNR_RUN) -log $(BF_DIR)/logs/5_cts.log flow/cts.tcl > /dev/null
 	@grep '^cts: ' $(BF_DIR)/logs/5_cts.log
+endif
 
 bf-route: $(BF_DIR)/6_route.odb
 
 $(eval $(call layout_stage,$(BF_DIR)/6_route.odb,$(BF_DIR)/5_cts.odb flow/route.tcl flow/ties.tcl flow/bsp_beamformer_back.mk $(FLOW_COMMON) $(BF_FAST_LIBS)))
+ifeq ($(LAYOUT_BASE),)
 $(BF_DIR)/6_route.odb:
 	$(PNR_RUN) -log $(BF_DIR)/logs/6_route.log flow/route.tcl > /dev/null
 	@grep '^\(grt\|grt_repaired\|route\): ' $(BF_DIR)/logs/6_route.log
+endif
 
 # timing ECO on the routed database
 bf-eco: $(BF_DIR)/6_eco.odb
 
 $(eval $(call layout_stage,$(BF_DIR)/6_eco.odb,$(BF_DIR)/6_route.odb flow/timing_eco.tcl flow/eco.tcl flow/bsp_beamformer_back.mk $(FLOW_COMMON) $(BF_FAST_LIBS)))
+ifeq ($(LAYOUT_BASE),)
 $(BF_DIR)/6_eco.odb:
 	$(PNR_RUN) -log $(BF_DIR)/logs/6_eco.log flow/timing_eco.tcl > /dev/null
 	@grep '^eco' $(BF_DIR)/logs/6_eco.log
+endif
 
 bf-finish: $(BF_FINAL)/bsp_beamformer.gds
 
 $(eval $(call layout_stage,$(BF_FINAL)/bsp_beamformer.odb,$(BF_DIR)/6_eco.odb flow/finish.tcl flow/bsp_beamformer_back.mk $(FLOW_COMMON) $(BF_FAST_LIBS)))
+ifeq ($(LAYOUT_BASE),)
 $(BF_FINAL)/bsp_beamformer.odb:
 	$(PNR_RUN) -log $(BF_DIR)/logs/7_finish.log flow/finish.tcl > /dev/null
 	@grep '^finish: ' $(BF_DIR)/logs/7_finish.log
 	@if test -s $(BF_DIR)/reports/7_finish_drc.rpt; then echo "router violations in $(BF_DIR)/reports/7_finish_drc.rpt"; rm -f $@; exit 1; fi
+endif
 
 # the finish stage writes the DEF and netlist beside the database
-$(eval $(call stage,$(BF_FINAL)/bsp_beamformer.gds,$(BF_FINAL)/bsp_beamformer.odb scripts/stream_gds.py $(GDS_LIBS) $(BF_LEFS),GDS_ALLOW_EMPTY=$(GDS_ALLOW_EMPTY)))
+$(eval $(call layout_stage,$(BF_FINAL)/bsp_beamformer.gds,$(BF_FINAL)/bsp_beamformer.odb scripts/stream_gds.py $(GDS_LIBS) $(BF_LEFS),GDS_ALLOW_EMPTY=$(GDS_ALLOW_EMPTY)))
+ifeq ($(LAYOUT_BASE),)
 $(BF_FINAL)/bsp_beamformer.gds:
 	$(PYTHON_EXE) scripts/stream_gds.py --def $(BF_FINAL)/bsp_beamformer.def --lyt $(PLATFORM_DIR)/sg13g2.lyt \
 	    $(foreach lef,$(BF_LEFS),--lef $(lef)) $(foreach gds,$(GDS_LIBS),--gds $(gds)) \
 	    --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@
+endif
 
 # hand-off views, from placement until the layout is finished
 # A corner's view takes the sign-off run's parasitics of that corner once that run has judged the final

@@ -87,20 +87,26 @@ top-pdn: $(TOP_DIR)/3_pdn.odb
 top-place: $(TOP_DIR)/4_place.odb
 
 $(eval $(call layout_stage,$(TOP_DIR)/2_floorplan.odb,$(TOP_DIR)/synth/bsp_top.v flow/top_floorplan.tcl flow/make_tracks.tcl $(TOP_FLOW_COMMON),$(TOP_ENV)))
+ifeq ($(LAYOUT_BASE),)
 $(TOP_DIR)/2_floorplan.odb:
 	@mkdir -p $(TOP_DIR)/reports $(TOP_DIR)/logs
 	$(TOP_ENV) NETLIST=$(TOP_DIR)/synth/bsp_top.v $(PNR_RUN) -log $(TOP_DIR)/logs/2_floorplan.log flow/top_floorplan.tcl > /dev/null
 	@grep '^floorplan:' $(TOP_DIR)/logs/2_floorplan.log
+endif
 
 $(eval $(call layout_stage,$(TOP_DIR)/3_pdn.odb,$(TOP_DIR)/2_floorplan.odb flow/top_pdn.tcl $(TOP_FLOW_COMMON),$(TOP_ENV)))
+ifeq ($(LAYOUT_BASE),)
 $(TOP_DIR)/3_pdn.odb:
 	$(TOP_ENV) $(PNR_RUN) -log $(TOP_DIR)/logs/3_pdn.log flow/top_pdn.tcl > /dev/null
 	@grep '^pdn:' $(TOP_DIR)/logs/3_pdn.log
+endif
 
 $(eval $(call layout_stage,$(TOP_DIR)/4_place.odb,$(TOP_DIR)/3_pdn.odb flow/top_place.tcl flow/clock_gates.tcl flow/ties.tcl flow/spares.tcl constraints/bsp_top_$(TOP_PLACE_MODE).sdc $(TOP_FLOW_COMMON),$(TOP_ENV) CLOCK_GATE_SPAN=$(CLOCK_GATE_SPAN)))
+ifeq ($(LAYOUT_BASE),)
 $(TOP_DIR)/4_place.odb:
 	$(TOP_ENV) $(PNR_RUN) -log $(TOP_DIR)/logs/4_place.log flow/top_place.tcl > /dev/null
 	@grep -E '^(scan|place):' $(TOP_DIR)/logs/4_place.log
+endif
 
 # setup at placement in each sign-off mode; the flow itself reads the common file alone, with scan_en free
 TOP_MODES := func acq_off capture shift

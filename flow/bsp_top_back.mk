@@ -17,24 +17,30 @@ top-back: top-finish top-views
 top-cts: $(TOP_DIR)/5_cts.odb
 
 $(eval $(call layout_stage,$(TOP_DIR)/5_cts.odb,$(TOP_DIR)/4_place.odb flow/top_cts.tcl flow/ties.tcl flow/spares.tcl $(TOP_BACK_COMMON),$(TOP_BACK_ENV)))
+ifeq ($(LAYOUT_BASE),)
 $(TOP_DIR)/5_cts.odb:
 	$(TOP_BACK_ENV) $(PNR_RUN) -log $(TOP_DIR)/logs/5_cts.log flow/top_cts.tcl > /dev/null
 	@grep '^cts: ' $(TOP_DIR)/logs/5_cts.log
+endif
 
 top-route: $(TOP_DIR)/6_route.odb
 
 $(eval $(call layout_stage,$(TOP_DIR)/6_route.odb,$(TOP_DIR)/5_cts.odb flow/top_route.tcl flow/ties.tcl $(TOP_BACK_COMMON),$(TOP_BACK_ENV)))
+ifeq ($(LAYOUT_BASE),)
 $(TOP_DIR)/6_route.odb:
 	$(TOP_BACK_ENV) $(PNR_RUN) -log $(TOP_DIR)/logs/6_route.log flow/top_route.tcl > /dev/null
 	@grep '^\(grt\|grt_repaired\|route\): ' $(TOP_DIR)/logs/6_route.log
+endif
 
 # timing ECO on the routed database
 top-eco: $(TOP_DIR)/6_eco.odb
 
 $(eval $(call layout_stage,$(TOP_DIR)/6_eco.odb,$(TOP_DIR)/6_route.odb flow/timing_eco.tcl flow/eco.tcl $(TOP_BACK_COMMON),$(TOP_BACK_ENV)))
+ifeq ($(LAYOUT_BASE),)
 $(TOP_DIR)/6_eco.odb:
 	$(TOP_BACK_ENV) $(PNR_RUN) -log $(TOP_DIR)/logs/6_eco.log flow/timing_eco.tcl > /dev/null
 	@grep '^eco' $(TOP_DIR)/logs/6_eco.log
+endif
 
 top-finish: $(TOP_FINAL)/bsp_top.gds
 

@@ -8,6 +8,8 @@ BASE_DIR   := build/base
 BASE_BUILD := $(BASE_DIR)/src/build
 BASE_DONE  := $(BASE_DIR)/built
 ECO_SCRIPT ?= flow/eco_saturate.tcl
+# the base is built at the thread count of its release run, since the layout follows it
+BASE_THREADS := 8
 ECO_COUNT  ?= u_acq.u_report.st_peak_drops
 
 # The base's own make must not see this one's command line or settings.
@@ -15,7 +17,7 @@ $(BASE_DONE): flow/base.mk
 	rm -rf $(BASE_DIR) && mkdir -p $(BASE_DIR)/src
 	git archive $(LAYOUT_BASE) | tar -x -C $(BASE_DIR)/src
 	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES $(MAKE) -C $(BASE_DIR)/src bf-back top-back \
-	    THREADS=$(THREADS) > $(BASE_DIR)/build.log 2>&1 || (tail -20 $(BASE_DIR)/build.log; exit 1)
+	    THREADS=$(BASE_THREADS) > $(BASE_DIR)/build.log 2>&1 || (tail -20 $(BASE_DIR)/build.log; exit 1)
 	echo $(LAYOUT_BASE) > $@
 
 $(BASE_BUILD)/bsp_top/final/bsp_top.odb $(BASE_BUILD)/bsp_beamformer/final/bsp_beamformer.odb: $(BASE_DONE)
@@ -46,5 +48,16 @@ $(TOP_FINAL)/bsp_top.odb: | $(TOP_DIR)/base-copied
 
 # the changed RTL's netlist, which the sign-off runs compare with
 top-back: top-synth
+
+# The partition's layout is its base's byte for byte; the sign-off command judges its netlist, since it
+# refuses a start layout equal to the final one.
+.PHONY: frozen-partition
+checks: frozen-partition
+frozen-partition: $(BASE_DONE)
+	status=0; \
+	for file in final/bsp_beamformer.def final/bsp_beamformer.gds final/bsp_beamformer.v; do \
+	    if cmp -s $(BF_DIR)/$$file $(BASE_BUILD)/bsp_beamformer/$$file; then echo "frozen: $$file is the base's"; \
+	    else echo "FAIL: $(BF_DIR)/$$file differs from the base's"; status=1; fi; \
+	done; exit $$status
 
 endif

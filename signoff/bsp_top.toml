@@ -11,6 +11,14 @@ synth = "build/bsp_top/synth/bsp_top.v"
 def = "build/bsp_top/final/bsp_top.def"
 gds = "build/bsp_top/final/bsp_top.gds"
 
+
+# Release 1.2.1 is a metal-only change of release 1.2, whose routed top its own commit builds in build/base
+[frozen]
+start = "build/base/src/build/bsp_top/final/bsp_top.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+# the change routes on Metal1 to Metal5 only, and the supply layers above stay as they are
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
