@@ -378,12 +378,13 @@ the slow corner and hold at the fast corner. Edges are counted at U = 2.
        searched equal to reports delivered plus dropped, then fails, and
        the interface manual names no such loss.
      - serious
-     - The RTL counts a report replaced before its grant as dropped, with
-       the count's condition ``((pk_req && pk_drop && !pk_grant) || (load
-       && pk_req && !pk_drop)) && st_peak_drops != 8'hff``. The metal-only
-       change then needs that term in the gate's enable too, beyond its
-       two spares. Otherwise the interface manual says that such a report
-       is lost uncounted.
+     - The interface manual now says that a report replaced before its
+       grant is lost uncounted, which is what the region does. Counting it
+       (the count's condition ``((pk_req && pk_drop && !pk_grant) || (load
+       && pk_req && !pk_drop)) && st_peak_drops != 8'hff``) would be a
+       second change of function, and in metal it needs that term in the
+       gate's enable beyond the change's two spares. It is left to the next
+       release that changes every layer.
      - ``review-counts-starved``: the proposed RTL passes and the RTL
        fails, a listed miss until the fix.
    * - SC3

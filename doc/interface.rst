@@ -406,6 +406,9 @@ request.
      - The new read is dropped and counted in ``RPT_DROPS.read``
    * - Read at the edge at which the waiting read response is granted
      - Taken. It waits in place of the granted one.
+   * - Search ends while the previous peak report waits for its grant
+     - The new report takes the waiting one's place. The replaced report is
+       never offered and is not counted in ``ACQ_STATUS``.
    * - Status request while a status message is being written
      - Another status message follows, with the values of its own word 0
    * - Status, read and peak report waiting together
