@@ -110,7 +110,16 @@ set signed [expr {$corner eq "slow" ? {setup hold} : {hold}}]
 set failed {}
 
 # A register without a clock drops out of every path search, so it would pass unseen; it fails the run instead.
-set registers [all_registers -clock_pins]
+# Spare flops have their clock tied low (specification, Spare cells) and are counted apart.
+set registers {}
+set spares 0
+foreach pin [all_registers -clock_pins] {
+    if {[string match "spare_*" [lindex [split [get_full_name $pin] /] end-1]]} {
+        incr spares
+    } else {
+        lappend registers $pin
+    }
+}
 set clockless {}
 foreach pin $registers {
     if {[get_property $pin clocks] eq ""} {
@@ -118,7 +127,7 @@ foreach pin $registers {
     }
 }
 set clocked [expr {[llength $registers] - [llength $clockless]}]
-puts "flat: $corner $mode clocked registers $clocked of [llength $registers]"
+puts "flat: $corner $mode clocked registers $clocked of [llength $registers], spare flops left out $spares"
 if {[llength $clockless] > 0} {
     puts "flat: $corner $mode registers without a clock [llength $clockless], first [lindex $clockless 0]"
     lappend failed clocks
