@@ -454,9 +454,10 @@ class BspModel:
       integrated in every steering state, so a frame that completes after a
       handover is still searched and reported.
     - The peak report waits for the FIFO from the handover edge.
-    - The FIFO grants at most one source per edge, checks room against the
-      occupancy before that edge's read, and writes word 0 at the grant edge.
-      A request raised at edge r can be granted from r + 1.
+    - The FIFO grants at most one source per edge and checks room against the
+      occupancy before that edge, so a word read out at the grant's edge
+      makes no room. It writes word 0 at the grant edge. A request raised at
+      edge r can be granted from r + 1.
     - CTRL written with 3 is ignored entirely and requests no status.
     - The status request of a CTRL write is raised at the command edge.
     - The clamps are seen engaged by the FIFO one edge after the power
@@ -1037,7 +1038,8 @@ class BspModel:
                             self.steer_az, self.steer_el, self.err_az, self.err_el)
 
     def _fifo_edge(self, cycle, rpt_ready, clamp_before):
-        if self.committed and rpt_ready:
+        leaving = int(bool(self.committed and rpt_ready))
+        if leaving:
             word, last = self.fifo.popleft()
             self.committed -= 1
             self.transfers.append((cycle, word, last))
@@ -1059,7 +1061,7 @@ class BspModel:
             source, words, written = self.writer
             self._fifo_write(source, words, written)
         elif not released:
-            self._grant()
+            self._grant(leaving)
 
     def _fifo_write(self, source, words, index):
         last = index == len(words) - 1
@@ -1072,7 +1074,7 @@ class BspModel:
         else:
             self.writer = (source, words, index + 1)
 
-    def _grant(self):
+    def _grant(self, leaving):
         if self.waiting[STATUS]:
             source, words = STATUS, self.status_message()
             self.waiting[STATUS] = False
@@ -1084,7 +1086,7 @@ class BspModel:
             self.waiting[PEAK] = None
         else:
             return
-        if FIFO_WORDS - len(self.fifo) < len(words):
+        if FIFO_WORDS - len(self.fifo) - leaving < len(words):
             if source == STATUS:
                 self.drops_status = count_up(self.drops_status)
             elif source == READ:

@@ -7,8 +7,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from bsp_model import (  # noqa: E402
     ADDR_ACQ_STATUS, ADDR_CTRL, ADDR_DWELL, ADDR_KI, ADDR_KP, ADDR_ORIGIN, ADDR_PWR_SHIFT,
-    ADDR_RPT_DROPS, ADDR_RX_ERRORS, ADDR_SCAN_AZ, ADDR_SCAN_STEPS, ADDR_STATUS_REQ, ADDR_THRESH_HI,
-    ADDR_TRACK_AZ, ADDR_TRACK_EL,
+    ADDR_RPT_DROPS, ADDR_RX_ERRORS, ADDR_SCAN_AZ, ADDR_SCAN_DAZ, ADDR_SCAN_STEPS, ADDR_STATUS_REQ,
+    ADDR_THRESH_HI, ADDR_TRACK_AZ, ADDR_TRACK_EL,
     COS, SIN, PEAK, READ, STATUS, BspModel, beam_position, beam_power, discriminator,
     discriminator_slope, errors, figures, form_beam, form_beams, loop_filter_step, loop_roots,
     loop_stable, page_image, page_weights, peak_report_words, peak_search, plane_wave, port_idle,
@@ -316,6 +316,32 @@ def test_report_fifo_back_pressure():
     words = [word for _, word, _ in model.transfers]
     expected = model.messages[STATUS][0] + model.messages[READ][0]
     check("messages leave whole", words == expected, f"{words}")
+
+
+def full_fifo_bench(ready, statuses=5):
+    """Status messages with rpt_ready low until they hold 3 * statuses words; returns the bench and its next free cycle."""
+    bench = Bench(ready=ready)
+    cycle = bench.reset()
+    for _ in range(statuses):
+        bench.write(cycle, ADDR_STATUS_REQ, 0)
+        cycle += 10
+    return bench, cycle
+
+
+def test_room_counted_before_grant_edge():
+    # 15 words held; a read's header enters at r + 1 and its response is decided at r + 2
+    for leaves, written in ((2, False), (1, True), (None, False)):
+        r = None
+        bench, r = full_fifo_bench(lambda cycle: int(r is not None and leaves is not None and cycle == r + leaves))
+        bench.read(r, ADDR_SCAN_DAZ)
+        model = bench.run_to(r + 2)
+        if not check("fifo holds 15 words before the grant", len(model.fifo) == 15 - int(leaves == 1),
+                     f"{len(model.fifo)} words"):
+            continue
+        model = bench.run_to(r + 3)
+        check("room before the grant's edge", (model.drops_read == 0) == written
+              and len(model.messages[READ]) == 0 and (model.writer is not None) == written,
+              f"word out at r + {leaves}: {model.drops_read} drops, writer {model.writer}")
 
 
 def test_status_request_latency():
