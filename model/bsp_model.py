@@ -609,6 +609,8 @@ class BspModel:
             self._reset_top()
             self.trk_data = None
         else:
+            # the FIFO steps before the receiver, so reads of RPT_DROPS take the counts saved here
+            self.rpt_drops_before = self.register_value(ADDR_RPT_DROPS)
             self._fifo_edge(cycle, values["rpt_ready"], clamp_before)
 
         if partition_reset:
@@ -794,7 +796,8 @@ class BspModel:
         if self.waiting[READ] is not None:
             self.drops_read = count_up(self.drops_read)
             return
-        self.waiting[READ] = read_response_words(address, self.register_value(address))
+        value = self.rpt_drops_before if address == ADDR_RPT_DROPS else self.register_value(address)
+        self.waiting[READ] = read_response_words(address, value)
 
     # vector completion
 

@@ -344,6 +344,34 @@ def test_room_counted_before_grant_edge():
               f"word out at r + {leaves}: {model.drops_read} drops, writer {model.writer}")
 
 
+def test_rpt_drops_read_at_its_drop():
+    # seven read responses hold 14 words, so a status message drops and a read still fits
+    bench = Bench(ready=lambda cycle: 0)
+    first = bench.reset()
+    for number in range(7):
+        bench.read(first + 3 * number, ADDR_SCAN_DAZ)
+    c = first + 30
+    bench.write(c, ADDR_STATUS_REQ, 0)
+    bench.read(c + 3, ADDR_RPT_DROPS)
+    model = bench.run_to(c + 4)
+    check("no status drop before c + 4", model.drops_status == 0 and len(model.fifo) == 14)
+    model = bench.run_to(c + 5)
+    check("status drop at c + 4", model.drops_status == 1, str(model.drops_status))
+    model = bench.run_to(c + 10)
+    check("RPT_DROPS read at its drop's edge takes the count before it",
+          model.messages[READ][-1] == [0x30000066, 0x0000], str(model.messages[READ][-1]))
+    check("RPT_DROPS after the drop", model.register_value(ADDR_RPT_DROPS) == 0x0001)
+
+    # a read response dropped at r + 2 with a word leaving there, and RPT_DROPS read at that edge
+    r = None
+    bench, r = full_fifo_bench(lambda cycle: int(r is not None and cycle == r + 2))
+    bench.read(r, ADDR_SCAN_DAZ)
+    bench.read(r + 1, ADDR_RPT_DROPS)
+    model = bench.run_to(r + 10)
+    check("RPT_DROPS read at a read drop's edge takes the count before it",
+          model.drops_read == 1 and model.messages[READ] == [[0x30000066, 0x0000]], str(model.messages[READ]))
+
+
 def test_status_request_latency():
     bench = Bench()
     first = bench.reset()
