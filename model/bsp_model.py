@@ -447,17 +447,22 @@ class BspModel:
       filter update of that vector.
     - The handover steering is computed from the SCAN_* registers at the
       handover edge, and THRESH_* are read at that edge.
-    - Powers of beam k enter the region at t0 + 14 + k * 32/U, and the
-      handover is issued at t0 + 32 + 15 * 32/U + 32 * S.
+    - Powers of beam k enter the region at t0 + 14 + k * 32/U. The frame's
+      search ends at t0 + 30 + 15 * 32/U + 32 * S, where the frame counts
+      and its report is requested, and the handover is issued two edges
+      later.
     - A frame starts at the first complete vector of a step 0 page whose
       beam 0 power enters while the clamps are released. Scan pages are
       integrated in every steering state, so a frame that completes after a
       handover is still searched and reported.
-    - The peak report waits for the FIFO from the handover edge.
+    - The peak report waits for the FIFO from the edge at which its search
+      ends. Its word 0 is written two edges after its grant, and a dropped
+      report counts in ACQ_STATUS one edge after the drop, as the region
+      takes it.
     - The FIFO grants at most one source per edge and checks room against the
       occupancy before that edge, so a word read out at the grant's edge
-      makes no room. It writes word 0 at the grant edge. A request raised at
-      edge r can be granted from r + 1.
+      makes no room. Status and read responses write word 0 at the grant
+      edge. A request raised at edge r can be granted from r + 1.
     - CTRL written with 3 is ignored entirely and requests no status.
     - The status request of a CTRL write is raised at the command edge.
     - The clamps are seen engaged by the FIFO one edge after the power
@@ -486,6 +491,7 @@ class BspModel:
         self.rebuilds = []
         self.commits = []
         self.transfers = []
+        self.searches = []
 
         # reset chain
         self.sync1 = self.sync2 = 0
@@ -888,7 +894,12 @@ class BspModel:
                 self._integrate(cycle, *payload)
         for kind, payload in events:
             if kind == "search" and payload[0] == self.region_epoch:
-                self._search_done(payload[1], payload[2])
+                self._search_done(cycle, payload[1], payload[2])
+        for kind, payload in events:
+            if kind == "handover" and payload[0] == self.region_epoch:
+                self._handover_decision(payload[1])
+            elif kind == "peak_drop" and payload == self.region_epoch:
+                self.region_peak_drops = count_up(self.region_peak_drops)
 
     def _integrate(self, cycle, vector, beam):
         tag = vector.tag
@@ -905,10 +916,11 @@ class BspModel:
             self.frame_bins[key] = integrate(self.frame_bins.get(key, 0), power, shift, first)
         if beam == BEAMS - 1 and tag.step == tag.steps - 1 and vector.index == tag.dwell:
             self.frame_open = False
-            when = vector.t0 + 32 + 15 * self.power_spacing + 32 * tag.steps
-            self.events[when].append(("search", (self.region_epoch, dict(self.frame_bins), tag.steps)))
+            done = vector.t0 + 30 + 15 * self.power_spacing + 32 * tag.steps
+            self.events[done].append(("search", (self.region_epoch, dict(self.frame_bins), tag.steps)))
 
-    def _search_done(self, bins, steps):
+    def _search_done(self, cycle, bins, steps):
+        self.searches.append(cycle)
         self.region_frames = (self.region_frames + 1) % 65536
         missing = [(s, p, k) for s in range(steps) for p in range(PARTITIONS) for k in range(BEAMS)
                    if (s, p, k) not in bins]
@@ -921,9 +933,12 @@ class BspModel:
             self.region_peak_drops = count_up(self.region_peak_drops)
         else:
             self.waiting[PEAK] = words
+        self.events[cycle + 2].append(("handover", (self.region_epoch, peaks[0])))
+
+    def _handover_decision(self, peak):
         threshold = (self.regs_before[ADDR_THRESH_HI] << 16) | self.regs_before[ADDR_THRESH_LO]
-        if peaks[0][0] > threshold:
-            self.handover_request = (peaks[0][1], peaks[0][2])
+        if peak[0] > threshold:
+            self.handover_request = (peak[1], peak[2])
 
     # steering control
 
@@ -1051,7 +1066,7 @@ class BspModel:
         if clamp_before:
             if self.writer is not None and self.writer[0] == PEAK:
                 source, words, written = self.writer
-                for _ in range(written):
+                for _ in range(max(written, 0)):
                     self.fifo.pop()
                 self.discarded_peaks.append(words)
                 self.writer = None
@@ -1067,6 +1082,9 @@ class BspModel:
             self._grant(leaving)
 
     def _fifo_write(self, source, words, index):
+        if index < 0:
+            self.writer = (source, words, index + 1)
+            return
         last = index == len(words) - 1
         self.fifo.append((words[index], int(last)))
         if last:
@@ -1095,9 +1113,12 @@ class BspModel:
             elif source == READ:
                 self.drops_read = count_up(self.drops_read)
             else:
-                self.region_peak_drops = count_up(self.region_peak_drops)
+                self.events[self.cycle + 1].append(("peak_drop", self.region_epoch))
             return
-        self._fifo_write(source, words, 0)
+        if source == PEAK:
+            self.writer = (PEAK, words, -1)
+        else:
+            self._fifo_write(source, words, 0)
 
 
 # figures

@@ -372,6 +372,51 @@ def test_rpt_drops_read_at_its_drop():
           model.drops_read == 1 and model.messages[READ] == [[0x30000066, 0x0000]], str(model.messages[READ]))
 
 
+def peak_path_bench(ready, entry=None, frames=2):
+    """A one-step scan at dwell 2 to the end of its frame `frames - 1`; ACQ_STATUS read with its header
+    entering at D + entry, where D is that frame's search end. Returns the bench, D and the last cycle.
+
+    The first scan page is swapped in at the third vector.
+    """
+    bench = Bench(ready=ready)
+    first = bench.reset()
+    start = first + 40
+    bench.write(first, ADDR_SCAN_STEPS, 0)
+    bench.write(first + 2, ADDR_DWELL, 2)
+    bench.write(start - 6, ADDR_CTRL, 1)
+    t0 = [bench.vector(start + 128 * n, plane_wave(0, 0x1000, 50)) for n in range(2 + 2 * frames)][-1]
+    # the search reads 32 * S words and ends two edges before the handover edge t0 + 152 + 32 * S
+    done = t0 + 150 + 32
+    if entry is not None:
+        bench.read(done + entry - 1, ADDR_ACQ_STATUS)
+    return bench, done, done + 40
+
+
+def test_peak_report_path_edges():
+    # rpt_ready low: the first frame's report is written and the second's is dropped
+    values = {}
+    for entry in (0, 1, 2, 3):
+        bench, done, end = peak_path_bench(lambda cycle: 0, entry)
+        model = bench.run_to(end)
+        values[entry] = model.messages[READ][-1][1] if model.messages[READ] else None
+    check("frame counts from its search's end, drop two edges after the decision",
+          values == {0: 0x0001, 1: 0x0002, 2: 0x0002, 3: 0x0102}, str({k: hex(v or 0) for k, v in values.items()}))
+
+    bench, done, end = peak_path_bench(lambda cycle: 0)
+    model = bench.run_to(done + 1)
+    check("report requested at the search's end", model.waiting[PEAK] is not None and model.region_frames == 2)
+    model = bench.run_to(done + 2)
+    check("drop decided at D + 1", model.waiting[PEAK] is None and model.region_peak_drops == 0)
+    model = bench.run_to(done + 3)
+    check("drop counted at D + 2", model.region_peak_drops == 1)
+
+    # rpt_ready high: granted at D + 1 ahead of a read whose header enters then, word 0 written at D + 3
+    bench, done, end = peak_path_bench(lambda cycle: 1, 1)
+    model = bench.run_to(end)
+    order = [(cycle, source) for cycle, source, _ in model.commits if cycle > done]
+    check("peak report granted at D + 1, words from D + 3", order == [(done + 11, PEAK), (done + 13, READ)], str(order))
+
+
 def test_status_request_latency():
     bench = Bench()
     first = bench.reset()

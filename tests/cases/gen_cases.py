@@ -1514,11 +1514,19 @@ class Feed:
 
 
 def report_path_quiet(model):
-    """No message waits for the FIFO or is written, and no frame's search is due within four edges."""
+    """No message waits for the FIFO or is written, and no frame's search ends in the next two edges or
+    ended in the last three."""
     if model.writer is not None or any(model.waiting.values()):
         return False
-    return not any(kind == "search" for cycle in range(model.cycle, model.cycle + 4)
-                   for kind, _ in model.events.get(cycle, ()))
+    if any(kind == "search" for cycle in range(model.cycle, model.cycle + 2)
+           for kind, _ in model.events.get(cycle, ())):
+        return False
+    return not any(model.cycle - 3 <= edge for edge in model.searches[-1:])
+
+
+def peak_drop_pending(model):
+    return any(kind == "peak_drop" for cycle in range(model.cycle, model.cycle + 2)
+               for kind, _ in model.events.get(cycle, ()))
 
 
 def feed_read(run, feed, address):
@@ -1549,10 +1557,9 @@ def peak_drops_saturate(run):
 
     A one-step scan at the smallest dwell must be running. The FIFO holds 13 or 14 words with rpt_ready
     low, so that every report drops and a read response still fits. ACQ_STATUS is read at the frames
-    searched count's wrap, just before and at the edge of the 254th to 257th drops and after each, and
-    around the region's reset at power-up. No read header enters at a search's edge or the edge before
-    it, since the design counts a frame from the edge at which its search ends, as the interface manual
-    gives (ACQ_STATUS), and the model two edges later.
+    searched count's wrap, at the end of the searches of the 255th and 257th drops and three edges after
+    those of the 254th and 256th, after each drop, and around the region's reset at power-up. The other
+    reads keep clear of the edges around a search's end.
     """
     rng = np.random.default_rng(17)
     model = run.model
@@ -1574,7 +1581,7 @@ def peak_drops_saturate(run):
 
     feed_hold(run, feed, 14)
     while True:
-        if report_path_quiet(model):
+        if report_path_quiet(model) and not peak_drop_pending(model):
             if model.region_peak_drops != min(dropped(), 255):
                 raise SystemExit(f"{run.name}: {model.region_peak_drops} peak drops counted, {dropped()} made")
             if dropped() >= 253:
@@ -1606,17 +1613,17 @@ def peak_drops_saturate(run):
         if drop != (search or 0) + 1:
             raise SystemExit(f"{run.name}: peak report of the search at {search} dropped at {drop}")
 
-        # the read's header enters two edges before the search, or at the drop itself
+        # the read's header enters at the search's end, or at the first edge that sees the drop counted
         at_drop = number % 2 == 0
-        header = drop - 1 if at_drop else search - 3
+        header = search + 2 if at_drop else search - 1
         if header < run.now:
-            while run.now <= drop:
+            while run.now <= search + 3:
                 feed.edge(run)
             continue
         while run.now < header:
             feed.edge(run)
         feed.edge(run, 0x8000 | ACQ_STATUS)
-        while run.now <= drop + 3:
+        while run.now <= search + 6:
             feed.edge(run)
         if dropped() != number:
             raise SystemExit(f"{run.name}: drop {number} not made at edge {drop}")
