@@ -48,12 +48,13 @@ review-gates:
 	$(REVIEW_ENV) python3 tests/review/gate_domains.py --module bsp_top --netlist $(REVIEW_TOP_FINAL) \
 	    --partition $(REVIEW_BF_FINAL) --def $(REVIEW_TOP_DEF) --wrong
 
-# the five error and drop counts and the frames searched count at and past 255, and a copy without each
-# count's guard, or with the frame counted at its report's request, caught
+# the five error and drop counts and the frames searched count at and past 255, every read answered as
+# the model answers it, and a copy without each count's guard, or with the frame counted at its report's
+# request, caught
 review-counts:
 	rm -rf $(REVIEW_DIR)/count_copies
 	$(REVIEW_ENV) python3 tests/review/copies.py --counts --out $(REVIEW_DIR)/count_copies
-	$(COUNTS) --work $(REVIEW_DIR)/counts_rtl
+	$(COUNTS) --model-agrees --work $(REVIEW_DIR)/counts_rtl
 	@for copy in $(WRONG_COUNTS); do \
 	    $(COUNTS) --work $(REVIEW_DIR)/counts_$$copy --copy $(REVIEW_DIR)/count_copies/$$copy --must-fail || exit 1; \
 	done

@@ -62,25 +62,6 @@ def rx_errors(run):
     run.idle(8)
 
 
-class DesignRoom(cases.bsp_model.BspModel):
-    """The model with the design's room rule: a word that leaves at a grant's edge makes no room there.
-
-    The planner steps this one, so that its FIFO follows the design's where the two rules part.
-    """
-
-    def _fifo_edge(self, cycle, rpt_ready, clamp_before):
-        self.leaving = int(bool(self.committed and rpt_ready))
-        super()._fifo_edge(cycle, rpt_ready, clamp_before)
-
-    def _grant(self):
-        words = cases.bsp_model.FIFO_WORDS
-        cases.bsp_model.FIFO_WORDS = words - self.leaving
-        try:
-            super()._grant()
-        finally:
-            cases.bsp_model.FIFO_WORDS = words
-
-
 def quiet(model):
     return model.writer is None and not any(model.waiting.values())
 
@@ -211,12 +192,13 @@ def peak_drops(run, rng):
     while dropped() < 250:
         cases.traffic(run, rng, 1, target)
     while (search := next_search(400)) is not None:
-        run.idle(search + 4 - run.now)
+        run.idle(search + 6 - run.now)
     if dropped() != model.region_peak_drops:
         raise Fail(f"{model.region_peak_drops} peak drops counted by the model, {dropped()} made")
 
-    # One vector a frame, its search alone in the run. The design counts the frame one edge before the
-    # model's search and the drop at it, and the model counts the drop one edge later.
+    # One vector a frame, its search alone in the run. With the search ending at D, the frame counts at D,
+    # the report drops at D + 1 and the drop counts at D + 2; ACQ_STATUS is read at D + 1 and D + 2, or
+    # at D + 2 and D + 4.
     while dropped() < 257:
         before = dropped()
         hold_fifo(run, 12)
@@ -225,10 +207,10 @@ def peak_drops(run, rng):
         if search is None:
             raise Fail(f"no search within 1000 edges of {run.now}")
         if before + 1 >= 254:
-            for entry in [search - 1, search] if before % 2 else [search, search + 2]:
+            for entry in [search + 1, search + 2] if before % 2 else [search + 2, search + 4]:
                 run.idle(entry - 1 - run.now)
                 run.edge(1, 1, 0, 0, 0x8000 | cases.ACQ_STATUS)
-        run.idle(search + 8 - run.now)
+        run.idle(search + 10 - run.now)
         if dropped() != before + 1 or model.region_peak_drops != min(before + 1, 255):
             raise Fail(f"peak drop {before + 1} not made by edge {run.now}")
 
@@ -273,8 +255,7 @@ def blocked_frame(run, rng):
         ahead_feed.edge(ahead)
         if ahead.model.region_frames != searched:
             searches.append(ahead.now - 1)
-    # the design ends a search two edges before the model counts its frame
-    first, second = (search - 2 for search in searches)
+    first, second = searches
     last = -10
     while run.now < second + 12:
         entry = run.now + 1
@@ -321,7 +302,6 @@ def starved_report(run, rng):
 def plan(work, starved):
     rng = np.random.default_rng(23)
     run = cases.Run("count_edges")
-    run.model = DesignRoom(cases.U)
     run.start()
     run.idle(24)
     rx_errors(run)
@@ -559,13 +539,10 @@ def main():
     run, rows = plan(work, args.starved)
     problems, responses, figures = check(simulate(work, rows, files))
     print("COUNTS events: " + ", ".join(f"{name} {number}" for name, number in figures.items()))
-    differences = []
-    for label, kind in (("model", cases.bsp_model.BspModel), ("model with the design's room rule", DesignRoom)):
-        found = compare_model(run, responses, kind)
-        print(f"COUNTS {len(responses)} read responses, {len(found)} differences from the {label}")
-        for line in found[:16]:
-            print(f"COUNTS {label}: {line}")
-        differences += found
+    differences = compare_model(run, responses, cases.bsp_model.BspModel)
+    print(f"COUNTS {len(responses)} read responses, {len(differences)} differences from the model")
+    for line in differences[:16]:
+        print(f"COUNTS model: {line}")
     for line in problems[:20]:
         print(f"COUNTS rule: {line}")
     failed = bool(problems) or (args.model_agrees and bool(differences))
