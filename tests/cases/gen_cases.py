@@ -573,11 +573,9 @@ def run_backpressure():
 def report_drops_saturate(run):
     """Status messages and read responses dropped for want of room until both RPT_DROPS counts pass 256.
 
-    Each count from the 254th to the 257th is read just before it is made and again with the header
-    entering at the edge after the drop. No read header enters at a status drop's own edge, where the
-    model returns the count with the drop and the design, as the interface manual's read rule gives,
-    without it. ACQ_STATUS is not read, since the bench accounts the run's peak reports from the last
-    ACQ_STATUS read.
+    Each count from the 254th to the 257th is read before it is made, with the header entering at the
+    drop's own edge, which takes the count before the drop, and at the edge after. ACQ_STATUS is not
+    read, since the bench accounts the run's peak reports from the last ACQ_STATUS read.
     """
     model = run.model
 
@@ -619,46 +617,58 @@ def report_drops_saturate(run):
         read += 1
         count(model.drops_read, read, "read")
 
-    # status drops: the first read leaves 14 words, so the status message drops and the second read fits
+    def full(words, what):
+        if len(model.fifo) != words:
+            raise SystemExit(f"{run.name}: {len(model.fifo)} words in the FIFO at {what}, not {words}")
+
+    # status drops: the first read leaves 14 words, so the status message drops and the read whose header
+    # enters at the drop's edge fits. Two words out make room for the read after it.
     for _ in range(4):
         hold(12)
         word(0x8000 | RPT_DROPS)
         run.idle(2)
         word(STATUS_REQ)
+        full(14, "a status request")
         word(0x0000)
-        run.idle(2)
+        run.idle(1)
         before = response()
+        word(0x8000 | RPT_DROPS)
         counts = [model.drops_status]
         word(0x8000 | RPT_DROPS)
         counts.append(model.drops_status)
+        word(ready=1)
+        word(ready=1)
         run.idle(4)
         status += 1
         if status <= 255 and counts != [status - 1, status]:
-            raise SystemExit(f"{run.name}: status drop {status} not made at the edge before the read")
-        values = [before[1] & 0xFF, response()[1] & 0xFF]
-        if values != [min(status - 1, 255), min(status, 255)]:
+            raise SystemExit(f"{run.name}: status drop {status} not made at the read's edge")
+        values = [before[1] & 0xFF] + [words[1] & 0xFF for words in model.messages["read"][-2:]]
+        if values != [min(status - 1, 255), min(status - 1, 255), min(status, 255)]:
             raise SystemExit(f"{run.name}: status drop {status} read as {values}")
 
-    # read drops: two words leave from the drop edge on, so that the read taken after it has room. The
-    # model counts a word leaving at a grant's own edge as room and the design does not, so the FIFO is
-    # full enough there for the read to drop either way.
+    # read drops: with 16 words, one word out at the edge before the drop and one at the drop's own edge
+    # leave 15 there, so the waiting read drops, and the read whose header enters at that edge fits at the
+    # next. Two more words out make room for the read after it.
     for _ in range(4):
         hold(14)
         word(0x8000 | RPT_DROPS)
         run.idle(2)
         word(0x8000 | SCAN_DAZ)
+        full(16, "a read")
         before = response()
-        run.idle(1)
         counts = [model.drops_read]
         word(0x8000 | RPT_DROPS, ready=1)
         counts.append(model.drops_read)
+        word(0x8000 | RPT_DROPS, ready=1)
+        counts.append(model.drops_read)
+        word(ready=1)
         word(ready=1)
         run.idle(4)
         read += 1
-        if read <= 255 and counts != [read - 1, read]:
-            raise SystemExit(f"{run.name}: read drop {read} not made at the edge before the read")
-        values = [before[1] >> 8, response()[1] >> 8]
-        if values != [min(read - 1, 255), min(read, 255)]:
+        if read <= 255 and counts != [read - 1, read - 1, read]:
+            raise SystemExit(f"{run.name}: read drop {read} not made at the read's edge")
+        values = [before[1] >> 8] + [words[1] >> 8 for words in model.messages["read"][-2:]]
+        if values != [min(read - 1, 255), min(read - 1, 255), min(read, 255)]:
             raise SystemExit(f"{run.name}: read drop {read} read as {values}")
 
     # the held counts, then a read in the first cycle after a reset
