@@ -1566,10 +1566,10 @@ def peak_drops_saturate(run):
     """Peak reports dropped for want of room until the count in ACQ_STATUS passes 256.
 
     A one-step scan at the smallest dwell must be running. The FIFO holds 13 or 14 words with rpt_ready
-    low, so that every report drops and a read response still fits. ACQ_STATUS is read at the frames
-    searched count's wrap, at the end of the searches of the 255th and 257th drops and three edges after
-    those of the 254th and 256th, after each drop, and around the region's reset at power-up. The other
-    reads keep clear of the edges around a search's end.
+    low, or 11 or 12 where two reads follow, so that every report drops and the read responses still fit. ACQ_STATUS is read at the frames
+    searched count's wrap, twice in the four edges from the end of the search of each of the 254th to
+    257th drops and once after each, and around the region's reset at power-up. The other reads keep
+    clear of the edges around a search's end.
     """
     rng = np.random.default_rng(17)
     model = run.model
@@ -1604,9 +1604,12 @@ def peak_drops_saturate(run):
     if model.region_frames < 256:
         raise SystemExit(f"{run.name}: {model.region_frames} frames searched, the count did not wrap")
 
+    # ACQ_STATUS read twice in the four edges from each search's end D. The frame counts at D and a
+    # dropped report one edge after its drop, at D + 2 unless a read entering at D went ahead of it.
+    entries = {254: (2, 3), 255: (0, 1), 256: (1, 3), 257: (0, 2)}
     number = 254
     while number <= 257:
-        feed_hold(run, feed, 14)
+        feed_hold(run, feed, 12)
         ahead = run.probe(0)
         ahead_feed = copy.deepcopy(feed)
         searched = ahead.model.region_frames
@@ -1623,22 +1626,26 @@ def peak_drops_saturate(run):
         if drop != (search or 0) + 1:
             raise SystemExit(f"{run.name}: peak report of the search at {search} dropped at {drop}")
 
-        # the read's header enters at the search's end, or at the first edge that sees the drop counted
-        at_drop = number % 2 == 0
-        header = search + 2 if at_drop else search - 1
-        if header < run.now:
+        headers = [search + entry - 1 for entry in entries[number]]
+        if headers[0] < run.now:
             while run.now <= search + 3:
                 feed.edge(run)
             continue
-        while run.now < header:
-            feed.edge(run)
-        feed.edge(run, 0x8000 | ACQ_STATUS)
-        while run.now <= search + 6:
-            feed.edge(run)
-        if dropped() != number:
-            raise SystemExit(f"{run.name}: drop {number} not made at edge {drop}")
-        if model.messages["read"][-1][1] >> 8 != min(number if at_drop else number - 1, 255):
-            raise SystemExit(f"{run.name}: ACQ_STATUS {model.messages['read'][-1][1]:04x} at drop {number}")
+        answered = len(model.messages["read"])
+        drop = None
+        while run.now <= search + 10:
+            waiting = model.waiting["peak"]
+            feed.edge(run, 0x8000 | ACQ_STATUS if run.now in headers else None)
+            if waiting is not None and model.waiting["peak"] is None and model.writer is None:
+                drop = run.now - 1
+        if drop is None or dropped() != number:
+            raise SystemExit(f"{run.name}: drop {number} not made by edge {run.now}")
+        got = [words[1] for words in model.messages["read"][answered:]]
+        want = [min(number - int(header + 1 < drop + 2), 255) << 8 | (searched + int(header + 1 > search)) % 256
+                for header in headers]
+        if got != want:
+            raise SystemExit(f"{run.name}: ACQ_STATUS {[f'{value:04x}' for value in got]} around drop {number}, "
+                             f"not {[f'{value:04x}' for value in want]}")
         feed_hold(run, feed, 14)
         expect(feed_read(run, feed, ACQ_STATUS), number, f"after drop {number}")
         number += 1
