@@ -397,11 +397,16 @@ the slow corner and hold at the fast corner. Edges are counted at U = 2.
        read header off a drop's edge, so the testbench never checks these
        reads.
      - minor
-     - The model reads ``RPT_DROPS`` from the counts as they stood before
-       the edge's FIFO step, and the backpressure case reads it at the
-       edges of the 254th to 256th drops of each kind. Not made here, since
-       every case is generated from the model.
-     - ``review-counts`` lists the model's differing responses.
+     - The model now answers a read of ``RPT_DROPS`` from both counts as
+       they stood before the edge's grant or drop. The backpressure case
+       reads ``RPT_DROPS`` with the header entering at the edge of each of
+       the 254th to 257th drops of both kinds, as well as before and after
+       it.
+     - ``backpressure``: the reads at the drops' own edges return ``00fd``,
+       ``00fe``, ``00ff`` and ``00ff`` at the status drops and ``fdff``,
+       ``feff``, ``ffff`` and ``ffff`` at the read drops. ``review-counts``,
+       where every read must now be answered as the model answers it; the
+       model's self-test.
    * - SC4
      - A one-step scan at dwell 1 with 12 words in the FIFO. The design
        ends a search at edge D, counts the frame from D, requests its
@@ -414,13 +419,22 @@ the slow corner and hold at the fast corner. Edges are counted at U = 2.
        case keeps reads off D + 1 and D + 2, and its generator said that
        the documents do not give the edge at which a frame counts.
      - minor
-     - The model files a search's result two edges earlier, at the
-       design's edge, counts a dropped report two edges after deciding the
-       drop, as the region does, and scan_edges reads at D + 1 and D + 2
-       (not made here, as for SC3). The generator's comment now takes the
-       edge from ``ACQ_STATUS``.
-     - ``review-counts`` (reads at D + 1, D + 2 and D + 4 of the 254th to
-       257th drops).
+     - The model now ends a search at D, two edges before the handover,
+       where the frame counts and its report is requested. The report can
+       be granted from D + 1, ahead of a read whose header enters there,
+       and writes word 0 two edges after its grant, as the region does. A
+       dropped report counts one edge after the drop, so with the drop at
+       D + 1 a read from D + 3 returns it. The handover keeps its edge.
+       The generator's comment takes the edge from ``ACQ_STATUS``. Note
+       that Sources, room and back-pressure still says that a granted
+       source writes word 0 at the grant, which the peak report does two
+       edges later. The testbench matches each source's messages in order
+       and does not see this.
+     - ``scan_edges``: ``ACQ_STATUS`` read at D + 2 and D + 3 of the
+       search of the 254th drop (``fd8d``, ``fe8d``), at D and D + 1 of
+       the 255th (``fe8d``, ``fe8e``), at D + 1 and D + 3 of the 256th and
+       at D and D + 2 of the 257th. ``review-counts`` (reads at D + 1,
+       D + 2 and D + 4 of the 254th to 257th drops); the model's self-test.
    * - SC5
      - With 15 words in the FIFO, a waiting read response is decided at an
        edge at which a word leaves the port. The design counts the free
@@ -432,10 +446,13 @@ the slow corner and hold at the fast corner. Edges are counted at U = 2.
      - minor
      - Sources, room and back-pressure now says that the free words are
        those before the grant's edge, so a word that leaves at that edge
-       makes no room. The model's grant should count room before the word
-       leaves.
-     - ``review-counts``: at the 254th read drop the reference model
-       answers the read of ``SCAN_DAZ`` that the design drops.
+       makes no room. The model's grant now counts the free words before
+       the word leaves.
+     - ``backpressure``: at each of the 254th to 257th read drops 15 words
+       stand at the grant and a word leaves at its edge. The response of
+       ``SCAN_DAZ`` must drop there, and the read of ``RPT_DROPS`` taken at
+       that edge is answered. ``review-counts`` at the same drops; the
+       model's self-test.
    * - SC6
      - Reads every second edge hold the region's report back, since a read
        response goes first, until eight edges before the next search ends
