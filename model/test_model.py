@@ -7,8 +7,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from bsp_model import (  # noqa: E402
     ADDR_ACQ_STATUS, ADDR_CTRL, ADDR_DWELL, ADDR_KI, ADDR_KP, ADDR_ORIGIN, ADDR_PWR_SHIFT,
-    ADDR_RPT_DROPS, ADDR_RX_ERRORS, ADDR_SCAN_AZ, ADDR_SCAN_STEPS, ADDR_STATUS_REQ, ADDR_THRESH_HI,
-    ADDR_TRACK_AZ, ADDR_TRACK_EL,
+    ADDR_RPT_DROPS, ADDR_RX_ERRORS, ADDR_SCAN_AZ, ADDR_SCAN_DAZ, ADDR_SCAN_STEPS, ADDR_STATUS_REQ,
+    ADDR_THRESH_HI, ADDR_TRACK_AZ, ADDR_TRACK_EL,
     COS, SIN, PEAK, READ, STATUS, BspModel, beam_position, beam_power, discriminator,
     discriminator_slope, errors, figures, form_beam, form_beams, loop_filter_step, loop_roots,
     loop_stable, page_image, page_weights, peak_report_words, peak_search, plane_wave, port_idle,
@@ -316,6 +316,105 @@ def test_report_fifo_back_pressure():
     words = [word for _, word, _ in model.transfers]
     expected = model.messages[STATUS][0] + model.messages[READ][0]
     check("messages leave whole", words == expected, f"{words}")
+
+
+def full_fifo_bench(ready, statuses=5):
+    """Status messages with rpt_ready low until they hold 3 * statuses words; returns the bench and its next free cycle."""
+    bench = Bench(ready=ready)
+    cycle = bench.reset()
+    for _ in range(statuses):
+        bench.write(cycle, ADDR_STATUS_REQ, 0)
+        cycle += 10
+    return bench, cycle
+
+
+def test_room_counted_before_grant_edge():
+    # 15 words held; a read's header enters at r + 1 and its response is decided at r + 2
+    for leaves, written in ((2, False), (1, True), (None, False)):
+        r = None
+        bench, r = full_fifo_bench(lambda cycle: int(r is not None and leaves is not None and cycle == r + leaves))
+        bench.read(r, ADDR_SCAN_DAZ)
+        model = bench.run_to(r + 2)
+        if not check("fifo holds 15 words before the grant", len(model.fifo) == 15 - int(leaves == 1),
+                     f"{len(model.fifo)} words"):
+            continue
+        model = bench.run_to(r + 3)
+        check("room before the grant's edge", (model.drops_read == 0) == written
+              and len(model.messages[READ]) == 0 and (model.writer is not None) == written,
+              f"word out at r + {leaves}: {model.drops_read} drops, writer {model.writer}")
+
+
+def test_rpt_drops_read_at_its_drop():
+    # seven read responses hold 14 words, so a status message drops and a read still fits
+    bench = Bench(ready=lambda cycle: 0)
+    first = bench.reset()
+    for number in range(7):
+        bench.read(first + 3 * number, ADDR_SCAN_DAZ)
+    c = first + 30
+    bench.write(c, ADDR_STATUS_REQ, 0)
+    bench.read(c + 3, ADDR_RPT_DROPS)
+    model = bench.run_to(c + 4)
+    check("no status drop before c + 4", model.drops_status == 0 and len(model.fifo) == 14)
+    model = bench.run_to(c + 5)
+    check("status drop at c + 4", model.drops_status == 1, str(model.drops_status))
+    model = bench.run_to(c + 10)
+    check("RPT_DROPS read at its drop's edge takes the count before it",
+          model.messages[READ][-1] == [0x30000066, 0x0000], str(model.messages[READ][-1]))
+    check("RPT_DROPS after the drop", model.register_value(ADDR_RPT_DROPS) == 0x0001)
+
+    # a read response dropped at r + 2 with a word leaving there, and RPT_DROPS read at that edge
+    r = None
+    bench, r = full_fifo_bench(lambda cycle: int(r is not None and cycle == r + 2))
+    bench.read(r, ADDR_SCAN_DAZ)
+    bench.read(r + 1, ADDR_RPT_DROPS)
+    model = bench.run_to(r + 10)
+    check("RPT_DROPS read at a read drop's edge takes the count before it",
+          model.drops_read == 1 and model.messages[READ] == [[0x30000066, 0x0000]], str(model.messages[READ]))
+
+
+def peak_path_bench(ready, entry=None, frames=2):
+    """A one-step scan at dwell 2 to the end of its frame `frames - 1`; ACQ_STATUS read with its header
+    entering at D + entry, where D is that frame's search end. Returns the bench, D and the last cycle.
+
+    The first scan page is swapped in at the third vector.
+    """
+    bench = Bench(ready=ready)
+    first = bench.reset()
+    start = first + 40
+    bench.write(first, ADDR_SCAN_STEPS, 0)
+    bench.write(first + 2, ADDR_DWELL, 2)
+    bench.write(start - 6, ADDR_CTRL, 1)
+    t0 = [bench.vector(start + 128 * n, plane_wave(0, 0x1000, 50)) for n in range(2 + 2 * frames)][-1]
+    # the search reads 32 * S words and ends two edges before the handover edge t0 + 152 + 32 * S
+    done = t0 + 150 + 32
+    if entry is not None:
+        bench.read(done + entry - 1, ADDR_ACQ_STATUS)
+    return bench, done, done + 40
+
+
+def test_peak_report_path_edges():
+    # rpt_ready low: the first frame's report is written and the second's is dropped
+    values = {}
+    for entry in (0, 1, 2, 3):
+        bench, done, end = peak_path_bench(lambda cycle: 0, entry)
+        model = bench.run_to(end)
+        values[entry] = model.messages[READ][-1][1] if model.messages[READ] else None
+    check("frame counts from its search's end, drop two edges after the decision",
+          values == {0: 0x0001, 1: 0x0002, 2: 0x0002, 3: 0x0102}, str({k: hex(v or 0) for k, v in values.items()}))
+
+    bench, done, end = peak_path_bench(lambda cycle: 0)
+    model = bench.run_to(done + 1)
+    check("report requested at the search's end", model.waiting[PEAK] is not None and model.region_frames == 2)
+    model = bench.run_to(done + 2)
+    check("drop decided at D + 1", model.waiting[PEAK] is None and model.region_peak_drops == 0)
+    model = bench.run_to(done + 3)
+    check("drop counted at D + 2", model.region_peak_drops == 1)
+
+    # rpt_ready high: granted at D + 1 ahead of a read whose header enters then, word 0 written at D + 3
+    bench, done, end = peak_path_bench(lambda cycle: 1, 1)
+    model = bench.run_to(end)
+    order = [(cycle, source) for cycle, source, _ in model.commits if cycle > done]
+    check("peak report granted at D + 1, words from D + 3", order == [(done + 11, PEAK), (done + 13, READ)], str(order))
 
 
 def test_status_request_latency():

@@ -573,11 +573,9 @@ def run_backpressure():
 def report_drops_saturate(run):
     """Status messages and read responses dropped for want of room until both RPT_DROPS counts pass 256.
 
-    Each count from the 254th to the 257th is read just before it is made and again with the header
-    entering at the edge after the drop. No read header enters at a status drop's own edge, where the
-    model returns the count with the drop and the design, as the interface manual's read rule gives,
-    without it. ACQ_STATUS is not read, since the bench accounts the run's peak reports from the last
-    ACQ_STATUS read.
+    Each count from the 254th to the 257th is read before it is made, with the header entering at the
+    drop's own edge, which takes the count before the drop, and at the edge after. ACQ_STATUS is not
+    read, since the bench accounts the run's peak reports from the last ACQ_STATUS read.
     """
     model = run.model
 
@@ -619,46 +617,58 @@ def report_drops_saturate(run):
         read += 1
         count(model.drops_read, read, "read")
 
-    # status drops: the first read leaves 14 words, so the status message drops and the second read fits
+    def full(words, what):
+        if len(model.fifo) != words:
+            raise SystemExit(f"{run.name}: {len(model.fifo)} words in the FIFO at {what}, not {words}")
+
+    # status drops: the first read leaves 14 words, so the status message drops and the read whose header
+    # enters at the drop's edge fits. Two words out make room for the read after it.
     for _ in range(4):
         hold(12)
         word(0x8000 | RPT_DROPS)
         run.idle(2)
         word(STATUS_REQ)
+        full(14, "a status request")
         word(0x0000)
-        run.idle(2)
+        run.idle(1)
         before = response()
+        word(0x8000 | RPT_DROPS)
         counts = [model.drops_status]
         word(0x8000 | RPT_DROPS)
         counts.append(model.drops_status)
+        word(ready=1)
+        word(ready=1)
         run.idle(4)
         status += 1
         if status <= 255 and counts != [status - 1, status]:
-            raise SystemExit(f"{run.name}: status drop {status} not made at the edge before the read")
-        values = [before[1] & 0xFF, response()[1] & 0xFF]
-        if values != [min(status - 1, 255), min(status, 255)]:
+            raise SystemExit(f"{run.name}: status drop {status} not made at the read's edge")
+        values = [before[1] & 0xFF] + [words[1] & 0xFF for words in model.messages["read"][-2:]]
+        if values != [min(status - 1, 255), min(status - 1, 255), min(status, 255)]:
             raise SystemExit(f"{run.name}: status drop {status} read as {values}")
 
-    # read drops: two words leave from the drop edge on, so that the read taken after it has room. The
-    # model counts a word leaving at a grant's own edge as room and the design does not, so the FIFO is
-    # full enough there for the read to drop either way.
+    # read drops: with 16 words, one word out at the edge before the drop and one at the drop's own edge
+    # leave 15 there, so the waiting read drops, and the read whose header enters at that edge fits at the
+    # next. Two more words out make room for the read after it.
     for _ in range(4):
         hold(14)
         word(0x8000 | RPT_DROPS)
         run.idle(2)
         word(0x8000 | SCAN_DAZ)
+        full(16, "a read")
         before = response()
-        run.idle(1)
         counts = [model.drops_read]
         word(0x8000 | RPT_DROPS, ready=1)
         counts.append(model.drops_read)
+        word(0x8000 | RPT_DROPS, ready=1)
+        counts.append(model.drops_read)
+        word(ready=1)
         word(ready=1)
         run.idle(4)
         read += 1
-        if read <= 255 and counts != [read - 1, read]:
-            raise SystemExit(f"{run.name}: read drop {read} not made at the edge before the read")
-        values = [before[1] >> 8, response()[1] >> 8]
-        if values != [min(read - 1, 255), min(read, 255)]:
+        if read <= 255 and counts != [read - 1, read - 1, read]:
+            raise SystemExit(f"{run.name}: read drop {read} not made at the read's edge")
+        values = [before[1] >> 8] + [words[1] >> 8 for words in model.messages["read"][-2:]]
+        if values != [min(read - 1, 255), min(read - 1, 255), min(read, 255)]:
             raise SystemExit(f"{run.name}: read drop {read} read as {values}")
 
     # the held counts, then a read in the first cycle after a reset
@@ -1514,11 +1524,19 @@ class Feed:
 
 
 def report_path_quiet(model):
-    """No message waits for the FIFO or is written, and no frame's search is due within four edges."""
+    """No message waits for the FIFO or is written, and no frame's search ends in the next two edges or
+    ended in the last three."""
     if model.writer is not None or any(model.waiting.values()):
         return False
-    return not any(kind == "search" for cycle in range(model.cycle, model.cycle + 4)
-                   for kind, _ in model.events.get(cycle, ()))
+    if any(kind == "search" for cycle in range(model.cycle, model.cycle + 2)
+           for kind, _ in model.events.get(cycle, ())):
+        return False
+    return not any(model.cycle - 3 <= edge for edge in model.searches[-1:])
+
+
+def peak_drop_pending(model):
+    return any(kind == "peak_drop" for cycle in range(model.cycle, model.cycle + 2)
+               for kind, _ in model.events.get(cycle, ()))
 
 
 def feed_read(run, feed, address):
@@ -1548,11 +1566,10 @@ def peak_drops_saturate(run):
     """Peak reports dropped for want of room until the count in ACQ_STATUS passes 256.
 
     A one-step scan at the smallest dwell must be running. The FIFO holds 13 or 14 words with rpt_ready
-    low, so that every report drops and a read response still fits. ACQ_STATUS is read at the frames
-    searched count's wrap, just before and at the edge of the 254th to 257th drops and after each, and
-    around the region's reset at power-up. No read header enters at a search's edge or the edge before
-    it, since the design counts a frame from the edge at which its search ends, as the interface manual
-    gives (ACQ_STATUS), and the model two edges later.
+    low, or 11 or 12 where two reads follow, so that every report drops and the read responses still fit. ACQ_STATUS is read at the frames
+    searched count's wrap, twice in the four edges from the end of the search of each of the 254th to
+    257th drops and once after each, and around the region's reset at power-up. The other reads keep
+    clear of the edges around a search's end.
     """
     rng = np.random.default_rng(17)
     model = run.model
@@ -1574,7 +1591,7 @@ def peak_drops_saturate(run):
 
     feed_hold(run, feed, 14)
     while True:
-        if report_path_quiet(model):
+        if report_path_quiet(model) and not peak_drop_pending(model):
             if model.region_peak_drops != min(dropped(), 255):
                 raise SystemExit(f"{run.name}: {model.region_peak_drops} peak drops counted, {dropped()} made")
             if dropped() >= 253:
@@ -1587,9 +1604,12 @@ def peak_drops_saturate(run):
     if model.region_frames < 256:
         raise SystemExit(f"{run.name}: {model.region_frames} frames searched, the count did not wrap")
 
+    # ACQ_STATUS read twice in the four edges from each search's end D. The frame counts at D and a
+    # dropped report one edge after its drop, at D + 2 unless a read entering at D went ahead of it.
+    entries = {254: (2, 3), 255: (0, 1), 256: (1, 3), 257: (0, 2)}
     number = 254
     while number <= 257:
-        feed_hold(run, feed, 14)
+        feed_hold(run, feed, 12)
         ahead = run.probe(0)
         ahead_feed = copy.deepcopy(feed)
         searched = ahead.model.region_frames
@@ -1606,22 +1626,26 @@ def peak_drops_saturate(run):
         if drop != (search or 0) + 1:
             raise SystemExit(f"{run.name}: peak report of the search at {search} dropped at {drop}")
 
-        # the read's header enters two edges before the search, or at the drop itself
-        at_drop = number % 2 == 0
-        header = drop - 1 if at_drop else search - 3
-        if header < run.now:
-            while run.now <= drop:
+        headers = [search + entry - 1 for entry in entries[number]]
+        if headers[0] < run.now:
+            while run.now <= search + 3:
                 feed.edge(run)
             continue
-        while run.now < header:
-            feed.edge(run)
-        feed.edge(run, 0x8000 | ACQ_STATUS)
-        while run.now <= drop + 3:
-            feed.edge(run)
-        if dropped() != number:
-            raise SystemExit(f"{run.name}: drop {number} not made at edge {drop}")
-        if model.messages["read"][-1][1] >> 8 != min(number if at_drop else number - 1, 255):
-            raise SystemExit(f"{run.name}: ACQ_STATUS {model.messages['read'][-1][1]:04x} at drop {number}")
+        answered = len(model.messages["read"])
+        drop = None
+        while run.now <= search + 10:
+            waiting = model.waiting["peak"]
+            feed.edge(run, 0x8000 | ACQ_STATUS if run.now in headers else None)
+            if waiting is not None and model.waiting["peak"] is None and model.writer is None:
+                drop = run.now - 1
+        if drop is None or dropped() != number:
+            raise SystemExit(f"{run.name}: drop {number} not made by edge {run.now}")
+        got = [words[1] for words in model.messages["read"][answered:]]
+        want = [min(number - int(header + 1 < drop + 2), 255) << 8 | (searched + int(header + 1 > search)) % 256
+                for header in headers]
+        if got != want:
+            raise SystemExit(f"{run.name}: ACQ_STATUS {[f'{value:04x}' for value in got]} around drop {number}, "
+                             f"not {[f'{value:04x}' for value in want]}")
         feed_hold(run, feed, 14)
         expect(feed_read(run, feed, ACQ_STATUS), number, f"after drop {number}")
         number += 1
