@@ -927,10 +927,13 @@ routes those nets again. No cell is added, moved or resized. Synthesis of
 the changed RTL gives the netlist that the sign-off equivalence compares
 the changed layout with. The top's sign-off configuration then freezes,
 against the base's final layout, what a metal-only change must keep: its
-ports, pins, pin order, outline, placement, base layers and clock tree.
-The partition is not frozen. Its files are the base's own, and the
-sign-off command does not compare a layout with an identical copy of
-itself.
+ports, pins, pin order, outline, placement, base layers, clock tree and
+the supply layers TopMetal1 and TopMetal2 with their vias. The
+partition's configuration freezes its ports, netlist, clock tree and
+logic against the base's final netlist. The sign-off command refuses a
+start layout equal to the final one, so the partition's layout (DEF, GDS
+and netlist) is held to the base's byte for byte by ``make
+frozen-partition``, one of the project's checks in this mode.
 
 
 Sizes
