@@ -513,13 +513,11 @@ the slow corner and hold at the fast corner. Edges are counted at U = 2.
        cells still says that every spare output is open and that the check
        holds every spare to its tie.
      - serious
-     - The change script lists the spares that it takes in its reports,
-       the spare check takes that list and holds those spares to their
-       supply and fence alone, and Spare cells says so. Proposed, not
-       made, since the change script and the check's settings are the
-       flow's.
-     - ``review-eco-spares``: the base passes and the changed layout
-       fails, a listed miss until the fix.
+     - The change script lists the spares that it takes in its reports
+       (``eco_spares_used.txt``), and the spare check takes that list
+       (``--used``) and holds those spares to their supply and fence alone.
+     - ``review-eco-spares``: the base passes, the changed layout passes
+       with the list and fails without it.
    * - SC11
      - The change script on the base's final layout finds the count's gate
        (``clockgate$_250``), the enable's o21ai, the drop term's nand2 and
@@ -554,13 +552,15 @@ the slow corner and hold at the fast corner. Edges are counted at U = 2.
        items against the base's final DEF pass on the changed layout, with
        no cell added, removed, resized or moved and 8 nets routed again.
      - minor
-     - Changes after routing now freezes the top alone and says why the
-       partition is not frozen. The top's configuration needs the frozen
-       section for a metal-only change, in a file of its own that the
-       change includes (start at the base's final DEF, the seven items).
+     - Release 1.2.1's configurations hold frozen sections. The top's
+       starts from the base's final DEF and keeps the seven items and the
+       supply layers. The partition's starts from the base's final
+       netlist and keeps its ports, netlist, clock tree and logic, and
+       ``make frozen-partition`` holds its DEF, GDS and netlist to the
+       base's byte for byte. Changes after routing says so.
      - ``review-eco-frozen``, which fails a copy with one spare moved by a
-       site; the partition's error from a sign-off run of the frozen check
-       alone.
+       site; the sign-off runs of release 1.2.1; ``frozen-partition``,
+       which failed on a GDS streamed again.
    * - SC14
      - The change script cites a section Saturating counters, and the make
        file of the metal-only mode a section Metal-only changes. The
@@ -569,9 +569,9 @@ the slow corner and hold at the fast corner. Edges are counted at U = 2.
        every wire, but the top's setup margin of 0.35 ns stands above the
        route stage's 0.1 ns.
      - minor
-     - They should cite The acquisition region's reset alone and Changes
-       after routing, and the timing ECO's comment should give the top's
-       wider margin and its reason, as Changes after routing does.
+     - Both cite The acquisition region's reset alone and Changes after
+       routing, and the timing ECO's comment gives the top's wider margin
+       and its reason.
      - The specification's sections and the settings.
 
 The base layout is built by ``review-eco-base`` from the RTL with the

@@ -98,10 +98,13 @@ review-eco: review-eco-run
 	$(ECO_COUNT_CHECK) --netlist $(REVIEW_ECO_DIR)/final/bsp_top.v --report $(REVIEW_ECO_DIR)/reports/eco_saturate_enable.rpt
 	$(ECO_COUNT_CHECK) --netlist $(REVIEW_BASE_TOP)/final/bsp_top.v --must-fail
 
-# the spare check on the base, then on the changed layout, whose two spares now carry logic
+# the spare check on the base, then on the changed layout with the spares that the change took, and
+# the changed layout without that list, which must fail
 review-eco-spares:
 	python3 scripts/spare_check.py --def $(REVIEW_BASE_TOP)/final/bsp_top.def $(SPARE_LEFS) $(SPARE_SETS_TOP)
-	python3 scripts/spare_check.py --def $(REVIEW_ECO_DIR)/final/bsp_top.def $(SPARE_LEFS) $(SPARE_SETS_TOP)
+	python3 scripts/spare_check.py --def $(REVIEW_ECO_DIR)/final/bsp_top.def $(SPARE_LEFS) $(SPARE_SETS_TOP) \
+	    --used $(REVIEW_ECO_DIR)/reports/eco_spares_used.txt
+	! python3 scripts/spare_check.py --def $(REVIEW_ECO_DIR)/final/bsp_top.def $(SPARE_LEFS) $(SPARE_SETS_TOP) > /dev/null
 
 # what the top's sign-off freezes, against the base, and a copy with one spare moved by a site
 review-eco-frozen:
