@@ -897,7 +897,9 @@ The spares stay out of the function:
 * The level figures and the cell classes count spares as a class of
   their own. Placed cells are given with and without them.
 * ``scripts/spare_check.py`` holds every spare to its tie, open outputs,
-  supply and fence, and every logic cell to the reach of each set.
+  supply and fence, and every logic cell to the reach of each set. The
+  spares that a metal-only change took, which it lists, are held to their
+  supply and fence alone.
 
 
 Changes after routing
