@@ -269,3 +269,43 @@ sign-off. Area is the standard-cell area reported by the router.
      - 0
      - 0
      - 297,050 / 387,670 (cells)
+   * - :doc:`r017_spares_record` (first)
+     - both
+     - 1015bf7
+     - record run with spares: cell area over both ceilings, spare flops in the scan and clock checks
+     - sign-off passed slack
+     - 0
+     - 
+     - 0
+     - 0
+     - 303,290 / 398,747 (cells)
+   * - :doc:`r017_spares_record` (record)
+     - both
+     - 609f27e
+     - record run: partition SIGNOFF PASS, top failed two faults on spare flops' tied clocks, mended in 157b881
+     - +0.577 / +0.514
+     - 0
+     - +0.077 / +0.061
+     - 0
+     - 0
+     - 300,682 / 393,329 (cells)
+   * - :doc:`r018_release` (release 1.2)
+     - both
+     - 157b881
+     - release bars, clean build: SIGNOFF PASS at both levels, checks and hand-off pass
+     - +0.577 / +0.514
+     - 0
+     - +0.077 / +0.061
+     - 0
+     - 0
+     - 300,682 / 393,329 (cells)
+   * - :doc:`r019_metal_change`
+     - top
+     - 7ced944
+     - metal-only change on release 1.2's layout: frozen items pass, 0 cells changed, 9 nets routed again
+     - +0.358 (flow)
+     - 0
+     - +0.083 (flow, fast)
+     - 0
+     - 0
+     - unchanged
