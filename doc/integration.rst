@@ -423,5 +423,6 @@ of a metal-only release keep the pins, outline and abstract of its base.
 What is open
 ------------
 
-Nothing is open in the sign-off of either level (r016). The checks that
-sign-off does not make, and that were not run, are listed in the README.
+Nothing is open in the sign-off of either level (releases 1.2 and 1.2.1,
+runs r018 and r020). The checks that sign-off does not make, and that
+were not run, are listed in the README.

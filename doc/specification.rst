@@ -920,7 +920,11 @@ incremental passes. A met design keeps every wire.
 A metal-only change starts from a release's routed layouts. The base
 release is named by its commit, unpacked and built by its own flow in a
 folder of its own (``build/base``), so that it is rebuilt from committed
-files alone. The partition is then its base unchanged. Every stage of the
+files alone. It is built as its release run built it, at eight threads:
+the partition, the partition's parasitics from the sign-off command, the
+partition's timing views from those, and the top on those views. Built
+with the flow's own extraction in the views instead, the top came out
+different from the released one. The partition is then its base unchanged. Every stage of the
 top up to routing is copied from the base, and a change script applies
 the change to the base's final layout, fill included: it finds the logic
 and the nearest unused spares by query, takes the spares off their ties,

@@ -12,12 +12,22 @@ ECO_SCRIPT ?= flow/eco_saturate.tcl
 BASE_THREADS := 8
 ECO_COUNT  ?= u_acq.u_report.st_peak_drops
 
-# The base's own make must not see this one's command line or settings.
+# The base is built as its release run built it: the partition, its parasitics from the sign-off
+# command (a run of the checks that read its DEF and GDS), its timing views from those, then the top
+# on those views. The base's own make must not see this one's command line or settings.
+BASE_MAKE = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES $(MAKE) -C $(BASE_DIR)/src THREADS=$(BASE_THREADS)
+
 $(BASE_DONE): flow/base.mk
 	rm -rf $(BASE_DIR) && mkdir -p $(BASE_DIR)/src
 	git archive $(LAYOUT_BASE) | tar -x -C $(BASE_DIR)/src
-	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES $(MAKE) -C $(BASE_DIR)/src bf-back top-back \
-	    THREADS=$(BASE_THREADS) > $(BASE_DIR)/build.log 2>&1 || (tail -20 $(BASE_DIR)/build.log; exit 1)
+	$(BASE_MAKE) bf-back > $(BASE_DIR)/build.log 2>&1 || (tail -20 $(BASE_DIR)/build.log; exit 1)
+	cd $(BASE_DIR)/src && $(SIGNOFF) run signoff/bsp_beamformer.toml --only parasitics,lvs -j $(BASE_THREADS) \
+	    --out build/signoff/bsp_beamformer >> ../build.log 2>&1 || (tail -20 ../build.log; exit 1)
+	$(BASE_MAKE) bf-views top-back >> $(BASE_DIR)/build.log 2>&1 || (tail -20 $(BASE_DIR)/build.log; exit 1)
+	@for corner in slow typ fast; do \
+	    grep -q "wires from build/signoff" $(BASE_BUILD)/bsp_beamformer/logs/8_views_$$corner.log || \
+	        { echo "the base's $$corner view did not take the sign-off parasitics"; exit 1; }; \
+	done
 	echo $(LAYOUT_BASE) > $@
 
 $(BASE_BUILD)/bsp_top/final/bsp_top.odb $(BASE_BUILD)/bsp_beamformer/final/bsp_beamformer.odb: $(BASE_DONE)
