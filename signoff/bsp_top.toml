@@ -16,8 +16,9 @@ gds = "build/bsp_top/final/bsp_top.gds"
 [frozen]
 start = "build/base/src/build/bsp_top/final/bsp_top.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-# the change routes on Metal1 to Metal5 only, and the supply layers above stay as they are
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+# TopMetal1 carries signal wires at the top as well as supply straps, so a change may route there;
+# TopMetal2 and its vias carry the supply alone and stay as they are
+layers = ["TopVia2", "TopMetal2"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
