@@ -24,9 +24,8 @@ read_db $::env(ECO_BASE_DB)
 read_top_constraints
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
-# The change routes below the supply layers, which stay as they are.
-set_routing_layers -signal $::env(TOP_MIN_ROUTING_LAYER)-$::env(ECO_MAX_ROUTING_LAYER) \
-    -clock $::env(TOP_MIN_ROUTING_LAYER)-$::env(ECO_MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(TOP_MIN_ROUTING_LAYER)-$::env(TOP_MAX_ROUTING_LAYER) \
+    -clock $::env(TOP_MIN_ROUTING_LAYER)-$::env(TOP_MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
 
 proc fail {message} {
@@ -218,7 +217,7 @@ global_route -start_incremental
 set rerouted [destroy_wires [lsort -unique $touched]]
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_saturate_drc.rpt \
-    -bottom_routing_layer $::env(TOP_MIN_ROUTING_LAYER) -top_routing_layer $::env(ECO_MAX_ROUTING_LAYER) \
+    -bottom_routing_layer $::env(TOP_MIN_ROUTING_LAYER) -top_routing_layer $::env(TOP_MAX_ROUTING_LAYER) \
     -droute_end_iter 64 -verbose 1
 lassign [touched_nets $snapshot] changed -
 if {$changed} {

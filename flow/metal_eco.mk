@@ -48,11 +48,7 @@ $(TOP_DIR)/base-copied: $(BASE_DONE)
 	echo $(LAYOUT_BASE) > $@
 
 # the change on the base's final layout, fill included
-# The change routes on Metal1 to Metal5: the router moved a neighbouring net up to TopMetal1 once,
-# which the frozen supply layers forbid.
-ECO_MAX_ROUTING_LAYER := Metal5
-ECO_ENV = $(TOP_BACK_ENV) ECO_BASE_DB=$(BASE_BUILD)/bsp_top/final/bsp_top.odb ECO_COUNT=$(ECO_COUNT) \
-	ECO_MAX_ROUTING_LAYER=$(ECO_MAX_ROUTING_LAYER)
+ECO_ENV = $(TOP_BACK_ENV) ECO_BASE_DB=$(BASE_BUILD)/bsp_top/final/bsp_top.odb ECO_COUNT=$(ECO_COUNT)
 
 $(eval $(call stage,$(TOP_FINAL)/bsp_top.odb,$(BASE_BUILD)/bsp_top/final/bsp_top.odb $(ECO_SCRIPT) flow/eco.tcl $(TOP_BACK_COMMON),$(ECO_ENV)))
 $(TOP_FINAL)/bsp_top.odb: | $(TOP_DIR)/base-copied

@@ -84,7 +84,7 @@ review-eco-base: $(REVIEW_BASE_RTL)
 # the change script on the base's final layout, into a scratch folder
 REVIEW_ECO_DIR ?= $(REVIEW_DIR)/eco
 REVIEW_ECO_ENV = $(TOP_BACK_ENV) RESULTS_DIR=$(REVIEW_ECO_DIR) REPORTS_DIR=$(REVIEW_ECO_DIR)/reports \
-	ECO_BASE_DB=$(REVIEW_BASE_TOP)/final/bsp_top.odb ECO_COUNT=u_acq.u_report.st_peak_drops ECO_MAX_ROUTING_LAYER=Metal5
+	ECO_BASE_DB=$(REVIEW_BASE_TOP)/final/bsp_top.odb ECO_COUNT=u_acq.u_report.st_peak_drops
 ECO_COUNT_CHECK = python3 tests/review/eco_count.py --partition $(BF_DIR)/final/bsp_beamformer.v \
 	--liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
