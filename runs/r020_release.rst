@@ -57,3 +57,67 @@ Third release run
 -----------------
 
 Commit 37fe020, from a fresh clone into an empty build folder.
+It took 45 min 11 s for ``make signoff`` on eight threads, the base's
+build included, then ``make handoff``:
+
+.. code-block:: text
+
+   SIGNOFF PASS bsp_beamformer: 32 passed; not applicable: rebuilt, levels
+   SIGNOFF PASS bsp_top: 33 passed; not applicable: rebuilt
+   frozen (partition): ports, netlist, clock_tree, logic: 0 changes
+   frozen (top): ports, pins, pin_order, outline, placement, base_layers, clock_tree,
+                 layer/TopVia2, layer/TopMetal2: 0 changes
+                 cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 8
+   scan shift bsp_beamformer: pass in 2 s
+   scan shift bsp_top: pass in 8 s
+   reset check bsp_beamformer: pass in 0 s
+   reset check bsp_top: pass in 3 s
+   power-off simulation: pass in 68 s
+   flat: slow func pass  (and every other mode at slow and fast)
+   spares: pass  (both levels; at the top the two spares that the change took held to supply and fence)
+   frozen: final/bsp_beamformer.def, .gds and .v are the base's
+   handoff exit 0
+
+Both runs passed their record checks against r017 (18 and 21 items), the
+goals (4 and 7 items), the lock, equivalence of the changed netlist with
+the new RTL's synthesis, the RTL check and the faults (3 of 3, 6 of 6).
+The base's DEFs equal release 1.2's byte for byte, and the top's final
+DEF equals the one that ``make drc-extra`` judged in a second build of
+this commit.
+
+Figures
+-------
+
+Every sign-off figure equals release 1.2's within the last digit: the
+partition is release 1.2's own files, and the top differs by two rewired
+spares and eight rerouted nets. Partition 20.06 mW, 300,682 um2, setup
++0.577 ns, hold +0.077 ns; top 93.77 mW, 393,329 um2, setup +0.514 ns,
+hold +0.061 ns. Flat timing gives +0.599 ns of setup at slow and +0.073
+ns of hold at fast, and the clock gates' enables +1.881 and +0.243 ns.
+The rewired gate ``clockgate$_250`` has +4.48 ns of setup and +0.41 ns of
+hold on its enable by the flow's extraction.
+
+Worst paths
+-----------
+
+From the sign-off runs' own reports (``runs/r020_paths.txt``), the same
+paths as in release 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mode
+     - Setup at slow
+     - Hold at fast
+   * - partition, func
+     - +0.577 ns, ``u_weight_gen.stage_index[3][3]`` to
+       ``u_weight_gen.write_data_1[23]``
+     - +0.077 ns, port ``smp_data[5]`` to
+       ``u_input_stage.sample_data_q[5]``
+   * - top, func and acq_off (the same paths)
+     - +0.514 ns, ``u_acq.u_integrator.bank`` to
+       ``u_acq.u_search.entry[142]``
+     - +0.061 ns, ``u_acq.u_integrator.beam[1]`` into bank 1's memory
+
+No reported path ends at a clock gate; the gates' worst enables come from
+flat timing on the run's parasitics, as in r018.
