@@ -14,6 +14,13 @@ EQUIV_REF = $(SYNTH) ref --top $(1) --threads $(THREADS) \
 	$(foreach port,$(3),--remove-port $(port)) \
 	--findings $(2).findings -o $(2) $(5)
 
+# the same with modules kept as black boxes; $(6) the boxed modules
+EQUIV_REF_BOXED = $(SYNTH) ref --top $(1) --threads $(THREADS) \
+	$(foreach lib,$(4),--lib $(lib)) \
+	$(foreach port,$(3),--remove-port $(port)) \
+	$(foreach box,$(6),--blackbox $(box)) \
+	--findings $(2).findings -o $(2) $(5)
+
 # equivalence check by job file, which holds the budget and the thread count
 EQUIV_JOB = python3 tools/eqcheck_job.py
 EQUIV_RUN = $(EQUIV) --config
