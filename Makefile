@@ -52,7 +52,7 @@ export LEF_FILES   = $(BF_LEFS)
 export RESULTS_DIR = $(BF_DIR)
 export REPORTS_DIR = $(BF_DIR)/reports
 
-.PHONY: all ci-flow equivalence bf-synth bf-floorplan bf-pdn bf-place bf-check top-synth clean-bf
+.PHONY: all ci-flow equivalence equivalence-top bf-synth bf-floorplan bf-pdn bf-place bf-check top-synth clean-bf
 
 all: ci-flow
 
@@ -129,6 +129,20 @@ equivalence: $(BF_DIR)/4_place.odb
 	$(EQUIV_JOB) --netlist $(BF_DIR)/4_place.v --out $(EQ_DIR) --top bsp_beamformer \
 	    --remove-port scan_out --constant scan_en=0 --clock clk --libs "$(BF_SLOW_LIBS)" --threads $(THREADS)
 	cd $(EQ_DIR) && $(EQUIV_RUN) job.yaml > log.txt 2>&1; status=$$?; tail -5 log.txt; exit $$status
+
+# the top's final netlist against its RTL, the partitions compared at their pins; a metal-only change is
+# proved so against its new RTL
+TOP_EQ_DIR = $(realpath $(TOP_DIR))/equivalence
+
+equivalence-top: $(TOP_DIR)/final/bsp_top.odb
+	test -d "$(realpath $(TOP_DIR))"
+	rm -rf $(TOP_EQ_DIR) && mkdir -p $(TOP_EQ_DIR)/in
+	$(call EQUIV_REF_BOXED,bsp_top,$(TOP_EQ_DIR)/in/ref.v,scan_out,$(TOP_SLOW_LIBS),$(TOP_RTL),bsp_beamformer) \
+	    > $(TOP_DIR)/logs/9_equivalence_ref.log 2>&1 || (tail -20 $(TOP_DIR)/logs/9_equivalence_ref.log; exit 1)
+	cp -r $(TOP_DIR)/synth/stages $(TOP_EQ_DIR)/in/st
+	$(EQUIV_JOB) --netlist $(TOP_DIR)/final/bsp_top.v --out $(TOP_EQ_DIR) --top bsp_top --remove-port scan_out \
+	    --constant scan_en=0 --constant test_mode=0 --clock clk --libs "$(TOP_SLOW_LIBS)" --threads $(THREADS)
+	cd $(TOP_EQ_DIR) && $(EQUIV_RUN) job.yaml > log.txt 2>&1; status=$$?; tail -5 log.txt; exit $$status
 
 clean-bf:
 	rm -rf $(BF_DIR)/synth $(BF_DIR)/*.odb $(BF_DIR)/*.def $(BF_DIR)/*.v $(BF_DIR)/reports $(BF_DIR)/logs $(BF_DIR)/equivalence
