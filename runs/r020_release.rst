@@ -121,3 +121,19 @@ paths as in release 1.2:
 
 No reported path ends at a clock gate; the gates' worst enables come from
 flat timing on the run's parasitics, as in r018.
+
+Equivalence of the change
+-------------------------
+
+``make equivalence-top`` (added after the release commit, in commit
+4f24069) proves the top's final netlist against its RTL with the
+partitions compared at their pins, ``scan_en`` and ``test_mode`` held at
+0 and the scan outputs left out. On release 1.2.1's changed netlist,
+whose DEF equals the release run's, against the new RTL:
+
+.. code-block:: text
+
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace
+
+On release 1.2's netlist against the same RTL it finds no proof (exit 2)
+and names the count's eight data points as differing.
