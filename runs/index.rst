@@ -309,3 +309,33 @@ sign-off. Area is the standard-cell area reported by the router.
      - 0
      - 0
      - unchanged
+   * - :doc:`r020_release` (first)
+     - both
+     - 2220a17
+     - release bars: partition SIGNOFF PASS; top failed its record check on a base top built on the flow's extraction
+     - +0.577 / +0.159
+     - 0
+     - +0.077 / +0.061
+     - 0
+     - 0
+     - 300,682 / 393,329 (cells)
+   * - :doc:`r020_release` (second)
+     - both
+     - f61ecee
+     - release bars: partition SIGNOFF PASS; top failed the frozen TopMetal1 on one neighbouring net's via
+     - +0.577 / +0.514
+     - 0
+     - +0.077 / +0.061
+     - 0
+     - 0
+     - 300,682 / 393,329 (cells)
+   * - :doc:`r020_release` (release 1.2.1)
+     - both
+     - 37fe020
+     - release bars, clean build: SIGNOFF PASS at both levels with both frozen checks, checks and hand-off pass
+     - +0.577 / +0.514
+     - 0
+     - +0.077 / +0.061
+     - 0
+     - 0
+     - 300,682 / 393,329 (cells)

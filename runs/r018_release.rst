@@ -95,3 +95,10 @@ timing on the same run's parasitics: ``u_report.rpt_valid`` to
 ``clockgate$_219`` (+1.881 ns setup at slow) and
 ``u_beamformer_1/u_detector.square_valid`` to
 ``u_beamformer_1/clockgate$_37`` (+0.243 ns hold at fast).
+
+Extra rules
+-----------
+
+``make drc-extra`` on release 1.2's layouts, on four threads while other
+runs shared the machine: no marker at either level, the partition in
+1,035 s and the top in 6,205 s.

@@ -137,3 +137,10 @@ whose DEF equals the release run's, against the new RTL:
 
 On release 1.2's netlist against the same RTL it finds no proof (exit 2)
 and names the count's eight data points as differing.
+
+Extra rules
+-----------
+
+``make drc-extra``'s two runs ran in a second build of commit 37fe020,
+whose top DEF equals the release run's byte for byte (the partition is
+release 1.2's own files). The partition: no marker, 1,077 s.
