@@ -934,7 +934,8 @@ the changed RTL gives the netlist that the sign-off equivalence compares
 the changed layout with. The top's sign-off configuration then freezes,
 against the base's final layout, what a metal-only change must keep: its
 ports, pins, pin order, outline, placement, base layers, clock tree and
-the supply layers TopMetal1 and TopMetal2 with their vias. The
+TopMetal2 with its vias, which carries the supply alone. TopMetal1
+carries signal wires at the top as well, so a change may route there. The
 partition's configuration freezes its ports, netlist, clock tree and
 logic against the base's final netlist. The sign-off command refuses a
 start layout equal to the final one, so the partition's layout (DEF, GDS
