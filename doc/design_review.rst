@@ -426,11 +426,14 @@ the slow corner and hold at the fast corner. Edges are counted at U = 2.
        and writes word 0 two edges after its grant, as the region does. A
        dropped report counts one edge after the drop, so with the drop at
        D + 1 a read from D + 3 returns it. The handover keeps its edge.
-       The generator's comment takes the edge from ``ACQ_STATUS``. Note
-       that Sources, room and back-pressure still says that a granted
-       source writes word 0 at the grant, which the peak report does two
-       edges later. The testbench matches each source's messages in order
-       and does not see this.
+       The generator's comment takes the edge from ``ACQ_STATUS``. The
+       interface manual now says that the peak report writes word 0 two
+       edges after its grant. With the model's fix, the expected report
+       files of ``workload``, ``handover_waiting`` and ``acq_power`` change
+       in order alone: the handover's status message now follows the same
+       search's peak report, with the same words. The testbench matches
+       each source's messages in order and does not see the order between
+       sources.
      - ``scan_edges``: ``ACQ_STATUS`` read at D + 2 and D + 3 of the
        search of the 254th drop (``fd8d``, ``fe8d``), at D and D + 1 of
        the 255th (``fe8d``, ``fe8e``), at D + 1 and D + 3 of the 256th and

@@ -381,7 +381,8 @@ when its last word is written, and only committed words are offered. Each
 source holds at most one message waiting for the FIFO. When the FIFO is
 free of a writer, it grants the waiting source of highest priority:
 status, then read response, then peak report. A source that is granted
-writes its whole message in consecutive cycles, word 0 at the grant. If
+writes its whole message in consecutive cycles, word 0 at the grant,
+except the peak report, whose word 0 follows two edges after its grant. If
 the FIFO has fewer free words than the message needs at the grant, the
 message is dropped instead and counted in its source's drop counter. The
 free words are those before the grant's edge, so a word that leaves the
