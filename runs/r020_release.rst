@@ -143,4 +143,10 @@ Extra rules
 
 ``make drc-extra``'s two runs ran in a second build of commit 37fe020,
 whose top DEF equals the release run's byte for byte (the partition is
-release 1.2's own files). The partition: no marker, 1,077 s.
+release 1.2's own files). The partition: no marker, 1,077 s. The top's
+run started at 01:49 on four threads while other runs shared the machine
+and had not finished two hours later, when work on this release stopped,
+so the kit's extra rules were not judged on release 1.2.1's top. Release
+1.2's top, with the same cells in the same places, passed them in 6,205
+s; the change differs from it by two rewired spares and eight rerouted
+nets.
