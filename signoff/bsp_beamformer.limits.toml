@@ -30,7 +30,7 @@ uncertainty_ns = [0.05, 0.22]
 [[timing.clock]]
 name = "*"
 modes = ["func", "capture"]
-period_ns = 7.407
+period_ns = 6.667                  # the 150 MHz grade; the specification's base clock is 135 MHz (7.407 ns)
 uncertainty_ns = [0.05, 0.22]
 
 # outline: frozen at release 1.1, the recovered netlist at 52% starting utilization; die 1368.96 x 684.18 um
@@ -45,7 +45,7 @@ max = 937300
 figure = "power_mw"
 max = 25.0
 
-# cell area: release 1.1 placed 297,050 um2; spare cells for metal-only changes add at most 2%
+# cell area: release 1.2 placed 300,682 um2 with its spares; the 150 MHz grade may add about 3%
 [[goal]]
 figure = "cell_area_um2"
-max = 303000
+max = 309000

@@ -30,7 +30,7 @@ uncertainty_ns = [0.05, 0.22]
 [[timing.clock]]
 name = "*"
 modes = ["func", "acq_off", "capture"]
-period_ns = 7.407
+period_ns = 6.667                  # the 150 MHz grade; the specification's base clock is 135 MHz (7.407 ns)
 uncertainty_ns = [0.05, 0.22]
 
 [[timing.port]]
@@ -81,8 +81,7 @@ max = 8400000
 figure = "power_mw"
 max = 124.0
 
-# cell area of the top's own cells: release 1.1 placed 387,670 um2; spare cells for metal-only changes add at
-# most 2%
+# cell area: release 1.2 placed 393,329 um2 of the top's own cells with its spares; the 150 MHz grade may add about 3%
 [[goal]]
 figure = "cell_area_um2"
-max = 395500
+max = 405000
