@@ -1,6 +1,6 @@
 # the mode files set sdc_period and the case analysis ahead of this file; the flow reads it alone
 if {![info exists sdc_period]} {
-    set sdc_period 7.407
+    set sdc_period 6.667
 }
 
 # clock
