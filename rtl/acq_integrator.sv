@@ -33,7 +33,6 @@ module acq_integrator (
   logic         first;
   logic         last;
   logic [2:0]   steps_m1;
-  logic [4:0]   shift;
   logic [4:1]   phase;
   logic [7:0]   mask;
   logic [63:0]  addend;
@@ -45,13 +44,14 @@ module acq_integrator (
 
   always_ff @(posedge clk) begin
     if (take) begin
-      power <= pw_data;
+      for (int lane = 0; lane < 4; lane++) begin
+        power[32*lane +: 32] <= pw_data[32*lane +: 32] >> pwr_shift;
+      end
       beam <= pw_beam;
       step <= pw_step;
       first <= pw_first;
       last <= pw_frame_last && pw_beam == 4'd15;
       steps_m1 <= pw_steps_m1;
-      shift <= pwr_shift;
     end
   end
 
@@ -75,14 +75,15 @@ module acq_integrator (
   assign mem_addr = {step, phase[2] || phase[4], beam};
   assign mem_wdata = sum;
 
-  // shift, add and saturate on the way into the bank; the shift is the one in force when the group came
+  // add and saturate on the way into the bank; the powers are shifted as they are taken, by the shift in
+  // force when the group came
   assign addend = phase[4] ? power[127:64] : power[63:0];
 
   for (genvar h = 0; h < 2; h++) begin : g_half
     logic [31:0] shifted;
     logic [32:0] total;
 
-    assign shifted = addend[32*h +: 32] >> shift;
+    assign shifted = addend[32*h +: 32];
     assign total = {1'b0, mem_rdata[32*h +: 32]} + {1'b0, shifted};
 
     always_comb begin

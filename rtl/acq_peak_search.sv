@@ -21,9 +21,11 @@ module acq_peak_search (
   logic [8:0]       count;
   logic [8:0]       done_count;
   logic [7:0]       mask;
-  logic [1:0]       valid;
+  logic [2:0]       valid;
   logic [7:0]       fetch_addr;
   logic [7:0]       data_addr;
+  logic [7:0]       candidate_addr;
+  logic [63:0]      candidate_data;
   logic [3:0][40:0] entry;
   logic [3:0][40:0] entry_next;
   logic [40:0]      low;
@@ -59,33 +61,36 @@ module acq_peak_search (
     end
   end
 
-  // read data arrives two edges after the address
+  // read data arrives two edges after the address, and the bank's word is registered once more ahead of the
+  // compare, because the bank select would otherwise lead the ranking
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
       valid <= '0;
     end else begin
-      valid <= {valid[0], mem_read};
+      valid <= {valid[1:0], mem_read};
     end
   end
 
   always_ff @(posedge clk) begin
     fetch_addr <= mem_addr;
     data_addr <= fetch_addr;
+    candidate_addr <= data_addr;
+    candidate_data <= mem_rdata;
   end
 
   // candidates of one word, bits 31:0 ahead of 63:32
-  assign low = {mem_rdata[31:0], data_addr[7:5],
-                data_addr[4], data_addr[3:2], 1'b0, data_addr[1:0]};
-  assign high = {mem_rdata[63:32], data_addr[7:5],
-                 data_addr[4], data_addr[3:2], 1'b1, data_addr[1:0]};
+  assign low = {candidate_data[31:0], candidate_addr[7:5],
+                candidate_addr[4], candidate_addr[3:2], 1'b0, candidate_addr[1:0]};
+  assign high = {candidate_data[63:32], candidate_addr[7:5],
+                 candidate_addr[4], candidate_addr[3:2], 1'b1, candidate_addr[1:0]};
 
   // both candidates go in at once, each ranked against the list and the other
   for (genvar j = 0; j < 4; j++) begin : g_compare
-    assign low_above[j] = valid[1] && low[40:9] > entry[j][40:9];
-    assign high_above[j] = valid[1] && high[40:9] > entry[j][40:9];
+    assign low_above[j] = valid[2] && low[40:9] > entry[j][40:9];
+    assign high_above[j] = valid[2] && high[40:9] > entry[j][40:9];
   end
 
-  assign high_over_low = valid[1] && high[40:9] > low[40:9];
+  assign high_over_low = valid[2] && high[40:9] > low[40:9];
 
   always_comb begin
     low_rank = {2'd0, high_over_low};

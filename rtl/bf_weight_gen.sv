@@ -25,7 +25,7 @@ module bf_weight_gen
 );
 
   localparam int LANES = 4;
-  localparam logic [7:0] LAST_COUNT = 8'd129;
+  localparam logic [7:0] LAST_COUNT = 8'd130;
 
   logic [7:0]  taper [32];
   logic [7:0]  taper_next [32];
@@ -50,6 +50,9 @@ module bf_weight_gen
   logic [6:0]  stage_addr;
   logic [7:0]  stage_taper;
   logic [7:0]  stage_index [LANES];
+  logic        table_valid;
+  logic [6:0]  table_addr;
+  logic [7:0]  table_taper;
   logic [15:0] lane_weight [LANES];
 
   // configuration registers; a write taken with the starting word is used
@@ -96,7 +99,7 @@ module bf_weight_gen
     end
   end
 
-  // rebuild counter: 128 write cycles and a two-stage pipeline
+  // rebuild counter: 128 write cycles and a three-stage pipeline
   assign build_done = build_busy & (build_count == LAST_COUNT);
 
   always_ff @(posedge clk) begin
@@ -153,24 +156,40 @@ module bf_weight_gen
       stage_index[lane] <= phase[17:10];
     end
 
-    // stage 2: table and taper
+    // stage 2: table
+    logic signed [7:0] table_cos;
+    logic signed [7:0] table_sin;
+
     bf_trig_table u_trig_table (
       .index     (stage_index[lane]),
-      .cos_value (cos_value),
-      .sin_value (sin_value)
+      .cos_value (table_cos),
+      .sin_value (table_sin)
     );
 
-    assign product_i = $signed({1'b0, stage_taper}) * cos_value;
-    assign product_q = $signed({1'b0, stage_taper}) * sin_value;
+    always_ff @(posedge clk) begin
+      cos_value <= table_cos;
+      sin_value <= table_sin;
+    end
+
+    // stage 3: taper
+
+    assign product_i = $signed({1'b0, table_taper}) * cos_value;
+    assign product_q = $signed({1'b0, table_taper}) * sin_value;
     assign rounded_i = product_i + 17'sd128;
     assign rounded_q = product_q + 17'sd128;
     assign lane_weight[lane] = {rounded_i[15:8], rounded_q[15:8]};
   end
 
+  always_ff @(posedge clk) begin
+    table_valid <= reset_n_q & stage_valid;
+    table_addr <= stage_addr;
+    table_taper <= stage_taper;
+  end
+
   // write register, port a
   always_ff @(posedge clk) begin
-    write_en <= reset_n_q & stage_valid;
-    write_addr <= {write_page, stage_addr};
+    write_en <= reset_n_q & table_valid;
+    write_addr <= {write_page, table_addr};
     write_data_0 <= {lane_weight[1], lane_weight[0]};
     write_data_1 <= {lane_weight[3], lane_weight[2]};
   end

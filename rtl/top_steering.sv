@@ -8,8 +8,8 @@ module top_steering import bsp_pkg::*; (
   input  logic [7:0]  dwell,
   input  logic [15:0] scan_az,
   input  logic [15:0] scan_el,
-  input  logic [15:0] scan_daz,
-  input  logic [15:0] scan_del,
+  input  logic [3:1][15:0] scan_az_steps,
+  input  logic [15:0] scan_el_step_slope,
   input  logic [15:0] track_az,
   input  logic [15:0] track_el,
 
@@ -133,14 +133,13 @@ module top_steering import bsp_pkg::*; (
   end
 
   always_comb begin
-    scan_az_step = scan_az;
-    if (step_index[0]) begin
-      scan_az_step = scan_az_step + scan_daz;
-    end
-    if (step_index[1]) begin
-      scan_az_step = scan_az_step + {scan_daz[14:0], 1'b0};
-    end
-    scan_el_step = step_index[2] ? scan_el + scan_del : scan_el;
+    case (step_index[1:0])
+      2'd1: scan_az_step = scan_az_steps[1];
+      2'd2: scan_az_step = scan_az_steps[2];
+      2'd3: scan_az_step = scan_az_steps[3];
+      default: scan_az_step = scan_az;
+    endcase
+    scan_el_step = step_index[2] ? scan_el_step_slope : scan_el;
   end
 
   // Loop updates are subtracted one edge ahead, so that only a register and the issue select lie on the

@@ -26,6 +26,10 @@ module top_track_loop import bsp_pkg::*; (
   logic               armed;
   logic               start;
   logic [5:0]         phase;
+  logic [5:0]         phase_next;
+  logic               armed_next;
+  logic [8:0]         select;
+  logic [8:0]         select_next;
   logic signed [16:0] operand_a;
   logic signed [16:0] operand_b;
   logic signed [33:0] product_full;
@@ -66,32 +70,57 @@ module top_track_loop import bsp_pkg::*; (
   assign del_i = trk_data[31:16];
   assign del_q = trk_data[15:0];
 
-  // shared multiplier, one product per cycle
+  // shared multiplier, one product per cycle; the operand selects are decoded from the next phase and
+  // registered, so that the phase decode stays off the multiplier's path
+  always_comb begin
+    select_next = '0;
+    case (phase_next)
+      6'd2: select_next[0] = 1'b1;
+      6'd3: select_next[1] = 1'b1;
+      6'd4: select_next[2] = 1'b1;
+      6'd22: select_next[3] = 1'b1;
+      6'd23: select_next[4] = 1'b1;
+      6'd42: select_next[5] = 1'b1;
+      6'd43: select_next[6] = 1'b1;
+      6'd44: select_next[7] = 1'b1;
+      6'd45: select_next[8] = 1'b1;
+      default: ;
+    endcase
+  end
+
   always_comb begin
     operand_a = 17'(sum_i);
     operand_b = 17'(sum_i);
-    case (phase)
-      6'd2: begin
+    case (1'b1)
+      select[0]: begin
         operand_a = 17'(sum_q);
         operand_b = 17'(sum_q);
       end
-      6'd3: operand_a = 17'(daz_i);
-      6'd4: begin
+      select[1]: operand_a = 17'(daz_i);
+      select[2]: begin
         operand_a = 17'(daz_q);
         operand_b = 17'(sum_q);
       end
-      6'd22: operand_a = 17'(del_i);
-      6'd23: begin
+      select[3]: operand_a = 17'(del_i);
+      select[4]: begin
         operand_a = 17'(del_q);
         operand_b = 17'(sum_q);
       end
-      6'd42, 6'd44: begin
+      select[5]: begin
         operand_a = signed'({1'b0, ki});
-        operand_b = 17'(signed'(phase == 6'd42 ? error_az : error_el));
+        operand_b = 17'(signed'(error_az));
       end
-      6'd43, 6'd45: begin
+      select[7]: begin
+        operand_a = signed'({1'b0, ki});
+        operand_b = 17'(signed'(error_el));
+      end
+      select[6]: begin
         operand_a = signed'({1'b0, kp});
-        operand_b = 17'(signed'(phase == 6'd43 ? error_az : error_el));
+        operand_b = 17'(signed'(error_az));
+      end
+      select[8]: begin
+        operand_a = signed'({1'b0, kp});
+        operand_b = 17'(signed'(error_el));
       end
       default: ;
     endcase
@@ -117,24 +146,35 @@ module top_track_loop import bsp_pkg::*; (
 
   assign start = armed & trk_valid & (phase == 6'd0);
 
+  always_comb begin
+    armed_next = armed;
+    phase_next = phase;
+    if (restart) begin
+      armed_next = 1'b0;
+      phase_next = '0;
+    end else begin
+      if (arm) begin
+        armed_next = 1'b1;
+      end else if (start) begin
+        armed_next = 1'b0;
+      end
+      if (phase == ISSUE) begin
+        phase_next = '0;
+      end else if (phase != 6'd0 || start) begin
+        phase_next = phase + 6'd1;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       armed <= 1'b0;
       phase <= '0;
-    end else if (restart) begin
-      armed <= 1'b0;
-      phase <= '0;
+      select <= '0;
     end else begin
-      if (arm) begin
-        armed <= 1'b1;
-      end else if (start) begin
-        armed <= 1'b0;
-      end
-      if (phase == ISSUE) begin
-        phase <= '0;
-      end else if (phase != 6'd0 || start) begin
-        phase <= phase + 6'd1;
-      end
+      armed <= armed_next;
+      phase <= phase_next;
+      select <= select_next;
     end
   end
 

@@ -7,13 +7,6 @@ def = "build/bsp_beamformer/final/bsp_beamformer.def"
 gds = "build/bsp_beamformer/final/bsp_beamformer.gds"
 
 
-# Release 1.2.1 leaves the partition as release 1.2 built it. The command refuses a start layout equal to
-# the final one, so the netlist of release 1.2's partition is the start, and make frozen-partition holds
-# the layout to release 1.2's byte for byte.
-[frozen]
-start = "build/base/src/build/bsp_beamformer/final/bsp_beamformer.v"
-keep = ["ports", "netlist", "clock_tree", "logic"]
-
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 

@@ -12,13 +12,11 @@ def = "build/bsp_top/final/bsp_top.def"
 gds = "build/bsp_top/final/bsp_top.gds"
 
 
-# Release 1.2.1 is a metal-only change of release 1.2, whose routed top its own commit builds in build/base
+# The 150 MHz grade is a drop-in replacement: release 1.2.1's die, rows and pins (scripts/frozen_extract.py
+# from that release's routed top) hold its outline, ports, pins and pin order
 [frozen]
-start = "build/base/src/build/bsp_top/final/bsp_top.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-# TopMetal1 carries signal wires at the top as well as supply straps, so a change may route there;
-# TopMetal2 and its vias carry the supply alone and stay as they are
-layers = ["TopVia2", "TopMetal2"]
+start = "signoff/frozen/bsp_top_release_1_2_1.def"
+keep = ["ports", "pins", "pin_order", "outline"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
