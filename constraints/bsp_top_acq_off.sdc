@@ -18,3 +18,12 @@ set_case_analysis 0 [get_pins -of_objects $clamps -filter "lib_pin_name == B"]
 # state, which the sign-off equivalence and rtl checks prove on the netlist under that same constant.
 set_false_path -setup -from [get_ports scan_in*]
 set_false_path -setup -to [get_ports scan_out*]
+
+# With VDD_ACQ off the power controller holds the region's clock gate closed, so the mode times the
+# always-on logic with the region stopped. The gate is an sg13g2_slgcp_1 whose test enable is scan_en,
+# held at 0 above.
+set region_gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *acq_clock_gate*]
+if {[llength $region_gate] != 1} {
+    error "acq_off: expected one region clock gate, found [llength $region_gate]"
+}
+set_case_analysis 0 [get_pins -of_objects $region_gate -filter "lib_pin_name == GATE"]

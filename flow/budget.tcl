@@ -11,6 +11,7 @@
 # BUDGET_CHECK  max or min
 # BUDGET_COUNT  endpoints to report
 # BUDGET_OUT    report file
+# BUDGET_ENDS   optional: outputs (paths to the output ports) or inputs (paths from the input ports)
 
 proc need {name} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -60,9 +61,21 @@ if {$load eq "flat"} {
 set check [need BUDGET_CHECK]
 set count [need BUDGET_COUNT]
 set out [need BUDGET_OUT]
-report_checks -path_delay $check -group_path_count $count -endpoint_path_count 1 -sort_by_slack \
+set ends_kind [expr {[info exists ::env(BUDGET_ENDS)] ? $::env(BUDGET_ENDS) : "all"}]
+if {$ends_kind eq "all"} {
+    set through {}
+} elseif {$ends_kind eq "outputs"} {
+    set through [list -to [all_outputs]]
+} elseif {$ends_kind eq "inputs"} {
+    set through [list -from [all_inputs]]
+} else {
+    puts "budget: error: BUDGET_ENDS is $ends_kind"
+    exit 1
+}
+report_checks -path_delay $check {*}$through -group_path_count $count -endpoint_path_count 1 -sort_by_slack \
     -fields {input_pin fanout cap slew} -digits 3 > $out
-set ends [sta::find_timing_paths -path_delay $check -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack]
+set ends [sta::find_timing_paths -path_delay $check {*}$through -group_path_count 1000000 -endpoint_path_count 1 \
+    -sort_by_slack]
 set failing 0
 foreach end $ends {
     if {[$end slack] < 0} {

@@ -170,6 +170,19 @@ build = "python3 tests/faults/cut_reset.py build/bsp_top/final/bsp_top.v u_repor
 command = "make xcheck-top"
 says = "rpt_valid unknown"
 
+# a configuration register that only a write loads keeps an unknown value when its reset is cut
+[[fault]]
+name = "ctrl_reset_cut"
+build = "python3 tests/faults/cut_reset.py build/bsp_top/final/bsp_top.v u_config.ctrl"
+command = "make xcheck-top"
+says = "u_config.ctrl not at its reset value"
+
+[[fault]]
+name = "dwell_reset_cut"
+build = "python3 tests/faults/cut_reset.py build/bsp_top/final/bsp_top.v u_config.dwell"
+command = "make xcheck-top"
+says = "u_config.dwell not at its reset value"
+
 # the stitching picks a partition's exit by a fixed chain number
 [[fault]]
 name = "partition_chain_skipped"
