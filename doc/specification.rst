@@ -287,8 +287,11 @@ the target, and the four beams add in phase.
 Clocking
 --------
 
-There is one clock, ``clk``, at 7.407 ns (135 MHz) in every functional
-mode and 40 ns (25 MHz) in scan shift. The acquisition region's clock is
+There is one clock, ``clk``. The block is built for two speed grades:
+150 MHz (6.667 ns), at which it is signed off, and the base grade of
+135 MHz (7.407 ns), which the same layout meets with the period's
+difference to spare. Scan shift runs at 40 ns (25 MHz) in both. The
+acquisition region's clock is
 ``clk`` through an always-on clock gate (``sg13g2_slgcp_1``) placed at
 the region's boundary, whose enable comes from the power controller and
 whose test enable is ``scan_en``.
@@ -305,12 +308,12 @@ whose test enable is ``scan_en``.
      - 0
      - 0
      - on
-     - 7.407 ns
+     - 6.667 ns
    * - acq_off
      - 0
      - 0
      - off, outputs clamped
-     - 7.407 ns
+     - 6.667 ns
    * - shift
      - 1
      - 1
@@ -320,7 +323,14 @@ whose test enable is ``scan_en``.
      - 0
      - 1
      - on
-     - 7.407 ns
+     - 6.667 ns
+
+func times every path of both supplies in operation. acq_off holds the
+clamps' enables and the region's clock gate closed by case analysis, so
+it times the always-on logic alone with the region stopped, and the
+paths through the clamps at their held value. shift times the scan
+chains at 40 ns, and capture the functional paths with ``test_mode``
+set, where the resets come from the pin.
 
 The partition has the modes func, shift and capture. Setup uncertainty is
 0.22 ns and hold uncertainty 50 ps in every mode. Setup is signed off at
@@ -343,6 +353,103 @@ loaded with 20 fF, which is the integration assumption.
 
 ``acq_pwr_on`` and ``rst_n`` are asynchronous and reach only their
 synchronizers. ``part_id`` is tied at the top and is static.
+
+Path budgets of the two grades
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A register-to-register path at the slow corner has the period less
+0.22 ns of uncertainty and about 0.35 ns of setup for its data, from
+the launching clock pin: 6.84 ns at 135 MHz and 6.10 ns at 150 MHz. A
+gate takes 0.15 to 0.25 ns there, so about 30 stages fit at 150 MHz
+against 34 at 135 MHz. Launch and capture clocks differ by 0.05 to
+0.3 ns, which the reconvergence credit partly returns.
+
+Release 1.2.1's layouts were timed at both clocks on their sign-off
+parasitics (record r021, scripts/grade_budget.py). Every failing path
+at 6.667 ns was set by logic depth. Wires add under 0.1 ns to any of
+them, since the timing ECO had already buffered the long nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path class
+     - Worst path in release 1.2.1
+     - Data path
+     - Slack at 7.407 ns
+     - Slack at 6.667 ns
+     - Release 1.3
+   * - Logic depth, top
+     - integrator bank select into the peak search's entries, 41 stages
+     - 6.29 ns
+     - +0.513 ns
+     - -0.227 ns
+     - candidate register after the bank select
+   * - Logic depth, top
+     - loop filter phase into the shared multiplier's product, 37 stages
+     - 6.22 ns
+     - +0.553 ns
+     - -0.187 ns
+     - operand selects registered from the next phase
+   * - Logic depth and wire, top
+     - steering's active page into the row registers 2,000 to 3,000 um
+       west, 33 stages
+     - 5.98 ns
+     - +0.611 ns
+     - -0.129 ns
+     - scan step slopes held in registers, no adder on the way
+   * - Logic depth, top
+     - integrator shift and sum into the bank's write data, 34 stages
+     - 7.30 ns to the memory's pin
+     - +0.700 ns
+     - -0.040 ns
+     - powers shifted as they are taken
+   * - Logic depth, partition
+     - weight generator's table index through table, taper and rounding,
+       34 stages
+     - 6.26 ns
+     - +0.576 ns
+     - -0.164 ns
+     - table register, one more rebuild edge
+   * - Logic depth, partition
+     - MAC operand into the complex product, 28 stages
+     - 6.12 ns
+     - +0.628 ns
+     - -0.112 ns
+     - synthesis and repair at 6.667 ns
+   * - Memory read, top
+     - bank memory to its read register, 6 stages
+     - 6.08 ns
+     - +0.762 ns
+     - +0.022 ns
+     - memory clocked no later than its read register
+   * - Memory read, partition
+     - weight memory to its read register, 2 stages
+     - 5.91 ns
+     - +1.03 ns
+     - +0.290 ns
+     - unchanged
+   * - Output ports
+     - ``trk_data`` from its register, 7 stages
+     - 2.06 ns
+     - +1.132 ns
+     - +0.392 ns
+     - unchanged
+   * - Input ports
+     - ``acq_pwr_on`` into its synchronizer (half a period)
+     - 0.12 ns
+     - +1.007 ns
+     - +0.637 ns
+     - unchanged
+
+The memory read leaves the least room. The memory's clock-to-output of
+5.25 to 5.55 ns with its 5% derate, the setup and the uncertainty leave
+about 0.5 ns of the 6.667 ns period for wire and for the memory's clock
+arriving after its read register's (1.2 ns at 7.407 ns). The output
+ports have 6.667 - 3.7 - 0.22 = 2.75 ns from the mean clock arrival for
+the launching register's offset, its clock-to-output, the wire to the
+east edge and the port's buffer, against 3.49 ns at 135 MHz. Hold does
+not depend on the period and keeps the margins of the hold repair
+(30 ps in the flow).
 
 Clock gating
 ~~~~~~~~~~~~

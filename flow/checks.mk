@@ -70,15 +70,20 @@ $(FLAT_DIR)/bsp_top_placement.spef: $(TOP_CHECK_DEF) flow/flat_timing.tcl
 	$(FLAT_ENV) FLAT_STEP=parasitics FLAT_LEFS="$(TOP_LEFS)" FLAT_LIBS="$(TOP_LIBS)" FLAT_TOP_DEF=$(TOP_CHECK_DEF) \
 	    $(PNR_RUN) -log $(FLAT_DIR)/parasitics.log flow/flat_timing.tcl > /dev/null
 
+# the 150 MHz grade in every mode, then the 135 MHz grade in the functional modes
+FLAT_GRADE_135 := 7.407
+FLAT_RUNS      := $(TOP_MODES) $(foreach mode,$(filter-out shift,$(TOP_MODES)),$(mode)@$(FLAT_GRADE_135))
+
 flat-timing: $(TOP_CHECK_SPEF)
 	@mkdir -p $(FLAT_DIR)
 	@status=0; for corner in slow fast; do \
 	    if [ $$corner = slow ]; then libs="$(FLAT_SLOW_LIBS)"; else libs="$(FLAT_FAST_LIBS)"; fi; \
-	    for mode in $(TOP_MODES); do \
-	        log=$(FLAT_DIR)/$${corner}_$$mode.log; \
-	        $(FLAT_ENV) FLAT_STEP=timing FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_LIBS="$$libs" \
+	    for run in $(FLAT_RUNS); do \
+	        mode=$${run%@*}; period=$$(echo $$run | sed -n 's/.*@//p'); \
+	        log=$(FLAT_DIR)/$${corner}_$$mode$${period:+_$$period}.log; \
+	        $(FLAT_ENV) FLAT_STEP=timing FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_PERIOD=$$period FLAT_LIBS="$$libs" \
 	            $(PNR_RUN) -log $$log flow/flat_timing.tcl > /dev/null || status=1; \
-	        grep -q "^flat: $$corner $$mode \(pass\|FAIL\)" $$log || { echo "flat: $$corner $$mode did not finish, see $$log"; status=1; }; \
+	        grep -q "^flat: $$corner $$run \(pass\|FAIL\)" $$log || { echo "flat: $$corner $$run did not finish, see $$log"; status=1; }; \
 	        grep '^flat: ' $$log | grep -v ' partitions '; \
 	    done; \
 	done; exit $$status

@@ -35,6 +35,13 @@ if {$step eq "parasitics"} {
 
 set corner [need FLAT_CORNER]
 set mode [need FLAT_MODE]
+
+# a speed grade other than the constraints' own presets the functional period, and names the mode after it
+set label $mode
+if {[info exists ::env(FLAT_PERIOD)] && $::env(FLAT_PERIOD) ne ""} {
+    set sdc_period $::env(FLAT_PERIOD)
+    set label "$mode@$sdc_period"
+}
 foreach lib [need FLAT_LIBS] {
     read_liberty [need_file $lib]
 }
@@ -73,7 +80,7 @@ if {[llength $partitions] == 0} {
 foreach instance $partitions {
     read_spef -path $instance [need_file [need FLAT_PARTITION_SPEF]]
 }
-puts "flat: $corner $mode partitions [llength $partitions]: $partitions"
+puts "flat: $corner $label partitions [llength $partitions]: $partitions"
 puts "flat: parasitics top $::env(FLAT_TOP_SPEF), partitions $::env(FLAT_PARTITION_SPEF), top clock $top_clock"
 
 # The router ends paths at pins that case analysis holds, as at the clamps' enables in acq_off, where
@@ -120,16 +127,34 @@ foreach pin [all_registers -clock_pins] {
         lappend registers $pin
     }
 }
+# In acq_off the region's clock gate is held closed, so every region register, and no other, is stopped.
+set stopping [expr {$mode eq "acq_off"}]
 set clockless {}
+set stopped 0
+set running_in_region {}
 foreach pin $registers {
+    set name [get_full_name $pin]
+    set in_region [string match "u_acq.*" $name]
     if {[get_property $pin clocks] eq ""} {
-        lappend clockless [get_full_name $pin]
+        if {$stopping && $in_region} {
+            incr stopped
+        } else {
+            lappend clockless $name
+        }
+    } elseif {$stopping && $in_region} {
+        lappend running_in_region $name
     }
 }
-set clocked [expr {[llength $registers] - [llength $clockless]}]
-puts "flat: $corner $mode clocked registers $clocked of [llength $registers], spare flops left out $spares"
+set clocked [expr {[llength $registers] - [llength $clockless] - $stopped}]
+puts "flat: $corner $label clocked registers $clocked of [llength $registers], spare flops left out $spares"
+if {$stopping} {
+    puts "flat: $corner $label region registers stopped $stopped, still clocked [llength $running_in_region]"
+    if {$stopped == 0 || [llength $running_in_region] > 0} {
+        lappend failed region_clock
+    }
+}
 if {[llength $clockless] > 0} {
-    puts "flat: $corner $mode registers without a clock [llength $clockless], first [lindex $clockless 0]"
+    puts "flat: $corner $label registers without a clock [llength $clockless], first [lindex $clockless 0]"
     lappend failed clocks
 }
 set boundary [get_pins -of_objects [get_cells $partitions]]
@@ -137,7 +162,7 @@ foreach kind {max min} {
     set check [expr {$kind eq "max" ? "setup" : "hold"}]
     lassign [worst_paths $kind "" 2000] paths held
     if {[llength $paths] == 0} {
-        puts "flat: $corner $mode $check no paths"
+        puts "flat: $corner $label $check no paths"
         lappend failed $check
         continue
     }
@@ -149,9 +174,9 @@ foreach kind {max min} {
         }
     }
     puts [format "flat: %s %s %s worst %.3f ns, %d of the %d worst endpoints failing, %d held endpoints left out" \
-        $corner $mode $check $worst $failing [llength $paths] $held]
+        $corner $label $check $worst $failing [llength $paths] $held]
     foreach path [lrange $paths 0 2] {
-        puts [format "flat: %s %s %s path %.3f ns %s -> %s" $corner $mode $check [expr {[$path slack] * 1e9}] \
+        puts [format "flat: %s %s %s path %.3f ns %s -> %s" $corner $label $check [expr {[$path slack] * 1e9}] \
             [get_full_name [$path startpoint]] [get_full_name [$path pin]]]
     }
     if {$worst < 0 && $check in $signed} {
@@ -167,12 +192,12 @@ foreach kind {max min} {
             continue
         }
         if {$listed < 3} {
-            puts [format "flat: %s %s %s crossing %.3f ns %s -> %s" $corner $mode $check \
+            puts [format "flat: %s %s %s crossing %.3f ns %s -> %s" $corner $label $check \
                 [expr {[$path slack] * 1e9}] $from $to]
         }
         incr listed
     }
-    puts "flat: $corner $mode $check crossing paths $listed"
+    puts "flat: $corner $label $check crossing paths $listed"
 }
 
 # enables at the clock gates, which sit ahead of their registers in the tree
@@ -188,7 +213,7 @@ foreach kind {max min} {
         -endpoint_path_count 1 -sort_by_slack]
     if {[llength $paths]} {
         set path [lindex $paths 0]
-        puts [format "flat: %s %s gate enables %s worst %.3f ns over %d gates, %s -> %s" $corner $mode $check \
+        puts [format "flat: %s %s gate enables %s worst %.3f ns over %d gates, %s -> %s" $corner $label $check \
             [expr {[$path slack] * 1e9}] [llength $gate_enables] [get_full_name [$path startpoint]] [get_full_name [$path pin]]]
         if {[$path slack] < 0 && $check in $signed} {
             lappend failed "gate_$check"
@@ -224,18 +249,18 @@ if {[info exists ::env(FLAT_CLOCK_ARRIVALS)] && $::env(FLAT_CLOCK_ARRIVALS) eq "
     }
     foreach level [lsort [array names latest]] {
         if {$top_clock eq "ideal" && $level eq "top"} {
-            puts "flat: $corner $mode clock top registers $count(top) ideal"
+            puts "flat: $corner $label clock top registers $count(top) ideal"
             continue
         }
-        puts [format "flat: %s %s clock %s registers %d arrival %.3f to %.3f ns" $corner $mode $level \
+        puts [format "flat: %s %s clock %s registers %d arrival %.3f to %.3f ns" $corner $label $level \
             $count($level) $earliest($level) $latest($level)]
     }
     foreach level [array names unclocked] {
-        puts "flat: $corner $mode clock $level registers $unclocked($level) unclocked"
+        puts "flat: $corner $label clock $level registers $unclocked($level) unclocked"
     }
 }
 if {[llength $failed] > 0} {
-    puts "flat: $corner $mode FAIL on $failed"
+    puts "flat: $corner $label FAIL on $failed"
     exit 1
 }
-puts "flat: $corner $mode pass"
+puts "flat: $corner $label pass"

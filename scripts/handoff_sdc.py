@@ -109,7 +109,16 @@ def main():
     parser.add_argument("--config", required=True, help="sign-off configuration of the level")
     parser.add_argument("--timing", required=True, help="the sign-off run's timing folder")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--grade", action="append", default=[], metavar="FOLDER=PERIOD",
+                        help="a further speed grade: the same files with the functional period preset, in FOLDER")
     args = parser.parse_args()
+    grades = []
+    for grade in args.grade:
+        folder, _, period = grade.partition("=")
+        try:
+            grades.append((Path(folder), float(period)))
+        except ValueError:
+            parser.error(f"--grade {grade}: the period is not a number")
 
     timing = Path(args.timing)
     out = Path(args.out)
@@ -125,7 +134,18 @@ def main():
             try:
                 pins = references(timing / mode / corner / "effective.sdc")
                 target = out / f"{args.level}_{mode}_{corner}.sdc"
-                target.write_text(written_out(text, corner, pins))
+                written = written_out(text, corner, pins)
+                target.write_text(written)
+                for folder, period in grades:
+                    folder.mkdir(parents=True, exist_ok=True)
+                    if re.search(r"^set sdc_period ", written, re.M):
+                        # a mode with a period of its own, such as scan shift, is the same in every grade
+                        (folder / target.name).write_text(written)
+                    elif re.search(r"^if \{!\[info exists sdc_period\]\}", written, re.M):
+                        preset = f"# speed grade of {period:g} ns, preset ahead of the mode's own period\n"
+                        (folder / target.name).write_text(preset + f"set sdc_period {period:g}\n\n" + written)
+                    else:
+                        raise ValueError("the constraints set no sdc_period")
             except ValueError as error:
                 failures.append(f"{mode} {corner}: {error}")
                 continue
