@@ -18,7 +18,7 @@ COUNTS = $(REVIEW_ENV) python3 tests/review/count_edges.py --design $(TOP_RTL)
 WRONG_COUNTS := early_wraps malformed_wraps read_drops_wrap status_drops_wrap peak_drops_wrap frame_at_request
 
 .PHONY: review review-slots review-slots-netlist review-gates review-counts review-eco-base review-eco-run \
-	review-eco review-eco-spares review-eco-frozen review-counts-starved
+	review-eco review-eco-spares review-eco-frozen review-counts-starved review-swaps review-swaps-taken
 
 review: review-slots review-slots-netlist review-gates review-counts
 
@@ -110,3 +110,22 @@ review-eco-spares:
 review-eco-frozen:
 	python3 tests/review/eco_frozen.py --work $(REVIEW_ECO_DIR)/frozen --final $(REVIEW_ECO_DIR)/final/bsp_top.def \
 	    --base $(REVIEW_BASE_TOP)/final/bsp_top.def
+
+# Track pages: channel 0 of the vector after a loop update sent at the last edge at which the reference
+# model misses the waiting page and one and two edges before it, and a loop update held behind a command's
+# rebuild. A copy that raises wgt_ready one edge early must be caught at the last missing edge.
+SWAPS = $(REVIEW_ENV) python3 tests/review/swap_edges.py
+SWAPS_MISSED := swap_edge_0 swap_edge_1 swap_edge_2 held_update
+SWAPS_TAKEN := swap_edge_3 swap_edge_4 swap_edge_5
+
+review-swaps:
+	rm -rf $(REVIEW_DIR)/grade_copies
+	$(REVIEW_ENV) python3 tests/review/copies.py --grade --out $(REVIEW_DIR)/grade_copies
+	$(SWAPS) --work $(REVIEW_DIR)/swaps_rtl --cases $(SWAPS_MISSED)
+	$(SWAPS) --work $(REVIEW_DIR)/swaps_ready_at_129 --cases $(SWAPS_MISSED) \
+	    --copy $(REVIEW_DIR)/grade_copies/ready_at_129 --must-fail
+
+# The same vector sent one to three edges after that edge, which the model forms with the new page. It fails
+# on the RTL, and on release 1.2's RTL as well, until the RTL and the model agree on the swap.
+review-swaps-taken:
+	$(SWAPS) --work $(REVIEW_DIR)/swaps_taken --cases $(SWAPS_TAKEN)

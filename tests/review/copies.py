@@ -34,6 +34,11 @@ COUNT_COPIES = {
                          "&& st_peak_drops != 8'hff)"),
 }
 
+# the weight generator raising wgt_ready at g + 129, which the swap bench must catch
+GRADE_COPIES = {
+    "ready_at_129": ("rtl/bf_weight_gen.sv", "LAST_COUNT = 8'd130;", "LAST_COUNT = 8'd128;"),
+}
+
 
 def rtl_copies(out, copies=RTL_COPIES):
     for folder, (path, text, replacement) in copies.items():
@@ -72,10 +77,13 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--netlist", help="a partition netlist, for a copy with two gates' enables swapped")
     parser.add_argument("--counts", action="store_true", help="copies of the top's RTL for the count bench")
+    parser.add_argument("--grade", action="store_true", help="copies of the weight generator for the swap bench")
     args = parser.parse_args()
     out = Path(args.out)
     if args.counts:
         rtl_copies(out, COUNT_COPIES)
+    elif args.grade:
+        rtl_copies(out, GRADE_COPIES)
     elif args.netlist:
         swapped_enables(args.netlist, out)
     else:
