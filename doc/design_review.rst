@@ -581,3 +581,119 @@ The base layout is built by ``review-eco-base`` from the RTL with the
 count's guard taken out. Not examined: a gate-level simulation of the
 changed layout beyond the count's cones, equivalence of the whole changed
 netlist, and timing at the sign-off corners.
+
+150 MHz grade
+-------------
+
+The first cut of the 150 MHz grade adds a table register in the weight
+generator, a candidate register ahead of the peak ranking, registered
+operand selects in the loop filter, scan step slopes kept in the
+configuration registers, and powers shifted as the integrator takes them.
+It was reviewed against the specification, the interface manual and the
+reference model. Cases are planned on the model and run on the locked
+testbench. Edges are counted at U = 2. Rows that need layout figures name
+the run that must judge them and are not yet judged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 12 42
+
+   * - Id
+     - Finding and case
+     - Outcome
+     - Test or run
+   * - G1
+     - The tracked-sample latency is 17 cycles in every locked case,
+       against the bound of 11 + 16/U = 19.
+     - no fault found
+     - The sign-off bench run, figure ``track_latency_cycles``.
+   * - G2
+     - The weight generator raises ``wgt_ready`` at ``g + 131``. The
+       interface manual (section Weights, its timing table and its table
+       of partition responses), the specification's steering event table
+       (``+ 132`` and ``+ 133``) and the reference model (a rebuild of 130
+       edges) still give the edge of release 1.2. With the vector after a
+       loop update sent at the last edge at which the model misses the new
+       page, and at the two edges before it, the RTL forms the same
+       vectors as the model, so the later edge costs no swap there. A copy
+       that raises ``wgt_ready`` at ``g + 129`` is caught at the last
+       missing edge. The documents and the model must be brought to
+       ``g + 131``.
+     - documents out of date, no RTL fault
+     - ``review-swaps`` (cases ``swap_edge_0`` to ``swap_edge_2``, copy
+       ``ready_at_129``).
+   * - G3
+     - The same vector sent one to three edges after the last missing
+       edge, which the model forms with the new page, is formed otherwise
+       by the RTL. In ``swap_edge_5`` the loop's rebuild runs from edge
+       476 to 606 in the model and channel 0 of vector 1 enters at edge
+       609. The testbench reports tracked sample 1 at edge 875 as
+       ``07dbfff9f821fff402dc0000`` where the model gives
+       ``0a41fff3026a00210189ffee``. Release 1.2's RTL gives the same
+       words, so the fault predates the grade. It is not yet known whether
+       the RTL or the model takes the swap at the wrong edge.
+     - fault shown
+     - ``review-swaps-taken`` (cases ``swap_edge_3`` to ``swap_edge_5``),
+       which fails on the RTL. Release 1.2's RTL was run on the same cases
+       by giving ``swap_edges.py`` its changed files as a copy.
+   * - G4
+     - The locked case ``swap_offsets`` does not reach the swap edge at
+       U = 2. The steering is found issued only after the vector that
+       caused it has ended, later than every offset, so the model swaps
+       the same vectors for any rebuild from 129 to 160 edges.
+     - gap in the cases
+     - Model runs of the case with the rebuild length changed.
+   * - G5
+     - A loop update held behind a CTRL track command, whose data word
+       enters two edges before channel 31 (the latest edge that keeps the
+       update), is in use two vectors after the vector with the error,
+       within the bound of six. The specification's worst case, a rebuild
+       that started at ``t0 + 4`` and a held update swapped in with vector
+       ``n + 3``, was not built.
+     - no fault found, worst case not yet judged
+     - ``review-swaps`` (case ``held_update``).
+   * - G6
+     - The peak search ranks the last word three edges after its read
+       and gives its result at ``32 * S + 10``, so seven edges remain. The
+       valid bits are cleared by reset and by a start. The candidate
+       registers are not reset, and are read only under ``valid[2]``.
+     - no fault found by reading
+     - Locked cases; no review test was written for it.
+   * - G7
+     - The loop filter's one-hot select is decoded from the next phase
+       and reset and restarted with it, so it equals the old decode of
+       ``phase`` at every edge.
+     - no fault found by reading
+     - Locked cases; no review test was written for it.
+   * - G8
+     - The step slopes load at every edge from the values being written,
+       with reset values equal to the sums of the reset scan registers, so
+       a write in the cycle before a CTRL scan command or a step issue is
+       seen as before. The 64 slope registers have no enable and are
+       clocked at every edge, where the scan registers are gated.
+     - no fault found by reading, clock power not yet judged
+     - Locked cases; no review test was written for it.
+   * - G9
+     - The integrator shifts each lane by the ``PWR_SHIFT`` in force when
+       the group is taken, as before, and drops its 5-bit shift register.
+     - no fault found by reading
+     - Locked cases; no review test was written for it.
+   * - G10
+     - Clock gates of new and moved registers. The weight generator's
+       table stage (80 bits), the search's candidate registers (72 bits)
+       and the step slopes (64 bits) have no enable and run at every edge.
+       The gates that synthesis inserted were not examined.
+     - not yet judged
+     - ``review-gates`` on the grade's netlists, and the power run.
+   * - G11
+     - Resets of the new stages alone and in traffic, with an access in
+       the first cycle after them, and the region's clamps and power-off.
+       The locked ``reset`` and ``acq_power`` cases pass. No case aimed at
+       the new registers was built.
+     - not yet judged
+     - Locked cases only.
+   * - G12
+     - Hold at the fast corner with the shorter clock tree, the weight
+       read margin and the port timing of both grades.
+     - not yet judged
+     - The release run's sign-off corners, slack and port checks.
