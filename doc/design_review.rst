@@ -615,7 +615,8 @@ the run that must judge them and are not yet judged.
        edges) still give the edge of release 1.2. With the vector after a
        loop update sent at the last edge at which the model misses the new
        page, and at the two edges before it, the RTL forms the same
-       vectors as the model, so the later edge costs no swap there. A copy
+       vectors as the model. Row G3 gives why the RTL then misses the
+       page by more than the one edge of the grade. A copy
        that raises ``wgt_ready`` at ``g + 129`` is caught at the last
        missing edge. The documents and the model must be brought to
        ``g + 131``.
@@ -624,14 +625,21 @@ the run that must judge them and are not yet judged.
        ``ready_at_129``).
    * - G3
      - The same vector sent one to three edges after the last missing
-       edge, which the model forms with the new page, is formed otherwise
-       by the RTL. In ``swap_edge_5`` the loop's rebuild runs from edge
-       476 to 606 in the model and channel 0 of vector 1 enters at edge
-       609. The testbench reports tracked sample 1 at edge 875 as
+       edge, which the model forms with the new page, is formed with the
+       old page by the RTL. The RTL issues the loop filter update of
+       vector ``n`` at ``t0 + 68``, four edges after the ``t0 + 64`` of
+       the specification's steering event table and of the model, so its
+       page is ready four edges later than the model's. In ``swap_edge_5``
+       vector 0 ends at edge 410, the model issues the update at 474 and
+       the RTL at 478, the RTL's ``wgt_ready`` rises at 612, and channel 0
+       of vector 1 enters at 609 and starts the vector at 610, before it.
+       The testbench reports tracked sample 1 at edge 875 as
        ``07dbfff9f821fff402dc0000`` where the model gives
-       ``0a41fff3026a00210189ffee``. Release 1.2's RTL gives the same
-       words, so the fault predates the grade. It is not yet known whether
-       the RTL or the model takes the swap at the wrong edge.
+       ``0a41fff3026a00210189ffee``. Release 1.2's RTL issues the update
+       at the same edge and fails the same cases, so the fault predates
+       the grade, which adds one edge to it. In steady tracking the next
+       vector starts more than 60 edges after the page is ready, so no
+       locked case sees it.
      - fault shown
      - ``review-swaps-taken`` (cases ``swap_edge_3`` to ``swap_edge_5``),
        which fails on the RTL. Release 1.2's RTL was run on the same cases

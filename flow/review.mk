@@ -125,7 +125,8 @@ review-swaps:
 	$(SWAPS) --work $(REVIEW_DIR)/swaps_ready_at_129 --cases $(SWAPS_MISSED) \
 	    --copy $(REVIEW_DIR)/grade_copies/ready_at_129 --must-fail
 
-# The same vector sent one to three edges after that edge, which the model forms with the new page. It fails
-# on the RTL, and on release 1.2's RTL as well, until the RTL and the model agree on the swap.
+# The same vector sent one to three edges after that edge, which the model forms with the new page. The RTL
+# issues the loop update four edges after the model, so this fails on the RTL, and on release 1.2's RTL as
+# well, until the two agree.
 review-swaps-taken:
 	$(SWAPS) --work $(REVIEW_DIR)/swaps_taken --cases $(SWAPS_TAKEN)
