@@ -18,7 +18,7 @@ COUNTS = $(REVIEW_ENV) python3 tests/review/count_edges.py --design $(TOP_RTL)
 WRONG_COUNTS := early_wraps malformed_wraps read_drops_wrap status_drops_wrap peak_drops_wrap frame_at_request
 
 .PHONY: review review-slots review-slots-netlist review-gates review-counts review-eco-base review-eco-run \
-	review-eco review-eco-spares review-eco-frozen review-counts-starved review-swaps review-swaps-taken
+	review-eco review-eco-spares review-eco-frozen review-counts-starved review-swaps review-swaps-taken review-pairs
 
 review: review-slots review-slots-netlist review-gates review-counts
 
@@ -130,3 +130,15 @@ review-swaps:
 # well, until the two agree.
 review-swaps-taken:
 	$(SWAPS) --work $(REVIEW_DIR)/swaps_taken --cases $(SWAPS_TAKEN)
+
+# Each block that the 150 MHz grade changed beside release 1.2's on random stimulus with resets in
+# traffic, and an altered copy of each caught
+PAIRS = $(REVIEW_ENV) python3 tests/review/grade_pairs.py
+WRONG_PAIRS := rank_before_candidate done_early select_from_phase slope_from_register shift_at_write taper_early
+
+review-pairs:
+	$(PAIRS) --work $(REVIEW_DIR)/pairs_rtl
+	$(PAIRS) --work $(REVIEW_DIR)/pairs_rtl_seed_2 --seed 2
+	@for copy in $(WRONG_PAIRS); do \
+	    $(PAIRS) --work $(REVIEW_DIR)/pairs_$$copy --wrong $$copy || exit 1; \
+	done
