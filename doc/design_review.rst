@@ -590,8 +590,10 @@ generator, a candidate register ahead of the peak ranking, registered
 operand selects in the loop filter, scan step slopes kept in the
 configuration registers, and powers shifted as the integrator takes them.
 It was reviewed against the specification, the interface manual and the
-reference model. Cases are planned on the model and run on the locked
-testbench. Edges are counted at U = 2. Rows that need layout figures name
+reference model. Cases at the top are planned on the model and run on the
+locked testbench. Each changed block was also run beside release 1.2's on
+the same random stimulus, the weight generator's writes compared one edge
+later. Edges are counted at U = 2. Rows that need layout figures name
 the run that must judge them and are not yet judged.
 
 .. list-table::
@@ -665,27 +667,40 @@ the run that must judge them and are not yet judged.
        and gives its result at ``32 * S + 10``, so seven edges remain. The
        valid bits are cleared by reset and by a start. The candidate
        registers are not reset, and are read only under ``valid[2]``.
-     - no fault found by reading
-     - Locked cases; no review test was written for it.
+       Beside release 1.2's search on the same bank, with starts before
+       the last search is done, resets in searches and a start in the
+       first cycle after them, every read and every result agrees.
+     - no fault found
+     - ``review-pairs``, which catches the ranking taken from
+       ``valid[1]`` and a result given at ``32 * S + 2``.
    * - G7
      - The loop filter's one-hot select is decoded from the next phase
-       and reset and restarted with it, so it equals the old decode of
-       ``phase`` at every edge.
-     - no fault found by reading
-     - Locked cases; no review test was written for it.
+       and reset and restarted with it. Beside release 1.2's filter, with
+       asynchronous resets and restarts in the middle of a sequence, the
+       updates, deltas and errors agree at every edge.
+     - no fault found
+     - ``review-pairs``, which catches the select decoded from
+       ``phase``.
    * - G8
      - The step slopes load at every edge from the values being written,
-       with reset values equal to the sums of the reset scan registers, so
-       a write in the cycle before a CTRL scan command or a step issue is
-       seen as before. The 64 slope registers have no enable and are
-       clocked at every edge, where the scan registers are gated.
-     - no fault found by reading, clock power not yet judged
-     - Locked cases; no review test was written for it.
+       with reset values equal to the sums of the reset scan registers.
+       Beside release 1.2's configuration registers and steering, with
+       writes to ``SCAN_AZ``, ``SCAN_EL``, ``SCAN_DAZ`` and ``SCAN_DEL``
+       at the edge before CTRL scan commands and step issues (37 steps
+       past step 0 with a slope written at their edge in one run), every
+       steering output agrees. The 64 slope registers have no enable and
+       are clocked at every edge, where the scan registers are gated.
+     - no fault found, clock power not yet judged
+     - ``review-pairs``, which catches a slope loaded from the registered
+       values.
    * - G9
      - The integrator shifts each lane by the ``PWR_SHIFT`` in force when
        the group is taken, as before, and drops its 5-bit shift register.
-     - no fault found by reading
-     - Locked cases; no review test was written for it.
+       Beside release 1.2's integrator, with the shift changed at random
+       edges (about 37,000 writes made with a shift other than the one
+       the group came with), every bank access and written word agrees.
+     - no fault found
+     - ``review-pairs``, which catches the shift made at the write.
    * - G10
      - Clock gates of new and moved registers. The weight generator's
        table stage (80 bits), the search's candidate registers (72 bits)
@@ -695,11 +710,16 @@ the run that must judge them and are not yet judged.
      - ``review-gates`` on the grade's netlists, and the power run.
    * - G11
      - Resets of the new stages alone and in traffic, with an access in
-       the first cycle after them, and the region's clamps and power-off.
-       The locked ``reset`` and ``acq_power`` cases pass. No case aimed at
-       the new registers was built.
-     - not yet judged
-     - Locked cases only.
+       the first cycle after them. In the paired runs the search, the
+       loop filter, the integrator and the weight generator are each reset
+       alone, in the middle of their work, and agree with release 1.2
+       afterwards. The weight generator loses one more write at a reset
+       in a rebuild, which is abandoned in any case. The region's clamps
+       and power-off were run only in the locked ``reset`` and
+       ``acq_power`` cases, which pass.
+     - no fault found, clamps and power-off not yet judged
+     - ``review-pairs``, which catches the taper taken a stage early, and
+       the locked cases.
    * - G12
      - Hold at the fast corner with the shorter clock tree, the weight
        read margin and the port timing of both grades.
