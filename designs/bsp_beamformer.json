@@ -16,8 +16,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 7.407,
-      "target_ns": 7.407
+      "period_ns": 6.667,
+      "target_ns": 6.667
     }
   ],
   "reset": {
@@ -54,7 +54,7 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=workload +period_ns=6.667",
       "+test=track_step",
       "+test=track_rate",
       "+test=config",

@@ -18,7 +18,9 @@ export ECO_HOLD_MARGIN  = 0.03
 # routing
 export GRT_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 export DIODE_CELL            = sg13g2_antennanp
-export ANTENNA_RATIO_MARGIN  = 10
+# sign-off counts a memory pin's own metal into the ratio, which the router's check leaves out (58 of a
+# ratio of 239 on one address net at 150 MHz), so the repair keeps 40% in hand
+export ANTENNA_RATIO_MARGIN  = 40
 
 # finish
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -8,10 +8,10 @@ BF_CHECK_NETLIST  ?= $(BF_DIR)/final/bsp_beamformer.v
 
 CHECK_ENV = SIM_NETLIST="$(SIM_NETLIST)" PDK_ROOT=$(PDK_ROOT)
 
-.PHONY: checks scan-shift-bf scan-shift-top xcheck-bf xcheck-top power-off-sim flat-timing level-figures spare-check \
+.PHONY: checks scan-shift-bf scan-shift-top xcheck-bf xcheck-top power-off-sim flat-timing level-figures spare-check grade-budget \
 	spare-check-selftest
 
-checks: scan-shift-bf scan-shift-top xcheck-bf xcheck-top power-off-sim flat-timing level-figures spare-check
+checks: scan-shift-bf scan-shift-top xcheck-bf xcheck-top power-off-sim flat-timing level-figures spare-check grade-budget
 
 # spare cells of both levels: ties, open outputs, supplies, fence and reach (specification, Spare cells)
 SPARE_LEFS = $(foreach lef,$(TOP_LEFS) $(SRAM_DIR)/lef/$(SRAM_2P).lef,--lef $(lef))
@@ -99,3 +99,32 @@ level-figures: $(TOP_CHECK_SPEF)
 	python3 scripts/level_figures.py --level bsp_beamformer $(BF_DIR)/4_1_scan.def --level bsp_top $(TOP_DIR)/4_1_scan.def \
 	    $(foreach lef,$(TOP_LEFS) $(SRAM_DIR)/lef/$(SRAM_2P).lef,--lef $(lef)) --clock-log $(FIGURES_DIR)/clock.log \
 	    --final bsp_beamformer $(BF_DIR)/final/bsp_beamformer.def --final bsp_top $(TOP_CHECK_DEF)
+
+# both levels timed at each speed grade on the sign-off runs' parasitics, the failing paths grouped by cause
+# (specification, Path budgets of the two grades). acq_off is left to sign-off, since the router's timer took
+# another register as the mean clock arrival there (2.94 ns against sign-off's 2.73 on a first 150 MHz layout),
+# which moves every port budget.
+BUDGET_DIR    := $(CHECKS_DIR)/budget
+BUDGET_GRADES := 6.667 7.407
+BUDGET_SPEF    = build/signoff/$(1)/parasitics/slow_1p08V_125C.spef
+
+grade-budget:
+	@mkdir -p $(BUDGET_DIR)
+	@status=0; for period in $(BUDGET_GRADES); do \
+	    for mode in func capture; do \
+	        BUDGET_LOAD=db BUDGET_ODB=$(BF_DIR)/final/bsp_beamformer.odb BUDGET_SPEF=$(call BUDGET_SPEF,bsp_beamformer) \
+	        BUDGET_LIBS="$(FLAT_SLOW_LIBS)" BUDGET_SDC="constraints/bsp_beamformer_$$mode.sdc $(BF_SDC)" \
+	        BUDGET_PERIOD=$$period BUDGET_CHECK=max BUDGET_COUNT=3000 BUDGET_OUT=$(BUDGET_DIR)/bf_$${mode}_$$period.rpt \
+	            $(PNR_RUN) -log $(BUDGET_DIR)/bf_$${mode}_$$period.log flow/budget.tcl > /dev/null || status=1; \
+	    done; \
+	    for mode in func capture; do \
+	        BUDGET_LOAD=db BUDGET_ODB=$(TOP_DIR)/final/bsp_top.odb BUDGET_SPEF=$(call BUDGET_SPEF,bsp_top) \
+	        BUDGET_LIBS="$(FLAT_SLOW_LIBS) $(BF_DIR)/views/bsp_beamformer_slow.lib" \
+	        BUDGET_SDC="constraints/bsp_top_$$mode.sdc $(TOP_SDC)" \
+	        BUDGET_PERIOD=$$period BUDGET_CHECK=max BUDGET_COUNT=3000 BUDGET_OUT=$(BUDGET_DIR)/top_$${mode}_$$period.rpt \
+	            $(PNR_RUN) -log $(BUDGET_DIR)/top_$${mode}_$$period.log flow/budget.tcl > /dev/null || status=1; \
+	    done; \
+	done; \
+	grep -h '^budget:' $(BUDGET_DIR)/*.log; \
+	python3 scripts/grade_budget.py --all $(BUDGET_DIR)/*.rpt > $(BUDGET_DIR)/classes.txt || status=1; \
+	exit $$status
