@@ -11,7 +11,7 @@ CHANNELS = 32
 BEAMS = 16
 PARTITIONS = 4
 FIFO_WORDS = 16
-REBUILD_EDGES = 130
+REBUILD_EDGES = 131
 REGION_RESET_EDGES = 16
 
 PEAK, STATUS, READ = "peak", "status", "read"
@@ -830,7 +830,7 @@ class BspModel:
             for beam in range(BEAMS):
                 self.events[t0 + 14 + self.power_spacing * beam].append(("power", (vector, beam)))
         if tag.kind == "track" and vector.index == 1:
-            self.events[t0 + 64].append(("filter", vector))
+            self.events[t0 + 60 + self.slots].append(("filter", vector))
 
     # partition page logic
 

@@ -200,13 +200,13 @@ def test_reset_and_receiver():
     check("rx errors", model.messages[READ] == [[0x30000065, (1 << 8) | 33]], str(model.messages[READ]))
 
 
-def tracking_bench(ctrl_data_cycle=None, ends_out=None):
-    bench = Bench()
+def tracking_bench(ctrl_data_cycle=None, ends_out=None, mac_units=4):
+    bench = Bench(mac_units)
     start = bench.reset() + 8
     bench.write(start - 6, ADDR_KP, 4096)
     bench.write(start - 4, ADDR_CTRL, 2)
     samples = plane_wave(300, -200, 100)
-    ends = [bench.vector(start + 128 * n, samples) for n in range(12)]
+    ends = [bench.vector(start + 512 // mac_units * n, samples) for n in range(12)]
     if ctrl_data_cycle is not None:
         header = ctrl_data_cycle - 1
         while header in bench.words:
@@ -227,7 +227,7 @@ def test_worst_case_page_protocol():
     bench, ends = tracking_bench(t0 + 1)
     model = bench.run_to(ends[-1] + 80)
     check("command after t0 cancels the update", all(u.vector != n for u in model.filter_updates))
-    for offset, expected_vectors in ((-2, 5), (-3, 4)):
+    for offset, expected_vectors in ((-2, 5), (-3, 5), (-5, 4)):
         bench, ends = tracking_bench(t0 + offset)
         model = bench.run_to(ends[-1] + 80)
         update = next(u for u in model.filter_updates if u.vector == n)
@@ -238,14 +238,53 @@ def test_worst_case_page_protocol():
         rebuild = next(r for r in model.rebuilds if r.tag.issue == update.issue)
         if expected_vectors == 5:
             check("held update starts at t0 + 263", rebuild.start == t0 + 263, str(rebuild))
-            check("ready seen at t0 + 394", rebuild.ready + 1 == t0 + 394)
+            check("ready seen at t0 + 395", rebuild.ready + 1 == t0 + 395)
             check("swap at t0 + 517", swap.cycle == t0 + 517)
-        check("rebuild is 130 edges", rebuild.ready - rebuild.start == 130)
+        check("rebuild is 131 edges", rebuild.ready - rebuild.start == 131)
         blocking = model.rebuilds[[r.tag.issue for r in model.rebuilds].index(update.issue) - 1]
         check("blocking rebuild start", blocking.start == t0 + offset + 4, str(blocking))
         result = figures(model)
         check("weight update figure", result["weight_update_vectors"] == expected_vectors, str(result))
         check("latency figure", result["track_latency_cycles"] == 13 and result["vector_cycles"] == 128)
+
+
+def test_half_rate_page_protocol():
+    # a CTRL data word at t0 + offset is issued at t0 + offset + 2
+    bench, ends = tracking_bench(mac_units=2)
+    model = bench.run_to(ends[-1] + 80)
+    update = model.filter_updates[1]
+    n = update.vector
+    t0 = ends[n]
+    rebuild = next(r for r in model.rebuilds if r.tag.issue == update.issue)
+    swap = next(s for s in model.swaps if s.tag.issue == update.issue)
+    check("U=2 update issued at t0 + 68", update.cycle == t0 + 68, str(update))
+    check("U=2 steady rebuild from t0 + 70, seen ready at t0 + 202",
+          rebuild.start == t0 + 70 and rebuild.ready + 1 == t0 + 202, str(rebuild))
+    check("U=2 steady swap with n + 2 at t0 + 265", swap.vector == n + 2 and swap.cycle == t0 + 265, str(swap))
+
+    # cancel window, t0 + 1 to the issue edge, where the command wins
+    for offset, kept in ((-2, True), (-1, False), (66, False), (67, True)):
+        bench, ends = tracking_bench(t0 + offset, mac_units=2)
+        model = bench.run_to(ends[-1] + 80)
+        updates = [u for u in model.filter_updates if u.vector == n]
+        check(f"U=2 command issued at t0 + {offset + 2} {'keeps' if kept else 'cancels'} the update",
+              bool(updates) == kept and all(u.cycle == t0 + 68 for u in updates), str(updates))
+
+    # worst case, the blocking rebuild started by a command issued at t0
+    bench, ends = tracking_bench(t0 - 2, mac_units=2)
+    model = bench.run_to(ends[-1] + 80)
+    update = next(u for u in model.filter_updates if u.vector == n)
+    issues = [r.tag.issue for r in model.rebuilds]
+    rebuild = model.rebuilds[issues.index(update.issue)]
+    blocking = model.rebuilds[issues.index(update.issue) - 1]
+    swap = next(s for s in model.swaps if s.tag.issue == update.issue)
+    blocking_swap = next(s for s in model.swaps if s.tag.issue == blocking.tag.issue)
+    check("U=2 blocking rebuild from t0 + 2 to t0 + 133", blocking.start == t0 + 2 and blocking.ready == t0 + 133,
+          str(blocking))
+    check("U=2 blocking page swapped in with n + 2", blocking_swap.vector == n + 2, str(blocking_swap))
+    check("U=2 held update from t0 + 267, seen ready at t0 + 399",
+          rebuild.start == t0 + 267 and rebuild.ready + 1 == t0 + 399, str(rebuild))
+    check("U=2 worst swap with n + 3 at t0 + 521", swap.vector == n + 3 and swap.cycle == t0 + 521, str(swap))
 
 
 def test_newest_held_update():
