@@ -113,23 +113,30 @@ review-eco-frozen:
 
 # Track pages: channel 0 of the vector after a loop update sent at the last edge at which the reference
 # model misses the waiting page and one and two edges before it, and a loop update held behind a command's
-# rebuild. A copy that raises wgt_ready one edge early must be caught at the last missing edge.
+# rebuild. Copies that raise wgt_ready one or two edges early must be caught at or before the last missing
+# edge.
 SWAPS = $(REVIEW_ENV) python3 tests/review/swap_edges.py
 SWAPS_MISSED := swap_edge_0 swap_edge_1 swap_edge_2 held_update
 SWAPS_TAKEN := swap_edge_3 swap_edge_4 swap_edge_5
+WRONG_MISSED := ready_at_129 ready_at_130
 
 review-swaps:
 	rm -rf $(REVIEW_DIR)/grade_copies
 	$(REVIEW_ENV) python3 tests/review/copies.py --grade --out $(REVIEW_DIR)/grade_copies
 	$(SWAPS) --work $(REVIEW_DIR)/swaps_rtl --cases $(SWAPS_MISSED)
-	$(SWAPS) --work $(REVIEW_DIR)/swaps_ready_at_129 --cases $(SWAPS_MISSED) \
-	    --copy $(REVIEW_DIR)/grade_copies/ready_at_129 --must-fail
+	@for copy in $(WRONG_MISSED); do \
+	    $(SWAPS) --work $(REVIEW_DIR)/swaps_$$copy --cases $(SWAPS_MISSED) \
+	        --copy $(REVIEW_DIR)/grade_copies/$$copy --must-fail || exit 1; \
+	done
 
-# The same vector sent one to three edges after that edge, which the model forms with the new page. The RTL
-# issues the loop update four edges after the model, so this fails on the RTL, and on release 1.2's RTL as
-# well, until the two agree.
+# The same vector sent one to three edges after that edge, which the model forms with the new page, and a
+# copy that issues the loop update one edge late, which must miss the page at the first of them.
 review-swaps-taken:
+	rm -rf $(REVIEW_DIR)/grade_copies
+	$(REVIEW_ENV) python3 tests/review/copies.py --grade --out $(REVIEW_DIR)/grade_copies
 	$(SWAPS) --work $(REVIEW_DIR)/swaps_taken --cases $(SWAPS_TAKEN)
+	$(SWAPS) --work $(REVIEW_DIR)/swaps_loop_issue_late --cases $(SWAPS_TAKEN) \
+	    --copy $(REVIEW_DIR)/grade_copies/loop_issue_late --must-fail
 
 # Each block that the 150 MHz grade changed beside release 1.2's on random stimulus with resets in
 # traffic, and an altered copy of each caught

@@ -34,9 +34,12 @@ COUNT_COPIES = {
                          "&& st_peak_drops != 8'hff)"),
 }
 
-# the weight generator raising wgt_ready at g + 129, which the swap bench must catch
+# wgt_ready raised one or two edges early, or the loop update issued an edge late, which the swap bench
+# must catch
 GRADE_COPIES = {
     "ready_at_129": ("rtl/bf_weight_gen.sv", "LAST_COUNT = 8'd130;", "LAST_COUNT = 8'd128;"),
+    "ready_at_130": ("rtl/bf_weight_gen.sv", "LAST_COUNT = 8'd130;", "LAST_COUNT = 8'd129;"),
+    "loop_issue_late": ("rtl/top_track_loop.sv", "ISSUE = 6'd50;", "ISSUE = 6'd51;"),
 }
 
 
