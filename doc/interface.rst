@@ -820,10 +820,11 @@ and ``del`` of that vector's tracked sample, for each axis
    delta = (KP * e + integ) >>> 15
    steer = (steer - delta) mod 2**16
 
-The new steering is issued as a track page at edge ``t0 + 64`` of that
-vector, where the steering control's state must still be track. A
-command or a handover at any edge from ``t0 + 1`` to ``t0 + 64`` cancels
-the update. ``ERR_AZ`` and ``ERR_EL`` take ``e``. A positive azimuth error
+The new steering is issued as a track page at edge ``t0 + 60 + SL`` of
+that vector (``t0 + 68`` as built), where the steering control's state
+must still be track. A command or a handover at any edge from ``t0 + 1``
+to ``t0 + 60 + SL`` cancels the update. ``ERR_AZ`` and ``ERR_EL`` take
+``e``. A positive azimuth error
 means the target lies west of the cluster's centre, and a positive
 elevation error north of it, so both reduce the slope. The stable range
 of the gains is given in the specification.
@@ -996,7 +997,7 @@ register captures the last channel (``a = t0 + 2``):
    * - ``pwr_valid`` with beam ``k``
      - ``a + 10 + k * 32/U`` (``a + 10 + 16k`` as built)
    * - ``wgt_ready`` rising
-     - ``g + 130``, where ``g`` is the edge at which a rebuild starts
+     - ``g + 131``, where ``g`` is the edge at which a rebuild starts
 
 Beams and powers
 ~~~~~~~~~~~~~~~~
@@ -1058,7 +1059,7 @@ Weight generator and page protocol
    * - ``steer_valid`` while idle
      - A rebuild starts at the edge after the input register captures it.
        It latches the slopes, ``TAPER`` and the spacings, writes the whole
-       shadow page, and raises ``wgt_ready`` 130 edges after it started.
+       shadow page, and raises ``wgt_ready`` 131 edges after it started.
    * - ``steer_valid`` while rebuilding or while ``wgt_ready`` is high
      - Held. A later update replaces a held one.
    * - ``wgt_swap`` with ``smp_first`` while ``wgt_ready`` is high

@@ -196,15 +196,15 @@ The steering events are timed as follows (top edges).
    * - Event
      - Edge
    * - Loop filter update of vector ``n`` leaves the distribution register
-     - ``t0(n) + 64``
+     - ``t0(n) + 60 + 16/U`` (``t0(n) + 68`` as built)
    * - Partition input register captures it
      - ``+ 1``
    * - Rebuild starts
      - ``+ 2``
    * - ``wgt_ready`` rises at the partition
-     - ``+ 132``
-   * - The top sees ``wgt_ready``
      - ``+ 133``
+   * - The top sees ``wgt_ready``
+     - ``+ 134``
    * - Swap with the next forwarded ``smp_first``
      - first vector whose channel 0 leaves the distribution register after that
    * - A scan step's successor is issued
@@ -217,25 +217,33 @@ The steering events are timed as follows (top edges).
    * - The region receives the powers of beam ``k``
      - ``t0 + 14 + k * 32/U`` (``t0 + 14 + 16k`` as built)
 
-A command or handover at any edge from ``t0 + 1`` to ``t0 + 64`` cancels
-the loop filter update of that vector, and a scan step advances the scan
-only if it is the step issued last.
+The loop filter update is issued 51 edges after the vector's tracked
+sample. A command or handover at any edge from ``t0 + 1`` to
+``t0 + 60 + 16/U``, the update's own edge, cancels the loop filter update
+of that vector, and a scan step advances the scan only if it is the step
+issued last.
 
 At U = 2 and full rate, vector ``n + 1`` starts at ``t0 + 8`` and each
 further vector 256 cycles later. In steady tracking the update of vector
-``n`` is seen ready at ``t0 + 197`` and is swapped in with vector
-``n + 2``, whose channel 0 leaves the distribution register at
-``t0 + 265``. The worst case finds a rebuild that started at ``t0 + 4``.
-It ends at ``t0 + 134`` and is swapped in with vector ``n + 2``. The held
-update then starts at ``t0 + 267``, is seen ready at ``t0 + 398`` and is
-swapped in with vector ``n + 3`` (channel 0 at ``t0 + 521``).
+``n`` starts its rebuild at ``t0 + 70``, is seen ready at ``t0 + 202``
+and is swapped in with vector ``n + 2``, whose channel 0 leaves the
+distribution register at ``t0 + 265``. In the worst case a command
+issued at ``t0``, the last edge that keeps the update, has started a
+rebuild at ``t0 + 2``. That page is ready at ``t0 + 133`` and is swapped
+in with vector ``n + 2``. The held update then starts at ``t0 + 267``,
+is seen ready at ``t0 + 399`` and is swapped in with vector ``n + 3``
+(channel 0 at ``t0 + 521``).
 
-At U = 4 vectors are 128 cycles apart. Steady tracking swaps the update
-in with vector ``n + 3``, and the worst case, with the held update
-starting at ``t0 + 263`` and seen ready at ``t0 + 394``, with vector
-``n + 5`` (channel 0 at ``t0 + 516``). New weights are therefore in use
-by the sixth vector after the one that produced the error at either U,
-as required.
+At U = 4 vectors are 128 cycles apart and the update is issued at
+``t0 + 64``. Steady tracking sees it ready at ``t0 + 198`` and swaps it
+in with vector ``n + 3`` (channel 0 at ``t0 + 261``). In the worst case
+the command's page is seen ready at ``t0 + 134``, after channel 0 of
+vector ``n + 2`` has left at ``t0 + 133``, and is swapped in with vector
+``n + 3``. The held update starts at ``t0 + 263``, is seen ready at
+``t0 + 395`` and is swapped in with vector ``n + 5`` (channel 0 at
+``t0 + 517``). A command one edge earlier gives the same outcome. New
+weights are therefore in use by the sixth vector after the one that
+produced the error at either U, as required.
 
 Loop filter gains
 ~~~~~~~~~~~~~~~~~
