@@ -614,38 +614,49 @@ the run that must judge them and are not yet judged.
        interface manual (section Weights, its timing table and its table
        of partition responses), the specification's steering event table
        (``+ 132`` and ``+ 133``) and the reference model (a rebuild of 130
-       edges) still give the edge of release 1.2. With the vector after a
-       loop update sent at the last edge at which the model misses the new
-       page, and at the two edges before it, the RTL forms the same
-       vectors as the model. Row G3 gives why the RTL then misses the
-       page by more than the one edge of the grade. A copy
-       that raises ``wgt_ready`` at ``g + 129`` is caught at the last
-       missing edge. The documents and the model must be brought to
-       ``g + 131``.
-     - documents out of date, no RTL fault
-     - ``review-swaps`` (cases ``swap_edge_0`` to ``swap_edge_2``, copy
-       ``ready_at_129``).
+       edges) gave the edge of release 1.2. They now give ``g + 131``,
+       ``+ 133`` and ``+ 134``, and the model rebuilds in 131 edges. With
+       the vector after a loop update sent at the last edge at which the
+       model misses the new page, and at the two edges before it, the RTL
+       forms the same vectors as the model. Copies that raise
+       ``wgt_ready`` at ``g + 130`` (release 1.2's edge) and ``g + 129``
+       are caught at the last missing edge.
+     - documents and model corrected, no RTL fault
+     - ``review-swaps`` (cases ``swap_edge_0`` to ``swap_edge_2`` and
+       ``held_update``, copies ``ready_at_130`` and ``ready_at_129``)
+       passes.
    * - G3
      - The same vector sent one to three edges after the last missing
-       edge, which the model forms with the new page, is formed with the
-       old page by the RTL. The RTL issues the loop filter update of
-       vector ``n`` at ``t0 + 68``, four edges after the ``t0 + 64`` of
-       the specification's steering event table and of the model, so its
-       page is ready four edges later than the model's. In ``swap_edge_5``
-       vector 0 ends at edge 410, the model issues the update at 474 and
-       the RTL at 478, the RTL's ``wgt_ready`` rises at 612, and channel 0
-       of vector 1 enters at 609 and starts the vector at 610, before it.
-       The testbench reports tracked sample 1 at edge 875 as
-       ``07dbfff9f821fff402dc0000`` where the model gives
-       ``0a41fff3026a00210189ffee``. Release 1.2's RTL issues the update
-       at the same edge and fails the same cases, so the fault predates
-       the grade, which adds one edge to it. In steady tracking the next
-       vector starts more than 60 edges after the page is ready, so no
-       locked case sees it.
-     - fault shown
-     - ``review-swaps-taken`` (cases ``swap_edge_3`` to ``swap_edge_5``),
-       which fails on the RTL. Release 1.2's RTL was run on the same cases
-       by giving ``swap_edges.py`` its changed files as a copy.
+       edge, which the model formed with the new page, was formed with
+       the old page by the RTL. The RTL issues the loop filter update of
+       vector ``n`` 51 edges after its tracked sample, at
+       ``t0 + 60 + 16/U`` (``t0 + 68`` as built), where the
+       specification's steering event table, the interface manual and the
+       model gave ``t0 + 64``, so its page was ready four edges later than
+       the model's. In ``swap_edge_5`` vector 0 ends at edge 410, the
+       model issued the update at 474 and the RTL at 478, the RTL's
+       ``wgt_ready`` rises at 612, and channel 0 of vector 1 enters at 609
+       and starts the vector at 610, before it. The testbench reported
+       tracked sample 1 at edge 875 as ``07dbfff9f821fff402dc0000`` where
+       the model gave ``0a41fff3026a00210189ffee``. Release 1.2's RTL
+       issues the update at the same edge and failed the same cases, so
+       the disagreement predates the grade, which adds one edge to it. In
+       steady tracking the next vector starts more than 60 edges after the
+       page is ready, so no locked case sees it. The RTL is kept. The
+       model, the interface manual and the specification now issue the
+       update at ``t0 + 60 + 16/U``. A command or handover cancels it from
+       ``t0 + 1`` to that edge, where the command wins. The timelines
+       are recomputed. At U = 2 the update is seen ready at ``t0 + 202``
+       and swapped in with ``n + 2``, or with ``n + 3`` behind a command
+       issued at ``t0``. At U = 4 it is swapped in with ``n + 3``, or
+       with ``n + 5`` (seen ready at ``t0 + 395``) behind a command
+       issued at ``t0`` or one edge before. The bound of the sixth vector
+       holds.
+     - model and documents brought to the RTL, no RTL change
+     - ``review-swaps-taken`` (cases ``swap_edge_3`` to ``swap_edge_5``)
+       passes on the RTL and catches a copy that issues the update an
+       edge late at ``swap_edge_3``. The model checks cover both ends of
+       the cancel window.
    * - G4
      - The locked case ``swap_offsets`` does not reach the swap edge at
        U = 2. The steering is found issued only after the vector that
