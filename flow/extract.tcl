@@ -1,5 +1,3 @@
-# Extraction of routed wires for the timer, on sign-off's terms. The stages source it after setRC.tcl.
-
 # cut resistance of the kit's technology LEF, per cut
 # The platform's setRC.tcl writes a tenth of these into the database for its estimates, and extraction
 # takes every via's resistance from there, so they are set back first.
