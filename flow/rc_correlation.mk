@@ -25,7 +25,7 @@ rc-correlation: rc-correlation-bsp_top rc-correlation-bsp_beamformer
 
 rc-correlation-bsp_top rc-correlation-bsp_beamformer: rc-correlation-%:
 	mkdir -p $(RC_OUT)
-	$(call RC_TIME,$*) RC_SPEF=$(call RC_SIGNOFF_SPEF,$*) RC_OUT=$(RC_OUT)/$*_signoff.tsv \
+	$(call RC_TIME,$*) RC_SPEF=$(call RC_SIGNOFF_SPEF,$*) RC_EXTRACT= RC_OUT=$(RC_OUT)/$*_signoff.tsv \
 	    $(PNR_RUN) scripts/rc_correlation.tcl > $(RC_OUT)/$*_signoff.log
 	$(call RC_TIME,$*) RC_SPEF=$(RC_SPEF_$*) RC_EXTRACT=$(RC_EXTRACT) RC_SPEF_OUT=$(RC_OUT)/$*_flow.spef \
 	    RC_OUT=$(RC_OUT)/$*_flow.tsv $(PNR_RUN) scripts/rc_correlation.tcl > $(RC_OUT)/$*_flow.log
