@@ -44,7 +44,7 @@ endif
 
 bf-route: $(BF_DIR)/6_route.odb
 
-$(eval $(call layout_stage,$(BF_DIR)/6_route.odb,$(BF_DIR)/5_cts.odb flow/route.tcl flow/ties.tcl flow/bsp_beamformer_back.mk $(FLOW_COMMON) $(BF_FAST_LIBS)))
+$(eval $(call layout_stage,$(BF_DIR)/6_route.odb,$(BF_DIR)/5_cts.odb flow/route.tcl flow/extract.tcl flow/ties.tcl flow/bsp_beamformer_back.mk $(FLOW_COMMON) $(BF_FAST_LIBS)))
 ifeq ($(LAYOUT_BASE),)
 $(BF_DIR)/6_route.odb:
 	$(PNR_RUN) -log $(BF_DIR)/logs/6_route.log flow/route.tcl > /dev/null
@@ -54,7 +54,7 @@ endif
 # timing ECO on the routed database
 bf-eco: $(BF_DIR)/6_eco.odb
 
-$(eval $(call layout_stage,$(BF_DIR)/6_eco.odb,$(BF_DIR)/6_route.odb flow/timing_eco.tcl flow/eco.tcl flow/bsp_beamformer_back.mk $(FLOW_COMMON) $(BF_FAST_LIBS)))
+$(eval $(call layout_stage,$(BF_DIR)/6_eco.odb,$(BF_DIR)/6_route.odb flow/timing_eco.tcl flow/extract.tcl flow/eco.tcl flow/bsp_beamformer_back.mk $(FLOW_COMMON) $(BF_FAST_LIBS)))
 ifeq ($(LAYOUT_BASE),)
 $(BF_DIR)/6_eco.odb:
 	$(PNR_RUN) -log $(BF_DIR)/logs/6_eco.log flow/timing_eco.tcl > /dev/null
@@ -63,7 +63,7 @@ endif
 
 bf-finish: $(BF_FINAL)/bsp_beamformer.gds
 
-$(eval $(call layout_stage,$(BF_FINAL)/bsp_beamformer.odb,$(BF_DIR)/6_eco.odb flow/finish.tcl flow/bsp_beamformer_back.mk $(FLOW_COMMON) $(BF_FAST_LIBS)))
+$(eval $(call layout_stage,$(BF_FINAL)/bsp_beamformer.odb,$(BF_DIR)/6_eco.odb flow/finish.tcl flow/extract.tcl flow/bsp_beamformer_back.mk $(FLOW_COMMON) $(BF_FAST_LIBS)))
 ifeq ($(LAYOUT_BASE),)
 $(BF_FINAL)/bsp_beamformer.odb:
 	$(PNR_RUN) -log $(BF_DIR)/logs/7_finish.log flow/finish.tcl > /dev/null

@@ -25,7 +25,7 @@ endif
 
 top-route: $(TOP_DIR)/6_route.odb
 
-$(eval $(call layout_stage,$(TOP_DIR)/6_route.odb,$(TOP_DIR)/5_cts.odb flow/top_route.tcl flow/ties.tcl $(TOP_BACK_COMMON),$(TOP_BACK_ENV)))
+$(eval $(call layout_stage,$(TOP_DIR)/6_route.odb,$(TOP_DIR)/5_cts.odb flow/top_route.tcl flow/extract.tcl flow/ties.tcl $(TOP_BACK_COMMON),$(TOP_BACK_ENV)))
 ifeq ($(LAYOUT_BASE),)
 $(TOP_DIR)/6_route.odb:
 	$(TOP_BACK_ENV) $(PNR_RUN) -log $(TOP_DIR)/logs/6_route.log flow/top_route.tcl > /dev/null
@@ -35,7 +35,7 @@ endif
 # timing ECO on the routed database
 top-eco: $(TOP_DIR)/6_eco.odb
 
-$(eval $(call layout_stage,$(TOP_DIR)/6_eco.odb,$(TOP_DIR)/6_route.odb flow/timing_eco.tcl flow/eco.tcl $(TOP_BACK_COMMON),$(TOP_BACK_ENV)))
+$(eval $(call layout_stage,$(TOP_DIR)/6_eco.odb,$(TOP_DIR)/6_route.odb flow/timing_eco.tcl flow/extract.tcl flow/eco.tcl $(TOP_BACK_COMMON),$(TOP_BACK_ENV)))
 ifeq ($(LAYOUT_BASE),)
 $(TOP_DIR)/6_eco.odb:
 	$(TOP_BACK_ENV) $(PNR_RUN) -log $(TOP_DIR)/logs/6_eco.log flow/timing_eco.tcl > /dev/null
@@ -46,7 +46,7 @@ top-finish: $(TOP_FINAL)/bsp_top.gds
 
 # a metal-only change writes the final layout from its base's instead (flow/metal_eco.mk)
 ifeq ($(LAYOUT_BASE),)
-$(eval $(call stage,$(TOP_FINAL)/bsp_top.odb,$(TOP_DIR)/6_eco.odb flow/top_finish.tcl $(TOP_BACK_COMMON),$(TOP_BACK_ENV)))
+$(eval $(call stage,$(TOP_FINAL)/bsp_top.odb,$(TOP_DIR)/6_eco.odb flow/top_finish.tcl flow/extract.tcl $(TOP_BACK_COMMON),$(TOP_BACK_ENV)))
 $(TOP_FINAL)/bsp_top.odb:
 	$(TOP_BACK_ENV) $(PNR_RUN) -log $(TOP_DIR)/logs/7_finish.log flow/top_finish.tcl > /dev/null
 	@grep '^finish: ' $(TOP_DIR)/logs/7_finish.log

@@ -233,7 +233,7 @@ write_db $final/$::env(DESIGN_NAME).odb
 write_def $final/$::env(DESIGN_NAME).def
 write_verilog -remove_cells $::env(FILL_CELLS) $final/$::env(DESIGN_NAME).v
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+source flow/extract.tcl
 write_spef $final/$::env(DESIGN_NAME).spef
 eco_slack eco
 report_checks -path_delay max -to [get_pins -of_objects [get_cells [list [$gate getName]]] -filter "name == GATE"] \

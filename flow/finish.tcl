@@ -36,7 +36,7 @@ write_def $final/$::env(DESIGN_NAME).def
 write_verilog -remove_cells $::env(FILL_CELLS) $final/$::env(DESIGN_NAME).v
 
 # timing on extracted wires
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+source flow/extract.tcl
 puts [format "finish: slow setup %.3f ns, hold %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]]
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $::env(REPORTS_DIR)/7_finish_setup.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/7_finish_electrical.rpt

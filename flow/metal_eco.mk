@@ -50,7 +50,7 @@ $(TOP_DIR)/base-copied: $(BASE_DONE)
 # the change on the base's final layout, fill included
 ECO_ENV = $(TOP_BACK_ENV) ECO_BASE_DB=$(BASE_BUILD)/bsp_top/final/bsp_top.odb ECO_COUNT=$(ECO_COUNT)
 
-$(eval $(call stage,$(TOP_FINAL)/bsp_top.odb,$(BASE_BUILD)/bsp_top/final/bsp_top.odb $(ECO_SCRIPT) flow/eco.tcl $(TOP_BACK_COMMON),$(ECO_ENV)))
+$(eval $(call stage,$(TOP_FINAL)/bsp_top.odb,$(BASE_BUILD)/bsp_top/final/bsp_top.odb $(ECO_SCRIPT) flow/extract.tcl flow/eco.tcl $(TOP_BACK_COMMON),$(ECO_ENV)))
 $(TOP_FINAL)/bsp_top.odb: | $(TOP_DIR)/base-copied
 	@mkdir -p $(TOP_FINAL) $(TOP_DIR)/reports $(TOP_DIR)/logs
 	$(ECO_ENV) $(PNR_RUN) -log $(TOP_DIR)/logs/7_metal_eco.log $(ECO_SCRIPT) > /dev/null

@@ -32,7 +32,7 @@ set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
 set block [ord::get_db_block]
 
 # timing on extracted wires
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+source flow/extract.tcl
 set slack [eco_slack eco_start]
 set setup [expr {min([lindex [dict get $slack slow] 0], [lindex [dict get $slack fast] 0])}]
 set hold [expr {min([lindex [dict get $slack slow] 1], [lindex [dict get $slack fast] 1])}]
@@ -80,7 +80,7 @@ if {$setup < $setup_margin || $hold < $::env(ECO_HOLD_MARGIN)} {
 
 # Extraction drops the router's patches, so the database is written first.
 save_stage 6_eco
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+source flow/extract.tcl
 eco_slack eco
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $::env(REPORTS_DIR)/6_eco_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $::env(REPORTS_DIR)/6_eco_hold.rpt

@@ -54,7 +54,7 @@ write_def $final/$::env(DESIGN_NAME).def
 write_verilog -remove_cells $::env(FILL_CELLS) $final/$::env(DESIGN_NAME).v
 
 # timing on extracted wires
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+source flow/extract.tcl
 write_spef $final/$::env(DESIGN_NAME).spef
 report_slack finish
 report_partition_clocks finish

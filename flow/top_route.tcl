@@ -158,7 +158,7 @@ count_supplies route
 save_stage 6_route
 
 # timing on extracted wires
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+source flow/extract.tcl
 report_slack route
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
     > $::env(REPORTS_DIR)/6_route_setup.rpt
