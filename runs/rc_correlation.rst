@@ -436,6 +436,64 @@ and between -6 and +176 ps in the partition.
      - 0.671
      - -79
 
+The worst slack of each check and corner moved the same way. The fast
+corner was timed on the fast libraries and the sign-off run's fast file, and
+the flow's side at 0.88 of nominal.
+
+.. list-table:: Worst slack (ns), sign-off and the flow before and after
+   :header-rows: 1
+
+   * - Level
+     - Check
+     - Sign-off
+     - Before
+     - After
+   * - bsp_top
+     - slow setup
+     - 0.513
+     - 0.599
+     - 0.426
+   * - bsp_top
+     - slow hold
+     - 0.218
+     - 0.204
+     - 0.223
+   * - bsp_top
+     - fast setup
+     - 2.436
+     - 2.501
+     - 2.424
+   * - bsp_top
+     - fast hold
+     - 0.061
+     - 0.073
+     - 0.062
+   * - bsp_beamformer
+     - slow setup
+     - 0.576
+     - 0.617
+     - 0.482
+   * - bsp_beamformer
+     - slow hold
+     - 0.187
+     - 0.177
+     - 0.193
+   * - bsp_beamformer
+     - fast setup
+     - 2.630
+     - 2.587
+     - 2.625
+   * - bsp_beamformer
+     - fast hold
+     - 0.077
+     - 0.076
+     - 0.078
+
+The partition's timing ECO stage (``flow/timing_eco.tcl``, slow and fast
+corners, two extractions) was run once with the new file on the released
+routed database at the current 6.667 ns clock. It extracted, repaired from
+-0.258 to +0.047 ns and finished without error in 10 s.
+
 ECO setup margin
 ----------------
 
@@ -451,11 +509,11 @@ on the top's margin in ``flow/timing_eco.tcl`` should change with it.
 Not checked
 -----------
 
-The comparison covers one layout (release 1.2.1) at setup and the slow
-corner. Hold and the fast corner were not compared with sign-off, beyond
-checking on one net that the corners read 1.12 and 0.88 of the nominal
-capacitance. No stage of the flow was run again with the new extraction,
-and the views (``flow/views.tcl``, ``flow/top_views.tcl``) keep their own
+The comparison covers one layout (release 1.2.1). Endpoint by endpoint
+only setup at the slow corner was compared, and hold and the fast corner by
+their worst slack alone, where hold after the fix reads up to 7 ps above
+sign-off. Apart from the partition's timing ECO, no stage of the flow was run
+again with the new extraction, and the views (``flow/views.tcl``, ``flow/top_views.tcl``) keep their own
 extraction line for a layout that sign-off has not yet judged. The worst 20
 endpoints lie up to 106 ps from sign-off, beyond the 50 ps aimed at, all on
 the pessimistic side.
