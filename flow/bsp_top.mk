@@ -60,9 +60,10 @@ TOP_SPARE_WIDE_CELLS        = sg13g2_inv_1 sg13g2_nand4_1 sg13g2_and2_1 sg13g2_o
 	sg13g2_buf_4 sg13g2_sdfrbpq_1 sg13g2_slgcp_1
 TOP_SPARE_TIE_LOADS         = 8
 
-# Timing ECO after routing: the flow's extraction reads long wires lighter than the sign-off's
-# maximum-RC corner, by up to 0.3 ns on a path across the die, so the top repairs below this margin.
-TOP_ECO_SETUP_MARGIN        = 0.35
+# Timing ECO after routing. With the cut resistance and corner scaling of flow/extract.tcl the flow reads
+# at most 7 ps above sign-off over the 500 worst endpoints (record r022), so the top keeps the
+# partition's margin.
+TOP_ECO_SETUP_MARGIN        = 0.05
 
 # global placement, timed in one mode; guides are filled to this share
 TOP_PLACE_MODE             = func

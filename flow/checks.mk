@@ -65,6 +65,13 @@ FLAT_TOP_CLOCK  ?= $(if $(findstring /final/,$(TOP_CHECK_NETLIST)),propagated,id
 FLAT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLAT_TOP_NETLIST=$(TOP_CHECK_NETLIST) FLAT_PARTITION_NETLIST=$(BF_CHECK_NETLIST) \
 	FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF) FLAT_TOP_SPEF=$(TOP_CHECK_SPEF) FLAT_TOP_CLOCK=$(FLAT_TOP_CLOCK)
 
+# Once each level's sign-off run has judged its final layout, a corner is timed on that run's parasitics of
+# the corner, and the flow's extraction stands in before. $(1) level, $(2) build folder, $(3) corner
+flat_spef = $$(python3 scripts/view_parasitics.py --run build/signoff/$(1)/report.json \
+	--spef build/signoff/$(1)/parasitics/$(3).spef $(2)/final/$(1).gds $(2)/final/$(1).def 2>/dev/null)
+FLAT_CORNER_slow := slow_1p08V_125C
+FLAT_CORNER_fast := fast_1p32V_m40C
+
 $(FLAT_DIR)/bsp_top_placement.spef: $(TOP_CHECK_DEF) flow/flat_timing.tcl
 	@mkdir -p $(@D)
 	$(FLAT_ENV) FLAT_STEP=parasitics FLAT_LEFS="$(TOP_LEFS)" FLAT_LIBS="$(TOP_LIBS)" FLAT_TOP_DEF=$(TOP_CHECK_DEF) \
@@ -77,11 +84,17 @@ FLAT_RUNS      := $(TOP_MODES) $(foreach mode,$(filter-out shift,$(TOP_MODES)),$
 flat-timing: $(TOP_CHECK_SPEF)
 	@mkdir -p $(FLAT_DIR)
 	@status=0; for corner in slow fast; do \
-	    if [ $$corner = slow ]; then libs="$(FLAT_SLOW_LIBS)"; else libs="$(FLAT_FAST_LIBS)"; fi; \
+	    if [ $$corner = slow ]; then libs="$(FLAT_SLOW_LIBS)"; name=$(FLAT_CORNER_slow); \
+	    else libs="$(FLAT_FAST_LIBS)"; name=$(FLAT_CORNER_fast); fi; \
+	    top_spef=$(call flat_spef,bsp_top,$(TOP_DIR),$$name); top_spef=$${top_spef:-$(TOP_CHECK_SPEF)}; \
+	    partition_spef=$(call flat_spef,bsp_beamformer,$(BF_DIR),$$name); \
+	    partition_spef=$${partition_spef:-$(FLAT_PARTITION_SPEF)}; \
+	    echo "flat: $$corner parasitics $$top_spef and $$partition_spef"; \
 	    for run in $(FLAT_RUNS); do \
 	        mode=$${run%@*}; period=$$(echo $$run | sed -n 's/.*@//p'); \
 	        log=$(FLAT_DIR)/$${corner}_$$mode$${period:+_$$period}.log; \
-	        $(FLAT_ENV) FLAT_STEP=timing FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_PERIOD=$$period FLAT_LIBS="$$libs" \
+	        $(FLAT_ENV) FLAT_TOP_SPEF=$$top_spef FLAT_PARTITION_SPEF=$$partition_spef \
+	        FLAT_STEP=timing FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_PERIOD=$$period FLAT_LIBS="$$libs" \
 	            $(PNR_RUN) -log $$log flow/flat_timing.tcl > /dev/null || status=1; \
 	        grep -q "^flat: $$corner $$run \(pass\|FAIL\)" $$log || { echo "flat: $$corner $$run did not finish, see $$log"; status=1; }; \
 	        grep '^flat: ' $$log | grep -v ' partitions '; \

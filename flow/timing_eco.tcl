@@ -39,8 +39,7 @@ set hold [expr {min([lindex [dict get $slack slow] 1], [lindex [dict get $slack 
 set setup_margin [expr {$top ? $::env(TOP_ECO_SETUP_MARGIN) : $::env(ECO_SETUP_MARGIN)}]
 
 # Repair runs only where the routed slack falls short of the stage's margins, so that a met design
-# keeps every wire. The top's setup margin stands above the route stage's, since the flow's extraction
-# reads long wires lighter than the sign-off's maximum-RC corner.
+# keeps every wire.
 if {$setup < $setup_margin || $hold < $::env(ECO_HOLD_MARGIN)} {
     set snapshot [placement_snapshot]
     if {$top} {

@@ -1,5 +1,5 @@
-RC correlation of the flow's extraction with sign-off
-======================================================
+r022: RC correlation of the flow's extraction with sign-off
+===========================================================
 
 The flow times its routed stages on its own extraction, and the timing ECO
 repairs against that. This record compares it with the sign-off run's
