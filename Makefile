@@ -180,7 +180,7 @@ include flow/rc_correlation.mk
 
 include flow/handoff.mk
 
-.PHONY: signoff drc-extra
+.PHONY: signoff drc-extra drc-extra-bsp_beamformer drc-extra-bsp_top antenna-bsp_beamformer antenna-bsp_top
 
 # every level to GDS, the sign-off command at each level, then the project's own checks; SIGNOFF_ARGS
 # can give --record or --release to both sign-off runs
@@ -189,13 +189,22 @@ SIGNOFF_ARGS ?=
 signoff:
 	SIGNOFF_ARGS="$(SIGNOFF_ARGS)" SIGNOFF_CORES=$(THREADS) sh scripts/signoff_all.sh
 
-# the kit's extra design rules on both released levels, each in a folder of its own; the partition's whole
-# runs hold them already, and a release run leaves them out at both levels
+# the kit's extra design rules and its antenna deck on both released levels, each in a folder of its own (make -j 4
+# runs the four side by side); the partition's whole runs hold the extra rules already, and a release run leaves
+# them out at both levels
 DRC_EXTRA_OUT := build/drc_extra
 
-drc-extra:
-	status=0; \
-	$(SIGNOFF) run signoff/bsp_beamformer.toml --only drc -j $(THREADS) --out $(DRC_EXTRA_OUT)/bsp_beamformer || status=1; \
-	$(SIGNOFF) run signoff/bsp_top.toml --only drc -D decks=extra -j $(THREADS) --out $(DRC_EXTRA_OUT)/bsp_top || status=1; \
-	exit $$status
+drc-extra: drc-extra-bsp_beamformer drc-extra-bsp_top antenna-bsp_beamformer antenna-bsp_top
+
+drc-extra-bsp_beamformer:
+	$(SIGNOFF) run signoff/bsp_beamformer.toml --only drc -j $(THREADS) --out $(DRC_EXTRA_OUT)/bsp_beamformer
+
+drc-extra-bsp_top:
+	$(SIGNOFF) run signoff/bsp_top.toml --only drc -D decks=extra -j $(THREADS) --out $(DRC_EXTRA_OUT)/bsp_top
+
+# the kit's antenna deck through the kit's own runner, on each level's GDS
+antenna-bsp_beamformer antenna-bsp_top: antenna-%:
+	python3 scripts/antenna_deck.py --gds build/$*/final/$*.gds --top $* --work $(DRC_EXTRA_OUT)/antenna_$* \
+	    --parts $(THREADS)
+
 include flow/metal_eco.mk
