@@ -669,8 +669,9 @@ the run that must judge them and are not yet judged.
        enters two edges before channel 31 (the latest edge that keeps the
        update), is in use two vectors after the vector with the error,
        within the bound of six. The specification's worst case, a rebuild
-       that started at ``t0 + 4`` and a held update swapped in with vector
-       ``n + 3``, was not built.
+       started by a command at ``t0`` and a held update swapped in with
+       vector ``n + 3``, was not built as a case on the RTL; the model's
+       checks hold it.
      - no fault found, worst case not yet judged
      - ``review-swaps`` (case ``held_update``).
    * - G6
@@ -736,3 +737,11 @@ the run that must judge them and are not yet judged.
        read margin and the port timing of both grades.
      - not yet judged
      - The release run's sign-off corners, slack and port checks.
+   * - G13
+     - The loop filter multiplies by ``KI`` and ``KP`` at its phases 42 to
+       45, a few edges before it issues the update, while the model reads
+       the gains at the issue edge. A gain written in those edges may give
+       an update that differs from the model's. No case writes a gain
+       there.
+     - not yet judged
+     - None yet; listed as a weakness.
