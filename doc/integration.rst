@@ -53,11 +53,15 @@ look inside the top, because the top's GDS contains the partitions.
      - ``spef/CORNER.spef``
      - the sign-off run's own extraction, one file a corner
      - the sign-off timing that used them
-   * - Constraints
+   * - Constraints, 150 MHz grade
      - ``sdc/NAME_MODE_CORNER.sdc``
      - ``scripts/handoff_sdc.py``: the mode's file and the level's common
        file from ``constraints/``, with the budgets' reference register
        of the sign-off run written in
+   * - Constraints, 135 MHz grade
+     - ``sdc_135mhz/NAME_MODE_CORNER.sdc``
+     - the same files with ``sdc_period`` preset to 7.407 ns ahead of
+       the mode's own; scan shift is the same file in both grades
      - sign-off sdc, constrained and exceptions checks in that mode; the
        sign-off run's slacks and constraints, timed again from the hand-off
        folder (``make handoff``)
@@ -188,8 +192,12 @@ sign-off and layout read partition views with their wires.
 Clocking
 --------
 
-``clk`` enters on the west edge and is the only clock: 7.407 ns in every
-functional mode and 40 ns in scan shift. The top's tree drives the
+``clk`` enters on the west edge and is the only clock. The block is
+signed off at 150 MHz (6.667 ns) in every functional mode and meets the
+135 MHz grade (7.407 ns) with the same layout; scan shift runs at 40 ns
+in both. A chip that runs the block at 135 MHz times it with the files in
+``sdc_135mhz/``, and one at 150 MHz with those in ``sdc/``; every other
+view belongs to both grades. The top's tree drives the
 partitions' ``clk`` pins and the top's own registers, and is balanced so
 that the partitions' internal registers and the top's registers see one
 arrival. The partition's clock pin has its internal insertion delay in
@@ -238,7 +246,7 @@ registers, with a driver of ``sg13g2_buf_2`` strength and a load of
 
    * - Ports
      - Edge
-     - func, acq_off, capture (7.407 ns)
+     - func, acq_off, capture (6.667 ns, or 7.407 ns at 135 MHz)
      - shift (40 ns)
    * - ``smp_*``
      - west
