@@ -146,7 +146,19 @@ whose top DEF equals the release run's byte for byte (the partition is
 release 1.2's own files). The partition: no marker, 1,077 s. The top's
 run started at 01:49 on four threads while other runs shared the machine
 and had not finished two hours later, when work on this release stopped,
-so the kit's extra rules were not judged on release 1.2.1's top. Release
-1.2's top, with the same cells in the same places, passed them in 6,205
-s; the change differs from it by two rewired spares and eight rerouted
-nets.
+so the kit's extra rules were not judged on release 1.2.1's top then.
+
+They were run to the end later, on the release run's own build folder of
+commit 37fe020, untouched since that run (top GDS md5 2a59e29c..., DEF
+md5 2d849d10..., the DEF that the release run judged), with the command
+that ``make drc-extra`` gives the top, on six threads:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5997 s
+           note: black boxes, not checked inside: bsp_beamformer (passed in build/signoff/bsp_beamformer/report.json)
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+           note: density was not checked
+
+So release 1.2.1's top is clean under the extra rules as well, and no
+change was needed.
