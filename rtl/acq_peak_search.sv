@@ -22,8 +22,6 @@ module acq_peak_search (
   logic [8:0]       done_count;
   logic [7:0]       mask;
   logic [2:0]       valid;
-  logic [7:0]       fetch_addr;
-  logic [7:0]       data_addr;
   logic [7:0]       candidate_addr;
   logic [63:0]      candidate_data;
   logic [3:0][40:0] entry;
@@ -71,10 +69,11 @@ module acq_peak_search (
     end
   end
 
+  // The count steps by one on every edge of a search, so a candidate's address is the count three edges
+  // back; a candidate of the edges after a start is never valid.
+  assign candidate_addr = count[7:0] - 8'd3;
+
   always_ff @(posedge clk) begin
-    fetch_addr <= mem_addr;
-    data_addr <= fetch_addr;
-    candidate_addr <= data_addr;
     candidate_data <= mem_rdata;
   end
 
