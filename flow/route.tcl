@@ -35,6 +35,40 @@ proc count_violations {report} {
     return $count
 }
 
+# memory inputs
+# Sign-off counts a memory input's own metal into the net's antenna ratio, which the router's check leaves
+# out (239 against a limit of 200 on one address net that the check read as met), so every memory input
+# that logic drives gets a diode beside its pin. Inputs on tie cells have short nets and need none.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster $::env(DIODE_CELL)]
+set diodes 0
+foreach macro [macro_insts] {
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set tied 0
+        foreach other [$net getITerms] {
+            if {[string match "sg13g2_tie*" [[[$other getInst] getMaster] getName]]} {
+                set tied 1
+            }
+        }
+        if {$tied} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        set diode [odb::dbInst_create $block $diode_master "memory_diode_$diodes"]
+        $diode setLocation [$pin xMin] [$pin yMin]
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
+        incr diodes
+    }
+}
+detailed_placement
+check_placement
+puts "route: $diodes diodes at memory inputs"
+
 # global route
 # Metal2 and Metal3 keep room for pin access, which detailed routing needs most.
 foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
