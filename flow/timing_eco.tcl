@@ -39,8 +39,9 @@ set hold [expr {min([lindex [dict get $slack slow] 1], [lindex [dict get $slack 
 set setup_margin [expr {$top ? $::env(TOP_ECO_SETUP_MARGIN) : $::env(ECO_SETUP_MARGIN)}]
 
 # Repair runs only where the routed slack falls short of the stage's margins, so that a met design
-# keeps every wire.
-if {$setup < $setup_margin || $hold < $::env(ECO_HOLD_MARGIN)} {
+# keeps every wire. The top also gives area back on the paths with slack to spare, and repairs again.
+set recover [expr {$top ? $::env(TOP_ECO_RECOVER) : 0}]
+if {$setup < $setup_margin || $hold < $::env(ECO_HOLD_MARGIN) || $recover > 0} {
     set snapshot [placement_snapshot]
     if {$top} {
         set boundary_cells [lmap inst [$block getInsts] {expr {[boundary_cell $inst] ? $inst : [continue]}}]
@@ -49,10 +50,13 @@ if {$setup < $setup_margin || $hold < $::env(ECO_HOLD_MARGIN)} {
         }
     }
     global_route -start_incremental
-    if {$setup < $setup_margin} {
+    if {$recover > 0} {
+        repair_timing -recover_power $recover -setup_margin $setup_margin
+        repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+    } elseif {$setup < $setup_margin} {
         repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
     }
-    if {$hold < $::env(ECO_HOLD_MARGIN)} {
+    if {$hold < $::env(ECO_HOLD_MARGIN) || $recover > 0} {
         repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
     }
     if {$top} {
