@@ -51,7 +51,7 @@ if {$setup < $setup_margin || $hold < $::env(ECO_HOLD_MARGIN) || $recover > 0} {
     }
     global_route -start_incremental
     if {$recover > 0} {
-        repair_timing -recover_power $recover -setup_margin $setup_margin
+        repair_timing -recover_power $recover -setup_margin $::env(TOP_RECOVER_MARGIN)
         repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
     } elseif {$setup < $setup_margin} {
         repair_timing -setup -setup_margin $setup_margin -skip_pin_swap

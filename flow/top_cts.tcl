@@ -122,7 +122,7 @@ report_partition_clocks cts
 # Repair goes on past the ends that checked_slack leaves out, to close every other one.
 set_opt_config -close_reachable 1
 repair_timing -setup -setup_margin $::env(TOP_SETUP_SLACK_MARGIN) -skip_pin_swap -copy_registers off
-repair_timing -recover_power 100 -setup_margin $::env(TOP_SETUP_SLACK_MARGIN)
+repair_timing -recover_power 100 -setup_margin $::env(TOP_RECOVER_MARGIN)
 # IHP's memory inputs need hold margin beyond the cells' own.
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 foreach inst $boundary_cells {
