@@ -739,6 +739,13 @@ reference. The script gives it again from that netlist.
      - 4142.88 x 2101.68 (8.707 mm2)
      - 52.91%
 
+The 150 MHz grade is a drop-in replacement for release 1.2.1 and keeps
+its outline, ports, pins and pin order. The top's sign-off configuration
+freezes them against ``signoff/frozen/bsp_top_release_1_2_1.def``, which
+``scripts/frozen_extract.py`` wrote from that release's routed top (die,
+rows, pins and hard macros alone). The partition may change inside its
+outline and keeps its die and pins by the same floorplan settings.
+
 The floorplan scripts place the macros, the pins, the array and the
 region's fence from these settings. At the top the four partitions form
 an array of 2762.88 x 1391.04 um with channels of 24.96 um east-west and
