@@ -339,3 +339,23 @@ sign-off. Area is the standard-cell area reported by the router.
      - 0
      - 0
      - 300,682 / 393,329 (cells)
+   * - :doc:`r021_grade_budget`
+     - both
+     - 37fe020, b267929, 2dbf949
+     - release 1.2.1's layouts timed at 6.667 ns and grouped by cause; first 150 MHz layouts at sign-off
+     - -0.164 / -0.227 at 6.667 ns (release 1.2.1); +0.361 / +0.137 (sign-off, 2dbf949)
+     - 
+     - +0.064 / +0.091 (sign-off, 2dbf949)
+     - 0
+     - 0
+     - 307,680 / 414,610 (cells, 2dbf949)
+   * - :doc:`r022_rc_correlation`
+     - both
+     - 37fe020
+     - the flow's extraction against sign-off's on release 1.2.1's layouts, before and after flow/extract.tcl
+     - flow within -106 to +7 ps of sign-off after (worst 500 endpoints)
+     - 
+     - 
+     - 
+     - 
+     - unchanged
