@@ -503,8 +503,10 @@ The margin only has to cover the flow's optimism, so the top's
 ``TOP_ECO_SETUP_MARGIN`` can come down from 0.35 to 0.05 ns, equal to the
 partition's ``ECO_SETUP_MARGIN``, which stays. That leaves some 40 ps for
 paths that this one layout does not show. Keeping 0.35 ns would make the ECO
-repair short-net paths to about 0.44 ns above sign-off's slack. The comment
-on the top's margin in ``flow/timing_eco.tcl`` should change with it.
+repair short-net paths to about 0.44 ns above sign-off's slack. The top's
+margin is now 0.05 ns (commit 2dbf949). On the second 150 MHz layout the
+flow read +0.087 ns and sign-off +0.137 ns at the top (record r021), within
+the range above.
 
 Not checked
 -----------
