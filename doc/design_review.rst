@@ -694,17 +694,18 @@ the run that must judge them and are not yet judged.
      - ``review-pairs``, which catches the select decoded from
        ``phase``.
    * - G8
-     - The step slopes load at every edge from the values being written,
-       with reset values equal to the sums of the reset scan registers.
-       Beside release 1.2's configuration registers and steering, with
-       writes to ``SCAN_AZ``, ``SCAN_EL``, ``SCAN_DAZ`` and ``SCAN_DEL``
-       at the edge before CTRL scan commands and step issues (37 steps
-       past step 0 with a slope written at their edge in one run), every
-       steering output agrees. The 64 slope registers have no enable and
-       are clocked at every edge, where the scan registers are gated.
-     - no fault found, clock power not yet judged
-     - ``review-pairs``, which catches a slope loaded from the registered
-       values.
+     - The step slope registers of the first cut cost 7,100 um2 in
+       synthesis and brought the top past its area ceiling, so they were
+       replaced: the steering keeps the index of the step after the
+       active page's beside it, loaded at the swap from the page that
+       becomes active, and the slopes are added again from the scan
+       registers. Beside release 1.2's configuration registers and
+       steering, with writes to ``SCAN_AZ``, ``SCAN_EL``, ``SCAN_DAZ``
+       and ``SCAN_DEL`` at the edge before CTRL scan commands and step
+       issues, every steering output agrees.
+     - no fault found
+     - ``review-pairs``, which catches the next index taken from the old
+       active page.
    * - G9
      - The integrator shifts each lane by the ``PWR_SHIFT`` in force when
        the group is taken, as before, and drops its 5-bit shift register.

@@ -404,7 +404,8 @@ them, since the timing ECO had already buffered the long nets.
      - 5.98 ns
      - +0.611 ns
      - -0.129 ns
-     - scan step slopes held in registers, no adder on the way
+     - the next step's index kept beside the active page, no compare
+       or increment on the way
    * - Logic depth, top
      - integrator shift and sum into the bank's write data, 34 stages
      - 7.30 ns to the memory's pin

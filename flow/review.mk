@@ -141,7 +141,7 @@ review-swaps-taken:
 # Each block that the 150 MHz grade changed beside release 1.2's on random stimulus with resets in
 # traffic, and an altered copy of each caught
 PAIRS = $(REVIEW_ENV) python3 tests/review/grade_pairs.py
-WRONG_PAIRS := rank_before_candidate done_early select_from_phase slope_from_register shift_at_write taper_early
+WRONG_PAIRS := rank_before_candidate done_early select_from_phase next_step_of_old_page shift_at_write taper_early
 
 review-pairs:
 	$(PAIRS) --work $(REVIEW_DIR)/pairs_rtl

@@ -39,9 +39,8 @@ set hold [expr {min([lindex [dict get $slack slow] 1], [lindex [dict get $slack 
 set setup_margin [expr {$top ? $::env(TOP_ECO_SETUP_MARGIN) : $::env(ECO_SETUP_MARGIN)}]
 
 # Repair runs only where the routed slack falls short of the stage's margins, so that a met design
-# keeps every wire. The top also gives area back on the paths with slack to spare, and repairs again.
-set recover [expr {$top ? $::env(TOP_ECO_RECOVER) : 0}]
-if {$setup < $setup_margin || $hold < $::env(ECO_HOLD_MARGIN) || $recover > 0} {
+# keeps every wire.
+if {$setup < $setup_margin || $hold < $::env(ECO_HOLD_MARGIN)} {
     set snapshot [placement_snapshot]
     if {$top} {
         set boundary_cells [lmap inst [$block getInsts] {expr {[boundary_cell $inst] ? $inst : [continue]}}]
@@ -50,13 +49,10 @@ if {$setup < $setup_margin || $hold < $::env(ECO_HOLD_MARGIN) || $recover > 0} {
         }
     }
     global_route -start_incremental
-    if {$recover > 0} {
-        repair_timing -recover_power $recover -setup_margin $::env(TOP_RECOVER_MARGIN)
-        repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-    } elseif {$setup < $setup_margin} {
+    if {$setup < $setup_margin} {
         repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
     }
-    if {$hold < $::env(ECO_HOLD_MARGIN) || $recover > 0} {
+    if {$hold < $::env(ECO_HOLD_MARGIN)} {
         repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
     }
     if {$top} {

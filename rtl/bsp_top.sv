@@ -64,8 +64,6 @@ module bsp_top import bsp_pkg::*; (
   logic [15:0]               scan_el;
   logic [15:0]               scan_daz;
   logic [15:0]               scan_del;
-  logic [3:1][15:0]          scan_az_steps;
-  logic [15:0]               scan_el_step;
   logic [15:0]               track_az;
   logic [15:0]               track_el;
   logic [2:0]                origin_x;
@@ -226,8 +224,6 @@ module bsp_top import bsp_pkg::*; (
     .scan_el(scan_el),
     .scan_daz(scan_daz),
     .scan_del(scan_del),
-    .scan_az_steps(scan_az_steps),
-    .scan_el_step(scan_el_step),
     .track_az(track_az),
     .track_el(track_el),
     .origin_x(origin_x),
@@ -244,8 +240,8 @@ module bsp_top import bsp_pkg::*; (
     .dwell(dwell),
     .scan_az(scan_az),
     .scan_el(scan_el),
-    .scan_az_steps(scan_az_steps),
-    .scan_el_step_slope(scan_el_step),
+    .scan_daz(scan_daz),
+    .scan_del(scan_del),
     .track_az(track_az),
     .track_el(track_el),
     .vector_start(vector_start),

@@ -34,8 +34,6 @@ module top_config import bsp_pkg::*; (
   output logic [15:0] scan_el,
   output logic [15:0] scan_daz,
   output logic [15:0] scan_del,
-  output logic [3:1][15:0] scan_az_steps,
-  output logic [15:0] scan_el_step,
   output logic [15:0] track_az,
   output logic [15:0] track_el,
   output logic [2:0]  origin_x,
@@ -103,32 +101,6 @@ module top_config import bsp_pkg::*; (
         8'h4d: track_el <= cfg_data;
         default: ;
       endcase
-    end
-  end
-
-  // Scan step slopes follow their registers at the same edge, from the values being written, so that the
-  // steering issues a step without an adder on its way to the row registers.
-  logic [15:0] scan_az_next;
-  logic [15:0] scan_el_next;
-  logic [15:0] scan_daz_next;
-  logic [15:0] scan_del_next;
-
-  assign scan_az_next = (cfg_write && cfg_addr == 8'h48) ? cfg_data : scan_az;
-  assign scan_el_next = (cfg_write && cfg_addr == 8'h49) ? cfg_data : scan_el;
-  assign scan_daz_next = (cfg_write && cfg_addr == 8'h4a) ? cfg_data : scan_daz;
-  assign scan_del_next = (cfg_write && cfg_addr == 8'h4b) ? cfg_data : scan_del;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      scan_az_steps[1] <= 16'h0800;
-      scan_az_steps[2] <= 16'h1000;
-      scan_az_steps[3] <= 16'h1800;
-      scan_el_step <= 16'h2000;
-    end else begin
-      scan_az_steps[1] <= scan_az_next + scan_daz_next;
-      scan_az_steps[2] <= scan_az_next + {scan_daz_next[14:0], 1'b0};
-      scan_az_steps[3] <= scan_az_next + scan_daz_next + {scan_daz_next[14:0], 1'b0};
-      scan_el_step <= scan_el_next + scan_del_next;
     end
   end
 

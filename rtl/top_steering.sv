@@ -8,8 +8,8 @@ module top_steering import bsp_pkg::*; (
   input  logic [7:0]  dwell,
   input  logic [15:0] scan_az,
   input  logic [15:0] scan_el,
-  input  logic [3:1][15:0] scan_az_steps,
-  input  logic [15:0] scan_el_step_slope,
+  input  logic [15:0] scan_daz,
+  input  logic [15:0] scan_del,
   input  logic [15:0] track_az,
   input  logic [15:0] track_el,
 
@@ -83,6 +83,7 @@ module top_steering import bsp_pkg::*; (
   logic        loop_take;
   logic [1:0]  state_next;
   logic [2:0]  step_index;
+  logic [2:0]  active_next_step;
   logic [15:0] scan_az_step;
   logic [15:0] scan_el_step;
   logic        step_issue;
@@ -121,25 +122,27 @@ module top_steering import bsp_pkg::*; (
                    & ~ctrl_write & ~ho_take;
   assign loop_take = update_valid & (state == TRACK) & ~ctrl_write;
 
-  // scan step slopes
+  // scan step slopes; the step after the active page's is kept beside it, so that its compare and
+  // increment stay off the way to the row registers
   always_comb begin
     if (ho_take) begin
       step_index = ho_step_seen;
-    end else if (ctrl_write || active.step == active.steps_m1) begin
+    end else if (ctrl_write) begin
       step_index = 3'd0;
     end else begin
-      step_index = active.step + 3'd1;
+      step_index = active_next_step;
     end
   end
 
   always_comb begin
-    case (step_index[1:0])
-      2'd1: scan_az_step = scan_az_steps[1];
-      2'd2: scan_az_step = scan_az_steps[2];
-      2'd3: scan_az_step = scan_az_steps[3];
-      default: scan_az_step = scan_az;
-    endcase
-    scan_el_step = step_index[2] ? scan_el_step_slope : scan_el;
+    scan_az_step = scan_az;
+    if (step_index[0]) begin
+      scan_az_step = scan_az_step + scan_daz;
+    end
+    if (step_index[1]) begin
+      scan_az_step = scan_az_step + {scan_daz[14:0], 1'b0};
+    end
+    scan_el_step = step_index[2] ? scan_el + scan_del : scan_el;
   end
 
   // Loop updates are subtracted one edge ahead, so that only a register and the issue select lie on the
@@ -239,12 +242,14 @@ module top_steering import bsp_pkg::*; (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= '0;
+      active_next_step <= '0;
       building <= '0;
       held <= '0;
       held_valid <= 1'b0;
       busy <= 1'b0;
     end else if (wgt_swap) begin
       active <= building;
+      active_next_step <= (building.step == building.steps_m1) ? 3'd0 : building.step + 3'd1;
       if (steer_valid) begin
         building <= issue_tag;
         held_valid <= 1'b0;

@@ -133,8 +133,6 @@ module grade_pairs_tb;
   } steering_out_t;
 
   config_out_t       config_grade, config_release;
-  logic [3:1][15:0]  az_steps;
-  logic [15:0]       el_step;
   steering_out_t     steering_grade, steering_release;
 
   top_config u_config (
@@ -146,7 +144,7 @@ module grade_pairs_tb;
     .ctrl_write(config_grade.ctrl_write), .ctrl(config_grade.ctrl), .status_write(),
     .scan_steps(config_grade.scan_steps), .dwell(config_grade.dwell), .pwr_shift(), .threshold(), .kp(), .ki(),
     .scan_az(config_grade.scan_az), .scan_el(config_grade.scan_el), .scan_daz(config_grade.scan_daz),
-    .scan_del(config_grade.scan_del), .scan_az_steps(az_steps), .scan_el_step(el_step),
+    .scan_del(config_grade.scan_del),
     .track_az(config_grade.track_az), .track_el(config_grade.track_el), .origin_x(), .origin_y());
 
   top_config_release u_config_release (
@@ -164,7 +162,7 @@ module grade_pairs_tb;
   top_steering u_steering (
     .clk(clk), .rst_n(top_rst_n), .ctrl_write(config_grade.ctrl_write), .ctrl(config_grade.ctrl),
     .scan_steps(config_grade.scan_steps), .dwell(config_grade.dwell), .scan_az(config_grade.scan_az),
-    .scan_el(config_grade.scan_el), .scan_az_steps(az_steps), .scan_el_step_slope(el_step),
+    .scan_el(config_grade.scan_el), .scan_daz(config_grade.scan_daz), .scan_del(config_grade.scan_del),
     .track_az(config_grade.track_az), .track_el(config_grade.track_el), .vector_start(vector_start),
     .vector_end(vector_end), .wgt_ready(wgt_ready), .steer_valid(steering_grade.steer_valid),
     .steer_az_next(steering_grade.steer_az_next), .steer_el_next(steering_grade.steer_el_next),
