@@ -67,10 +67,9 @@ TOP_ECO_SETUP_MARGIN        = 0.05
 
 # At 150 MHz the repairs upsized flops and buffers until the top's cells passed the area ceiling by 9,600 um2.
 # The repairs after the tree and on global routes aim 0.05 ns above zero, as the flow now reads sign-off's
-# slack or less, and area is given back after the tree and after routing on the paths with more than
-# 0.15 ns to spare. Giving it back down to 0.05 ns left a status read path across the die at -0.09 ns.
+# slack or less, and after the tree area is given back on the paths with more than 0.15 ns to spare. Given
+# back after routing as well, it left paths at -0.06 ns and a driver over its load limit at sign-off.
 TOP_SETUP_SLACK_MARGIN      = 0.05
-TOP_ECO_RECOVER             = 100
 TOP_RECOVER_MARGIN          = 0.15
 
 # global placement, timed in one mode; guides are filled to this share
