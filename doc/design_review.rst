@@ -735,9 +735,19 @@ the run that must judge them and are not yet judged.
        the locked cases.
    * - G12
      - Hold at the fast corner with the shorter clock tree, the weight
-       read margin and the port timing of both grades.
-     - not yet judged
-     - The release run's sign-off corners, slack and port checks.
+       read margin and the port timing of both grades. Release 1.3 holds
+       +0.048 ns at the top and +0.078 ns in the partition at the fast
+       corner, and +0.048 ns flat. The weight memories' reads keep
+       +0.367 ns at 6.667 ns with each memory clocked 0.07 ns before its
+       read register; the top's bank memories keep +0.143 ns, though
+       clocked 0.27 ns after their read registers. The output ports keep
+       +0.908 ns at 150 MHz and +1.648 ns at 135 MHz, and the
+       asynchronous inputs' half-period bound +0.384 ns by the router's
+       timer.
+     - no fault found
+     - Release run r023: sign-off slack, corners and clocks at both
+       levels, ``make flat-timing`` at both grades and ``make
+       grade-budget`` on its parasitics.
    * - G13
      - The loop filter multiplies by ``KI`` and ``KP`` at its phases 42 to
        45, a few edges before it issues the update, while the model reads
