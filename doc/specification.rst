@@ -453,8 +453,10 @@ them, since the timing ECO had already buffered the long nets.
 Release 1.3's layouts keep +0.367 ns (partition) and +0.134 ns (top) of
 setup at 6.667 ns at sign-off, and +1.107 and +0.754 ns at 7.407 ns by
 the router's timer on the same parasitics (``make grade-budget``, record
-r023). The top's worst paths are then its long wires from the receiver
-and the steering to the row registers, and the peak search's ranking.
+r023). The top's worst paths are then the tracking unit's partition
+select into its repeater rows (9 stages driving long wires, +0.134 ns),
+the bank memories' reads (+0.143 ns) and the loop filter's multiplier
+(+0.177 ns).
 
 The memory read leaves the least room. The memory's clock-to-output of
 5.25 to 5.55 ns with its 5% derate, the setup and the uncertainty leave
