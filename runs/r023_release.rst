@@ -104,3 +104,96 @@ slope registers were replaced. Giving area back after routing resized
 1,370 cells, rerouted 2,611 nets and left the top short of its margin, so
 the release gives it back after the tree alone, on the paths with more
 than 0.15 ns to spare.
+
+Record and release runs
+-----------------------
+
+The record run (``make signoff SIGNOFF_ARGS=--record`` at commit 57a7615,
+a clean clone into an empty build folder, eight threads) passed at both
+levels in 46 min 38 s and wrote ``runs/signoff.csv``. The release run at
+commit a4e3fec, again from a clean clone beside the locked limits into an
+empty build folder on eight threads, took 37 min 33 s:
+
+.. code-block:: text
+
+   SIGNOFF PASS bsp_beamformer: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS bsp_top: 33 passed; not applicable: rebuilt
+
+Its top DEF equals the record run's byte for byte (md5 d83312eb...), and
+every figure its record check compares. ``runs/signoff_bsp_beamformer.txt``
+and ``runs/signoff_bsp_top.txt`` are its sign-off lines, and
+``runs/r023_paths.txt`` its worst setup and hold paths per level and
+functional mode and its worst clock-gate enables. The project's checks
+passed in the same run: scan shift (4 and 8 chains), the four-state reset
+(47 registers at the top, 4 in the partition, at their reset values),
+the power-off simulation, flat timing at both grades in every mode and
+both corners on the sign-off parasitics, the level figures, the spare
+check and ``grade-budget``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - bsp_beamformer
+     - bsp_top
+   * - Setup, slow, 6.667 ns
+     - +0.367 ns
+     - +0.134 ns
+   * - Hold, fast
+     - +0.078 ns
+     - +0.048 ns
+   * - Setup at 7.407 ns (router's timer on the sign-off parasitics)
+     - +1.107 ns
+     - +0.754 ns
+   * - Flat, 6.667 ns, setup / hold
+     - +0.135 / +0.048 ns
+     -
+   * - Flat, 7.407 ns, setup / hold
+     - +0.771 / +0.048 ns
+     -
+   * - Clock-gate enables, flat, setup at 6.667 ns / hold
+     - +0.905 / +0.267 ns
+     -
+   * - Cell area (ceiling)
+     - 308,178 um2 (309,000)
+     - 403,274 um2 (405,000)
+   * - Power on the workload at 150 MHz (ceiling)
+     - 22.70 mW (25.0)
+     - 106.16 mW (124.0)
+   * - Static drop
+     - VDD 0.077%, VSS 0.072%
+     - VDD 0.72%, VSS 0.53%, VDD_ACQ 0.099%
+   * - Frozen against release 1.2.1
+     -
+     - ports, pins, pin order, outline: 0 changes
+   * - Mutants, all / control
+     - 29 of 30, 19 of 20
+     - 30 of 30, 20 of 20
+
+Power by group (``scripts/power_groups.py``, typical corner, the workload
+run), release 1.2.1 at 135 MHz against release 1.3 at 150 MHz:
+
+.. code-block:: text
+
+   bsp_beamformer                      1.2.1 mW  1.3 mW   change
+   registers                             7.84     9.49    +21.0%
+   clock tree                            4.27     4.58     +7.1%
+   combinational                         5.04     5.41     +7.4%
+   memories                              2.91     3.23    +11.0%
+   total                                20.06    22.70    +13.2%
+
+   bsp_top
+   partitions (4 x bsp_beamformer)      80.24    90.82    +13.2%
+   registers                             6.39     7.47    +17.0%
+   clock tree                            6.53     7.20    +10.3%
+   combinational                         0.59     0.64     +9.9%
+   total                                93.77   106.16    +13.2%
+
+The clock is 11.1% faster. The partition's registers grew by 80 (the
+table stage) and the top's by 56 after the changes, which with the faster
+clock gives the registers' share of the rise.
+
+Repair cells at the top (``scripts/repair_census.py``): 5,386, 1,097 of
+them in the region, against 5,700 and 1,123 in release 1.2.1. Timing-driven
+placement made 3,476, the repair after the tree 975 for setup and 218 for
+hold, and port buffering 163.
