@@ -216,6 +216,13 @@ its Liberty as ``min_clock_tree_path`` and ``max_clock_tree_path``
    * - fast (1.32 V, -40 C)
      - 0.327 to 0.409
 
+In release 1.3 (r023) flat timing on the sign-off parasitics puts the
+clock at all 13,665 registers 1.803 to 2.516 ns after the ``clk`` pin, a
+spread of 0.713 ns, and sign-off holds every top port register within
+0.080 ns of the mean arrival (0.035 ns in the partition). The clock gates'
+enables keep +0.905 ns of setup at 150 MHz (+1.645 ns at 135 MHz) and
++0.267 ns of hold at the fast corner. Release 1.1's figures follow.
+
 Flat timing of the whole hierarchy (``make level-figures``, slow corner,
 functional mode, r015) puts the clock at the top's 3,365 registers 1.956
 to 2.632 ns after the ``clk`` pin, and at the partitions' 4 x 2,481
@@ -431,6 +438,6 @@ of a metal-only release keep the pins, outline and abstract of its base.
 What is open
 ------------
 
-Nothing is open in the sign-off of either level (releases 1.2 and 1.2.1,
-runs r018 and r020). The checks that sign-off does not make, and that
+Nothing is open in the sign-off of either level (releases 1.2, 1.2.1
+and 1.3, runs r018, r020 and r023). The checks that sign-off does not make, and that
 were not run, are listed in the README.

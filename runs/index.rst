@@ -359,3 +359,23 @@ sign-off. Area is the standard-cell area reported by the router.
      - 
      - 
      - unchanged
+   * - :doc:`r023_release` (record)
+     - both
+     - 57a7615
+     - record run: SIGNOFF PASS at both levels, checks pass, runs/signoff.csv written
+     - +0.367 / +0.134 (sign-off, 6.667 ns)
+     - 0
+     - +0.078 / +0.048
+     - 0
+     - 0
+     - 308,178 / 403,274 (cells)
+   * - :doc:`r023_release` (release 1.3)
+     - both
+     - a4e3fec
+     - release bars, clean build: SIGNOFF PASS at both levels, frozen pins and outline, checks and hand-off pass
+     - +0.367 / +0.134 (sign-off, 6.667 ns)
+     - 0
+     - +0.078 / +0.048
+     - 0
+     - 0
+     - 308,178 / 403,274 (cells)
