@@ -197,3 +197,8 @@ Repair cells at the top (``scripts/repair_census.py``): 5,386, 1,097 of
 them in the region, against 5,700 and 1,123 in release 1.2.1. Timing-driven
 placement made 3,476, the repair after the tree 975 for setup and 218 for
 hold, and port buffering 163.
+
+The flow's own extraction (``flow/extract.tcl``) read the released
+layouts' worst setup 31 ps (partition, +0.336 against +0.367 ns) and 46 ps
+(top, +0.088 against +0.134 ns) below sign-off, and the worst hold at the
+fast corner within 1 ps of it at both levels.
