@@ -202,3 +202,15 @@ The flow's own extraction (``flow/extract.tcl``) read the released
 layouts' worst setup 31 ps (partition, +0.336 against +0.367 ns) and 46 ps
 (top, +0.088 against +0.134 ns) below sign-off, and the worst hold at the
 fast corner within 1 ps of it at both levels.
+
+Hand-off and equivalence
+------------------------
+
+``make handoff`` on the release build wrote both levels' views, with the
+constraints of each mode and corner at 150 MHz in ``sdc/`` and at 135 MHz
+in ``sdc_135mhz/``, and its checks passed: the SDC of 9 (partition) and 12
+(top) modes and corners time as sign-off did, the LEFs match their
+layouts, and the top's Liberty matches its netlist in func and acq_off at
+every corner (1,334 values each, none outside 1% or 5 ps). ``make
+equivalence`` proved the partition's placed netlist and ``make
+equivalence-top`` the top's final netlist against the RTL (EQUIVALENT).
