@@ -214,3 +214,22 @@ layouts, and the top's Liberty matches its netlist in func and acq_off at
 every corner (1,334 values each, none outside 1% or 5 ps). ``make
 equivalence`` proved the partition's placed netlist and ``make
 equivalence-top`` the top's final netlist against the RTL (EQUIVALENT).
+
+Extra rules and the antenna deck
+--------------------------------
+
+``make drc-extra`` ran the kit's extra rules and its antenna deck on both
+levels. The antenna deck found no marker at either level, on the release
+build and on the record build. The top's extra rules passed on the record
+build, whose top DEF equals the release's byte for byte:
+
+.. code-block:: text
+
+   record build   PASS  drc          3 of 3 items passed, 5454 s
+                  antenna: bsp_top pass, 0 markers
+                  antenna: bsp_beamformer pass, 0 markers
+   release build  antenna: bsp_top pass, 0 markers
+                  antenna: bsp_beamformer pass, 0 markers
+
+The partition's whole sign-off runs hold the extra rules already (0
+markers in both the record and the release run).
