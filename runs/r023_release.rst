@@ -228,7 +228,8 @@ build, whose top DEF equals the release's byte for byte:
    record build   PASS  drc          3 of 3 items passed, 5454 s
                   antenna: bsp_top pass, 0 markers
                   antenna: bsp_beamformer pass, 0 markers
-   release build  antenna: bsp_top pass, 0 markers
+   release build  bsp_beamformer: PASS  drc          3 of 3 items passed, 2352 s
+                  antenna: bsp_top pass, 0 markers
                   antenna: bsp_beamformer pass, 0 markers
 
 The partition's whole sign-off runs hold the extra rules already (0
