@@ -219,16 +219,17 @@ Extra rules and the antenna deck
 --------------------------------
 
 ``make drc-extra`` ran the kit's extra rules and its antenna deck on both
-levels. The antenna deck found no marker at either level, on the release
-build and on the record build. The top's extra rules passed on the record
-build, whose top DEF equals the release's byte for byte:
+levels of the release build, to the end, and found no marker. The same
+runs on the record build, whose top DEF equals the release's byte for
+byte, agree:
 
 .. code-block:: text
 
    record build   PASS  drc          3 of 3 items passed, 5454 s
                   antenna: bsp_top pass, 0 markers
                   antenna: bsp_beamformer pass, 0 markers
-   release build  bsp_beamformer: PASS  drc          3 of 3 items passed, 2352 s
+   release build  bsp_top:        PASS  drc          3 of 3 items passed, 5408 s
+                  bsp_beamformer: PASS  drc          3 of 3 items passed, 2352 s
                   antenna: bsp_top pass, 0 markers
                   antenna: bsp_beamformer pass, 0 markers
 
