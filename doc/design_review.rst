@@ -716,11 +716,17 @@ the run that must judge them and are not yet judged.
      - ``review-pairs``, which catches the shift made at the write.
    * - G10
      - Clock gates of new and moved registers. The weight generator's
-       table stage (80 bits), the search's candidate registers (72 bits)
-       and the step slopes (64 bits) have no enable and run at every edge.
-       The gates that synthesis inserted were not examined.
-     - not yet judged
-     - ``review-gates`` on the grade's netlists, and the power run.
+       table stage (80 bits) and the search's candidate registers (64
+       bits) have no enable and run at every edge; the step slopes were
+       replaced by a three-bit index loaded at the swap. In release 1.3
+       the registers' power rose by 21% in the partition and 17% at the
+       top against release 1.2.1, at an 11.1% faster clock (record
+       r023). The gates that synthesis inserted were not examined one by
+       one.
+     - not judged gate by gate; the power figures are within the
+       ceilings
+     - The release run's power check; ``review-gates`` was not run on the
+       grade's netlists.
    * - G11
      - Resets of the new stages alone and in traffic, with an access in
        the first cycle after them. In the paired runs the search, the
