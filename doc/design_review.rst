@@ -721,12 +721,13 @@ the run that must judge them and are not yet judged.
        replaced by a three-bit index loaded at the swap. In release 1.3
        the registers' power rose by 21% in the partition and 17% at the
        top against release 1.2.1, at an 11.1% faster clock (record
-       r023). The gates that synthesis inserted were not examined one by
-       one.
-     - not judged gate by gate; the power figures are within the
-       ceilings
-     - The release run's power check; ``review-gates`` was not run on the
-       grade's netlists.
+       r023). On the release's final netlists every gate that synthesis
+       inserted has its test pin on ``scan_en`` and its enable and
+       registers on its own supply (230 gates in the partition, 305 at the
+       top, 54 of them in the region), and the wrong copies are caught.
+     - no fault found; power within the ceilings
+     - ``review-gates`` on the release build, and the release run's power
+       check.
    * - G11
      - Resets of the new stages alone and in traffic, with an access in
        the first cycle after them. In the paired runs the search, the
