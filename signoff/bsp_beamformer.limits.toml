@@ -21,6 +21,9 @@ role = "typical"
 name = "fast_1p32V_m40C"
 role = "fast"
 
+[timing]
+max_slew_ns = 1.0                  # data transition at every corner, 15% of the 150 MHz period; each mode's SDC sets it
+
 [[timing.clock]]
 name = "*"
 modes = ["shift"]
@@ -45,7 +48,7 @@ max = 937300
 figure = "power_mw"
 max = 25.0
 
-# cell area: release 1.2 placed 300,682 um2 with its spares; the 150 MHz grade may add about 3%
+# cell area: release 1.3 placed 308,178 um2 with its spares at 150 MHz; the slew bar's repairs may add about 0.6%
 [[goal]]
 figure = "cell_area_um2"
-max = 309000
+max = 310000

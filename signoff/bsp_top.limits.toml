@@ -21,6 +21,9 @@ role = "typical"
 name = "fast_1p32V_m40C"
 role = "fast"
 
+[timing]
+max_slew_ns = 1.0                  # data transition at every corner, 15% of the 150 MHz period; each mode's SDC sets it
+
 [[timing.clock]]
 name = "*"
 modes = ["shift"]
@@ -81,7 +84,8 @@ max = 8400000
 figure = "power_mw"
 max = 124.0
 
-# cell area: release 1.2 placed 393,329 um2 of the top's own cells with its spares; the 150 MHz grade may add about 3%
+# cell area: release 1.3 placed 403,274 um2 of the top's own cells with its spares at 150 MHz; the replaced-report
+# count and the slew bar's repairs may add about 1%
 [[goal]]
 figure = "cell_area_um2"
-max = 405000
+max = 408000
