@@ -30,6 +30,7 @@ module acq_peak_report (
   logic             blocked;
   logic             due;
   logic             load;
+  logic             replaced;
   logic             advance;
   logic [3:0]       word;
   logic [31:0]      message;
@@ -67,6 +68,9 @@ module acq_peak_report (
   assign blocked = granted || advance;
   assign load = (done || due) && !blocked;
 
+  // a waiting report is lost when the arbiter drops it or a newer one replaces it
+  assign replaced = pk_req && !pk_grant && (pk_drop || load);
+
   always_ff @(posedge clk) begin
     if (load) begin
       held_power <= peak_power;
@@ -89,7 +93,7 @@ module acq_peak_report (
       end else if (pk_req && (pk_grant || pk_drop)) begin
         pk_req <= 1'b0;
       end
-      if (pk_req && pk_drop && !pk_grant && st_peak_drops != 8'hff) begin
+      if (replaced && st_peak_drops != 8'hff) begin
         st_peak_drops <= st_peak_drops + 8'd1;
       end
     end
