@@ -176,6 +176,7 @@ early-bf: $(BF_DIR)/4_place.odb
 early-top: $(TOP_DIR)/synth/bsp_top.v
 	$(SIGNOFF) run signoff/bsp_top.toml --early $(TOP_DIR)/synth/bsp_top.v --out $(CI_OUT)/early_bsp_top
 include flow/checks.mk
+include flow/mutants.mk
 include flow/rc_correlation.mk
 
 include flow/handoff.mk

@@ -1,0 +1,33 @@
+# mutants that the bench's draws leave, each answered by a directed test or a proof
+MUTANTS_DIR := build/mutants
+MUTANTS_ENV = SIM_NETLIST="$(SIM_NETLIST)" PDK_ROOT=$(PDK_ROOT)
+FORMAL ?= sby
+
+DIRECTED = $(MUTANTS_ENV) python3 tests/mutants/run_directed.py --design $(TOP_RTL)
+
+.PHONY: mutants mutants-reset-edge mutants-sample-proof
+
+mutants: mutants-reset-edge mutants-sample-proof
+
+# The beam load's reset term stuck at 1 shows only when the partitions see a reset of one edge, which capture
+# mode gives, since rst_n bypasses the synchronizer there. The RTL must pass and the mutant fail.
+mutants-reset-edge:
+	rm -rf $(MUTANTS_DIR)/copies
+	python3 tests/mutants/mutate.py --out $(MUTANTS_DIR)/copies beam_load_reset_stuck
+	$(DIRECTED) --work $(MUTANTS_DIR)/reset_edge_rtl --bench tests/mutants/reset_edge_tb.sv --top reset_edge_tb \
+	    --words "RESET EDGE"
+	$(DIRECTED) --work $(MUTANTS_DIR)/reset_edge_mutant --bench tests/mutants/reset_edge_tb.sv --top reset_edge_tb \
+	    --words "RESET EDGE" --copy $(MUTANTS_DIR)/copies/beam_load_reset_stuck --must-fail
+
+# The inverted bit of the sample register could only show with sample words on consecutive edges. The input
+# stage and its mutant are proved equal from a start of zeros under that rule, and the proof must fail without
+# the rule and on the beam load's mutant. Each task has its expected verdict, so an undecided one fails.
+mutants-sample-proof:
+	rm -rf $(MUTANTS_DIR)/renamed $(MUTANTS_DIR)/proof_*
+	python3 tests/mutants/mutate.py --out $(MUTANTS_DIR)/renamed --suffix _mutant sample_bit_inverted beam_load_reset_stuck
+	$(FORMAL) -f --prefix $(MUTANTS_DIR)/proof tests/mutants/input_stage_pair.sby > $(MUTANTS_DIR)/proof.log 2>&1; \
+	status=$$?; grep -E 'DONE|summary: engine' $(MUTANTS_DIR)/proof.log; \
+	grep -q 'proof_spaced\] DONE (PASS' $(MUTANTS_DIR)/proof.log || status=1; \
+	grep -q 'proof_unspaced\] DONE (FAIL' $(MUTANTS_DIR)/proof.log || status=1; \
+	grep -q 'proof_beam_load\] DONE (FAIL' $(MUTANTS_DIR)/proof.log || status=1; \
+	exit $$status
