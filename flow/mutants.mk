@@ -1,13 +1,13 @@
-# mutants that the bench's draws leave, each answered by a directed test or a proof
+# mutants that the bench's draws leave, each answered by a directed test, a proof or a planted fault
 MUTANTS_DIR := build/mutants
 MUTANTS_ENV = SIM_NETLIST="$(SIM_NETLIST)" PDK_ROOT=$(PDK_ROOT)
 FORMAL ?= sby
 
 DIRECTED = $(MUTANTS_ENV) python3 tests/mutants/run_directed.py --design $(TOP_RTL)
 
-.PHONY: mutants mutants-reset-edge mutants-sample-proof
+.PHONY: mutants mutants-reset-edge mutants-sample-proof mutants-clock-enable
 
-mutants: mutants-reset-edge mutants-sample-proof
+mutants: mutants-reset-edge mutants-sample-proof mutants-clock-enable
 
 # The beam load's reset term stuck at 1 shows only when the partitions see a reset of one edge, which capture
 # mode gives, since rst_n bypasses the synchronizer there. The RTL must pass and the mutant fail.
@@ -31,3 +31,18 @@ mutants-sample-proof:
 	grep -q 'proof_unspaced\] DONE (FAIL' $(MUTANTS_DIR)/proof.log || status=1; \
 	grep -q 'proof_beam_load\] DONE (FAIL' $(MUTANTS_DIR)/proof.log || status=1; \
 	exit $$status
+
+# The region's clock gate enabled for good: the power-off simulation must fail on the region's clock, which runs
+# while the clamps are engaged. make power-off-sim runs the same simulation on the netlist as built.
+CLOCK_ENABLE_DIR := $(MUTANTS_DIR)/clock_enable_stuck
+
+mutants-clock-enable:
+	rm -rf $(CLOCK_ENABLE_DIR) && mkdir -p $(CLOCK_ENABLE_DIR)
+	cp $(TOP_CHECK_NETLIST) $(CLOCK_ENABLE_DIR)/bsp_top.v
+	python3 tests/mutants/clock_enable_stuck.py $(CLOCK_ENABLE_DIR)/bsp_top.v
+	$(CHECK_ENV) python3 scripts/power_off.py --netlist $(CLOCK_ENABLE_DIR)/bsp_top.v --def $(TOP_CHECK_DEF) \
+	    --partition $(BF_CHECK_NETLIST) --work $(CLOCK_ENABLE_DIR)/power_off > $(CLOCK_ENABLE_DIR)/power_off.log 2>&1; \
+	status=$$?; grep -E "^(FAIL|u_acq_clock_gate|power-off)" -A1 $(CLOCK_ENABLE_DIR)/power_off.log | head -8; \
+	if [ $$status -eq 0 ]; then echo "mutant not caught: the power-off simulation passes"; exit 1; fi; \
+	grep -q "gated clock u_acq_clock_gate.u_cell rose at" $(CLOCK_ENABLE_DIR)/power_off.log || \
+	    { echo "the power-off simulation failed, but not on the region's clock"; exit 1; }

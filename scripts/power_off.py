@@ -10,6 +10,7 @@ from scan_shift import (KIT_FILES, ROOT, THROUGH, Fail, bench_result, count_chai
                         run_sim)
 
 REGION = "u_acq"
+REGION_GATE = "u_acq_clock_gate.u_cell"
 SUPPLY = "VDD_ACQ"
 ALWAYS_ON_SUPPLY = "VDD"
 STEPS = 2
@@ -316,14 +317,41 @@ def region_scan_outputs(netlist, chains, region_chains):
             fail(f"{port} leaves the region through no clamp")
         clamp = source[0]
         data = [netlist.net_of(clamp, pin) for pin in ("A", "B")]
-        if len([net for net in data if net and from_chain(netlist, net, None)]) != 1:
+        scan = [net for net in data if net and from_chain(netlist, net, None)]
+        if len(scan) != 1:
             fail(f"the clamp {clamp} on {port} has no single scan input")
+        enable = next(net for net in data if net != scan[0])
         last = netlist.net_of(flops[-1], "Q")
         if last is None:
             fail(f"{flops[-1]}, the last register of chain {chain}, drives no net")
         outputs.append({"chain": chain, "last": last, "register": flops[-1], "invert": invert, "clamp": clamp,
-                        "clamped": clamped})
+                        "clamped": clamped, "enable": enable})
     return outputs
+
+
+def region_clock_gate(netlist, members):
+    """The gated clock of the region's own gate, which must reach the region's registers through buffers alone."""
+    if REGION_GATE not in netlist.cells:
+        fail(f"the netlist has no clock gate {REGION_GATE}")
+    if REGION_GATE in members:
+        fail(f"{REGION_GATE} lies in the region, whose outputs are forced unknown while it is off")
+    gated = netlist.net_of(REGION_GATE, "GCLK")
+    if gated is None:
+        fail(f"{REGION_GATE} drives no net from GCLK")
+    reached = set()
+    nets = [gated]
+    while nets:
+        net = nets.pop()
+        for instance, pin in netlist.loads.get(net, []):
+            cell = netlist.cells[instance]
+            if instance in members:
+                reached.add(instance)
+            elif pin == "A" and re.match(r"sg13g2_(buf|inv)_", cell):
+                nets.append(netlist.net_of(instance, "X" if "_buf_" in cell else "Y"))
+    if not reached:
+        fail(f"the gated clock {gated} of {REGION_GATE} reaches no cell of the region")
+    print(f"region clock: {REGION_GATE} gives {gated}, which reaches {len(reached)} cells of the region")
+    return gated
 
 
 WATCH = """
@@ -342,6 +370,15 @@ logic [REGION_SCANS-1:0] scan_before = 'x;
 bit [REGION_SCANS-1:0] scan_failing = '0;
 logic [REGION_SCANS-1:0] last_before = 'x;
 wire [OUTPUT_BITS-1:0] top_outputs = {trk_valid, trk_data, rpt_valid, rpt_last, rpt_data, acq_clamp, scan_out};
+bit gate_shut = 1'b0;
+logic clamp_enable_before = 1'bx;
+int gate_rises = 0;
+int gate_rises_seen = 0;
+int gate_shut_edges = 0;
+int gate_wrong = 0;
+
+// every rise of the gated clock, and every change to unknown, counts
+always @(posedge region_gclk) gate_rises++;
 
 function automatic int unknown_state();
   int count = 0;
@@ -415,6 +452,20 @@ always @(negedge clk) begin
   end
   scan_before = region_scan_out;
   last_before = region_scan_last;
+
+  // From the edge at which the clamps engage on an off request, until the board asks for VDD_ACQ again, the
+  // region may see no edge of its clock, since its supply may be off.
+  if (gate_shut) begin
+    gate_shut_edges++;
+    if (gate_rises != gate_rises_seen) begin
+      if (gate_wrong == 0) $display("SEEN gatewrong %0d %0d", watch_edge, gate_rises - gate_rises_seen);
+      gate_wrong++;
+    end
+  end
+  gate_rises_seen = gate_rises;
+  if (acq_pwr_on !== 1'b0) gate_shut = 1'b0;
+  else if (clamp_enable_before === 1'b1 && region_clamp_enable === 1'b0) gate_shut = 1'b1;
+  clamp_enable_before = region_clamp_enable;
   if (trk_valid !== 1'b0) $display("SEEN trk %0d %b %h", watch_edge, trk_valid, trk_data);
   if (rpt_valid !== 1'b0 && rpt_ready === 1'b1)
     $display("SEEN rpt %0d %b %b %h", watch_edge, rpt_valid, rpt_last, rpt_data);
@@ -430,11 +481,15 @@ always @(negedge clk) begin
   watch_edge++;
 end
 
-final $display("SEEN scanedges %0d %0d %0d %0d", watch_edge, scan_clamped, scan_released, scan_wrong);
+final begin
+  $display("SEEN scanedges %0d %0d %0d %0d", watch_edge, scan_clamped, scan_released, scan_wrong);
+  $display("SEEN gate %0d %0d", gate_shut_edges, gate_wrong);
+end
 """
 
 
-def write_bench_include(work, netlist, directions, partitions, members, stimulus, region_chains, scan_outputs):
+def write_bench_include(work, netlist, directions, partitions, members, stimulus, region_chains, scan_outputs,
+                        gated):
     physical = {name for name, master in members.items()
                 if name not in netlist.cells and master in directions and "output" not in directions[master].values()}
     missing = sorted(name for name in members if name not in netlist.cells and name not in physical)
@@ -490,6 +545,12 @@ def write_bench_include(work, netlist, directions, partitions, members, stimulus
               f"{len(scan_outputs)}'b{''.join(str(int(out['invert'])) for out in reversed(scan_outputs))};",
               "localparam bit [REGION_SCANS-1:0] REGION_SCAN_CLAMPED = "
               f"{len(scan_outputs)}'b{''.join(str(out['clamped']) for out in reversed(scan_outputs))};"]
+    enable = scan_outputs[0]["enable"]
+    source = netlist.driver(enable)[1]
+    if source and source[0] in members:
+        fail(f"the clamps' enable {enable} is driven from the region by {source[0]}")
+    lines += [f"wire region_gclk = {net_reference(netlist, gated)};",
+              f"wire region_clamp_enable = {net_reference(netlist, enable)};"]
     lines += concatenation("region_scan_out", [f"scan_out[{out['chain']}]" for out in scan_outputs])
     lines += concatenation("region_scan_last", [net_reference(netlist, out["last"]) for out in scan_outputs])
     lines += concatenation("always_on", [ref for _, ref in always_on])
@@ -649,6 +710,19 @@ def compare(text, stimulus, sizes, scan_outputs):
                               f"{end - period['release']} edges after the clamps released")
     figures["scan"] = scan
 
+    gate = seen.get("gate", [])
+    if len(gate) != 1:
+        misses.append("the simulation gave no count of the region's clock edges while clamped")
+        gate = [["0", "0"]]
+    shut_edges, wrong = (int(value) for value in gate[0])
+    if wrong:
+        first = seen.get("gatewrong", [["?", "?"]])[0]
+        misses.append(f"the region's gated clock {REGION_GATE} rose at {wrong} of {shut_edges} edges with the clamps "
+                      f"engaged and VDD_ACQ off or going off, first at edge {first[0]}")
+    if shut_edges == 0:
+        misses.append("the clamps never engaged on an off request, so the region's clock was not watched")
+    figures["gate"] = (shut_edges, wrong)
+
     checked = sum(1 for _, _, data in stimulus["tracked"] if data is not None)
     counts = {source: len(messages["model"]) for source, messages in sorted(sources.items())}
     figures.update(tracked=len(tracked), values=checked, messages=counts, latencies=sorted(latencies),
@@ -689,8 +763,9 @@ def main():
     for out in scan_outputs:
         print(f"chain {out['chain']} wholly in the region: scan_out[{out['chain']}] from {out['register']} "
               f"through the clamp {out['clamp']}")
+    gated = region_clock_gate(netlist, members)
     names, sizes = write_bench_include(work, netlist, directions, partition_flops, members, stimulus, region_chains,
-                                       scan_outputs)
+                                       scan_outputs, gated)
 
     files = KIT_FILES + [Path(args.partition), Path(args.netlist), Path(args.bench)]
     text, status = run_sim(files, "power_off_tb", work, timeout=args.timeout)
@@ -722,6 +797,8 @@ def main():
     scan = figures["scan"]
     print(f"{' and '.join(ports)} at each of {scan['edges']} edges, counted by output: {scan['clamped']} clamped, "
           f"{scan['released']} released and equal to the chain's last register, {scan['wrong']} differing")
+    print(f"{REGION_GATE}: {figures['gate'][0]} edges with the clamps engaged on an off request, "
+          f"{figures['gate'][1]} with a rise of the region's clock")
     first_off = stimulus["periods"][0]["rise"]
     print(f"{sizes['nets']} region nets, {sizes['state']} region register and memory outputs; "
           f"{sizes['always_on']} always-on registers and {OUTPUT_BITS} output bits checked at each of "

@@ -189,6 +189,10 @@ module power_off_tb;
     if (handovers == 0) fail("no status message with state track after the power-up");
     if (acq_status_reads == 0) fail("no ACQ_STATUS read answered while the region was off");
     if (state_read != 2) fail($sformatf("STATE reads steering state %0d, not track", state_read));
+    if (gate_shut_edges == 0) fail("the clamps never engaged on an off request");
+    if (gate_wrong != 0)
+      fail($sformatf("the region's clock rose at %0d of %0d edges with its clamps engaged on an off request",
+                     gate_wrong, gate_shut_edges));
     $display("POWER %0d tracked samples, %0d while off; %0d ACQ_STATUS reads while off; %0d handover status messages; STATE %0d; %0d always-on registers unknown at the end",
              tracked, tracked_off, acq_status_reads, handovers, state_read, ALWAYS_ON - $countones(known_registers()));
     if (errors == 0) $display("POWER PASS");
