@@ -21,16 +21,23 @@ mutants-reset-edge:
 
 # The inverted bit of the sample register could only show with sample words on consecutive edges. The input
 # stage and its mutant are proved equal from a start of zeros under that rule, and the proof must fail without
-# the rule and on the beam load's mutant. Each task has its expected verdict, so an undecided one fails.
+# the rule and on the beam load's mutant. The top's receiver is proved to keep the rule at the partitions' pins
+# for every input, resets between edges and test mode included, and must fail without its check of early words.
+# Each task has its expected verdict, so an undecided one fails.
+PROOF_VERDICTS := proof_spaced:PASS proof_unspaced:FAIL proof_beam_load:FAIL spacing_design:PASS \
+	spacing_early_words_passed:FAIL
+
 mutants-sample-proof:
-	rm -rf $(MUTANTS_DIR)/renamed $(MUTANTS_DIR)/proof_*
+	rm -rf $(MUTANTS_DIR)/renamed $(MUTANTS_DIR)/proof_* $(MUTANTS_DIR)/spacing_*
 	python3 tests/mutants/mutate.py --out $(MUTANTS_DIR)/renamed --suffix _mutant sample_bit_inverted beam_load_reset_stuck
-	$(FORMAL) -f --prefix $(MUTANTS_DIR)/proof tests/mutants/input_stage_pair.sby > $(MUTANTS_DIR)/proof.log 2>&1; \
-	status=$$?; grep -E 'DONE|summary: engine' $(MUTANTS_DIR)/proof.log; \
-	grep -q 'proof_spaced\] DONE (PASS' $(MUTANTS_DIR)/proof.log || status=1; \
-	grep -q 'proof_unspaced\] DONE (FAIL' $(MUTANTS_DIR)/proof.log || status=1; \
-	grep -q 'proof_beam_load\] DONE (FAIL' $(MUTANTS_DIR)/proof.log || status=1; \
-	exit $$status
+	python3 tests/mutants/mutate.py --out $(MUTANTS_DIR)/renamed early_words_passed
+	status=0; \
+	$(FORMAL) -f --prefix $(MUTANTS_DIR)/proof tests/mutants/input_stage_pair.sby > $(MUTANTS_DIR)/proof.log 2>&1 || status=1; \
+	$(FORMAL) -f --prefix $(MUTANTS_DIR)/spacing tests/mutants/receiver_spacing.sby >> $(MUTANTS_DIR)/proof.log 2>&1 || status=1; \
+	grep -E 'DONE' $(MUTANTS_DIR)/proof.log; \
+	for verdict in $(PROOF_VERDICTS); do \
+	    grep -q "$${verdict%:*}\] DONE ($${verdict#*:}" $(MUTANTS_DIR)/proof.log || { echo "$$verdict not seen"; status=1; }; \
+	done; exit $$status
 
 # The region's clock gate enabled for good: the power-off simulation must fail on the region's clock, which runs
 # while the clamps are engaged. make power-off-sim runs the same simulation on the netlist as built.

@@ -33,6 +33,10 @@ MUTANTS = {
     "beam_load_reset_stuck": ("rtl/bf_input_stage.sv", [
         ("beam_load <= reset_n_q & mac_valid & mac_last;", "beam_load <= 1'b1 & mac_valid & mac_last;"),
     ], "u_input_stage.reset_n_q stuck at 1 in 'reset_n_q & mac_valid', in the logic of u_input_stage.beam_load"),
+    # not drawn: a receiver that passes early words, which the spacing proof must fail on
+    "early_words_passed": ("rtl/top_receiver.sv", [
+        ("      if (gap < GAP_FULL) begin\n", "      if (1'b0) begin\n"),
+    ], "u_receiver's check of early sample words taken out"),
 }
 
 
