@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copies of the RTL with one mutant each, as the sign-off draw describes it, one folder a mutant."""
+"""Copies of the RTL with one mutant each, one folder a mutant; the drawn ones as the sign-off draw describes them."""
 import argparse
 import sys
 from pathlib import Path
@@ -22,7 +22,7 @@ SAMPLE_REGISTER_INVERTED = """\
     end
     sample_data_stored <= smp_valid ? smp_data : sample_data_q;"""
 
-# name: (file, [(text, replacement)], the draw's own words)
+# name: (file, [(text, replacement)], what it changes, in the draw's words where it was drawn)
 MUTANTS = {
     "sample_bit_inverted": ("rtl/bf_input_stage.sv", [
         ("  logic [15:0]          sample_data_q;\n",
