@@ -15,6 +15,8 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # electrical
+# data transition bar of both grades (specification, Clocking)
+set_max_transition 1.0 [current_design]
 set_max_fanout 8 [current_design]
 
 # port environment

@@ -748,10 +748,11 @@ reference. The script gives it again from that netlist.
      - 4142.88 x 2101.68 (8.707 mm2)
      - 52.91%
 
-The 150 MHz grade is a drop-in replacement for release 1.2.1 and keeps
-its outline, ports, pins and pin order. The top's sign-off configuration
-freezes them against ``signoff/frozen/bsp_top_release_1_2_1.def``, which
-``scripts/frozen_extract.py`` wrote from that release's routed top (die,
+The 150 MHz grade kept release 1.2.1's outline, ports, pins and pin
+order, and release 1.4 is a drop-in replacement for release 1.3 with the
+same. The top's sign-off configuration freezes them against
+``signoff/frozen/bsp_top_release_1_3.def``, which
+``scripts/frozen_extract.py`` wrote from release 1.3's routed top (die,
 rows, pins and hard macros alone). The partition may change inside its
 outline and keeps its die and pins by the same floorplan settings.
 

@@ -12,10 +12,10 @@ def = "build/bsp_top/final/bsp_top.def"
 gds = "build/bsp_top/final/bsp_top.gds"
 
 
-# The 150 MHz grade is a drop-in replacement: release 1.2.1's die, rows and pins (scripts/frozen_extract.py
-# from that release's routed top) hold its outline, ports, pins and pin order
+# Release 1.4 is a drop-in replacement for release 1.3: that release's die, rows and pins
+# (scripts/frozen_extract.py from its routed top) hold its outline, ports, pins and pin order
 [frozen]
-start = "signoff/frozen/bsp_top_release_1_2_1.def"
+start = "signoff/frozen/bsp_top_release_1_3.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 [[macro]]
