@@ -104,7 +104,7 @@ $(BF_DIR)/3_pdn.odb:
 	$(PNR_RUN) -log $(BF_DIR)/logs/3_pdn.log flow/pdn.tcl > /dev/null
 endif
 
-$(eval $(call layout_stage,$(BF_DIR)/4_place.odb,$(BF_DIR)/3_pdn.odb flow/place.tcl flow/scan.tcl flow/clock_gates.tcl flow/ties.tcl flow/spares.tcl $(FLOW_COMMON),CLOCK_GATE_SPAN=$(CLOCK_GATE_SPAN)))
+$(eval $(call layout_stage,$(BF_DIR)/4_place.odb,$(BF_DIR)/3_pdn.odb flow/place.tcl flow/scan.tcl flow/clock_gates.tcl flow/ties.tcl flow/spares.tcl flow/guides.tcl $(FLOW_COMMON),CLOCK_GATE_SPAN=$(CLOCK_GATE_SPAN)))
 ifeq ($(LAYOUT_BASE),)
 $(BF_DIR)/4_place.odb:
 	$(PNR_RUN) -log $(BF_DIR)/logs/4_place.log flow/place.tcl > /dev/null

@@ -468,6 +468,34 @@ east edge and the port's buffer, against 3.49 ns at 135 MHz. Hold does
 not depend on the period and keeps the margins of the hold repair
 (30 ps in the flow).
 
+Transition bar
+~~~~~~~~~~~~~~
+
+Every data net is held to a transition of 1.0 ns at every corner, in
+every mode, at both levels (``set_max_transition`` in each level's
+common constraint file, which every mode reads, and in the hand-off's
+files of both grades). The bar is 15% of the 150 MHz period. The
+kit's cells allow 2.5 ns, the end of their delay tables, and the
+memories 1.0 ns on most pins. A gate that drives its net that slowly
+spends most of a stage's budget on one edge: in release 1.3 an
+``sg13g2_inv_1`` driving 195 fF switched at 1.17 ns and took 1.52 ns,
+a quarter of the period, where a buffered net of the same length takes
+under 0.4 ns. Slow edges also make the receiving cell's delay depend
+on the edge's shape, which the tables model least well at their end,
+and leave the receiver longer in its switching region for crosstalk.
+
+The 135 MHz grade could allow 1.11 ns by the same share, but it is the
+same layout, so its hand-off files keep 1.0 ns. Clock nets are held far
+tighter by the tree (150 ps at the typical corner, the sign-off
+command's clock check).
+
+The flow repairs transitions with a tenth of the bar in hand at
+placement and after the tree, a twentieth on global routes, and 3% on
+the extracted wires of the timing ECO, where a net over that mark is
+buffered or its driver sized. Margin given back by downsizing after the
+tree never takes a net over the bar, since the repair holds the same
+limit.
+
 Clock gating
 ~~~~~~~~~~~~
 

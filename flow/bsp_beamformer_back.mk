@@ -14,6 +14,7 @@ export HOLD_SLACK_MARGIN  = 0.1
 # timing ECO after routing: repair only below these margins
 export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN  = 0.03
+export ECO_SLEW_MARGIN  = 3
 
 # routing
 export GRT_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15

@@ -72,6 +72,13 @@ TOP_ECO_SETUP_MARGIN        = 0.05
 TOP_SETUP_SLACK_MARGIN      = 0.05
 TOP_RECOVER_MARGIN          = 0.15
 
+# Data transitions keep a share of the 1.0 ns bar in hand where wires are still estimated: a tenth at
+# placement and after the tree, a twentieth on global routes, and 3% on extracted wires, where the flow's
+# extraction reads a little above sign-off's.
+TOP_SLEW_MARGIN             = 10
+TOP_GRT_SLEW_MARGIN         = 5
+TOP_ECO_SLEW_MARGIN         = 3
+
 # global placement, timed in one mode; guides are filled to this share
 TOP_PLACE_MODE             = func
 TOP_GUIDE_UTILIZATION      = 40
@@ -109,7 +116,7 @@ $(TOP_DIR)/3_pdn.odb:
 	@grep '^pdn:' $(TOP_DIR)/logs/3_pdn.log
 endif
 
-$(eval $(call layout_stage,$(TOP_DIR)/4_place.odb,$(TOP_DIR)/3_pdn.odb flow/top_place.tcl flow/clock_gates.tcl flow/ties.tcl flow/spares.tcl constraints/bsp_top_$(TOP_PLACE_MODE).sdc $(TOP_FLOW_COMMON),$(TOP_ENV) CLOCK_GATE_SPAN=$(CLOCK_GATE_SPAN)))
+$(eval $(call layout_stage,$(TOP_DIR)/4_place.odb,$(TOP_DIR)/3_pdn.odb flow/top_place.tcl flow/clock_gates.tcl flow/ties.tcl flow/spares.tcl flow/guides.tcl constraints/bsp_top_$(TOP_PLACE_MODE).sdc $(TOP_FLOW_COMMON),$(TOP_ENV) CLOCK_GATE_SPAN=$(CLOCK_GATE_SPAN)))
 ifeq ($(LAYOUT_BASE),)
 $(TOP_DIR)/4_place.odb:
 	$(TOP_ENV) $(PNR_RUN) -log $(TOP_DIR)/logs/4_place.log flow/top_place.tcl > /dev/null

@@ -101,7 +101,8 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
-# timing repair
+# transitions on the tree's arrivals, then timing repair
+repair_design -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 # IHP's memory inputs need hold margin beyond the cells' own.
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)

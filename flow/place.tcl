@@ -3,6 +3,7 @@ source flow/scan.tcl
 source flow/clock_gates.tcl
 source flow/ties.tcl
 source flow/spares.tcl
+source flow/guides.tcl
 load_stage 3_pdn
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
@@ -27,9 +28,11 @@ if {$::env(GPL_TIMING_DRIVEN)} {
     place_globally -incremental
 }
 
+puts "place: [place_read_registers [lindex $::env(MACRO_PLACE_HALO) 1]] read registers moved to their memories' pins"
+
 # buffer trees for scan_en and the other wide nets, then legal places
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN)
 share_tie_cells $::env(TIE_SHARE_RADIUS) $::env(TIE_SHARE_LOADS)
 detailed_placement
 check_placement -verbose
@@ -41,6 +44,8 @@ incr added [place_spare_clusters spare_q $::env(SPARE_WIDE_REACH) $::env(SPARE_W
 puts "spares: $added cells, [format %.1f [spare_area_um2]] um2"
 detailed_placement
 check_placement -verbose
+lassign [read_register_reach] count reach
+puts [format "place: %d read registers, the farthest %.1f um from its pin" $count $reach]
 
 # timing at the slow corner
 estimate_parasitics -placement

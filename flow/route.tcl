@@ -81,6 +81,7 @@ report_slack grt
 
 # repair on global routes
 global_route -start_incremental
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 share_tie_cells $::env(TIE_SHARE_RADIUS) $::env(TIE_SHARE_LOADS)

@@ -38,9 +38,15 @@ set setup [expr {min([lindex [dict get $slack slow] 0], [lindex [dict get $slack
 set hold [expr {min([lindex [dict get $slack slow] 1], [lindex [dict get $slack fast] 1])}]
 set setup_margin [expr {$top ? $::env(TOP_ECO_SETUP_MARGIN) : $::env(ECO_SETUP_MARGIN)}]
 
+# transitions against the bar, less the stage's share, at either corner
+set slew_margin [expr {$top ? $::env(TOP_ECO_SLEW_MARGIN) : $::env(ECO_SLEW_MARGIN)}]
+set slew_short [expr {[sta::max_slew_check_slack_limit] < $slew_margin / 100.0}]
+puts [format "eco: worst transition slack %.3f ns, %d pins over the bar" [sta::max_slew_check_slack] \
+    [sta::max_slew_violation_count]]
+
 # Repair runs only where the routed slack falls short of the stage's margins, so that a met design
 # keeps every wire.
-if {$setup < $setup_margin || $hold < $::env(ECO_HOLD_MARGIN)} {
+if {$setup < $setup_margin || $hold < $::env(ECO_HOLD_MARGIN) || $slew_short} {
     set snapshot [placement_snapshot]
     if {$top} {
         set boundary_cells [lmap inst [$block getInsts] {expr {[boundary_cell $inst] ? $inst : [continue]}}]
@@ -49,6 +55,9 @@ if {$setup < $setup_margin || $hold < $::env(ECO_HOLD_MARGIN)} {
         }
     }
     global_route -start_incremental
+    if {$slew_short} {
+        repair_design -slew_margin $slew_margin
+    }
     if {$setup < $setup_margin} {
         repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
     }

@@ -4,6 +4,7 @@ source flow/top_scan.tcl
 source flow/clock_gates.tcl
 source flow/ties.tcl
 source flow/spares.tcl
+source flow/guides.tcl
 
 # Placement and its repair are timed in one sign-off mode, whose file goes ahead of the common one.
 # The later stages read the common file alone, with scan_en free for hold repair.
@@ -151,12 +152,14 @@ set tracking_x2 [expr {$tracking_x1 + $side}]
 guide tracking $tracking $tracking_x1 [expr {$east_y - $side / 2}] $tracking_x2 [expr {$east_y + $side / 2}]
 
 # Each partition's beam repeaters stand in its strip where they split the way from its beam pins to
-# the tracking unit evenly, but not east of the array.
+# the tracking unit evenly, but not east of the array. Their row multiplexers stand with them, since a
+# multiplexer left at the beam pins drives the whole first half of the way through one small gate.
 set repeaters [parts_of [insts_named {^u_tracking\.rep_rows\[}] {\[(\d+)\]} 4]
 set selects [parts_of [insts_named {^u_tracking\.part_unit\[}] {\[(\d+)\]} 4]
 foreach index {0 1 2 3} {
     set partition [$block findInst u_beamformer_$index]
     set members [concat [lindex $repeaters $index] [lindex $selects $index]]
+    set members [concat $members [logic_in_front [lindex $repeaters $index] 4]]
     lassign [pin_box $partition {beam_*}] x1 y1 x2 y2
     set width [expr {$x2 - $x1}]
     set x [expr {(($x1 + $x2) / 2 + ($tracking_x1 + $tracking_x2) / 2 + abs($y1 - $east_y)) / 2}]
@@ -190,6 +193,7 @@ if {$::env(TOP_GPL_TIMING_DRIVEN)} {
 } else {
     place_globally -incremental
 }
+puts "place: [place_read_registers [lindex $::env(TOP_MACRO_HALO) 1]] read registers moved to their memories' pins"
 
 # A buffer inside the fence that serves only the region joins it and takes VDD_ACQ. One outside the
 # fence stays on VDD, since the region's inputs need no isolation, so that no wire runs unbuffered from
@@ -232,7 +236,7 @@ foreach inst $boundary_cells {
 # crosses the die to the partitions, unbuffered.
 set before [llength [$block getInsts]]
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design -case_ports -slew_margin $::env(TOP_SLEW_MARGIN)
 set joined [join_region]
 puts "place: [expr {[llength [$block getInsts]] - $before}] cells from repair, $joined of them join the region"
 share_tie_cells $::env(TOP_TIE_SHARE_RADIUS) $::env(TOP_TIE_SHARE_LOADS)
@@ -275,6 +279,8 @@ incr added [place_spare_clusters spare_acq_w $::env(TOP_SPARE_REGION_WIDE_REACH)
 puts "spares: $added cells, [format %.1f [spare_area_um2]] um2"
 detailed_placement
 check_placement -verbose
+lassign [read_register_reach] count reach
+puts [format "place: %d read registers, the farthest %.1f um from its pin" $count $reach]
 
 # supply pins by domain
 set counts [dict create]

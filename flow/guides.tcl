@@ -1,0 +1,128 @@
+# memories' read registers at their output pins
+# The macro's clock-to-output takes most of the cycle, so the wire from an output pin to its register
+# must stay short (specification, Path budgets of the two grades). Each register is moved to the pin that
+# drives it, just outside the halo, and legalization finds it the nearest free site.
+proc read_registers {macro} {
+    set found {}
+    foreach iterm [$macro getITerms] {
+        if {![regexp {^[AB]_DOUT} [[$iterm getMTerm] getName]]} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach load [$net getITerms] {
+            set inst [$load getInst]
+            if {$inst ne $macro && [[$inst getMaster] isSequential]} {
+                lappend found [list $inst $iterm]
+            }
+        }
+    }
+    return $found
+}
+
+proc place_read_registers {halo} {
+    set moved 0
+    foreach macro [macro_insts] {
+        if {![string match RM_IHPSG13_* [[$macro getMaster] getName]]} {
+            continue
+        }
+        set box [$macro getBBox]
+        foreach entry [read_registers $macro] {
+            lassign $entry inst iterm
+            set pin [$iterm getBBox]
+            set master [$inst getMaster]
+            set x [expr {[$pin xCenter] - [$master getWidth] / 2}]
+            if {[$pin yCenter] < [$box yCenter]} {
+                set y [expr {[$box yMin] - [dbu $halo] - [$master getHeight]}]
+            } else {
+                set y [expr {[$box yMax] + [dbu $halo]}]
+            }
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            incr moved
+        }
+    }
+    return $moved
+}
+
+# report of the read registers' distance from their pins, after legalization
+proc read_register_reach {} {
+    set worst 0.0
+    set count 0
+    foreach macro [macro_insts] {
+        if {![string match RM_IHPSG13_* [[$macro getMaster] getName]]} {
+            continue
+        }
+        foreach entry [read_registers $macro] {
+            lassign $entry inst iterm
+            set pin [$iterm getBBox]
+            set box [$inst getBBox]
+            set reach [microns [expr {abs([$box xCenter] - [$pin xCenter]) + abs([$box yCenter] - [$pin yCenter])}]]
+            set worst [expr {max($worst, $reach)}]
+            incr count
+        }
+    }
+    return [list $count $worst]
+}
+
+# The logic in front of a group of registers, up to other registers, blocks and ports. A cell joins only
+# if it is in no guide yet and drives nothing outside the cone, so that shared logic stays free.
+proc logic_in_front {registers depth} {
+    set members [dict create]
+    foreach inst $registers {
+        dict set members [$inst getName] 1
+    }
+    set front {}
+    set pins {}
+    foreach inst $registers {
+        set iterm [$inst findITerm D]
+        if {$iterm ne "NULL"} {
+            lappend pins $iterm
+        }
+    }
+    for {set level 0} {$level < $depth && [llength $pins]} {incr level} {
+        set next {}
+        foreach iterm $pins {
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                continue
+            }
+            foreach driver [$net getITerms] {
+                if {![$driver isOutputSignal]} {
+                    continue
+                }
+                set cell [$driver getInst]
+                set master [$cell getMaster]
+                if {[dict exists $members [$cell getName]] || [$master isBlock] || [$master isSequential]
+                    || [$cell getRegion] ne "NULL"} {
+                    continue
+                }
+                set inside 1
+                foreach output [$cell getITerms] {
+                    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+                        continue
+                    }
+                    foreach load [[$output getNet] getITerms] {
+                        if {[$load isInputSignal] && ![dict exists $members [[$load getInst] getName]]} {
+                            set inside 0
+                        }
+                    }
+                }
+                if {!$inside} {
+                    continue
+                }
+                dict set members [$cell getName] 1
+                lappend front $cell
+                foreach input [$cell getITerms] {
+                    if {[$input isInputSignal]} {
+                        lappend next $input
+                    }
+                }
+            }
+        }
+        set pins $next
+    }
+    return $front
+}
