@@ -177,6 +177,7 @@ early-top: $(TOP_DIR)/synth/bsp_top.v
 	$(SIGNOFF) run signoff/bsp_top.toml --early $(TOP_DIR)/synth/bsp_top.v --out $(CI_OUT)/early_bsp_top
 include flow/checks.mk
 include flow/rc_correlation.mk
+include flow/census.mk
 
 include flow/handoff.mk
 
