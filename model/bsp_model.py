@@ -413,6 +413,7 @@ class Vector:
         self.beams = None
         self.fields = None
         self.abandoned = False
+        self.gains = None
 
 
 class BspModel:
@@ -445,6 +446,9 @@ class BspModel:
       issued, so a superseded step never advances the sequencer.
     - A command or a handover at edge t0 + 1 or later cancels the loop
       filter update of that vector.
+    - KP and KI of a loop filter update are both taken at edge t0 + 51 + SL,
+      nine edges before its issue, so a gain written at t0 + 50 + SL or
+      earlier is used.
     - The handover steering is computed from the SCAN_* registers at the
       handover edge, and THRESH_* are read at that edge.
     - Powers of beam k enter the region at t0 + 14 + k * 32/U. The frame's
@@ -830,6 +834,7 @@ class BspModel:
             for beam in range(BEAMS):
                 self.events[t0 + 14 + self.power_spacing * beam].append(("power", (vector, beam)))
         if tag.kind == "track" and vector.index == 1:
+            self.events[t0 + 51 + self.slots].append(("gains", vector))
             self.events[t0 + 60 + self.slots].append(("filter", vector))
 
     # partition page logic
@@ -981,6 +986,10 @@ class BspModel:
         if any(kind == "status" for kind, _ in events):
             self.waiting[STATUS] = True
 
+        for kind, vector in events:
+            if kind == "gains":
+                vector.gains = regs[ADDR_KP], regs[ADDR_KI]
+
         if command is not None:
             self.last_restart = cycle
             self.waiting[STATUS] = True
@@ -1007,7 +1016,7 @@ class BspModel:
                 self._issue_scan_step(cycle, 0)
         elif update is not None and self.state == TRACK and self.last_restart <= update.t0:
             self.err_az, self.err_el = errors(update.fields)
-            kp, ki = regs[ADDR_KP], regs[ADDR_KI]
+            kp, ki = update.gains
             self.integ_az, _, az = loop_filter_step(self.err_az, self.integ_az, self.steer_az, kp, ki)
             self.integ_el, _, el = loop_filter_step(self.err_el, self.integ_el, self.steer_el, kp, ki)
             self.filter_updates.append(FilterUpdate(cycle, update.number, self.err_az, self.err_el,

@@ -43,6 +43,8 @@ module top_track_loop import bsp_pkg::*; (
   logic               zero;
   logic [15:0]        error_az;
   logic [15:0]        error_el;
+  logic [15:0]        kp_held;
+  logic [15:0]        ki_held;
   logic signed [31:0] integ_az;
   logic signed [31:0] integ_el;
 
@@ -107,19 +109,19 @@ module top_track_loop import bsp_pkg::*; (
         operand_b = 17'(sum_q);
       end
       select[5]: begin
-        operand_a = signed'({1'b0, ki});
+        operand_a = signed'({1'b0, ki_held});
         operand_b = 17'(signed'(error_az));
       end
       select[7]: begin
-        operand_a = signed'({1'b0, ki});
+        operand_a = signed'({1'b0, ki_held});
         operand_b = 17'(signed'(error_el));
       end
       select[6]: begin
-        operand_a = signed'({1'b0, kp});
+        operand_a = signed'({1'b0, kp_held});
         operand_b = 17'(signed'(error_az));
       end
       select[8]: begin
-        operand_a = signed'({1'b0, kp});
+        operand_a = signed'({1'b0, kp_held});
         operand_b = 17'(signed'(error_el));
       end
       default: ;
@@ -218,6 +220,18 @@ module top_track_loop import bsp_pkg::*; (
         end
         quotient <= {quotient[13:0], fits};
       end
+    end
+  end
+
+  // Both gains are taken at one edge, the one before the first gain product, so that a write during
+  // the four products never gives one update an old and a new gain.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      kp_held <= '0;
+      ki_held <= '0;
+    end else if (phase == 6'd41) begin
+      kp_held <= kp;
+      ki_held <= ki;
     end
   end
 
