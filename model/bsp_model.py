@@ -463,6 +463,10 @@ class BspModel:
       ends. Its word 0 is written two edges after its grant, and a dropped
       report counts in ACQ_STATUS one edge after the drop, as the region
       takes it.
+    - A search that ends while a report waits replaces it, and the replaced
+      report counts in ACQ_STATUS at that edge. At the edge of the waiting
+      report's grant the grant writes the new report, and at the edge of its
+      drop the drop takes the new report too, which counts one edge later.
     - The FIFO grants at most one source per edge and checks room against the
       occupancy before that edge, so a word read out at the grant's edge
       makes no room. Status and read responses write word 0 at the grant
@@ -489,6 +493,7 @@ class BspModel:
         self.tracked = []
         self.messages = {PEAK: [], STATUS: [], READ: []}
         self.discarded_peaks = []
+        self.lost_peaks = []
         self.steering = []
         self.swaps = []
         self.filter_updates = []
@@ -567,6 +572,7 @@ class BspModel:
         self.committed = 0
         self.writer = None
         self.waiting = {STATUS: False, READ: None, PEAK: None}
+        self.peak_drop_cycle = None
         self.drops_read = 0
         self.drops_status = 0
 
@@ -934,11 +940,26 @@ class BspModel:
             return
         peaks = peak_search(bins, steps)
         words = peak_report_words(steps, self.region_frames, peaks)
+        writer = self.writer
         if self.waiting[PEAK] is not None:
-            self.region_peak_drops = count_up(self.region_peak_drops)
+            self._lose_peak(self.waiting[PEAK])
+            self.waiting[PEAK] = words
+        elif writer is not None and writer[0] == PEAK and writer[2] < 0:
+            # granted at this edge, so the grant writes the new report
+            self._lose_peak(writer[1])
+            self.writer = (PEAK, words, -1)
+        elif self.peak_drop_cycle == cycle:
+            # dropped at this edge: the region loses the old report now and the new one at the next edge
+            self._lose_peak(None)
+            self.lost_peaks.append((cycle + 1, words))
         else:
             self.waiting[PEAK] = words
         self.events[cycle + 2].append(("handover", (self.region_epoch, peaks[0])))
+
+    def _lose_peak(self, words):
+        self.region_peak_drops = count_up(self.region_peak_drops)
+        if words is not None:
+            self.lost_peaks.append((self.cycle, words))
 
     def _handover_decision(self, peak):
         threshold = (self.regs_before[ADDR_THRESH_HI] << 16) | self.regs_before[ADDR_THRESH_LO]
@@ -1123,6 +1144,8 @@ class BspModel:
                 self.drops_read = count_up(self.drops_read)
             else:
                 self.events[self.cycle + 1].append(("peak_drop", self.region_epoch))
+                self.lost_peaks.append((self.cycle + 1, words))
+                self.peak_drop_cycle = self.cycle
             return
         if source == PEAK:
             self.writer = (PEAK, words, -1)
