@@ -469,7 +469,9 @@ class BspModel:
       drop the drop takes the new report too, which counts one edge later.
     - The FIFO grants at most one source per edge and checks room against the
       occupancy before that edge, so a word read out at the grant's edge
-      makes no room. Status and read responses write word 0 at the grant
+      makes no room. The occupancy counts the word offered at the port. A
+      word is offered from the edge after its message is committed, or from
+      the edge at which the word before it is transferred if that is later. Status and read responses write word 0 at the grant
       edge. A request raised at edge r can be granted from r + 1.
     - CTRL written with 3 is ignored entirely and requests no status.
     - The status request of a CTRL write is raised at the command edge.
@@ -570,6 +572,7 @@ class BspModel:
         # report FIFO
         self.fifo = deque()
         self.committed = 0
+        self.offered = False
         self.writer = None
         self.waiting = {STATUS: False, READ: None, PEAK: None}
         self.peak_drop_cycle = None
@@ -651,9 +654,9 @@ class BspModel:
         return self.outputs()
 
     def outputs(self):
-        head = self.fifo[0] if self.committed else (0, 0)
+        head = self.fifo[0] if self.offered else (0, 0)
         return dict(trk_valid=self.trk_valid, trk_data=self.trk_data, acq_clamp=self.acq_clamp,
-                    rpt_valid=int(self.committed > 0), rpt_data=head[0], rpt_last=head[1])
+                    rpt_valid=int(self.offered), rpt_data=head[0], rpt_last=head[1])
 
     def run(self, sequence):
         return [self.step(inputs) for inputs in sequence]
@@ -1086,11 +1089,14 @@ class BspModel:
                             self.steer_az, self.steer_el, self.err_az, self.err_el)
 
     def _fifo_edge(self, cycle, rpt_ready, clamp_before):
-        leaving = int(bool(self.committed and rpt_ready))
+        leaving = int(bool(self.offered and rpt_ready))
         if leaving:
             word, last = self.fifo.popleft()
             self.committed -= 1
             self.transfers.append((cycle, word, last))
+
+        # the output register takes the head from the edge after its commit
+        self.offered = self.committed > 0
 
         released = False
         if clamp_before:
