@@ -456,6 +456,122 @@ def test_peak_report_path_edges():
     check("peak report granted at D + 1, words from D + 3", order == [(done + 11, PEAK), (done + 13, READ)], str(order))
 
 
+
+def place_write(bench, data_cycle, address, value):
+    """A write whose data word is taken at data_cycle, so that it takes effect at data_cycle + 1."""
+    header = data_cycle - 1
+    while header in bench.words:
+        header -= 1
+    bench.place(header, smp_cfg=1, smp_data=address)
+    bench.place(data_cycle, smp_cfg=1, smp_data=value)
+
+
+def test_gains_taken_nine_edges_before_the_issue():
+    bench, ends = tracking_bench()
+    model = bench.run_to(ends[-1] + 80)
+    update = model.filter_updates[1]
+    issue = update.cycle
+    check("update issued at t0 + 64", issue == ends[update.vector] + 64, str(update))
+    old = model.steering[update.issue]
+    for address, value in ((ADDR_KP, 9000), (ADDR_KI, 3000)):
+        steering = {}
+        for effect in (issue - 30, issue - 10, issue - 9):
+            bench, ends = tracking_bench()
+            if effect - 1 in bench.words:
+                check("gain write clear of the sample words", False, f"edge {effect - 1}")
+                continue
+            place_write(bench, effect - 1, address, value)
+            model = bench.run_to(issue + 1)
+            last = model.filter_updates[-1]
+            steering[issue - effect] = model.steering[last.issue] if last.cycle == issue else None
+        check("gain changes the update", steering[30] is not None and steering[30] != old, f"{address:02x}")
+        check("gain written at issue - 10 is used", steering[10] == steering[30], f"{address:02x}")
+        check("gain written at issue - 9 is not", steering[9] == old, f"{address:02x}")
+
+
+def reads_until(bench, start, stop, address=ADDR_ACQ_STATUS):
+    for cycle in range(start, stop):
+        if cycle not in bench.words:
+            bench.read(cycle, address)
+
+
+def test_waiting_peak_report_replaced():
+    # reads on every free edge hold the FIFO, so the first frame's report waits for the second's
+    bench, done, end = peak_path_bench(lambda cycle: 1, frames=3)
+    model = bench.run_to(end)
+    searches = list(model.searches)
+    check("three frames searched", len(searches) == 3, str(searches))
+    first, second = searches[1], searches[2]
+
+    bench, done, end = peak_path_bench(lambda cycle: 1, frames=3)
+    reads_until(bench, first - 20, second + 4)
+    model = bench.run_to(second)
+    waiting = model.waiting[PEAK]
+    check("first report waits", waiting is not None and waiting[0] & 0xFFFF == 2 and model.region_peak_drops == 0)
+    model = bench.run_to(second + 1)
+    check("second search replaces it and counts at its edge",
+          model.waiting[PEAK][0] & 0xFFFF == 3 and model.region_peak_drops == 1)
+    model = bench.run_to(end + 40)
+    reports = [words[0] & 0xFFFF for words in model.messages[PEAK]]
+    check("newest report delivered", reports == [1, 3], str(reports))
+    check("searched equals delivered plus dropped",
+          model.region_frames == len(reports) + model.region_peak_drops)
+    answers = [words[1] for words in model.messages[READ]]
+    check("ACQ_STATUS read at the replacement's edge takes the count before it",
+          0x0002 in answers and 0x0103 in answers and 0x0003 not in answers, str([hex(a) for a in answers]))
+
+    # the reads stopped at each edge before the second search: its report is granted, dropped or replaces
+    outcomes = set()
+    for ready in (1, 0):
+        for stop in range(second - 12, second + 1):
+            bench, done, end = peak_path_bench(lambda cycle, ready=ready: ready, frames=3)
+            if ready == 0:
+                bench.ready = lambda cycle, stop=stop: int(cycle < stop - 40)
+            reads_until(bench, first - 20, stop)
+            model = bench.run_to(second + 1)
+            writer = model.writer
+            if writer is not None and writer[0] == PEAK and writer[2] < 0:
+                outcomes.add("grant")
+                check("grant at the search's edge writes the new report", writer[1][0] & 0xFFFF == 3
+                      and model.region_peak_drops == 1)
+            if model.peak_drop_cycle == second:
+                outcomes.add("drop")
+                check("drop at the search's edge counts the old report there", model.region_peak_drops == 1
+                      and model.waiting[PEAK] is None)
+                model = bench.run_to(second + 2)
+                check("and the new one at the next edge", model.region_peak_drops == 2)
+            model = bench.run_to(end + 60)
+            check("searched equals delivered plus dropped", model.region_frames
+                  == len(model.messages[PEAK]) + model.region_peak_drops,
+                  f"stop {stop}: {model.region_frames} {len(model.messages[PEAK])} {model.region_peak_drops}")
+    check("search met the grant and the drop", outcomes == {"grant", "drop"}, str(outcomes))
+
+
+def test_word_offered_the_edge_after_its_commit():
+    bench = Bench(ready=lambda cycle: 0)
+    first = bench.reset()
+    bench.write(first, ADDR_STATUS_REQ, 0)
+    model = bench.run_to(first + 20)
+    commit = model.commits[0][0]
+    outputs = bench.outputs
+    check("not offered at the commit's edge", outputs[commit]["rpt_valid"] == 0
+          and outputs[commit + 1]["rpt_valid"] == 1, str([o["rpt_valid"] for o in outputs[commit - 1:commit + 3]]))
+
+    # taken at the first edge it can be, or offered alone at the edge after the commit: 14 or 13 words
+    for ready_at, status_fits in ((commit + 1, False), (commit + 2, True)):
+        bench = Bench(ready=lambda cycle, ready_at=ready_at: int(cycle == ready_at))
+        first = bench.reset()
+        bench.write(first, ADDR_STATUS_REQ, 0)
+        bench.write(first + 20, ADDR_STATUS_REQ, 0)
+        for number in range(4):
+            bench.read(first + 30 + 3 * number, ADDR_SCAN_DAZ)
+        bench.write(first + 50, ADDR_STATUS_REQ, 0)
+        model = bench.run_to(first + 49)
+        check("words held at the margin", len(model.fifo) == 13 + int(not status_fits), str(len(model.fifo)))
+        model = bench.run_to(first + 60)
+        check("status at the margin", (model.drops_status == 0) == status_fits,
+              f"ready at commit + {ready_at - commit}: {model.drops_status} drops")
+
 def test_status_request_latency():
     bench = Bench()
     first = bench.reset()
