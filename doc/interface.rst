@@ -723,8 +723,9 @@ write. Every later use takes the new value.
      - A page is issued
      - Either
    * - ``KP``, ``KI``
-     - A loop filter update
-     - Either
+     - Edge ``t0 + 51 + SL`` of the vector whose errors a loop filter update
+       uses (``t0 + 59`` as built)
+     - Old
    * - ``TAPER``, spacings
      - A rebuild starts
      - Either

@@ -291,6 +291,15 @@ steepen the discriminator. At lock the sum's magnitude is about 0.42 of a
 single beam at its own direction, since each beam is half a spacing off
 the target, and the four beams add in phase.
 
+With ``I = t0 + 60 + SL`` the issue edge of an update, the filter forms
+its four gain products at edges ``I - 8`` to ``I - 5`` from copies of
+``KP`` and ``KI`` that it takes together at edge ``I - 9`` (``t0 + 59`` as
+built). A gain write that takes effect at ``I - 10`` or earlier is used by
+the update issued at ``I``, and a write that takes effect from ``I - 9``
+on is first used by the next update. An update therefore never mixes an
+old and a new gain, whether between ``KP`` and ``KI`` or between the two
+axes.
+
 
 Clocking
 --------
