@@ -409,7 +409,30 @@ request.
      - Taken. It waits in place of the granted one.
    * - Search ends while the previous peak report waits for its grant
      - The new report takes the waiting one's place. The replaced report is
-       never offered and is not counted in ``ACQ_STATUS``.
+       never offered and is counted in ``ACQ_STATUS`` at the search's edge.
+   * - Search ends at the edge at which the waiting peak report is granted
+     - The grant writes the new report. The waiting one is counted as
+       replaced at that edge.
+   * - Search ends at the edge at which the waiting peak report is dropped
+     - The drop takes the new report too. The waiting report is counted at
+       that edge and the new one at the next, and neither is offered.
+   * - Replacement at the edge at which a read of ``ACQ_STATUS`` enters the
+       distribution register
+     - The read returns both counts as they were before that edge, without
+       the replacement and without the new frame. A read at the next edge
+       sees both.
+   * - Replacement or drop that is the 255th count
+     - The count becomes 255 at that edge and stays there through every
+       later replacement and drop until the region's reset. At most one
+       report is counted per edge, since a search at the edge at which a
+       dropped report is counted finds no report waiting.
+   * - Replacement at the edge at which the clamps engage
+     - Neither report is offered, and the count is lost with the region's
+       state. A read entering at that edge returns the count before it, and
+       reads from the next edge on return 0.
+   * - Search ends at an edge of the region's reset
+     - The reset wins. Nothing is counted or requested, and ``ACQ_STATUS``
+       counts from 0 after the clamps release.
    * - Status request while a status message is being written
      - Another status message follows, with the values of its own word 0
    * - Status, read and peak report waiting together
@@ -686,7 +709,8 @@ at one edge leave the handover's origin.
      - R
      - 15:0
      - 0
-     - Peak reports dropped (15:8), saturating at 255 until the region's
+     - Peak reports dropped (15:8), for want of room or replaced by the next
+       search while waiting, saturating at 255 until the region's
        reset, and frames searched (7:0), modulo 256, from the region; 0 while
        the clamps are engaged. A frame counts from the edge at which its
        search ends. Its report is requested at that edge, or at the last

@@ -42,6 +42,13 @@ Powers go to the acquisition region, which integrates them per scan
 step in one of two ping-pong banks and searches each finished frame for
 the four strongest beams.
 
+Each search's report waits in the region for the report FIFO's grant. A
+report that the FIFO drops for want of room, and a report that the next
+search replaces before its grant, are both counted in the region's count
+of dropped peak reports. While the region stays on, the frames searched
+therefore equal the reports delivered plus the reports dropped, until the
+count saturates.
+
 Steering
 ~~~~~~~~
 
