@@ -377,7 +377,12 @@ Sources, room and back-pressure
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Messages pass through a FIFO of 16 words on VDD. A message is committed
-when its last word is written, and only committed words are offered. Each
+when its last word is written, and only committed words are offered. The
+word offered on the port is held in an output register and counts among
+the 16. A word is offered from the edge after its message is committed,
+or from the edge at which the word before it is transferred if that is
+later, so the first word of a message committed at edge ``C`` is
+transferred at ``C + 2`` at the earliest. Each
 source holds at most one message waiting for the FIFO. When the FIFO is
 free of a writer, it grants the waiting source of highest priority:
 status, then read response, then peak report. A source that is granted
