@@ -413,6 +413,7 @@ class Vector:
         self.beams = None
         self.fields = None
         self.abandoned = False
+        self.gains = None
 
 
 class BspModel:
@@ -445,6 +446,9 @@ class BspModel:
       issued, so a superseded step never advances the sequencer.
     - A command or a handover at edge t0 + 1 or later cancels the loop
       filter update of that vector.
+    - KP and KI of a loop filter update are both taken at edge t0 + 51 + SL,
+      nine edges before its issue, so a gain written at t0 + 50 + SL or
+      earlier is used.
     - The handover steering is computed from the SCAN_* registers at the
       handover edge, and THRESH_* are read at that edge.
     - Powers of beam k enter the region at t0 + 14 + k * 32/U. The frame's
@@ -459,9 +463,15 @@ class BspModel:
       ends. Its word 0 is written two edges after its grant, and a dropped
       report counts in ACQ_STATUS one edge after the drop, as the region
       takes it.
+    - A search that ends while a report waits replaces it, and the replaced
+      report counts in ACQ_STATUS at that edge. At the edge of the waiting
+      report's grant the grant writes the new report, and at the edge of its
+      drop the drop takes the new report too, which counts one edge later.
     - The FIFO grants at most one source per edge and checks room against the
       occupancy before that edge, so a word read out at the grant's edge
-      makes no room. Status and read responses write word 0 at the grant
+      makes no room. The occupancy counts the word offered at the port. A
+      word is offered from the edge after its message is committed, or from
+      the edge at which the word before it is transferred if that is later. Status and read responses write word 0 at the grant
       edge. A request raised at edge r can be granted from r + 1.
     - CTRL written with 3 is ignored entirely and requests no status.
     - The status request of a CTRL write is raised at the command edge.
@@ -485,6 +495,7 @@ class BspModel:
         self.tracked = []
         self.messages = {PEAK: [], STATUS: [], READ: []}
         self.discarded_peaks = []
+        self.lost_peaks = []
         self.steering = []
         self.swaps = []
         self.filter_updates = []
@@ -561,8 +572,10 @@ class BspModel:
         # report FIFO
         self.fifo = deque()
         self.committed = 0
+        self.offered = False
         self.writer = None
         self.waiting = {STATUS: False, READ: None, PEAK: None}
+        self.peak_drop_cycle = None
         self.drops_read = 0
         self.drops_status = 0
 
@@ -641,9 +654,9 @@ class BspModel:
         return self.outputs()
 
     def outputs(self):
-        head = self.fifo[0] if self.committed else (0, 0)
+        head = self.fifo[0] if self.offered else (0, 0)
         return dict(trk_valid=self.trk_valid, trk_data=self.trk_data, acq_clamp=self.acq_clamp,
-                    rpt_valid=int(self.committed > 0), rpt_data=head[0], rpt_last=head[1])
+                    rpt_valid=int(self.offered), rpt_data=head[0], rpt_last=head[1])
 
     def run(self, sequence):
         return [self.step(inputs) for inputs in sequence]
@@ -830,6 +843,7 @@ class BspModel:
             for beam in range(BEAMS):
                 self.events[t0 + 14 + self.power_spacing * beam].append(("power", (vector, beam)))
         if tag.kind == "track" and vector.index == 1:
+            self.events[t0 + 51 + self.slots].append(("gains", vector))
             self.events[t0 + 60 + self.slots].append(("filter", vector))
 
     # partition page logic
@@ -929,11 +943,26 @@ class BspModel:
             return
         peaks = peak_search(bins, steps)
         words = peak_report_words(steps, self.region_frames, peaks)
+        writer = self.writer
         if self.waiting[PEAK] is not None:
-            self.region_peak_drops = count_up(self.region_peak_drops)
+            self._lose_peak(self.waiting[PEAK])
+            self.waiting[PEAK] = words
+        elif writer is not None and writer[0] == PEAK and writer[2] < 0:
+            # granted at this edge, so the grant writes the new report
+            self._lose_peak(writer[1])
+            self.writer = (PEAK, words, -1)
+        elif self.peak_drop_cycle == cycle:
+            # dropped at this edge: the region loses the old report now and the new one at the next edge
+            self._lose_peak(None)
+            self.lost_peaks.append((cycle + 1, words))
         else:
             self.waiting[PEAK] = words
         self.events[cycle + 2].append(("handover", (self.region_epoch, peaks[0])))
+
+    def _lose_peak(self, words):
+        self.region_peak_drops = count_up(self.region_peak_drops)
+        if words is not None:
+            self.lost_peaks.append((self.cycle, words))
 
     def _handover_decision(self, peak):
         threshold = (self.regs_before[ADDR_THRESH_HI] << 16) | self.regs_before[ADDR_THRESH_LO]
@@ -981,6 +1010,10 @@ class BspModel:
         if any(kind == "status" for kind, _ in events):
             self.waiting[STATUS] = True
 
+        for kind, vector in events:
+            if kind == "gains":
+                vector.gains = regs[ADDR_KP], regs[ADDR_KI]
+
         if command is not None:
             self.last_restart = cycle
             self.waiting[STATUS] = True
@@ -1007,7 +1040,7 @@ class BspModel:
                 self._issue_scan_step(cycle, 0)
         elif update is not None and self.state == TRACK and self.last_restart <= update.t0:
             self.err_az, self.err_el = errors(update.fields)
-            kp, ki = regs[ADDR_KP], regs[ADDR_KI]
+            kp, ki = update.gains
             self.integ_az, _, az = loop_filter_step(self.err_az, self.integ_az, self.steer_az, kp, ki)
             self.integ_el, _, el = loop_filter_step(self.err_el, self.integ_el, self.steer_el, kp, ki)
             self.filter_updates.append(FilterUpdate(cycle, update.number, self.err_az, self.err_el,
@@ -1056,11 +1089,14 @@ class BspModel:
                             self.steer_az, self.steer_el, self.err_az, self.err_el)
 
     def _fifo_edge(self, cycle, rpt_ready, clamp_before):
-        leaving = int(bool(self.committed and rpt_ready))
+        leaving = int(bool(self.offered and rpt_ready))
         if leaving:
             word, last = self.fifo.popleft()
             self.committed -= 1
             self.transfers.append((cycle, word, last))
+
+        # the output register takes the head from the edge after its commit
+        self.offered = self.committed > 0
 
         released = False
         if clamp_before:
@@ -1114,6 +1150,8 @@ class BspModel:
                 self.drops_read = count_up(self.drops_read)
             else:
                 self.events[self.cycle + 1].append(("peak_drop", self.region_epoch))
+                self.lost_peaks.append((self.cycle + 1, words))
+                self.peak_drop_cycle = self.cycle
             return
         if source == PEAK:
             self.writer = (PEAK, words, -1)
