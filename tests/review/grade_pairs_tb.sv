@@ -344,7 +344,9 @@ module grade_pairs_tb;
       loop_restart = $urandom_range(0, 199) == 0;
       loop_trk_valid = $urandom_range(0, 7) == 0;
       loop_trk_data = {$urandom, $urandom, $urandom};
-      if ($urandom_range(0, 999) == 0) begin
+      // Release 1.4 takes both gains at phase 41, where release 1.2 read them at phases 42 to 45, so the
+      // two agree only on gains written away from those phases (specification, Loop filter gains).
+      if ($urandom_range(0, 999) == 0 && (u_loop.phase < 6'd38 || u_loop.phase > 6'd47)) begin
         loop_kp = 16'($urandom);
         loop_ki = 16'($urandom);
       end
