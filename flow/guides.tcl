@@ -126,3 +126,19 @@ proc logic_in_front {registers depth} {
     }
     return $front
 }
+
+# Once legal, the read registers stay where they are: timing repair would otherwise move them toward
+# their loads, away from the macro's pins (435 um at the top's second bank).
+proc hold_read_registers {} {
+    set held 0
+    foreach macro [macro_insts] {
+        if {![string match RM_IHPSG13_* [[$macro getMaster] getName]]} {
+            continue
+        }
+        foreach entry [read_registers $macro] {
+            [lindex $entry 0] setPlacementStatus FIRM
+            incr held
+        }
+    }
+    return $held
+}

@@ -35,6 +35,7 @@ estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN)
 share_tie_cells $::env(TIE_SHARE_RADIUS) $::env(TIE_SHARE_LOADS)
 detailed_placement
+hold_read_registers
 check_placement -verbose
 
 # spare cells, off the chains and out of repair's reach, then the logic around them

@@ -241,6 +241,7 @@ set joined [join_region]
 puts "place: [expr {[llength [$block getInsts]] - $before}] cells from repair, $joined of them join the region"
 share_tie_cells $::env(TOP_TIE_SHARE_RADIUS) $::env(TOP_TIE_SHARE_LOADS)
 detailed_placement
+hold_read_registers
 
 # setup repair on legal places, then legal places again
 estimate_parasitics -placement
