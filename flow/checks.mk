@@ -8,7 +8,7 @@ BF_CHECK_NETLIST  ?= $(BF_DIR)/final/bsp_beamformer.v
 
 CHECK_ENV = SIM_NETLIST="$(SIM_NETLIST)" PDK_ROOT=$(PDK_ROOT)
 
-.PHONY: checks scan-shift-bf scan-shift-top xcheck-bf xcheck-top power-off-sim flat-timing level-figures spare-check grade-budget \
+.PHONY: checks bf-floorplan-check scan-shift-bf scan-shift-top xcheck-bf xcheck-top power-off-sim flat-timing level-figures spare-check grade-budget \
 	spare-check-selftest
 
 checks: scan-shift-bf scan-shift-top xcheck-bf xcheck-top power-off-sim flat-timing level-figures spare-check grade-budget
@@ -37,6 +37,13 @@ scan-shift-bf:
 scan-shift-top:
 	$(CHECK_ENV) python3 scripts/scan_shift.py --level top --netlist $(TOP_CHECK_NETLIST) \
 	    --partition $(BF_CHECK_NETLIST) --work $(CHECKS_DIR)/scan_top
+
+# the partition's floorplan and scan checks alone, on the placed DEF as it stands
+# The faults call this and not bf-check, because bf-check first remakes every stage whose stamp differs, and
+# THREADS is in every stamp, so a run under another thread count would rebuild the DEF that a fault changed.
+bf-floorplan-check:
+	python3 scripts/check_floorplan.py --def $(BF_DIR)/placed.def --settings flow/bsp_beamformer.mk \
+	    --lef $(SRAM_DIR)/lef/$(SRAM_2P).lef --lef $(SC_LEF)
 
 # reset from an unknown start
 xcheck-bf:

@@ -60,7 +60,6 @@ says = "wgt_ready unknown"
 [[fault]]
 name = "memory_turned"
 build = "python3 tests/faults/turn_memory.py build/bsp_beamformer/placed.def u_weight_mem_1.u_sram"
-command = "make bf-check"
+command = "make bf-floorplan-check"
 says = "not facing the core"
-needs = ["build/bsp_beamformer/2_floorplan.odb", "build/bsp_beamformer/3_pdn.odb", "build/bsp_beamformer/4_place.odb",
-         "build/bsp_beamformer/2_floorplan.def", "build/bsp_beamformer/placed.def"]
+needs = ["build/bsp_beamformer/2_floorplan.def", "build/bsp_beamformer/placed.def"]
