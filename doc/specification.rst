@@ -605,6 +605,167 @@ power-up sequence, which gives the region its own reset before the
 clamps release. A global reset therefore always resets the region when
 its supply is on.
 
+Reset values
+~~~~~~~~~~~~
+
+The registers below hold these values when the internal reset is released,
+those of a partition two edges later in each of the four partitions.
+Each is named by its RTL path within its level. The register file holds
+the values of the interface manual (Configuration registers), with
+``THRESH_HI`` and ``THRESH_LO`` as one 32-bit register and ``ORIGIN`` as
+``origin_y`` and ``origin_x``. The read-only registers on VDD are cleared,
+and the power controller is in its off state with the region's clock
+stopped and the clamps engaged. A width of ``32 x 8`` is an array of 32
+elements of 8 bits, each of which takes the value given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Level
+     - Bits
+     - Reset
+   * - ``u_config.taper``
+     - top
+     - 32 x 8
+     - 0xFF
+   * - ``u_config.spacing_az``
+     - top
+     - 16
+     - 0x2000
+   * - ``u_config.spacing_el``
+     - top
+     - 16
+     - 0x4000
+   * - ``u_config.ctrl``
+     - top
+     - 2
+     - 0
+   * - ``u_config.scan_steps``
+     - top
+     - 3
+     - 0
+   * - ``u_config.dwell``
+     - top
+     - 8
+     - 2
+   * - ``u_config.pwr_shift``
+     - top
+     - 5
+     - 0
+   * - ``u_config.threshold``
+     - top
+     - 32
+     - 0xFFFF0000
+   * - ``u_config.kp``
+     - top
+     - 16
+     - 0
+   * - ``u_config.ki``
+     - top
+     - 16
+     - 0
+   * - ``u_config.scan_az``
+     - top
+     - 16
+     - 0
+   * - ``u_config.scan_el``
+     - top
+     - 16
+     - 0
+   * - ``u_config.scan_daz``
+     - top
+     - 16
+     - 0x0800
+   * - ``u_config.scan_del``
+     - top
+     - 16
+     - 0x2000
+   * - ``u_config.track_az``
+     - top
+     - 16
+     - 0
+   * - ``u_config.track_el``
+     - top
+     - 16
+     - 0
+   * - ``u_config.origin_x``
+     - top
+     - 3
+     - 3
+   * - ``u_config.origin_y``
+     - top
+     - 3
+     - 3
+   * - ``u_steering.state``
+     - top
+     - 2
+     - 0
+   * - ``u_steering.scan_step``
+     - top
+     - 3
+     - 0
+   * - ``u_steering.steer_az``
+     - top
+     - 16
+     - 0
+   * - ``u_steering.steer_el``
+     - top
+     - 16
+     - 0
+   * - ``u_track_loop.err_az``
+     - top
+     - 16
+     - 0
+   * - ``u_track_loop.err_el``
+     - top
+     - 16
+     - 0
+   * - ``u_receiver.early_count``
+     - top
+     - 8
+     - 0
+   * - ``u_receiver.malformed_count``
+     - top
+     - 8
+     - 0
+   * - ``u_report.read_drops``
+     - top
+     - 8
+     - 0
+   * - ``u_report.status_drops``
+     - top
+     - 8
+     - 0
+   * - ``u_acq_power.acq_on``
+     - top
+     - 1
+     - 0
+   * - ``u_acq_power.clock_enable``
+     - top
+     - 1
+     - 0
+   * - ``u_acq_power.acq_clamp``
+     - top
+     - 1
+     - 1
+   * - ``u_weight_gen.taper``
+     - partition
+     - 32 x 8
+     - 0xFF
+   * - ``u_weight_gen.spacing_az``
+     - partition
+     - 16
+     - 0x2000
+   * - ``u_weight_gen.spacing_el``
+     - partition
+     - 16
+     - 0x4000
+   * - ``u_weight_gen.build_busy``
+     - partition
+     - 1
+     - 0
+
 The acquisition region's reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Four-state reset simulation of a level's netlist: no control output may stay unknown after reset, and every
-watched register must hold its reset value when the reset is released."""
+register in the specification's table of reset values must hold its value there when the reset is released. The
+table is checked against the reset branches of the RTL first."""
 import argparse
 import re
 import sys
@@ -13,61 +14,77 @@ from scan_shift import KIT_FILES, LEVELS, ROOT, Fail, bench_result, fail, run_si
 RESET_CYCLES = 8
 IDLE_CYCLES = 400
 
-Register = namedtuple("Register", "path width value elements", defaults=(1,))
+Register = namedtuple("Register", "path width value elements")
 
-# reset values from the interface manual (Configuration registers, and the partition's reset under Partition
-# bsp_beamformer) and the specification (Resets); every entry is checked against the reset branch of its RTL
-TOP_REGISTERS = [
-    # register file
-    Register("u_config.taper", 256, (1 << 256) - 1),
-    Register("u_config.spacing_az", 16, 0x2000),
-    Register("u_config.spacing_el", 16, 0x4000),
-    Register("u_config.ctrl", 2, 0),
-    Register("u_config.scan_steps", 3, 0),
-    Register("u_config.dwell", 8, 2),
-    Register("u_config.pwr_shift", 5, 0),
-    Register("u_config.threshold", 32, 0xFFFF0000),
-    Register("u_config.kp", 16, 0),
-    Register("u_config.ki", 16, 0),
-    Register("u_config.scan_az", 16, 0),
-    Register("u_config.scan_el", 16, 0),
-    Register("u_config.scan_daz", 16, 0x0800),
-    Register("u_config.scan_del", 16, 0x2000),
-    Register("u_config.track_az", 16, 0),
-    Register("u_config.track_el", 16, 0),
-    Register("u_config.origin_x", 3, 3),
-    Register("u_config.origin_y", 3, 3),
-
-    # read-only registers on VDD
-    Register("u_steering.state", 2, 0),
-    Register("u_steering.scan_step", 3, 0),
-    Register("u_acq_power.acq_on", 1, 0),
-    Register("u_steering.steer_az", 16, 0),
-    Register("u_steering.steer_el", 16, 0),
-    Register("u_track_loop.err_az", 16, 0),
-    Register("u_track_loop.err_el", 16, 0),
-    Register("u_receiver.early_count", 8, 0),
-    Register("u_receiver.malformed_count", 8, 0),
-    Register("u_report.read_drops", 8, 0),
-    Register("u_report.status_drops", 8, 0),
-
-    # power controller off, region clock stopped, clamps engaged
-    Register("u_acq_power.clock_enable", 1, 0),
-    Register("u_acq_power.acq_clamp", 1, 1),
-]
-
-PARTITION_REGISTERS = [
-    Register("u_weight_gen.taper", 8, 255, 32),
-    Register("u_weight_gen.spacing_az", 16, 0x2000),
-    Register("u_weight_gen.spacing_el", 16, 0x4000),
-    Register("u_weight_gen.build_busy", 1, 0),
-]
+SPECIFICATION = ROOT / "doc/specification.rst"
+TABLE_HEADING = "Reset values"
+TABLE_COLUMNS = ["Register", "Level", "Bits", "Reset"]
 
 PARTITIONS = [f"u_beamformer_{index}" for index in range(4)]
 
 # synthesized flop names: the RTL bit, then the cell type, its polarities and its reset value
 FLOP_NAME = re.compile(r"(.+)\$_([A-Z]+)_([NP]{1,2})([01]?)[NP]?_")
 CELL = re.compile(r"^\s*(sg13g2_\w+)\s+\\?(\S+)\s+\((.*?)\);", re.S | re.M)
+
+
+# reset values in the specification
+
+def table_rows(text, path):
+    """The rows of the list-table in the section of the reset values, each a list of its cells."""
+    heading = re.search(r"^" + re.escape(TABLE_HEADING) + r"\n([~^=\-])\1{3,}\n", text, re.M)
+    if not heading:
+        fail(f"no section {TABLE_HEADING} in {path}")
+    following = re.compile(r"^\S[^\n]*\n([~^=\-])\1{3,}$", re.M).search(text, heading.end())
+    section = text[heading.end():following.start() if following else len(text)]
+    table = re.search(r"^\.\. list-table::[^\n]*\n((?:[ \t]*\n|[ \t]+[^\n]*\n)*)", section, re.M)
+    if not table:
+        fail(f"no list-table under {TABLE_HEADING}")
+    rows = []
+    for number, line in enumerate(table.group(1).splitlines()):
+        if not line.strip() or re.fullmatch(r"\s+:header-rows:\s*1\s*", line):
+            continue
+        match = re.fullmatch(r"   (\* |  )- (.*)", line)
+        if not match:
+            fail(f"reset table: line {number + 1} of the table cannot be read: {line.strip()}")
+        if match.group(1) == "* ":
+            rows.append([])
+        elif not rows:
+            fail("reset table: a cell before the first row")
+        rows[-1].append(match.group(2).strip())
+    return rows
+
+
+def read_table(path=SPECIFICATION):
+    """The watched registers of each level, from the specification's table of reset values."""
+    if not path.is_file():
+        fail(f"missing {path}")
+    rows = table_rows(path.read_text(), path)
+    if not rows or rows[0] != TABLE_COLUMNS:
+        fail(f"reset table: header {rows[0] if rows else 'missing'}, expected {TABLE_COLUMNS}")
+    levels = {"top": [], "partition": []}
+    seen = set()
+    for row in rows[1:]:
+        if len(row) != len(TABLE_COLUMNS):
+            fail(f"reset table: {len(row)} cells in the row {row}")
+        name, level, bits, reset = row
+        name_match = re.fullmatch(r"``(u_\w+\.\w+)``", name)
+        bits_match = re.fullmatch(r"(?:(\d+) x )?(\d+)", bits)
+        reset_match = re.fullmatch(r"0x([0-9A-F]+)|(\d+)", reset)
+        if not (name_match and level in levels and bits_match and reset_match):
+            fail(f"reset table: the row {row} cannot be read")
+        path_name = name_match.group(1)
+        if (level, path_name) in seen:
+            fail(f"reset table: {path_name} twice")
+        seen.add((level, path_name))
+        elements, width = int(bits_match.group(1) or 1), int(bits_match.group(2))
+        value = int(reset_match.group(1), 16) if reset_match.group(1) else int(reset_match.group(2))
+        if width == 0 or elements == 0 or value >> width:
+            fail(f"reset table: {path_name} does not hold {reset} in {bits} bits")
+        levels[level].append(Register(path_name, width, value, elements))
+    for level, registers in levels.items():
+        if not registers:
+            fail(f"reset table: no register of the {level}")
+    return levels["top"], levels["partition"]
 
 
 # reset values in the RTL
@@ -120,11 +137,12 @@ def rtl_resets(module):
 
 
 def check_against_rtl(level_module, registers):
-    """Fails unless every register's reset value is the one that its RTL's reset branch gives."""
+    """Fails unless every register's reset value is the one that its RTL's reset branch gives. Returns, for each
+    register, whether the RTL resets it element by element."""
     top = strip_comments((ROOT / "rtl" / f"{level_module}.sv").read_text())
     modules = dict((instance, module) for module, instance in re.findall(r"^\s*(\w+)\s+(u_\w+)\s*\(", top, re.M))
     package = strip_comments((ROOT / "rtl/bsp_pkg.sv").read_text())
-    problems = []
+    problems, indexing = [], {}
     for register in registers:
         unit, name = register.path.split(".", 1)
         if unit not in modules:
@@ -137,42 +155,63 @@ def check_against_rtl(level_module, registers):
         text = strip_comments((ROOT / "rtl" / f"{modules[unit]}.sv").read_text()) + package
         names = dict(re.findall(r"localparam\s+(?:\w+\s+)?(?:\[[^\]]*\]\s*)?(\w+)\s*=\s*([^;,]+);", text))
         expression, indexed = resets[name]
-        value, _ = constant(expression, register.width, names)
-        if indexed != (register.elements > 1) or value != register.value:
-            problems.append(f"{register.path}: reset to {expression} in the RTL, {register.width}'h{register.value:x} here")
+
+        # an array reset as a whole is compared with the table's value in every element
+        width = register.width if indexed else register.width * register.elements
+        value, size = constant(expression, width, names)
+        expected = register.value if indexed else replicate(register)
+        if indexed and register.elements == 1:
+            problems.append(f"{register.path}: reset element by element in the RTL, one {register.width}-bit value "
+                            "in the table")
+        elif size != width or value != expected:
+            problems.append(f"{register.path}: reset to {expression} in the RTL, {width}'h{expected:x} in the table")
+        indexing[register.path] = indexed
     if problems:
-        fail("watched registers disagree with the RTL:\n" + "\n".join(problems))
+        fail("the table of reset values disagrees with the RTL:\n" + "\n".join(problems))
+    return indexing
+
+
+def replicate(register):
+    return sum(register.value << (register.width * element) for element in range(register.elements))
 
 
 # flops in the netlist
 
 def netlist_flops(path):
-    """Every flop of a netlist by the RTL bit that it holds, with its instance name and synthesized type."""
+    """Every flop of a netlist by the RTL bit that it holds, with its instance name and synthesized type, and the
+    names of the netlist's single-bit nets."""
+    text = Path(path).read_text(errors="replace")
     flops = {}
-    for cell, name, body in CELL.findall(Path(path).read_text(errors="replace")):
+    for cell, name, body in CELL.findall(text):
         match = FLOP_NAME.fullmatch(name)
         if match and ".D(" in body:
             flops.setdefault(match.group(1), []).append((name, match.group(2), match.group(4)))
-    return flops
+    nets = set(re.findall(r"^\s*wire\s+\\?(\S+)\s*;", text, re.M))
+    return flops, nets
 
 
-def bit_names(register):
-    if register.elements > 1:
+def bit_names(register, indexed):
+    if indexed:
         return [f"{register.path}[{element}][{bit}]" for element in range(register.elements)
                 for bit in range(register.width)]
-    if register.width == 1:
+    if register.width * register.elements == 1:
         return [register.path]
-    return [f"{register.path}[{bit}]" for bit in range(register.width)]
+    return [f"{register.path}[{bit}]" for bit in range(register.width * register.elements)]
 
 
-def watch(registers, flops, scope, label_scope=""):
-    """For each register, its label, its reset value and the bits kept inverted (most significant first), and the
-    bench expression of its flops' Q pins. A bit with no flop, or with a flop that has no reset, fails."""
+def watch(registers, indexing, netlist, scope, label_scope=""):
+    """For each register, its label, its reset value and the bits read inverted (most significant first), and the
+    bench expression that reads it. A bit with no flop, or with a flop that has no reset, fails.
+
+    A bit is read on the net of its RTL name, which carries the value that the logic sees whatever its flop stores.
+    Synthesis names no net after a bit that it keeps inverted. Such a bit is read on its flop's Q, and only where
+    the flop has an asynchronous reset to 1, which the cells can give only by clearing a complement."""
+    flops, nets = netlist
     watched, problems = [], []
     for register in registers:
         expected, inverted, pins = [], [], []
-        value = sum(register.value << (register.width * element) for element in range(register.elements))
-        for position, bit in enumerate(bit_names(register)):
+        value = replicate(register)
+        for position, bit in enumerate(bit_names(register, indexing[register.path])):
             found = flops.get(bit, [])
             if len(found) != 1:
                 problems.append(f"{label_scope}{register.path}: {len(found)} flops for {bit}")
@@ -182,14 +221,18 @@ def watch(registers, flops, scope, label_scope=""):
                 problems.append(f"{label_scope}{register.path}: flop {name} has no reset")
                 continue
             expected.append(str(value >> position & 1))
-
-            # the cells only clear, so synthesis keeps a bit with an asynchronous reset to 1 inverted
-            inverted.append(kind in ("DFF", "DFFE") and reset == "1")
-            pins.append(f"{scope}.\\{name} .Q")
+            if bit in nets:
+                inverted.append(False)
+                pins.append(f"{scope}.\\{bit} ")
+            elif kind in ("DFF", "DFFE") and reset == "1":
+                inverted.append(True)
+                pins.append(f"{scope}.\\{name} .Q")
+            else:
+                problems.append(f"{label_scope}{register.path}: no net {bit}, and {name} is no flop kept inverted")
         watched.append((label_scope + register.path, "".join(reversed(expected)), list(reversed(inverted)),
                         "{" + ", ".join(reversed(pins)) + "}"))
     if problems:
-        fail("watched registers missing from the netlist:\n" + "\n".join(problems))
+        fail("watched registers that the netlist does not show:\n" + "\n".join(problems))
     return watched
 
 
@@ -209,8 +252,10 @@ def register_result(text, watched):
             unknown = sum(bit not in "01" for bit in held)
             failures.append(f"{label} not at its reset value after reset: {held}, reset value {expected}"
                             + (f", {unknown} of {len(expected)} bits unknown" if unknown else ""))
-    flops = sum(len(expected) for _, expected, _, _ in watched)
-    print(f"XREG {len(watched) - len(failures)} of {len(watched)} registers ({flops} flops) at their reset values")
+    bits = sum(len(expected) for _, expected, _, _ in watched)
+    through = sum(sum(flips) for _, _, flips, _ in watched)
+    print(f"XREG {len(watched) - len(failures)} of {len(watched)} registers ({bits} bits, {through} of them read on an "
+          "inverted flop) at their reset values")
     return failures
 
 
@@ -221,6 +266,7 @@ def main():
     parser.add_argument("--partition", help="the partition's netlist, for the top")
     parser.add_argument("--work", required=True)
     parser.add_argument("--bench", default=str(ROOT / "tests/netlist/xcheck_tb.sv"))
+    parser.add_argument("--spec", default=str(SPECIFICATION), help="the specification with the table of reset values")
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
 
@@ -232,17 +278,18 @@ def main():
         if not path or not Path(path).is_file():
             fail(f"missing input {path}")
 
-    # watched registers, the top's own and each partition's
+    # watched registers from the specification, checked against the RTL, the top's own and each partition's
+    top_registers, partition_registers = read_table(Path(args.spec))
+    partition_indexing = check_against_rtl("bsp_beamformer", partition_registers)
     if args.level == "top":
-        check_against_rtl("bsp_top", TOP_REGISTERS)
-        check_against_rtl("bsp_beamformer", PARTITION_REGISTERS)
-        watched = watch(TOP_REGISTERS, netlist_flops(args.netlist), "xcheck_tb.dut")
-        partition_flops = netlist_flops(args.partition)
+        watched = watch(top_registers, check_against_rtl("bsp_top", top_registers), netlist_flops(args.netlist),
+                        "xcheck_tb.dut")
+        partition = netlist_flops(args.partition)
         for instance in PARTITIONS:
-            watched += watch(PARTITION_REGISTERS, partition_flops, f"xcheck_tb.dut.{instance}", f"{instance}.")
+            watched += watch(partition_registers, partition_indexing, partition, f"xcheck_tb.dut.{instance}",
+                             f"{instance}.")
     else:
-        check_against_rtl("bsp_beamformer", PARTITION_REGISTERS)
-        watched = watch(PARTITION_REGISTERS, netlist_flops(args.netlist), "xcheck_tb.dut")
+        watched = watch(partition_registers, partition_indexing, netlist_flops(args.netlist), "xcheck_tb.dut")
 
     # the registers are sampled 1 ns after rst_n rises, while the synchronized reset still holds
     lines = [f"localparam int RESET_CYCLES = {RESET_CYCLES};", f"localparam int IDLE_CYCLES = {IDLE_CYCLES};",
