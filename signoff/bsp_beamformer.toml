@@ -63,3 +63,9 @@ build = "python3 tests/faults/turn_memory.py build/bsp_beamformer/placed.def u_w
 command = "make bf-floorplan-check"
 says = "not facing the core"
 needs = ["build/bsp_beamformer/2_floorplan.def", "build/bsp_beamformer/placed.def"]
+
+[[fault]]
+name = "spacing_reset_table"
+build = "python3 tests/faults/change_reset_table.py doc/specification.rst u_weight_gen.spacing_az 0x2001"
+command = "make xcheck-bf"
+says = "u_weight_gen.spacing_az: reset to 16'h2000 in the RTL"

@@ -189,3 +189,17 @@ name = "partition_chain_skipped"
 build = "python3 tests/faults/break_stitch.py build/bsp_top/final/bsp_top.v u_beamformer_0"
 command = "make scan-shift-top"
 says = "in no top chain: u_beamformer_0 chain 3"
+
+# the logic sees u_config.dwell[0] through a pair of inverters around its flop, so it leaves reset at 1; the flop's
+# own Q still clears
+[[fault]]
+name = "dwell_reset_inverted"
+build = "python3 tests/faults/invert_reset.py build/bsp_top/final/bsp_top.v 'u_config.dwell[0]'"
+command = "make xcheck-top"
+says = "u_config.dwell not at its reset value after reset: 00000011"
+
+[[fault]]
+name = "clamp_reset_table"
+build = "python3 tests/faults/change_reset_table.py doc/specification.rst u_acq_power.acq_clamp 0"
+command = "make xcheck-top"
+says = "u_acq_power.acq_clamp: reset to 1'b1 in the RTL"
