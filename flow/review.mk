@@ -59,13 +59,14 @@ review-counts:
 	    $(COUNTS) --work $(REVIEW_DIR)/counts_$$copy --copy $(REVIEW_DIR)/count_copies/$$copy --must-fail || exit 1; \
 	done
 
-# A search that ends while the previous report still waits for its grant: the copy that counts the
-# replaced report as dropped passes, then the RTL, which loses it uncounted, fails until it does the same.
+# A search that ends while the previous report still waits for its grant: the RTL counts the replaced
+# report as dropped and passes, and release 1.3's count, which loses it uncounted, must fail.
 review-counts-starved:
 	rm -rf $(REVIEW_DIR)/count_copies
 	$(REVIEW_ENV) python3 tests/review/copies.py --counts --out $(REVIEW_DIR)/count_copies
-	$(COUNTS) --starved --work $(REVIEW_DIR)/counts_starved_counted --copy $(REVIEW_DIR)/count_copies/replaced_counted
-	$(COUNTS) --starved --work $(REVIEW_DIR)/counts_starved
+	$(COUNTS) --starved --model-agrees --work $(REVIEW_DIR)/counts_starved
+	$(COUNTS) --starved --work $(REVIEW_DIR)/counts_starved_uncounted \
+	    --copy $(REVIEW_DIR)/count_copies/replaced_uncounted --must-fail
 
 # The metal-only change of the dropped-peak count needs a base layout of the count before the change:
 # the top built again from its RTL with the count's guard taken out, which is the RTL of the release before.

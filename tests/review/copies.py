@@ -28,10 +28,9 @@ COUNT_COPIES = {
     "status_drops_wrap": ("rtl/top_report.sv", "drop_status && status_drops != 8'hff", "drop_status"),
     "peak_drops_wrap": ("rtl/acq_peak_report.sv", " && st_peak_drops != 8'hff", ""),
     "frame_at_request": ("rtl/acq_peak_report.sv", "assign frames_next = done ?", "assign frames_next = load ?"),
-    # the proposed fix, which must pass: a report replaced before its grant counts as dropped
-    "replaced_counted": ("rtl/acq_peak_report.sv", "if (pk_req && pk_drop && !pk_grant && st_peak_drops != 8'hff)",
-                         "if (((pk_req && pk_drop && !pk_grant) || (load && pk_req && !pk_drop)) "
-                         "&& st_peak_drops != 8'hff)"),
+    # release 1.3's count, which loses a report replaced before its grant uncounted
+    "replaced_uncounted": ("rtl/acq_peak_report.sv", "assign replaced = pk_req && !pk_grant && (pk_drop || load);",
+                           "assign replaced = pk_req && !pk_grant && pk_drop;"),
 }
 
 # wgt_ready raised one or two edges early, or the loop update issued an edge late, which the swap bench
