@@ -66,12 +66,13 @@ module bsp_top_tb;
   // case files
   // stim:  {count[15:0], flags[7:0], data[15:0]}, flags {-, rst_n, acq_pwr_on, rpt_ready, last, first, cfg, valid}
   // trk:   {flags[3:0], t0[31:0], edge[31:0], data[95:0]}, flags bit 0 data known
-  // rpt:   {epoch[7:0], source[3:0], flags[3:0], data[31:0]}, flags {-, optional, known, last}
+  // rpt:   {after[3:1][15:0], epoch[7:0], source[3:0], flags[3:0], data[31:0]}, flags {-, optional, known, last},
+  //        after[k] on word 0: messages of source k that the priority order puts before this one
   // clamp: {edge[31:0], level[3:0]}
   // upd:   {error vector[15:0], first vector on the new page[15:0]}
   logic [39:0] stim [STIM_MAX];
   logic [163:0] trk_exp [TRK_MAX];
-  logic [47:0] rpt_exp [RPT_MAX];
+  logic [95:0] rpt_exp [RPT_MAX];
   logic [35:0] clamp_exp [CLAMP_MAX];
   logic [31:0] update_exp [UPDATE_MAX];
   logic [31:0] par [PAR_MAX];
@@ -91,6 +92,8 @@ module bsp_top_tb;
   bit trk_match [TRK_MAX];
 
   int rpt_queue [4][$];
+  int rpt_number [RPT_MAX];
+  int matched [4] = '{default: 0};
   logic [31:0] msg_words [16];
   int msg_length = 0;
   int msg_expected_length = 0;
@@ -99,8 +102,12 @@ module bsp_top_tb;
   int reads_before_drops = -1;
   logic [31:0] drops_word = '0;
   logic [31:0] acq_status_word = '0;
+  logic [31:0] last_status_word = '0;
   bit drops_seen = 1'b0;
   bit acq_status_seen = 1'b0;
+  int peaks_at_status = 0;
+  int peaks_since_clear = 0;
+  int peaks_at_last_status = 0;
   int handovers = 0;
 
   // error and drop counts read back: early, malformed, read drops, status drops, peak drops
@@ -180,7 +187,7 @@ module bsp_top_tb;
 
   function automatic bit message_equal(int start, int length);
     for (int i = 0; i < length; i++) begin
-      logic [47:0] entry = rpt_exp[start + i];
+      logic [95:0] entry = rpt_exp[start + i];
       if (entry[33] && entry[31:0] !== msg_words[i]) return 1'b0;
       if (entry[32] !== (i == length - 1)) return 1'b0;
     end
@@ -219,12 +226,26 @@ module bsp_top_tb;
   function automatic void forget_region_counts();
     count_last[4] = -1;
     frames_last = -1;
+    peaks_since_clear = 0;
+  endfunction
+
+  // messages of another source that waited through this one's grant come after it on the port; the order
+  // between sources is free otherwise
+  function automatic void check_order(int source, int start);
+    for (int other = 1; other < 4; other++) begin
+      int need = int'(rpt_exp[start][48 + 16 * (3 - other) +: 16]);
+      if (other != source && need > matched[other])
+        fail($sformatf("message%s delivered before message %0d of source %0d, which was granted ahead of it",
+                       message_text(msg_length), need - 1, other));
+    end
+    if (rpt_number[start] + 1 > matched[source]) matched[source] = rpt_number[start] + 1;
   endfunction
 
   function automatic void finish_message();
     int source = int'(msg_words[0][31:28]);
     int start;
     delivered[source]++;
+    if (source == 1) peaks_since_clear++;
 
     if (source == 3 && msg_words[0][7:0] == 8'h66 && !drops_seen) begin
       drops_seen = 1'b1;
@@ -232,8 +253,13 @@ module bsp_top_tb;
       reads_before_drops = delivered[3] - 1;
     end
     if (source == 3 && msg_words[0][7:0] == 8'h67) begin
+      if (!acq_status_seen) begin
+        acq_status_word = msg_words[1];
+        peaks_at_status = delivered[1];
+      end
       acq_status_seen = 1'b1;
-      acq_status_word = msg_words[1];
+      last_status_word = msg_words[1];
+      peaks_at_last_status = peaks_since_clear;
     end
     if (source == 2 && msg_words[0][27:26] == 2'd2) handovers++;
     if (source == 3 && msg_words[0][7:0] inside {8'h65, 8'h66, 8'h67}) check_counts(msg_words[0][7:0], msg_words[1][15:0]);
@@ -251,11 +277,27 @@ module bsp_top_tb;
       end
       if (message_equal(start, msg_length)) begin
         void'(rpt_queue[source].pop_front());
+        check_order(source, start);
         return;
       end
       if (rpt_exp[start][34]) begin
         void'(rpt_queue[source].pop_front());
         continue;
+      end
+      // a message missing from the port shows once, and the ones after it are still matched
+      for (int ahead = 1; ahead <= 3 && ahead < rpt_queue[source].size(); ahead++) begin
+        if (int'(rpt_exp[rpt_queue[source][ahead]][47:40]) == epoch
+            && message_equal(rpt_queue[source][ahead], msg_length)) begin
+          for (int i = 0; i < ahead; i++) begin
+            start = rpt_queue[source].pop_front();
+            if (!rpt_exp[start][34])
+              fail($sformatf("message expected%s, not delivered before%s",
+                             expected_text(start, message_length(rpt_exp[start][31:28])), message_text(msg_length)));
+          end
+          start = rpt_queue[source].pop_front();
+          check_order(source, start);
+          return;
+        end
       end
       fail($sformatf("message expected%s, got%s", expected_text(start, msg_length), message_text(msg_length)));
       void'(rpt_queue[source].pop_front());
@@ -370,11 +412,28 @@ module bsp_top_tb;
                      reads_before_drops, drops_word[15:8], reads));
     if (int'(drops_word[15:8]) == 0 || int'(drops_word[7:0]) == 0 || int'(acq_status_word[15:8]) == 0)
       fail($sformatf("back-pressure dropped nothing: RPT_DROPS %h, ACQ_STATUS %h", drops_word[15:0], acq_status_word[15:0]));
-    if (int'(acq_status_word[7:0]) != (delivered[1] + int'(acq_status_word[15:8])) % 256)
+    if (int'(acq_status_word[7:0]) != (peaks_at_status + int'(acq_status_word[15:8])) % 256)
       fail($sformatf("%0d frames searched, %0d peak reports delivered and %0d dropped",
-                     acq_status_word[7:0], delivered[1], acq_status_word[15:8]));
+                     acq_status_word[7:0], peaks_at_status, acq_status_word[15:8]));
     $display("reads %0d = %0d delivered + %0d dropped, frames %0d = %0d + %0d",
-             reads, reads_before_drops, drops_word[15:8], acq_status_word[7:0], delivered[1], acq_status_word[15:8]);
+             reads, reads_before_drops, drops_word[15:8], acq_status_word[7:0], peaks_at_status, acq_status_word[15:8]);
+  endtask
+
+  // frames searched since the last clear of the region against the reports delivered and dropped since,
+  // with at least par[9] of them replaced while they waited
+  task automatic check_peak_account();
+    int frames = int'(last_status_word[7:0]);
+    int dropped = int'(last_status_word[15:8]);
+    if (!acq_status_seen) begin
+      fail("no ACQ_STATUS response to account from");
+      return;
+    end
+    if (frames != (peaks_at_last_status + dropped) % 256)
+      fail($sformatf("%0d frames searched since the region's clear, %0d peak reports delivered and %0d dropped",
+                     frames, peaks_at_last_status, dropped));
+    if (dropped < int'(par[9]))
+      fail($sformatf("%0d peak reports dropped, at least %0d replaced while waiting", dropped, par[9]));
+    $display("frames %0d = %0d delivered + %0d dropped since the region's clear", frames, peaks_at_last_status, dropped);
   endtask
 
   task automatic print_figures();
@@ -414,6 +473,7 @@ module bsp_top_tb;
     if (test == "workload") print_figures();
     if (test == "track_step" || test == "track_rate") check_convergence();
     if (test == "backpressure") check_drops();
+    if (par[9] != 0) check_peak_account();
     for (int i = 0; i < COUNTS; i++)
       if (par[8][i] && !count_full[i]) fail($sformatf("%s never read as 255", COUNT_NAME[i]));
     if (par[8][COUNTS] && !frames_wrapped) fail("ACQ_STATUS frames searched never seen to wrap");
@@ -468,6 +528,7 @@ module bsp_top_tb;
         $error("case files");
         $finish;
       end
+      rpt_number[i] = rpt_queue[int'(rpt_exp[i][31:28])].size();
       rpt_queue[int'(rpt_exp[i][31:28])].push_back(i);
       i += length;
     end

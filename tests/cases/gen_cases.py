@@ -94,14 +94,31 @@ def track_error(data):
 
 # run builder
 
+class GrantModel(bsp_model.BspModel):
+    """The reference model, with the messages that waited through each grant. The interface manual fixes
+    the order of such a pair (priority order) and leaves the order between sources free otherwise."""
+
+    def __init__(self, mac_units):
+        super().__init__(mac_units)
+        self.behind = []
+
+    def _grant(self, leaving):
+        waiting = [words for words in (self.waiting["read"], self.waiting["peak"]) if words is not None]
+        super()._grant(leaving)
+        if self.writer is not None:
+            granted = self.writer[1]
+            self.behind += [(granted, words) for words in waiting if words is not granted]
+
+
 class Run:
     def __init__(self, name, acq_pwr_on=1):
         self.name = name
-        self.model = bsp_model.BspModel(U)
+        self.model = GrantModel(U)
         self.edges = []
         self.trk = []
         self.clamp = []
         self.messages = []
+        self.message_of = {}
         self.counts = message_counts(self.model)
         self.level = {"rst_n": 0, "rpt_ready": 1, "acq_pwr_on": acq_pwr_on}
         self.pending = []
@@ -134,6 +151,7 @@ class Run:
         counts = message_counts(self.model)
         for name, number in SOURCES.items():
             for index in range(self.counts[name], counts[name]):
+                self.message_of[id(self.model.messages[name][index])] = len(self.messages)
                 self.messages.append((self.now, self.epoch, number, list(self.model.messages[name][index])))
         self.counts = counts
         self.edges.append(inputs)
@@ -190,6 +208,8 @@ class Run:
         ahead.trk = list(self.trk)
         ahead.clamp = list(self.clamp)
         ahead.messages = list(self.messages)
+        ahead.message_of = {id(words): self.message_of[id(original)]
+                            for original, words in zip(self.model_messages(), ahead.model_messages())}
         ahead.pending = list(self.pending)
         ahead.level = dict(self.level)
         ahead.last_words = list(self.last_words)
@@ -230,14 +250,32 @@ class Run:
             known = 0 if data is None else 1
             trk_lines.append(f"{known:01x}{t0:08x}{edge:08x}{(data or 0):024x}")
 
+        # each message's number within its source, and for each other source the number of its messages
+        # that must be delivered first
+        optional = [edge >= end - optional_tail or any(0 <= r - edge <= 40 for r in self.resets)
+                    for edge, _, _, _ in self.messages]
+        numbers = []
+        sent = {number: 0 for number in SOURCES.values()}
+        for _, _, source, _ in self.messages:
+            numbers.append(sent[source])
+            sent[source] += 1
+        needs = [{number: 0 for number in SOURCES.values()} for _ in self.messages]
+        for granted, behind in self.model.behind:
+            first, later = self.message_of.get(id(granted)), self.message_of.get(id(behind))
+            if first is None or later is None or optional[first]:
+                continue
+            source = self.messages[first][2]
+            needs[later][source] = max(needs[later][source], numbers[first] + 1)
+
         rpt_lines = []
-        for edge, epoch, source, words in self.messages:
+        for position, (edge, epoch, source, words) in enumerate(self.messages):
             if len(words) != TYPE_LENGTH.get(source) or words[0] >> 28 != source:
                 raise SystemExit(f"{self.name}: model message {words} at edge {edge} is malformed")
-            optional = edge >= end - optional_tail or any(0 <= r - edge <= 40 for r in self.resets)
             for index, word in enumerate(words):
-                flags = int(index == len(words) - 1) | 2 | (4 if optional else 0)
-                rpt_lines.append(f"{epoch:02x}{source:01x}{flags:01x}{word & 0xFFFFFFFF:08x}")
+                flags = int(index == len(words) - 1) | 2 | (4 if optional[position] else 0)
+                need = needs[position] if index == 0 else {number: 0 for number in SOURCES.values()}
+                rpt_lines.append(f"{need[1]:04x}{need[2]:04x}{need[3]:04x}"
+                                 f"{epoch:02x}{source:01x}{flags:01x}{word & 0xFFFFFFFF:08x}")
 
         clamp_lines = [f"{edge:08x}{level:01x}" for edge, level in self.clamp]
         update_lines = [f"{error:04x}{first:04x}" for error, first in self.updates]
@@ -270,6 +308,9 @@ class Run:
               f"{len(self.messages)} messages, {len(self.clamp)} clamp changes")
 
     # model summaries
+    def model_messages(self):
+        return [words for name in SOURCES for words in self.model.messages[name]]
+
     def status_states(self):
         return [words[0] >> 26 & 3 for _, _, source, words in self.messages if source == 2]
 
