@@ -431,8 +431,64 @@ def run_track_step():
     if not errors[step_at] > 4 * limit:
         raise SystemExit(f"track_step: model error {errors[step_at]} after the step, {limit} settled")
     run.par[10], run.par[11], run.par[12], run.par[13] = step_at + 48, settle, limit, step_at
+    gain_writes(run)
     run.finish()
     return run
+
+
+def gain_take_edge(model, vector):
+    return next((cycle for cycle, events in model.events.items() for kind, payload in events
+                 if kind == "gains" and payload is vector), None)
+
+
+def gain_writes(run):
+    """KP or KI written so that the write takes effect from two edges before the edge at which the loop
+    filter takes both gains to five edges after it, in the products. The target swings across the beam,
+    so that every update's error is large, and STEER_AZ and STEER_EL are read after each update."""
+    rng = np.random.default_rng(19)
+    model = run.model
+    kp, ki = recommended_gains()
+    values = {KP: (kp, kp // 2), KI: (ki, ki // 2)}
+    swing = SPACING_AZ_RESET // 4
+    for gain in (KP, KI):
+        for offset in range(-2, 6):
+            # vectors until one is the first of its page, whose error the loop filter takes
+            for _ in range(4):
+                az = (model.steer_az + (swing if len(run.trk) % 2 else -swing)) & 0xFFFF
+                run.vector(plane_wave(az, model.steer_el, 50, 1.5, rng))
+                vector = model.vectors[-1]
+                take = gain_take_edge(model, vector)
+                if take is not None:
+                    break
+            else:
+                raise SystemExit(f"{run.name}: no loop update planned by vector {vector.number}")
+            old = model.regs[gain]
+            new = values[gain][1] if old == values[gain][0] else values[gain][0]
+
+            # the data word enters at take + offset - 1 and the register holds it from take + offset
+
+            def write(ahead):
+                ahead.idle(take + offset - 2 - ahead.now)
+                ahead.edge(1, 1, 0, 0, gain)
+                ahead.edge(1, 1, 0, 0, new)
+
+            ahead = run.probe(0, plan=write)
+            before = ahead.model.regs[gain]
+            ahead.idle(1)
+            if before != old or ahead.model.regs[gain] != new:
+                raise SystemExit(f"{run.name}: the write of {gain:02x} did not take effect at edge {take + offset}")
+            unwritten = run.probe(20, plan=lambda ahead: ahead.idle(take + 10 - ahead.now))
+            write(run)
+            run.idle(20)
+            used = vector.gains[int(gain == KI)]
+            if model.filter_updates[-1].vector != vector.number or used != (new if offset < 0 else old):
+                raise SystemExit(f"{run.name}: a write at take + {offset} gave the update of vector "
+                                 f"{vector.number} the gains {vector.gains}")
+            if offset < 0 and model.steering[-1][1:3] == unwritten.model.steering[-1][1:3]:
+                raise SystemExit(f"{run.name}: the new gain gives the update of vector {vector.number} no other result")
+            run.read(STEER_AZ)
+            run.read(STEER_EL)
+            run.flush()
 
 
 def run_track_rate():
