@@ -432,8 +432,64 @@ def run_track_step():
         raise SystemExit(f"track_step: model error {errors[step_at]} after the step, {limit} settled")
     run.par[10], run.par[11], run.par[12], run.par[13] = step_at + 48, settle, limit, step_at
     gain_writes(run)
+    swap_edge_writes(run)
     run.finish()
     return run
+
+
+def swap_edge_writes(run):
+    """Channel 0 of the vector after a loop update sent at the last edge L at which the model misses the
+    update's page and at the two edges after it, with a TAPER write beside it: its data word at L - 1 or
+    L + 2 with channel 0 at L, at L or L + 3 with channel 0 at L + 1, and at L + 1 with channel 0 at L + 2.
+    Each rebuild after it takes the written taper."""
+    rng = np.random.default_rng(20)
+    model = run.model
+    target = (model.steer_az, model.steer_el)
+
+    def samples():
+        return plane_wave(target[0], target[1], 50, 1.5, rng)
+
+    def send(ahead, words, start, write, value):
+        """channel 0 at `start`, the write's data word at `write`"""
+        for edge in sorted((start, write - 1, write)):
+            ahead.idle(edge - ahead.now)
+            if edge == start:
+                ahead.edge(1, 0, 1, 0, words[0])
+            else:
+                ahead.edge(1, 1, 0, 0, TAPER + 3 if edge == write - 1 else value)
+        for channel in range(1, 32):
+            ahead.idle(start + channel * SL - ahead.now)
+            ahead.edge(1, 0, 0, int(channel == 31), words[channel])
+
+    for shift, write_shift in ((0, -1), (0, 2), (1, 0), (1, 3), (2, 1)):
+        issued = len(model.steering)
+        while len(model.steering) == issued:
+            if run.probe(80).model.steering[issued:]:
+                run.idle(1)
+            else:
+                run.vector(samples())
+        if model.steering[-1].tag.kind != "track" or not model.filter_updates \
+                or model.filter_updates[-1].issue != len(model.steering) - 1:
+            raise SystemExit(f"{run.name}: the steering issued at edge {run.now - 1} is no loop update")
+        words = samples()
+        ready = run.probe(300).model.rebuilds[-1].ready
+        swaps = len(model.swaps)
+        taken = [start for start in range(max(run.now + 4, ready - 12), ready + 12)
+                 if len(run.probe(4, plan=lambda ahead, start=start: (ahead.idle(start - ahead.now),
+                                                                      ahead.edge(1, 0, 1, 0, words[0])))
+                        .model.swaps) > swaps]
+        if not taken or taken[0] - 1 < max(run.now + 4, ready - 12):
+            raise SystemExit(f"{run.name}: no start edge near the model's ready edge {ready} takes the page")
+        last = taken[0] - 1
+        value = 0x80 if model.regs[TAPER + 3] == 0xFF else 0xFF
+        start, write = last + shift, last + write_shift
+        ahead = run.probe(4, plan=lambda ahead: send(ahead, words, start, write, value))
+        if (len(ahead.model.swaps) > swaps) != (shift > 0) or ahead.model.regs[TAPER + 3] != value:
+            raise SystemExit(f"{run.name}: channel 0 at {start} with a write at {write} does not "
+                             f"{'take' if shift else 'miss'} the page")
+        send(run, words, start, write, value)
+    for _ in range(3):
+        run.vector(samples())
 
 
 def gain_take_edge(model, vector):
