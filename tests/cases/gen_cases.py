@@ -547,6 +547,8 @@ def gain_writes(run):
             run.flush()
 
 
+
+
 def run_track_rate():
     rate = 0x18
     positions = [((0x0200 + rate * n) & 0xFFFF, (-0x0100 + rate * n // 2) & 0xFFFF) for n in range(56)]
@@ -719,8 +721,94 @@ def run_backpressure():
     run.idle(40)
     report_drops_saturate(run)
     run.par[8] = FULL_READ_DROPS | FULL_STATUS_DROPS
+    starved_reports(run)
     run.finish()
     return run
+
+
+def starved_reports(run):
+    """Reads at every second free edge hold the peak report's grant back for five frames, so that each
+    search replaces the report still waiting, and status requests wait with them. The scan stops, the FIFO
+    drains and ACQ_STATUS is read, from which the bench accounts the frames searched since the reset as
+    reports delivered and dropped."""
+    rng = np.random.default_rng(18)
+    model = run.model
+    target = (0x0800, 0x2000)
+    run.set(rpt_ready=1)
+    run.idle(30)
+    configure_scan(run, steps=1, dwell=DMIN)
+    run.write(CTRL, 1)
+    run.flush()
+    feed = Feed(rng, target)
+    feed.ready = 1
+    for _ in range(2 * (32 * SL + 1)):
+        feed.edge(run)
+
+    def read_due(feed, entry, last):
+        upcoming = feed.slots[1] if len(feed.slots) > 1 else 1
+        return feed.peek() is None and (entry - last >= 2 or upcoming is not None)
+
+    def status_request(run, feed, last):
+        """A status request among the reads, if a probe finds a place for its two words at which the
+        peak report still waits and a read response waits with the status message."""
+        for pattern in ((0x8000 | SCAN_DAZ, STATUS_REQ, 0x0000, 0x8000 | SCAN_DAZ),
+                        (0x8000 | SCAN_DAZ, None, STATUS_REQ, 0x0000, 0x8000 | SCAN_DAZ),
+                        (0x8000 | SCAN_DAZ, 0x8000 | SCAN_DEL, STATUS_REQ, 0x0000, 0x8000 | SCAN_DAZ)):
+            if len(feed.slots) <= len(pattern) or any(feed.slots[i] is not None for i in range(len(pattern))):
+                continue
+            ahead = run.probe(0)
+            ahead_feed = copy.deepcopy(feed)
+            behind = len(ahead.model.behind)
+            for word in pattern:
+                ahead_feed.edge(ahead, word)
+            ahead_last = ahead.now
+            for _ in range(8):
+                if read_due(ahead_feed, ahead.now + 1, ahead_last):
+                    ahead_feed.edge(ahead, 0x8000 | SCAN_DAZ)
+                    ahead_last = ahead.now
+                else:
+                    ahead_feed.edge(ahead)
+            pairs = [(granted[0] >> 28, words[0] >> 28) for granted, words in ahead.model.behind[behind:]]
+            granted_peak = any(kind == "peak" for _, kind, _ in ahead.model.commits[len(model.commits):]) or (
+                ahead.model.writer is not None and ahead.model.writer[0] == "peak")
+            if (2, 3) in pairs and (2, 1) in pairs and not granted_peak:
+                for word in pattern:
+                    feed.edge(run, word)
+                return run.now
+        return None
+
+    frames, reports, drops = model.region_frames, len(model.messages["peak"]), model.region_peak_drops
+    last = -10
+    requested = run.now
+    fullest = 0
+    end = run.now + 5 * (32 * SL + 1)
+    while run.now < end:
+        entry = run.now + 1
+        if read_due(feed, entry, last) and entry - last >= 2 and entry - requested >= 64 \
+                and model.waiting["peak"] is not None and (done := status_request(run, feed, last)):
+            last = requested = done
+        elif read_due(feed, entry, last):
+            feed.edge(run, 0x8000 | SCAN_DAZ)
+            last = entry
+        else:
+            feed.edge(run)
+        fullest = max(fullest, len(model.fifo))
+    while feed.slots:
+        feed.edge(run)
+    run.write(CTRL, 0)
+    run.flush()
+    run.idle(3 * (32 * SL + 1))
+    run.read(ACQ_STATUS, now=True)
+    run.idle(8)
+
+    # with at most seven words in the FIFO a report never drops for want of room, so every drop is a
+    # replaced report
+    replaced = model.region_peak_drops - drops
+    delivered = len(model.messages["peak"]) - reports
+    if replaced < 3 or fullest > 7 or model.region_frames - frames != delivered + replaced:
+        raise SystemExit(f"{run.name}: {model.region_frames - frames} frames searched while starved, "
+                         f"{delivered} reports delivered and {replaced} replaced, FIFO up to {fullest} words")
+    run.par[9] = replaced
 
 
 def report_drops_saturate(run):
