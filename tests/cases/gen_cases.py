@@ -721,9 +721,53 @@ def run_backpressure():
     run.idle(40)
     report_drops_saturate(run)
     run.par[8] = FULL_READ_DROPS | FULL_STATUS_DROPS
+    report_margin(run)
     starved_reports(run)
     run.finish()
     return run
+
+
+def report_margin(run):
+    """A read response committed into an empty port with rpt_ready low, rpt_ready high for one edge at the
+    commit's edge or at one of the two edges after it, then the FIFO filled to 14 or 15 words and a read
+    at that margin, which fits at 14 and drops at 15. The first word leaves at the pulse only where the
+    port offers it by then, which moves the margin by a word. RPT_DROPS is read after each."""
+    model = run.model
+    run.set(rpt_ready=1)
+    run.idle(20)
+    for pulse in (0, 1, 2):
+        for words in (14, 15):
+            run.set(rpt_ready=0)
+            commits = len(model.commits)
+            ahead = run.probe(8, plan=lambda ahead: ahead.edge(1, 1, 0, 0, 0x8000 | SCAN_AZ))
+            if len(ahead.model.commits) != commits + 1 or len(ahead.model.fifo) != 2:
+                raise SystemExit(f"{run.name}: the read response at edge {run.now} did not commit alone")
+            commit = ahead.model.commits[-1][0]
+            run.edge(1, 1, 0, 0, 0x8000 | SCAN_AZ)
+            run.idle(commit + pulse - run.now)
+            run.set(rpt_ready=1)
+            run.edge()
+            run.set(rpt_ready=0)
+            run.idle(2)
+            if (words - len(model.fifo)) % 2:
+                run.write(STATUS_REQ, 0, now=True)
+                run.idle(6)
+            while len(model.fifo) < words:
+                run.edge(1, 1, 0, 0, 0x8000 | SCAN_DEL)
+                run.idle(4)
+            if len(model.fifo) != words:
+                raise SystemExit(f"{run.name}: {len(model.fifo)} words in the FIFO at the margin, not {words}")
+            answered, drops = len(model.messages["read"]), model.drops_read
+            run.edge(1, 1, 0, 0, 0x8000 | SCAN_STEPS)
+            run.idle(4)
+            taken = len(model.messages["read"]) - answered
+            if (taken, model.drops_read - drops) != ((1, 0) if words == 14 else (0, 1)):
+                raise SystemExit(f"{run.name}: the read at {words} words after a pulse at commit + {pulse} "
+                                 f"taken {taken} times")
+            run.set(rpt_ready=1)
+            run.idle(30)
+            run.read(RPT_DROPS, now=True)
+            run.idle(8)
 
 
 def starved_reports(run):
