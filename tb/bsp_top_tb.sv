@@ -94,6 +94,7 @@ module bsp_top_tb;
   int rpt_queue [4][$];
   int rpt_number [RPT_MAX];
   int matched [4] = '{default: 0};
+  int last_matched [4] = '{default: -1};
   logic [31:0] msg_words [16];
   int msg_length = 0;
   int msg_expected_length = 0;
@@ -239,6 +240,7 @@ module bsp_top_tb;
                        message_text(msg_length), need - 1, other));
     end
     if (rpt_number[start] + 1 > matched[source]) matched[source] = rpt_number[start] + 1;
+    last_matched[source] = start;
   endfunction
 
   function automatic void finish_message();
@@ -284,7 +286,11 @@ module bsp_top_tb;
         void'(rpt_queue[source].pop_front());
         continue;
       end
-      // a message missing from the port shows once, and the ones after it are still matched
+      // a message delivered again, or missing from the port, shows once, and the ones after it are still matched
+      if (last_matched[source] >= 0 && message_equal(last_matched[source], msg_length)) begin
+        fail($sformatf("message%s delivered twice", message_text(msg_length)));
+        return;
+      end
       for (int ahead = 1; ahead <= 3 && ahead < rpt_queue[source].size(); ahead++) begin
         if (int'(rpt_exp[rpt_queue[source][ahead]][47:40]) == epoch
             && message_equal(rpt_queue[source][ahead], msg_length)) begin
