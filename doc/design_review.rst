@@ -378,15 +378,16 @@ the slow corner and hold at the fast corner. Edges are counted at U = 2.
        searched equal to reports delivered plus dropped, then fails, and
        the interface manual names no such loss.
      - serious
-     - The interface manual now says that a report replaced before its
-       grant is lost uncounted, which is what the region does. Counting it
-       (the count's condition ``((pk_req && pk_drop && !pk_grant) || (load
-       && pk_req && !pk_drop)) && st_peak_drops != 8'hff``) would be a
-       second change of function, and in metal it needs that term in the
-       gate's enable beyond the change's two spares. It is left to the next
-       release that changes every layer.
-     - ``review-counts-starved``: the proposed RTL passes and the RTL
-       fails, a listed miss until the fix.
+     - Release 1.4 counts a report that the next search replaces while it
+       waits as dropped, so that frames searched equal reports delivered
+       plus dropped. The interface manual's table of meeting requests gives
+       a replacement at a read of ``ACQ_STATUS``, at the 255th count, at
+       the clamps and at the region's reset, and the model was brought to
+       the region where it kept the old report and lost the new one.
+     - ``review-counts-starved``: the RTL passes against the model and a
+       copy without the replacement term (release 1.3) fails. The
+       backpressure case replaces three reports over six frames and checks
+       the account from ``ACQ_STATUS``.
    * - SC3
      - With 14 words in the FIFO and ``rpt_ready`` low, a status request
        drops at edge E, its 254th drop, and a read of ``RPT_DROPS`` whose
@@ -662,8 +663,13 @@ the run that must judge them and are not yet judged.
        U = 2. The steering is found issued only after the vector that
        caused it has ended, later than every offset, so the model swaps
        the same vectors for any rebuild from 129 to 160 edges.
-     - gap in the cases
-     - Model runs of the case with the rebuild length changed.
+     - gap in the cases, closed in release 1.4
+     - Model runs of the case with the rebuild length changed. The
+       track_step case now sends channel 0 at the last edge that misses
+       the new page at U = 2 and at the two edges after it, with a
+       ``TAPER`` write at the first edge that takes the page and on each
+       side of it. Copies that raise ``wgt_ready`` an edge early or late
+       fail it, while ``swap_offsets`` passes both.
    * - G5
      - A loop update held behind a CTRL track command, whose data word
        enters two edges before channel 31 (the latest edge that keeps the
