@@ -505,12 +505,18 @@ same layout, so its hand-off files keep 1.0 ns. Clock nets are held far
 tighter by the tree (150 ps at the typical corner, the sign-off
 command's clock check).
 
-The flow repairs transitions with a tenth of the bar in hand at
-placement and after the tree, a twentieth on global routes, and 3% on
-the extracted wires of the timing ECO, where a net over that mark is
-buffered or its driver sized. Margin given back by downsizing after the
-tree never takes a net over the bar, since the repair holds the same
-limit.
+The flow repairs transitions against the bar at placement, after the
+tree and on global routes, and on the extracted wires of the timing ECO
+with 3% in hand, by buffering the net or sizing its driver. Timing
+repair, area recovery and hold repair hold the same limit, so none of
+them takes a net over it. A tenth of the bar in hand on estimated wires
+added about 3,000 um2 at the top and left no net over 0.8 ns at
+sign-off, so the estimated stages keep none.
+
+The bar costs area where release 1.3 drove long wires from small gates.
+Release 1.3's flow and RTL with the bar alone placed 412,038 um2 at the
+top and 310,950 um2 in the partition, against 403,274 and 308,178
+without it (record r025).
 
 Clock gating
 ~~~~~~~~~~~~

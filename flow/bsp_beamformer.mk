@@ -22,10 +22,6 @@ export PDN_TCL = flow/pdn.tcl
 # scan
 export SCAN_CHAINS = 4
 
-# share of the 1.0 ns transition bar kept in hand at placement and after the tree, and on global routes
-export SLEW_MARGIN     = 10
-export GRT_SLEW_MARGIN = 5
-
 # global placement
 export PLACE_DENSITY            = 0.60
 # Timing-driven placement is on: with the scan swap and stitch in odb it runs clean on this kit.

@@ -10,6 +10,9 @@ export CTS_MAX_SKEW       = 0.15
 export CTS_DELAY_BUFFER   = sg13g2_buf_2
 export SETUP_SLACK_MARGIN = 0.1
 export HOLD_SLACK_MARGIN  = 0.1
+# The partition keeps over 0.4 ns of setup after the tree under the transition bar, and its area ceiling
+# is within 1%, so area goes back on the paths with more than this to spare.
+export RECOVER_MARGIN     = 0.25
 
 # timing ECO after routing: repair only below these margins
 export ECO_SETUP_MARGIN = 0.05

@@ -72,11 +72,9 @@ TOP_ECO_SETUP_MARGIN        = 0.05
 TOP_SETUP_SLACK_MARGIN      = 0.05
 TOP_RECOVER_MARGIN          = 0.15
 
-# Data transitions keep a share of the 1.0 ns bar in hand where wires are still estimated: a tenth at
-# placement and after the tree, a twentieth on global routes, and 3% on extracted wires, where the flow's
-# extraction reads a little above sign-off's.
-TOP_SLEW_MARGIN             = 10
-TOP_GRT_SLEW_MARGIN         = 5
+# Transitions on extracted wires keep 3% of the 1.0 ns bar in hand, where the flow's extraction reads a
+# little above sign-off's. Estimated wires are held to the bar itself: a tenth in hand at placement and
+# after the tree added about 3,000 um2 of buffers and no transition that sign-off read over 0.8 ns.
 TOP_ECO_SLEW_MARGIN         = 3
 
 # global placement, timed in one mode; guides are filled to this share

@@ -4,10 +4,19 @@ proc read_libraries {} {
     }
 }
 
+# scan_en changes only in shift mode, at 40 ns (six periods), and every other mode holds it by case
+# analysis, so the partition's flow times it against the shift period and keeps it free for hold repair;
+# sign-off times it in each mode as the constraints say
+proc relax_scan_enable {} {
+    set_multicycle_path -setup 6 -from [get_ports scan_en]
+    set_multicycle_path -hold 5 -from [get_ports scan_en]
+}
+
 proc load_stage {name} {
     read_libraries
     read_db $::env(RESULTS_DIR)/$name.odb
     read_sdc $::env(SDC_FILE)
+    relax_scan_enable
     source $::env(PLATFORM_DIR)/setRC.tcl
 }
 

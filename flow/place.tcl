@@ -32,7 +32,7 @@ puts "place: [place_read_registers [lindex $::env(MACRO_PLACE_HALO) 1]] read reg
 
 # buffer trees for scan_en and the other wide nets, then legal places
 estimate_parasitics -placement
-repair_design -slew_margin $::env(SLEW_MARGIN)
+repair_design
 share_tie_cells $::env(TIE_SHARE_RADIUS) $::env(TIE_SHARE_LOADS)
 detailed_placement
 hold_read_registers

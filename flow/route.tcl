@@ -11,6 +11,7 @@ foreach lib $::env(FAST_LIB_FILES) {
 read_db $::env(RESULTS_DIR)/5_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+relax_scan_enable
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -81,7 +82,7 @@ report_slack grt
 
 # repair on global routes
 global_route -start_incremental
-repair_design -slew_margin $::env(GRT_SLEW_MARGIN)
+repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 share_tie_cells $::env(TIE_SHARE_RADIUS) $::env(TIE_SHARE_LOADS)

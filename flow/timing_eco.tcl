@@ -23,6 +23,7 @@ if {$top} {
     }
     read_db $::env(RESULTS_DIR)/6_route.odb
     read_sdc $::env(SDC_FILE)
+    relax_scan_enable
     source $::env(PLATFORM_DIR)/setRC.tcl
     set min_layer $::env(MIN_ROUTING_LAYER)
     set max_layer $::env(MAX_ROUTING_LAYER)

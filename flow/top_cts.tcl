@@ -94,7 +94,7 @@ puts "cts: [llength $strung] buffers taken off the synchronizers' inputs"
 buffer_ports -inputs -outputs
 insert_buffer -net test_mode -buffer_cell sg13g2_buf_4 -buffer_name test_mode_port -net_name test_mode_buffered
 estimate_parasitics -placement
-repair_design -case_ports -max_wire_length 800 -slew_margin $::env(TOP_SLEW_MARGIN)
+repair_design -case_ports -max_wire_length 800
 keep_region cts
 detailed_placement
 estimate_parasitics -placement
@@ -121,11 +121,13 @@ report_partition_clocks cts
 # timing repair
 # Repair goes on past the ends that checked_slack leaves out, to close every other one.
 set_opt_config -close_reachable 1
-repair_design -case_ports -slew_margin $::env(TOP_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(TOP_SETUP_SLACK_MARGIN) -skip_pin_swap -copy_registers off
 repair_timing -recover_power 100 -setup_margin $::env(TOP_RECOVER_MARGIN)
 # IHP's memory inputs need hold margin beyond the cells' own.
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+# transitions that the tree's arrivals still take over the bar, as in the partition
+repair_design
+repair_timing -setup -setup_margin $::env(TOP_SETUP_SLACK_MARGIN) -skip_pin_swap -copy_registers off
 foreach inst $boundary_cells {
     $inst setDoNotTouch 0
 }

@@ -236,7 +236,7 @@ foreach inst $boundary_cells {
 # crosses the die to the partitions, unbuffered.
 set before [llength [$block getInsts]]
 estimate_parasitics -placement
-repair_design -case_ports -slew_margin $::env(TOP_SLEW_MARGIN)
+repair_design -case_ports
 set joined [join_region]
 puts "place: [expr {[llength [$block getInsts]] - $before}] cells from repair, $joined of them join the region"
 share_tie_cells $::env(TOP_TIE_SHARE_RADIUS) $::env(TOP_TIE_SHARE_LOADS)

@@ -92,7 +92,7 @@ foreach inst $boundary_cells {
     $inst setDoNotTouch 1
 }
 global_route -start_incremental
-repair_design -case_ports -slew_margin $::env(TOP_GRT_SLEW_MARGIN)
+repair_design -case_ports
 repair_timing -setup -setup_margin $::env(TOP_SETUP_SLACK_MARGIN) -skip_pin_swap -copy_registers off
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 foreach inst $boundary_cells {
