@@ -763,3 +763,146 @@ the run that must judge them and are not yet judged.
        there.
      - not yet judged
      - None yet; listed as a weakness.
+
+Replaced peak reports
+---------------------
+
+Release 1.4 counts a peak report that the next search replaces while it
+waits for its grant in ``ACQ_STATUS[15:8]``, beside the reports that the
+FIFO drops, so that the frames searched equal the reports delivered and
+dropped (``rtl/acq_peak_report.sv``, the term ``replaced``). It was
+reviewed against the interface manual's rules and the reference model at
+the top's RTL. The bench follows the manual's account edge by edge: at an
+edge the FIFO first decides on the report that waited before it, then a
+search ends and its report waits. A drop at edge ``g`` shows in the count
+from ``g + 2``, a replacement at edge ``e`` from ``e + 1``, and every
+delivered report must be the one the FIFO granted. The read response is
+checked against that account and must be exactly 0 under the clamps.
+While ``acq_clamp`` is high and ``acq_pwr_on`` low the bench forces every
+output of the region and its count registers to unknown, as a removed
+VDD_ACQ leaves them. Edges are counted at U = 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 12 42
+
+   * - Id
+     - Finding and case
+     - Severity and action
+     - Test or run
+   * - R1
+     - The count through losses 247 to 258: replacements, drops at the
+       grant after a wait behind read responses and deliveries after a
+       wait, mixed so that losses 254 to 257 are a replacement, a
+       replacement, a drop and a replacement. ``ACQ_STATUS`` is read with
+       its header at the edge before each loss shows and at the edge at
+       which it shows, and at 255 it holds. The count follows the account
+       at every edge.
+     - no fault found
+     - ``review-replaced``, which catches the copies without the
+       replacement term and without the saturation.
+   * - R2
+     - A replacement in the cycle of a read: with the search at edge
+       ``D``, the read whose header enters at ``D`` takes the count before
+       the replacement and the read at ``D + 1`` the count after it.
+     - no fault found
+     - ``review-replaced``, every replacement from loss 248 on.
+   * - R3
+     - A replacement at the edge at which the clamps engage. The region
+       takes that edge, so its own count rises, and the waiting report is
+       discarded uncounted. The read at that edge takes the count before
+       the replacement and the read at the next edge 0.
+     - no fault found
+     - ``review-replaced``, the first power cycle.
+   * - R4
+     - The region's supply removed twice, at 255 and in mid-count with a
+       report waiting, then the region's reset alone. Under the clamps
+       ``ACQ_STATUS`` reads exactly 0 with the region's outputs unknown.
+       The read whose header enters at the release edge ``R`` takes 0 and
+       the read at ``R + 1`` takes 0 drops and 0 frames, and the count
+       follows the account from there.
+     - no fault found
+     - ``review-replaced``, which catches a copy whose clamp of the field
+       is always released.
+   * - R5
+     - A search that ends at the edge at which the FIFO grants the waiting
+       report. The region sees the grant one edge later, so the search
+       replaces the granted report: the count rises and the newer
+       report's words are written for the older one's grant. The model
+       writes the older report, then the newer one, and counts nothing.
+       In the case of ``review-replaced-edges`` the grant and the search
+       fall at edge 1112. The design reads ``ACQ_STATUS`` as 0x0102 at
+       edge 1113 and delivers frame 2, and the model gives 0x0002 and
+       delivers frames 1 and 2. The manual does not say which report
+       owns that edge.
+     - medium. The interface manual must state the rule for a search at
+       the grant's edge, and the RTL or the model must follow it.
+     - ``review-replaced-edges``, which fails on the RTL and is kept as a
+       listed miss.
+   * - R6
+     - A search that ends at the edge at which the FIFO drops the waiting
+       report for want of room. The FIFO's drop reaches the region one
+       edge later and clears the newer report's request, which the FIFO
+       never decided on, and both reports count. In the case the drop and
+       the search fall at edge 1626, a word leaves at that edge and the
+       FIFO has room for the newer report at 1627. The design counts 2 at
+       1627 and 3 at 1628 and never offers frame 4, and the model grants
+       frame 4 at 1627 and counts 1. This breaks the manual's rule that a
+       message is dropped only for want of room at its own grant.
+     - medium. The region must not apply ``pk_drop`` or ``pk_grant`` to a
+       report that it loaded at the edge of the FIFO's decision, or the
+       FIFO must hold off its decision at that edge.
+     - ``review-replaced-edges``, listed miss as R5.
+   * - R7
+     - A plain replacement: the model keeps the older waiting report and
+       counts the newer one as dropped, while the RTL and the manual's
+       table of requests keep the newer one. The count is the same, but
+       the frame number and peaks of the delivered report differ, so a
+       case with a replaced report cannot be locked from the model. In
+       ``review-replaced`` every ``ACQ_STATUS`` read agrees with the
+       model, but the report delivered at edge 64337 after two
+       replacements is frame 9 in the design and frame 7 in the model.
+     - medium. The model must replace the waiting report, as the manual
+       says.
+     - ``review-replaced`` lists the model's differences beside the rule
+       check.
+   * - R8
+     - The interface manual's table of requests still says that the
+       replaced report is not counted in ``ACQ_STATUS``.
+     - low. The row and the register table must say that a replaced
+       report counts in the dropped-peak count.
+     - Reading.
+   * - R9
+     - The count bench's copies no longer apply to the changed RTL. The
+       copy ``replaced_counted`` looks for the old guard and is not made,
+       so ``review-counts`` and ``review-counts-starved`` stop before
+       any simulation. The copy ``peak_drops_wrap``, which
+       ``review-eco-base`` takes as the RTL of the release before, now
+       holds the replacement term.
+     - medium. The copies must follow the new line, and the base RTL must
+       be taken from release 1.3's own source.
+     - ``make -f flow/review.mk review-counts-starved``, which stops at
+       its copy step.
+   * - R10
+     - No register is added. The eight count registers are scan flops
+       (``sg13g2_sdfrbpq``) in the region, on a region chain, clocked by
+       one gate in the region whose test pin is on ``scan_en``. The
+       enable's cone holds region registers and the FIFO's ``pk_grant``
+       and ``pk_drop``, which are inputs of the region and need no
+       isolation. Nothing on VDD reads the field but its clamps.
+     - no fault found
+     - The top synthesized and placed with scan from the changed RTL, on
+       release 1.3's partition views; ``gate_domains.py`` on its placed
+       netlist passes and catches its wrong copies.
+   * - R11
+     - The power-off simulation checks ``ACQ_STATUS`` as 0 only in its
+       off phase, and its count is 0 at every power-off because the port
+       is always ready and no report is dropped or replaced. It therefore
+       does not show that a count held at the power-off is cleared by the
+       region's reset, nor read ``ACQ_STATUS`` at ``R`` and ``R + 1``. A
+       replaced report in its stimulus would also differ from the model
+       (R7).
+     - low. One power cycle should start with reports dropped and read
+       ``ACQ_STATUS`` at ``R`` and ``R + 1``.
+     - Reading of ``tests/netlist/power_off_tb.sv`` and
+       ``scripts/power_off.py``; R4 covers the field at the RTL.

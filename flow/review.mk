@@ -149,3 +149,20 @@ review-pairs:
 	@for copy in $(WRONG_PAIRS); do \
 	    $(PAIRS) --work $(REVIEW_DIR)/pairs_$$copy --wrong $$copy || exit 1; \
 	done
+
+# Peak reports replaced before their grant: the dropped-peak count through its 254th to 257th loss with
+# replacements, drops and deliveries after grant waits mixed, reads of ACQ_STATUS at the edges around each,
+# a replacement at the edge at which the clamps engage, the supply removed, and the region's reset alone in
+# mid-count. Copies without the replacement term, without saturation, or with the field unclamped are caught.
+REPLACED = $(REVIEW_ENV) python3 tests/review/replaced_count.py --design $(TOP_RTL)
+
+.PHONY: review-replaced review-replaced-edges
+
+review-replaced:
+	$(REPLACED) --work $(REVIEW_DIR)/replaced --wrong replaced_uncounted drops_wrap clamp_open
+
+# A search at the edge of the FIFO's grant of the waiting report, and at the edge of its drop with room for the
+# next report one edge later. The RTL fails both: it sends the newer report for the older one's grant and
+# counts the older as dropped, and it drops the newer report with the older one's drop.
+review-replaced-edges:
+	$(REPLACED) --work $(REVIEW_DIR)/replaced_edges --same-edge
