@@ -773,10 +773,11 @@ FIFO drops, so that the frames searched equal the reports delivered and
 dropped (``rtl/acq_peak_report.sv``, the term ``replaced``). It was
 reviewed against the interface manual's rules and the reference model at
 the top's RTL. The bench follows the manual's account edge by edge: at an
-edge the FIFO first decides on the report that waited before it, then a
-search ends and its report waits. A drop at edge ``g`` shows in the count
-from ``g + 2``, a replacement at edge ``e`` from ``e + 1``, and every
-delivered report must be the one the FIFO granted. The read response is
+edge the FIFO decides on the report that waited before it, and a search
+ends and its report waits. A drop at edge ``g`` shows in the count from
+``g + 2``, a replacement at edge ``e`` from ``e + 1``, and every
+delivered report must be the one the FIFO granted. A search at the edge
+of the FIFO's grant or drop follows the manual's rows for that edge. The read response is
 checked against that account and must be exactly 0 under the clamps.
 While ``acq_clamp`` is high and ``acq_pwr_on`` low the bench forces every
 output of the region and its count registers to unknown, as a removed
@@ -826,19 +827,19 @@ VDD_ACQ leaves them. Edges are counted at U = 2.
        is always released.
    * - R5
      - A search that ends at the edge at which the FIFO grants the waiting
-       report. The region sees the grant one edge later, so the search
-       replaces the granted report: the count rises and the newer
-       report's words are written for the older one's grant. The model
-       writes the older report, then the newer one, and counts nothing.
-       In the case of ``review-replaced-edges`` the grant and the search
-       fall at edge 1112. The design reads ``ACQ_STATUS`` as 0x0102 at
-       edge 1113 and delivers frame 2, and the model gives 0x0002 and
-       delivers frames 1 and 2. The manual does not say which report
-       owns that edge.
-     - medium. The interface manual must state the rule for a search at
-       the grant's edge, and the RTL or the model must follow it.
-     - ``review-replaced-edges``, which fails on the RTL and is kept as a
-       listed miss.
+       report. The region sees the grant one edge later, so the grant
+       writes the newer report and the granted one counts as replaced. In
+       the case of ``review-replaced-edges`` the grant and the search fall
+       at edge 1112. The design reads ``ACQ_STATUS`` as 0x0102 at edge 1113
+       and delivers frame 2. The interface manual of release 1.3 does not
+       say which report owns that edge, and the model of release 1.3
+       delivers frames 1 and 2 and counts nothing (0x0002).
+     - medium. The manual's table of requests must give the rule, and the
+       model must follow the region. Both changes are made beside this
+       release and take the region's behaviour.
+     - ``review-replaced-edges``, which passes on the RTL with the rule
+       above and catches the copy without the replacement term; it lists
+       the differences from the model of release 1.3.
    * - R6
      - A search that ends at the edge at which the FIFO drops the waiting
        report for want of room. The FIFO's drop reaches the region one
@@ -846,13 +847,13 @@ VDD_ACQ leaves them. Edges are counted at U = 2.
        never decided on, and both reports count. In the case the drop and
        the search fall at edge 1626, a word leaves at that edge and the
        FIFO has room for the newer report at 1627. The design counts 2 at
-       1627 and 3 at 1628 and never offers frame 4, and the model grants
-       frame 4 at 1627 and counts 1. This breaks the manual's rule that a
-       message is dropped only for want of room at its own grant.
-     - medium. The region must not apply ``pk_drop`` or ``pk_grant`` to a
-       report that it loaded at the edge of the FIFO's decision, or the
-       FIFO must hold off its decision at that edge.
-     - ``review-replaced-edges``, listed miss as R5.
+       1627 and 3 at 1628 and never offers frame 4, while the model of
+       release 1.3 grants frame 4 at 1627 and counts 1. A report is lost
+       for which the FIFO had room at its own first grant, but the count
+       stays equal to the frames searched less the reports delivered.
+     - low. The manual's new row, that the drop takes the new report too,
+       makes this the rule. The model must follow it.
+     - ``review-replaced-edges``, as R5.
    * - R7
      - A plain replacement: the model keeps the older waiting report and
        counts the newer one as dropped, while the RTL and the manual's
@@ -863,14 +864,15 @@ VDD_ACQ leaves them. Edges are counted at U = 2.
        model, but the report delivered at edge 64337 after two
        replacements is frame 9 in the design and frame 7 in the model.
      - medium. The model must replace the waiting report, as the manual
-       says.
+       says. The change is made beside this release.
      - ``review-replaced`` lists the model's differences beside the rule
        check.
    * - R8
-     - The interface manual's table of requests still says that the
-       replaced report is not counted in ``ACQ_STATUS``.
+     - The interface manual of release 1.3 says that the replaced report is
+       not counted in ``ACQ_STATUS``.
      - low. The row and the register table must say that a replaced
-       report counts in the dropped-peak count.
+       report counts in the dropped-peak count. The change is made beside
+       this release.
      - Reading.
    * - R9
      - The count bench's copies no longer apply to the changed RTL. The

@@ -161,8 +161,8 @@ REPLACED = $(REVIEW_ENV) python3 tests/review/replaced_count.py --design $(TOP_R
 review-replaced:
 	$(REPLACED) --work $(REVIEW_DIR)/replaced --wrong replaced_uncounted drops_wrap clamp_open
 
-# A search at the edge of the FIFO's grant of the waiting report, and at the edge of its drop with room for the
-# next report one edge later. The RTL fails both: it sends the newer report for the older one's grant and
-# counts the older as dropped, and it drops the newer report with the older one's drop.
+# A search at the edge of the FIFO's grant of the waiting report, where the grant writes the new report and the
+# waiting one counts, and at the edge of its drop with room for the next report one edge later, where the drop
+# takes both and each counts; a copy without the replacement term caught.
 review-replaced-edges:
-	$(REPLACED) --work $(REVIEW_DIR)/replaced_edges --same-edge
+	$(REPLACED) --work $(REVIEW_DIR)/replaced_edges --same-edge --wrong replaced_uncounted

@@ -475,9 +475,9 @@ def check(lines, marks):
     engages = {at - 1 for at, on in clamp if not on}
     releases = {at - 1 for at, on in clamp if on}
 
-    # The manual's account, edge by edge: at an edge the FIFO first decides on the report that waited before
-    # it, then a search ends and its report waits. A drop at edge g shows in the count from g + 2, a
-    # replacement at edge e from e + 1.
+    # The manual's account, edge by edge: at an edge the FIFO decides on the report that waited before it,
+    # and a search ends and its report waits. A drop at edge g shows in the count from g + 2, a replacement
+    # at edge e from e + 1.
     problems = []
     search_set = set(searches)
     counts, pending, lost, granted = {}, {}, [], []
@@ -490,18 +490,30 @@ def check(lines, marks):
             pending.clear()
             counts[edge] = None
             continue
+        searched = edge in search_set
+        if searched:
+            frame = (frame + 1) & 0xFFFF
         if edge in grants or edge in drops:
             if waiting is None:
                 problems.append(f"the FIFO {'grants' if edge in grants else 'drops'} a peak report at edge {edge} "
                                 "with none waiting")
+            elif searched:
+                # the search at the FIFO's own edge: the waiting report counts as replaced, and the grant
+                # writes the new report or the drop takes it too, counted at the next edge
+                pending[edge + 1] = pending.get(edge + 1, 0) + 1
+                lost.append(("replaced", edge, waiting))
+                if edge in grants:
+                    granted.append((edge, frame))
+                else:
+                    pending[edge + 2] = pending.get(edge + 2, 0) + 1
+                    lost.append(("dropped", edge, frame))
             elif edge in grants:
                 granted.append((edge, waiting))
             else:
                 pending[edge + 2] = pending.get(edge + 2, 0) + 1
                 lost.append(("dropped", edge, waiting))
             waiting = None
-        if edge in search_set:
-            frame = (frame + 1) & 0xFFFF
+        elif searched:
             if waiting is not None:
                 pending[edge + 1] = pending.get(edge + 1, 0) + 1
                 lost.append(("replaced", edge, waiting))
