@@ -838,8 +838,9 @@ VDD_ACQ leaves them. Edges are counted at U = 2.
        model must follow the region. Both changes are made beside this
        release and take the region's behaviour.
      - ``review-replaced-edges``, which passes on the RTL with the rule
-       above and catches the copy without the replacement term; it lists
-       the differences from the model of release 1.3.
+       above and catches the copy without the replacement term. It lists
+       six differences from the model of release 1.3 and none from the
+       model with the changes made beside this release.
    * - R6
      - A search that ends at the edge at which the FIFO drops the waiting
        report for want of room. The FIFO's drop reaches the region one
@@ -866,7 +867,8 @@ VDD_ACQ leaves them. Edges are counted at U = 2.
      - medium. The model must replace the waiting report, as the manual
        says. The change is made beside this release.
      - ``review-replaced`` lists the model's differences beside the rule
-       check.
+       check: two with the model of release 1.3, none with the changed
+       model.
    * - R8
      - The interface manual of release 1.3 says that the replaced report is
        not counted in ``ACQ_STATUS``.

@@ -339,7 +339,7 @@ def same_edge(plan):
                     continue
                 if kind == "drop":
                     ahead.step()
-                    if ahead.fifo_decides() != "grant":
+                    if cases.bsp_model.FIFO_WORDS - len(ahead.model.fifo) < 9 or ahead.model.writer is not None:
                         continue
                 chosen = (shift, lead, low)
                 break
