@@ -896,8 +896,10 @@ VDD_ACQ leaves them. Edges are counted at U = 2.
        isolation. Nothing on VDD reads the field but its clamps.
      - no fault found
      - The top synthesized and placed with scan from the changed RTL, on
-       release 1.3's partition views; ``gate_domains.py`` on its placed
-       netlist passes and catches its wrong copies.
+       release 1.3's partition views (the partition is unchanged).
+       ``gate_domains.py`` on its placed netlist passes, with the region's
+       gates on their own supply, and catches its wrong copies. Routing
+       and sign-off of the changed top were not run.
    * - R11
      - The power-off simulation checks ``ACQ_STATUS`` as 0 only in its
        off phase, and its count is 0 at every power-off because the port
@@ -909,4 +911,7 @@ VDD_ACQ leaves them. Edges are counted at U = 2.
      - low. One power cycle should start with reports dropped and read
        ``ACQ_STATUS`` at ``R`` and ``R + 1``.
      - Reading of ``tests/netlist/power_off_tb.sv`` and
-       ``scripts/power_off.py``; R4 covers the field at the RTL.
+       ``scripts/power_off.py``. The power-off simulation on the changed
+       top's placed netlist (R10) passes, with four ``ACQ_STATUS`` reads
+       of 0 while the region's 6,071 nets are unknown and every always-on
+       register known. R4 covers a held count at the RTL.
