@@ -69,14 +69,14 @@ review-counts-starved:
 	    --copy $(REVIEW_DIR)/count_copies/replaced_uncounted --must-fail
 
 # The metal-only change of the dropped-peak count needs a base layout of the count before the change:
-# the top built again from its RTL with the count's guard taken out, which is the RTL of the release before.
+# the top built again from its RTL with release 1.2's peak report (commit 157b881), which has neither the
+# count's guard nor the replaced report's term of release 1.4.
 REVIEW_BASE_TOP ?= $(REVIEW_DIR)/base_top
 REVIEW_BASE_RTL := $(REVIEW_DIR)/base_rtl/acq_peak_report.sv
+REVIEW_BASE_COMMIT := 157b881
 
-$(REVIEW_BASE_RTL): rtl/acq_peak_report.sv tests/review/copies.py
-	rm -rf $(REVIEW_DIR)/base_copies
-	$(REVIEW_ENV) python3 tests/review/copies.py --counts --out $(REVIEW_DIR)/base_copies
-	mkdir -p $(dir $@) && cp $(REVIEW_DIR)/base_copies/peak_drops_wrap/acq_peak_report.sv $@
+$(REVIEW_BASE_RTL):
+	mkdir -p $(dir $@) && git show $(REVIEW_BASE_COMMIT):rtl/acq_peak_report.sv > $@
 
 review-eco-base: $(REVIEW_BASE_RTL)
 	$(MAKE) top-back TOP_DIR=$(REVIEW_BASE_TOP) THREADS=$(THREADS) \
