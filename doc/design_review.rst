@@ -767,8 +767,16 @@ the run that must judge them and are not yet judged.
        the gains at the issue edge. A gain written in those edges may give
        an update that differs from the model's. No case writes a gain
        there.
-     - not yet judged
-     - None yet; listed as a weakness.
+     - moderate, changed in release 1.4
+     - The loop filter now takes both gains together at its phase 41,
+       nine edges before the update's issue, into registers of their own
+       (specification, Loop filter gains), and the model takes them at the
+       same edge. A write that takes effect at issue minus ten is used by
+       this update, and one from minus nine on by the next. The track_step
+       case writes ``KP`` or ``KI`` to take effect at each edge from two
+       before the take edge to five after it; copies that take the gains
+       an edge early or late fail it, and the model checks fail on the
+       model of release 1.3.
 
 Replaced peak reports
 ---------------------
