@@ -42,6 +42,13 @@ Powers go to the acquisition region, which integrates them per scan
 step in one of two ping-pong banks and searches each finished frame for
 the four strongest beams.
 
+Each search's report waits in the region for the report FIFO's grant. A
+report that the FIFO drops for want of room, and a report that the next
+search replaces before its grant, are both counted in the region's count
+of dropped peak reports. While the region stays on, the frames searched
+therefore equal the reports delivered plus the reports dropped, until the
+count saturates.
+
 Steering
 ~~~~~~~~
 
@@ -291,6 +298,15 @@ steepen the discriminator. At lock the sum's magnitude is about 0.42 of a
 single beam at its own direction, since each beam is half a spacing off
 the target, and the four beams add in phase.
 
+With ``I = t0 + 60 + SL`` the issue edge of an update, the filter forms
+its four gain products at edges ``I - 8`` to ``I - 5`` from copies of
+``KP`` and ``KI`` that it takes together at edge ``I - 9`` (``t0 + 59`` as
+built). A gain write that takes effect at ``I - 10`` or earlier is used by
+the update issued at ``I``, and a write that takes effect from ``I - 9``
+on is first used by the next update. An update therefore never mixes an
+old and a new gain, whether between ``KP`` and ``KI`` or between the two
+axes.
+
 
 Clocking
 --------
@@ -468,6 +484,40 @@ east edge and the port's buffer, against 3.49 ns at 135 MHz. Hold does
 not depend on the period and keeps the margins of the hold repair
 (30 ps in the flow).
 
+Transition bar
+~~~~~~~~~~~~~~
+
+Every data net is held to a transition of 1.0 ns at every corner, in
+every mode, at both levels (``set_max_transition`` in each level's
+common constraint file, which every mode reads, and in the hand-off's
+files of both grades). The bar is 15% of the 150 MHz period. The
+kit's cells allow 2.5 ns, the end of their delay tables, and the
+memories 1.0 ns on most pins. A gate that drives its net that slowly
+spends most of a stage's budget on one edge: in release 1.3 an
+``sg13g2_inv_1`` driving 195 fF switched at 1.17 ns and took 1.52 ns,
+a quarter of the period, where a buffered net of the same length takes
+under 0.4 ns. Slow edges also make the receiving cell's delay depend
+on the edge's shape, which the tables model least well at their end,
+and leave the receiver longer in its switching region for crosstalk.
+
+The 135 MHz grade could allow 1.11 ns by the same share, but it is the
+same layout, so its hand-off files keep 1.0 ns. Clock nets are held far
+tighter by the tree (150 ps at the typical corner, the sign-off
+command's clock check).
+
+The flow repairs transitions against the bar at placement, after the
+tree and on global routes, and on the extracted wires of the timing ECO
+with 3% in hand, by buffering the net or sizing its driver. Timing
+repair, area recovery and hold repair hold the same limit, so none of
+them takes a net over it. A tenth of the bar in hand on estimated wires
+added about 3,000 um2 at the top and left no net over 0.8 ns at
+sign-off, so the estimated stages keep none.
+
+The bar costs area where release 1.3 drove long wires from small gates.
+Release 1.3's flow and RTL with the bar alone placed 412,038 um2 at the
+top and 310,950 um2 in the partition, against 403,274 and 308,178
+without it (record r025).
+
 Clock gating
 ~~~~~~~~~~~~
 
@@ -604,6 +654,167 @@ reset in its off state, and if ``acq_pwr_on`` is then high it runs the
 power-up sequence, which gives the region its own reset before the
 clamps release. A global reset therefore always resets the region when
 its supply is on.
+
+Reset values
+~~~~~~~~~~~~
+
+The registers below hold these values when the internal reset is released,
+those of a partition two edges later in each of the four partitions.
+Each is named by its RTL path within its level. The register file holds
+the values of the interface manual (Configuration registers), with
+``THRESH_HI`` and ``THRESH_LO`` as one 32-bit register and ``ORIGIN`` as
+``origin_y`` and ``origin_x``. The read-only registers on VDD are cleared,
+and the power controller is in its off state with the region's clock
+stopped and the clamps engaged. A width of ``32 x 8`` is an array of 32
+elements of 8 bits, each of which takes the value given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Level
+     - Bits
+     - Reset
+   * - ``u_config.taper``
+     - top
+     - 32 x 8
+     - 0xFF
+   * - ``u_config.spacing_az``
+     - top
+     - 16
+     - 0x2000
+   * - ``u_config.spacing_el``
+     - top
+     - 16
+     - 0x4000
+   * - ``u_config.ctrl``
+     - top
+     - 2
+     - 0
+   * - ``u_config.scan_steps``
+     - top
+     - 3
+     - 0
+   * - ``u_config.dwell``
+     - top
+     - 8
+     - 2
+   * - ``u_config.pwr_shift``
+     - top
+     - 5
+     - 0
+   * - ``u_config.threshold``
+     - top
+     - 32
+     - 0xFFFF0000
+   * - ``u_config.kp``
+     - top
+     - 16
+     - 0
+   * - ``u_config.ki``
+     - top
+     - 16
+     - 0
+   * - ``u_config.scan_az``
+     - top
+     - 16
+     - 0
+   * - ``u_config.scan_el``
+     - top
+     - 16
+     - 0
+   * - ``u_config.scan_daz``
+     - top
+     - 16
+     - 0x0800
+   * - ``u_config.scan_del``
+     - top
+     - 16
+     - 0x2000
+   * - ``u_config.track_az``
+     - top
+     - 16
+     - 0
+   * - ``u_config.track_el``
+     - top
+     - 16
+     - 0
+   * - ``u_config.origin_x``
+     - top
+     - 3
+     - 3
+   * - ``u_config.origin_y``
+     - top
+     - 3
+     - 3
+   * - ``u_steering.state``
+     - top
+     - 2
+     - 0
+   * - ``u_steering.scan_step``
+     - top
+     - 3
+     - 0
+   * - ``u_steering.steer_az``
+     - top
+     - 16
+     - 0
+   * - ``u_steering.steer_el``
+     - top
+     - 16
+     - 0
+   * - ``u_track_loop.err_az``
+     - top
+     - 16
+     - 0
+   * - ``u_track_loop.err_el``
+     - top
+     - 16
+     - 0
+   * - ``u_receiver.early_count``
+     - top
+     - 8
+     - 0
+   * - ``u_receiver.malformed_count``
+     - top
+     - 8
+     - 0
+   * - ``u_report.read_drops``
+     - top
+     - 8
+     - 0
+   * - ``u_report.status_drops``
+     - top
+     - 8
+     - 0
+   * - ``u_acq_power.acq_on``
+     - top
+     - 1
+     - 0
+   * - ``u_acq_power.clock_enable``
+     - top
+     - 1
+     - 0
+   * - ``u_acq_power.acq_clamp``
+     - top
+     - 1
+     - 1
+   * - ``u_weight_gen.taper``
+     - partition
+     - 32 x 8
+     - 0xFF
+   * - ``u_weight_gen.spacing_az``
+     - partition
+     - 16
+     - 0x2000
+   * - ``u_weight_gen.spacing_el``
+     - partition
+     - 16
+     - 0x4000
+   * - ``u_weight_gen.build_busy``
+     - partition
+     - 1
+     - 0
 
 The acquisition region's reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -748,10 +959,11 @@ reference. The script gives it again from that netlist.
      - 4142.88 x 2101.68 (8.707 mm2)
      - 52.91%
 
-The 150 MHz grade is a drop-in replacement for release 1.2.1 and keeps
-its outline, ports, pins and pin order. The top's sign-off configuration
-freezes them against ``signoff/frozen/bsp_top_release_1_2_1.def``, which
-``scripts/frozen_extract.py`` wrote from that release's routed top (die,
+The 150 MHz grade kept release 1.2.1's outline, ports, pins and pin
+order, and release 1.4 is a drop-in replacement for release 1.3 with the
+same. The top's sign-off configuration freezes them against
+``signoff/frozen/bsp_top_release_1_3.def``, which
+``scripts/frozen_extract.py`` wrote from release 1.3's routed top (die,
 rows, pins and hard macros alone). The partition may change inside its
 outline and keeps its die and pins by the same floorplan settings.
 

@@ -72,6 +72,11 @@ TOP_ECO_SETUP_MARGIN        = 0.05
 TOP_SETUP_SLACK_MARGIN      = 0.05
 TOP_RECOVER_MARGIN          = 0.15
 
+# Transitions on extracted wires keep 3% of the 1.0 ns bar in hand, where the flow's extraction reads a
+# little above sign-off's. Estimated wires are held to the bar itself: a tenth in hand at placement and
+# after the tree added about 3,000 um2 of buffers and no transition that sign-off read over 0.8 ns.
+TOP_ECO_SLEW_MARGIN         = 3
+
 # global placement, timed in one mode; guides are filled to this share
 TOP_PLACE_MODE             = func
 TOP_GUIDE_UTILIZATION      = 40
@@ -109,7 +114,7 @@ $(TOP_DIR)/3_pdn.odb:
 	@grep '^pdn:' $(TOP_DIR)/logs/3_pdn.log
 endif
 
-$(eval $(call layout_stage,$(TOP_DIR)/4_place.odb,$(TOP_DIR)/3_pdn.odb flow/top_place.tcl flow/clock_gates.tcl flow/ties.tcl flow/spares.tcl constraints/bsp_top_$(TOP_PLACE_MODE).sdc $(TOP_FLOW_COMMON),$(TOP_ENV) CLOCK_GATE_SPAN=$(CLOCK_GATE_SPAN)))
+$(eval $(call layout_stage,$(TOP_DIR)/4_place.odb,$(TOP_DIR)/3_pdn.odb flow/top_place.tcl flow/clock_gates.tcl flow/ties.tcl flow/spares.tcl flow/guides.tcl constraints/bsp_top_$(TOP_PLACE_MODE).sdc $(TOP_FLOW_COMMON),$(TOP_ENV) CLOCK_GATE_SPAN=$(CLOCK_GATE_SPAN)))
 ifeq ($(LAYOUT_BASE),)
 $(TOP_DIR)/4_place.odb:
 	$(TOP_ENV) $(PNR_RUN) -log $(TOP_DIR)/logs/4_place.log flow/top_place.tcl > /dev/null

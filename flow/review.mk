@@ -59,23 +59,24 @@ review-counts:
 	    $(COUNTS) --work $(REVIEW_DIR)/counts_$$copy --copy $(REVIEW_DIR)/count_copies/$$copy --must-fail || exit 1; \
 	done
 
-# A search that ends while the previous report still waits for its grant: the copy that counts the
-# replaced report as dropped passes, then the RTL, which loses it uncounted, fails until it does the same.
+# A search that ends while the previous report still waits for its grant: the RTL counts the replaced
+# report as dropped and passes, and release 1.3's count, which loses it uncounted, must fail.
 review-counts-starved:
 	rm -rf $(REVIEW_DIR)/count_copies
 	$(REVIEW_ENV) python3 tests/review/copies.py --counts --out $(REVIEW_DIR)/count_copies
-	$(COUNTS) --starved --work $(REVIEW_DIR)/counts_starved_counted --copy $(REVIEW_DIR)/count_copies/replaced_counted
-	$(COUNTS) --starved --work $(REVIEW_DIR)/counts_starved
+	$(COUNTS) --starved --model-agrees --work $(REVIEW_DIR)/counts_starved
+	$(COUNTS) --starved --work $(REVIEW_DIR)/counts_starved_uncounted \
+	    --copy $(REVIEW_DIR)/count_copies/replaced_uncounted --must-fail
 
 # The metal-only change of the dropped-peak count needs a base layout of the count before the change:
-# the top built again from its RTL with the count's guard taken out, which is the RTL of the release before.
+# the top built again from its RTL with release 1.2's peak report (commit 157b881), which has neither the
+# count's guard nor the replaced report's term of release 1.4.
 REVIEW_BASE_TOP ?= $(REVIEW_DIR)/base_top
 REVIEW_BASE_RTL := $(REVIEW_DIR)/base_rtl/acq_peak_report.sv
+REVIEW_BASE_COMMIT := 157b881
 
-$(REVIEW_BASE_RTL): rtl/acq_peak_report.sv tests/review/copies.py
-	rm -rf $(REVIEW_DIR)/base_copies
-	$(REVIEW_ENV) python3 tests/review/copies.py --counts --out $(REVIEW_DIR)/base_copies
-	mkdir -p $(dir $@) && cp $(REVIEW_DIR)/base_copies/peak_drops_wrap/acq_peak_report.sv $@
+$(REVIEW_BASE_RTL):
+	mkdir -p $(dir $@) && git show $(REVIEW_BASE_COMMIT):rtl/acq_peak_report.sv > $@
 
 review-eco-base: $(REVIEW_BASE_RTL)
 	$(MAKE) top-back TOP_DIR=$(REVIEW_BASE_TOP) THREADS=$(THREADS) \
@@ -149,3 +150,20 @@ review-pairs:
 	@for copy in $(WRONG_PAIRS); do \
 	    $(PAIRS) --work $(REVIEW_DIR)/pairs_$$copy --wrong $$copy || exit 1; \
 	done
+
+# Peak reports replaced before their grant: the dropped-peak count through its 254th to 257th loss with
+# replacements, drops and deliveries after grant waits mixed, reads of ACQ_STATUS at the edges around each,
+# a replacement at the edge at which the clamps engage, the supply removed, and the region's reset alone in
+# mid-count. Copies without the replacement term, without saturation, or with the field unclamped are caught.
+REPLACED = $(REVIEW_ENV) python3 tests/review/replaced_count.py --design $(TOP_RTL)
+
+.PHONY: review-replaced review-replaced-edges
+
+review-replaced:
+	$(REPLACED) --work $(REVIEW_DIR)/replaced --wrong replaced_uncounted drops_wrap clamp_open
+
+# A search at the edge of the FIFO's grant of the waiting report, where the grant writes the new report and the
+# waiting one counts, and at the edge of its drop with room for the next report one edge later, where the drop
+# takes both and each counts; a copy without the replacement term caught.
+review-replaced-edges:
+	$(REPLACED) --work $(REVIEW_DIR)/replaced_edges --same-edge --wrong replaced_uncounted

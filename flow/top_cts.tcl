@@ -125,6 +125,9 @@ repair_timing -setup -setup_margin $::env(TOP_SETUP_SLACK_MARGIN) -skip_pin_swap
 repair_timing -recover_power 100 -setup_margin $::env(TOP_RECOVER_MARGIN)
 # IHP's memory inputs need hold margin beyond the cells' own.
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+# transitions that the tree's arrivals still take over the bar, as in the partition
+repair_design
+repair_timing -setup -setup_margin $::env(TOP_SETUP_SLACK_MARGIN) -skip_pin_swap -copy_registers off
 foreach inst $boundary_cells {
     $inst setDoNotTouch 0
 }

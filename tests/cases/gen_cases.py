@@ -94,14 +94,31 @@ def track_error(data):
 
 # run builder
 
+class GrantModel(bsp_model.BspModel):
+    """The reference model, with the messages that waited through each grant. The interface manual fixes
+    the order of such a pair (priority order) and leaves the order between sources free otherwise."""
+
+    def __init__(self, mac_units):
+        super().__init__(mac_units)
+        self.behind = []
+
+    def _grant(self, leaving):
+        waiting = [words for words in (self.waiting["read"], self.waiting["peak"]) if words is not None]
+        super()._grant(leaving)
+        if self.writer is not None:
+            granted = self.writer[1]
+            self.behind += [(granted, words) for words in waiting if words is not granted]
+
+
 class Run:
     def __init__(self, name, acq_pwr_on=1):
         self.name = name
-        self.model = bsp_model.BspModel(U)
+        self.model = GrantModel(U)
         self.edges = []
         self.trk = []
         self.clamp = []
         self.messages = []
+        self.message_of = {}
         self.counts = message_counts(self.model)
         self.level = {"rst_n": 0, "rpt_ready": 1, "acq_pwr_on": acq_pwr_on}
         self.pending = []
@@ -134,6 +151,7 @@ class Run:
         counts = message_counts(self.model)
         for name, number in SOURCES.items():
             for index in range(self.counts[name], counts[name]):
+                self.message_of[id(self.model.messages[name][index])] = len(self.messages)
                 self.messages.append((self.now, self.epoch, number, list(self.model.messages[name][index])))
         self.counts = counts
         self.edges.append(inputs)
@@ -190,6 +208,8 @@ class Run:
         ahead.trk = list(self.trk)
         ahead.clamp = list(self.clamp)
         ahead.messages = list(self.messages)
+        ahead.message_of = {id(words): self.message_of[id(original)]
+                            for original, words in zip(self.model_messages(), ahead.model_messages())}
         ahead.pending = list(self.pending)
         ahead.level = dict(self.level)
         ahead.last_words = list(self.last_words)
@@ -230,14 +250,32 @@ class Run:
             known = 0 if data is None else 1
             trk_lines.append(f"{known:01x}{t0:08x}{edge:08x}{(data or 0):024x}")
 
+        # each message's number within its source, and for each other source the number of its messages
+        # that must be delivered first
+        optional = [edge >= end - optional_tail or any(0 <= r - edge <= 40 for r in self.resets)
+                    for edge, _, _, _ in self.messages]
+        numbers = []
+        sent = {number: 0 for number in SOURCES.values()}
+        for _, _, source, _ in self.messages:
+            numbers.append(sent[source])
+            sent[source] += 1
+        needs = [{number: 0 for number in SOURCES.values()} for _ in self.messages]
+        for granted, behind in self.model.behind:
+            first, later = self.message_of.get(id(granted)), self.message_of.get(id(behind))
+            if first is None or later is None or optional[first]:
+                continue
+            source = self.messages[first][2]
+            needs[later][source] = max(needs[later][source], numbers[first] + 1)
+
         rpt_lines = []
-        for edge, epoch, source, words in self.messages:
+        for position, (edge, epoch, source, words) in enumerate(self.messages):
             if len(words) != TYPE_LENGTH.get(source) or words[0] >> 28 != source:
                 raise SystemExit(f"{self.name}: model message {words} at edge {edge} is malformed")
-            optional = edge >= end - optional_tail or any(0 <= r - edge <= 40 for r in self.resets)
             for index, word in enumerate(words):
-                flags = int(index == len(words) - 1) | 2 | (4 if optional else 0)
-                rpt_lines.append(f"{epoch:02x}{source:01x}{flags:01x}{word & 0xFFFFFFFF:08x}")
+                flags = int(index == len(words) - 1) | 2 | (4 if optional[position] else 0)
+                need = needs[position] if index == 0 else {number: 0 for number in SOURCES.values()}
+                rpt_lines.append(f"{need[1]:04x}{need[2]:04x}{need[3]:04x}"
+                                 f"{epoch:02x}{source:01x}{flags:01x}{word & 0xFFFFFFFF:08x}")
 
         clamp_lines = [f"{edge:08x}{level:01x}" for edge, level in self.clamp]
         update_lines = [f"{error:04x}{first:04x}" for error, first in self.updates]
@@ -270,6 +308,9 @@ class Run:
               f"{len(self.messages)} messages, {len(self.clamp)} clamp changes")
 
     # model summaries
+    def model_messages(self):
+        return [words for name in SOURCES for words in self.model.messages[name]]
+
     def status_states(self):
         return [words[0] >> 26 & 3 for _, _, source, words in self.messages if source == 2]
 
@@ -390,8 +431,122 @@ def run_track_step():
     if not errors[step_at] > 4 * limit:
         raise SystemExit(f"track_step: model error {errors[step_at]} after the step, {limit} settled")
     run.par[10], run.par[11], run.par[12], run.par[13] = step_at + 48, settle, limit, step_at
+    gain_writes(run)
+    swap_edge_writes(run)
     run.finish()
     return run
+
+
+def swap_edge_writes(run):
+    """Channel 0 of the vector after a loop update sent at the last edge L at which the model misses the
+    update's page and at the two edges after it, with a TAPER write beside it: its data word at L - 1 or
+    L + 2 with channel 0 at L, at L or L + 3 with channel 0 at L + 1, and at L + 1 with channel 0 at L + 2.
+    Each rebuild after it takes the written taper."""
+    rng = np.random.default_rng(20)
+    model = run.model
+    target = (model.steer_az, model.steer_el)
+
+    def samples():
+        return plane_wave(target[0], target[1], 50, 1.5, rng)
+
+    def send(ahead, words, start, write, value):
+        """channel 0 at `start`, the write's data word at `write`"""
+        for edge in sorted((start, write - 1, write)):
+            ahead.idle(edge - ahead.now)
+            if edge == start:
+                ahead.edge(1, 0, 1, 0, words[0])
+            else:
+                ahead.edge(1, 1, 0, 0, TAPER + 3 if edge == write - 1 else value)
+        for channel in range(1, 32):
+            ahead.idle(start + channel * SL - ahead.now)
+            ahead.edge(1, 0, 0, int(channel == 31), words[channel])
+
+    for shift, write_shift in ((0, -1), (0, 2), (1, 0), (1, 3), (2, 1)):
+        issued = len(model.steering)
+        while len(model.steering) == issued:
+            if run.probe(80).model.steering[issued:]:
+                run.idle(1)
+            else:
+                run.vector(samples())
+        if model.steering[-1].tag.kind != "track" or not model.filter_updates \
+                or model.filter_updates[-1].issue != len(model.steering) - 1:
+            raise SystemExit(f"{run.name}: the steering issued at edge {run.now - 1} is no loop update")
+        words = samples()
+        ready = run.probe(300).model.rebuilds[-1].ready
+        swaps = len(model.swaps)
+        taken = [start for start in range(max(run.now + 4, ready - 12), ready + 12)
+                 if len(run.probe(4, plan=lambda ahead, start=start: (ahead.idle(start - ahead.now),
+                                                                      ahead.edge(1, 0, 1, 0, words[0])))
+                        .model.swaps) > swaps]
+        if not taken or taken[0] - 1 < max(run.now + 4, ready - 12):
+            raise SystemExit(f"{run.name}: no start edge near the model's ready edge {ready} takes the page")
+        last = taken[0] - 1
+        value = 0x80 if model.regs[TAPER + 3] == 0xFF else 0xFF
+        start, write = last + shift, last + write_shift
+        ahead = run.probe(4, plan=lambda ahead: send(ahead, words, start, write, value))
+        if (len(ahead.model.swaps) > swaps) != (shift > 0) or ahead.model.regs[TAPER + 3] != value:
+            raise SystemExit(f"{run.name}: channel 0 at {start} with a write at {write} does not "
+                             f"{'take' if shift else 'miss'} the page")
+        send(run, words, start, write, value)
+    for _ in range(3):
+        run.vector(samples())
+
+
+def gain_take_edge(model, vector):
+    return next((cycle for cycle, events in model.events.items() for kind, payload in events
+                 if kind == "gains" and payload is vector), None)
+
+
+def gain_writes(run):
+    """KP or KI written so that the write takes effect from two edges before the edge at which the loop
+    filter takes both gains to five edges after it, in the products. The target swings across the beam,
+    so that every update's error is large, and STEER_AZ and STEER_EL are read after each update."""
+    rng = np.random.default_rng(19)
+    model = run.model
+    kp, ki = recommended_gains()
+    values = {KP: (kp, kp // 2), KI: (ki, ki // 2)}
+    swing = SPACING_AZ_RESET // 4
+    for gain in (KP, KI):
+        for offset in range(-2, 6):
+            # vectors until one is the first of its page, whose error the loop filter takes
+            for _ in range(4):
+                az = (model.steer_az + (swing if len(run.trk) % 2 else -swing)) & 0xFFFF
+                run.vector(plane_wave(az, model.steer_el, 50, 1.5, rng))
+                vector = model.vectors[-1]
+                take = gain_take_edge(model, vector)
+                if take is not None:
+                    break
+            else:
+                raise SystemExit(f"{run.name}: no loop update planned by vector {vector.number}")
+            old = model.regs[gain]
+            new = values[gain][1] if old == values[gain][0] else values[gain][0]
+
+            # the data word enters at take + offset - 1 and the register holds it from take + offset
+
+            def write(ahead):
+                ahead.idle(take + offset - 2 - ahead.now)
+                ahead.edge(1, 1, 0, 0, gain)
+                ahead.edge(1, 1, 0, 0, new)
+
+            ahead = run.probe(0, plan=write)
+            before = ahead.model.regs[gain]
+            ahead.idle(1)
+            if before != old or ahead.model.regs[gain] != new:
+                raise SystemExit(f"{run.name}: the write of {gain:02x} did not take effect at edge {take + offset}")
+            unwritten = run.probe(20, plan=lambda ahead: ahead.idle(take + 10 - ahead.now))
+            write(run)
+            run.idle(20)
+            used = vector.gains[int(gain == KI)]
+            if model.filter_updates[-1].vector != vector.number or used != (new if offset < 0 else old):
+                raise SystemExit(f"{run.name}: a write at take + {offset} gave the update of vector "
+                                 f"{vector.number} the gains {vector.gains}")
+            if offset < 0 and model.steering[-1][1:3] == unwritten.model.steering[-1][1:3]:
+                raise SystemExit(f"{run.name}: the new gain gives the update of vector {vector.number} no other result")
+            run.read(STEER_AZ)
+            run.read(STEER_EL)
+            run.flush()
+
+
 
 
 def run_track_rate():
@@ -566,8 +721,138 @@ def run_backpressure():
     run.idle(40)
     report_drops_saturate(run)
     run.par[8] = FULL_READ_DROPS | FULL_STATUS_DROPS
+    report_margin(run)
+    starved_reports(run)
     run.finish()
     return run
+
+
+def report_margin(run):
+    """A read response committed into an empty port with rpt_ready low, rpt_ready high for one edge at the
+    commit's edge or at one of the two edges after it, then the FIFO filled to 14 or 15 words and a read
+    at that margin, which fits at 14 and drops at 15. The first word leaves at the pulse only where the
+    port offers it by then, which moves the margin by a word. RPT_DROPS is read after each."""
+    model = run.model
+    run.set(rpt_ready=1)
+    run.idle(20)
+    for pulse in (0, 1, 2):
+        for words in (14, 15):
+            run.set(rpt_ready=0)
+            commits = len(model.commits)
+            ahead = run.probe(8, plan=lambda ahead: ahead.edge(1, 1, 0, 0, 0x8000 | SCAN_AZ))
+            if len(ahead.model.commits) != commits + 1 or len(ahead.model.fifo) != 2:
+                raise SystemExit(f"{run.name}: the read response at edge {run.now} did not commit alone")
+            commit = ahead.model.commits[-1][0]
+            run.edge(1, 1, 0, 0, 0x8000 | SCAN_AZ)
+            run.idle(commit + pulse - run.now)
+            run.set(rpt_ready=1)
+            run.edge()
+            run.set(rpt_ready=0)
+            run.idle(2)
+            if (words - len(model.fifo)) % 2:
+                run.write(STATUS_REQ, 0, now=True)
+                run.idle(6)
+            while len(model.fifo) < words:
+                run.edge(1, 1, 0, 0, 0x8000 | SCAN_DEL)
+                run.idle(4)
+            if len(model.fifo) != words:
+                raise SystemExit(f"{run.name}: {len(model.fifo)} words in the FIFO at the margin, not {words}")
+            answered, drops = len(model.messages["read"]), model.drops_read
+            run.edge(1, 1, 0, 0, 0x8000 | SCAN_STEPS)
+            run.idle(4)
+            taken = len(model.messages["read"]) - answered
+            if (taken, model.drops_read - drops) != ((1, 0) if words == 14 else (0, 1)):
+                raise SystemExit(f"{run.name}: the read at {words} words after a pulse at commit + {pulse} "
+                                 f"taken {taken} times")
+            run.set(rpt_ready=1)
+            run.idle(30)
+            run.read(RPT_DROPS, now=True)
+            run.idle(8)
+
+
+def starved_reports(run):
+    """Reads at every second free edge hold the peak report's grant back for five frames, so that each
+    search replaces the report still waiting, and status requests wait with them. The scan stops, the FIFO
+    drains and ACQ_STATUS is read, from which the bench accounts the frames searched since the reset as
+    reports delivered and dropped."""
+    rng = np.random.default_rng(18)
+    model = run.model
+    target = (0x0800, 0x2000)
+    run.set(rpt_ready=1)
+    run.idle(30)
+    configure_scan(run, steps=1, dwell=DMIN)
+    run.write(CTRL, 1)
+    run.flush()
+    feed = Feed(rng, target)
+    feed.ready = 1
+    for _ in range(2 * (32 * SL + 1)):
+        feed.edge(run)
+
+    def read_due(feed, entry, last):
+        upcoming = feed.slots[1] if len(feed.slots) > 1 else 1
+        return feed.peek() is None and (entry - last >= 2 or upcoming is not None)
+
+    def status_request(run, feed, last):
+        """A status request among the reads, if a probe finds a place for its two words at which the
+        peak report still waits and a read response waits with the status message."""
+        for pattern in ((0x8000 | SCAN_DAZ, STATUS_REQ, 0x0000, 0x8000 | SCAN_DAZ),
+                        (0x8000 | SCAN_DAZ, None, STATUS_REQ, 0x0000, 0x8000 | SCAN_DAZ),
+                        (0x8000 | SCAN_DAZ, 0x8000 | SCAN_DEL, STATUS_REQ, 0x0000, 0x8000 | SCAN_DAZ)):
+            if len(feed.slots) <= len(pattern) or any(feed.slots[i] is not None for i in range(len(pattern))):
+                continue
+            ahead = run.probe(0)
+            ahead_feed = copy.deepcopy(feed)
+            behind = len(ahead.model.behind)
+            for word in pattern:
+                ahead_feed.edge(ahead, word)
+            ahead_last = ahead.now
+            for _ in range(8):
+                if read_due(ahead_feed, ahead.now + 1, ahead_last):
+                    ahead_feed.edge(ahead, 0x8000 | SCAN_DAZ)
+                    ahead_last = ahead.now
+                else:
+                    ahead_feed.edge(ahead)
+            pairs = [(granted[0] >> 28, words[0] >> 28) for granted, words in ahead.model.behind[behind:]]
+            granted_peak = any(kind == "peak" for _, kind, _ in ahead.model.commits[len(model.commits):]) or (
+                ahead.model.writer is not None and ahead.model.writer[0] == "peak")
+            if (2, 3) in pairs and (2, 1) in pairs and not granted_peak:
+                for word in pattern:
+                    feed.edge(run, word)
+                return run.now
+        return None
+
+    frames, reports, drops = model.region_frames, len(model.messages["peak"]), model.region_peak_drops
+    last = -10
+    requested = run.now
+    fullest = 0
+    end = run.now + 5 * (32 * SL + 1)
+    while run.now < end:
+        entry = run.now + 1
+        if read_due(feed, entry, last) and entry - last >= 2 and entry - requested >= 64 \
+                and model.waiting["peak"] is not None and (done := status_request(run, feed, last)):
+            last = requested = done
+        elif read_due(feed, entry, last):
+            feed.edge(run, 0x8000 | SCAN_DAZ)
+            last = entry
+        else:
+            feed.edge(run)
+        fullest = max(fullest, len(model.fifo))
+    while feed.slots:
+        feed.edge(run)
+    run.write(CTRL, 0)
+    run.flush()
+    run.idle(3 * (32 * SL + 1))
+    run.read(ACQ_STATUS, now=True)
+    run.idle(8)
+
+    # with at most seven words in the FIFO a report never drops for want of room, so every drop is a
+    # replaced report
+    replaced = model.region_peak_drops - drops
+    delivered = len(model.messages["peak"]) - reports
+    if replaced < 3 or fullest > 7 or model.region_frames - frames != delivered + replaced:
+        raise SystemExit(f"{run.name}: {model.region_frames - frames} frames searched while starved, "
+                         f"{delivered} reports delivered and {replaced} replaced, FIFO up to {fullest} words")
+    run.par[9] = replaced
 
 
 def report_drops_saturate(run):
