@@ -6,9 +6,9 @@ testbench cannot reach: an inverted bit of the input stage's sample
 register and a stuck reset term in its beam load. Each is answered here
 by a directed test or a proof (``make mutants``, ``flow/mutants.mk``).
 The region's clock gate enable stuck at 1, which no drawn mutant reaches,
-is planted in a netlist and caught by the power-off simulation. The last
-section gives the sign-off command's coverage and mutant figures of
-release 1.4's RTL.
+is planted in a netlist and caught by the power-off simulation. The
+sign-off command's coverage and mutant figures of release 1.4's RTL
+follow.
 
 Beam load's reset term (survivor 104)
 -------------------------------------
@@ -232,5 +232,79 @@ simulation fails on this check.
 Coverage and mutants of release 1.4
 -----------------------------------
 
-Figures follow from runs of ``signoff run ... --only coverage,mutants``
-on commit (to follow).
+``signoff run signoff/bsp_top.toml --only coverage,mutants`` and the same
+run of ``signoff/bsp_beamformer.toml``, on commit f324424 (this work
+merged with main at 11:00), 4 cores, with the draw's own seed. The top's
+run took 5 min 53 s and the partition's 2 min 2 s. An earlier run of the
+top on commit da0b071 is given beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Commit
+     - Lines
+     - Branches
+     - All mutants
+     - Control mutants
+   * - bsp_top
+     - f324424
+     - 100% (1,103 of 1,103)
+     - 99.817% (545 of 546)
+     - 30 of 30
+     - 19 of 20 (1 more proved equivalent)
+   * - bsp_top
+     - da0b071
+     - 100% (1,096 of 1,096)
+     - 99.816% (542 of 543)
+     - 30 of 30
+     - 20 of 20 (2 more proved equivalent)
+   * - bsp_beamformer
+     - f324424
+     - 100% (285 of 285)
+     - 100% (186 of 186)
+     - 29 of 30
+     - 19 of 20
+
+Both levels pass their bars (26 of 30, 14 of 20, 90% of lines and
+branches). The top's one branch not taken is the test-mode arm of the
+reset synchronizer (``rtl/bsp_reset_sync.sv:19``), since the bench runs in
+operation alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Survivor
+     - Analysis
+   * - bsp_beamformer
+     - 16 (all): ``u_input_stage.sample_data_q[0]`` inverted
+     - equal to the design for every input at the top's ports (proofs
+       above); no test can catch it
+   * - bsp_beamformer
+     - 104 (control): ``reset_n_q`` stuck at 1 in the beam load
+     - caught by ``tests/mutants/reset_edge_tb.sv`` in capture mode; the
+       bench has no capture-mode run yet
+   * - bsp_top
+     - 96 (control): ``rtl/bf_detector.sv:52``, the value after
+       ``run <= 1'b0;`` stuck at 1 in ``u_beamformer_3.u_detector.run``
+     - the draw's proof did not finish in its 20 s of CPU, where on
+       da0b071 it proved the same mutant equal; partition 3's detector
+       then keeps selecting powers after the last beam, but the top reads
+       ``pwr_valid`` of partition 0 alone, and the extra values of
+       ``pwr_data[3]`` reach the region's input register only at edges
+       without ``pw_valid``, so no port can show it
+
+The only RTL change between the two top runs is in
+``rtl/top_track_loop.sv`` (the gains taken at one edge), which the mutant
+does not reach, so survivor 96 is taken as a proof that ran out of time.
+
+Not checked
+-----------
+
+The directed test and the proofs run on RTL. The proofs start every
+register at 0, as the draw's own proofs do, and the proof of the input
+stage covers that stage alone, with the rest of the partition identical
+in both designs. The power-off check was not run on a netlist of commit
+f324424, whose RTL change lies outside the region and the power
+controller. ``make mutants`` took 56 s on 4 threads.
