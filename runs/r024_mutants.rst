@@ -222,6 +222,10 @@ change and both after it:
      - 2,091
      - fail, first at edge 2105
 
+Both levels built again from commit f324424 gave the same figures on the
+final netlists: the design passes (2,091 edges, none with a rise, 70 s)
+and the stuck enable fails at all 2,091.
+
 Before, the bench itself passed the stuck enable. The script failed only
 because an edge of the running clock loaded 276 of the region's 919
 register and memory outputs before they were counted at the power-up of
@@ -305,6 +309,5 @@ Not checked
 The directed test and the proofs run on RTL. The proofs start every
 register at 0, as the draw's own proofs do, and the proof of the input
 stage covers that stage alone, with the rest of the partition identical
-in both designs. The power-off check was not run on a netlist of commit
-f324424, whose RTL change lies outside the region and the power
-controller. ``make mutants`` took 56 s on 4 threads.
+in both designs. The capture-mode test checks the tracked stream alone.
+``make mutants`` took 56 s on 4 threads.
