@@ -32,7 +32,7 @@ reset at edge ``t0 + cut``, for every cut from 1 to ``SL + 4``. Up to
 ``SL + 4`` the reset reaches them before the last slot's beam is loaded
 for their output register, and no tracked sample may follow. A whole
 vector before and after the cuts must give its tracked sample at
-``t0 + 17``. ``tests/mutants/mutate.py`` writes the mutant's copy of
+``t0 + 9 + SL``. ``tests/mutants/mutate.py`` writes the mutant's copy of
 the file.
 
 .. list-table::
@@ -56,8 +56,9 @@ the file.
 
 At cut ``SL + 4`` the mutant loads slot ``SL - 1`` of channel 31 while
 the registered reset is low, the partitions raise ``beam_valid`` with it
-one edge after their reset, and the top's tracking, cleared by the same
-pulse, takes it as the last slot of a vector.
+two edges after the edge at which they see their reset, and the top's
+tracking, cleared by the same pulse, takes it as the last slot of a
+vector.
 
 Past ``SL + 4`` the design itself gives a tracked sample after a one-edge
 reset: at cut 13 the last beam was already loaded and leaves the edge
