@@ -203,3 +203,10 @@ name = "clamp_reset_table"
 build = "python3 tests/faults/change_reset_table.py doc/specification.rst u_acq_power.acq_clamp 0"
 command = "make xcheck-top"
 says = "u_acq_power.acq_clamp: reset to 1'b1 in the RTL"
+
+# the region's clock gate enabled while its clamps are engaged, which no port shows
+[[fault]]
+name = "region_clock_enable_stuck"
+build = "python3 tests/mutants/clock_enable_stuck.py build/bsp_top/final/bsp_top.v"
+command = "make power-off-sim"
+says = "gated clock u_acq_clock_gate.u_cell rose at"
