@@ -205,7 +205,8 @@ def watch(registers, indexing, netlist, scope, label_scope=""):
 
     A bit is read on the net of its RTL name, which carries the value that the logic sees whatever its flop stores.
     Synthesis names no net after a bit that it keeps inverted. Such a bit is read on its flop's Q, and only where
-    the flop has an asynchronous reset to 1, which the cells can give only by clearing a complement."""
+    the flop has an asynchronous reset to 1, which the cells can give only by clearing a complement. A bit whose
+    net a repair buffer renamed is read on its flop's Q as it is, where the flop clears to 0 or resets in step."""
     flops, nets = netlist
     watched, problems = [], []
     for register in registers:
@@ -227,8 +228,12 @@ def watch(registers, indexing, netlist, scope, label_scope=""):
             elif kind in ("DFF", "DFFE") and reset == "1":
                 inverted.append(True)
                 pins.append(f"{scope}.\\{name} .Q")
+            elif kind in ("DFF", "DFFE", "SDFF", "SDFFE", "SDFFCE"):
+                # a repair buffer took the bit's name off the flop's own net; the flop holds the bit as it is
+                inverted.append(False)
+                pins.append(f"{scope}.\\{name} .Q")
             else:
-                problems.append(f"{label_scope}{register.path}: no net {bit}, and {name} is no flop kept inverted")
+                problems.append(f"{label_scope}{register.path}: no net {bit}, and {name} is of type {kind}")
         watched.append((label_scope + register.path, "".join(reversed(expected)), list(reversed(inverted)),
                         "{" + ", ".join(reversed(pins)) + "}"))
     if problems:
