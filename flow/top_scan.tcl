@@ -150,20 +150,29 @@ proc synchronizer_pairs {} {
     return $pairs
 }
 
-proc flop_entries {flops} {
+# entries of flop, x, y and the number of flops that the entry stands for
+proc flop_entries {flops {weights {}}} {
     lmap flop $flops {
         set box [$flop getBBox]
-        list $flop [$box xCenter] [$box yCenter]
+        set name [$flop getName]
+        list $flop [$box xCenter] [$box yCenter] [expr {[dict exists $weights $name] ? [dict get $weights $name] : 1}]
     }
 }
 
-# equal shares of a list of entries, split at one coordinate (1 for x, 2 for y)
+# equal shares of flops from a list of entries, split at one coordinate (1 for x, 2 for y)
 proc split_entries {entries count index} {
     set entries [lsort -integer -index $index $entries]
-    set total [llength $entries]
-    set parts {}
-    for {set part 0} {$part < $count} {incr part} {
-        lappend parts [lrange $entries [expr {$part * $total / $count}] [expr {($part + 1) * $total / $count - 1}]]
+    set total 0
+    foreach entry $entries {
+        incr total [lindex $entry 3]
+    }
+    set parts [lrepeat $count {}]
+    set sum 0
+    foreach entry $entries {
+        set weight [lindex $entry 3]
+        set part [expr {min($count - 1, int(($sum + $weight / 2.0) * $count / $total))}]
+        lset parts $part [concat [lindex $parts $part] [list $entry]]
+        incr sum $weight
     }
     return $parts
 }
@@ -188,9 +197,21 @@ proc link_flops {head flops} {
 # band to chains 4 and 5. Chains 6 and 7 take the region's flops, west and east half.
 proc stitch_top_chains {} {
     set block [ord::get_db_block]
+
+    # A synchronizer's first stage stands for nothing in the split, and its second stage for both, since
+    # the first goes into the second's chain.
+    set pairs [synchronizer_pairs]
+    set firsts [lmap pair $pairs {lindex $pair 0}]
+    set weights [dict create]
+    foreach pair $pairs {
+        dict set weights [[lindex $pair 1] getName] 2
+    }
     set always_on {}
     set region {}
     foreach flop [scan_flops] {
+        if {$flop in $firsts} {
+            continue
+        }
         if {[in_region $flop]} {
             lappend region $flop
         } else {
@@ -201,7 +222,7 @@ proc stitch_top_chains {} {
     set core [$block getCoreArea]
     set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
     set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
-    lassign [split_entries [flop_entries $always_on] 3 2] south middle north
+    lassign [split_entries [flop_entries $always_on $weights] 3 2] south middle north
     set groups [dict create]
     foreach band {south middle north} {
         lassign [split_entries [set $band] 2 1] west east
@@ -231,13 +252,13 @@ proc stitch_top_chains {} {
             dict set order $chain [lmap entry [serpentine [dict get $groups $band $side] [dbu 40]] {lindex $entry 0}]
         }
     }
-    foreach chain $::env(TOP_REGION_CHAINS) part [split_entries [flop_entries $region] 2 1] {
+    foreach chain $::env(TOP_REGION_CHAINS) part [split_entries [flop_entries $region $weights] 2 1] {
         dict set order $chain [lmap entry [serpentine $part [dbu 40]] {lindex $entry 0}]
     }
 
     # A synchronizer's first stage goes straight before its second stage, so that its output feeds
     # nothing else and no chain ends on it.
-    foreach pair [synchronizer_pairs] {
+    foreach pair $pairs {
         lassign $pair first second
         dict for {chain flops} $order {
             set flops [lsearch -all -inline -not -exact $flops $first]
