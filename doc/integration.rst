@@ -81,7 +81,10 @@ while it is read. Instead, the hand-off SDC names the register that the
 helper chose in the sign-off run, the one whose clock arrives nearest the
 mean, as the ``-reference_pin`` of every port delay. That register differs
 by corner, so each mode has one file a corner, named after the sign-off
-corner of its SPEF. The file ends with ``set_propagated_clock
+corner of its SPEF. From release 1.4 every file of both grades sets a
+maximum transition of 1.0 ns on the design (specification, Transition
+bar), which the block meets at every corner; a chip that times the block
+at 135 MHz keeps the same bar, since the layout is one. The file ends with ``set_propagated_clock
 [all_clocks]``, since the trees are built, and reads no other file and no
 variable of the environment.
 
