@@ -85,7 +85,7 @@ TOP_GPL_TIMING_DRIVEN      = 1
 TOP_GPL_ROUTABILITY_DRIVEN = 1
 
 # the settings above, and never a variable that a calling make or the environment passes down
-TOP_SETTINGS := $(filter-out TOP_PARTITION_VIEWS TOP_DIR TOP_SDC TOP_RTL TOP_SLOW_LIBS TOP_LEFS TOP_LIBS, \
+TOP_SETTINGS := $(filter-out TOP_PARTITION_VIEWS TOP_DIR TOP_EQ_DIR TOP_SDC TOP_RTL TOP_SLOW_LIBS TOP_LEFS TOP_LIBS, \
 	$(foreach setting,$(filter TOP_%,$(.VARIABLES)),$(if $(filter file,$(origin $(setting))),$(setting))))
 TOP_ENV = DESIGN_NAME=bsp_top RESULTS_DIR=$(TOP_DIR) REPORTS_DIR=$(TOP_DIR)/reports SDC_FILE=$(TOP_SDC) \
 	LIB_FILES="$(TOP_LIBS)" LEF_FILES="$(TOP_LEFS)" MAKE_TRACKS=flow/make_tracks.tcl \
