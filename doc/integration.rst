@@ -58,6 +58,9 @@ look inside the top, because the top's GDS contains the partitions.
      - ``scripts/handoff_sdc.py``: the mode's file and the level's common
        file from ``constraints/``, with the budgets' reference register
        of the sign-off run written in
+     - sign-off sdc, constrained and exceptions checks in that mode; the
+       sign-off run's slacks and constraints, timed again from the hand-off
+       folder (``make handoff``)
    * - Constraints, 135 MHz grade
      - ``sdc_135mhz/NAME_MODE_CORNER.sdc``
      - the same files with ``sdc_period`` preset to 7.407 ns ahead of
@@ -219,12 +222,13 @@ its Liberty as ``min_clock_tree_path`` and ``max_clock_tree_path``
    * - fast (1.32 V, -40 C)
      - 0.327 to 0.409
 
-In release 1.3 (r023) flat timing on the sign-off parasitics puts the
-clock at all 13,665 registers 1.803 to 2.516 ns after the ``clk`` pin, a
-spread of 0.713 ns, and sign-off holds every top port register within
-0.080 ns of the mean arrival (0.035 ns in the partition). The clock gates'
-enables keep +0.905 ns of setup at 150 MHz (+1.645 ns at 135 MHz) and
-+0.267 ns of hold at the fast corner. Release 1.1's figures follow.
+In release 1.4 (r026) flat timing on the sign-off parasitics puts the
+clock at all 13,697 registers 1.762 to 2.423 ns after the ``clk`` pin, a
+spread of 0.661 ns, and sign-off holds every top port register within
+0.136 ns of the mean arrival (0.040 ns in the partition). The clock gates'
+enables keep +0.821 ns of setup at 150 MHz (+1.561 ns at 135 MHz) and
++0.203 ns of hold at the fast corner. Release 1.3 (r023) had 1.803 to
+2.516 ns over 13,665 registers, and release 1.1's figures follow.
 
 Flat timing of the whole hierarchy (``make level-figures``, slow corner,
 functional mode, r015) puts the clock at the top's 3,365 registers 1.956
@@ -441,6 +445,8 @@ of a metal-only release keep the pins, outline and abstract of its base.
 What is open
 ------------
 
-Nothing is open in the sign-off of either level (releases 1.2, 1.2.1
-and 1.3, runs r018, r020 and r023). The checks that sign-off does not make, and that
+In release 1.4 (run r026) the top's own cells are over their ceiling of
+408,000 um2 (422,156 um2), which the pending list holds; nothing else is
+open in the sign-off of either level. Nothing was open in releases 1.2,
+1.2.1 and 1.3 (runs r018, r020 and r023). The checks that sign-off does not make, and that
 were not run, are listed in the README.

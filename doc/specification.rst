@@ -474,6 +474,13 @@ select into its repeater rows (9 stages driving long wires, +0.134 ns),
 the bank memories' reads (+0.143 ns) and the loop filter's multiplier
 (+0.177 ns).
 
+From release 1.4 each memory's read registers are placed at its output
+pins once the logic has its first places, and fixed there once legal
+(``flow/guides.tcl``), so that the read's wire and buffer take about
+0.05 ns. The partition's weight read went from +0.367 to +0.599 ns at
+6.667 ns (+1.107 to +1.339 ns at 7.407 ns), with every read register
+within 30 um of its pin (record r026).
+
 The memory read leaves the least room. The memory's clock-to-output of
 5.25 to 5.55 ns with its 5% derate, the setup and the uncertainty leave
 about 0.5 ns of the 6.667 ns period for wire and for the memory's clock

@@ -379,3 +379,43 @@ sign-off. Area is the standard-cell area reported by the router.
      - 0
      - 0
      - 308,178 / 403,274 (cells)
+   * - :doc:`r024_mutants`
+     - both
+     - f324424
+     - the partition's surviving mutants by directed test and proof; the region's stuck clock enable caught
+     - 
+     - 
+     - 
+     - 
+     - 
+     - unchanged
+   * - :doc:`r025_transition_area`
+     - both
+     - a4e3fec to 38cb835
+     - earlier releases against the transition bar; flow trials for area under it
+     - trials: top +0.03 to +0.19, partition +0.22 to +0.44 (flow)
+     - 
+     - 
+     - 0
+     - 
+     - top 412,038 to 422,024; partition 308,276 to 312,276 (cells)
+   * - :doc:`r026_release` (record)
+     - both
+     - 1b5dd6b
+     - record run: SIGNOFF PASS (partition), OPEN on the top's cell area; checks pass; runs/signoff.csv written
+     - +0.354 / +0.111 (sign-off, 6.667 ns)
+     - 0
+     - +0.081 / +0.059
+     - 0
+     - 0
+     - 309,317 / 422,156 (cells)
+   * - :doc:`r026_release` (release 1.4)
+     - both
+     - 5e3e0ce
+     - release bars, clean build: SIGNOFF PASS (partition), FAIL on the top's cell area alone; frozen pins and outline, checks and hand-off pass
+     - +0.354 / +0.111 (sign-off, 6.667 ns)
+     - 0
+     - +0.081 / +0.059
+     - 0
+     - 0
+     - 309,317 / 422,156 (cells)
