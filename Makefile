@@ -209,4 +209,13 @@ antenna-bsp_beamformer antenna-bsp_top: antenna-%:
 	python3 scripts/antenna_deck.py --gds build/$*/final/$*.gds --top $* --work $(DRC_EXTRA_OUT)/antenna_$* \
 	    --parts $(THREADS)
 
+# the stricter copy of the kit's antenna deck (scripts/antenna_deck.py), on each level's GDS; not part of
+# drc-extra, since it can take an hour at the top
+.PHONY: antenna-strict antenna-strict-bsp_beamformer antenna-strict-bsp_top
+antenna-strict: antenna-strict-bsp_beamformer antenna-strict-bsp_top
+
+antenna-strict-bsp_beamformer antenna-strict-bsp_top: antenna-strict-%:
+	python3 scripts/antenna_deck.py --strict --gds build/$*/final/$*.gds --top $* \
+	    --work $(DRC_EXTRA_OUT)/antenna_strict_$* --parts $(THREADS)
+
 include flow/metal_eco.mk
