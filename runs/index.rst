@@ -419,3 +419,23 @@ sign-off. Area is the standard-cell area reported by the router.
      - 0
      - 0
      - 309,317 / 422,156 (cells)
+   * - :doc:`r026_release` (release 1.4 again)
+     - both
+     - 5e3e0ce
+     - release run repeated on a new machine from a clean clone: same status lines and DEFs; hand-off, extra rules, both antenna decks and equivalence pass
+     - +0.354 / +0.111 (sign-off, 6.667 ns)
+     - 0
+     - +0.081 / +0.059
+     - 0
+     - 0
+     - 309,317 / 422,156 (cells)
+   * - :doc:`r027_top_area_trials`
+     - top
+     - cf6ffd9 and trial changes
+     - after release 1.4: no buffers kept from the timing-driven placer, slack given to area, estimates, layers; none meets the top's ceiling
+     - trials +0.017 to +0.087 (sign-off), -0.329 to +0.158 (flow)
+     - 
+     - +0.050 to +0.059 (sign-off)
+     - 0
+     - 
+     - top 412,126 to 442,057 (cells)
