@@ -82,6 +82,13 @@ TOP_PLACE_MODE             = func
 TOP_GUIDE_UTILIZATION      = 40
 TOP_PLACE_DENSITY          = 0.62
 TOP_GPL_TIMING_DRIVEN      = 1
+# Trial settings of record r027, each empty or 0 in the release flow: the placer's own buffers kept
+# (empty) or not (0), a buffer beside each clamp that drives a port, the longest wire of the placement's
+# transition repair, and a file of the layout tool's own settings (tools/hooks/)
+TOP_GPL_KEEP_RESIZE        =
+TOP_CLAMP_PORT_BUFFERS     = 0
+TOP_PLACE_MAX_WIRE         =
+TOP_PNR_HOOK               =
 TOP_GPL_ROUTABILITY_DRIVEN = 1
 
 # the settings above, and never a variable that a calling make or the environment passes down
@@ -114,7 +121,7 @@ $(TOP_DIR)/3_pdn.odb:
 	@grep '^pdn:' $(TOP_DIR)/logs/3_pdn.log
 endif
 
-$(eval $(call layout_stage,$(TOP_DIR)/4_place.odb,$(TOP_DIR)/3_pdn.odb flow/top_place.tcl flow/clock_gates.tcl flow/ties.tcl flow/spares.tcl flow/guides.tcl constraints/bsp_top_$(TOP_PLACE_MODE).sdc $(TOP_FLOW_COMMON),$(TOP_ENV) CLOCK_GATE_SPAN=$(CLOCK_GATE_SPAN)))
+$(eval $(call layout_stage,$(TOP_DIR)/4_place.odb,$(TOP_DIR)/3_pdn.odb flow/top_place.tcl flow/clock_gates.tcl flow/ties.tcl flow/spares.tcl flow/guides.tcl constraints/bsp_top_$(TOP_PLACE_MODE).sdc $(TOP_PNR_HOOK) $(TOP_FLOW_COMMON),$(TOP_ENV) CLOCK_GATE_SPAN=$(CLOCK_GATE_SPAN)))
 ifeq ($(LAYOUT_BASE),)
 $(TOP_DIR)/4_place.odb:
 	$(TOP_ENV) $(PNR_RUN) -log $(TOP_DIR)/logs/4_place.log flow/top_place.tcl > /dev/null

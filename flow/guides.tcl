@@ -22,8 +22,11 @@ proc read_registers {macro} {
     return $found
 }
 
+# The registers moved are remembered, since a repair buffer can later come between a pin and its
+# registers, and a query of the pin's net would no longer find them.
 proc place_read_registers {halo} {
     set moved 0
+    set ::read_register_entries {}
     foreach macro [macro_insts] {
         if {![string match RM_IHPSG13_* [[$macro getMaster] getName]]} {
             continue
@@ -41,28 +44,38 @@ proc place_read_registers {halo} {
             }
             $inst setLocation $x $y
             $inst setPlacementStatus PLACED
+            lappend ::read_register_entries $entry
             incr moved
         }
     }
     return $moved
 }
 
+# the read registers with their pins: those moved in this session, or else those found on the pins' nets
+proc read_register_entries {} {
+    if {[info exists ::read_register_entries]} {
+        return $::read_register_entries
+    }
+    set entries {}
+    foreach macro [macro_insts] {
+        if {[string match RM_IHPSG13_* [[$macro getMaster] getName]]} {
+            set entries [concat $entries [read_registers $macro]]
+        }
+    }
+    return $entries
+}
+
 # report of the read registers' distance from their pins, after legalization
 proc read_register_reach {} {
     set worst 0.0
     set count 0
-    foreach macro [macro_insts] {
-        if {![string match RM_IHPSG13_* [[$macro getMaster] getName]]} {
-            continue
-        }
-        foreach entry [read_registers $macro] {
-            lassign $entry inst iterm
-            set pin [$iterm getBBox]
-            set box [$inst getBBox]
-            set reach [microns [expr {abs([$box xCenter] - [$pin xCenter]) + abs([$box yCenter] - [$pin yCenter])}]]
-            set worst [expr {max($worst, $reach)}]
-            incr count
-        }
+    foreach entry [read_register_entries] {
+        lassign $entry inst iterm
+        set pin [$iterm getBBox]
+        set box [$inst getBBox]
+        set reach [microns [expr {abs([$box xCenter] - [$pin xCenter]) + abs([$box yCenter] - [$pin yCenter])}]]
+        set worst [expr {max($worst, $reach)}]
+        incr count
     }
     return [list $count $worst]
 }
@@ -128,17 +141,13 @@ proc logic_in_front {registers depth} {
 }
 
 # Once legal, the read registers stay where they are: timing repair would otherwise move them toward
-# their loads, away from the macro's pins (435 um at the top's second bank).
+# their loads, away from the macro's pins (435 um at the top's second bank, and 473 um where a repair
+# buffer had come between a pin and seven registers before they were held).
 proc hold_read_registers {} {
     set held 0
-    foreach macro [macro_insts] {
-        if {![string match RM_IHPSG13_* [[$macro getMaster] getName]]} {
-            continue
-        }
-        foreach entry [read_registers $macro] {
-            [lindex $entry 0] setPlacementStatus FIRM
-            incr held
-        }
+    foreach entry [read_register_entries] {
+        [lindex $entry 0] setPlacementStatus FIRM
+        incr held
     }
     return $held
 }

@@ -1,6 +1,13 @@
 # A stage of the top at both corners, slow for setup and fast for hold. The back end is timed in the
 # placement's mode, whose file goes ahead of the common one. The common file alone leaves test_mode and
 # rst_n free, so it times paths that every sign-off mode cuts and repair would chase them.
+# the layout tool's own settings for the top, from a file of the tool set-up (empty: none)
+proc pnr_hook {} {
+    if {$::env(TOP_PNR_HOOK) ne ""} {
+        uplevel #0 [list source $::env(TOP_PNR_HOOK)]
+    }
+}
+
 proc load_top {stage} {
     define_corners slow fast
     foreach lib $::env(LIB_FILES) {
@@ -12,6 +19,7 @@ proc load_top {stage} {
     read_db $::env(RESULTS_DIR)/$stage.odb
     read_top_constraints
     source $::env(PLATFORM_DIR)/setRC.tcl
+    pnr_hook
 }
 
 proc read_top_constraints {} {

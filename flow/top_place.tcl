@@ -6,6 +6,13 @@ source flow/ties.tcl
 source flow/spares.tcl
 source flow/guides.tcl
 
+# the layout tool's own settings for the top, from a file of the tool set-up (empty: none)
+proc pnr_hook {} {
+    if {$::env(TOP_PNR_HOOK) ne ""} {
+        uplevel #0 [list source $::env(TOP_PNR_HOOK)]
+    }
+}
+
 # Placement and its repair are timed in one sign-off mode, whose file goes ahead of the common one.
 # The later stages read the common file alone, with scan_en free for hold repair.
 read_libraries
@@ -13,6 +20,7 @@ read_db $::env(RESULTS_DIR)/3_pdn.odb
 source constraints/bsp_top_$::env(TOP_PLACE_MODE).sdc
 source $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
+pnr_hook
 set_routing_layers -signal $::env(TOP_MIN_ROUTING_LAYER)-$::env(TOP_MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
 
@@ -189,9 +197,18 @@ share_tie_cells $::env(TOP_TIE_SHARE_RADIUS) $::env(TOP_TIE_SHARE_LOADS)
 
 # placement with the chains
 if {$::env(TOP_GPL_TIMING_DRIVEN)} {
-    place_globally -incremental -timing_driven
+    # Empty keeps the placer's own buffers and sizes; 0 keeps none (record r027).
+    if {$::env(TOP_GPL_KEEP_RESIZE) eq ""} {
+        place_globally -incremental -timing_driven
+    } else {
+        place_globally -incremental -timing_driven -keep_resize_below_overflow $::env(TOP_GPL_KEEP_RESIZE)
+    }
 } else {
     place_globally -incremental
+}
+# a hook may give long nets their layers once the cells have places (record r027)
+if {[llength [info procs pnr_long_nets]]} {
+    pnr_long_nets
 }
 puts "place: [place_read_registers [lindex $::env(TOP_MACRO_HALO) 1]] read registers moved to their memories' pins"
 
@@ -227,6 +244,26 @@ proc join_region {} {
 # The clamps and the clock gate keep their cells and places at the region's boundary while the
 # repairs run. The mark is taken off again after them, so that later stages see the cells as before.
 set boundary_cells [lmap inst [$block getInsts] {expr {[boundary_cell $inst] ? $inst : [continue]}}]
+
+# With TOP_CLAMP_PORT_BUFFERS, a clamp that drives a port gets a buffer beside it, since repair leaves the
+# clamp's own net alone and the port lies across the die (scan_out[6] and scan_out[7] from the region's
+# chains). The placer's own buffers serve these nets where it keeps them (record r027).
+if {$::env(TOP_CLAMP_PORT_BUFFERS)} {
+    set clamp_buffers 0
+    foreach inst $boundary_cells {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL" || [llength [$net getBTerms]] == 0} {
+                continue
+            }
+            set box [$inst getBBox]
+            insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 -buffer_name clamp_port \
+                -location [list [microns [$box xCenter]] [microns [$box yCenter]]]
+            incr clamp_buffers
+        }
+    }
+    puts "place: $clamp_buffers clamps that drive ports buffered beside them"
+}
 foreach inst $boundary_cells {
     $inst setDoNotTouch 1
 }
@@ -236,7 +273,11 @@ foreach inst $boundary_cells {
 # crosses the die to the partitions, unbuffered.
 set before [llength [$block getInsts]]
 estimate_parasitics -placement
-repair_design -case_ports
+if {$::env(TOP_PLACE_MAX_WIRE) eq ""} {
+    repair_design -case_ports
+} else {
+    repair_design -case_ports -max_wire_length $::env(TOP_PLACE_MAX_WIRE)
+}
 set joined [join_region]
 puts "place: [expr {[llength [$block getInsts]] - $before}] cells from repair, $joined of them join the region"
 share_tie_cells $::env(TOP_TIE_SHARE_RADIUS) $::env(TOP_TIE_SHARE_LOADS)
