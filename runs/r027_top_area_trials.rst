@@ -98,6 +98,20 @@ difference of a few thousand um2 is within the spread of the placement.
      - 412,126; 417,865
      - +0.037; +0.158 ns
 
+Each trial is set in ``flow/bsp_top.mk`` (settings given on make's
+command line do not reach the top's scripts), on a build made with
+``THREADS=4``: k0 ``TOP_GPL_KEEP_RESIZE = 0``; K also
+``TOP_CLAMP_PORT_BUFFERS = 1``; S also ``TOP_PNR_HOOK =
+tools/hooks/top_spend_slack.tcl``; X is K with
+``tools/hooks/top_rules_estimates.tcl``; S2 is K with
+``tools/hooks/top_spend_slack_low_price.tcl``; S3 is S with
+``TOP_RECOVER_MARGIN = 0.05``; L1 is K with
+``tools/hooks/top_long_nets.tcl``; W1 and W2 are S with
+``TOP_PLACE_MAX_WIRE = 2000`` or ``1200``. The release flow leaves all
+four settings empty or 0, and with them so the flow of commit 65dce75
+rebuilt release 1.4's DEFs byte for byte (top 3c21f24b, partition
+e0a83401, eight threads).
+
 Without the placer's buffers (k0, K and later) the placement's own
 transition repair put back nearly the same area: 407,059 um2 after
 placement in k0 against 407,478 in the release, with 4,626 buffers for
