@@ -84,10 +84,12 @@ TOP_PLACE_DENSITY          = 0.62
 TOP_GPL_TIMING_DRIVEN      = 1
 # Trial settings of record r027, each empty or 0 in the release flow: the placer's own buffers kept
 # (empty) or not (0), a buffer beside each clamp that drives a port, the longest wire of the placement's
-# transition repair, and a file of the layout tool's own settings (tools/hooks/)
+# transition repair, setup repair at placement (1) or not, and a file of the layout tool's own settings
+# (tools/hooks/)
 TOP_GPL_KEEP_RESIZE        =
 TOP_CLAMP_PORT_BUFFERS     = 0
 TOP_PLACE_MAX_WIRE         =
+TOP_PLACE_SETUP_REPAIR     = 1
 TOP_PNR_HOOK               =
 TOP_GPL_ROUTABILITY_DRIVEN = 1
 

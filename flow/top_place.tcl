@@ -287,7 +287,11 @@ hold_read_registers
 # setup repair on legal places, then legal places again
 estimate_parasitics -placement
 set before [llength [$block getInsts]]
-repair_timing -setup -skip_pin_swap -copy_registers off
+# Without TOP_PLACE_SETUP_REPAIR, setup waits for the tree, whose repair reads propagated clocks
+# (record r027).
+if {$::env(TOP_PLACE_SETUP_REPAIR)} {
+    repair_timing -setup -skip_pin_swap -copy_registers off
+}
 set joined [join_region]
 puts "place: [expr {[llength [$block getInsts]] - $before}] cells from timing repair, $joined of them join the region"
 share_tie_cells $::env(TOP_TIE_SHARE_RADIUS) $::env(TOP_TIE_SHARE_LOADS)
