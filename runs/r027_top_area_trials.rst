@@ -92,6 +92,12 @@ difference of a few thousand um2 is within the spread of the placement.
        TopMetal1
      - 442,057
      - -0.329 ns, 595 pins over the bar: the routes did not follow
+   * - T1
+     - S without setup repair at placement, leaving setup to the repair
+       after the tree, which reads propagated clocks
+     - 413,357
+     - -0.207 ns: placement ended at -8.78 ns, and the repairs after the
+       tree did not close it
    * - W1, W2
      - S with the placement's transition repair given a longest wire of
        2,000 or 1,200 um
@@ -107,10 +113,14 @@ tools/hooks/top_spend_slack.tcl``; X is K with
 ``tools/hooks/top_spend_slack_low_price.tcl``; S3 is S with
 ``TOP_RECOVER_MARGIN = 0.05``; L1 is K with
 ``tools/hooks/top_long_nets.tcl``; W1 and W2 are S with
-``TOP_PLACE_MAX_WIRE = 2000`` or ``1200``. The release flow leaves all
-four settings empty or 0, and with them so the flow of commit 65dce75
+``TOP_PLACE_MAX_WIRE = 2000`` or ``1200``; T1 is S with
+``TOP_PLACE_SETUP_REPAIR = 0``, built with ``THREADS=8`` on an
+eight-thread partition, where S built the same way gave S's 412,313 um2
+again. The release flow leaves these settings as released (empty, 0, or
+1 for the setup repair), and with them so the flow of commit 65dce75
 rebuilt release 1.4's DEFs byte for byte (top 3c21f24b, partition
-e0a83401, eight threads).
+e0a83401, eight threads); the setup-repair setting came later and, at 1,
+runs the same command as before.
 
 Without the placer's buffers (k0, K and later) the placement's own
 transition repair put back nearly the same area: 407,059 um2 after
