@@ -84,8 +84,9 @@ max = 8400000
 figure = "power_mw"
 max = 124.0
 
-# cell area: release 1.3 placed 403,274 um2 of the top's own cells with its spares at 150 MHz; the replaced-report
-# count and the slew bar's repairs may add about 1%
+# cell area: release 1.3's flow and RTL with the 1.0 ns transition bar alone placed 412,038 um2 of the top's own cells,
+# spares included (8,764 um2 of repairs over release 1.3); release 1.4's loop-filter gain registers add about
+# 2,100 um2; 0.5% over that for the placement's spread
 [[goal]]
 figure = "cell_area_um2"
-max = 408000
+max = 416000
