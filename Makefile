@@ -52,7 +52,7 @@ export LEF_FILES   = $(BF_LEFS)
 export RESULTS_DIR = $(BF_DIR)
 export REPORTS_DIR = $(BF_DIR)/reports
 
-.PHONY: all ci-flow equivalence equivalence-top bf-synth bf-floorplan bf-pdn bf-place bf-check top-synth clean-bf
+.PHONY: all ci-flow read-register-stop equivalence equivalence-top bf-synth bf-floorplan bf-pdn bf-place bf-check top-synth clean-bf
 
 all: ci-flow
 
@@ -116,6 +116,15 @@ bf-check: $(BF_DIR)/4_place.odb scripts/check_floorplan.py
 	python3 scripts/check_floorplan.py --def $(BF_DIR)/placed.def --settings flow/bsp_beamformer.mk \
 	    --lef $(SRAM_DIR)/lef/$(SRAM_2P).lef --lef $(SC_LEF)
 
+# Placement must stop when the query of the memories' output pins finds fewer read registers than the
+# level has. The query runs on each level's power grid stage, and again with one register taken out.
+read-register-stop: $(BF_DIR)/3_pdn.odb $(TOP_DIR)/3_pdn.odb flow/read_register_stop.tcl flow/guides.tcl
+	STOP_DB=$(BF_DIR)/3_pdn.odb STOP_READ_REGISTERS=$(READ_REGISTERS) \
+	    $(PNR_RUN) -log $(BF_DIR)/logs/read_register_stop.log flow/read_register_stop.tcl > /dev/null
+	STOP_DB=$(TOP_DIR)/3_pdn.odb STOP_READ_REGISTERS=$(TOP_READ_REGISTERS) \
+	    $(PNR_RUN) -log $(TOP_DIR)/logs/read_register_stop.log flow/read_register_stop.tcl > /dev/null
+	@grep -h '^stop:' $(BF_DIR)/logs/read_register_stop.log $(TOP_DIR)/logs/read_register_stop.log
+
 # equivalence of the placed, scan-stitched netlist with the RTL
 # The checker refuses paths through links, so it works in the real build folder.
 EQ_DIR = $(realpath $(BF_DIR))/equivalence
@@ -159,7 +168,7 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 # the top's floorplan check needs the partition's views, so CI builds the partition to GDS and views
 # (every corner, which the top's early run reads) and the top through placement
-ci: model-check function ci-flow bf-back top-check early-bf early-top
+ci: model-check function ci-flow bf-back top-check early-bf early-top read-register-stop
 
 model-check:
 	python3 model/test_model.py

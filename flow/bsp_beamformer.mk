@@ -8,6 +8,8 @@ export CORE_UTILIZATION  = 52
 export CORE_MARGIN_X     = 15.36
 export CORE_MARGIN_Y     = 7.56
 export MACRO_PLACE_HALO  = 20 20
+# read registers at the memories' output pins, two memories of 32 bits
+export READ_REGISTERS    = 64
 export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = Metal5
 export IO_PLACER_V       = Metal2

@@ -1,21 +1,52 @@
 # memories' read registers at their output pins
 # The macro's clock-to-output takes most of the cycle, so the wire from an output pin to its register
 # must stay short (specification, Path budgets of the two grades). Each register is moved to the pin that
-# drives it, just outside the halo, and legalization finds it the nearest free site.
+# drives it, just outside the halo, and legalization finds it the nearest free site. The query follows
+# the pin's net through any buffer or inverter that placement or synthesis put in front of the register.
+proc single_stage {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential]} {
+        return 0
+    }
+    set inputs 0
+    set outputs 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr inputs
+        } elseif {[$iterm isOutputSignal]} {
+            incr outputs
+        }
+    }
+    expr {$inputs == 1 && $outputs == 1 && [regexp {^sg13g2_(buf|inv)_} [$master getName]]}
+}
+
 proc read_registers {macro} {
     set found {}
     foreach iterm [$macro getITerms] {
         if {![regexp {^[AB]_DOUT} [[$iterm getMTerm] getName]]} {
             continue
         }
-        set net [$iterm getNet]
-        if {$net eq "NULL"} {
-            continue
-        }
-        foreach load [$net getITerms] {
-            set inst [$load getInst]
-            if {$inst ne $macro && [[$inst getMaster] isSequential]} {
-                lappend found [list $inst $iterm]
+        set pending [list [$iterm getNet]]
+        while {[llength $pending]} {
+            set net [lindex $pending end]
+            set pending [lrange $pending 0 end-1]
+            if {$net eq "NULL"} {
+                continue
+            }
+            foreach load [$net getITerms] {
+                set inst [$load getInst]
+                if {$inst eq $macro || ![$load isInputSignal]} {
+                    continue
+                }
+                if {[[$inst getMaster] isSequential]} {
+                    lappend found [list $inst $iterm]
+                } elseif {[single_stage $inst]} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal]} {
+                            lappend pending [$output getNet]
+                        }
+                    }
+                }
             }
         }
     }
@@ -24,7 +55,7 @@ proc read_registers {macro} {
 
 # The registers moved are remembered, since a repair buffer can later come between a pin and its
 # registers, and a query of the pin's net would no longer find them.
-proc place_read_registers {halo} {
+proc place_read_registers {halo expected} {
     set moved 0
     set ::read_register_entries {}
     foreach macro [macro_insts] {
@@ -47,6 +78,9 @@ proc place_read_registers {halo} {
             lappend ::read_register_entries $entry
             incr moved
         }
+    }
+    if {$moved < $expected} {
+        error "place: $moved read registers found at the memories' output pins, $expected expected"
     }
     return $moved
 }

@@ -28,7 +28,7 @@ if {$::env(GPL_TIMING_DRIVEN)} {
     place_globally -incremental
 }
 
-puts "place: [place_read_registers [lindex $::env(MACRO_PLACE_HALO) 1]] read registers moved to their memories' pins"
+puts "place: [place_read_registers [lindex $::env(MACRO_PLACE_HALO) 1] $::env(READ_REGISTERS)] read registers moved to their memories' pins"
 
 # buffer trees for scan_en and the other wide nets, then legal places
 estimate_parasitics -placement
