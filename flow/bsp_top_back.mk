@@ -8,7 +8,7 @@ TOP_FINAL     := $(TOP_DIR)/final
 # environment carries. Only the libraries differ.
 TOP_BACK_ENV = $(TOP_ENV) FAST_LIB_FILES="$(TOP_FAST_LIBS)"
 TOP_BACK_COMMON := flow/bsp_top.mk flow/bsp_top_back.mk flow/bsp_beamformer_back.mk flow/load.tcl flow/scan.tcl \
-	flow/top_scan.tcl flow/top_back.tcl $(TOP_SDC) constraints/bsp_top_$(TOP_PLACE_MODE).sdc $(TOP_LEFS) $(TOP_LIBS) $(TOP_FAST_LIBS) \
+	flow/top_scan.tcl flow/top_back.tcl flow/fanout_tree.tcl $(TOP_SDC) constraints/bsp_top_$(TOP_PLACE_MODE).sdc $(TOP_LEFS) $(TOP_LIBS) $(TOP_FAST_LIBS) \
 	$(TOP_PNR_HOOK)
 
 .PHONY: top-cts top-route top-eco top-finish top-views top-back

@@ -5,6 +5,7 @@ if {$top} {
     source flow/scan.tcl
     source flow/top_scan.tcl
     source flow/top_back.tcl
+    source flow/fanout_tree.tcl
 }
 
 # the routed database at both corners
@@ -41,9 +42,15 @@ set setup_margin [expr {$top ? $::env(TOP_ECO_SETUP_MARGIN) : $::env(ECO_SETUP_M
 
 # transitions against the bar, less the stage's share, at either corner
 set slew_margin [expr {$top ? $::env(TOP_ECO_SLEW_MARGIN) : $::env(ECO_SLEW_MARGIN)}]
-set slew_short [expr {[sta::max_slew_check_slack_limit] < $slew_margin / 100.0}]
-puts [format "eco: worst transition slack %.3f ns, %d pins over the bar" [sta::max_slew_check_slack] \
-    [sta::max_slew_violation_count]]
+# At the top the ports that the placement mode holds are let go, so that their trees are read as well.
+set slew_check {list [sta::max_slew_check_slack_limit] [sta::max_slew_check_slack] [sta::max_slew_violation_count]}
+if {$top} {
+    lassign [with_held_ports_free $slew_check] slew_limit slew_slack slew_over
+} else {
+    lassign [eval $slew_check] slew_limit slew_slack slew_over
+}
+set slew_short [expr {$slew_limit < $slew_margin / 100.0}]
+puts [format "eco: worst transition slack %.3f ns, %d pins over the bar" $slew_slack $slew_over]
 
 # Repair runs only where the routed slack falls short of the stage's margins, so that a met design
 # keeps every wire.
@@ -56,7 +63,9 @@ if {$setup < $setup_margin || $hold < $::env(ECO_HOLD_MARGIN) || $slew_short} {
         }
     }
     global_route -start_incremental
-    if {$slew_short} {
+    if {$slew_short && $top} {
+        repair_design_held -slew_margin $slew_margin
+    } elseif {$slew_short} {
         repair_design -slew_margin $slew_margin
     }
     if {$setup < $setup_margin} {
@@ -91,5 +100,8 @@ if {$setup < $setup_margin || $hold < $::env(ECO_HOLD_MARGIN) || $slew_short} {
 save_stage 6_eco
 source flow/extract.tcl
 eco_slack eco
+if {$top} {
+    report_fanout_tree scan_en eco
+}
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $::env(REPORTS_DIR)/6_eco_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $::env(REPORTS_DIR)/6_eco_hold.rpt

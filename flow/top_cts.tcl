@@ -4,6 +4,7 @@ source flow/top_scan.tcl
 source flow/top_back.tcl
 source flow/ties.tcl
 source flow/spares.tcl
+source flow/fanout_tree.tcl
 
 load_top 4_place
 set_routing_layers -signal $::env(TOP_MIN_ROUTING_LAYER)-$::env(TOP_MAX_ROUTING_LAYER)
@@ -94,7 +95,7 @@ puts "cts: [llength $strung] buffers taken off the synchronizers' inputs"
 buffer_ports -inputs -outputs
 insert_buffer -net test_mode -buffer_cell sg13g2_buf_4 -buffer_name test_mode_port -net_name test_mode_buffered
 estimate_parasitics -placement
-repair_design -case_ports -max_wire_length 800
+repair_design_held -max_wire_length 800
 keep_region cts
 detailed_placement
 estimate_parasitics -placement
@@ -126,7 +127,7 @@ repair_timing -recover_power 100 -setup_margin $::env(TOP_RECOVER_MARGIN)
 # IHP's memory inputs need hold margin beyond the cells' own.
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 # transitions that the tree's arrivals still take over the bar, as in the partition
-repair_design
+repair_design_held
 repair_timing -setup -setup_margin $::env(TOP_SETUP_SLACK_MARGIN) -skip_pin_swap -copy_registers off
 foreach inst $boundary_cells {
     $inst setDoNotTouch 0
@@ -169,6 +170,7 @@ report_clock_skew -include_internal_latency
 report_clock_latency
 report_slack cts
 report_tns
+report_fanout_tree scan_en cts
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
     > $::env(REPORTS_DIR)/5_cts_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $::env(REPORTS_DIR)/5_cts_hold.rpt

@@ -5,6 +5,7 @@ source flow/clock_gates.tcl
 source flow/ties.tcl
 source flow/spares.tcl
 source flow/guides.tcl
+source flow/fanout_tree.tcl
 
 # the layout tool's own settings for the top, from a file of the tool set-up (empty: none)
 proc pnr_hook {} {
@@ -210,7 +211,7 @@ if {$::env(TOP_GPL_TIMING_DRIVEN)} {
 if {[llength [info procs pnr_long_nets]]} {
     pnr_long_nets
 }
-puts "place: [place_read_registers [lindex $::env(TOP_MACRO_HALO) 1]] read registers moved to their memories' pins"
+puts "place: [place_read_registers [lindex $::env(TOP_MACRO_HALO) 1] $::env(TOP_READ_REGISTERS)] read registers moved to their memories' pins"
 
 # A buffer inside the fence that serves only the region joins it and takes VDD_ACQ. One outside the
 # fence stays on VDD, since the region's inputs need no isolation, so that no wire runs unbuffered from
@@ -264,19 +265,26 @@ if {$::env(TOP_CLAMP_PORT_BUFFERS)} {
     }
     puts "place: $clamp_buffers clamps that drive ports buffered beside them"
 }
+
+# scan enable tree
+# scan_en reaches every scan flop and clock gate of the top across the die. Its tree is built from where
+# these loads stand, leaves first, and repair then splits its long wires like any other.
+set tree_levels [lmap level $::env(TOP_SCAN_ENABLE_TREE) {split $level :}]
+foreach {level cell made} [build_fanout_tree scan_en scan_enable $tree_levels] {
+    puts "place: scan enable tree level $level, $made $cell"
+}
+
 foreach inst $boundary_cells {
     $inst setDoNotTouch 1
 }
 
-# buffer trees for scan_en and the other wide nets, then legal places
-# test_mode is held at 0 by the func case analysis, and repair would leave the net of such a port, which
-# crosses the die to the partitions, unbuffered.
+# buffer trees for the other wide nets, then legal places
 set before [llength [$block getInsts]]
 estimate_parasitics -placement
 if {$::env(TOP_PLACE_MAX_WIRE) eq ""} {
-    repair_design -case_ports
+    repair_design_held
 } else {
-    repair_design -case_ports -max_wire_length $::env(TOP_PLACE_MAX_WIRE)
+    repair_design_held -max_wire_length $::env(TOP_PLACE_MAX_WIRE)
 }
 set joined [join_region]
 puts "place: [expr {[llength [$block getInsts]] - $before}] cells from repair, $joined of them join the region"
@@ -344,6 +352,7 @@ dict for {key count} $counts {
 
 # timing at the slow corner
 estimate_parasitics -placement
+report_fanout_tree scan_en place
 puts "place: worst setup slack [format %.3f [sta::worst_slack -max]] ns"
 report_tns
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \
