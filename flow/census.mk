@@ -1,5 +1,5 @@
-# transition counts and memory read slack of both levels on the sign-off runs' slow parasitics, for the
-# run records (specification, Transition bar)
+# transition counts, the widest nets and memory read slack of both levels on the sign-off runs' slow
+# parasitics, for the run records (specification, Transition bar)
 CENSUS_DIR     := build/census
 CENSUS_PERIODS := 6.667 7.407
 CENSUS_SPEF     = build/signoff/$(1)/parasitics/slow_1p08V_125C.spef
@@ -19,9 +19,10 @@ layout-census:
 	    $(PNR_RUN) -log $(CENSUS_DIR)/bsp_top.log flow/layout_census.tcl > /dev/null || status=1; \
 	for level in bsp_beamformer bsp_top; do \
 	    grep -q '^slew: [0-9]' $(CENSUS_DIR)/$$level.log && [ $$(grep -c '^read: ' $(CENSUS_DIR)/$$level.log) = 2 ] \
+	        && [ $$(grep -c '^fanout: ' $(CENSUS_DIR)/$$level.log) = 10 ] \
 	        || { echo "layout-census: $$level gave no census"; status=1; }; \
 	    ! grep -q 'STA-165[0-9]' $(CENSUS_DIR)/$$level.log \
 	        || { echo "layout-census: $$level's parasitics are not of its netlist"; status=1; }; \
-	    sed -n "s/^\(slew\|read\): /$$level: /p" $(CENSUS_DIR)/$$level.log; \
+	    sed -n "s/^\(slew\|fanout\|read\): /$$level: /p" $(CENSUS_DIR)/$$level.log; \
 	done; \
 	exit $$status
