@@ -19,6 +19,8 @@ KINDS = {
     "output": "output port",
     "test_mode_port": "held port",
     "clamp_port": "clamp to port",
+    "scan_enable": "scan enable",
+    "wire": "long wire",
 }
 DESIGN_KINDS = {"max_length", "load_slew", "max_cap", "fanout"}
 PORT_KINDS = {"input", "output", "test_mode_port"}
@@ -167,6 +169,10 @@ def steps(cells, tree_stage_names=None):
     for name in ordered:
         kind, index = cells[name]
         stage = "tree" if index >= tree_start else "placement"
+        # the scan enable's tree is built at placement under a counter of its own
+        if kind == "scan_enable":
+            made[name] = "placement: scan enable tree"
+            continue
         if kind in PORT_KINDS:
             step = "port buffering"
         elif kind not in KINDS or kind == "clamp_port":
@@ -312,7 +318,7 @@ def census(args):
     for name, (kind, _) in cells.items():
         counts[(made[name], kind)] += 1
     stages = ["placement", "tree", "global routes"]
-    step_order = ["timing-driven global placement", "by hand or unknown", "port buffering", "repair_design",
+    step_order = ["timing-driven global placement", "by hand or unknown", "scan enable tree", "port buffering", "repair_design",
                   "setup repair", "hold repair"]
     step_rows = sorted({made[name] for name in cells},
                        key=lambda row: (stages.index(row.split(": ")[0]), step_order.index(row.split(": ")[1])))
