@@ -375,6 +375,26 @@ the clamps.
    the clamps release, and ``acq_clamp`` falls. Nothing in the region is
    retained; it integrates from the next frame start.
 
+Each clamp stands at the region's west boundary and drives top logic on
+VDD, except the clamp of the region's scan outputs, which drives two
+ports on the west edge across the die. That clamp gets an
+``sg13g2_buf_4`` beside it, and the transition repair buffers the rest of
+the way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clamped outputs
+     - Driven into
+   * - ``pk_req``, ``pk_valid``, ``pk_data[31:0]``, ``pk_last``
+     - the report arbiter (``u_report``)
+   * - ``ho_valid``, ``ho_step[2:0]``, ``ho_beam[5:0]``
+     - the steering unit (``u_steering``)
+   * - ``peak_drops[7:0]``, ``frames[7:0]``
+     - the status word of the configuration unit (``u_config``)
+   * - ``scan_out[7:6]``
+     - the ports, through a buffer beside the clamp
+
 Tracking runs on VDD throughout. The power-off simulation
 (``make power-off-sim``) runs the final top netlist with every output of
 the region's cells unknown while VDD_ACQ is off, at four points of the

@@ -886,6 +886,49 @@ first stage. The clock gates take ``scan_en`` on their test enable. In
 test mode the reset synchronizer is bypassed, so that ``rst_n`` controls
 the resets directly.
 
+Scan enable
+~~~~~~~~~~~
+
+``scan_en`` reaches 3,764 loads at the top (the test enables of 3,451
+scan flops and 309 clock gates, and the four partitions' pins). Its tree
+is built at placement from where these loads stand, once the timed
+placement has given them places. The loads are split along the longer
+side of their box until each group is small enough, a buffer is placed
+at the middle of each group, and the buffers' inputs become the loads of
+the next level. The region's loads are grouped apart from the rest, so
+that each buffer below the last shared levels serves one supply domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cell
+     - Loads a buffer
+     - Span of a group (half perimeter)
+   * - 1 (leaves)
+     - ``sg13g2_buf_1``
+     - 8
+     - 300 um
+   * - 2
+     - ``sg13g2_buf_2``
+     - 8
+     - 1,000 um
+   * - 3 and above
+     - ``sg13g2_buf_4``, then ``sg13g2_buf_8``
+     - 8
+     - no limit
+
+Eight loads a buffer is the kit's fanout limit. The transition repair
+then splits the long wires of the upper levels like any other net. Every
+mode but shift holds ``scan_en`` at 0 by case analysis, and a held net
+reads no transition in the flow's timer, while sign-off reads the wires
+of every net as switching. Every transition repair of the top therefore
+lets the held ports go while it runs, on estimated wires and on the
+extracted wires of the timing ECO alike. Without that, a tree that repair
+had left to fanout alone reached 1.708 ns at a clock gate's test enable
+on sign-off's parasitics (record r027). Each stage's log gives the
+tree's buffers, depth and worst transition.
+
 
 Floorplan
 ---------
@@ -1015,6 +1058,38 @@ acquisition region in the north-east corner under its four VDD_ACQ taps,
 and the report arbiter between them. The tracking path does not cross
 the region. Signals route up to TopMetal1, and TopMetal2 carries power
 only.
+
+The timed global placement keeps none of the buffers and sizes that it
+tries, as in the partition, and the long nets are buffered by the
+transition repair after it, against the bar. Release 1.4's placer kept
+52,195 um2 of its own buffers, chosen while it read the worst slack at
+-2.3 to -2.9 ns, and one of them stood between a memory's output pin and
+seven read registers when those were moved to their pins. Without them
+the placement's repair put back nearly the same area (407,059 um2 after
+placement against 407,478), and every read register reached its pin
+(record r027).
+
+The read registers of each bank memory (64 bits each at the top, 32 bits
+at each partition memory) are found by query from the memory's output
+pins, through any buffer or inverter on the way, and moved to the pins
+before legalization. The placement stops with an error if it finds
+fewer than 128 at the top or 64 in the partition.
+
+A clamp that drives a top port (the region's scan outputs
+``scan_out[6]`` and ``scan_out[7]``) gets an ``sg13g2_buf_4`` beside it
+at placement, since repair leaves a clamp's own net alone and the port
+lies across the die.
+
+Area recovery
+~~~~~~~~~~~~~
+
+Timing repair at the top aims 0.05 ns above zero, the ECO's margin, and
+may give up slack beyond that for area in placement and setup repair.
+Area is given back after the tree and again on global routes, on the
+paths with more than 0.15 ns of setup slack, three times the ECO's
+margin, and the transition repair runs again after each recovery, so
+that no net is left over the bar. The timing ECO on the extracted wires
+then closes what the routes take away.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
