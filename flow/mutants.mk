@@ -5,9 +5,9 @@ FORMAL ?= sby
 
 DIRECTED = $(MUTANTS_ENV) python3 tests/mutants/run_directed.py --design $(TOP_RTL)
 
-.PHONY: mutants mutants-reset-edge mutants-sample-proof mutants-clock-enable
+.PHONY: mutants mutants-reset-edge mutants-sample-proof mutants-clock-enable mutants-detector-run
 
-mutants: mutants-reset-edge mutants-sample-proof mutants-clock-enable
+mutants: mutants-reset-edge mutants-sample-proof mutants-clock-enable mutants-detector-run
 
 # The beam load's reset term stuck at 1 shows only when the partitions see a reset of one edge, which capture
 # mode gives, since rst_n bypasses the synchronizer there. The RTL must pass and the mutant fail.
@@ -37,6 +37,25 @@ mutants-sample-proof:
 	grep -E 'DONE' $(MUTANTS_DIR)/proof.log; \
 	for verdict in $(PROOF_VERDICTS); do \
 	    grep -q "$${verdict%:*}\] DONE ($${verdict#*:}" $(MUTANTS_DIR)/proof.log || { echo "$$verdict not seen"; status=1; }; \
+	done; exit $$status
+
+# The detector of partition 3 running on after the last beam adds powers only at edges without its pwr_valid, and
+# the feed reads pwr_valid of partition 0 alone. The proofs cover the detector against its mutant, partitions 0
+# and 3 in step at the top for every input, and the feed with the region's integrator. Each has a task that must
+# fail, and an undecided task fails the target.
+DETECTOR_RUN_VERDICTS := detector_run_detector_gated:PASS detector_run_detector_ungated:FAIL \
+	detector_run_top_lockstep:PASS detector_run_top_row_cut:FAIL detector_run_feed_design:PASS \
+	detector_run_feed_unassumed:FAIL
+
+mutants-detector-run:
+	rm -rf $(MUTANTS_DIR)/detector_run_* $(MUTANTS_DIR)/detector_run.log
+	python3 tests/mutants/mutate.py --out $(MUTANTS_DIR)/detector_run_copies --suffix _mutant detector_run_stuck
+	status=0; \
+	DETECTOR_RUN_COPIES=$(MUTANTS_DIR)/detector_run_copies $(FORMAL) -f --prefix $(MUTANTS_DIR)/detector_run \
+	    tests/mutants/detector_run.sby > $(MUTANTS_DIR)/detector_run.log 2>&1 || status=1; \
+	grep -E 'DONE' $(MUTANTS_DIR)/detector_run.log; \
+	for verdict in $(DETECTOR_RUN_VERDICTS); do \
+	    grep -q "$${verdict%:*}\] DONE ($${verdict#*:}" $(MUTANTS_DIR)/detector_run.log || { echo "$$verdict not seen"; status=1; }; \
 	done; exit $$status
 
 # The region's clock gate enabled for good: the power-off simulation must fail on the region's clock, which runs

@@ -33,6 +33,10 @@ MUTANTS = {
     "beam_load_reset_stuck": ("rtl/bf_input_stage.sv", [
         ("beam_load <= reset_n_q & mac_valid & mac_last;", "beam_load <= 1'b1 & mac_valid & mac_last;"),
     ], "u_input_stage.reset_n_q stuck at 1 in 'reset_n_q & mac_valid', in the logic of u_input_stage.beam_load"),
+    "detector_run_stuck": ("rtl/bf_detector.sv", [
+        ("    end else if (count == LAST_SELECT) begin\n      run <= 1'b0;\n",
+         "    end else if (count == LAST_SELECT) begin\n      run <= 1'b1;\n"),
+    ], "line 52, the value after 'run <= 1'b0;' stuck at 1, in u_beamformer_3.u_detector.run"),
     # not drawn: a receiver that passes early words, which the spacing proof must fail on
     "early_words_passed": ("rtl/top_receiver.sv", [
         ("      if (gap < GAP_FULL) begin\n", "      if (1'b0) begin\n"),
