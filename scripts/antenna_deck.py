@@ -78,9 +78,10 @@ def main():
         if error:
             print(f"antenna: cannot make the stricter deck: {error}")
             return 1
-        report = args.work / "antenna_strict.lyrdb"
+        # the deck takes a relative report path from the layout's folder, so both are given whole
+        report = args.work.resolve() / "antenna_strict.lyrdb"
         report.unlink(missing_ok=True)
-        command = ["klayout", "-b", "-r", str(deck), "-rd", f"input={args.gds}", "-rd", f"topcell={args.top}",
+        command = ["klayout", "-b", "-r", str(deck), "-rd", f"input={args.gds.resolve()}", "-rd", f"topcell={args.top}",
                    "-rd", f"report={report}", "-rd", f"threads={args.parts}"]
         with open(args.work / "run.log", "w") as log:
             done = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
