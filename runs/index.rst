@@ -439,3 +439,33 @@ sign-off. Area is the standard-cell area reported by the router.
      - 0
      - 
      - top 412,126 to 442,057 (cells)
+   * - :doc:`r028_release` (record run)
+     - both
+     - 2f7e059
+     - record run, clean build: SIGNOFF PASS at both levels; wrote ``runs/signoff.csv``
+     - +0.354 / +0.083 (sign-off, 6.667 ns)
+     - 0
+     - +0.081 / +0.037
+     - 0
+     - 0
+     - 309,317 / 414,897 (cells)
+   * - :doc:`r028_release` (release 1.4.1)
+     - both
+     - 665fdb6
+     - release bars, clean build: SIGNOFF PASS at both levels, DEFs equal to the record run's; frozen pins and outline, checks, faults at four and eight threads and hand-off pass
+     - +0.354 / +0.083 (sign-off, 6.667 ns)
+     - 0
+     - +0.081 / +0.037
+     - 0
+     - 0
+     - 309,317 / 414,897 (cells)
+   * - :doc:`r028_release` (trial L2)
+     - top
+     - 2f7e059 and a trial hook
+     - long point-to-point nets on Metal4 to TopMetal1: the routes keep to them, no repeaters saved; not released
+     - -0.241 and -1.320 (flow)
+     - 
+     - 
+     - 0
+     - 
+     - top 429,561 and 413,692 (cells)
