@@ -327,7 +327,14 @@ scanned netlist the mutant's state would show through the scan chains.
 Hand-off, extra rules and equivalence
 -------------------------------------
 
-On the release build, each in its own output folder:
+The release run's own ``make checks`` passed: scan shift at both levels
+(the top's chains 3,000 to 3,001 flops through the partitions, 443 and
+395 to 396 elsewhere), the four-state reset, the power-off simulation,
+flat timing in every mode at both grades, the level figures, the spare
+check at both levels and the grade budget (no failing endpoint at 6.667
+or 7.407 ns). Run again on the release build with ``THREADS=4``
+(``make -k checks``, 1 min 31 s), they passed with the same lines. On
+the release build, each in its own output folder:
 
 - ``make handoff THREADS=8``: every check passed in 1 min 11 s, both
   grades' SDCs included, and each mode's timing through the hand-off's
