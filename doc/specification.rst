@@ -479,7 +479,10 @@ pins once the logic has its first places, and fixed there once legal
 (``flow/guides.tcl``), so that the read's wire and buffer take about
 0.05 ns. The partition's weight read went from +0.367 to +0.599 ns at
 6.667 ns (+1.107 to +1.339 ns at 7.407 ns), with every read register
-within 30 um of its pin (record r026).
+within 30 um of its pin (record r026). From release 1.4.1 the top's 128
+stand within 22 um of theirs as well, and the bank read went from +0.111
+to +0.637 ns at 6.667 ns (+0.851 to +1.377 ns at 7.407 ns, record
+r028).
 
 The memory read leaves the least room. The memory's clock-to-output of
 5.25 to 5.55 ns with its 5% derate, the setup and the uncertainty leave
