@@ -41,11 +41,12 @@ mutants-sample-proof:
 
 # The detector of partition 3 running on after the last beam adds powers only at edges without its pwr_valid, and
 # the feed reads pwr_valid of partition 0 alone. The proofs cover the detector against its mutant, partitions 0
-# and 3 in step at the top for every input, and the feed with the region's integrator. Each has a task that must
-# fail, and an undecided task fails the target.
+# and 3 in step at the top for every input, from a start of zeros and from any start after four edges of reset,
+# and the feed with the region's integrator. Each has a task that must fail, and an undecided task fails the
+# target.
 DETECTOR_RUN_VERDICTS := detector_run_detector_gated:PASS detector_run_detector_ungated:FAIL \
-	detector_run_top_lockstep:PASS detector_run_top_row_cut:FAIL detector_run_feed_design:PASS \
-	detector_run_feed_unassumed:FAIL
+	detector_run_top_lockstep:PASS detector_run_top_row_cut:FAIL detector_run_top_any_start:PASS \
+	detector_run_top_no_reset:FAIL detector_run_feed_design:PASS detector_run_feed_unassumed:FAIL
 
 mutants-detector-run:
 	rm -rf $(MUTANTS_DIR)/detector_run_* $(MUTANTS_DIR)/detector_run.log
