@@ -65,18 +65,16 @@ TOP_SPARE_TIE_LOADS         = 8
 # partition's margin.
 TOP_ECO_SETUP_MARGIN        = 0.05
 
-# At 150 MHz the repairs upsized flops and buffers until the top's cells passed the area ceiling by 9,600 um2.
-# The repairs after the tree and on global routes aim 0.05 ns above zero, as the flow now reads sign-off's
+# The repairs after the tree and on global routes aim 0.05 ns above zero, as the flow reads sign-off's
 # slack or less. Area is given back on the paths with more than 0.15 ns to spare after the tree and on
-# global routes (specification, Area recovery), and transitions are repaired again after each.
+# global routes, never on the designed trees and repeaters, and the transition repair after each
+# recovery and in the timing ECO keeps a tenth of the 1.0 ns bar in hand, so that no data net ends over
+# 0.9 ns (specification, Area recovery). Placement holds the bar itself.
 TOP_SETUP_SLACK_MARGIN      = 0.05
 TOP_RECOVER_MARGIN          = 0.15
 TOP_ROUTE_RECOVER_MARGIN    = 0.15
-
-# Transitions on extracted wires keep 3% of the 1.0 ns bar in hand, where the flow's extraction reads a
-# little above sign-off's. Estimated wires are held to the bar itself: a tenth in hand at placement and
-# after the tree added about 3,000 um2 of buffers and no transition that sign-off read over 0.8 ns.
-TOP_ECO_SLEW_MARGIN         = 3
+TOP_RECOVER_SLEW_MARGIN     = 10
+TOP_ECO_SLEW_MARGIN         = 10
 
 # global placement, timed in one mode; guides are filled to this share
 TOP_PLACE_MODE             = func
@@ -86,17 +84,28 @@ TOP_GPL_TIMING_DRIVEN      = 1
 # The timed placement keeps none of its own buffers and sizes, as in the partition, and the long nets
 # are buffered by the transition repair after it (specification, Floorplan). A clamp that drives a port
 # gets a buffer beside it, and setup repair and timed placement give slack beyond the target for area
-# (a file of the layout tool's own settings in tools/hooks/). The longest wire of the placement's
-# transition repair and setup repair at placement (1) or not are trial settings of record r027.
+# (a file of the layout tool's own settings in tools/hooks/). From the tree on, the estimates are made
+# from the kit's extraction rules as well (record r029). The longest wire of the placement's transition
+# repair and setup repair at placement (1) or not are trial settings of record r027.
 TOP_GPL_KEEP_RESIZE        = 0
 TOP_CLAMP_PORT_BUFFERS     = 1
 TOP_PLACE_MAX_WIRE         =
 TOP_PLACE_SETUP_REPAIR     = 1
-TOP_PNR_HOOK               = tools/hooks/top_spend_slack.tcl
+TOP_PNR_HOOK               = tools/hooks/top_closure.tcl
+TOP_PLACE_PNR_HOOK         = tools/hooks/top_spend_slack.tcl
 
 # scan_en's tree from its loads up, a level each as cell:loads:span in um (specification, Scan enable)
 TOP_SCAN_ENABLE_TREE       = sg13g2_buf_1:8:300 sg13g2_buf_2:8:1000 sg13g2_buf_4:8:8000 sg13g2_buf_8:8:8000 \
 	sg13g2_buf_8:8:8000
+
+# reset tree from its loads up, as for scan_en (specification, Resets)
+TOP_RESET_TREE             = sg13g2_buf_2:8:250 sg13g2_buf_4:8:800 sg13g2_buf_8:8:8000 sg13g2_buf_16:8:8000
+
+# the feed's repeater registers halfway along the way from the partitions' power pins to the region input
+# registers at the fence, and one repeater size along both legs (specification, Region feed)
+TOP_FEED_COLUMN_OFFSET     = 20
+TOP_FEED_REPEATER          = sg13g2_buf_2
+TOP_FEED_REPEATER_SPACING  = 800
 
 # read registers at the memories' output pins, two banks of 64 bits
 TOP_READ_REGISTERS         = 128
@@ -132,7 +141,7 @@ $(TOP_DIR)/3_pdn.odb:
 	@grep '^pdn:' $(TOP_DIR)/logs/3_pdn.log
 endif
 
-$(eval $(call layout_stage,$(TOP_DIR)/4_place.odb,$(TOP_DIR)/3_pdn.odb flow/top_place.tcl flow/clock_gates.tcl flow/ties.tcl flow/spares.tcl flow/guides.tcl flow/fanout_tree.tcl constraints/bsp_top_$(TOP_PLACE_MODE).sdc $(TOP_PNR_HOOK) $(TOP_FLOW_COMMON),$(TOP_ENV) CLOCK_GATE_SPAN=$(CLOCK_GATE_SPAN)))
+$(eval $(call layout_stage,$(TOP_DIR)/4_place.odb,$(TOP_DIR)/3_pdn.odb flow/top_place.tcl flow/clock_gates.tcl flow/ties.tcl flow/spares.tcl flow/guides.tcl flow/fanout_tree.tcl flow/feed.tcl constraints/bsp_top_$(TOP_PLACE_MODE).sdc $(TOP_PLACE_PNR_HOOK) $(TOP_FLOW_COMMON),$(TOP_ENV) CLOCK_GATE_SPAN=$(CLOCK_GATE_SPAN)))
 ifeq ($(LAYOUT_BASE),)
 $(TOP_DIR)/4_place.odb:
 	$(TOP_ENV) $(PNR_RUN) -log $(TOP_DIR)/logs/4_place.log flow/top_place.tcl > /dev/null

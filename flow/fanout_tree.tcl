@@ -29,7 +29,7 @@ proc with_held_ports_free {script} {
 }
 
 proc repair_design_held {args} {
-    with_held_ports_free [list repair_design {*}$args]
+    with_designed_cells_held [list with_held_ports_free [list repair_design {*}$args]]
 }
 
 # place of a pin, the middle of its shapes
@@ -38,25 +38,54 @@ proc pin_point {iterm} {
     list [$box xCenter] [$box yCenter]
 }
 
-# A point held to its domain's side of the region's fence, a row outside it for the top's cells, since
-# loads may still stand on the wrong side before legalization.
+# A point held to its domain's side of the region's fence, since loads may still stand on the wrong side
+# before legalization. A top cell stands clear of the fence by more than the widest buffer, as its
+# origin is the point given.
 proc domain_point {domain x y} {
     set fence [lindex [[[ord::get_db_block] findRegion $::env(TOP_REGION)] getBoundaries] 0]
-    set gap [dbu 4.0]
+    set gap [dbu [expr {$domain eq "region" ? 4.0 : 16.0}]]
     set x1 [$fence xMin]
     set y1 [$fence yMin]
     set x2 [$fence xMax]
     set y2 [$fence yMax]
-    set inside [expr {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2}]
+    set inside [expr {$x > $x1 - $gap && $x < $x2 + $gap && $y > $y1 - $gap && $y < $y2 + $gap}]
     if {$domain eq "region"} {
         set x [expr {min(max($x, $x1 + $gap), $x2 - $gap)}]
         set y [expr {min(max($y, $y1 + $gap), $y2 - $gap)}]
     } elseif {$inside} {
-        set moves [list [list [expr {$x - $x1}] [expr {$x1 - $gap}] $y] [list [expr {$x2 - $x}] [expr {$x2 + $gap}] $y] \
-            [list [expr {$y - $y1}] $x [expr {$y1 - $gap}]] [list [expr {$y2 - $y}] $x [expr {$y2 + $gap}]]]
-        lassign [lindex [lsort -real -index 0 $moves] 0] - x y
+        lassign [point_outside $x $y $x1 $y1 $x2 $y2 $gap] x y
+    }
+    if {$domain ne "region"} {
+        foreach box [macro_boxes] {
+            lassign $box x1 y1 x2 y2
+            if {$x > $x1 - $gap && $x < $x2 && $y > $y1 - $gap && $y < $y2} {
+                lassign [point_outside $x $y $x1 $y1 $x2 $y2 $gap] x y
+            }
+        }
     }
     list [microns $x] [microns $y]
+}
+
+# the nearest point outside a box, gap beyond its edge
+proc point_outside {x y x1 y1 x2 y2 gap} {
+    set moves [list [list [expr {$x - $x1}] [expr {$x1 - $gap}] $y] [list [expr {$x2 - $x}] [expr {$x2 + $gap}] $y] \
+        [list [expr {$y - $y1}] $x [expr {$y1 - $gap}]] [list [expr {$y2 - $y}] $x [expr {$y2 + $gap}]]]
+    lrange [lindex [lsort -real -index 0 $moves] 0] 1 2
+}
+
+# A tree's buffer never stands on a partition or a memory, where legalization would take it far from its
+# loads. The boxes of the top's blocks, once a session.
+proc macro_boxes {} {
+    if {![info exists ::macro_boxes]} {
+        set ::macro_boxes {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[[$inst getMaster] isBlock] && ![in_region $inst]} {
+                set box [$inst getBBox]
+                lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    return $::macro_boxes
 }
 
 # Loads split along the longer side of their box until each group has at most count loads
@@ -136,10 +165,32 @@ proc build_fanout_tree {net_name prefix levels} {
 }
 
 # buffers, depth and worst transition of a tree, read with the held ports let go
-proc report_fanout_tree {net_name stage} {
+proc report_fanout_tree {net_name stage {label ""}} {
     lassign [with_held_ports_free [list fanout_tree_figures $net_name]] buffers depth loads worst
-    puts [format "%s: %s tree of %d buffers, %d deep, %d loads, worst transition %.3f ns" $stage $net_name \
+    if {$label eq ""} {
+        set label $net_name
+    }
+    puts [format "%s: %s tree of %d buffers, %d deep, %d loads, worst transition %.3f ns" $stage $label \
         $buffers $depth $loads $worst]
+}
+
+# both designed trees, with the reset tree's cells by size and its worst recovery and removal
+proc report_designed_trees {stage} {
+    report_fanout_tree scan_en $stage
+    set reset [reset_root_net]
+    report_fanout_tree [$reset getName] $stage reset
+    puts "$stage: reset tree cells [tree_sizes $reset]"
+    foreach {kind check} {recovery max removal min} {
+        set paths [find_timing_paths -path_delay $check -group_path_count 1 -path_group asynchronous]
+        if {[llength $paths]} {
+            foreach path $paths {
+                puts [format "%s: worst %s slack %.3f ns at %s" $stage $kind [get_property $path slack] \
+                    [get_full_name [get_property $path endpoint]]]
+            }
+        } else {
+            puts "$stage: no $kind path found"
+        }
+    }
 }
 
 proc fanout_tree_figures {net_name} {
@@ -168,4 +219,146 @@ proc fanout_tree_figures {net_name} {
         set pending $next
     }
     list $buffers $depth $loads $worst
+}
+
+# The top's reset after the test-mode multiplexer. The synchronizer's last stage drives the multiplexer,
+# through buffers where repair put some, and the multiplexer's output carries the reset to every load.
+proc reset_root_net {} {
+    set block [ord::get_db_block]
+    set source ""
+    foreach inst [$block getInsts] {
+        if {[string match {u_reset_sync.stage\[1\]*} [string map {\\ ""} [$inst getName]]]} {
+            set source $inst
+        }
+    }
+    if {$source eq ""} {
+        error "no reset synchronizer found"
+    }
+    set root ""
+    set widest 0
+    set pending [list [[$source findITerm Q] getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [[$inst getMaster] isSequential]} {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+                    continue
+                }
+                if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+                    lappend pending [$output getNet]
+                } elseif {[tree_loads [$output getNet]] > $widest} {
+                    set root [$output getNet]
+                    set widest [tree_loads $root]
+                }
+            }
+        }
+    }
+    if {$root eq ""} {
+        error "no reset multiplexer behind the synchronizer"
+    }
+    return $root
+}
+
+# loads that a net reaches through buffers and inverters
+proc tree_loads {net} {
+    set loads 0
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            } else {
+                incr loads
+            }
+        }
+    }
+    return $loads
+}
+
+# buffers and inverters of a tree, from its root net
+proc tree_cells {net} {
+    set cells {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+                lappend cells $inst
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $cells
+}
+
+# The designed nets keep their cells and sizes through every repair and recovery: the scan enable's and
+# the reset's trees, the reset's multiplexer, and the feed's repeaters (specification, Area recovery).
+# Transition repair may still buffer their wires.
+proc designed_cells {} {
+    set block [ord::get_db_block]
+    set reset [reset_root_net]
+    set cells [concat [tree_cells [[$block findBTerm scan_en] getNet]] [tree_cells $reset] \
+        [list [[$reset getFirstOutput] getInst]]]
+    foreach inst [$block getInsts] {
+        if {[string match feed_repeater* [$inst getName]]} {
+            lappend cells $inst
+        }
+    }
+    lsort -unique $cells
+}
+
+proc with_designed_cells_held {script} {
+    set cells {}
+    foreach inst [designed_cells] {
+        if {![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend cells $inst
+        }
+    }
+    set status [catch {uplevel 1 $script} result]
+    foreach inst $cells {
+        $inst setDoNotTouch 0
+    }
+    if {$status} {
+        error $result
+    }
+    return $result
+}
+
+proc repair_timing_held {args} {
+    with_designed_cells_held [list repair_timing {*}$args]
+}
+
+# cells of a designed tree by size
+proc tree_sizes {net} {
+    set sizes [dict create]
+    foreach inst [tree_cells $net] {
+        dict incr sizes [[$inst getMaster] getName]
+    }
+    set text {}
+    foreach cell [lsort -dictionary [dict keys $sizes]] {
+        lappend text "[dict get $sizes $cell] $cell"
+    }
+    join $text ", "
 }

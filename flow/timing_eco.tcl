@@ -69,10 +69,18 @@ if {$setup < $setup_margin || $hold < $::env(ECO_HOLD_MARGIN) || $slew_short} {
         repair_design -slew_margin $slew_margin
     }
     if {$setup < $setup_margin} {
-        repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+        if {$top} {
+            repair_timing_held -setup -setup_margin $setup_margin -skip_pin_swap
+        } else {
+            repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+        }
     }
     if {$hold < $::env(ECO_HOLD_MARGIN)} {
-        repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+        if {$top} {
+            repair_timing_held -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+        } else {
+            repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+        }
     }
     if {$top} {
         foreach inst $boundary_cells {
@@ -101,7 +109,7 @@ save_stage 6_eco
 source flow/extract.tcl
 eco_slack eco
 if {$top} {
-    report_fanout_tree scan_en eco
+    report_designed_trees eco
 }
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $::env(REPORTS_DIR)/6_eco_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $::env(REPORTS_DIR)/6_eco_hold.rpt

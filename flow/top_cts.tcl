@@ -16,78 +16,9 @@ foreach inst $boundary_cells {
     $inst setDoNotTouch 1
 }
 
-# synchronizers beside their pins
-# rst_n and acq_pwr_on are bounded to half a period from the pin, but their input delay counts from the
-# mean clock arrival, which a tree across this die puts at about 2 ns at the slow corner. Each
-# synchronizer that such a pin feeds is moved next to it in the west column, and the buffers that
-# placement strung along the old way are taken out first.
-proc buffer_cell {inst} {
-    string match sg13g2_buf_* [[$inst getMaster] getName]
-}
-
-proc port_behind {net} {
-    while {$net ne "NULL"} {
-        if {[llength [$net getBTerms]]} {
-            return [lindex [$net getBTerms] 0]
-        }
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![buffer_cell [$driver getInst]]} {
-            return ""
-        }
-        set net [[[$driver getInst] findITerm A] getNet]
-    }
-    return ""
-}
-
-set moves {}
-foreach pair [synchronizer_pairs] {
-    foreach iterm [[lindex $pair 0] getITerms] {
-        if {[$iterm isInputSignal] && ![$iterm isClocked] && [$iterm getNet] ne "NULL"} {
-            set port [port_behind [$iterm getNet]]
-            if {$port ne ""} {
-                lappend moves $pair $port
-                break
-            }
-        }
-    }
-}
-set strung {}
-foreach {pair port} $moves {
-    set pending [list [$port getNet]]
-    while {[llength $pending]} {
-        set net [lindex $pending end]
-        set pending [lrange $pending 0 end-1]
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [buffer_cell $inst] && [$inst getName] ni $strung} {
-                lappend strung [$inst getName]
-                lappend pending [[$inst findITerm X] getNet]
-            }
-        }
-    }
-}
-if {[llength $strung]} {
-    remove_buffers {*}$strung
-}
-set core_x1 [[$block getCoreArea] xMin]
-foreach {pair port} $moves {
-    set y [[$port getBBox] yCenter]
-    foreach flop $pair offset {0 1} {
-        $flop setLocation [expr {$core_x1 + [dbu 5.0]}] [expr {$y + $offset * [dbu 3.78]}]
-    }
-    puts "cts: [join [lmap flop $pair {$flop getName}] " and "] moved beside [$port getName]"
-
-    # The pin's bound also ends at the other cells it feeds, such as the reset bypass of test mode, which
-    # follow the flops.
-    foreach iterm [[$port getNet] getITerms] {
-        set inst [$iterm getInst]
-        if {$inst ni $pair && ![[$inst getMaster] isBlock]} {
-            $inst setLocation [expr {$core_x1 + [dbu 10.0]}] [expr {$y + [dbu 7.56]}]
-            puts "cts: [$inst getName] moved beside [$port getName]"
-        }
-    }
-}
-puts "cts: [llength $strung] buffers taken off the synchronizers' inputs"
+# synchronizers beside their pins, again, since placement's repair may have strung buffers along the
+# old way
+synchronizers_to_pins cts
 
 # port buffers
 # test_mode is held by case analysis, so buffer_ports leaves it alone, yet its net crosses the die to the
@@ -122,13 +53,13 @@ report_partition_clocks cts
 # timing repair
 # Repair goes on past the ends that checked_slack leaves out, to close every other one.
 set_opt_config -close_reachable 1
-repair_timing -setup -setup_margin $::env(TOP_SETUP_SLACK_MARGIN) -skip_pin_swap -copy_registers off
-repair_timing -recover_power 100 -setup_margin $::env(TOP_RECOVER_MARGIN)
+repair_timing_held -setup -setup_margin $::env(TOP_SETUP_SLACK_MARGIN) -skip_pin_swap -copy_registers off
+repair_timing_held -recover_power 100 -setup_margin $::env(TOP_RECOVER_MARGIN)
 # IHP's memory inputs need hold margin beyond the cells' own.
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-# transitions that the tree's arrivals still take over the bar, as in the partition
-repair_design_held
-repair_timing -setup -setup_margin $::env(TOP_SETUP_SLACK_MARGIN) -skip_pin_swap -copy_registers off
+repair_timing_held -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+# transitions that recovery and the tree's arrivals took over the recovery bar
+repair_design_held -slew_margin $::env(TOP_RECOVER_SLEW_MARGIN)
+repair_timing_held -setup -setup_margin $::env(TOP_SETUP_SLACK_MARGIN) -skip_pin_swap -copy_registers off
 foreach inst $boundary_cells {
     $inst setDoNotTouch 0
 }
@@ -170,7 +101,7 @@ report_clock_skew -include_internal_latency
 report_clock_latency
 report_slack cts
 report_tns
-report_fanout_tree scan_en cts
+report_designed_trees cts
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
     > $::env(REPORTS_DIR)/5_cts_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $::env(REPORTS_DIR)/5_cts_hold.rpt

@@ -6,11 +6,12 @@ source flow/ties.tcl
 source flow/spares.tcl
 source flow/guides.tcl
 source flow/fanout_tree.tcl
+source flow/feed.tcl
 
-# the layout tool's own settings for the top, from a file of the tool set-up (empty: none)
+# the layout tool's own settings for the top's placement, from a file of the tool set-up (empty: none)
 proc pnr_hook {} {
-    if {$::env(TOP_PNR_HOOK) ne ""} {
-        uplevel #0 [list source $::env(TOP_PNR_HOOK)]
+    if {$::env(TOP_PLACE_PNR_HOOK) ne ""} {
+        uplevel #0 [list source $::env(TOP_PLACE_PNR_HOOK)]
     }
 }
 
@@ -184,8 +185,11 @@ proc place_globally {args} {
     global_placement {*}$options {*}$args
 }
 
-# first placement, then chains by location
+# first placement, then the feed's registers from its data flow, then chains by location
 place_globally
+lassign [place_feed_registers] inputs repeaters
+puts "place: $inputs region input registers at the fence, $repeaters repeater registers halfway from the partitions"
+hold_feed_registers
 stitch_top_chains
 regroup_clock_gates
 save_stage 4_1_scan
@@ -206,6 +210,9 @@ if {$::env(TOP_GPL_TIMING_DRIVEN)} {
     }
 } else {
     place_globally -incremental
+}
+foreach inst [concat [feed_registers rep] [feed_registers pw]] {
+    $inst setPlacementStatus PLACED
 }
 # a hook may give long nets their layers once the cells have places (record r027)
 if {[llength [info procs pnr_long_nets]]} {
@@ -266,6 +273,9 @@ if {$::env(TOP_CLAMP_PORT_BUFFERS)} {
     puts "place: $clamp_buffers clamps that drive ports buffered beside them"
 }
 
+# synchronizers beside their pins, ahead of the reset tree
+synchronizers_to_pins place
+
 # scan enable tree
 # scan_en reaches every scan flop and clock gate of the top across the die. Its tree is built from where
 # these loads stand, leaves first, and repair then splits its long wires like any other.
@@ -273,6 +283,18 @@ set tree_levels [lmap level $::env(TOP_SCAN_ENABLE_TREE) {split $level :}]
 foreach {level cell made} [build_fanout_tree scan_en scan_enable $tree_levels] {
     puts "place: scan enable tree level $level, $made $cell"
 }
+
+# reset tree
+# The reset after the test-mode multiplexer reaches every register of the top. Its tree is built the same
+# way, with larger cells for the recovery paths across the die (specification, Resets).
+set reset_levels [lmap level $::env(TOP_RESET_TREE) {split $level :}]
+foreach {level cell made} [build_fanout_tree [[reset_root_net] getName] reset_tree $reset_levels] {
+    puts "place: reset tree level $level, $made $cell"
+}
+
+# feed legs
+lassign [repeat_feed_legs $::env(TOP_FEED_REPEATER) $::env(TOP_FEED_REPEATER_SPACING)] legs made
+puts "place: $made $::env(TOP_FEED_REPEATER) repeaters on $legs legs of the feed"
 
 foreach inst $boundary_cells {
     $inst setDoNotTouch 1
@@ -291,6 +313,7 @@ puts "place: [expr {[llength [$block getInsts]] - $before}] cells from repair, $
 share_tie_cells $::env(TOP_TIE_SHARE_RADIUS) $::env(TOP_TIE_SHARE_LOADS)
 detailed_placement
 hold_read_registers
+hold_feed_registers
 
 # setup repair on legal places, then legal places again
 estimate_parasitics -placement
@@ -298,7 +321,7 @@ set before [llength [$block getInsts]]
 # Without TOP_PLACE_SETUP_REPAIR, setup waits for the tree, whose repair reads propagated clocks
 # (record r027).
 if {$::env(TOP_PLACE_SETUP_REPAIR)} {
-    repair_timing -setup -skip_pin_swap -copy_registers off
+    repair_timing_held -setup -skip_pin_swap -copy_registers off
 }
 set joined [join_region]
 puts "place: [expr {[llength [$block getInsts]] - $before}] cells from timing repair, $joined of them join the region"
@@ -352,7 +375,7 @@ dict for {key count} $counts {
 
 # timing at the slow corner
 estimate_parasitics -placement
-report_fanout_tree scan_en place
+report_designed_trees place
 puts "place: worst setup slack [format %.3f [sta::worst_slack -max]] ns"
 report_tns
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \

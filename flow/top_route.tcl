@@ -93,13 +93,13 @@ foreach inst $boundary_cells {
     $inst setDoNotTouch 1
 }
 global_route -start_incremental
-repair_design_held
-repair_timing -setup -setup_margin $::env(TOP_SETUP_SLACK_MARGIN) -skip_pin_swap -copy_registers off
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_design_held -slew_margin $::env(TOP_RECOVER_SLEW_MARGIN)
+repair_timing_held -setup -setup_margin $::env(TOP_SETUP_SLACK_MARGIN) -skip_pin_swap -copy_registers off
+repair_timing_held -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
-# area back on global routes where setup is well met, then transitions under the bar again
-repair_timing -recover_power 100 -setup_margin $::env(TOP_ROUTE_RECOVER_MARGIN)
-repair_design_held
+# area back on global routes where setup is well met, then transitions under the recovery bar again
+repair_timing_held -recover_power 100 -setup_margin $::env(TOP_ROUTE_RECOVER_MARGIN)
+repair_design_held -slew_margin $::env(TOP_RECOVER_SLEW_MARGIN)
 foreach inst $boundary_cells {
     $inst setDoNotTouch 0
 }
@@ -112,7 +112,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_1_co
 
 estimate_parasitics -global_routing
 report_slack grt_repaired
-report_fanout_tree scan_en grt_repaired
+report_designed_trees grt_repaired
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $::env(REPORTS_DIR)/6_1_grt_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $::env(REPORTS_DIR)/6_1_grt_hold.rpt
 save_stage 6_1_grt
@@ -167,7 +167,7 @@ save_stage 6_route
 # timing on extracted wires
 source flow/extract.tcl
 report_slack route
-report_fanout_tree scan_en route
+report_designed_trees route
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
     > $::env(REPORTS_DIR)/6_route_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $::env(REPORTS_DIR)/6_route_hold.rpt

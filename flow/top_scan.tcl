@@ -302,3 +302,79 @@ proc stitch_top_chains {} {
         puts "scan: chain $chain holds [llength $flops] top flops[expr {$partition ne "NULL" ? " after partition $chain" : ""}]"
     }
 }
+
+# synchronizers beside their pins
+# rst_n and acq_pwr_on are bounded to half a period from the pin, but their input delay counts from the
+# mean clock arrival, which a tree across this die puts at about 2 ns at the slow corner. Each
+# synchronizer that such a pin feeds is moved next to it in the west column before the reset tree is
+# built at placement, and again before the clock tree, with the buffers that repair strung along the old
+# way taken out first.
+proc buffer_cell {inst} {
+    string match sg13g2_buf_* [[$inst getMaster] getName]
+}
+
+proc port_behind {net} {
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} {
+            return [lindex [$net getBTerms] 0]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![buffer_cell [$driver getInst]]} {
+            return ""
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return ""
+}
+
+proc synchronizers_to_pins {stage} {
+    set moves {}
+    foreach pair [synchronizer_pairs] {
+        foreach iterm [[lindex $pair 0] getITerms] {
+            if {[$iterm isInputSignal] && ![$iterm isClocked] && [$iterm getNet] ne "NULL"} {
+                set port [port_behind [$iterm getNet]]
+                if {$port ne ""} {
+                    lappend moves $pair $port
+                    break
+                }
+            }
+        }
+    }
+    set strung {}
+    foreach {pair port} $moves {
+        set pending [list [$port getNet]]
+        while {[llength $pending]} {
+            set net [lindex $pending end]
+            set pending [lrange $pending 0 end-1]
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm isInputSignal] && [buffer_cell $inst] && [$inst getName] ni $strung} {
+                    lappend strung [$inst getName]
+                    lappend pending [[$inst findITerm X] getNet]
+                }
+            }
+        }
+    }
+    if {[llength $strung]} {
+        remove_buffers {*}$strung
+    }
+    set core_x1 [[[ord::get_db_block] getCoreArea] xMin]
+    foreach {pair port} $moves {
+        set y [[$port getBBox] yCenter]
+        foreach flop $pair offset {0 1} {
+            $flop setLocation [expr {$core_x1 + [dbu 5.0]}] [expr {$y + $offset * [dbu 3.78]}]
+        }
+        puts "$stage: [join [lmap flop $pair {$flop getName}] " and "] moved beside [$port getName]"
+
+        # The pin's bound also ends at the other cells it feeds, such as the reset bypass of test mode, which
+        # follow the flops.
+        foreach iterm [[$port getNet] getITerms] {
+            set inst [$iterm getInst]
+            if {$inst ni $pair && ![[$inst getMaster] isBlock]} {
+                $inst setLocation [expr {$core_x1 + [dbu 10.0]}] [expr {$y + [dbu 7.56]}]
+                puts "$stage: [$inst getName] moved beside [$port getName]"
+            }
+        }
+    }
+    puts "$stage: [llength $strung] buffers taken off the synchronizers' inputs"
+}
