@@ -1,5 +1,5 @@
 # Census of a routed level at one corner on sign-off's parasitics: every net's worst pin transition, for
-# the record's counts above 0.5, 0.8 and 1.0 ns (specification, Transition bar), the ten widest nets that
+# the record's counts above 0.5, 0.8, 0.9 and 1.0 ns (specification, Transition bar), the ten widest nets that
 # are not clocks with their trees, and the memories' read slack at each speed grade.
 #
 # SLEW_LIBS     Liberty files of the corner (the partition's view among them for the top)
@@ -79,10 +79,10 @@ if {$pins == 0} {
 }
 
 set out [open [need SLEW_OUT] w]
-set counts {0.5 0 0.8 0 1.0 0}
+set counts {0.5 0 0.8 0 0.9 0 1.0 0}
 dict for {net entry} $worst {
     lassign $entry slew pin
-    foreach bar {0.5 0.8 1.0} {
+    foreach bar {0.5 0.8 0.9 1.0} {
         if {$slew > $bar} {
             dict incr counts $bar
         }
@@ -92,8 +92,8 @@ dict for {net entry} $worst {
     }
 }
 close $out
-puts [format "slew: %d nets, above 0.5 ns %d, above 0.8 ns %d, above 1.0 ns %d" \
-    [dict size $worst] [dict get $counts 0.5] [dict get $counts 0.8] [dict get $counts 1.0]]
+puts [format "slew: %d nets, above 0.5 ns %d, above 0.8 ns %d, above 0.9 ns %d, above 1.0 ns %d" \
+    [dict size $worst] [dict get $counts 0.5] [dict get $counts 0.8] [dict get $counts 0.9] [dict get $counts 1.0]]
 
 # Wide nets: each net driven by a port or by a cell other than a buffer or inverter, with the tree of
 # buffers and inverters behind it, ranked by the loads that the tree reaches. Trees that end on clock
