@@ -94,3 +94,24 @@ path-census:
 	    || { echo "path-census: $$top: feed missing"; status=1; }; \
 	echo "path-census: $$(( $$(date +%s) - start )) s"; \
 	exit $$status
+
+# worst setup, hold, recovery and removal of the top's saved stages at both corners, each in a session of
+# its own on the stage's own wires (flow/stage_slack.tcl); global routes are not saved, so that stage's
+# figures stand in its log
+STAGE_SLACK := 4_place:placement:$(TOP_PLACE_PNR_HOOK) 5_cts:placement:$(TOP_PNR_HOOK) \
+	6_route:extracted:$(TOP_PNR_HOOK) 6_eco:extracted:$(TOP_PNR_HOOK)
+
+.PHONY: stage-slack
+
+stage-slack:
+	@mkdir -p $(CENSUS_DIR)
+	@status=0; \
+	for entry in $(STAGE_SLACK); do \
+	    stage=$${entry%%:*}; rest=$${entry#*:}; wires=$${rest%%:*}; hook=$${rest#*:}; \
+	    $(TOP_BACK_ENV) STAGE_DB=$(TOP_DIR)/$$stage.odb STAGE_LABEL=$$stage STAGE_WIRES=$$wires STAGE_HOOK=$$hook \
+	        $(PNR_RUN) -log $(CENSUS_DIR)/stage_$$stage.log flow/stage_slack.tcl > /dev/null || status=1; \
+	    grep '^stage: ' $(CENSUS_DIR)/stage_$$stage.log || status=1; \
+	    [ $$(grep -c "^stage: $$stage \(slow\|fast\) setup" $(CENSUS_DIR)/stage_$$stage.log) = 2 ] \
+	        || { echo "stage-slack: $$stage gave no figures"; status=1; }; \
+	done; \
+	exit $$status
