@@ -36,10 +36,10 @@ endif
 # timing ECO on the routed database
 top-eco: $(TOP_DIR)/6_eco.odb
 
-$(eval $(call layout_stage,$(TOP_DIR)/6_eco.odb,$(TOP_DIR)/6_route.odb flow/timing_eco.tcl flow/extract.tcl flow/eco.tcl $(TOP_BACK_COMMON),$(TOP_BACK_ENV)))
+$(eval $(call layout_stage,$(TOP_DIR)/6_eco.odb,$(TOP_DIR)/6_route.odb flow/timing_eco.tcl flow/extract.tcl flow/eco.tcl $(TOP_BACK_COMMON),$(TOP_BACK_ENV) ECO_HOLD_ARGS=$(PNR_ECO_HOLD_ARGS)))
 ifeq ($(LAYOUT_BASE),)
 $(TOP_DIR)/6_eco.odb:
-	$(TOP_BACK_ENV) $(PNR_RUN) -log $(TOP_DIR)/logs/6_eco.log flow/timing_eco.tcl > /dev/null
+	$(TOP_BACK_ENV) ECO_HOLD_ARGS="$(PNR_ECO_HOLD_ARGS)" $(PNR_RUN) -log $(TOP_DIR)/logs/6_eco.log flow/timing_eco.tcl > /dev/null
 	@grep '^eco' $(TOP_DIR)/logs/6_eco.log
 endif
 

@@ -328,17 +328,36 @@ proc designed_cells {} {
     lsort -unique $cells
 }
 
-proc with_designed_cells_held {script} {
-    set cells {}
-    foreach inst [designed_cells] {
-        if {![$inst isDoNotTouch]} {
-            $inst setDoNotTouch 1
-            lappend cells $inst
+# nets of the two trees, from their roots through every buffer and inverter
+proc designed_nets {} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach root [list [[$block findBTerm scan_en] getNet] [reset_root_net]] {
+        lappend nets $root
+        foreach inst [tree_cells $root] {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend nets [$iterm getNet]
+                }
+            }
+        }
+    }
+    lsort -unique $nets
+}
+
+# Timing repair also keeps off the trees' nets, since it reads a recovery check as a setup path and
+# would otherwise string buffers along the reset's branches.
+proc with_designed_cells_held {script {nets 0}} {
+    set held {}
+    foreach object [concat [designed_cells] [expr {$nets ? [designed_nets] : {}}]] {
+        if {![$object isDoNotTouch]} {
+            $object setDoNotTouch 1
+            lappend held $object
         }
     }
     set status [catch {uplevel 1 $script} result]
-    foreach inst $cells {
-        $inst setDoNotTouch 0
+    foreach object $held {
+        $object setDoNotTouch 0
     }
     if {$status} {
         error $result
@@ -347,7 +366,7 @@ proc with_designed_cells_held {script} {
 }
 
 proc repair_timing_held {args} {
-    with_designed_cells_held [list repair_timing {*}$args]
+    with_designed_cells_held [list repair_timing {*}$args] 1
 }
 
 # cells of a designed tree by size

@@ -68,16 +68,19 @@ if {$setup < $setup_margin || $hold < $::env(ECO_HOLD_MARGIN) || $slew_short} {
     } elseif {$slew_short} {
         repair_design -slew_margin $slew_margin
     }
-    if {$setup < $setup_margin} {
+    # A transition repair can slow a path that met, so setup and hold are repaired after it as well.
+    if {$setup < $setup_margin || $slew_short} {
         if {$top} {
             repair_timing_held -setup -setup_margin $setup_margin -skip_pin_swap
         } else {
             repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
         }
     }
-    if {$hold < $::env(ECO_HOLD_MARGIN)} {
+    # At the top, hold repair takes the router's own options of the tool set-up, which mend the ends
+    # under the margin alone, so that the ECO stays a few cells.
+    if {$hold < $::env(ECO_HOLD_MARGIN) || $slew_short} {
         if {$top} {
-            repair_timing_held -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+            repair_timing_held -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ECO_HOLD_ARGS)
         } else {
             repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
         }
