@@ -28,6 +28,9 @@ EQUIV_RUN = $(EQUIV) --config
 # the router: one stage script a call, the design and settings in the environment
 PNR_RUN = $(PNR) -threads $(THREADS) -no_splash -exit
 
+# the timing ECO's hold repair pads only the ends that miss its margin, not those that meet it narrowly
+PNR_ECO_HOLD_ARGS = -hold_missed_only
+
 # simulation of a file list
 SIM_RUN = $(SIM) sim
 
