@@ -59,6 +59,10 @@ TOP_SPARE_REGION_WIDE_REACH = 200
 TOP_SPARE_WIDE_CELLS        = sg13g2_inv_1 sg13g2_nand4_1 sg13g2_and2_1 sg13g2_or2_1 sg13g2_xor2_1 sg13g2_mux2_1 \
 	sg13g2_buf_4 sg13g2_sdfrbpq_1 sg13g2_slgcp_1
 TOP_SPARE_TIE_LOADS         = 8
+# After the tree and on global routes a logic cell within this many um of the reach gets a cluster,
+# since the legalization after it moved cells at the fence by up to 10 um.
+TOP_SPARE_TOP_UP_MARGIN     = 20
+TOP_SPARE_ROW_SEARCH        = 30
 
 # Timing ECO after routing. With the cut resistance and corner scaling of flow/extract.tcl the flow reads
 # at most 7 ps above sign-off over the 500 worst endpoints (record r022), so the top keeps the

@@ -26,7 +26,7 @@ endif
 
 top-route: $(TOP_DIR)/6_route.odb
 
-$(eval $(call layout_stage,$(TOP_DIR)/6_route.odb,$(TOP_DIR)/5_cts.odb flow/top_route.tcl flow/extract.tcl flow/ties.tcl $(TOP_BACK_COMMON),$(TOP_BACK_ENV)))
+$(eval $(call layout_stage,$(TOP_DIR)/6_route.odb,$(TOP_DIR)/5_cts.odb flow/top_route.tcl flow/extract.tcl flow/ties.tcl flow/spares.tcl $(TOP_BACK_COMMON),$(TOP_BACK_ENV)))
 ifeq ($(LAYOUT_BASE),)
 $(TOP_DIR)/6_route.odb:
 	$(TOP_BACK_ENV) $(PNR_RUN) -log $(TOP_DIR)/logs/6_route.log flow/top_route.tcl > /dev/null

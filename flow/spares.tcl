@@ -171,8 +171,22 @@ proc cluster_origin {x y width boxes area} {
         if {$left < $low || $left > $high} {
             continue
         }
-        set distance [expr {abs($left + $width / 2 - $x) + abs([$box yMin] + [$box dy] / 2 - $y)}]
-        lappend candidates [list $distance $left [$box yMin] [$box yMax] [$row getOrient]]
+        # With a row search, places further along each row are tried too, in steps of ten sites, so that
+        # a cluster can stand beyond a column of fixed cells in its own rows.
+        set offsets {0}
+        if {[info exists ::env(SPARE_ROW_SEARCH)] && $::env(SPARE_ROW_SEARCH) > 0} {
+            for {set step 1} {$step <= $::env(SPARE_ROW_SEARCH)} {incr step} {
+                lappend offsets [expr {-10 * $step * $site}] [expr {10 * $step * $site}]
+            }
+        }
+        foreach offset $offsets {
+            set place [expr {$left + $offset}]
+            if {$place < $low || $place > $high} {
+                continue
+            }
+            set distance [expr {abs($place + $width / 2 - $x) + abs([$box yMin] + [$box dy] / 2 - $y)}]
+            lappend candidates [list $distance $place [$box yMin] [$box yMax] [$row getOrient]]
+        }
     }
     foreach candidate [lsort -integer -index 0 $candidates] {
         lassign $candidate - left bottom top orient
@@ -286,8 +300,9 @@ proc place_spare_clusters {prefix reach masters members region fence supply} {
 }
 
 # After the tree and its repair: a logic cell that repair moved out of reach gets a cluster of its own
-# at its place, as at placement. Returns the number of cells added.
-proc top_up_spares {prefix reach masters members region fence supply} {
+# at its place, as at placement. A cell within margin um of the reach counts as out of it, since later
+# legalization still moves cells. Returns the number of cells added.
+proc top_up_spares {prefix reach masters members region fence supply {margin 4.0}} {
     set block [ord::get_db_block]
     set centres [dict create]
     foreach inst [$block getInsts] {
@@ -304,7 +319,7 @@ proc top_up_spares {prefix reach masters members region fence supply} {
     }
     set area [spare_area $region]
     set boxes [spare_blockages $fence [dbu 5.0]]
-    set cover [dbu [expr {$reach - 4.0}]]
+    set cover [dbu [expr {$reach - $margin}]]
     set added 0
     foreach inst $members {
         set box [$inst getBBox]

@@ -289,3 +289,43 @@ proc report_partition_clocks {stage} {
         }
     }
 }
+
+# spares for logic that repair moved, on each side of the fence
+proc top_up_top_spares {} {
+    set always_on {}
+    set region_logic {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[change_logic $inst]} {
+            if {[in_region $inst]} {
+                lappend region_logic $inst
+            } else {
+                lappend always_on $inst
+            }
+        }
+    }
+    # The feed's registers are let go while the spares go in, so that a cluster beside the fence can
+    # take their place and legalization moves them aside.
+    set feed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "FIRM" && [regexp {^u_acq_feed\.(rep|pw)_} [$inst getName]]} {
+            $inst setPlacementStatus PLACED
+            lappend feed $inst
+        }
+    }
+    set margin $::env(TOP_SPARE_TOP_UP_MARGIN)
+    set ::env(SPARE_ROW_SEARCH) $::env(TOP_SPARE_ROW_SEARCH)
+    set ::env(SPARE_TIE_LOADS) $::env(TOP_SPARE_TIE_LOADS)
+    set added [top_up_spares spare_b $::env(TOP_SPARE_REACH) $::env(TOP_SPARE_CELLS) $always_on "" $::env(TOP_REGION) \
+        VDD $margin]
+    incr added [top_up_spares spare_w $::env(TOP_SPARE_WIDE_REACH) $::env(TOP_SPARE_WIDE_CELLS) $always_on "" \
+        $::env(TOP_REGION) VDD $margin]
+    incr added [top_up_spares spare_acq_b $::env(TOP_SPARE_REGION_REACH) $::env(TOP_SPARE_CELLS) $region_logic \
+        $::env(TOP_REGION) "" VDD_ACQ $margin]
+    incr added [top_up_spares spare_acq_w $::env(TOP_SPARE_REGION_WIDE_REACH) $::env(TOP_SPARE_WIDE_CELLS) \
+        $region_logic $::env(TOP_REGION) "" VDD_ACQ $margin]
+    detailed_placement
+    foreach inst $feed {
+        $inst setPlacementStatus FIRM
+    }
+    return $added
+}

@@ -68,28 +68,7 @@ share_tie_cells $::env(TOP_TIE_SHARE_RADIUS) $::env(TOP_TIE_SHARE_LOADS)
 detailed_placement
 
 # spares for logic that repair moved, then legal places around them
-set always_on {}
-set region_logic {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[change_logic $inst]} {
-        if {[in_region $inst]} {
-            lappend region_logic $inst
-        } else {
-            lappend always_on $inst
-        }
-    }
-}
-set ::env(SPARE_TIE_LOADS) $::env(TOP_SPARE_TIE_LOADS)
-set added [top_up_spares spare_b $::env(TOP_SPARE_REACH) $::env(TOP_SPARE_CELLS) $always_on "" $::env(TOP_REGION) VDD]
-incr added [top_up_spares spare_w $::env(TOP_SPARE_WIDE_REACH) $::env(TOP_SPARE_WIDE_CELLS) $always_on "" \
-    $::env(TOP_REGION) VDD]
-incr added [top_up_spares spare_acq_b $::env(TOP_SPARE_REGION_REACH) $::env(TOP_SPARE_CELLS) $region_logic \
-    $::env(TOP_REGION) "" VDD_ACQ]
-incr added [top_up_spares spare_acq_w $::env(TOP_SPARE_REGION_WIDE_REACH) $::env(TOP_SPARE_WIDE_CELLS) \
-    $region_logic $::env(TOP_REGION) "" VDD_ACQ]
-if {$added} {
-    detailed_placement
-}
+top_up_top_spares
 check_placement -verbose
 count_supplies cts
 

@@ -3,6 +3,7 @@ source flow/scan.tcl
 source flow/top_scan.tcl
 source flow/top_back.tcl
 source flow/ties.tcl
+source flow/spares.tcl
 source flow/fanout_tree.tcl
 
 set ::clock_tree_built 1
@@ -106,6 +107,9 @@ foreach inst $boundary_cells {
 keep_region grt
 share_tie_cells $::env(TOP_TIE_SHARE_RADIUS) $::env(TOP_TIE_SHARE_LOADS)
 detailed_placement
+
+# spares for logic that the repairs on global routes moved, then legal places around them
+top_up_top_spares
 region_supplies
 check_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_1_congestion_repaired.rpt
