@@ -69,6 +69,10 @@ TOP_SPARE_ROW_SEARCH        = 30
 # partition's margin.
 TOP_ECO_SETUP_MARGIN        = 0.05
 
+# The ECO keeps the hold margin of the earlier repairs, which the bank memories' data inputs need: with
+# 0.03 ns the flow read +0.057 ns into a bank's A_DIN where flat timing across the partitions read -0.023.
+TOP_ECO_HOLD_MARGIN         = 0.1
+
 # The repairs after the tree and on global routes aim 0.05 ns above zero, as the flow reads sign-off's
 # slack or less. Area is given back on the paths with more than 0.15 ns to spare after the tree and on
 # global routes, never on the designed trees and repeaters, and the transition repair after each

@@ -39,6 +39,7 @@ set slack [eco_slack eco_start]
 set setup [expr {min([lindex [dict get $slack slow] 0], [lindex [dict get $slack fast] 0])}]
 set hold [expr {min([lindex [dict get $slack slow] 1], [lindex [dict get $slack fast] 1])}]
 set setup_margin [expr {$top ? $::env(TOP_ECO_SETUP_MARGIN) : $::env(ECO_SETUP_MARGIN)}]
+set hold_margin [expr {$top ? $::env(TOP_ECO_HOLD_MARGIN) : $::env(ECO_HOLD_MARGIN)}]
 
 # transitions against the bar, less the stage's share, at either corner
 set slew_margin [expr {$top ? $::env(TOP_ECO_SLEW_MARGIN) : $::env(ECO_SLEW_MARGIN)}]
@@ -54,7 +55,7 @@ puts [format "eco: worst transition slack %.3f ns, %d pins over the bar" $slew_s
 
 # Repair runs only where the routed slack falls short of the stage's margins, so that a met design
 # keeps every wire.
-if {$setup < $setup_margin || $hold < $::env(ECO_HOLD_MARGIN) || $slew_short} {
+if {$setup < $setup_margin || $hold < $hold_margin || $slew_short} {
     set snapshot [placement_snapshot]
     if {$top} {
         set boundary_cells [lmap inst [$block getInsts] {expr {[boundary_cell $inst] ? $inst : [continue]}}]
@@ -78,11 +79,11 @@ if {$setup < $setup_margin || $hold < $::env(ECO_HOLD_MARGIN) || $slew_short} {
     }
     # At the top, hold repair takes the router's own options of the tool set-up, which mend the ends
     # under the margin alone, so that the ECO stays a few cells.
-    if {$hold < $::env(ECO_HOLD_MARGIN) || $slew_short} {
+    if {$hold < $hold_margin || $slew_short} {
         if {$top} {
-            repair_timing_held -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ECO_HOLD_ARGS)
+            repair_timing_held -hold -hold_margin $hold_margin {*}$::env(ECO_HOLD_ARGS)
         } else {
-            repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+            repair_timing -hold -hold_margin $hold_margin
         }
     }
     if {$top} {
