@@ -20,8 +20,12 @@ KINDS = {
     "test_mode_port": "held port",
     "clamp_port": "clamp to port",
     "scan_enable": "scan enable",
+    "reset_tree": "reset tree",
+    "feed_repeater": "feed repeater",
     "wire": "long wire",
 }
+# trees and repeaters built at placement under counters of their own
+BUILT_AT_PLACEMENT = {"scan_enable": "scan enable tree", "reset_tree": "reset tree", "feed_repeater": "feed repeaters"}
 DESIGN_KINDS = {"max_length", "load_slew", "max_cap", "fanout"}
 PORT_KINDS = {"input", "output", "test_mode_port"}
 REPAIR_MASTER = re.compile(r"sg13g2_(buf|inv|dlygate)")
@@ -169,9 +173,8 @@ def steps(cells, tree_stage_names=None):
     for name in ordered:
         kind, index = cells[name]
         stage = "tree" if index >= tree_start else "placement"
-        # the scan enable's tree is built at placement under a counter of its own
-        if kind == "scan_enable":
-            made[name] = "placement: scan enable tree"
+        if kind in BUILT_AT_PLACEMENT:
+            made[name] = f"placement: {BUILT_AT_PLACEMENT[kind]}"
             continue
         if kind in PORT_KINDS:
             step = "port buffering"
@@ -318,7 +321,8 @@ def census(args):
     for name, (kind, _) in cells.items():
         counts[(made[name], kind)] += 1
     stages = ["placement", "tree", "global routes"]
-    step_order = ["timing-driven global placement", "by hand or unknown", "scan enable tree", "port buffering", "repair_design",
+    step_order = ["timing-driven global placement", "by hand or unknown", "scan enable tree", "reset tree", "feed repeaters",
+                  "port buffering", "repair_design",
                   "setup repair", "hold repair"]
     step_rows = sorted({made[name] for name in cells},
                        key=lambda row: (stages.index(row.split(": ")[0]), step_order.index(row.split(": ")[1])))
