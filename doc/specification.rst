@@ -494,6 +494,80 @@ east edge and the port's buffer, against 3.49 ns at 135 MHz. Hold does
 not depend on the period and keeps the margins of the hold repair
 (30 ps in the flow).
 
+Long paths
+~~~~~~~~~~
+
+About 800 of the top's register-to-register paths join registers that
+stand over 1,500 um apart (``make path-census`` lists them by the units
+of their start and end). Each group is long by the floorplan, since one
+end sits beside the pins or partitions that it serves and the other
+beside its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start and end
+     - Where they stand
+     - Why
+   * - steering into the receiver's row registers
+     - steering in the east strip beside the register file and the loop
+       filter; row registers at the west ends of the north and south
+       strips
+     - the rows must sit over the west partitions' steering pins, and the
+       steering reads the register file, the loop filter and the
+       region's handover, all in the east
+   * - receiver into the register file, the clock gates, the report
+       arbiter and the loop filter
+     - the receiver's input and header registers in the west column; the
+       others in the east strip
+     - the receiver takes the sample pins on the west edge, and its
+       configuration words and header fields go to units that serve the
+       east pins and the region
+   * - the loop filter and the register file into the row registers
+     - east strip; west ends of the strips
+     - as for the steering
+   * - the receiver's input register into its row registers
+     - west column; west ends of the strips
+     - the rows stand over the partitions' pins, up to 700 um north or
+       south of the sample pins
+   * - the row registers into the east partitions' pins
+     - west ends of the strips; the pins of partitions 1 and 3
+     - one row register serves both partitions of its strip
+   * - the partitions' beam and weight-ready outputs into the tracking
+       unit and the steering
+     - partition pins on the strips; east strip
+     - each beam and weight-ready bit goes from its partition to the
+       east strip once, through a repeater register where the budget
+       asks for one (see Floorplan)
+   * - the feed's legs
+     - see Region feed
+     - the partitions' power pins lie up to 3.3 mm from the fence
+   * - the steering's own registers, and the register file into the
+       tracking unit's partition select
+     - along the east strip, 1.5 to 1.7 mm apart
+     - the steering's cells spread between the units that it reads, and
+       the partition select stands with the beam repeaters on the strips
+   * - the power-on synchronizer into the power controller, and the
+       partition reset register into partition 2
+     - west column beside ``acq_pwr_on`` and ``rst_n``; the controller
+       beside the fence, the register beside the other partitions
+     - the synchronizers stand at their pins for their input bound
+       (see Clocking)
+
+Every group meets both grades at sign-off. The receiver's paths into the
+register file and the report arbiter and the steering's into the row
+registers leave the least, 0.11 to 0.13 ns at 6.667 ns (record r029).
+The steering's path is about 30 logic stages from the steering's state
+through the issue select and the slope adders (4.1 ns at the slow
+corner) and then 2 to 3.5 mm of wire to the row register. In release
+1.4.1 the wire took 3.5 ns through six ``sg13g2_buf_1`` that the
+recoveries had sized down on estimates that read Metal5 at half its
+load. With the estimates from the extraction rules the repeaters keep
+their size, and the wire takes 1.3 ns through a buffer and two
+``sg13g2_inv_4``. The logic depth is release 1.4's RTL, and moving the
+steering west would put the same wire on its paths from the register
+file and the loop filter instead.
+
 Transition bar
 ~~~~~~~~~~~~~~
 
@@ -515,13 +589,14 @@ same layout, so its hand-off files keep 1.0 ns. Clock nets are held far
 tighter by the tree (150 ps at the typical corner, the sign-off
 command's clock check).
 
-The flow repairs transitions against the bar at placement, after the
-tree and on global routes, and on the extracted wires of the timing ECO
-with 3% in hand, by buffering the net or sizing its driver. Timing
-repair, area recovery and hold repair hold the same limit, so none of
-them takes a net over it. A tenth of the bar in hand on estimated wires
-added about 3,000 um2 at the top and left no net over 0.8 ns at
-sign-off, so the estimated stages keep none.
+The flow repairs transitions against the bar at placement, by buffering
+the net or sizing its driver. At the top the repair after each area
+recovery and in the timing ECO keeps a tenth of the bar in hand, so that
+no data net ends over 0.9 ns (see Area recovery). Timing repair, area
+recovery and hold repair hold the bar, so none of them takes a net over
+it. In the partition the repairs after the tree, on global routes and
+in the ECO (3% in hand) hold the bar itself, and no net there reads over
+0.8 ns at sign-off.
 
 The bar costs area where release 1.3 drove long wires from small gates.
 Release 1.3's flow and RTL with the bar alone placed 412,038 um2 at the
@@ -843,6 +918,62 @@ No port takes a transfer while the logic behind it is in reset: the
 sample port ignores words, ``rpt_valid`` is low, and the region takes no
 power while its reset is held or its clamps are engaged.
 
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+The synchronized reset leaves the test-mode multiplexer behind
+``u_reset_sync`` and reaches 2,658 asynchronous reset pins of the top
+(every always-on register but the reset synchronizer's own). The
+synchronizer and the multiplexer stand beside ``rst_n`` in the west
+column from placement on. The reset's tree is built at placement from
+where its loads stand, in the same way as the scan enable's, with larger
+cells, since every register of the top takes a recovery check from the
+one register that drives it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cell
+     - Loads a buffer
+     - Span of a group (half perimeter)
+   * - 1 (leaves)
+     - ``sg13g2_buf_2``
+     - 8
+     - 250 um
+   * - 2
+     - ``sg13g2_buf_4``
+     - 8
+     - 800 um
+   * - 3 and above
+     - ``sg13g2_buf_8``, then ``sg13g2_buf_16``
+     - 8
+     - no limit
+
+A buffer that a group's middle would put on a partition or a memory is
+moved just outside its nearer edge, so that legalization leaves it beside
+its loads. The transition repair then splits the long wires between the
+west column and the upper levels like any other net. No timing repair,
+area recovery or transition repair resizes or removes the tree's cells
+or the multiplexer after that, and timing repair adds no buffer on the
+tree's nets, since it reads each recovery check as a setup path (see
+Area recovery).
+
+The recovery path starts at the synchronizer's second stage, 0.3 ns
+after its clock, and must reach the farthest load 0.5 ns before the next
+edge there (recovery time, uncertainty), so the tree has about 5.6 ns at
+150 MHz. Removal needs the release to arrive after the edge, which a
+tree of this depth gives at every load with about 0.5 ns to spare. Each
+stage's log gives the tree's buffers, depth, cells by size, worst
+transition and the worst recovery and removal slack.
+
+The region's reset (``u_acq_power.region_rst_n``) and the partition's
+(the ``rst_n`` pin and ``u_input_stage.reset_n_q``) are synchronous,
+reach 67 and 89 loads and have only setup and hold checks, which they
+meet with over 0.9 ns and 0.1 ns to spare. Their repair trees of 15 and
+22 cells keep transitions at 0.51 ns or under, so neither needs a
+designed tree (``make path-census``).
+
 
 Power domains
 -------------
@@ -1083,6 +1214,42 @@ A clamp that drives a top port (the region's scan outputs
 at placement, since repair leaves a clamp's own net alone and the port
 lies across the die.
 
+Region feed
+~~~~~~~~~~~
+
+The region's feed carries the four partitions' powers to the integrator
+in two register stages (``u_acq_feed``): a repeater register for each
+bit of ``pwr_data``, ``pwr_valid`` and ``pwr_beam``, and the region's
+input register, which also takes the steering's tags. Both are placed by
+query from the data flow after the first global placement, ahead of the
+scan chains, and fixed once legal. They are let go only while spare
+clusters are added after the tree and on global routes, so that a
+cluster beside the fence can take their place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Placed at
+   * - Region input register (``pw_*``)
+     - just outside the fence's west edge, at the mean height of its loads
+       in the integrator, since the two banks fill the fence's south and
+       north rows and the integrator is reached between them
+   * - Repeater register (``rep_*``)
+     - halfway along the way from its partition's power pin to its input
+       register: east along the partition's strip to the east strip,
+       north or south to the input register's height, then east
+
+Each leg is a register-to-register path with a whole period and no
+logic, and leg 1 also carries the partition's clock-to-output and its
+internal wire to the pin. Halving the way leaves the longest legs
+(2,100 to 2,200 um for partition 0's first leg, 1,700 to 1,800 um each
+for partition 2's) 2.9 to 3.6 ns of slack at sign-off. Along both legs an
+``sg13g2_buf_2`` repeater stands every 800 um of the way, built from the
+register back to the pin; none is resized or removed later. Leg 3, from
+the input register into the integrator, stays within about 250 um, so
+the integrator's logic depth has the whole period.
+
 Area recovery
 ~~~~~~~~~~~~~
 
@@ -1090,9 +1257,25 @@ Timing repair at the top aims 0.05 ns above zero, the ECO's margin, and
 may give up slack beyond that for area in placement and setup repair.
 Area is given back after the tree and again on global routes, on the
 paths with more than 0.15 ns of setup slack, three times the ECO's
-margin, and the transition repair runs again after each recovery, so
-that no net is left over the bar. The timing ECO on the extracted wires
-then closes what the routes take away.
+margin. The designed nets keep their cells and sizes through every
+repair and recovery: the clock tree, the scan enable's and the reset's
+trees with the reset's multiplexer, and the feed's repeaters. After each
+recovery, and in the timing ECO, the transition repair keeps a tenth of
+the 1.0 ns bar in hand, so that a recovery never leaves a data net over
+0.9 ns at the slow corner. The timing ECO on the extracted wires then
+closes what the routes take away.
+
+From the tree on, the top's wires are estimated from the kit's
+extraction rules, the same that the flow's extraction and sign-off use.
+The platform's own layer values read Metal5 at under half of what
+extraction finds (record r028), so that in release 1.4.1 the repairs on
+global routes read +0.004 ns where the routed layout read -1.004 ns,
+on long nets whose repeaters the recoveries had sized down to
+``sg13g2_buf_1``. Placement keeps the platform's values: timed against
+the rules' estimates, its setup repair added 5,030 cells against 1,347,
+and the routed top came to 424,929 um2, 8,929 um2 over its ceiling,
+while the tree's repair closes the same paths on propagated clocks for
+far less (record r029).
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1289,7 +1472,15 @@ the reach in x and in y. A tile whose centre lies on a macro, a
 partition or the fence takes the place of its logic cell nearest to the
 centre, and a logic cell that is still out of reach gets a cluster of
 its own. Logic here is every standard cell but fill, taps, ties, diodes
-and spares.
+and spares. At the top the clusters are topped up after the tree and
+again after the repairs on global routes, for every logic cell that
+stands within 20 um of the reach, since the legalization after each
+repair moves cells at the fence by up to 10 um. A cluster of a top-up
+may stand up to 30 steps of ten sites along its row from the cell that
+asked for it, so that it can pass the column of clamps beside the
+fence's west edge. Without that, 14 cells between the clamps and the
+fence ended 152 to 156 um from their nearest basic cluster (record
+r029).
 
 The reach at the top is wider than in the partition because the top's
 own logic is thin: about 390,000 um2 of cells over 4.3 mm2 outside the
@@ -1335,15 +1526,36 @@ Changes after routing
 
 The route stage ends with the routed database saved. A timing ECO
 follows as a stage of its own, with its own stamp, from that database.
-It extracts the wires, and repairs only where the worst slack falls below
-its margins (setup 0.05 ns in the partition and 0.35 ns at the top, hold
-0.03 ns at both levels). The top's setup margin is wider because the
-flow's extraction reads a long wire lighter than the sign-off's
-maximum-RC corner, by up to 0.3 ns on a path across the die. A repair
-locks every cell that it did not add or resize, so that only new and
-resized cells find legal places, removes the wires of every net whose
-pins changed or moved, and routes those nets again with the router's
-incremental passes. A met design keeps every wire.
+It extracts the wires, and repairs only where the worst slack or
+transition falls below its margins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Margin
+     - Partition
+     - Top
+   * - setup
+     - 0.05 ns
+     - 0.05 ns
+   * - hold
+     - 0.03 ns
+     - 0.1 ns, the earlier repairs' own, for the bank memories' data inputs
+   * - transition
+     - 3% of the bar
+     - 10% of the bar
+
+After a transition repair, setup and hold are repaired as well, since a
+new buffer can slow a path that met (in a trial it left -0.178 ns). At the
+top, hold repair mends only the ends under its margin, not those that
+meet it narrowly, and no repair resizes the designed trees' cells or
+buffers their nets for timing. A repair locks every cell that it did not
+add or resize, so that only new and resized cells find legal places,
+removes the wires of every net whose pins changed or moved, and routes
+those nets again with the router's incremental passes. A met design keeps
+every wire. The figures that the stage's log gives after its repair are
+read in the same session; ``make stage-slack`` times every saved stage
+in a session of its own, which the run records use.
 
 A metal-only change starts from a release's routed layouts. The base
 release is named by its commit, unpacked and built by its own flow in a
