@@ -469,3 +469,43 @@ sign-off. Area is the standard-cell area reported by the router.
      - 0
      - 
      - top 429,561 and 413,692 (cells)
+   * - :doc:`r029_release` (trials R1 to R12)
+     - top
+     - 8bfd128 to c65b1f0 and trial copies
+     - designed reset tree, feed placement, estimates from the rules, held trees, ECO and spare changes, one at a time; R12 released
+     - -1.185 to +0.055 (flow, routed before the ECO)
+     - 
+     - 
+     - 0
+     - 0
+     - top 407,899 to 424,929 (cells)
+   * - :doc:`r029_release` (release run A)
+     - both
+     - c29e048
+     - release bars, clean build: top failed the record check alone (wire length against release 1.4.1's record); the ECO changed 141 cells
+     - +0.354 / +0.114 (sign-off, 6.667 ns)
+     - 0
+     - 
+     - 0
+     - 0
+     - 309,317 / 413,370 (cells)
+   * - :doc:`r029_release` (record run)
+     - both
+     - c65b1f0
+     - record run, clean build: SIGNOFF PASS at both levels, every check passing; wrote ``runs/signoff.csv``
+     - +0.354 / +0.114 (sign-off, 6.667 ns)
+     - 0
+     - +0.081 / +0.098
+     - 0
+     - 0
+     - 309,317 / 409,390 (cells)
+   * - :doc:`r029_release` (release 1.4.2)
+     - both
+     - ba3b3f7
+     - release bars, clean build: SIGNOFF PASS at both levels, DEFs equal to the record run's; routed top -0.094 ns before a 31-cell ECO
+     - +0.354 / +0.114 (sign-off, 6.667 ns)
+     - 0
+     - +0.081 / +0.098
+     - 0
+     - 0
+     - 309,317 / 409,390 (cells)
