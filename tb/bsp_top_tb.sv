@@ -8,7 +8,7 @@ module bsp_top_tb;
   localparam int RPT_MAX = 4096;
   localparam int CLAMP_MAX = 256;
   localparam int UPDATE_MAX = 256;
-  localparam int PAR_MAX = 16;
+  localparam int PAR_MAX = 32;
   localparam int LATENCY_LIMIT = 11 + 16 / MAC_UNITS;
   localparam int PRINT_LIMIT = 12;
 
@@ -78,10 +78,12 @@ module bsp_top_tb;
   logic [31:0] par [PAR_MAX];
 
   string test = "";
+  string tests = "";
   int n_edges, check_from, n_stim, n_trk, n_rpt, n_clamp, n_update;
 
   // checking state
   int errors = 0;
+  int case_errors = 0;
   int edge_now = 0;
   int epoch = 0;
   int trk_next = 0;
@@ -111,6 +113,12 @@ module bsp_top_tb;
   int peaks_at_last_status = 0;
   int handovers = 0;
 
+  // status messages as delivered: edge of the last word, state, steering and errors
+  int status_edge [$];
+  logic [1:0] status_state [$];
+  logic [31:0] status_steer [$];
+  logic [31:0] status_error [$];
+
   // error and drop counts read back: early, malformed, read drops, status drops, peak drops
   localparam int COUNTS = 5;
   localparam string COUNT_NAME [COUNTS] = '{"RX_ERRORS early", "RX_ERRORS malformed", "RPT_DROPS read",
@@ -126,7 +134,8 @@ module bsp_top_tb;
 
   function automatic void fail(string what);
     errors++;
-    if (errors <= PRINT_LIMIT) $display("MISMATCH edge %0d: %s", edge_now, what);
+    case_errors++;
+    if (case_errors <= PRINT_LIMIT) $display("MISMATCH edge %0d: %s", edge_now, what);
   endfunction
 
   function automatic string case_file(string kind);
@@ -264,6 +273,12 @@ module bsp_top_tb;
       peaks_at_last_status = peaks_since_clear;
     end
     if (source == 2 && msg_words[0][27:26] == 2'd2) handovers++;
+    if (source == 2) begin
+      status_edge.push_back(edge_now);
+      status_state.push_back(msg_words[0][27:26]);
+      status_steer.push_back(msg_words[1]);
+      status_error.push_back(msg_words[2]);
+    end
     if (source == 3 && msg_words[0][7:0] inside {8'h65, 8'h66, 8'h67}) check_counts(msg_words[0][7:0], msg_words[1][15:0]);
 
     forever begin
@@ -362,7 +377,7 @@ module bsp_top_tb;
     rpt_ready = flags[4];
     acq_pwr_on = flags[5];
     rst_n = flags[6];
-    if (was_reset === 1'b1 && rst_n === 1'b0) begin
+    if (edge_now > 0 && was_reset === 1'b1 && rst_n === 1'b0) begin
       epoch++;
       msg_length = 0;
       for (int i = 0; i < COUNTS; i++) count_last[i] = -1;
@@ -442,6 +457,88 @@ module bsp_top_tb;
     $display("frames %0d = %0d delivered + %0d dropped since the region's clear", frames, peaks_at_last_status, dropped);
   endtask
 
+  // Steering and discriminator error of the loop runs within their limits over each window from a command,
+  // with at least par[20] filter updates seen in it. A status message shows a new update where its steering
+  // or errors differ from the message before it in the window.
+  task automatic check_loop_windows(int windows);
+    longint signed steer_limit = longint'(par[18]);
+    longint signed error_limit = longint'(par[19]);
+    int least = int'(par[20]);
+    if (steer_limit <= 0 || error_limit <= 0 || least <= 0) begin
+      fail("loop check has no limits");
+      return;
+    end
+    for (int w = 0; w < windows; w++) begin
+      int from = int'(par[21 + 2 * w]);
+      int to = int'(par[22 + 2 * w]);
+      int messages = 0;
+      int updates = 0;
+      int vectors = 0;
+      longint signed worst_steer = 0;
+      longint signed worst_error = 0;
+      logic [63:0] last = '0;
+      if (from <= 0 || to <= from || to > n_edges) begin
+        fail($sformatf("loop window %0d has no edges", w));
+        continue;
+      end
+
+      // status messages delivered in the window
+      for (int i = 0; i < status_edge.size(); i++) begin
+        if (status_edge[i] < from || status_edge[i] > to) continue;
+        if (status_state[i] != 2'd2) fail($sformatf("status message at edge %0d in state %0d", status_edge[i], status_state[i]));
+        for (int axis = 0; axis < 2; axis++) begin
+          longint signed offset = longint'($signed(16'(status_steer[i][31 - 16 * axis -: 16] - par[16 + axis][15:0])));
+          if (offset < 0) offset = -offset;
+          if (offset > worst_steer) worst_steer = offset;
+          if (offset > steer_limit)
+            fail($sformatf("steering %h at edge %0d is %0d off the target in axis %0d, limit %0d",
+                           status_steer[i], status_edge[i], offset, axis, steer_limit));
+        end
+        if (messages > 0 && {status_steer[i], status_error[i]} != last) updates++;
+        last = {status_steer[i], status_error[i]};
+        messages++;
+      end
+
+      // tracked samples of the vectors that end in the window
+      for (int v = 0; v < trk_next; v++) begin
+        int t0 = int'(trk_exp[v][159:128]);
+        if (t0 < from || t0 > to) continue;
+        vectors++;
+        for (int axis = 0; axis < 2; axis++) begin
+          longint signed e = error_of(trk_got[v], axis);
+          if (e < 0) e = -e;
+          if (e > worst_error) worst_error = e;
+          if (e > error_limit)
+            fail($sformatf("vector %0d axis %0d error %0d above %0d", v, axis, e, error_limit));
+        end
+      end
+
+      if (messages == 0 || vectors == 0)
+        fail($sformatf("loop window %0d holds %0d status messages and %0d vectors", w, messages, vectors));
+      else if (updates < least)
+        fail($sformatf("loop window %0d shows %0d filter updates, fewer than %0d", w, updates, least));
+      $display("loop window %0d, edges %0d to %0d: %0d filter updates, steering up to %0d off (limit %0d), error up to %0d (limit %0d) over %0d vectors",
+               w, from, to, updates, worst_steer, steer_limit, worst_error, error_limit, vectors);
+    end
+  endtask
+
+  // frames that the integrator completed, from the case, against the frames searched and the peak reports
+  // delivered and dropped at the last ACQ_STATUS read
+  task automatic check_frames_completed();
+    int completed = int'(par[25]);
+    int frames = int'(last_status_word[7:0]);
+    int dropped = int'(last_status_word[15:8]);
+    if (completed <= 0 || !acq_status_seen) begin
+      fail($sformatf("no frames to account: %0d completed, ACQ_STATUS %0sread", completed, acq_status_seen ? "" : "not "));
+      return;
+    end
+    if (frames != completed % 256)
+      fail($sformatf("%0d frames completed, %0d searched", completed, frames));
+    if (frames != (peaks_at_last_status + dropped) % 256)
+      fail($sformatf("%0d frames searched, %0d peak reports delivered and %0d dropped", frames, peaks_at_last_status, dropped));
+    $display("frames %0d completed, %0d searched, %0d delivered + %0d dropped", completed, frames, peaks_at_last_status, dropped);
+  endtask
+
   task automatic print_figures();
     int first_t0 = int'(trk_exp[int'(par[14])][159:128]);
     int last_t0 = int'(trk_exp[n_trk - 1][159:128]);
@@ -480,6 +577,9 @@ module bsp_top_tb;
     if (test == "track_step" || test == "track_rate") check_convergence();
     if (test == "backpressure") check_drops();
     if (par[9] != 0) check_peak_account();
+    if (test == "track_in_flight") check_loop_windows(2);
+    if (test == "track_after_idle") check_loop_windows(1);
+    if (test == "search_overlap") check_frames_completed();
     for (int i = 0; i < COUNTS; i++)
       if (par[8][i] && !count_full[i]) fail($sformatf("%s never read as 255", COUNT_NAME[i]));
     if (par[8][COUNTS] && !frames_wrapped) fail("ACQ_STATUS frames searched never seen to wrap");
@@ -495,17 +595,55 @@ module bsp_top_tb;
     $finish;
   end
 
-  // main
-  initial begin
+  // state of one case
+  function automatic void clear_case();
+    case_errors = 0;
+    edge_now = 0;
+    epoch = 0;
+    trk_next = 0;
+    clamp_next = 0;
+    clamp_level = 1'b1;
+    worst_latency = -1;
+    for (int source = 0; source < 4; source++) begin
+      rpt_queue[source].delete();
+      matched[source] = 0;
+      last_matched[source] = -1;
+      delivered[source] = 0;
+    end
+    msg_length = 0;
+    msg_expected_length = 0;
+    lost_to_reset = 0;
+    reads_before_drops = -1;
+    drops_word = '0;
+    acq_status_word = '0;
+    last_status_word = '0;
+    drops_seen = 1'b0;
+    acq_status_seen = 1'b0;
+    peaks_at_status = 0;
+    peaks_since_clear = 0;
+    peaks_at_last_status = 0;
+    handovers = 0;
+    status_edge.delete();
+    status_state.delete();
+    status_steer.delete();
+    status_error.delete();
+    for (int i = 0; i < COUNTS; i++) begin
+      count_last[i] = -1;
+      count_full[i] = 1'b0;
+    end
+    frames_last = -1;
+    frames_wrapped = 1'b0;
+    held_valid = 1'b0;
+    held_last = 1'b0;
+    held_data = '0;
+    for (int i = 0; i < PAR_MAX; i++) par[i] = '0;
+    for (int i = 0; i < TRK_MAX; i++) trk_match[i] = 1'b0;
+  endfunction
+
+  task automatic run_case();
     logic [39:0] segment;
 
-    if (!$value$plusargs("test=%s", test)) begin
-      $display("BENCH FAIL no +test");
-      $error("no test");
-      $finish;
-    end
-
-    par[0] = '0;
+    clear_case();
     $readmemh(case_file("par"), par);
     $readmemh(case_file("stim"), stim);
     $readmemh(case_file("trk"), trk_exp);
@@ -526,7 +664,6 @@ module bsp_top_tb;
       $finish;
     end
 
-    for (int i = 0; i < TRK_MAX; i++) trk_match[i] = 1'b0;
     for (int i = 0; i < n_rpt; ) begin
       automatic int length = message_length(rpt_exp[i][31:28]);
       if (length == 0 || int'(rpt_exp[i][39:36]) != int'(rpt_exp[i][31:28])) begin
@@ -540,8 +677,7 @@ module bsp_top_tb;
     end
     $display("test %s: %0d edges, %0d tracked samples, %0d report words", test, n_edges, n_trk, n_rpt);
 
-    // edge 0 takes the first inputs driven at time 0
-    edge_now = 0;
+    // edge 0 takes the first inputs, driven at time 0 or at the falling edge that ends the case before
     for (int i = 0; i < n_stim; i++) begin
       segment = stim[i];
       for (int j = 0; j < int'(segment[39:24]); j++) begin
@@ -565,6 +701,26 @@ module bsp_top_tb;
     if (edge_now != n_edges) fail($sformatf("stimulus ended after %0d of %0d edges", edge_now, n_edges));
 
     final_checks();
+    $display("test %s: %0d mismatches", test, case_errors);
+  endtask
+
+  // main: +test names one case, or several separated by commas, which run one after another, each from its
+  // own reset
+  initial begin
+    if (!$value$plusargs("test=%s", tests) || tests == "") begin
+      $display("BENCH FAIL no +test");
+      $error("no test");
+      $finish;
+    end
+
+    while (tests != "") begin
+      automatic int comma = tests.len();
+      for (int i = tests.len() - 1; i >= 0; i--) if (tests[i] == ",") comma = i;
+      test = tests.substr(0, comma - 1);
+      tests = comma < tests.len() ? tests.substr(comma + 1, tests.len() - 1) : "";
+      run_case();
+    end
+
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
