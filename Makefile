@@ -188,6 +188,7 @@ include flow/checks.mk
 include flow/mutants.mk
 include flow/rc_correlation.mk
 include flow/census.mk
+include flow/unit_runs.mk
 
 include flow/handoff.mk
 
