@@ -64,8 +64,8 @@
       "+test=malformed",
       "+test=swap_offsets",
       "+test=scan_edges",
-      "+test=scan_restart",
-      "+test=handover_waiting"
+      "+test=scan_restart,handover_waiting",
+      "+test=track_in_flight,track_after_idle,search_overlap"
     ]
   },
   "spec": "doc/specification.rst",
