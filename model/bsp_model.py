@@ -434,8 +434,9 @@ class BspModel:
       distribution register. Swaps are recorded at the edge at which wgt_swap
       is loaded into the distribution register with channel 0.
     - A rebuild latches TAPER and the spacings as stored in the partition
-      before its start edge. A configuration word captured by the top at
-      edge E is stored in the partition at E + 3.
+      up to its start edge, a write stored at that edge included. A
+      configuration word captured by the top at edge E is stored in the
+      partition at E + 3.
     - ORIGIN of a vector is the register value after edge t0, and
       PWR_SHIFT of a power the value after the edge at which it enters the
       region. A handover at t0 wins over a write of ORIGIN at t0.
@@ -444,17 +445,25 @@ class BspModel:
       at that edge are lost.
     - The scan successor is issued only for the swap of the scan page last
       issued, so a superseded step never advances the sequencer.
-    - A command or a handover at edge t0 + 1 or later cancels the loop
-      filter update of that vector.
+    - Only a track page issued at or after the last command or handover
+      advances the loop filter, on its first complete vector, and a command
+      or a handover up to the update's issue edge cancels the update. The
+      update is subtracted from the slopes of that page, which are the
+      slopes issued last.
     - KP and KI of a loop filter update are both taken at edge t0 + 51 + SL,
       nine edges before its issue, so a gain written at t0 + 50 + SL or
       earlier is used.
     - The handover steering is computed from the SCAN_* registers at the
       handover edge, and THRESH_* are read at that edge.
     - Powers of beam k enter the region at t0 + 14 + k * 32/U. The frame's
-      search ends at t0 + 30 + 15 * 32/U + 32 * S, where the frame counts
-      and its report is requested, and the handover is issued two edges
-      later.
+      search starts five edges after its last power, at t0 + 19 + 15 * 32/U,
+      or, if the search before it has not yet ended and had its result taken
+      by the peak report, at the edge at which that result is taken. It ends
+      32 * S + 11 edges after its start (t0 + 30 + 15 * 32/U + 32 * S
+      unless it waited), where the frame counts and its report is requested,
+      and the handover is issued two edges later. The result is taken at the
+      end, or, while the peak report source writes a message, at the edge of
+      that message's last word.
     - A frame starts at the first complete vector of a step 0 page whose
       beam 0 power enters while the clamps are released. Scan pages are
       integrated in every steering state, so a frame that completes after a
@@ -564,7 +573,7 @@ class BspModel:
         self.frame_dwell = self.dwell_min
         self.awaited_issue = None
         self.handover_request = None
-        self.last_restart = -1
+        self.restart_issue = 0
 
         # tracking output
         self.trk_valid = 0
@@ -604,6 +613,10 @@ class BspModel:
         self.region_peak_drops = 0
         self.frame_open = False
         self.frame_bins = {}
+        self.frames_completed = []
+        self.search_queue = deque()
+        self.search_end = None
+        self.search_taken = None
 
     # clock edge
 
@@ -868,6 +881,9 @@ class BspModel:
                     self.held = pending["steer"]
                 else:
                     start = pending["steer"]
+            if pending["cfg"] is not None:
+                address, value = pending["cfg"]
+                self.partition_regs[address] = value
             if start is not None:
                 az, el, tag = start
                 regs = self.partition_regs
@@ -875,9 +891,6 @@ class BspModel:
                 page = Page(az, el, regs[ADDR_SPACING_AZ], regs[ADDR_SPACING_EL], tapers, tag)
                 self.rebuild = (cycle, page)
                 self.rebuilds.append(Rebuild(cycle, None, tag))
-            if pending["cfg"] is not None:
-                address, value = pending["cfg"]
-                self.partition_regs[address] = value
 
         word = self.distribution
         if not word:
@@ -909,6 +922,7 @@ class BspModel:
         for kind, payload in events:
             if kind == "search" and payload[0] == self.region_epoch:
                 self._search_done(cycle, payload[1], payload[2])
+        self._search_start(cycle)
         for kind, payload in events:
             if kind == "handover" and payload[0] == self.region_epoch:
                 self._handover_decision(payload[1])
@@ -930,11 +944,28 @@ class BspModel:
             self.frame_bins[key] = integrate(self.frame_bins.get(key, 0), power, shift, first)
         if beam == BEAMS - 1 and tag.step == tag.steps - 1 and vector.index == tag.dwell:
             self.frame_open = False
-            done = vector.t0 + 30 + 15 * self.power_spacing + 32 * tag.steps
-            self.events[done].append(("search", (self.region_epoch, dict(self.frame_bins), tag.steps)))
+            self.frames_completed.append((cycle, tag.steps))
+            self.search_queue.append((cycle + 5, dict(self.frame_bins), tag.steps))
+
+    def _search_start(self, cycle):
+        if not self.search_queue or self.search_queue[0][0] > cycle:
+            return
+        if self.search_end is not None and (self.search_taken is None or self.search_taken > cycle):
+            return
+        _, bins, steps = self.search_queue.popleft()
+        self.search_end = cycle + 32 * steps + 11
+        self.search_taken = None
+        self.events[self.search_end].append(("search", (self.region_epoch, bins, steps)))
 
     def _search_done(self, cycle, bins, steps):
         self.searches.append(cycle)
+        # the result is taken at once unless the peak report source is writing a message, and then after
+        # its last word
+        writer = self.writer
+        if writer is not None and writer[0] == PEAK and writer[2] >= 0:
+            self.search_taken = cycle + 9 - writer[2]
+        else:
+            self.search_taken = cycle
         self.region_frames = (self.region_frames + 1) % 65536
         missing = [(s, p, k) for s in range(steps) for p in range(PARTITIONS) for k in range(BEAMS)
                    if (s, p, k) not in bins]
@@ -1015,7 +1046,7 @@ class BspModel:
                 vector.gains = regs[ADDR_KP], regs[ADDR_KI]
 
         if command is not None:
-            self.last_restart = cycle
+            self.restart_issue = len(self.steering)
             self.waiting[STATUS] = True
             self._set_state(command)
             if command == SCAN:
@@ -1024,7 +1055,7 @@ class BspModel:
                 self.integ_az = self.integ_el = 0
                 self._issue_track(cycle, regs[ADDR_TRACK_AZ], regs[ADDR_TRACK_EL])
         elif handover is not None and self.state == SCAN:
-            self.last_restart = cycle
+            self.restart_issue = len(self.steering)
             step, gbeam = handover
             cx, cy = handover_origin(gbeam)
             self.regs[ADDR_ORIGIN] = (cy << 4) | cx
@@ -1038,7 +1069,9 @@ class BspModel:
                 self._issue_scan_step(cycle, successor.step + 1)
             else:
                 self._issue_scan_step(cycle, 0)
-        elif update is not None and self.state == TRACK and self.last_restart <= update.t0:
+        elif update is not None and self.state == TRACK and update.tag.issue >= self.restart_issue:
+            if (self.steer_az, self.steer_el) != (update.page.az, update.page.el):
+                raise AssertionError(f"loop update of vector {update.number} not from the slope of its page")
             self.err_az, self.err_el = errors(update.fields)
             kp, ki = update.gains
             self.integ_az, _, az = loop_filter_step(self.err_az, self.integ_az, self.steer_az, kp, ki)

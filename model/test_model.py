@@ -200,13 +200,13 @@ def test_reset_and_receiver():
     check("rx errors", model.messages[READ] == [[0x30000065, (1 << 8) | 33]], str(model.messages[READ]))
 
 
-def tracking_bench(ctrl_data_cycle=None, ends_out=None, mac_units=4):
+def tracking_bench(ctrl_data_cycle=None, ends_out=None, mac_units=4, vectors=12):
     bench = Bench(mac_units)
     start = bench.reset() + 8
     bench.write(start - 6, ADDR_KP, 4096)
     bench.write(start - 4, ADDR_CTRL, 2)
     samples = plane_wave(300, -200, 100)
-    ends = [bench.vector(start + 512 // mac_units * n, samples) for n in range(12)]
+    ends = [bench.vector(start + 512 // mac_units * n, samples) for n in range(vectors)]
     if ctrl_data_cycle is not None:
         header = ctrl_data_cycle - 1
         while header in bench.words:
@@ -217,35 +217,28 @@ def tracking_bench(ctrl_data_cycle=None, ends_out=None, mac_units=4):
 
 
 def test_worst_case_page_protocol():
-    # a CTRL data word at t0 + offset starts its rebuild at t0 + offset + 4
+    # a CTRL data word at t0 + offset is issued at t0 + offset + 2
     bench, ends = tracking_bench()
     model = bench.run_to(ends[-1] + 80)
-    n = model.filter_updates[1].vector
+    update = model.filter_updates[1]
+    n = update.vector
     t0 = ends[n]
+    page = model.vectors[n].tag.issue
+    page_edge = model.steering[page].cycle
     check("steady tracking swaps with n + 3", figures(model)["weight_update_vectors"] == 3)
-    # a command that reaches the distribution register after t0 cancels the update
-    bench, ends = tracking_bench(t0 + 1)
-    model = bench.run_to(ends[-1] + 80)
-    check("command after t0 cancels the update", all(u.vector != n for u in model.filter_updates))
-    for offset, expected_vectors in ((-2, 5), (-3, 5), (-5, 4)):
-        bench, ends = tracking_bench(t0 + offset)
+    check("update of vector n issued at t0 + 64", update.cycle == t0 + 64, str(update))
+
+    # a command issued after vector n's page, up to the update's own edge, cancels the update
+    for issued in (page_edge + 1, t0 - 3, t0, t0 + 1, t0 + 64):
+        bench, ends = tracking_bench(issued - 2)
         model = bench.run_to(ends[-1] + 80)
-        update = next(u for u in model.filter_updates if u.vector == n)
-        check("update of vector n issued at t0 + 64", update.cycle == t0 + 64, str(update))
-        swap = next(s for s in model.swaps if s.tag.issue == update.issue)
-        check(f"update swapped in with n + {expected_vectors}", swap.vector == n + expected_vectors,
-              f"offset {offset}: vector {swap.vector}")
-        rebuild = next(r for r in model.rebuilds if r.tag.issue == update.issue)
-        if expected_vectors == 5:
-            check("held update starts at t0 + 263", rebuild.start == t0 + 263, str(rebuild))
-            check("ready seen at t0 + 395", rebuild.ready + 1 == t0 + 395)
-            check("swap at t0 + 517", swap.cycle == t0 + 517)
-        check("rebuild is 131 edges", rebuild.ready - rebuild.start == 131)
-        blocking = model.rebuilds[[r.tag.issue for r in model.rebuilds].index(update.issue) - 1]
-        check("blocking rebuild start", blocking.start == t0 + offset + 4, str(blocking))
-        result = figures(model)
-        check("weight update figure", result["weight_update_vectors"] == expected_vectors, str(result))
-        check("latency figure", result["track_latency_cycles"] == 13 and result["vector_cycles"] == 128)
+        check(f"command at t0 + {issued - t0} cancels the update", all(u.vector != n for u in model.filter_updates),
+              str([u for u in model.filter_updates if u.vector == n]))
+        check("no update waits behind another page", figures(model)["weight_update_vectors"] == 3,
+              str(figures(model)))
+    bench, ends = tracking_bench(t0 + 63)
+    model = bench.run_to(ends[-1] + 80)
+    check("command at t0 + 65 keeps the update", any(u.vector == n and u.cycle == t0 + 64 for u in model.filter_updates))
 
 
 def test_half_rate_page_protocol():
@@ -257,34 +250,76 @@ def test_half_rate_page_protocol():
     t0 = ends[n]
     rebuild = next(r for r in model.rebuilds if r.tag.issue == update.issue)
     swap = next(s for s in model.swaps if s.tag.issue == update.issue)
+    page_edge = model.steering[model.vectors[n].tag.issue].cycle
     check("U=2 update issued at t0 + 68", update.cycle == t0 + 68, str(update))
     check("U=2 steady rebuild from t0 + 70, seen ready at t0 + 202",
           rebuild.start == t0 + 70 and rebuild.ready + 1 == t0 + 202, str(rebuild))
     check("U=2 steady swap with n + 2 at t0 + 265", swap.vector == n + 2 and swap.cycle == t0 + 265, str(swap))
 
-    # cancel window, t0 + 1 to the issue edge, where the command wins
-    for offset, kept in ((-2, True), (-1, False), (66, False), (67, True)):
-        bench, ends = tracking_bench(t0 + offset, mac_units=2)
+    # cancel window, from the edge after vector n's page to the issue edge, where the command wins
+    for issued, kept in ((page_edge + 1, False), (t0, False), (t0 + 1, False), (t0 + 68, False), (t0 + 69, True)):
+        bench, ends = tracking_bench(issued - 2, mac_units=2)
         model = bench.run_to(ends[-1] + 80)
         updates = [u for u in model.filter_updates if u.vector == n]
-        check(f"U=2 command issued at t0 + {offset + 2} {'keeps' if kept else 'cancels'} the update",
+        check(f"U=2 command issued at t0 + {issued - t0} {'keeps' if kept else 'cancels'} the update",
               bool(updates) == kept and all(u.cycle == t0 + 68 for u in updates), str(updates))
+        check("U=2 no update waits behind another page", figures(model)["weight_update_vectors"] == 2,
+              str(figures(model)))
 
-    # worst case, the blocking rebuild started by a command issued at t0
-    bench, ends = tracking_bench(t0 - 2, mac_units=2)
-    model = bench.run_to(ends[-1] + 80)
-    update = next(u for u in model.filter_updates if u.vector == n)
-    issues = [r.tag.issue for r in model.rebuilds]
-    rebuild = model.rebuilds[issues.index(update.issue)]
-    blocking = model.rebuilds[issues.index(update.issue) - 1]
-    swap = next(s for s in model.swaps if s.tag.issue == update.issue)
-    blocking_swap = next(s for s in model.swaps if s.tag.issue == blocking.tag.issue)
-    check("U=2 blocking rebuild from t0 + 2 to t0 + 133", blocking.start == t0 + 2 and blocking.ready == t0 + 133,
-          str(blocking))
-    check("U=2 blocking page swapped in with n + 2", blocking_swap.vector == n + 2, str(blocking_swap))
-    check("U=2 held update from t0 + 267, seen ready at t0 + 399",
-          rebuild.start == t0 + 267 and rebuild.ready + 1 == t0 + 399, str(rebuild))
-    check("U=2 worst swap with n + 3 at t0 + 521", swap.vector == n + 3 and swap.cycle == t0 + 521, str(swap))
+
+def test_command_behind_track_page():
+    # a command 20 edges after an update: the update's page is swapped in first and does not advance the
+    # filter, and the command's page does, so one track page stays in flight
+    for units in (2, 4):
+        bench, ends = tracking_bench(mac_units=units)
+        model = bench.run_to(ends[-1] + 80)
+        update = model.filter_updates[1]
+        bench, ends = tracking_bench(update.cycle + 18, mac_units=units, vectors=30)
+        model = bench.run_to(ends[-1] + 80)
+        command = next(u for u in model.steering if u.cycle == update.cycle + 20)
+        stale = next(s for s in model.swaps if s.tag.issue == update.issue)
+        fresh = next(s for s in model.swaps if s.tag.issue == command.tag.issue)
+        advanced = [u.vector for u in model.filter_updates if u.cycle > update.cycle]
+        check(f"U={units} update page in use before the command page", stale.vector < fresh.vector,
+              f"{stale} {fresh}")
+        check(f"U={units} only the command page advances the filter", advanced and advanced[0] == fresh.vector,
+              f"{advanced} {stale} {fresh}")
+        swapped = [s.tag.issue for s in model.swaps]
+        later = [u for u in model.filter_updates if u.cycle > update.cycle and u.issue in swapped]
+        check(f"U={units} every later update's page follows the page that formed its vector",
+              len(later) >= 3 and all(swapped.index(u.issue) == swapped.index(model.vectors[u.vector].tag.issue) + 1
+                                      for u in later), str(later))
+
+
+def test_search_after_search():
+    # an eight-step frame followed by a one-step frame whose last power enters 256 edges later: the second
+    # search starts when the first has ended and its result has been taken
+    for units in (2, 4):
+        bench = Bench(units)
+        first = bench.reset()
+        bench.write(first, ADDR_THRESH_HI, 0xFFFF)
+        bench.write(first + 2, 0x44, 0xFFFF)
+        bench.write(first + 4, ADDR_SCAN_STEPS, 7)
+        bench.write(first + 6, ADDR_DWELL, 0)
+        bench.write(first + 8, ADDR_CTRL, 1)
+        spacing = 512 // units
+        samples = plane_wave(1000, 2000, 80)
+        start = first + 40
+        vectors = 8 * (2 if units == 4 else 1) + 14
+        ends = [bench.vector(start + spacing * k, samples) for k in range(vectors)]
+        bench.write(ends[3] + 2, ADDR_SCAN_STEPS, 0)
+        model = bench.run_to(ends[-1] + 600)
+        done = model.frames_completed
+        check(f"U={units} frames complete", len(done) >= 4 and done[0][1] == 8 and done[1][1] == 1, str(done))
+        gaps = [b[0] - a[0] for a, b in zip(done, done[1:])]
+        check(f"U={units} one-step frame 256 edges after the eight-step frame", gaps[0] == 256, str(gaps))
+        check(f"U={units} every frame searched", len(model.searches) == len(done), f"{model.searches} {done}")
+        check(f"U={units} first search ends at its own edge", model.searches[0] == done[0][0] + 5 + 256 + 11,
+              str(model.searches))
+        check(f"U={units} second search starts at the first one's end", model.searches[1] == model.searches[0] + 43,
+              str(model.searches))
+        check(f"U={units} later searches at their own edges",
+              all(end == complete[0] + 5 + 43 for end, complete in zip(model.searches[2:], done[2:])))
 
 
 def test_newest_held_update():

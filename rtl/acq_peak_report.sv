@@ -16,6 +16,8 @@ module acq_peak_report (
   output logic [31:0]      pk_data,
   output logic             pk_last,
 
+  output logic             result_wanted,
+
   output logic             ho_valid,
   output logic [2:0]       ho_step,
   output logic [5:0]       ho_beam,
@@ -67,6 +69,7 @@ module acq_peak_report (
   assign advance = pk_valid && !pk_last;
   assign blocked = granted || advance;
   assign load = (done || due) && !blocked;
+  assign result_wanted = (done || due) && blocked;
 
   // a waiting report is lost when the arbiter drops it or a newer one replaces it
   assign replaced = pk_req && !pk_grant && (pk_drop || load);

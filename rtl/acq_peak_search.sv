@@ -5,6 +5,7 @@ module acq_peak_search (
   input  logic             start,
   input  logic [7:0]       start_mask,
   input  logic [2:0]       start_steps_m1,
+  input  logic             result_wanted,
 
   output logic             mem_read,
   output logic [7:0]       mem_addr,
@@ -18,6 +19,10 @@ module acq_peak_search (
 );
 
   logic             busy;
+  logic             waiting;
+  logic [7:0]       waiting_mask;
+  logic [2:0]       waiting_steps_m1;
+  logic             launch;
   logic [8:0]       count;
   logic [8:0]       done_count;
   logic [7:0]       mask;
@@ -42,17 +47,36 @@ module acq_peak_search (
   assign mem_read = busy && !count[8] && count[7:5] <= steps_m1 && mask[count[7:5]];
   assign mem_addr = count[7:0];
 
+  // A frame that completes while the search before it runs, or while that search's result waits for the
+  // report, waits here and starts once the result has been taken. Frames complete at least 256 edges apart,
+  // so at most one waits.
+  assign launch = (start || waiting) && (!busy || done) && !result_wanted;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting <= 1'b0;
+      waiting_mask <= '0;
+      waiting_steps_m1 <= '0;
+    end else if (start && !(launch && !waiting)) begin
+      waiting <= 1'b1;
+      waiting_mask <= start_mask;
+      waiting_steps_m1 <= start_steps_m1;
+    end else if (launch) begin
+      waiting <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
       count <= '0;
       mask <= '0;
       steps_m1 <= '0;
-    end else if (start) begin
+    end else if (launch) begin
       busy <= 1'b1;
       count <= '0;
-      mask <= start_mask;
-      steps_m1 <= start_steps_m1;
+      mask <= waiting ? waiting_mask : start_mask;
+      steps_m1 <= waiting ? waiting_steps_m1 : start_steps_m1;
     end else if (busy) begin
       busy <= !done;
       count <= count + 9'd1;
@@ -62,7 +86,7 @@ module acq_peak_search (
   // read data arrives two edges after the address, and the bank's word is registered once more ahead of the
   // compare, because the bank select would otherwise lead the ranking
   always_ff @(posedge clk) begin
-    if (!rst_n || start) begin
+    if (!rst_n || launch) begin
       valid <= '0;
     end else begin
       valid <= {valid[1:0], mem_read};
@@ -137,7 +161,7 @@ module acq_peak_search (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || start) begin
+    if (!rst_n || launch) begin
       entry <= '0;
     end else begin
       entry <= entry_next;

@@ -48,6 +48,9 @@ module acq_region (
   logic [63:0]      search_rdata;
   logic [1:0][63:0] bank_rdata;
   logic             search_done;
+  logic             search_bank;
+  logic             search_bank_read;
+  logic             result_wanted;
   logic [2:0]       search_steps_m1;
   logic [3:0][31:0] peak_power;
   logic [3:0][2:0]  peak_step;
@@ -95,8 +98,15 @@ module acq_region (
     );
   end
 
+  // A search may read its frame's last word at the edge of the next frame's swap, so its data is taken from
+  // the bank that the read went to, two edges back.
+  always_ff @(posedge clk) begin
+    search_bank <= !bank;
+    search_bank_read <= search_bank;
+  end
+
   assign integrate_rdata = bank_rdata[bank];
-  assign search_rdata = bank_rdata[!bank];
+  assign search_rdata = bank_rdata[search_bank_read];
 
   acq_peak_search u_search (
     .clk            (clk),
@@ -104,6 +114,7 @@ module acq_region (
     .start          (frame_done),
     .start_mask     (frame_mask),
     .start_steps_m1 (frame_steps_m1),
+    .result_wanted  (result_wanted),
     .mem_read       (search_read),
     .mem_addr       (search_addr),
     .mem_rdata      (search_rdata),
@@ -129,6 +140,7 @@ module acq_region (
     .pk_valid      (pk_valid),
     .pk_data       (pk_data),
     .pk_last       (pk_last),
+    .result_wanted (result_wanted),
     .ho_valid      (ho_valid),
     .ho_step       (ho_step),
     .ho_beam       (ho_beam),

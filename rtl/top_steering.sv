@@ -55,6 +55,7 @@ module top_steering import bsp_pkg::*; (
   localparam logic [7:0] DWELL_FLOOR = 8'(DWELL_MIN);
 
   typedef struct packed {
+    logic       live;
     logic [1:0] kind;
     logic [3:0] issue;
     logic [2:0] step;
@@ -65,6 +66,9 @@ module top_steering import bsp_pkg::*; (
   page_tag_t   active;
   page_tag_t   building;
   page_tag_t   held;
+  page_tag_t   active_kept;
+  page_tag_t   building_kept;
+  page_tag_t   held_kept;
   logic        held_valid;
   logic        busy;
   logic [7:0]  vector_count;
@@ -166,6 +170,7 @@ module top_steering import bsp_pkg::*; (
     step_issue = 1'b0;
     steer_az_next = scan_az_step;
     steer_el_next = scan_el_step;
+    issue_tag.live = 1'b1;
     issue_tag.kind = TRACK;
     issue_tag.issue = issue_count;
     issue_tag.step = step_index;
@@ -238,6 +243,19 @@ module top_steering import bsp_pkg::*; (
     end
   end
 
+  // A command or a handover retires every page issued before it, so that an error measured on such a page
+  // neither advances the loop filter nor is applied, and one track page stays in flight.
+  always_comb begin
+    active_kept = active;
+    building_kept = building;
+    held_kept = held;
+    if (loop_restart) begin
+      active_kept.live = 1'b0;
+      building_kept.live = 1'b0;
+      held_kept.live = 1'b0;
+    end
+  end
+
   // page tags, following the partitions' hold rule
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -247,26 +265,31 @@ module top_steering import bsp_pkg::*; (
       held <= '0;
       held_valid <= 1'b0;
       busy <= 1'b0;
-    end else if (wgt_swap) begin
-      active <= building;
-      active_next_step <= (building.step == building.steps_m1) ? 3'd0 : building.step + 3'd1;
-      if (steer_valid) begin
-        building <= issue_tag;
-        held_valid <= 1'b0;
-        busy <= 1'b1;
-      end else if (held_valid) begin
-        building <= held;
-        held_valid <= 1'b0;
-      end else begin
-        busy <= 1'b0;
-      end
-    end else if (steer_valid) begin
-      if (busy) begin
-        held <= issue_tag;
-        held_valid <= 1'b1;
-      end else begin
-        building <= issue_tag;
-        busy <= 1'b1;
+    end else begin
+      active <= active_kept;
+      building <= building_kept;
+      held <= held_kept;
+      if (wgt_swap) begin
+        active <= building_kept;
+        active_next_step <= (building.step == building.steps_m1) ? 3'd0 : building.step + 3'd1;
+        if (steer_valid) begin
+          building <= issue_tag;
+          held_valid <= 1'b0;
+          busy <= 1'b1;
+        end else if (held_valid) begin
+          building <= held_kept;
+          held_valid <= 1'b0;
+        end else begin
+          busy <= 1'b0;
+        end
+      end else if (steer_valid) begin
+        if (busy) begin
+          held <= issue_tag;
+          held_valid <= 1'b1;
+        end else begin
+          building <= issue_tag;
+          busy <= 1'b1;
+        end
       end
     end
   end
@@ -302,6 +325,6 @@ module top_steering import bsp_pkg::*; (
     end
   end
 
-  assign loop_arm = vector_end & first_use & (state == TRACK) & (active.kind == TRACK) & ~loop_restart;
+  assign loop_arm = vector_end & first_use & (state == TRACK) & (active.kind == TRACK) & active.live & ~loop_restart;
 
 endmodule
