@@ -389,9 +389,10 @@ status, then read response, then peak report. A source that is granted
 writes its whole message in consecutive cycles, word 0 at the grant,
 except the peak report, whose word 0 follows two edges after its grant. If
 the FIFO has fewer free words than the message needs at the grant, the
-message is dropped instead and counted in its source's drop counter. The
-free words are those before the grant's edge, so a word that leaves the
-port at that edge makes no room for it.
+message is dropped instead and counted in its source's drop counter, at
+the grant's edge for a status message or read response and at the next
+edge for a peak report. The free words are those before the grant's edge,
+so a word that leaves the port at that edge makes no room for it.
 
 A read requests its response at the edge at which its header enters the
 distribution register, and the response can be granted from the next edge
@@ -408,6 +409,9 @@ request.
      - Outcome
    * - Status request while a status message waits
      - Merged into the waiting message, which takes its values when written
+   * - Status request at the edge at which the waiting status message is
+       granted
+     - Another status message follows, with the values of its own word 0
    * - Read while a read response waits
      - The new read is dropped and counted in ``RPT_DROPS.read``
    * - Read at the edge at which the waiting read response is granted
@@ -419,8 +423,9 @@ request.
      - The grant writes the new report. The waiting one is counted as
        replaced at that edge.
    * - Search ends at the edge at which the waiting peak report is dropped
-     - The drop takes the new report too. The waiting report is counted at
-       that edge and the new one at the next, and neither is offered.
+     - The drop takes the new report too. The waiting report is counted as
+       replaced at that edge and the new one as dropped at the next, and
+       neither is offered.
    * - Replacement at the edge at which a read of ``ACQ_STATUS`` enters the
        distribution register
      - The read returns both counts as they were before that edge, without
@@ -447,12 +452,19 @@ request.
        dropped and counted after that. The sample port, the tracked stream
        and steering are unaffected.
    * - Clamps engage while the peak report source holds the grant
-     - Its uncommitted words are discarded and the grant is released. Nothing
-       of the message is offered.
+     - A report whose last word is written at the edge at which the clamps
+       engage is committed and offered. Otherwise its uncommitted words are
+       discarded, nothing of the message is offered, and the grant is
+       released at the next edge, so another source can be granted from the
+       second edge after the clamps engage.
    * - Clamps engage while status or read response holds the grant
      - The message is written and committed as usual.
    * - Clamps engage while a peak report waits for its grant
      - The report is discarded and never offered.
+   * - Search ends at the edge at which the clamps engage
+     - Nothing of it is requested or handed over, and its count is lost with
+       the region's state. A search that ends one edge earlier hands over as
+       usual.
 
 The five error and drop counters saturate at 255 and hold there until they
 are reset. They are both fields of ``RX_ERRORS``, both fields of
@@ -478,7 +490,10 @@ while the region's outputs are clamped.
    * - ``acq_pwr_on`` found high in the off state (also right after a reset)
      - The region's clock runs and its synchronous reset is held for 16
        rising edges. At the next edge the clamps release, and ``acq_clamp``
-       falls one edge later.
+       falls one edge later. The clamps release at the 19th edge after the
+       first edge at which the synchronizer samples ``acq_pwr_on`` high
+       (``R``), and ``acq_clamp`` falls at the 20th. After ``rst_n`` the
+       synchronizer samples from the third edge after ``rst_n`` rises.
    * - ``acq_pwr_on`` found low in the on state
      - At one edge the region's clock stops and the clamps engage together,
        so that the region receives no edge after its outputs are clamped.
