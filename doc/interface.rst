@@ -187,7 +187,8 @@ A write header is followed by one data word, which is the next
 configuration word, however many sample words lie between them. A read
 header alone is a read. The read's response is a report message. Writes
 take effect in the order in which their data words arrive. A read that
-follows a write to the same address returns the written value.
+follows a write to the same address returns the value that the write left
+in the register.
 
 Reset
 ~~~~~
@@ -547,7 +548,7 @@ mirrored in the top, which answers their reads. The others are the top's.
 Values are unsigned unless said otherwise. Phase slopes and spacings are
 signed, in units of ``2**-16`` of a full turn per element. A register
 write takes effect at the edge at which its data word enters the
-distribution register, and the written value is in force from that edge
+distribution register, and the value it stores is in force from that edge
 on. A read takes the value that the register holds just before the edge
 at which its header enters it. A partition stores a write two edges after
 the top, at the edge after its input register captures it.
@@ -590,7 +591,8 @@ at one edge leave the handover's origin.
      - RW
      - 1:0
      - 0
-     - Steering command: 0 idle, 1 acquire, 2 track. A write starts the command.
+     - Steering command: 0 idle, 1 acquire, 2 track. A write starts the
+       command. A write of 3 is ignored and leaves ``CTRL`` as it was.
    * - 0x41
      - ``SCAN_STEPS``
      - RW
@@ -771,7 +773,8 @@ write. Every later use takes the new value.
        uses (``t0 + 59`` as built)
      - Old
    * - ``TAPER``, spacings
-     - A rebuild starts
+     - A rebuild starts, at the edge at which the partition stores the write
+       (two edges after it takes effect at the top)
      - Either
 
 
