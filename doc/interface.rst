@@ -811,10 +811,14 @@ Commands
      - Ignored.
 
 Every change of state, and every write of ``CTRL`` with 0, 1 or 2,
-requests a status message. At most one steering update is issued per
-edge. Where several fall on one edge, the first of a ``CTRL`` command, a
-handover, a scan step and a loop filter update is issued and the others
-are not.
+requests a status message. A command changes the state and requests its
+status message at the edge at which it is issued, one edge after its data
+word enters the distribution register. A handover does the same at the
+edge at which its track page is issued. At most one steering update is
+issued per edge. Where several fall on one edge, the first of a ``CTRL``
+command, a handover, a scan step and a loop filter update is issued and
+the others are not. A handover that is not issued changes nothing,
+``ORIGIN`` included.
 
 Scan steps
 ~~~~~~~~~~
@@ -870,9 +874,10 @@ and ``del`` of that vector's tracked sample, for each axis
 
 The new steering is issued as a track page at edge ``t0 + 60 + SL`` of
 that vector (``t0 + 68`` as built), where the steering control's state
-must still be track. A command or a handover at any edge from ``t0 + 1``
-to ``t0 + 60 + SL`` cancels the update. ``ERR_AZ`` and ``ERR_EL`` take
-``e``. A positive azimuth error
+must still be track. A command, or a handover that is not ignored, at any
+edge from ``t0 + 1`` to ``t0 + 60 + SL`` cancels the update. ``ERR_AZ``
+and ``ERR_EL`` take ``e``. A cancelled update leaves them unchanged. A
+positive azimuth error
 means the target lies west of the cluster's centre, and a positive
 elevation error north of it, so both reduce the slope. The stable range
 of the gains is given in the specification.

@@ -225,10 +225,10 @@ The steering events are timed as follows (top edges).
      - ``t0 + 14 + k * 32/U`` (``t0 + 14 + 16k`` as built)
 
 The loop filter update is issued 51 edges after the vector's tracked
-sample. A command or handover at any edge from ``t0 + 1`` to
-``t0 + 60 + 16/U``, the update's own edge, cancels the loop filter update
-of that vector, and a scan step advances the scan only if it is the step
-issued last.
+sample. A command, or a handover that is not ignored, at any edge from
+``t0 + 1`` to ``t0 + 60 + 16/U``, the update's own edge, cancels the loop
+filter update of that vector, and a scan step advances the scan only if it
+is the step issued last.
 
 At U = 2 and full rate, vector ``n + 1`` starts at ``t0 + 8`` and each
 further vector 256 cycles later. In steady tracking the update of vector
