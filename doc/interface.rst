@@ -208,6 +208,9 @@ at any other time.
    * - ``rst_n`` falls during a vector
      - The vector is abandoned and produces no beams, powers or tracked
        sample.
+   * - ``rst_n`` falls after a vector's last channel and before its tracked
+       sample leaves
+     - No tracked sample is given for the vector.
    * - ``rst_n`` falls after a write header and before its data word
      - The write is lost. The first configuration word taken after the
        reset is a header.
@@ -226,9 +229,10 @@ Tracked stream
 --------------
 
 Every complete vector gives one tracked sample, whatever the steering
-state. ``trk_valid`` is high in the cycle that follows edge
-``t0 + 9 + SL`` (17 as built), and for that cycle only. The cluster is
-the 2 x 2 group of beams whose origin ``(cx, cy)`` is held in ``ORIGIN``:
+state, unless ``rst_n`` falls before the sample leaves. ``trk_valid`` is
+high in the cycle that follows edge ``t0 + 9 + SL`` (17 as built), and for
+that cycle only. The cluster is the 2 x 2 group of beams whose origin
+``(cx, cy)`` is held in ``ORIGIN``:
 
 .. list-table::
    :header-rows: 1
@@ -921,8 +925,14 @@ released. Scan pages are integrated in every steering state, so a frame
 that completes after a handover is still searched and reported. The
 powers of beam ``k`` of a vector enter the region at edge
 ``t0 + 14 + k * 32/U``. When the last power of the ``D``-th vector of step ``S - 1``
-has been integrated, the banks swap, and the search reads the ``32 * S``
-words of the finished frame. A power from partition ``p`` and beam ``k``
+has been integrated, the banks swap, and the search passes over the
+``32 * S`` words of steps 0 to ``S - 1`` in the bank just filled. The
+search ends at edge ``t0 + 30 + 15 * 32/U + 32 * S`` of the frame's last
+vector (``t0 + 270 + 32 * S`` as built), two edges before a handover's
+track page is issued. It reads only the steps whose words a vector has
+written since the banks last swapped or the region's reset, whichever
+frame that vector belonged to. The other steps give no power. A power
+from partition ``p`` and beam ``k``
 belongs to the global beam ``gx = 4 * (p mod 2) + (k mod 4)``,
 ``gy = 4 * (p div 2) + (k div 4)``.
 

@@ -177,8 +177,9 @@ maps are given in the interface manual, section Weights.
 A bank of the acquisition region holds 8 steps x 2 partition pairs x 16
 beams = 256 words of two 32-bit sums. Four powers arrive together every
 ``32/U`` cycles and cost two read-modify-writes, so the single port is
-busy at most half the time. The peak search reads ``32 * S`` words in
-``32 * S`` cycles, well inside the frame's ``128 * S * D`` cycles.
+busy at most half the time. The peak search reads at most ``32 * S``
+words in ``32 * S`` cycles, well inside the frame's ``128 * S * D``
+cycles.
 
 Every memory and synchronizer, and the region's clock gate, sits behind a
 wrapper module. The clock gates that synthesis inserts are plain cells.
