@@ -187,7 +187,8 @@ A write header is followed by one data word, which is the next
 configuration word, however many sample words lie between them. A read
 header alone is a read. The read's response is a report message. Writes
 take effect in the order in which their data words arrive. A read that
-follows a write to the same address returns the written value.
+follows a write to the same address returns the value that the write left
+in the register.
 
 Reset
 ~~~~~
@@ -207,6 +208,9 @@ at any other time.
    * - ``rst_n`` falls during a vector
      - The vector is abandoned and produces no beams, powers or tracked
        sample.
+   * - ``rst_n`` falls after a vector's last channel and before its tracked
+       sample leaves
+     - No tracked sample is given for the vector.
    * - ``rst_n`` falls after a write header and before its data word
      - The write is lost. The first configuration word taken after the
        reset is a header.
@@ -225,9 +229,10 @@ Tracked stream
 --------------
 
 Every complete vector gives one tracked sample, whatever the steering
-state. ``trk_valid`` is high in the cycle that follows edge
-``t0 + 9 + SL`` (17 as built), and for that cycle only. The cluster is
-the 2 x 2 group of beams whose origin ``(cx, cy)`` is held in ``ORIGIN``:
+state, unless ``rst_n`` falls before the sample leaves. ``trk_valid`` is
+high in the cycle that follows edge ``t0 + 9 + SL`` (17 as built), and for
+that cycle only. The cluster is the 2 x 2 group of beams whose origin
+``(cx, cy)`` is held in ``ORIGIN``:
 
 .. list-table::
    :header-rows: 1
@@ -389,9 +394,10 @@ status, then read response, then peak report. A source that is granted
 writes its whole message in consecutive cycles, word 0 at the grant,
 except the peak report, whose word 0 follows two edges after its grant. If
 the FIFO has fewer free words than the message needs at the grant, the
-message is dropped instead and counted in its source's drop counter. The
-free words are those before the grant's edge, so a word that leaves the
-port at that edge makes no room for it.
+message is dropped instead and counted in its source's drop counter, at
+the grant's edge for a status message or read response and at the next
+edge for a peak report. The free words are those before the grant's edge,
+so a word that leaves the port at that edge makes no room for it.
 
 A read requests its response at the edge at which its header enters the
 distribution register, and the response can be granted from the next edge
@@ -408,6 +414,9 @@ request.
      - Outcome
    * - Status request while a status message waits
      - Merged into the waiting message, which takes its values when written
+   * - Status request at the edge at which the waiting status message is
+       granted
+     - Another status message follows, with the values of its own word 0
    * - Read while a read response waits
      - The new read is dropped and counted in ``RPT_DROPS.read``
    * - Read at the edge at which the waiting read response is granted
@@ -419,8 +428,9 @@ request.
      - The grant writes the new report. The waiting one is counted as
        replaced at that edge.
    * - Search ends at the edge at which the waiting peak report is dropped
-     - The drop takes the new report too. The waiting report is counted at
-       that edge and the new one at the next, and neither is offered.
+     - The drop takes the new report too. The waiting report is counted as
+       replaced at that edge and the new one as dropped at the next, and
+       neither is offered.
    * - Replacement at the edge at which a read of ``ACQ_STATUS`` enters the
        distribution register
      - The read returns both counts as they were before that edge, without
@@ -447,12 +457,19 @@ request.
        dropped and counted after that. The sample port, the tracked stream
        and steering are unaffected.
    * - Clamps engage while the peak report source holds the grant
-     - Its uncommitted words are discarded and the grant is released. Nothing
-       of the message is offered.
+     - A report whose last word is written at the edge at which the clamps
+       engage is committed and offered. Otherwise its uncommitted words are
+       discarded, nothing of the message is offered, and the grant is
+       released at the next edge, so another source can be granted from the
+       second edge after the clamps engage.
    * - Clamps engage while status or read response holds the grant
      - The message is written and committed as usual.
    * - Clamps engage while a peak report waits for its grant
      - The report is discarded and never offered.
+   * - Search ends at the edge at which the clamps engage
+     - Nothing of it is requested or handed over, and its count is lost with
+       the region's state. A search that ends one edge earlier hands over as
+       usual.
 
 The five error and drop counters saturate at 255 and hold there until they
 are reset. They are both fields of ``RX_ERRORS``, both fields of
@@ -478,7 +495,10 @@ while the region's outputs are clamped.
    * - ``acq_pwr_on`` found high in the off state (also right after a reset)
      - The region's clock runs and its synchronous reset is held for 16
        rising edges. At the next edge the clamps release, and ``acq_clamp``
-       falls one edge later.
+       falls one edge later. The clamps release at the 19th edge after the
+       first edge at which the synchronizer samples ``acq_pwr_on`` high
+       (``R``), and ``acq_clamp`` falls at the 20th. After ``rst_n`` the
+       synchronizer samples from the third edge after ``rst_n`` rises.
    * - ``acq_pwr_on`` found low in the on state
      - At one edge the region's clock stops and the clamps engage together,
        so that the region receives no edge after its outputs are clamped.
@@ -532,7 +552,7 @@ mirrored in the top, which answers their reads. The others are the top's.
 Values are unsigned unless said otherwise. Phase slopes and spacings are
 signed, in units of ``2**-16`` of a full turn per element. A register
 write takes effect at the edge at which its data word enters the
-distribution register, and the written value is in force from that edge
+distribution register, and the value it stores is in force from that edge
 on. A read takes the value that the register holds just before the edge
 at which its header enters it. A partition stores a write two edges after
 the top, at the edge after its input register captures it.
@@ -575,7 +595,8 @@ at one edge leave the handover's origin.
      - RW
      - 1:0
      - 0
-     - Steering command: 0 idle, 1 acquire, 2 track. A write starts the command.
+     - Steering command: 0 idle, 1 acquire, 2 track. A write starts the
+       command. A write of 3 is ignored and leaves ``CTRL`` as it was.
    * - 0x41
      - ``SCAN_STEPS``
      - RW
@@ -756,7 +777,8 @@ write. Every later use takes the new value.
        uses (``t0 + 59`` as built)
      - Old
    * - ``TAPER``, spacings
-     - A rebuild starts
+     - A rebuild starts, at the edge at which the partition stores the write
+       (two edges after it takes effect at the top)
      - Either
 
 
@@ -793,10 +815,14 @@ Commands
      - Ignored.
 
 Every change of state, and every write of ``CTRL`` with 0, 1 or 2,
-requests a status message. At most one steering update is issued per
-edge. Where several fall on one edge, the first of a ``CTRL`` command, a
-handover, a scan step and a loop filter update is issued and the others
-are not.
+requests a status message. A command changes the state and requests its
+status message at the edge at which it is issued, one edge after its data
+word enters the distribution register. A handover does the same at the
+edge at which its track page is issued. At most one steering update is
+issued per edge. Where several fall on one edge, the first of a ``CTRL``
+command, a handover, a scan step and a loop filter update is issued and
+the others are not. A handover that is not issued changes nothing,
+``ORIGIN`` included.
 
 Scan steps
 ~~~~~~~~~~
@@ -852,9 +878,10 @@ and ``del`` of that vector's tracked sample, for each axis
 
 The new steering is issued as a track page at edge ``t0 + 60 + SL`` of
 that vector (``t0 + 68`` as built), where the steering control's state
-must still be track. A command or a handover at any edge from ``t0 + 1``
-to ``t0 + 60 + SL`` cancels the update. ``ERR_AZ`` and ``ERR_EL`` take
-``e``. A positive azimuth error
+must still be track. A command, or a handover that is not ignored, at any
+edge from ``t0 + 1`` to ``t0 + 60 + SL`` cancels the update. ``ERR_AZ``
+and ``ERR_EL`` take ``e``. A cancelled update leaves them unchanged. A
+positive azimuth error
 means the target lies west of the cluster's centre, and a positive
 elevation error north of it, so both reduce the slope. The stable range
 of the gains is given in the specification.
@@ -898,8 +925,14 @@ released. Scan pages are integrated in every steering state, so a frame
 that completes after a handover is still searched and reported. The
 powers of beam ``k`` of a vector enter the region at edge
 ``t0 + 14 + k * 32/U``. When the last power of the ``D``-th vector of step ``S - 1``
-has been integrated, the banks swap, and the search reads the ``32 * S``
-words of the finished frame. A power from partition ``p`` and beam ``k``
+has been integrated, the banks swap, and the search passes over the
+``32 * S`` words of steps 0 to ``S - 1`` in the bank just filled. The
+search ends at edge ``t0 + 30 + 15 * 32/U + 32 * S`` of the frame's last
+vector (``t0 + 270 + 32 * S`` as built), two edges before a handover's
+track page is issued. It reads only the steps whose words a vector has
+written since the banks last swapped or the region's reset, whichever
+frame that vector belonged to. The other steps give no power. A power
+from partition ``p`` and beam ``k``
 belongs to the global beam ``gx = 4 * (p mod 2) + (k mod 4)``,
 ``gy = 4 * (p div 2) + (k div 4)``.
 

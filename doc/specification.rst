@@ -177,8 +177,9 @@ maps are given in the interface manual, section Weights.
 A bank of the acquisition region holds 8 steps x 2 partition pairs x 16
 beams = 256 words of two 32-bit sums. Four powers arrive together every
 ``32/U`` cycles and cost two read-modify-writes, so the single port is
-busy at most half the time. The peak search reads ``32 * S`` words in
-``32 * S`` cycles, well inside the frame's ``128 * S * D`` cycles.
+busy at most half the time. The peak search reads at most ``32 * S``
+words in ``32 * S`` cycles, well inside the frame's ``128 * S * D``
+cycles.
 
 Every memory and synchronizer, and the region's clock gate, sits behind a
 wrapper module. The clock gates that synthesis inserts are plain cells.
@@ -225,10 +226,10 @@ The steering events are timed as follows (top edges).
      - ``t0 + 14 + k * 32/U`` (``t0 + 14 + 16k`` as built)
 
 The loop filter update is issued 51 edges after the vector's tracked
-sample. A command or handover at any edge from ``t0 + 1`` to
-``t0 + 60 + 16/U``, the update's own edge, cancels the loop filter update
-of that vector, and a scan step advances the scan only if it is the step
-issued last.
+sample. A command, or a handover that is not ignored, at any edge from
+``t0 + 1`` to ``t0 + 60 + 16/U``, the update's own edge, cancels the loop
+filter update of that vector, and a scan step advances the scan only if it
+is the step issued last.
 
 At U = 2 and full rate, vector ``n + 1`` starts at ``t0 + 8`` and each
 further vector 256 cycles later. In steady tracking the update of vector
