@@ -779,7 +779,7 @@ write. Every later use takes the new value.
    * - ``TAPER``, spacings
      - A rebuild starts, at the edge at which the partition stores the write
        (two edges after it takes effect at the top)
-     - Either
+     - New
 
 
 Steering, scan and tracking
@@ -861,10 +861,13 @@ Loop filter
 ~~~~~~~~~~~
 
 In state track the filter advances once per track page, on the first
-complete vector formed with that page. The errors of other vectors, and
-of vectors formed with a scan page, are not used. With ``sum``, ``daz``
-and ``del`` of that vector's tracked sample, for each axis
-(``d = daz`` for azimuth, ``d = del`` for elevation):
+complete vector formed with that page, if the page was issued by the last
+command or handover or by a loop filter update since then. The errors of
+other vectors, of vectors formed with a scan page, and of vectors formed
+with a track page issued before the last command or handover are not
+used, so one track page is in flight at a time. With ``sum``, ``daz`` and
+``del`` of that vector's tracked sample, for each axis (``d = daz`` for
+azimuth, ``d = del`` for elevation):
 
 .. code-block:: text
 
@@ -876,10 +879,13 @@ and ``del`` of that vector's tracked sample, for each axis
    delta = (KP * e + integ) >>> 15
    steer = (steer - delta) mod 2**16
 
-The new steering is issued as a track page at edge ``t0 + 60 + SL`` of
-that vector (``t0 + 68`` as built), where the steering control's state
-must still be track. A command, or a handover that is not ignored, at any
-edge from ``t0 + 1`` to ``t0 + 60 + SL`` cancels the update. ``ERR_AZ``
+On the right, ``steer`` is the slope of the track page that formed the
+vector, which is also the slope issued last. The new steering is issued
+as a track page at edge ``t0 + 60 + SL`` of that vector (``t0 + 68`` as
+built), where the steering control's state must still be track. A
+command, or a handover that is not ignored, at any edge after the one at
+which the vector's page was issued, up to ``t0 + 60 + SL``, cancels the
+update. An update is therefore never held behind another page. ``ERR_AZ``
 and ``ERR_EL`` take ``e``. A cancelled update leaves them unchanged. A
 positive azimuth error
 means the target lies west of the cluster's centre, and a positive
@@ -894,9 +900,10 @@ If the strongest power is greater than ``THRESH_HI:THRESH_LO``, the
 region hands over its step ``k`` and global beam ``(gx, gy)``. The new
 origin is ``(min(gx, 6), min(gy, 6))`` and the steering is that of step
 ``k``, with the scan registers as they are at the handover. The
-handover's track page is issued at edge
-``t0 + 32 + 15 * 32/U + 32 * S`` of the frame's last vector
-(``t0 + 272 + 32 * S`` as built). A scan page that is being built or waits for
+handover's track page is issued two edges after the frame's search ends,
+at edge ``t0 + 32 + 15 * 32/U + 32 * S`` of the frame's last vector
+(``t0 + 272 + 32 * S`` as built) unless the search waited for the one
+before it. A scan page that is being built or waits for
 its swap at the handover is swapped in at the first vector after it is
 ready, and the handover page follows. The filter does not advance on
 the scan page.
@@ -927,14 +934,24 @@ powers of beam ``k`` of a vector enter the region at edge
 ``t0 + 14 + k * 32/U``. When the last power of the ``D``-th vector of step ``S - 1``
 has been integrated, the banks swap, and the search passes over the
 ``32 * S`` words of steps 0 to ``S - 1`` in the bank just filled. The
-search ends at edge ``t0 + 30 + 15 * 32/U + 32 * S`` of the frame's last
-vector (``t0 + 270 + 32 * S`` as built), two edges before a handover's
-track page is issued. It reads only the steps whose words a vector has
+search starts at edge ``t0 + 19 + 15 * 32/U`` of the frame's last vector
+and ends ``32 * S + 11`` edges later, at ``t0 + 30 + 15 * 32/U + 32 * S``
+(``t0 + 270 + 32 * S`` as built), two edges before a handover's track page
+is issued. It reads only the steps whose words a vector has
 written since the banks last swapped or the region's reset, whichever
 frame that vector belonged to. The other steps give no power. A power
-from partition ``p`` and beam ``k``
-belongs to the global beam ``gx = 4 * (p mod 2) + (k mod 4)``,
-``gy = 4 * (p div 2) + (k div 4)``.
+from partition ``p`` and beam ``k`` belongs to the global beam
+``gx = 4 * (p mod 2) + (k mod 4)``, ``gy = 4 * (p div 2) + (k div 4)``.
+
+The search's result is taken for the peak report at its end, or, while the
+peak report source writes a message, at the edge at which that message's
+last word is written. A frame that completes before the search of the
+frame before it has ended and had its result taken waits, with its bank
+already swapped in. Its search starts at the edge at which that result is
+taken, and its end, report and handover follow from there as above. Only
+a one-step frame whose last power enters less than 276 edges after the
+last power of an eight-step frame can wait, and its search starts at most
+20 edges late.
 
 The search considers the powers in address order, bits 31:0 of a word
 before bits 63:32. A power enters the list of four only when it is greater

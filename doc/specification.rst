@@ -178,8 +178,14 @@ A bank of the acquisition region holds 8 steps x 2 partition pairs x 16
 beams = 256 words of two 32-bit sums. Four powers arrive together every
 ``32/U`` cycles and cost two read-modify-writes, so the single port is
 busy at most half the time. The peak search reads at most ``32 * S``
-words in ``32 * S`` cycles, well inside the frame's ``128 * S * D``
-cycles.
+words in ``32 * S`` cycles and ends ``32 * S + 11`` edges after it starts.
+Frames complete at least 256 edges apart (one vector at U = 2 and two at
+U = 4 at the least dwell), so a one-step frame can complete during an
+eight-step frame's search. The banks swap at every completion, which
+comes after the running search's last read, and the new frame's search
+waits until the running one has ended and its result has been taken. The
+search's read data is selected by the bank that the read went to, two
+edges earlier, since the swap can fall between a read and its data.
 
 Every memory and synchronizer, and the region's clock gate, sits behind a
 wrapper module. The clock gates that synthesis inserts are plain cells.
@@ -221,37 +227,36 @@ The steering events are timed as follows (top edges).
      - one edge after the data word leaves the distribution register
    * - A handover's track page is issued
      - ``t0 + 32 + 15 * 32/U + 32 * S`` of the frame's last vector
-       (``t0 + 272 + 32 * S`` as built)
+       (``t0 + 272 + 32 * S`` as built), or two edges after the end of a
+       search that waited for the one before it
    * - The region receives the powers of beam ``k``
      - ``t0 + 14 + k * 32/U`` (``t0 + 14 + 16k`` as built)
 
 The loop filter update is issued 51 edges after the vector's tracked
-sample. A command, or a handover that is not ignored, at any edge from
-``t0 + 1`` to ``t0 + 60 + 16/U``, the update's own edge, cancels the loop
-filter update of that vector, and a scan step advances the scan only if it
-is the step issued last.
+sample. A command, or a handover that is not ignored, at any edge after
+the vector's track page was issued, up to ``t0 + 60 + 16/U``, the
+update's own edge, cancels the loop filter update of that vector, and a
+scan step advances the scan only if it is the step issued last. Each page
+carries a flag that its issue sets and a later command or handover
+clears, and only a page with the flag set arms the filter.
 
 At U = 2 and full rate, vector ``n + 1`` starts at ``t0 + 8`` and each
 further vector 256 cycles later. In steady tracking the update of vector
 ``n`` starts its rebuild at ``t0 + 70``, is seen ready at ``t0 + 202``
 and is swapped in with vector ``n + 2``, whose channel 0 leaves the
-distribution register at ``t0 + 265``. In the worst case a command
-issued at ``t0``, the last edge that keeps the update, has started a
-rebuild at ``t0 + 2``. That page is ready at ``t0 + 133`` and is swapped
-in with vector ``n + 2``. The held update then starts at ``t0 + 267``,
-is seen ready at ``t0 + 399`` and is swapped in with vector ``n + 3``
-(channel 0 at ``t0 + 521``).
+distribution register at ``t0 + 265``.
 
 At U = 4 vectors are 128 cycles apart and the update is issued at
 ``t0 + 64``. Steady tracking sees it ready at ``t0 + 198`` and swaps it
-in with vector ``n + 3`` (channel 0 at ``t0 + 261``). In the worst case
-the command's page is seen ready at ``t0 + 134``, after channel 0 of
-vector ``n + 2`` has left at ``t0 + 133``, and is swapped in with vector
-``n + 3``. The held update starts at ``t0 + 263``, is seen ready at
-``t0 + 395`` and is swapped in with vector ``n + 5`` (channel 0 at
-``t0 + 517``). A command one edge earlier gives the same outcome. New
-weights are therefore in use by the sixth vector after the one that
-produced the error at either U, as required.
+in with vector ``n + 3`` (channel 0 at ``t0 + 261``).
+
+Steady tracking is also the worst case. Only a command or a handover can
+issue a page between vector ``n``'s page and its update, and either one
+cancels the update, so when an update is issued no other page is being
+rebuilt or waits for its swap. Vectors slower than full rate only lower
+the count. New weights are therefore in use by the second vector after
+the one that produced the error at U = 2 and by the third at U = 4,
+within the six that are required.
 
 Loop filter gains
 ~~~~~~~~~~~~~~~~~
