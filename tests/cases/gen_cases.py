@@ -2132,9 +2132,14 @@ def loop_window():
 
 
 def command_edge(run, since):
-    if run.model.last_restart < since:
-        raise SystemExit(f"{run.name}: no command issued from edge {since} on")
-    return run.model.last_restart
+    """Edge of the track page that a CTRL command issued from edge `since` on."""
+    model = run.model
+    updates = {update.issue for update in model.filter_updates}
+    issued = [steering.cycle for steering in model.steering[-4:]
+              if steering.cycle >= since and steering.tag.kind == "track" and steering.tag.issue not in updates]
+    if len(issued) != 1:
+        raise SystemExit(f"{run.name}: {len(issued)} track commands issued from edge {since} on")
+    return issued[0]
 
 
 def loop_offset(run, start, end):
@@ -2152,7 +2157,7 @@ def run_track_in_flight():
     run, stream = loop_start("track_in_flight", 21)
     model = run.model
 
-    # command during the update's rebuild, outside every cancel window
+    # command during the update's rebuild, after the update edge of every vector before it
     updates = len(model.filter_updates)
     while len(model.filter_updates) == updates:
         stream.edge()
@@ -2167,10 +2172,11 @@ def run_track_in_flight():
     if not 16 <= command - update.cycle <= 24 or model.rebuilds[-1].tag.issue != update.issue \
             or model.rebuilds[-1].ready is not None:
         raise SystemExit(f"{run.name}: the command at {command} met no rebuild of the update at {update.cycle}")
-    cancelled = [vector.number for vector in model.vectors
-                 if vector.t0 is not None and vector.t0 < command <= vector.t0 + 60 + SL]
-    if cancelled:
-        raise SystemExit(f"{run.name}: the command at {command} cancels the update of vector {cancelled}")
+    due = [vector.number for vector in model.vectors
+           if vector.t0 is not None and vector.t0 < command <= vector.t0 + 60 + SL]
+    if due:
+        raise SystemExit(f"{run.name}: the command at {command} falls between t0 and the update edge of "
+                         f"vector {due}")
     run.par[21], run.par[22] = command, command + loop_window()
     stream.until(run.par[22])
 
