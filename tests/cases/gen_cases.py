@@ -2263,7 +2263,8 @@ def run_search_overlap():
     rng = np.random.default_rng(23)
     run = Run("search_overlap")
     model = run.model
-    target = (0x0800, 0x2000)
+    # beams (3, 3) and (3, 7) of step 7, so that a peak lies in the last word that the search reads
+    target = (0x0800, 0x0000)
     run.start()
     run.idle(24)
     configure_scan(run, steps=8, dwell=0, shift=4)
