@@ -113,11 +113,12 @@ review-eco-frozen:
 	    --base $(REVIEW_BASE_TOP)/final/bsp_top.def
 
 # Track pages: channel 0 of the vector after a loop update sent at the last edge at which the reference
-# model misses the waiting page and one and two edges before it, and a loop update held behind a command's
-# rebuild. Copies that raise wgt_ready one or two edges early must be caught at or before the last missing
-# edge.
+# model misses the waiting page and one and two edges before it. Copies that raise wgt_ready one or two
+# edges early must be caught at or before the last missing edge. A command cancels every update that could
+# wait behind its page, so the case held_update finds no edge to plan at and runs only on the RTL up to
+# release 1.4.2 (commit ba3b3f7), as SWAPS_MISSED="... held_update".
 SWAPS = $(REVIEW_ENV) python3 tests/review/swap_edges.py
-SWAPS_MISSED := swap_edge_0 swap_edge_1 swap_edge_2 held_update
+SWAPS_MISSED := swap_edge_0 swap_edge_1 swap_edge_2
 SWAPS_TAKEN := swap_edge_3 swap_edge_4 swap_edge_5
 WRONG_MISSED := ready_at_129 ready_at_130
 
@@ -140,7 +141,9 @@ review-swaps-taken:
 	    --copy $(REVIEW_DIR)/grade_copies/loop_issue_late --must-fail
 
 # Each block that the 150 MHz grade changed beside release 1.2's on random stimulus with resets in
-# traffic, and an altered copy of each caught
+# traffic, and an altered copy of each caught. The loop filter's page rule and the search's wait changed
+# top_steering and acq_peak_search in function after release 1.4.2, so the pairs hold for the RTL up to
+# that release and run at commit ba3b3f7.
 PAIRS = $(REVIEW_ENV) python3 tests/review/grade_pairs.py
 WRONG_PAIRS := rank_before_candidate done_early select_from_phase next_step_of_old_page shift_at_write taper_early
 
