@@ -19,18 +19,18 @@ bsp_top,bench_mac_units,2
 bsp_top,bench_track_latency_cycles,17
 bsp_top,bench_vector_cycles,256
 bsp_top,bench_weight_update_vectors,2
-bsp_top,cell_area_um2,409392
+bsp_top,cell_area_um2,410374
 bsp_top,core_area_um2,8.0277e+06
 bsp_top,die_area_um2,8.39487e+06
-bsp_top,excepted_endpoints,5384
+bsp_top,excepted_endpoints,5390
 bsp_top,exceptions,19
-bsp_top,hold_slack_ns,0.097832
+bsp_top,hold_slack_ns,0.098434
 bsp_top,max_delays_ns,23.3335
 bsp_top,period_ns,6.667
-bsp_top,power_mw,106.921
-bsp_top,setup_slack_ns,0.113959
-bsp_top,synth_cells,15280
-bsp_top,timed_endpoints,37461
+bsp_top,power_mw,106.715
+bsp_top,setup_slack_ns,0.1234
+bsp_top,synth_cells,15234
+bsp_top,timed_endpoints,37580
 bsp_top,track_latency_over_slots,9
 bsp_top,vector_cycles_times_units,512
-bsp_top,wire_length_um,2.95211e+06
+bsp_top,wire_length_um,2.95404e+06
