@@ -579,7 +579,7 @@ module bsp_top_tb;
     if (par[9] != 0) check_peak_account();
     if (test == "track_in_flight") check_loop_windows(2);
     if (test == "track_after_idle") check_loop_windows(1);
-    if (test == "search_overlap") check_frames_completed();
+    if (test == "search_overlap" || test == "search_held") check_frames_completed();
     for (int i = 0; i < COUNTS; i++)
       if (par[8][i] && !count_full[i]) fail($sformatf("%s never read as 255", COUNT_NAME[i]));
     if (par[8][COUNTS] && !frames_wrapped) fail("ACQ_STATUS frames searched never seen to wrap");

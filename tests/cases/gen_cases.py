@@ -102,6 +102,9 @@ class GrantModel(bsp_model.BspModel):
     def __init__(self, mac_units):
         super().__init__(mac_units)
         self.behind = []
+        self.peak_grants = []
+        self.search_starts = []
+        self.reads = []
 
     def _grant(self, leaving):
         waiting = [words for words in (self.waiting["read"], self.waiting["peak"]) if words is not None]
@@ -109,6 +112,20 @@ class GrantModel(bsp_model.BspModel):
         if self.writer is not None:
             granted = self.writer[1]
             self.behind += [(granted, words) for words in waiting if words is not granted]
+            if self.writer[0] == "peak":
+                self.peak_grants.append((self.cycle, granted))
+
+    def _read_register(self, address):
+        waiting = self.waiting["read"]
+        super()._read_register(address)
+        if self.waiting["read"] is not waiting:
+            self.reads.append((self.cycle, self.waiting["read"]))
+
+    def _search_start(self, cycle):
+        queued = len(self.search_queue)
+        super()._search_start(cycle)
+        if len(self.search_queue) < queued:
+            self.search_starts.append(cycle)
 
 
 class Run:
@@ -2051,7 +2068,8 @@ def reset_with_stale_page(run):
 
 class Stream:
     """Vectors of a plane wave back to back at full rate. The free edges carry the run's pending configuration
-    words, and each vector requests a status message where asked."""
+    words, and each vector requests a status message where asked. While repeat is set, it is called on every
+    free edge that has no other word to carry, to add the next request."""
 
     def __init__(self, run, rng, target, amplitude=90, noise=2.0, status=True):
         self.run = run
@@ -2062,6 +2080,7 @@ class Stream:
         self.status = status
         self.samples = None
         self.position = 0
+        self.repeat = None
 
     def edge(self):
         channel, slot = divmod(self.position, SL)
@@ -2072,8 +2091,17 @@ class Stream:
         if slot == 0:
             self.run.edge(1, 0, int(channel == 0), int(channel == 31), self.samples[channel])
         else:
+            if self.repeat and not self.run.pending:
+                self.repeat(self.run)
             self.run.idle(1)
         self.position = (self.position + 1) % (32 * SL)
+
+    def copy_for(self, run):
+        """The same stream driving another run, with its own copy of the noise."""
+        other = copy.copy(self)
+        other.run = run
+        other.rng = copy.deepcopy(self.rng)
+        return other
 
     def until(self, edge):
         while self.run.now < edge:
@@ -2304,6 +2332,119 @@ def run_search_overlap():
     print(f"{run.name}: {len(frames)} frames completed")
     return run
 
+
+def status_request(run):
+    run.write(STATUS_REQ, 0)
+
+
+def acq_status_read(run):
+    run.read(ACQ_STATUS)
+
+
+def run_search_held():
+    """Eight-step frames, then one-step frames. Status messages hold back the first frame's peak report until
+    it is granted one to nine edges before the second frame's search ends, so that the search ends while the
+    report is written and the one-step frame after it waits for the report's last word. ACQ_STATUS is read on
+    every free edge around the end of the waiting frame's search."""
+    run = Run("search_held")
+    model = run.model
+    target = (0x0800, 0x0000)
+    run.start()
+    run.idle(24)
+    configure_scan(run, steps=8, dwell=0, shift=4)
+    run.write(CTRL, 1)
+    run.flush()
+    stream = Stream(run, np.random.default_rng(25), target, amplitude=50, status=False)
+
+    # one step a frame from the third frame on, written once the second frame's step 0 is issued
+    while not any(update.tag.kind == "scan" and update.tag.step == 0 and update.tag.frame == 1
+                  for update in model.steering):
+        stream.edge()
+    run.write(SCAN_STEPS, 0)
+
+    # status messages from the first frame's last vector on, ahead of its search's end
+    while len(frames_completed(model)) < 1:
+        stream.edge()
+    stream.repeat = status_request
+    while len(model.frames_completed) < 2:
+        stream.edge()
+    stream.until(run.now + 6)
+    search_end = model.search_end
+    if len(model.searches) != 1 or model.peak_grants:
+        raise SystemExit(f"{run.name}: {len(model.searches)} searches and {len(model.peak_grants)} peak grants "
+                         f"ahead of the second frame's search")
+
+    # last status request: the one whose report grant lies nearest to five edges before the search's end
+    def grant(release):
+        def plan(ahead):
+            other = stream.copy_for(ahead)
+            other.until(release)
+            other.repeat = None
+            other.until(search_end + 1)
+        ahead = run.probe(0, plan)
+        return ahead.model.peak_grants[0][0] if ahead.model.peak_grants else None
+
+    grants = {release: grant(release) for release in range(search_end - 24, search_end)}
+    fitting = [release for release, edge in grants.items() if edge is not None and 1 <= search_end - edge <= 9]
+    if not fitting:
+        raise SystemExit(f"{run.name}: no report grant within nine edges of the search's end at {search_end}: "
+                         f"{sorted(set(grants.values()), key=str)}")
+    release = min(fitting, key=lambda release: abs(search_end - 5 - grants[release]))
+    stream.until(release)
+    stream.repeat = None
+
+    # ACQ_STATUS reads from eight edges before the end that the one-step frame's search would have from the
+    # eight-step search's end, to eight edges after its own. The eight-step frame's report is dropped, because
+    # the first report's nine words are still in the FIFO at its grant, so only the frames count shows when
+    # the waiting search ends.
+    while len(model.search_starts) < 3:
+        stream.edge()
+    unheld_end = search_end + 32 + 11
+    stream.until(unheld_end - 8)
+    stream.repeat = acq_status_read
+    stream.until(model.search_end + 8)
+    stream.repeat = None
+    while len(model.frames_completed) < 3:
+        stream.edge()
+    stream.vectors(1)
+    stop_scan(run, stream.rng, target)
+    run.idle(600)
+    run.read(ACQ_STATUS)
+    run.flush()
+    run.idle(20)
+
+    # the model's account: the first report written over the search's end, the one-step frame waiting for it
+    steps = [steps for _, steps in model.frames_completed]
+    if steps[:3] != [8, 8, 1]:
+        raise SystemExit(f"{run.name}: frames of {steps} steps")
+    granted, words = model.peak_grants[0]
+    committed = [edge for edge, source, message in model.commits if message is words]
+    search_end, waiting_end = model.searches[1:3]
+    queued = model.frames_completed[2][0] + 5
+    start = model.search_starts[2]
+    if words[0] & 0xFFFF != 1 or not 1 <= search_end - granted <= 9 or committed != [granted + 10]:
+        raise SystemExit(f"{run.name}: report of frame {words[0] & 0xFFFF} granted at {granted} and committed "
+                         f"at {committed}, search end at {search_end}")
+    if not queued <= search_end or start != granted + 10 or waiting_end != start + 32 + 11:
+        raise SystemExit(f"{run.name}: one-step frame queued at {queued}, searched from {start} to {waiting_end}, "
+                         f"report taken at {granted + 10}")
+
+    # delivered reads that see the waiting search's end no earlier than its start allows, and see it counted
+    delivered = {id(words) for words in model.messages["read"]}
+    seen = [(edge, words[1] & 0xFF) for edge, words in model.reads
+            if id(words) in delivered and words[0] & 0xFF == ACQ_STATUS and unheld_end - 8 <= edge]
+    if not any(unheld_end < edge <= waiting_end and frames == 2 for edge, frames in seen) \
+            or not any(edge > waiting_end and frames == 3 for edge, frames in seen):
+        raise SystemExit(f"{run.name}: reads of ACQ_STATUS {seen} do not place the search's end between "
+                         f"{unheld_end} and {waiting_end}")
+    run.par[25] = len(frames_completed(model))
+    run.finish()
+    print(f"{run.name}: report granted at {granted}, eight-step search ends at {search_end}, one-step frame "
+          f"waiting from {queued}, searched from {start} to {waiting_end}, read {len(seen)} times around its "
+          f"end; {run.par[25]} frames completed")
+    return run
+
+
 RUNS = {
     "workload": run_workload,
     "track_step": run_track_step,
@@ -2320,6 +2461,7 @@ RUNS = {
     "track_in_flight": run_track_in_flight,
     "track_after_idle": run_track_after_idle,
     "search_overlap": run_search_overlap,
+    "search_held": run_search_held,
 }
 
 
