@@ -65,7 +65,7 @@
       "+test=swap_offsets",
       "+test=scan_edges",
       "+test=scan_restart,handover_waiting",
-      "+test=track_in_flight,track_after_idle,search_overlap"
+      "+test=track_in_flight,track_after_idle,search_overlap,search_held"
     ]
   },
   "spec": "doc/specification.rst",

@@ -18,7 +18,7 @@ sys.path.insert(0, str(ROOT / "scripts"))
 
 from scan_shift import KIT_FILES  # noqa: E402
 
-RUNS = ["track_in_flight", "track_after_idle", "search_overlap"]
+RUNS = ["track_in_flight", "track_after_idle", "search_overlap", "search_held"]
 PACKAGE = "rtl/bsp_pkg.sv"
 
 
