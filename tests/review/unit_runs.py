@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Runs of the bsp_top testbench at both legal MAC_UNITS, each built from the reference model into a work folder.
 
-The package is copied with each MAC_UNITS, and with --release the RTL files that differ between a release and
-HEAD are taken from the release.
+The package is copied with each MAC_UNITS. With --release the RTL files that differ between a release and HEAD
+are taken from the release, and with --copy the runs are made on altered copies of the RTL, each of which at
+least one run must catch at every MAC_UNITS.
 """
 import argparse
 import importlib.util
@@ -21,6 +22,23 @@ from scan_shift import KIT_FILES  # noqa: E402
 RUNS = ["track_in_flight", "track_after_idle", "search_overlap", "search_held"]
 PACKAGE = "rtl/bsp_pkg.sv"
 
+# name: (file, text, replacement)
+COPIES = {
+    "bank_now": ("rtl/acq_region.sv", "assign search_rdata = bank_rdata[search_bank_read];",
+                 "assign search_rdata = bank_rdata[!bank];"),
+    "restart_on_start": ("rtl/acq_peak_search.sv",
+                         "assign launch = (start || waiting) && (!busy || done) && !result_wanted;",
+                         "assign launch = start || (waiting && (!busy || done) && !result_wanted);"),
+    "result_taken_early": ("rtl/acq_peak_search.sv",
+                           "assign launch = (start || waiting) && (!busy || done) && !result_wanted;",
+                           "assign launch = (start || waiting) && (!busy || done);"),
+    "stale_page_arms": ("rtl/top_steering.sv",
+                        "assign loop_arm = vector_end & first_use & (state == TRACK) & (active.kind == TRACK) "
+                        "& active.live & ~loop_restart;",
+                        "assign loop_arm = vector_end & first_use & (state == TRACK) & (active.kind == TRACK) "
+                        "& ~loop_restart;"),
+}
+
 
 class Fail(Exception):
     pass
@@ -30,8 +48,9 @@ def git(*words):
     return subprocess.run(["git", *words], cwd=ROOT, check=True, capture_output=True, text=True).stdout
 
 
-def sources(folder, release):
-    """Design files, with those that differ at the release taken from it, and the package apart."""
+def sources(folder, release, copy=None):
+    """Design files, with those that differ at the release taken from it or the copy's file altered, and the
+    package apart."""
     design = json.loads((ROOT / "designs/bsp_top.json").read_text())["files"]
     texts = {}
     if release:
@@ -41,6 +60,15 @@ def sources(folder, release):
                 raise Fail(f"{path} differs from release {release} and is not a design file")
             texts[path] = git("show", f"{release}:{path}")
         print(f"release {release}: {' '.join(changed) or 'no RTL file differs from HEAD'}")
+    if copy:
+        path, text, replacement = COPIES[copy]
+        if path not in design:
+            raise Fail(f"{path} of the copy {copy} is not a design file")
+        original = (ROOT / path).read_text()
+        if original.count(text) != 1:
+            raise Fail(f"{path}: '{text}' found {original.count(text)} times, so the copy {copy} cannot be made")
+        texts[path] = original.replace(text, replacement)
+        print(f"copy {copy}: {path} with '{replacement}'")
     if PACKAGE not in design:
         raise Fail(f"{PACKAGE} is not a design file")
     package = texts.pop(PACKAGE, None) or (ROOT / PACKAGE).read_text()
@@ -98,6 +126,39 @@ def simulate(folder, files, runs):
     return results
 
 
+def run_all(work, units_list, runs, release=None, copy=None):
+    results = {}
+    for units in units_list:
+        folder = work / f"u{units}"
+        files, package = sources(folder, release, copy)
+        if len(re.findall(r"MAC_UNITS\s*=\s*\d+;", package)) != 1:
+            raise Fail("MAC_UNITS is not set once in the package")
+        package_path = folder / "rtl" / Path(PACKAGE).name
+        package_path.write_text(re.sub(r"MAC_UNITS\s*=\s*\d+;", f"MAC_UNITS = {units};", package))
+        files[files.index(ROOT / PACKAGE)] = package_path
+        build(folder, package_path, units, runs)
+        for name, result in simulate(folder, files, runs).items():
+            results[(units, name)] = result
+    return results
+
+
+def check_copies(work, args):
+    """Every copy must fail at least one run at every MAC_UNITS."""
+    survived = []
+    for copy in args.copy:
+        results = run_all(work / copy, args.units, args.runs, copy=copy)
+        for units in args.units:
+            caught = [name for name in args.runs if results[(units, name)] == "fail"]
+            if caught:
+                print(f"copy {copy} at U = {units}: caught by {', '.join(caught)}")
+            else:
+                print(f"copy {copy} at U = {units}: survived {', '.join(args.runs)}")
+                survived.append(f"{copy} at U = {units}")
+    if survived:
+        sys.exit(f"FAIL: {', '.join(survived)} survived every run")
+    print(f"caught at U = {', '.join(map(str, args.units))}: {', '.join(args.copy)}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--work", required=True)
@@ -105,22 +166,18 @@ def main():
     parser.add_argument("--units", nargs="+", type=int, default=[2, 4], choices=[2, 4])
     parser.add_argument("--release", help="a commit whose RTL replaces every RTL file that differs from HEAD")
     parser.add_argument("--must-fail", action="store_true", help="every run must fail at every MAC_UNITS")
+    parser.add_argument("--copy", nargs="+", choices=sorted(COPIES),
+                        help="altered copies of the RTL, each run in a folder of its own and caught by a run")
     args = parser.parse_args()
+    if args.copy and (args.release or args.must_fail):
+        parser.error("--copy alters the RTL of the work tree and has a verdict of its own")
 
     work = Path(args.work).resolve()
-    results = {}
     try:
-        for units in args.units:
-            folder = work / f"u{units}"
-            files, package = sources(folder, args.release)
-            if len(re.findall(r"MAC_UNITS\s*=\s*\d+;", package)) != 1:
-                raise Fail("MAC_UNITS is not set once in the package")
-            package_path = folder / "rtl" / Path(PACKAGE).name
-            package_path.write_text(re.sub(r"MAC_UNITS\s*=\s*\d+;", f"MAC_UNITS = {units};", package))
-            files[files.index(ROOT / PACKAGE)] = package_path
-            build(folder, package_path, units, args.runs)
-            for name, result in simulate(folder, files, args.runs).items():
-                results[(units, name)] = result
+        if args.copy:
+            check_copies(work, args)
+            return
+        results = run_all(work, args.units, args.runs, args.release)
     except (Fail, subprocess.TimeoutExpired, subprocess.CalledProcessError) as error:
         sys.exit(f"FAIL: {error}")
 
