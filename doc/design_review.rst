@@ -679,7 +679,9 @@ the run that must judge them and are not yet judged.
        vector ``n + 3``, was not built as a case on the RTL; the model's
        checks hold it.
      - no fault found, worst case not yet judged
-     - ``review-swaps`` (case ``held_update``).
+     - ``review-swaps`` (case ``held_update``) on the RTL up to release
+       1.4.2. From release 1.5 a command cancels every update in flight,
+       so none is held behind its page (record r030).
    * - G6
      - The peak search ranks the last word three edges after its read
        and gives its result at ``32 * S + 10``, so seven edges remain. The

@@ -509,3 +509,23 @@ sign-off. Area is the standard-cell area reported by the router.
      - 0
      - 0
      - 309,317 / 409,390 (cells)
+   * - :doc:`r030_release` (record run)
+     - both
+     - 0865834
+     - record run, clean build: SIGNOFF PASS at both levels, every check passing; wrote ``runs/signoff.csv``
+     - +0.354 / +0.123 (sign-off, 6.667 ns)
+     - 0
+     - +0.081 / +0.098
+     - 0
+     - 0
+     - 309,317 / 410,370 (cells)
+   * - :doc:`r030_release` (release 1.5)
+     - both
+     - 13d4631
+     - release bars, clean build: SIGNOFF PASS at both levels, DEFs equal to the record run's; routed top +0.001 ns before a 60-cell ECO
+     - +0.354 / +0.123 (sign-off, 6.667 ns)
+     - 0
+     - +0.081 / +0.098
+     - 0
+     - 0
+     - 309,317 / 410,370 (cells)
