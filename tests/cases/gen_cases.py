@@ -1058,6 +1058,7 @@ def run_reset():
     run.idle(30)
     resets_in_traffic(run)
     reset_with_stale_page(run)
+    reset_after_writes(run)
     run.finish()
     return run
 
@@ -2064,6 +2065,52 @@ def reset_with_stale_page(run):
     traffic(run, rng, 3, target)
     if run.trk[-1][1] is None:
         raise SystemExit(f"{run.name}: no known tracked sample from page 0 after the reset")
+
+
+def reset_after_writes(run):
+    # every writable register holds the complement of its reset value in every bit when the reset
+    # comes, the loop tracks from those values and the read-only registers have moved; after the
+    # reset each register reads its reset value, and tracking starts from the reset steering and
+    # weights with no configuration written
+    rng = np.random.default_rng(17)
+    model = run.model
+    complements = {}
+    for address, (mask, value) in bsp_model.REGISTERS.items():
+        if address != CTRL:
+            complements[address] = ~value & mask
+    for address, value in complements.items():
+        run.write(address, value)
+    run.write(CTRL, 2)
+    run.flush()
+    run.idle(150)
+    traffic(run, rng, 3, (0x0000, 0x0000))
+    run.idle(60)
+    for address, value in complements.items():
+        if model.regs[address] != value:
+            raise SystemExit(f"{run.name}: register {address:#04x} holds {model.regs[address]:#06x} at the reset")
+    if model.regs[CTRL] != 2 or model.steer_az == 0 or model.steer_el == 0:
+        raise SystemExit(f"{run.name}: the loop is not tracking away from the reset steering at the reset")
+    run.reset(3)
+    run.idle(2)
+    reads = len(model.messages["read"])
+    addresses = list(range(0x00, 0x22)) + list(range(0x40, 0x50)) + list(range(0x60, 0x68))
+    for address in addresses:
+        run.read(address)
+        run.idle(3)
+    run.flush()
+    run.idle(20)
+    if len(model.messages["read"]) != reads + len(addresses):
+        raise SystemExit(f"{run.name}: a read after the reset was dropped")
+    run.write(CTRL, 2)
+    run.flush()
+    run.idle(150)
+    traffic(run, rng, 3, (0x0000, 0x1000))
+    run.read(STEER_AZ)
+    run.read(STEER_EL)
+    run.read(STATE)
+    run.flush()
+    if model.steer_az != 0 or model.steer_el != 0:
+        raise SystemExit(f"{run.name}: tracking after the reset left the reset steering")
 
 
 class Stream:
