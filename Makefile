@@ -168,7 +168,7 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 # the top's floorplan check needs the partition's views, so CI builds the partition to GDS and views
 # (every corner, which the top's early run reads) and the top through placement
-ci: model-check function ci-flow bf-back top-check early-bf early-top read-register-stop
+ci: model-check function unit-runs-reset ci-flow bf-back top-check early-bf early-top read-register-stop
 
 model-check:
 	python3 model/test_model.py

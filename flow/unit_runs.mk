@@ -5,10 +5,13 @@ UNIT_RUNS = SIM_NETLIST="$(SIM_NETLIST)" PDK_ROOT=$(PDK_ROOT) python3 tests/revi
 UNIT_RUNS_DIR := build/unit_runs
 RELEASE_1_4_2 := ba3b3f7
 UNIT_RUNS_COPIES := bank_now restart_on_start result_taken_early stale_page_arms
+# the reset run on the RTL, where it must pass, and on a copy of the register file in which TRACK_AZ keeps its
+# value through a reset, which it must catch at both MAC_UNITS
+RESET_RUN_COPIES := track_az_no_reset
 
-.PHONY: unit-runs unit-runs-release unit-runs-copies
+.PHONY: unit-runs unit-runs-release unit-runs-copies unit-runs-reset
 
-unit-runs unit-runs-release unit-runs-copies: THREADS = 4
+unit-runs unit-runs-release unit-runs-copies unit-runs-reset: THREADS = 4
 
 unit-runs:
 	rm -rf $(UNIT_RUNS_DIR)/rtl
@@ -21,3 +24,8 @@ unit-runs-release:
 unit-runs-copies:
 	rm -rf $(UNIT_RUNS_DIR)/copies
 	$(UNIT_RUNS) --work $(UNIT_RUNS_DIR)/copies --copy $(UNIT_RUNS_COPIES)
+
+unit-runs-reset:
+	rm -rf $(UNIT_RUNS_DIR)/reset
+	$(UNIT_RUNS) --work $(UNIT_RUNS_DIR)/reset/rtl --runs reset
+	$(UNIT_RUNS) --work $(UNIT_RUNS_DIR)/reset/copies --runs reset --copy $(RESET_RUN_COPIES)

@@ -37,6 +37,7 @@ COPIES = {
                         "& active.live & ~loop_restart;",
                         "assign loop_arm = vector_end & first_use & (state == TRACK) & (active.kind == TRACK) "
                         "& ~loop_restart;"),
+    "track_az_no_reset": ("rtl/top_config.sv", "track_az <= 16'd0;", ";"),
 }
 
 
