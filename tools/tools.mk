@@ -45,3 +45,7 @@ tools-present:
 
 # gate-level simulation with the kit's cell models and no timing; the root module follows, then a file list and plusargs
 SIM_NETLIST = $(SIM) sim -nospecify --threads $(THREADS) --build-threads $(THREADS) --top
+
+# a module of the design simulated in two states from a start of zeros, as the sign-off bench's simulator starts
+# every register; the module's name follows
+SIM_ZERO_START = --two-state=0 --two-state-module
