@@ -3,7 +3,9 @@
 
 The package is copied with each MAC_UNITS. With --release the RTL files that differ between a release and HEAD
 are taken from the release, and with --copy the runs are made on altered copies of the RTL, each of which at
-least one run must catch at every MAC_UNITS.
+least one run must catch at every MAC_UNITS. --reset-lines makes one such copy for each assignment in the
+reset branches of an RTL file, with the line replaced by an empty statement. --zero-start runs a module in two
+states from a start of zeros, as the sign-off bench's simulator starts every register.
 """
 import argparse
 import importlib.util
@@ -43,6 +45,29 @@ COPIES = {
 
 class Fail(Exception):
     pass
+
+
+def reset_line_copies(path):
+    """A copy for each assignment in the `if (!rst_n)` branches of an RTL file, named no_reset_REGISTER."""
+    text = (ROOT / path).read_text()
+    copies = {}
+    in_reset = False
+    for line in text.splitlines():
+        words = line.strip()
+        if words.startswith("if (!rst_n)"):
+            in_reset = True
+        elif in_reset and words.startswith("end"):
+            in_reset = False
+        elif in_reset:
+            match = re.fullmatch(r"(\w+)\s*<=\s*[^;]+;", words)
+            if not match:
+                raise Fail(f"{path}: unparsed line in a reset branch: '{words}'")
+            if text.count(words) != 1:
+                raise Fail(f"{path}: '{words}' found {text.count(words)} times")
+            copies[f"no_reset_{match.group(1)}"] = (path, words, ";")
+    if not copies:
+        raise Fail(f"{path}: no assignment in a reset branch")
+    return copies
 
 
 def git(*words):
@@ -99,7 +124,7 @@ def build(folder, package_path, units, runs):
         cases.RUNS[name]()
 
 
-def simulate(folder, files, runs):
+def simulate(folder, files, runs, zero_start=None):
     (folder / "files.f").write_text("".join(f"{path}\n" for path in [*KIT_FILES, *files, ROOT / "tb/bsp_top_tb.sv"]))
     for path in [*KIT_FILES, *files]:
         if not Path(path).is_file():
@@ -110,6 +135,10 @@ def simulate(folder, files, runs):
     for name in runs:
         log = folder / f"{name}.log"
         command = os.environ["SIM_NETLIST"].split() + ["bsp_top_tb", "-f", "files.f", f"+test={name}"]
+        if zero_start:
+            if not os.environ.get("SIM_ZERO_START"):
+                raise Fail("SIM_ZERO_START, the simulator's options for a start of zeros, is not set")
+            command += os.environ["SIM_ZERO_START"].split() + [zero_start]
         with open(log, "w") as handle:
             status = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, cwd=folder,
                                     timeout=3600).returncode
@@ -127,7 +156,7 @@ def simulate(folder, files, runs):
     return results
 
 
-def run_all(work, units_list, runs, release=None, copy=None):
+def run_all(work, units_list, runs, release=None, copy=None, zero_start=None):
     results = {}
     for units in units_list:
         folder = work / f"u{units}"
@@ -138,7 +167,7 @@ def run_all(work, units_list, runs, release=None, copy=None):
         package_path.write_text(re.sub(r"MAC_UNITS\s*=\s*\d+;", f"MAC_UNITS = {units};", package))
         files[files.index(ROOT / PACKAGE)] = package_path
         build(folder, package_path, units, runs)
-        for name, result in simulate(folder, files, runs).items():
+        for name, result in simulate(folder, files, runs, zero_start).items():
             results[(units, name)] = result
     return results
 
@@ -147,7 +176,7 @@ def check_copies(work, args):
     """Every copy must fail at least one run at every MAC_UNITS."""
     survived = []
     for copy in args.copy:
-        results = run_all(work / copy, args.units, args.runs, copy=copy)
+        results = run_all(work / copy, args.units, args.runs, copy=copy, zero_start=args.zero_start)
         for units in args.units:
             caught = [name for name in args.runs if results[(units, name)] == "fail"]
             if caught:
@@ -169,7 +198,16 @@ def main():
     parser.add_argument("--must-fail", action="store_true", help="every run must fail at every MAC_UNITS")
     parser.add_argument("--copy", nargs="+", choices=sorted(COPIES),
                         help="altered copies of the RTL, each run in a folder of its own and caught by a run")
+    parser.add_argument("--reset-lines", help="an RTL file, one copy for each assignment in its reset branches")
+    parser.add_argument("--zero-start", help="a module simulated in two states from a start of zeros")
     args = parser.parse_args()
+    if args.reset_lines:
+        try:
+            lines = reset_line_copies(args.reset_lines)
+        except Fail as error:
+            sys.exit(f"FAIL: {error}")
+        COPIES.update(lines)
+        args.copy = (args.copy or []) + sorted(lines, key=list(lines).index)
     if args.copy and (args.release or args.must_fail):
         parser.error("--copy alters the RTL of the work tree and has a verdict of its own")
 
@@ -178,7 +216,7 @@ def main():
         if args.copy:
             check_copies(work, args)
             return
-        results = run_all(work, args.units, args.runs, args.release)
+        results = run_all(work, args.units, args.runs, args.release, zero_start=args.zero_start)
     except (Fail, subprocess.TimeoutExpired, subprocess.CalledProcessError) as error:
         sys.exit(f"FAIL: {error}")
 
