@@ -116,6 +116,13 @@ commit e8d35d3
 with line coverage 100% and branch coverage 99.8%, and mutants 100% of
 the draw in both bars.
 
+CI
+--
+
+``.ci/run`` on a clean clone of commit b2c82bb with an empty HOME passed
+in 4 min 8 s, with ``make unit-runs-reset`` passing on the RTL and
+catching the copy at both U.
+
 Weaknesses and what was not run
 -------------------------------
 
