@@ -1059,6 +1059,7 @@ def run_reset():
     resets_in_traffic(run)
     reset_with_stale_page(run)
     reset_after_writes(run)
+    reset_in_strobe_cycle(run)
     run.finish()
     return run
 
@@ -2111,6 +2112,29 @@ def reset_after_writes(run):
     run.flush()
     if model.steer_az != 0 or model.steer_el != 0:
         raise SystemExit(f"{run.name}: tracking after the reset left the reset steering")
+
+
+def reset_in_strobe_cycle(run):
+    # a reset in the one cycle between a write's data word entering the distribution register and the
+    # command (CTRL) or status request (STATUS_REQ) it issues one edge later: the reset discards the
+    # command or request, so no message is requested in the tens of edges after the reset
+    model = run.model
+    for address, value in ((CTRL, 0x0000), (STATUS_REQ, 0x5A5A)):
+        run.flush()
+        run.idle(200)
+        run.write(address, value)
+        run.idle(3)
+        messages = len(run.messages)
+        run.reset(1)
+        run.idle(60)
+        if len(run.messages) != messages:
+            raise SystemExit(f"{run.name}: a message was requested after a reset in the cycle before the "
+                             f"write of {address:#04x} took effect")
+        if model.regs[CTRL] != bsp_model.REGISTERS[CTRL][1]:
+            raise SystemExit(f"{run.name}: CTRL left its reset value after a reset in its write's last cycle")
+    run.read(STATE)
+    run.flush()
+    run.idle(30)
 
 
 class Stream:
