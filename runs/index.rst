@@ -539,3 +539,13 @@ sign-off. Area is the standard-cell area reported by the router.
      - 0
      - 0
      - 309,317 / 410,370 (cells)
+   * - :doc:`r032_strobe_reset` (reset in the strobe cycle)
+     - both
+     - a5fd22b
+     - whole sign-off run without release bars, clean build, on the testbench with the reset in the strobe cycle: SIGNOFF PASS at both levels, DEFs equal to release 1.5's
+     - +0.354 / +0.123 (sign-off, 6.667 ns)
+     - 0
+     - +0.081 / +0.098
+     - 0
+     - 0
+     - 309,317 / 410,370 (cells)

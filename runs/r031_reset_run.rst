@@ -87,13 +87,12 @@ at zeros (1 min 35 s at four threads):
   ``ki``, ``scan_az``, ``scan_el``, ``scan_daz``, ``scan_del``,
   ``track_az``, ``track_el``, ``origin_x``, ``origin_y``;
 - survived at both: ``ctrl_write`` and ``status_write``, the command and
-  status strobes one edge after a write. The target therefore fails, and
-  this is a listed miss. The ``reset`` and ``config`` runs in four states
-  missed them too, at both U (``tests/review/unit_runs.py --runs reset
-  config --reset-lines rtl/top_config.sv``, no zero start). Each strobe is recomputed at every edge out of reset, so
-  it can differ only at the first edge after a reset, and only if it was
-  high when the reset came; no run places a reset there, and whether an
-  input sequence can show it at the ports was not decided.
+  status strobes one edge after a write, so the target failed at this
+  commit. The ``reset`` and ``config`` runs in four states missed them
+  too, at both U (``tests/review/unit_runs.py --runs reset config
+  --reset-lines rtl/top_config.sv``, no zero start). No run put a reset in
+  the one cycle where a strobe is high; record r032 adds that case, and
+  the target then catches all 20.
 
 Sign-off at the new bench
 -------------------------
@@ -126,7 +125,8 @@ catching the copy at both U.
 Weaknesses and what was not run
 -------------------------------
 
-- The two write strobes' lost resets survive every run (above).
+- The two write strobes' lost resets survived every run at this commit
+  (above; caught since record r032).
 - The partitions' own copies of the taper and spacings, and the other
   registers on VDD, are not set away from their reset values on purpose
   before a reset; the four-state reset check covers those in the
