@@ -90,6 +90,13 @@ top's sign-off figures are release 1.5's: setup +0.123 ns, hold +0.098
 ns, 410,370 um2 of cells, 106.71 mW. ``make checks`` passed in the same
 run.
 
+CI
+--
+
+``.ci/run`` on a clean clone of commit 11be949 with an empty HOME passed
+in 4 min 52 s, with the CI's function check and ``make unit-runs-reset``
+passing on the new cases.
+
 Weaknesses and what was not run
 -------------------------------
 
